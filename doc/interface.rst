@@ -1,0 +1,262 @@
+Nampa-MRB interface
+===================
+
+Nampa-MRB is one slice of a tap aggregation switch. It takes packets as 128-bit cells from the lookup block on its west edge, stores each cell once in a shared buffer of 2,048 cells, and sends every packet to each port of its multicast group on eight egress cell buses on its east edge. This document gives everything that can be seen at the ports and registers. You can verify the slice from it alone.
+
+Clocks and resets
+-----------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Direction
+     - Description
+   * - ``clk``
+     - in
+     - Core clock, 1.2 GHz. Every port except the register port is synchronous to it.
+   * - ``rst_n``
+     - in
+     - Core reset, active low, asynchronous assertion.
+   * - ``mgmt_clk``
+     - in
+     - Management clock, 200 MHz, asynchronous to ``clk``.
+   * - ``mgmt_rst_n``
+     - in
+     - Management reset, active low, asynchronous assertion.
+
+Each reset must be held low for at least four cycles of its own clock. Its release is synchronized inside the slice. In the text below, edge E0 is the first rising edge of ``clk`` at which ``rst_n`` is sampled high, and edge M0 the first rising edge of ``mgmt_clk`` at which ``mgmt_rst_n`` is sampled high. The core leaves reset after edge E3 and the management logic after edge M3. Within three rising edges of ``clk`` after ``rst_n`` falls, the core is in reset, and the same holds for ``mgmt_clk`` and ``mgmt_rst_n``.
+
+Ingress cell bus
+----------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Direction
+     - Description
+   * - ``in_valid``
+     - in
+     - A cell is offered.
+   * - ``in_ready``
+     - out
+     - The slice takes the offered cell. Driven from a register.
+   * - ``in_sop``
+     - in
+     - First cell of a packet.
+   * - ``in_eop``
+     - in
+     - Last cell of a packet. A one-cell packet has both ``in_sop`` and ``in_eop``.
+   * - ``in_bytes[3:0]``
+     - in
+     - Valid bytes in the cell, 0 meaning 16.
+   * - ``in_bitmap[7:0]``
+     - in
+     - Destination ports of the packet, bit N for egress port N. Read with the first cell only.
+   * - ``in_data[127:0]``
+     - in
+     - Cell data.
+
+A cell moves at a rising edge of ``clk`` at which ``in_valid`` and ``in_ready`` are both high. The sender may raise ``in_valid`` whatever ``in_ready`` is, and must hold the cell and its fields until it moves. The slice can take one cell in every cycle.
+
+The sender must keep the packet framing: a packet starts with ``in_sop`` and ends with ``in_eop``, and no packet is longer than 1,024 cells. A cell that breaks the framing gives an undefined result for its packet and its group, but never for other groups.
+
+A packet is matched on its first cell. Its bitmap is compared with the bitmaps of the enabled groups, and the packet joins the lowest-numbered enabled group whose bitmap equals ``in_bitmap``. Every later cell of the packet goes to the same group, even if the group is disabled meanwhile. A packet that matches no enabled group, and every packet whose bitmap is zero, is taken whole and discarded, and ``DROP_COUNT`` counts it once.
+
+``in_ready`` is low while the core is in reset, while ``CONFIG.ENABLE`` is 0, and while the buffer has no free cell ready for the next cell. After a core reset it is first high in the cycle after edge E4, so the first cell can move at edge E5.
+
+A packet of a group whose ports take no cells stays in the buffer. Once the buffer is full, ``in_ready`` stays low for every group until a port takes cells or the core is reset.
+
+Egress ports
+------------
+
+There are eight ports, N = 0 to 7.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Direction
+     - Description
+   * - ``egN_valid``
+     - out
+     - A cell is sent. High for one cycle per cell.
+   * - ``egN_sop``
+     - out
+     - First cell of a packet. Valid with ``egN_valid``.
+   * - ``egN_eop``
+     - out
+     - Last cell of a packet. Valid with ``egN_valid``.
+   * - ``egN_bytes[3:0]``
+     - out
+     - Valid bytes, as received. Valid with ``egN_valid``.
+   * - ``egN_data[127:0]``
+     - out
+     - Cell data, as received. Valid with ``egN_valid``.
+   * - ``egN_credit``
+     - in
+     - Credit return. Each cycle in which it is high returns one credit.
+
+All outputs come from registers. A port sends a cell only while it holds a credit, and each cell takes one credit. The credit count is zero after a core reset, and the MAC returns its initial credits once the core is out of reset. A port holds at most 31 credits, so a MAC must have no more than 31 cells outstanding. Consecutive cells of a port are at least four cycles apart, so a port sends at most 250 cells in 1,000 cycles.
+
+A port sends each packet of each group whose bitmap has bit N, whole and in the order in which the packets entered the slice. It sends all cells of one packet before any cell of another, so packets are never interleaved. When several groups have packets for one port, the port serves them in round-robin order by whole packets; the order between groups is otherwise free. A port never starts a packet that has not been received completely. Cells of one packet may be separated by gaps, for example while the port has no credit.
+
+After a core reset, a credit that is high at edge E4 or later is counted, and one that is high at edge E3 or earlier is ignored. ``egN_valid`` is low from the third rising edge of ``clk`` after ``rst_n`` falls until a cell is sent after the reset. A packet cut by a core reset is not completed, so the MAC's egress side must share the core reset and discard a packet that it has only partly received.
+
+A cell's data leaves the slice at most five cycles after its port decided to read it, and four when no ingress write meets the read in its bank.
+
+Register port
+-------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Direction
+     - Description
+   * - ``reg_req``
+     - in
+     - Request. Held high with its fields until ``reg_ack``.
+   * - ``reg_write``
+     - in
+     - 1 for a write, 0 for a read.
+   * - ``reg_addr[11:0]``
+     - in
+     - Register address (a word address).
+   * - ``reg_wdata[31:0]``
+     - in
+     - Write data.
+   * - ``reg_ack``
+     - out
+     - High for one cycle when the request is done.
+   * - ``reg_rdata[31:0]``
+     - out
+     - Read data, valid while ``reg_ack`` is high, and 0 otherwise.
+   * - ``reg_error``
+     - out
+     - The request was refused or its address is not mapped. Valid while ``reg_ack`` is high, and 0 otherwise.
+
+All register port signals are synchronous to ``mgmt_clk``. A request starts at the first rising edge of ``mgmt_clk`` at which ``reg_req`` is high, and ends with the cycle in which ``reg_ack`` is high. The requester drops ``reg_req`` in the cycle after ``reg_ack``, or keeps it high with the fields of a new request. ``reg_ack`` comes between 3 and 12 cycles of ``mgmt_clk`` after the request starts while the core is running.
+
+A write that is refused or has an unmapped or read-only address changes nothing and returns ``reg_error``. A read of an unmapped address returns 0 with ``reg_error``.
+
+Requests are taken one at a time, and each is performed in the core in a single ``clk`` cycle. A read therefore returns the register as it was in that cycle. Traffic in that same cycle (a counter increment, a change in a retained length) is not included.
+
+Registers
+---------
+
+All registers are 32 bits wide. Bits that are not listed read 0, and writes to them are ignored.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Address
+     - Name
+     - Access
+     - Reset
+     - Description
+   * - 0x000
+     - ``CONFIG``
+     - RW
+     - 0x00000001
+     - Bit 0 ``ENABLE``: the ingress takes cells. Bits 7:4 ``LIMIT``: reserved in revision A (read 0, writes ignored); the retention limit in revision B, see below.
+   * - 0x001
+     - ``STATUS``
+     - RO
+     - 0
+     - Bit 0 ``FREE_READY``: a free cell is ready for the next group that is enabled for the first time. Bit 1 ``PARITY_ERROR``: a link entry has failed its parity check since the last core reset. Bits 15:8 ``BANK_PARITY``: the banks in which such an entry was found.
+   * - 0x002
+     - ``DIAG``
+     - RW
+     - 0
+     - Bit 0 ``INJECT_PARITY``: the next link entry that the ingress writes is written with its parity bit inverted. The bit clears itself when that entry is written.
+   * - 0x004
+     - ``DROP_COUNT``
+     - RO
+     - 0
+     - Packets discarded by the ingress. Wraps at 2\ :sup:`32`.
+   * - 0x005
+     - ``PARITY_COUNT``
+     - RO
+     - 0
+     - Link entry reads that failed parity. One bad entry may be counted by more than one reader.
+   * - 0x008 + B
+     - ``FREE_COUNT[B]``
+     - RO
+     - 256
+     - Free cells of bank B (B = 0 to 7): cells that hold no retained cell and are not held by a group as its next cell.
+   * - 0x010 + 2N
+     - ``CELLS_SENT[N]``
+     - RO
+     - 0
+     - Cells sent by egress port N. Wraps at 2\ :sup:`32`.
+   * - 0x011 + 2N
+     - ``PACKETS_SENT[N]``
+     - RO
+     - 0
+     - Packets sent by egress port N, counted at the last cell. Wraps at 2\ :sup:`32`.
+   * - 0x100 + G
+     - ``GROUP[G]``
+     - RW
+     - 0
+     - Group G (G = 0 to ``NUM_GROUPS`` - 1). Bits 7:0 ``BITMAP``, bit 8 ``ENABLE``, bit 9 ``NON_EMPTY`` (read only).
+   * - 0x200 + G
+     - ``RETAINED[G]``
+     - RO
+     - 0
+     - Bits 11:0: the cells that group G holds, which are written and not yet freed.
+
+Writes to ``CONFIG``, ``DIAG`` and ``GROUP[G]`` are the only writes that can succeed. Every other address refuses a write.
+
+Groups
+------
+
+A group holds its packets as one linked list of cells, which each member port reads through its own pointer. A cell is freed once every member port has read it. ``RETAINED[G]`` counts the cells of group G that are written and not yet freed. A group is non-empty (``NON_EMPTY`` = 1) while it retains a cell, and from the cycle in which a first cell is matched to it until that cell is written, so a packet that has matched a group keeps it non-empty.
+
+Each group also holds one free cell as the place of its next write. The group takes it at its first enable after a core reset and keeps it through later disables, so the sum of the eight ``FREE_COUNT`` values is 2,048 less the retained cells, less one cell for each group that has been enabled since the reset.
+
+A write to ``GROUP[G]`` is refused with ``reg_error``, and changes nothing, when:
+
+- it would enable the group with a ``BITMAP`` of zero;
+- it would enable the group with a ``BITMAP`` equal to that of another group that is enabled or non-empty;
+- it would enable the group for the first time since the core reset while ``STATUS.FREE_READY`` is 0;
+- it changes the ``BITMAP`` of a group that is enabled or non-empty.
+
+An accepted write to a group that is empty sets every port's pointer for that group to the group's next cell. A write that clears ``ENABLE`` stops the group from matching at the next first cell. A packet that matched the group before it completes, and the ports send every packet that the group retains.
+
+Ordering and collisions
+-----------------------
+
+Where two requests meet on one resource, the outcome is as follows.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Requests
+     - Outcome
+   * - Ingress write and an egress read in the same bank and cycle
+     - The write goes first. The read is granted in the next cycle and its cell leaves one cycle later, within the five-cycle limit.
+   * - A port reading a group's cell while that cell is being freed
+     - Never happens. A cell is freed only after every member port's pointer has moved past it, and a pointer moves once the cell's data has left the memory.
+   * - A link read of the word that the ingress writes in the same cycle
+     - Never happens. The bank holds the read back for one cycle.
+   * - A group write and a first cell that could match that group
+     - The cell is matched either against the configuration before the write or against the one after it, never a mix. Which is free, because the write crosses from ``mgmt_clk``. A cell that matched before a disable completes its packet.
+   * - A register read and a counter increment in the same cycle
+     - The read returns the count before the increment.
+   * - Two groups enabled with one bitmap
+     - Never happens. The second enable is refused.
+   * - A core reset alone, during traffic
+     - The buffer is emptied, every group is disabled and forgets its next cell, and every counter and status bit clears. ``in_ready`` and every ``egN_valid`` fall within three cycles, credits are ignored until edge E4, and a register request waits without acknowledge until the core is out of reset, then is performed. A request that meets a core reset may be performed both before and after it.
+   * - A management reset alone, during a request
+     - Traffic goes on. The request ends without ``reg_ack``. A write in it is either performed whole or not at all; which is free. ``reg_req`` is first sampled again at edge M4, and a request then waits until the core has finished the old one.
+
+Revision B
+----------
+
+Revision B adds two changes. Everything else is as above.
+
+ECO a. When a bank's ``FREE_COUNT`` is below eight, its arbiter puts reclaim reads and free-list returns ahead of egress reads. This changes only latency, within the five-cycle limit for a read without contention.
+
+ECO b. ``CONFIG.LIMIT`` (bits 7:4) is read and written, with a reset value of 15. A packet is dropped at its first cell, and counted in ``DROP_COUNT``, when its group already retains more than ``LIMIT`` x 128 cells. With ``LIMIT`` = 0 a packet is dropped whenever its group retains any cell.
