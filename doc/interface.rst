@@ -180,7 +180,7 @@ All registers are 32 bits wide. Bits that are not listed read 0, and writes to t
      - ``PARITY_COUNT``
      - RO
      - 0
-     - Link entry reads that failed parity. One bad entry may be counted by more than one reader.
+     - Cycles in which a link entry read failed parity. Reads that fail in one cycle count once, and one bad entry may be counted again by a later reader.
    * - 0x008 + B
      - ``FREE_COUNT[B]``
      - RO
