@@ -1,0 +1,114 @@
+# Nampa-MRB scan shift mode
+
+# Set ::clock_tree_built to 1 before sourcing this file again after clock tree synthesis.
+if {![info exists ::clock_tree_built]} {
+    set ::clock_tree_built 0
+}
+
+# core clock, shifting
+create_clock -name clk -period 10000 [get_ports clk]
+set_clock_uncertainty -setup 25 [get_clocks clk]
+set_clock_uncertainty -hold 8 [get_clocks clk]
+
+# management clock, shifting
+create_clock -name mgmt_clk -period 10000 [get_ports mgmt_clk]
+set_clock_uncertainty -setup 150 [get_clocks mgmt_clk]
+set_clock_uncertainty -hold 150 [get_clocks mgmt_clk]
+
+# clock tree
+if {$::clock_tree_built} {
+    set_propagated_clock [all_clocks]
+}
+
+# Hold scan enable and test mode on, because the tester drives both high for the whole shift.
+set_case_analysis 1 [get_ports scan_en]
+set_case_analysis 1 [get_ports test_mode]
+
+# port groups
+set ingress_inputs [get_ports -filter "direction == input" in_*]
+set ingress_outputs [get_ports -filter "direction == output" in_*]
+set credit_inputs [get_ports eg*_credit]
+set egress_outputs [get_ports -filter "direction == output" eg*]
+set register_inputs [get_ports -filter "direction == input" reg_*]
+set register_outputs [get_ports -filter "direction == output" reg_*]
+set core_scan_inputs {}
+set core_scan_outputs {}
+for {set chain 0} {$chain < 15} {incr chain} {
+    lappend core_scan_inputs [get_ports "scan_in\[$chain\]"]
+    lappend core_scan_outputs [get_ports "scan_out\[$chain\]"]
+}
+set management_scan_input [get_ports {scan_in[15]}]
+set management_scan_output [get_ports {scan_out[15]}]
+set control_inputs [get_ports {clk mgmt_clk rst_n mgmt_rst_n scan_en test_mode}]
+
+# drivers
+set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y $ingress_inputs
+set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y $credit_inputs
+set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y $register_inputs
+set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y $core_scan_inputs
+set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y $management_scan_input
+set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y $control_inputs
+
+# loads
+set_load 4 $ingress_outputs
+set_load 10 $egress_outputs
+set_load 5 $register_outputs
+set_load 5 $core_scan_outputs
+set_load 5 $management_scan_output
+
+# derates
+set_timing_derate -early 0.95
+set_timing_derate -late 1.05
+
+# Derate the memories by 10% each way, because their Liberty views are typical only.
+set_timing_derate -cell_delay -early 0.90 [get_lib_cells */fakeram_256x128]
+set_timing_derate -cell_delay -late 1.10 [get_lib_cells */fakeram_256x128]
+set_timing_derate -cell_delay -early 0.90 [get_lib_cells */fakeregfile_128x64]
+set_timing_derate -cell_delay -late 1.10 [get_lib_cells */fakeregfile_128x64]
+set_timing_derate -cell_delay -early 0.90 [get_lib_cells */fakeregfile_64x64]
+set_timing_derate -cell_delay -late 1.10 [get_lib_cells */fakeregfile_64x64]
+
+# Count port budgets from the mean clock arrival at the registers.
+source /opt/signoff/sdc.tcl
+set core [at_mean_arrival clk]
+set management [at_mean_arrival mgmt_clk]
+
+# scan chains 0 to 14 on the core clock
+set_input_delay {*}$core -max 3000 $core_scan_inputs
+set_input_delay {*}$core -min 0 $core_scan_inputs
+set_output_delay {*}$core -max 3000 $core_scan_outputs
+set_output_delay {*}$core -min 0 $core_scan_outputs
+
+# scan chain 15 on the management clock
+set_input_delay {*}$management -max 3000 $management_scan_input
+set_input_delay {*}$management -min 0 $management_scan_input
+set_output_delay {*}$management -max 3000 $management_scan_output
+set_output_delay {*}$management -min 0 $management_scan_output
+
+# Keep the functional budgets on the other ports, whose registers still load and drive them while the chains shift.
+set_input_delay {*}$core -max 330 $ingress_inputs
+set_input_delay {*}$core -min 0 $ingress_inputs
+set_output_delay {*}$core -max 330 $ingress_outputs
+set_output_delay {*}$core -min 0 $ingress_outputs
+set_input_delay {*}$core -max 420 $credit_inputs
+set_input_delay {*}$core -min 0 $credit_inputs
+set_output_delay {*}$core -max 450 $egress_outputs
+set_output_delay {*}$core -min 0 $egress_outputs
+set_input_delay {*}$management -max 2250 $register_inputs
+set_input_delay {*}$management -min 0 $register_inputs
+set_output_delay {*}$management -max 2250 $register_outputs
+set_output_delay {*}$management -min 0 $register_outputs
+
+# Bound the crossings between the two clocks to one shift period. No chain changes clock, and the
+# tester runs the two clocks without a fixed phase, so hold is not checked between them.
+set_max_delay 10000 -ignore_clock_latency -from [get_clocks clk] -to [get_clocks mgmt_clk]
+set_false_path -hold -from [get_clocks clk] -to [get_clocks mgmt_clk]
+set_max_delay 10000 -ignore_clock_latency -from [get_clocks mgmt_clk] -to [get_clocks clk]
+set_false_path -hold -from [get_clocks mgmt_clk] -to [get_clocks clk]
+
+# Bound each reset to one shift period. Test mode passes it straight to the synchronous resets,
+# and the tester holds it still while the chains shift, so hold is not checked.
+set_max_delay 10000 -ignore_clock_latency -from [get_ports rst_n]
+set_false_path -hold -from [get_ports rst_n]
+set_max_delay 10000 -ignore_clock_latency -from [get_ports mgmt_rst_n]
+set_false_path -hold -from [get_ports mgmt_rst_n]
