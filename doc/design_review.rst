@@ -1,0 +1,149 @@
+Nampa-MRB design review
+=======================
+
+Before design work the plan was reviewed against the requirements by reviewers who had no part in it. They worked concrete cases through it and reported only faults that they could show, each with its failing case (R1 to R16). The plan was then corrected. A second review of the corrected reclaim, ingress and reset rules gave six more cases (S1 to S6), whose fixes are now in the design. The table gives each failing case, its severity, the fix or the reason for none, and the test or run that covers it. Rule numbers refer to *Nampa-MRB specification*, section Reclaim.
+
+A row stays open until its test or run has run and passed. The bench runs are named by their arguments (``test=drain``). The protocol models run with ``make model``, and their own document gives what they cover and leave out. Layout items cite the run records in runs/ and the sign-off checks by name.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 27 20 5
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Test or run
+     - Status
+   * - R1
+     - A group whose head and tail were one cell read that cell's link entry before it was written, and took a free-list pointer as the successor. After its first packet the head was freed and a free cell became the head, which was later freed again while live in another group, and the real successor leaked. This happened at every drain to empty.
+     - serious
+     - The successor has a valid bit, set only by a link read issued after the head cell's entry was written. A decision with an invalid successor frees nothing (rule 1).
+     - Protocol pipeline model. ``test=drain``: one-cell packets to one group at light load, drained to empty between packets, with every ``FREE_COUNT`` back at its start value.
+     - open
+   * - R2
+     - With a backlog, decisions on one group in two following cycles freed the head and then its successor before the successor's fetch had returned, which left the head undefined.
+     - serious
+     - The forwarded entry keeps the successor invalid until its fetch returns, so the second decision frees nothing.
+     - Protocol pipeline model. ``test=unicast,seed=1``: one port's credits stopped, a backlog built and released, every cell sent once and the free counts restored.
+     - open
+   * - R3
+     - At one cell per cycle, the ingress write and an egress read met on a single-port cell memory about every fourth cycle. The read returned the wrong cell or the write was lost.
+     - serious
+     - The bank that I3 writes is known in I2 and grants no cell read in that cycle. The read waits one cycle, which gives five cycles, within the limit.
+     - Assertion in the bank that no egress read is granted in a cycle with an ingress write to it. ``test=workload`` and ``test=multicast,seed=2`` at the full ingress rate.
+     - open
+   * - R4
+     - On back-to-back cells of one group, the second cell read the tail and retained length before the first cell's update and overwrote it. A cell leaked and the length counted one for two.
+     - serious
+     - Tail and length are written at the end of I2, so the next cell reads them updated.
+     - Protocol pipeline model. ``test=backtoback``: back-to-back multi-cell and one-cell packets of one group.
+     - open
+   * - R5
+     - A decision that freed nothing cleared a mark set by the slow member of a two-member group just after its pointer was read. The group's last cell stayed held until new traffic came.
+     - minor
+     - A decision that frees nothing clears the mark only if no pointer of the group moved after its pointers were read, and a mark set and cleared in one cycle stays set (rule 5).
+     - ``test=drain``: a two-member group drained, with ``RETAINED`` read back at zero.
+     - open
+   * - R6
+     - The synchronous reset never reached flops behind clock gates. A core reset with no register write left groups enabled and counters counting, and at power-up the gated flops stayed unknown.
+     - serious
+     - Every clock gate's enable is forced on by its domain's synchronous reset.
+     - Four-state reset simulation, with no control output unknown after reset. ``test=core_reset`` with register read-back.
+     - open
+   * - R7
+     - A core reset alone broke the credit loop. Credits returned after the reset overran a counter reset to 8, or were lost with one reset to 0, and the MAC saw a cut packet as an underrun.
+     - serious
+     - Credit counters reset to zero and count from edge E4. The MAC's egress side shares the core reset, returns its initial credits after release and discards a cut packet, as *Nampa-MRB integration notes*, section Resets, states.
+     - ``test=core_reset`` with the MAC model on the same reset, checking that no MAC buffer overruns afterwards.
+     - open
+   * - R8
+     - A disable and re-enable took a new tail while a port still pointed into the old list. An enable while the allocator was empty took a cell that did not exist.
+     - serious
+     - The tail is taken once, at the first enable after reset, and kept through a disable. A first enable with no ready cell is refused. A disable acts between packets. A bitmap write sets the member ports' pointers to the tail.
+     - ``test=registers``: disable and re-enable with retained cells. ``test=exhaust``: an enable while the buffer is exhausted.
+     - open
+   * - R9
+     - Packets with a zero bitmap matched a group with a zero bitmap, which no engine served. After about 2,000 cells the ingress stalled for good.
+     - serious
+     - A zero ``in_bitmap`` matches no group and its packet is dropped and counted. Enabling a group with a zero bitmap is refused.
+     - ``test=registers``: the refused enable, and zero-bitmap packets dropped and counted in ``DROP_COUNT``.
+     - open
+   * - R10
+     - A link parity error was only counted. A flipped next-pointer bit handed a live cell of one group to another.
+     - serious
+     - A link entry that fails parity is never followed. The reader stops, and the error is counted and held in ``STATUS`` until a core reset.
+     - ``test=parity``: an error injected through ``DIAG.INJECT_PARITY``, checking that no wrong cell is sent.
+     - open
+   * - R11
+     - Two groups with one bitmap reordered packets at a shared port.
+     - minor
+     - Enabling a group whose bitmap equals that of another enabled or non-empty group is refused.
+     - ``test=registers``: the refused write.
+     - open
+   * - R12
+     - ECO b's claims failed at their limits. The retention limit does not bound what a dead port holds, and a limit of 0 meaning "disabled" contradicted the requirement.
+     - minor
+     - The claims were removed. The field means what the requirement says (drop when the group retains more than limit x 128 cells), with a reset value of 15.
+     - A revision B bench run at the limit boundary. None of the named runs covers revision B yet.
+     - open
+   * - R13
+     - The middle band was packed to over 70% before repair while the east strips stayed nearly empty, with about 1,750 east-west wires past the bank columns.
+     - serious
+     - Egress engines 0, 1, 6 and 7 move into the east strips. Region densities are set from the first synthesis and held near 60%. Buses may cross the memories on M5 to M7.
+     - First placement record in runs/, with the density and global-route congestion maps. Sign-off early run on the placed design.
+     - open
+   * - R14
+     - The block took the whole 2.5% IR-drop limit, and the band without M7, 55 um wide, is fed only through M6.
+     - serious
+     - The M6 straps under the band are wider or denser. The 2.5% stays the slice's own target, measured from its supply pins, because the requirement states it for this block. The top level's drop is the top level's budget, as *Nampa-MRB integration notes*, section Power, states.
+     - Sign-off ir check, with the drop across the reserved band reported in runs/.
+     - open
+   * - R15
+     - The two-port memories were not derated, though their timing views are also typical only, so the sign-off constraint check would fail.
+     - serious
+     - All three memory types carry the 10% derate.
+     - Sign-off early run (sdc check) on the first placed design.
+     - open
+   * - R16
+     - The hold cells on the 2,398 memory inputs, about 12,000 cells, were left out of the size estimate.
+     - minor
+     - The size estimate counts hold and clock tree cells when ``NUM_GROUPS`` is chosen. The link memory's mask pins are driven from one net per half-word.
+     - First placement record in runs/, with hold repair at the fast corner and the instance count.
+     - open
+   * - S1
+     - A decision read an entry whose successor fetch had not returned, freed nothing, and cleared the mark because no pointer had moved. The fetch then returned, but every member had already passed the head and no pointer would move again. The group's read cells stayed held until new traffic came, and a disabled group held them until a core reset.
+     - serious
+     - A successor that becomes valid sets the group's mark again, overriding a clear from a decision that read the older entry (rule 2).
+     - Protocol pipeline model. ``test=drain``.
+     - open
+   * - S2
+     - The ingress counted a group's next cell in I2 while the group still retained its last read cell, and reclaim freed that cell before the new one was written. The head then moved onto an unwritten cell, so no fetch was issued, and the ingress write saw a group that retained a cell, so it issued none either. The successor never became valid and the group held its cells until a core reset.
+     - serious
+     - A fetch-pending flag per group is set when the head moves onto an unwritten cell. The ingress write that fills the cell issues the fetch and clears the flag, also when both happen in one cycle (rule 3).
+     - Protocol pipeline model. ``test=drain`` and ``test=random,seed=3``.
+     - open
+   * - S3
+     - With head, successor and valid bit in one word of the heads memory, a returning fetch and a free needed the macro's one write port in the same cycle. A decision that had read the entry before the fetch returned also wrote back its older copy and cleared a valid successor, so no further fetch was issued and the group's cells stayed held.
+     - serious
+     - The heads memory holds only heads and is written once per free. Successors and valid bits are flops written by returning link reads (rule 4).
+     - Protocol pipeline model. ``test=multicast,seed=2``.
+     - open
+   * - S4
+     - A first cell matched a group and then waited in the ingress while no free cell was ready. The group retained nothing and counted as empty, so register writes could disable it and change its bitmap, or enable another group with the same bitmap. The waiting packet then went to the wrong ports, or two groups with one bitmap fed one port.
+     - serious
+     - A group is non-empty from the match of a first cell until that cell is counted (rule 6), so the refusal rules of *Nampa-MRB interface*, section Groups, hold.
+     - ``test=exhaust``: group writes refused while a matched first cell waits for a free cell. ``test=registers``.
+     - open
+   * - S5
+     - The ingress wrote one half of a link word while an allocation refill or reclaim read read the same word, often its other half for a neighbouring cell. The two-port memory gives no defined data then, so the allocator could hand out a live cell again or reclaim could take a wrong successor.
+     - serious
+     - The ingress tells the arbiter the link word it writes one cycle ahead, and the arbiter holds back a link read of that word in that cycle.
+     - The link memory model's error on a read of a word written in the same cycle, active in every bench run. ``test=workload`` and ``test=backtoback``.
+     - open
+   * - S6
+     - The reset synchronizer's output asserted asynchronously, so the synchronous resets and clock-gate enables that it drives changed between clock edges. Some flops entered reset a cycle before others, and the path from the reset pin to every synchronous reset had no bounded delay, which the sign-off constrained check fails.
+     - serious
+     - Each reset synchronizer is followed by two flops without an asynchronous reset that retime the assertion, and every synchronous reset and clock-gate enable comes from the last of them.
+     - ``test=core_reset`` and ``test=mgmt_reset``. Sign-off crossings and constrained checks.
+     - open
