@@ -104,7 +104,7 @@ A port sends each packet of each group whose bitmap has bit N, whole and in the 
 
 After a core reset, a credit that is high at edge E4 or later is counted, and one that is high at edge E3 or earlier is ignored. ``egN_valid`` is low from the third rising edge of ``clk`` after ``rst_n`` falls until a cell is sent after the reset. A packet cut by a core reset is not completed, so the MAC's egress side must share the core reset and discard a packet that it has only partly received.
 
-A cell's data leaves the slice at most five cycles after its port decided to read it, and four when no ingress write meets the read in its bank.
+A cell's data leaves the slice four cycles after its port decided to read it, or five when an ingress write to the same bank takes the cycle. A read that meets another read in its bank waits for the arbiter, which grants the engines in round-robin order.
 
 Register port
 -------------
@@ -212,7 +212,7 @@ Writes to ``CONFIG``, ``DIAG`` and ``GROUP[G]`` are the only writes that can suc
 Groups
 ------
 
-A group holds its packets as one linked list of cells, which each member port reads through its own pointer. A cell is freed once every member port has read it. ``RETAINED[G]`` counts the cells of group G that are written and not yet freed. A group is non-empty (``NON_EMPTY`` = 1) while it retains a cell, and from the cycle in which a first cell is matched to it until that cell is written, so a packet that has matched a group keeps it non-empty.
+A group holds its packets as one linked list of cells, which each member port reads through its own pointer. A cell is freed once every member port has read it. ``RETAINED[G]`` counts the cells of group G that are written and not yet freed. A group is non-empty (``NON_EMPTY`` = 1) while it retains a cell, and from the cycle in which a first cell is matched to it until that cell is counted in ``RETAINED[G]``, so a packet that has matched a group keeps it non-empty.
 
 Each group also holds one free cell as the place of its next write. The group takes it at its first enable after a core reset and keeps it through later disables, so the sum of the eight ``FREE_COUNT`` values is 2,048 less the retained cells, less one cell for each group that has been enabled since the reset.
 
@@ -236,7 +236,7 @@ Where two requests meet on one resource, the outcome is as follows.
    * - Requests
      - Outcome
    * - Ingress write and an egress read in the same bank and cycle
-     - The write goes first. The read is granted in the next cycle and its cell leaves one cycle later, within the five-cycle limit.
+     - The write goes first. The read is granted in the next cycle if no other read takes it, and its cell leaves one cycle later.
    * - A port reading a group's cell while that cell is being freed
      - Never happens. A cell is freed only after every member port's pointer has moved past it, and a pointer moves once the cell's data has left the memory.
    * - A link read of the word that the ingress writes in the same cycle
@@ -259,4 +259,4 @@ Revision B adds two changes. Everything else is as above.
 
 ECO a. When a bank's ``FREE_COUNT`` is below eight, its arbiter puts reclaim reads and free-list returns ahead of egress reads. This changes only latency, within the five-cycle limit for a read without contention.
 
-ECO b. ``CONFIG.LIMIT`` (bits 7:4) is read and written, with a reset value of 15. A packet is dropped at its first cell, and counted in ``DROP_COUNT``, when its group already retains more than ``LIMIT`` x 128 cells. With ``LIMIT`` = 0 a packet is dropped whenever its group retains any cell.
+ECO b. ``CONFIG.LIMIT`` (bits 7:4) is read and written, with a reset value of 15, so ``CONFIG`` resets to 0x000000F1. A packet is dropped at its first cell, and counted in ``DROP_COUNT``, when its group already retains more than ``LIMIT`` x 128 cells. With ``LIMIT`` = 0 a packet is dropped whenever its group retains any cell.
