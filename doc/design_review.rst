@@ -1,7 +1,7 @@
 Nampa-MRB design review
 =======================
 
-Before design work the plan was reviewed against the requirements by reviewers who had no part in it. They worked concrete cases through it and reported only faults that they could show, each with its failing case (R1 to R16). The plan was then corrected. A second review of the corrected reclaim, ingress and reset rules gave six more cases (S1 to S6), whose fixes are now in the design. The table gives each failing case, its severity, the fix or the reason for none, and the test or run that covers it. Rule numbers refer to *Nampa-MRB specification*, section Reclaim.
+Before design work the plan was reviewed against the requirements by reviewers who had no part in it. They worked concrete cases through it and reported only faults that they could show, each with its failing case (R1 to R16). The plan was then corrected. A second review of the plan gave six more cases (S1 to S6), whose fixes are now in the design. The table gives each failing case, its severity, the fix or the reason for none, and the test or run that covers it. Rule numbers refer to *Nampa-MRB specification*, section Reclaim.
 
 A row stays open until its test or run has run and passed. The bench runs are named by their arguments (``test=drain``). The protocol models run with ``make model``, and their own document gives what they cover and leave out. Layout items cite the run records in runs/ and the sign-off checks by name.
 
@@ -112,37 +112,37 @@ A row stays open until its test or run has run and passed. The bench runs are na
      - First placement record in runs/, with hold repair at the fast corner and the instance count.
      - open
    * - S1
-     - A decision read an entry whose successor fetch had not returned, freed nothing, and cleared the mark because no pointer had moved. The fetch then returned, but every member had already passed the head and no pointer would move again. The group's read cells stayed held until new traffic came, and a disabled group held them until a core reset.
+     - A one-member group was the only active one, and its port had read cells A and B. Reclaim freed A, B became the head and the fetch of its successor began. In the next cycle a decision on the group found the successor invalid, freed nothing and, since no pointer had moved, cleared the mark. When the successor became valid nothing marked the group, so B stayed held. Such leftovers accumulate until the buffer fills and the slice hangs.
      - serious
      - A successor that becomes valid sets the group's mark again, overriding a clear from a decision that read the older entry (rule 2).
      - Protocol pipeline model. ``test=drain``.
      - open
    * - S2
-     - The ingress counted a group's next cell in I2 while the group still retained its last read cell, and reclaim freed that cell before the new one was written. The head then moved onto an unwritten cell, so no fetch was issued, and the ingress write saw a group that retained a cell, so it issued none either. The successor never became valid and the group held its cells until a core reset.
+     - A group retained one cell H, already read by every member, and its next cell T was in I2. Reclaim freed H in that cycle, so the retained length stayed at one and the head moved to T, which was written only in the next cycle. Neither fetch rule applied (T was not yet written, and the group never retained nothing), so T's successor never became valid and the group's cells accumulated until the ingress stopped for every group.
      - serious
      - A fetch-pending flag per group is set when the head moves onto an unwritten cell. The ingress write that fills the cell issues the fetch and clears the flag, also when both happen in one cycle (rule 3).
      - Protocol pipeline model. ``test=drain`` and ``test=random,seed=3``.
      - open
    * - S3
-     - With head, successor and valid bit in one word of the heads memory, a returning fetch and a free needed the macro's one write port in the same cycle. A decision that had read the entry before the fetch returned also wrote back its older copy and cleared a valid successor, so no further fetch was issued and the group's cells stayed held.
+     - With head, successor and valid bit in one heads-memory word, every free needed two writes to the macro (the new head, then the fetched successor about three cycles later). Four unicast groups at one cell per cycle need one free per cycle, so two writes per cycle into one write port capped reclaim at 500 cells per 1,000 cycles. The 2,048-cell buffer hides this for about 4,000 cycles, after which the ingress falls to half rate.
      - serious
      - The heads memory holds only heads and is written once per free. Successors and valid bits are flops written by returning link reads (rule 4).
      - Protocol pipeline model. ``test=multicast,seed=2``.
      - open
    * - S4
-     - A first cell matched a group and then waited in the ingress while no free cell was ready. The group retained nothing and counted as empty, so register writes could disable it and change its bitmap, or enable another group with the same bitmap. The waiting packet then went to the wrong ports, or two groups with one bitmap fed one port.
+     - Group 5, enabled with bitmap 0x01 and empty, matched a first cell in I1, which then waited in I2 for a free cell while a slow port's group filled the buffer. Software disabled group 5 and wrote bitmap 0x02, which was accepted because the group retained nothing, and port 1's pointer was set to the tail. The waiting packet was then written to group 5 and sent by port 1 instead of port 0.
      - serious
      - A group is non-empty from the match of a first cell until that cell is counted (rule 6), so the refusal rules of *Nampa-MRB interface*, section Groups, hold.
      - ``test=exhaust``: group writes refused while a matched first cell waits for a free cell. ``test=registers``.
      - open
    * - S5
-     - The ingress wrote one half of a link word while an allocation refill or reclaim read read the same word, often its other half for a neighbouring cell. The two-port memory gives no defined data then, so the allocator could hand out a live cell again or reclaim could take a wrong successor.
+     - One link word holds the entries of cells 6 and 7. Cell 6 was a group's tail and cell 7 was on a free list. The ingress wrote entry 6 through the mask while the arbiter granted a refill that read entry 7. Such a two-port memory gives no defined read data for that case, so a wrong next pointer could reach the allocator (parity misses an even number of flipped bits), which could then hand out a live cell. Reclaim reads had the same hazard.
      - serious
      - The ingress tells the arbiter the link word it writes one cycle ahead, and the arbiter holds back a link read of that word in that cycle.
      - The link memory model's error on a read of a word written in the same cycle, active in every bench run. ``test=workload`` and ``test=backtoback``.
      - open
    * - S6
-     - The reset synchronizer's output asserted asynchronously, so the synchronous resets and clock-gate enables that it drives changed between clock edges. Some flops entered reset a cycle before others, and the path from the reset pin to every synchronous reset had no bounded delay, which the sign-off constrained check fails.
+     - The reset synchronizers asserted asynchronously, and their output reached every flop as a synchronous reset through its data input, so the assertion edge could break setup or hold anywhere. A management reset just before the edge that captured a register write could leave the request flag set while some address bits cleared, and the core side would then write a wrong register while traffic ran. RTL simulation and timing analysis both miss this.
      - serious
      - Each reset synchronizer is followed by two flops without an asynchronous reset that retime the assertion, and every synchronous reset and clock-gate enable comes from the last of them.
      - ``test=core_reset`` and ``test=mgmt_reset``. Sign-off crossings and constrained checks.
