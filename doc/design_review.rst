@@ -127,7 +127,7 @@ A row stays open until its test or run has run and passed. The bench runs are na
      - With head, successor and valid bit in one heads-memory word, every free needed two writes to the macro (the new head, then the fetched successor about three cycles later). Four unicast groups at one cell per cycle need one free per cycle, so two writes per cycle into one write port capped reclaim at 500 cells per 1,000 cycles. The 2,048-cell buffer hides this for about 4,000 cycles, after which the ingress falls to half rate.
      - serious
      - The heads memory holds only heads and is written once per free. Successors and valid bits are flops written by returning link reads (rule 4).
-     - Protocol pipeline model. ``test=multicast,seed=2``.
+     - ``test=workload``: a unicast phase of well over 4,000 cycles at one cell per cycle, measured by ``FIGURE ingress_cells_per_kcycle``.
      - open
    * - S4
      - Group 5, enabled with bitmap 0x01 and empty, matched a first cell in I1, which then waited in I2 for a free cell while a slow port's group filled the buffer. Software disabled group 5 and wrote bitmap 0x02, which was accepted because the group retained nothing, and port 1's pointer was set to the tail. The waiting packet was then written to group 5 and sent by port 1 instead of port 0.
