@@ -150,7 +150,7 @@ module mrb_regs
   end
 
   // Capture the decoded request in the core domain, so that the fields from the management domain
-  // pass through the address decoder alone.
+  // pass through the address decoder alone. The clock gate is the load enable.
   mrb_clock_gate u_capture_gate (
     .clk         (clk),
     .enable      (reset || access_capture),
@@ -171,7 +171,7 @@ module mrb_regs
       write_group <= 1'b0;
       address_error <= 1'b0;
       write_data <= '0;
-    end else if (access_capture) begin
+    end else begin
       read_misc <= !request_write && request_in_misc;
       read_group <= !request_write && request_in_group;
       read_retained <= !request_write && request_in_retained;
