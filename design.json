@@ -1,0 +1,37 @@
+{
+  "top": "mrb",
+  "files": [
+    "rtl/mrb_pkg.sv",
+    "rtl/mrb_cell_ram.sv",
+    "rtl/mrb_link_ram.sv",
+    "rtl/mrb_head_ram.sv",
+    "rtl/mrb_clock_gate.sv",
+    "rtl/mrb_sync.sv",
+    "rtl/mrb_reset_sync.sv",
+    "rtl/mrb.sv"
+  ],
+  "inc": [],
+  "clocks": [
+    {"port": "clk", "period_ns": 0.833, "target_ns": 0.833},
+    {"port": "mgmt_clk", "period_ns": 5.0, "target_ns": 5.0}
+  ],
+  "reset": {"port": "rst_n", "active": "low", "sync": false},
+  "more_resets": [
+    {"port": "mgmt_rst_n", "active": "low", "sync": false}
+  ],
+  "bench": {
+    "top": "mrb_tb",
+    "files": ["models/fakeram_256x128.sv", "models/fakeregfile_128x64.sv", "models/fakeregfile_64x64.sv", "tb/mrb_ref.sv", "tb/mrb_tb.sv"],
+    "inc": [],
+    "data": [],
+    "seconds": 40,
+    "plusargs": ["+test=workload"]
+  },
+  "spec": "doc/spec.rst",
+  "model": "tb/mrb_ref.sv",
+  "macros": ["fakeram_256x128", "fakeregfile_128x64", "fakeregfile_64x64"],
+  "platform": "asap7",
+  "flow": {"config": "flow/config.mk", "sdc": ["constraints/func.sdc"]},
+  "goal": {"figure": null, "claimed": null},
+  "lineage": {"kind": "own", "documents": ["Ultra-Low-Latency Data Link Layer TX Buffer Architecture for Wireless Communications"]}
+}

@@ -1,0 +1,49 @@
+# Nampa-MRB slice, level mrb
+include = "signoff/mrb.limits.toml"
+name = "mrb-$variant"
+design = "design.json"
+patience = 3
+
+[vars]
+variant = "reva"
+
+[files]
+synth = "build/$variant/mrb_synth.v"
+def = "build/$variant/mrb_final.def"
+gds = "build/$variant/mrb_final.gds"
+
+# modes
+[[mode]]
+name = "func"
+sdc = ["constraints/func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/shift.sdc"]
+
+# memories, with the project's own models
+[[macro]]
+name = "fakeram_256x128"
+model = ["models/fakeram_256x128.sv"]
+
+[[macro]]
+name = "fakeregfile_128x64"
+model = ["models/fakeregfile_128x64.sv"]
+
+[[macro]]
+name = "fakeregfile_64x64"
+model = ["models/fakeregfile_64x64.sv"]
+
+# scan, added by the layout flow
+[[inserted]]
+hold = { scan_en = 0, test_mode = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan chains are stitched after global placement; the RTL ties scan_out low and leaves scan_in unread"
+
+# asynchronous resets
+[[crossing]]
+scheme = "reset"
+from = ["rst_n", "mgmt_rst_n"]
+modes = ["func"]
+reason = "outside pins, asserted asynchronously and released through the reset synchronizers"
