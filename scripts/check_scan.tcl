@@ -314,7 +314,7 @@ if {$port ne "NULL" && [$port getNet] ne "NULL"} {
   set fanout_max [llength [[$port getNet] getITerms]]
 }
 judge {$enable_pins > 0 && [llength $enable_faults] == 0 && $direct == 0} scan_enable \
-  "$enable_pins scan flop enables reach scan_en through at most $depth_max repeaters, $direct without a buffer; the port drives $fanout_max pins [lrange $enable_faults 0 4]"
+  "[expr {$enable_pins - [llength $enable_faults]}] of $enable_pins scan flop enables reach scan_en through at most $depth_max repeaters, $direct without a buffer; the port drives $fanout_max pins [lrange $enable_faults 0 4]"
 
 # Check the test enables of the clock gates
 set gate_faults {}
