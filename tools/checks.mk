@@ -7,10 +7,10 @@ CHECKS_SHOW := grep -E '^(PASS|FAIL|INFO|ERROR|Error|\[ERROR|Reading|Tracing|Wro
 
 # inputs
 CHECK_SYNTH_NETLIST ?= build/synth/mrb.v
-CHECK_PLACED_DEF ?= build/pnr/3_place.def
+CHECK_PLACED_DEF ?= build/pnr/place.def
 CHECK_SCAN_DEF ?= $(CHECK_PLACED_DEF)
-CHECK_CTS_DEF ?= build/pnr/4_cts.def
-CHECK_FINAL_DEF ?= build/pnr/6_final.def
+CHECK_CTS_DEF ?= build/pnr/cts.def
+CHECK_FINAL_DEF ?= build/pnr/final.def
 CHECK_LAYOUT_DEF ?= $(if $(wildcard $(CHECK_FINAL_DEF)),$(CHECK_FINAL_DEF),$(CHECK_PLACED_DEF))
 CHECK_PORTS_DEF ?= $(if $(wildcard $(CHECK_FINAL_DEF)),$(CHECK_FINAL_DEF),$(CHECK_CTS_DEF))
 
