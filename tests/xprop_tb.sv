@@ -144,6 +144,27 @@ module xprop_tb;
     end
   endfunction
 
+  // Write the control outputs of each watched core cycle, so that runs from other start
+  // states can be compared with this one.
+  int trace = 0;
+
+  initial begin
+    string path;
+    if ($value$plusargs("trace=%s", path)) begin
+      trace = $fopen(path, "w");
+      if (trace == 0) begin
+        $fatal(1, "xprop: cannot write %s", path);
+      end
+    end
+  end
+
+  always @(negedge clk) begin
+    if (watching && trace != 0) begin
+      $fdisplay(trace, "%0t in_ready %b egN_valid %b egN_sop %b egN_eop %b reg_ack %b reg_error %b scan_out %h",
+                $time, in_ready, eg_valid, eg_sop, eg_eop, reg_ack, reg_error, scan_out);
+    end
+  end
+
   always @(negedge clk) begin
     if (watching) begin
       core_samples++;
@@ -164,8 +185,13 @@ module xprop_tb;
   end
 
   initial begin
+    // Hold the design's assertions off until the resets have reached the logic, because
+    // their disable conditions are themselves unknown in the first cycles from power-up.
+    $assertoff;
     $display("xprop: every register starts unknown; both resets low for %0d management cycles", RESET_MGMT_CYCLES);
     repeat (RESET_MGMT_CYCLES) @(posedge mgmt_clk);
+    $asserton;
+    $display("xprop: assertions on at %0t ps, with both resets still low", $time);
 
     // Release the resets on falling edges, apart from the rising edges that sample them.
     @(negedge clk);
@@ -182,6 +208,9 @@ module xprop_tb;
 
     $display("xprop: %0d core and %0d management samples, %0d with an unknown control output",
              core_samples, mgmt_samples, unknown_samples);
+    if (trace != 0) begin
+      $fclose(trace);
+    end
     if (core_samples == 0 || mgmt_samples == 0) begin
       $error("xprop: no sample was taken");
     end else if (unknown_samples > 0) begin
