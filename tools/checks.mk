@@ -68,11 +68,33 @@ check-shift: $(CHECKS_DIR)/models/cells.v
 		grep -q '^shift: PASS' $(CHECKS_DIR)/shift/sim.log && [ $$status -eq 0 ]
 
 # four-state run of the RTL from unknown: control outputs known after both resets
-check-xprop:
+# The four-state run takes an unknown clock-gate enable as an edge, which can hide a register
+# that reset never reaches. Runs from random two-state starts must therefore give the same
+# control outputs, cycle by cycle. The clock gate wrapper names the kit's cell, so the kit's
+# models come too.
+CHECKS_XPROP_SEEDS ?= 1 2 3 4
+CHECKS_XPROP_SOURCES = -nospecify $(CHECKS_DIR)/models/cells.v $(CHECKS_MODELS) $(CHECKS_RTL) tests/xprop_tb.sv --top xprop_tb
+
+check-xprop: $(CHECKS_DIR)/models/cells.v
 	@mkdir -p $(CHECKS_DIR)/xprop
-	$(CHECKS_POPPY) $(CHECKS_MODELS) $(CHECKS_RTL) tests/xprop_tb.sv --top xprop_tb > $(CHECKS_DIR)/xprop/rtl.log 2>&1; \
+	$(CHECKS_POPPY) $(CHECKS_XPROP_SOURCES) +trace=$(CHECKS_DIR)/xprop/rtl.trace > $(CHECKS_DIR)/xprop/rtl.log 2>&1; \
 		status=$$?; grep -E '^(xprop|ERROR|error|Error)' $(CHECKS_DIR)/xprop/rtl.log; \
 		grep -q '^xprop: PASS' $(CHECKS_DIR)/xprop/rtl.log && [ $$status -eq 0 ]
+	@status=0; for seed in $(CHECKS_XPROP_SEEDS); do \
+		poppy sim --threads 4 --seed $$seed --two-state=random:$$seed --two-state-module mrb $(CHECKS_XPROP_SOURCES) \
+			+trace=$(CHECKS_DIR)/xprop/random_$$seed.trace > $(CHECKS_DIR)/xprop/random_$$seed.log 2>&1 \
+			|| { echo "xprop: random start $$seed failed to run"; status=1; continue; }; \
+		if cmp -s $(CHECKS_DIR)/xprop/rtl.trace $(CHECKS_DIR)/xprop/random_$$seed.trace; then \
+			echo "xprop: random start $$seed gives the same control outputs"; \
+		else \
+			line=$$(cmp $(CHECKS_DIR)/xprop/rtl.trace $(CHECKS_DIR)/xprop/random_$$seed.trace 2>&1 | sed -n 's/.*line \([0-9]*\).*/\1/p'); \
+			echo "xprop: random start $$seed differs from the four-state run at line $$line:"; \
+			sed -n "$${line}p" $(CHECKS_DIR)/xprop/rtl.trace $(CHECKS_DIR)/xprop/random_$$seed.trace; \
+			status=1; \
+		fi; \
+	done; \
+	if [ $$status -ne 0 ]; then echo "xprop: FAIL (a control output depends on the start state)"; exit 1; fi; \
+	echo "xprop: PASS ($(words $(CHECKS_XPROP_SEEDS)) random starts agree with the four-state run)"
 
 # the same on the synthesized netlist with the kit's cell models
 check-xprop-netlist: $(CHECKS_DIR)/models/cells.v
