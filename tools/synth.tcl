@@ -61,8 +61,12 @@ read_rtl -top mrb {*}$parameters $rtl_files
 # constraints
 read_sdc -read_dir /opt/signoff $sdc_file
 
+# Count the port budgets from the registers' clock edge, as the constraints do through
+# at_mean_arrival once the tree is built. Otherwise every output loses the estimated tree depth.
+set_clock_latency 0 [all_clocks]
+
 # Keep the instantiated clock gates, also any that the logic leaves always enabled.
-set clock_gates [get_cells -hierarchical -filter "ref_name =~ ICG*" *]
+set clock_gates [get_cells -hierarchical -filter "ref_name =~ ICG*" *.u_cell]
 puts "synth: [llength $clock_gates] clock gates kept"
 if {[llength $clock_gates]} {
     set_dont_touch $clock_gates
