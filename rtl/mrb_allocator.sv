@@ -241,8 +241,8 @@ module mrb_allocator
 
     assign free_count[b] = count;
 
-    assert property (@(posedge clk) disable iff (reset) !(return_here && hold_valid == 2'b11 && !hold_pop));
-    assert property (@(posedge clk) disable iff (reset) !(refill_grant[b] && queue_count == 3'(QUEUE_DEPTH) && !dequeue));
+    assert property (@(posedge clk) disable iff (reset !== 1'b0) !(return_here && hold_valid == 2'b11 && !hold_pop));
+    assert property (@(posedge clk) disable iff (reset !== 1'b0) !(refill_grant[b] && queue_count == 3'(QUEUE_DEPTH) && !dequeue));
   end
 
   // take banks in rotation after the last one used

@@ -202,8 +202,8 @@ module mrb_bank
   end
 
   // checks
-  assert property (@(posedge clk) disable iff (reset) write_cycle == write_here);
-  assert property (@(posedge clk) disable iff (reset) !(write_cycle && egress_any));
-  assert property (@(posedge clk) disable iff (reset) !(write_cycle && push_grant));
+  assert property (@(posedge clk) disable iff (reset !== 1'b0) write_cycle == write_here);
+  assert property (@(posedge clk) disable iff (reset !== 1'b0) !(write_cycle && egress_any));
+  assert property (@(posedge clk) disable iff (reset !== 1'b0) !(write_cycle && push_grant));
 
 endmodule

@@ -516,7 +516,7 @@ module mrb_egress
   end
 
   // checks
-  assert property (@(posedge clk) disable iff (reset) !(queue_push && queue_count == 2'(QUEUE_DEPTH) && !queue_pop));
-  assert property (@(posedge clk) disable iff (reset) !(next_load && pending_valid));
+  assert property (@(posedge clk) disable iff (reset !== 1'b0) !(queue_push && queue_count == 2'(QUEUE_DEPTH) && !queue_pop));
+  assert property (@(posedge clk) disable iff (reset !== 1'b0) !(next_load && pending_valid));
 
 endmodule

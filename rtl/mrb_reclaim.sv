@@ -526,7 +526,7 @@ module mrb_reclaim
     assign response_entry[lane] = response_entry_one;
     assign response_good[lane] = !(^{response_entry[lane].next, response_entry[lane].eop, response_entry[lane].bytes, response_entry[lane].parity});
 
-    assert property (@(posedge clk) disable iff (reset) count <= ($clog2(LANE_DEPTH)+1)'(LANE_DEPTH));
+    assert property (@(posedge clk) disable iff (reset !== 1'b0) count <= ($clog2(LANE_DEPTH)+1)'(LANE_DEPTH));
   end
 
   // lane room for a decision, and ingress throttle
@@ -555,8 +555,8 @@ module mrb_reclaim
   end
 
   // checks
-  assert property (@(posedge clk) disable iff (reset) !(free && !level_one && !level_two));
-  assert property (@(posedge clk) disable iff (reset) !(read_valid && head_write && read_group == head_write_group));
-  assert property (@(posedge clk) disable iff (reset) !(head_setup_valid && write_valid && head_setup_group == write_group));
+  assert property (@(posedge clk) disable iff (reset !== 1'b0) !(free && !level_one && !level_two));
+  assert property (@(posedge clk) disable iff (reset !== 1'b0) !(read_valid && head_write && read_group == head_write_group));
+  assert property (@(posedge clk) disable iff (reset !== 1'b0) !(head_setup_valid && write_valid && head_setup_group == write_group));
 
 endmodule

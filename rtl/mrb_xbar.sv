@@ -43,7 +43,7 @@ module mrb_xbar
 
     assign port_data[e] = port_register;
 
-    assert property (@(posedge clk) disable iff (reset) $onehot0(select));
+    assert property (@(posedge clk) disable iff (reset !== 1'b0) $onehot0(select));
   end
 
 endmodule
