@@ -51,7 +51,6 @@ module mrb_egress
   // pointer array
   logic [NUM_GROUPS-1:0][POINTER_BITS-1:0] pointer;
   logic [NUM_GROUPS-1:0]                   member;
-  logic [NUM_GROUPS-1:0]                   parked;
 
   // current packet
   logic                                    packet_active;
@@ -99,13 +98,11 @@ module mrb_egress
   logic [NUM_GROUPS-1:0]                   choice_high;
   logic [NUM_GROUPS-1:0]                   choice_low;
   logic [NUM_GROUPS-1:0]                   choice;
-  logic [NUM_GROUPS-1:0]                   candidate_select;
+  logic [HEAD_ADDRESS_BITS-1:0]            candidate_index;
   logic                                    candidate_found;
   logic                                    candidate_valid;
   logic [HEAD_ADDRESS_BITS-1:0]            candidate_group;
   logic [POINTER_BITS-1:0]                 candidate_pointer;
-  logic [HEAD_ADDRESS_BITS-1:0]            candidate_group_next;
-  logic [POINTER_BITS-1:0]                 candidate_pointer_next;
   logic                                    recent_valid;
   logic [HEAD_ADDRESS_BITS-1:0]            recent_group;
   logic                                    recent_available;
@@ -187,17 +184,15 @@ module mrb_egress
 
     assign pointer[g] = row;
 
+    // Park a group whose link entry failed parity by leaving it, so that this port never reads
+    // it again and reclaim no longer waits for this port.
     always_ff @(posedge clk) begin
       if (reset) begin
         member[g] <= 1'b0;
-        parked[g] <= 1'b0;
-      end else begin
-        if (row_setup) begin
-          member[g] <= setup_member;
-        end
-        if (link_park && current_select[g]) begin
-          parked[g] <= 1'b1;
-        end
+      end else if (row_setup) begin
+        member[g] <= setup_member;
+      end else if (link_park && current_select[g]) begin
+        member[g] <= 1'b0;
       end
     end
   end
@@ -208,13 +203,14 @@ module mrb_egress
       available <= '0;
     end else begin
       for (int g = 0; g < NUM_GROUPS; g++) begin
-        available[g] <= member[g] && !parked[g] && pointer[g] != committed_tail[g];
+        available[g] <= member[g] && pointer[g] != committed_tail[g];
       end
     end
   end
 
   // Override the group whose link entry came back at the last edge, because its bit in available
-  // was computed from the old pointer or before the group was parked. Leave out the current group while its packet is in progress.
+  // was computed from the old pointer or before the group was parked. Leave out the current group
+  // while its packet is in progress.
   always_comb begin
     for (int g = 0; g < NUM_GROUPS; g++) begin
       above_current[g] = HEAD_ADDRESS_BITS'(g) > current_group;
@@ -236,24 +232,15 @@ module mrb_egress
 
   always_ff @(posedge clk) begin
     if (reset) begin
-      candidate_select <= '0;
+      candidate_index <= '0;
       candidate_found <= 1'b0;
     end else begin
-      candidate_select <= choice;
+      candidate_index <= encode(choice);
       candidate_found <= |eligible;
     end
   end
 
   // read the chosen group's pointer
-  always_comb begin
-    candidate_pointer_next = '0;
-    for (int g = 0; g < NUM_GROUPS; g++) begin
-      candidate_pointer_next = candidate_pointer_next | ({POINTER_BITS{candidate_select[g]}} & pointer[g]);
-    end
-  end
-
-  assign candidate_group_next = encode(candidate_select);
-
   always_ff @(posedge clk) begin
     if (reset) begin
       candidate_valid <= 1'b0;
@@ -261,8 +248,8 @@ module mrb_egress
       candidate_pointer <= '0;
     end else begin
       candidate_valid <= candidate_found;
-      candidate_group <= candidate_group_next;
-      candidate_pointer <= candidate_pointer_next;
+      candidate_group <= candidate_index;
+      candidate_pointer <= pointer[candidate_index];
     end
   end
 
@@ -319,7 +306,7 @@ module mrb_egress
     end else begin
       recent_valid <= link_valid;
       recent_group <= current_group;
-      recent_available <= link_good && same_available && member[current_group] && !parked[current_group];
+      recent_available <= link_good && same_available && member[current_group];
     end
   end
 
