@@ -354,7 +354,7 @@ module mrb #(
     .parity_bank        (reclaim_parity)
   );
 
-  // banks 0 to 3 on the first fetch lane, 4 to 7 on the second
+  // even banks on the first fetch lane, odd banks on the second
   for (genvar b = 0; b < NUM_BANKS; b++) begin : g_bank
     mrb_bank #(
       .BANK (b)
@@ -374,8 +374,8 @@ module mrb #(
       .refill_valid   (refill_valid[b]),
       .refill_index   (refill_index[b]),
       .refill_grant   (refill_grant[b]),
-      .fetch_valid    (fetch_valid[b / 4]),
-      .fetch_pointer  (fetch_pointer[b / 4]),
+      .fetch_valid    (fetch_valid[b % 2]),
+      .fetch_pointer  (fetch_pointer[b % 2]),
       .fetch_grant    (fetch_grant[b]),
       .push_valid     (push_valid[b]),
       .push_index     (push_index[b]),

@@ -28,7 +28,7 @@ module mrb_reclaim
   input  logic [NUM_PORTS-1:0]                         move_valid,
   input  logic [NUM_PORTS-1:0][HEAD_ADDRESS_BITS-1:0]  move_group,
 
-  // successor fetches, one lane for banks 0 to 3 and one for banks 4 to 7
+  // successor fetches, one lane for the even banks and one for the odd banks
   output logic [1:0]                                   fetch_valid,
   output logic [1:0][POINTER_BITS-1:0]                 fetch_pointer,
   input  logic [NUM_BANKS-1:0]                         fetch_grant,
@@ -50,7 +50,6 @@ module mrb_reclaim
   localparam int LANE_DEPTH = 8;
   localparam logic [3:0] LANE_OPEN_LIMIT = 4'd4;
   localparam logic [3:0] LANE_THROTTLE_LIMIT = 4'd5;
-  localparam int BANKS_PER_LANE = NUM_BANKS / LANES;
 
   typedef struct packed {
     logic [HEAD_ADDRESS_BITS-1:0] group;
@@ -118,6 +117,8 @@ module mrb_reclaim
   logic                                    decision_fetch;
   logic                                    set_waiting;
   logic                                    write_fetch;
+  logic                                    freed;
+  logic [NUM_GROUPS-1:0]                   freed_select;
 
   // heads memory
   logic                                    head_write;
@@ -169,7 +170,7 @@ module mrb_reclaim
   // pick a marked group whose successor is valid or on its way
   always_comb begin
     for (int g = 0; g < NUM_GROUPS; g++) begin
-      busy[g] = (read_valid && read_select[g]) || (gather_valid && gather_select[g]) || (decide_valid && decide_select[g]);
+      busy[g] = read_select[g] || gather_select[g] || decide_select[g];
       candidate[g] = mark[g] && (successor_valid[g] || fetch_pending[g]) && !parked[g] && !busy[g];
       above_last[g] = HEAD_ADDRESS_BITS'(g) > last_pick;
     end
@@ -183,17 +184,17 @@ module mrb_reclaim
     if (reset) begin
       read_valid <= 1'b0;
       read_select <= '0;
-      read_group <= '0;
       last_pick <= '0;
     end else begin
       read_valid <= |candidate;
       read_select <= choice;
-      if (|candidate) begin
-        read_group <= encode(choice);
-        last_pick <= encode(choice);
+      if (read_valid) begin
+        last_pick <= read_group;
       end
     end
   end
+
+  assign read_group = encode(read_select);
 
   // forward a successor that a lane writes in this cycle
   always_comb begin
@@ -358,6 +359,18 @@ module mrb_reclaim
     assign successor[g] = row;
   end
 
+  // Count a freed cell one cycle late, to keep the decision off the length adders. The group is
+  // not decided again within that cycle.
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      freed <= 1'b0;
+      freed_select <= '0;
+    end else begin
+      freed <= free;
+      freed_select <= decide_select;
+    end
+  end
+
   // retained lengths and non-empty flags
   for (genvar g = 0; g < NUM_GROUPS; g++) begin : g_length
     logic                   increment;
@@ -367,7 +380,7 @@ module mrb_reclaim
     logic [LENGTH_BITS-1:0] length;
 
     assign increment = write_select[g];
-    assign decrement = free && decide_select[g];
+    assign decrement = freed && freed_select[g];
     assign length_next = retained[g] + LENGTH_BITS'(increment) - LENGTH_BITS'(decrement);
 
     mrb_clock_gate u_length_gate (
@@ -442,13 +455,19 @@ module mrb_reclaim
     fetch_t                            decision_item;
     fetch_t                            write_item;
 
-    assign push_decision = decision_fetch && decide_successor[POINTER_BITS-1] == lane[0];
-    assign push_write = write_fetch && write_pointer[POINTER_BITS-1] == lane[0];
+    // Successive cells go to successive banks, so the lanes take turns.
+    assign push_decision = decision_fetch && decide_successor[INDEX_BITS] == lane[0];
+    assign push_write = write_fetch && write_pointer[INDEX_BITS] == lane[0];
     assign decision_item = '{group: decide_group, pointer: decide_successor};
     assign write_item = '{group: write_group, pointer: write_pointer};
     assign back_second = push_decision ? back + 1'b1 : back;
     assign lane_front[lane] = storage[front];
-    assign lane_grant[lane] = |fetch_grant[lane*BANKS_PER_LANE +: BANKS_PER_LANE];
+    always_comb begin
+      lane_grant[lane] = 1'b0;
+      for (int b = lane; b < NUM_BANKS; b = b + LANES) begin
+        lane_grant[lane] = lane_grant[lane] | fetch_grant[b];
+      end
+    end
     assign count_next = count + ($clog2(LANE_DEPTH)+1)'(push_decision) + ($clog2(LANE_DEPTH)+1)'(push_write) - ($clog2(LANE_DEPTH)+1)'(lane_grant[lane]);
 
     // entries
@@ -509,13 +528,13 @@ module mrb_reclaim
         response_entry_one <= '0;
       end else begin
         expect_one <= lane_grant[lane];
-        expect_bank <= lane_front[lane].pointer[INDEX_BITS+1:INDEX_BITS];
+        expect_bank <= lane_front[lane].pointer[POINTER_BITS-1:INDEX_BITS+1];
         expect_group <= lane_front[lane].group;
         response_one <= expect_one;
         response_group_one <= expect_group;
-        response_bank_one <= {lane[0], expect_bank};
+        response_bank_one <= {expect_bank, lane[0]};
         if (expect_one) begin
-          response_entry_one <= bank_link_entry[{lane[0], expect_bank}];
+          response_entry_one <= bank_link_entry[{expect_bank, lane[0]}];
         end
       end
     end
