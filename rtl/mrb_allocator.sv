@@ -32,6 +32,7 @@ module mrb_allocator
 );
 
   localparam int QUEUE_DEPTH = 4;
+  localparam int READY_DEPTH = 3;
 
   logic [NUM_BANKS-1:0]                  queue_ready;
   logic [NUM_BANKS-1:0][INDEX_BITS-1:0]  queue_front;
@@ -44,6 +45,12 @@ module mrb_allocator
   logic [BANK_BITS-1:0]                  last_bank;
   logic [BANK_BITS-1:0]                  choice_bank;
   logic [INDEX_BITS-1:0]                 choice_index;
+  logic [READY_DEPTH-1:0][POINTER_BITS-1:0] ready_cell;
+  logic [1:0]                            ready_count;
+  logic [1:0]                            ready_read;
+  logic [1:0]                            ready_write;
+  logic                                  taken;
+  logic [BANK_BITS-1:0]                  taken_bank;
 
   // Lowest set bit of a bank vector.
   function automatic logic [NUM_BANKS-1:0] lowest_one(logic [NUM_BANKS-1:0] vector);
@@ -235,7 +242,7 @@ module mrb_allocator
       if (reset) begin
         count <= (INDEX_BITS+1)'(CELLS_PER_BANK);
       end else begin
-        count <= count + (INDEX_BITS+1)'(return_here) - (INDEX_BITS+1)'(alloc_take && alloc_pointer[POINTER_BITS-1:INDEX_BITS] == BANK_BITS'(b));
+        count <= count + (INDEX_BITS+1)'(return_here) - (INDEX_BITS+1)'(taken && taken_bank == BANK_BITS'(b));
       end
     end
 
@@ -255,7 +262,10 @@ module mrb_allocator
   assign choice_high = lowest_one(queue_ready & above_last);
   assign choice_low = lowest_one(queue_ready);
   assign choice = (|choice_high) ? choice_high : choice_low;
-  assign load = (!alloc_valid || alloc_take) && |queue_ready;
+
+  // Move one cell per cycle from the bank queues into a short ready queue, by its registered
+  // count alone, so that a take in this cycle does not reach back into the bank queues.
+  assign load = ready_count != 2'(READY_DEPTH) && |queue_ready;
   assign take_bank = load ? choice : '0;
 
   always_comb begin
@@ -267,19 +277,64 @@ module mrb_allocator
     end
   end
 
-  // output register, holding cell 0 of bank 0 from reset
+  // ready queue, holding cell 0 of bank 0 from reset
+  for (genvar r = 0; r < READY_DEPTH; r++) begin : g_ready
+    logic                    entry_write;
+    logic                    entry_clk;
+    logic [POINTER_BITS-1:0] entry;
+
+    assign entry_write = load && ready_write == 2'(r);
+
+    mrb_clock_gate u_ready_gate (
+      .clk         (clk),
+      .enable      (reset || entry_write),
+      .test_enable (scan_en),
+      .gated_clk   (entry_clk)
+    );
+
+    always_ff @(posedge entry_clk) begin
+      if (reset) begin
+        entry <= '0;
+      end else begin
+        entry <= {choice_bank, choice_index};
+      end
+    end
+
+    assign ready_cell[r] = entry;
+  end
+
   always_ff @(posedge clk) begin
     if (reset) begin
-      alloc_valid <= 1'b1;
-      alloc_pointer <= '0;
+      ready_count <= 2'd1;
+      ready_read <= '0;
+      ready_write <= 2'd1;
       last_bank <= '0;
-    end else if (load) begin
-      alloc_valid <= 1'b1;
-      alloc_pointer <= {choice_bank, choice_index};
-      last_bank <= choice_bank;
-    end else if (alloc_take) begin
-      alloc_valid <= 1'b0;
+    end else begin
+      if (load) begin
+        ready_write <= (ready_write == 2'(READY_DEPTH - 1)) ? 2'd0 : ready_write + 2'd1;
+        last_bank <= choice_bank;
+      end
+      if (alloc_take) begin
+        ready_read <= (ready_read == 2'(READY_DEPTH - 1)) ? 2'd0 : ready_read + 2'd1;
+      end
+      ready_count <= ready_count + 2'(load) - 2'(alloc_take);
     end
   end
+
+  assign alloc_valid = ready_count != '0;
+  assign alloc_pointer = ready_cell[ready_read];
+
+  // count a taken cell one cycle late, off the take path
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      taken <= 1'b0;
+      taken_bank <= '0;
+    end else begin
+      taken <= alloc_take;
+      taken_bank <= alloc_pointer[POINTER_BITS-1:INDEX_BITS];
+    end
+  end
+
+  assert property (@(posedge clk) disable iff (reset !== 1'b0) !(alloc_take && ready_count == '0));
 
 endmodule
