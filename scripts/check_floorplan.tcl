@@ -274,7 +274,7 @@ judge {[llength $macros] > 0 && $halo_x > 0 && $halo_y > 0 && [llength $intrusio
 set soft {}
 foreach blockage [$block getBlockages] {
   if {[$blockage isSoft]} {
-    lappend soft [[$blockage getBBox] getBox]
+    lappend soft [$blockage getBBox]
   }
 }
 set reach [expr {10 * $dbu}]
