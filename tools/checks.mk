@@ -96,13 +96,20 @@ check-xprop: $(CHECKS_DIR)/models/cells.v
 	if [ $$status -ne 0 ]; then echo "xprop: FAIL (a control output depends on the start state)"; exit 1; fi; \
 	echo "xprop: PASS ($(words $(CHECKS_XPROP_SEEDS)) random starts agree with the four-state run)"
 
-# the same on the synthesized netlist with the kit's cell models
-check-xprop-netlist: $(CHECKS_DIR)/models/cells.v
+# the same on the synthesized netlist with the kit's cell models, which must also give the
+# RTL's control outputs cycle by cycle
+check-xprop-netlist: check-xprop
 	@mkdir -p $(CHECKS_DIR)/xprop
 	$(CHECKS_POPPY) -nospecify $(CHECKS_DIR)/models/cells.v $(CHECKS_MODELS) $(CHECK_SYNTH_NETLIST) tests/xprop_tb.sv \
-		--top xprop_tb > $(CHECKS_DIR)/xprop/netlist.log 2>&1; \
+		--top xprop_tb +trace=$(CHECKS_DIR)/xprop/netlist.trace > $(CHECKS_DIR)/xprop/netlist.log 2>&1; \
 		status=$$?; grep -E '^(xprop|ERROR|error|Error)' $(CHECKS_DIR)/xprop/netlist.log; \
 		grep -q '^xprop: PASS' $(CHECKS_DIR)/xprop/netlist.log && [ $$status -eq 0 ]
+	@if cmp -s $(CHECKS_DIR)/xprop/rtl.trace $(CHECKS_DIR)/xprop/netlist.trace; then \
+		echo "xprop: PASS (the netlist gives the RTL's control outputs after reset)"; \
+	else \
+		echo "xprop: FAIL (the netlist's control outputs after reset differ from the RTL's)"; \
+		cmp $(CHECKS_DIR)/xprop/rtl.trace $(CHECKS_DIR)/xprop/netlist.trace; exit 1; \
+	fi
 
 # SLVT share of cells on the final layout, or the placed one before routing
 check-slvt:
