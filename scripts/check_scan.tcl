@@ -9,10 +9,25 @@ set block [read_layout $def_file]
 set chain_count 16
 set mgmt_chain 15
 
-# Synchronizer flops go by the register names of the synchronizer wrappers; the first
-# stages are those that sample the foreign signal.
-set sync_pattern {(^|[./])(stage1|stage2|meta|synced_n)(_reg)?([[_][0-9]+[]_]?)*(_reg)?$}
-set first_stage_pattern {(^|[./])(stage1|meta)(_reg)?([[_][0-9]+[]_]?)*(_reg)?$}
+# Synchronizer flops go by the register names of the synchronizer wrappers, after the last
+# hierarchy separator and without a bit index or a suffix of synthesis; the first stages are
+# those that sample the foreign signal.
+proc sync_role {inst} {
+  set leaf [lindex [split [string map {\\ {}} [$inst getName]] "./"] end]
+  regsub {\$.*$} $leaf {} leaf
+  regsub {(\[[0-9]+\])+$} $leaf {} leaf
+  switch -- $leaf {
+    stage1 -
+    meta {
+      return first
+    }
+    stage2 -
+    synced_n {
+      return later
+    }
+  }
+  return ""
+}
 
 proc leaf_name {inst} {
   return [string map {\\ {}} [$inst getName]]
@@ -256,7 +271,7 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
 
   # Check that no synchronizer first stage feeds the chain
   foreach inst $members {
-    if {[regexp $first_stage_pattern [leaf_name $inst]]} {
+    if {[sync_role $inst] eq "first"} {
       set position [expr {$inst eq [lindex $members end] ? "ends" : "passes"}]
       lappend first_stage_faults "chain $chain $position on [leaf_name $inst]"
     }
@@ -277,7 +292,7 @@ set sync_total 0
 set sync_on_chain 0
 foreach inst $flops {
   set name [$inst getName]
-  if {[regexp $sync_pattern [leaf_name $inst]]} {
+  if {[sync_role $inst] ne ""} {
     incr sync_total
     if {[dict exists $on_chain $name]} {
       incr sync_on_chain
