@@ -139,6 +139,7 @@ module mrb #(
   logic                                         write_valid;
   logic [POINTER_BITS-1:0]                      write_pointer;
   logic [HEAD_ADDRESS_BITS-1:0]                 write_group;
+  logic [NUM_GROUPS-1:0]                        write_select;
   logic [CELL_BITS-1:0]                         write_data;
   link_entry_t                                  write_entry;
   logic [NUM_GROUPS-1:0][POINTER_BITS-1:0]      committed_tail;
@@ -286,6 +287,7 @@ module mrb #(
     .write_valid        (write_valid),
     .write_pointer      (write_pointer),
     .write_group        (write_group),
+    .write_select       (write_select),
     .write_data         (write_data),
     .write_entry        (write_entry),
     .committed_tail     (committed_tail),
@@ -331,6 +333,7 @@ module mrb #(
     .scan_en            (scan_en),
     .write_valid        (write_valid),
     .write_group        (write_group),
+    .write_select       (write_select),
     .write_pointer      (write_pointer),
     .head_setup_valid   (head_setup_valid),
     .head_setup_group   (head_setup_group),

@@ -98,8 +98,9 @@ module mrb_egress
   logic [NUM_GROUPS-1:0]                   choice_high;
   logic [NUM_GROUPS-1:0]                   choice_low;
   logic [NUM_GROUPS-1:0]                   choice;
-  logic [HEAD_ADDRESS_BITS-1:0]            candidate_index;
+  logic [NUM_GROUPS-1:0]                   candidate_select;
   logic                                    candidate_found;
+  logic [POINTER_BITS-1:0]                 candidate_pointer_next;
   logic                                    candidate_valid;
   logic [HEAD_ADDRESS_BITS-1:0]            candidate_group;
   logic [POINTER_BITS-1:0]                 candidate_pointer;
@@ -230,17 +231,25 @@ module mrb_egress
   assign choice_low = lowest_one(eligible);
   assign choice = (|choice_high) ? choice_high : choice_low;
 
+  // Register the choice one-hot, and encode it in the next stage beside the pointer read.
   always_ff @(posedge clk) begin
     if (reset) begin
-      candidate_index <= '0;
+      candidate_select <= '0;
       candidate_found <= 1'b0;
     end else begin
-      candidate_index <= encode(choice);
+      candidate_select <= choice;
       candidate_found <= |eligible;
     end
   end
 
   // read the chosen group's pointer
+  always_comb begin
+    candidate_pointer_next = '0;
+    for (int g = 0; g < NUM_GROUPS; g++) begin
+      candidate_pointer_next = candidate_pointer_next | ({POINTER_BITS{candidate_select[g]}} & pointer[g]);
+    end
+  end
+
   always_ff @(posedge clk) begin
     if (reset) begin
       candidate_valid <= 1'b0;
@@ -248,8 +257,8 @@ module mrb_egress
       candidate_pointer <= '0;
     end else begin
       candidate_valid <= candidate_found;
-      candidate_group <= candidate_index;
-      candidate_pointer <= pointer[candidate_index];
+      candidate_group <= encode(candidate_select);
+      candidate_pointer <= candidate_pointer_next;
     end
   end
 

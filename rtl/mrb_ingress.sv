@@ -42,6 +42,7 @@ module mrb_ingress
   output logic                                    write_valid,
   output logic [POINTER_BITS-1:0]                 write_pointer,
   output logic [HEAD_ADDRESS_BITS-1:0]            write_group,
+  output logic [NUM_GROUPS-1:0]                   write_select,
   output logic [CELL_BITS-1:0]                    write_data,
   output link_entry_t                             write_entry,
 
@@ -338,11 +339,16 @@ module mrb_ingress
     write_data <= stage_data;
   end
 
+  // Decode the written group here, so that reclaim's length counters take it from a register.
   always_ff @(posedge clk) begin
     if (reset) begin
       write_valid <= 1'b0;
+      write_select <= '0;
     end else begin
       write_valid <= fire;
+      for (int g = 0; g < NUM_GROUPS; g++) begin
+        write_select[g] <= fire && stage_group == HEAD_ADDRESS_BITS'(g);
+      end
     end
   end
 

@@ -11,6 +11,7 @@ module mrb_reclaim
   // ingress write of this cycle
   input  logic                                         write_valid,
   input  logic [HEAD_ADDRESS_BITS-1:0]                 write_group,
+  input  logic [NUM_GROUPS-1:0]                        write_select,
   input  logic [POINTER_BITS-1:0]                      write_pointer,
 
   // first enable of a group, with its next cell
@@ -64,7 +65,6 @@ module mrb_reclaim
   logic [NUM_GROUPS-1:0]                   mark;
   logic [NUM_GROUPS-1:0]                   parked;
   logic [NUM_GROUPS-1:0]                   move_set;
-  logic [NUM_GROUPS-1:0]                   write_select;
   logic [NUM_GROUPS-1:0]                   setup_select;
   logic [NUM_GROUPS-1:0]                   retained_one;
   logic [NUM_GROUPS-1:0]                   retained_two;
@@ -110,6 +110,7 @@ module mrb_reclaim
   logic                                    write_same;
   logic                                    return_open;
   logic                                    fetch_open;
+  logic [LANES-1:0][$clog2(LANE_DEPTH):0]  lane_count;
   logic                                    decide;
   logic                                    free;
   logic                                    hold;
@@ -127,7 +128,6 @@ module mrb_reclaim
 
   // fetch lanes
   logic [LANES-1:0]                        lane_grant;
-  logic [LANES-1:0][$clog2(LANE_DEPTH):0]  lane_count_next;
   logic [LANES-1:0]                        response_valid;
   logic [LANES-1:0][HEAD_ADDRESS_BITS-1:0] response_group;
   link_entry_t [LANES-1:0]                 response_entry;
@@ -160,7 +160,6 @@ module mrb_reclaim
       for (int e = 0; e < NUM_PORTS; e++) begin
         move_set[g] = move_set[g] | (move_valid[e] && move_group[e] == HEAD_ADDRESS_BITS'(g));
       end
-      write_select[g] = write_valid && write_group == HEAD_ADDRESS_BITS'(g);
       setup_select[g] = head_setup_valid && head_setup_group == HEAD_ADDRESS_BITS'(g);
       retained_one[g] = retained[g] == LENGTH_BITS'(1);
       retained_two[g] = |retained[g][LENGTH_BITS-1:1];
@@ -512,7 +511,7 @@ module mrb_reclaim
       end
     end
 
-    assign lane_count_next[lane] = count_next;
+    assign lane_count[lane] = count;
     assign fetch_valid[lane] = count != '0;
     assign fetch_pointer[lane] = lane_front[lane].pointer;
 
@@ -548,16 +547,9 @@ module mrb_reclaim
     assert property (@(posedge clk) disable iff (reset !== 1'b0) count <= ($clog2(LANE_DEPTH)+1)'(LANE_DEPTH));
   end
 
-  // lane room for a decision, and ingress throttle
-  always_ff @(posedge clk) begin
-    if (reset) begin
-      fetch_open <= 1'b1;
-      fetch_throttle <= 1'b0;
-    end else begin
-      fetch_open <= lane_count_next[0] <= LANE_OPEN_LIMIT && lane_count_next[1] <= LANE_OPEN_LIMIT;
-      fetch_throttle <= lane_count_next[0] >= LANE_THROTTLE_LIMIT || lane_count_next[1] >= LANE_THROTTLE_LIMIT;
-    end
-  end
+  // lane room for a decision, and ingress throttle, from the registered lane counts
+  assign fetch_open = lane_count[0] <= LANE_OPEN_LIMIT && lane_count[1] <= LANE_OPEN_LIMIT;
+  assign fetch_throttle = lane_count[0] >= LANE_THROTTLE_LIMIT || lane_count[1] >= LANE_THROTTLE_LIMIT;
 
   // parity failures of successor fetches
   always_ff @(posedge clk) begin
