@@ -60,7 +60,7 @@ Ingress cell bus
 
 A cell moves at a rising edge of ``clk`` at which ``in_valid`` and ``in_ready`` are both high. The sender may raise ``in_valid`` whatever ``in_ready`` is, and must hold the cell and its fields until it moves. The slice can take one cell in every cycle.
 
-The sender must keep the packet framing: a packet starts with ``in_sop`` and ends with ``in_eop``, and no packet is longer than 1,024 cells. A cell that breaks the framing gives an undefined result for its packet and its group, but never for other groups.
+The sender must keep the packet framing: a packet starts with ``in_sop`` and ends with ``in_eop``, and no packet is longer than 1,024 cells. A cell without ``in_sop`` outside a packet is discarded and not counted, and a cell with ``in_sop`` inside a packet starts a new packet, which leaves the old one without its end. Other groups are never affected.
 
 A packet is matched on its first cell. Its bitmap is compared with the bitmaps of the enabled groups, and the packet joins the lowest-numbered enabled group whose bitmap equals ``in_bitmap``. Every later cell of the packet goes to the same group, even if the group is disabled meanwhile. A packet that matches no enabled group, and every packet whose bitmap is zero, is taken whole and discarded, and ``DROP_COUNT`` counts it once.
 
@@ -104,7 +104,7 @@ A port sends each packet of each group whose bitmap has bit N, whole and in the 
 
 After a core reset, a credit that is high at edge E4 or later is counted, and one that is high at edge E3 or earlier is ignored. ``egN_valid`` is low from the third rising edge of ``clk`` after ``rst_n`` falls until a cell is sent after the reset. A packet cut by a core reset is not completed, so the MAC's egress side must share the core reset and discard a packet that it has only partly received.
 
-A cell's data leaves the slice four cycles after its port decided to read it, or five when an ingress write to the same bank takes the cycle. A read that meets another read in its bank waits for the arbiter, which grants the engines in round-robin order.
+A read takes four cycles from the engine's request register to the port's output register, or five when an ingress write to the same bank takes the cycle. A read that meets another read in its bank waits for the arbiter, which grants the engines in round-robin order. Each port reads up to three cells ahead, and a cell read ahead waits in the port's queue for its four-cycle slot.
 
 Register port
 -------------
@@ -248,7 +248,7 @@ Where two requests meet on one resource, the outcome is as follows.
    * - Two groups enabled with one bitmap
      - Never happens. The second enable is refused.
    * - A core reset alone, during traffic
-     - The buffer is emptied, every group is disabled and forgets its next cell, and every counter and status bit clears. ``in_ready`` and every ``egN_valid`` fall within three cycles, credits are ignored until edge E4, and a register request waits without acknowledge until the core is out of reset, then is performed. A request that meets a core reset may be performed both before and after it.
+     - The buffer is emptied, every group is disabled and forgets its next cell, and every counter and status bit clears. ``in_ready`` and every ``egN_valid`` fall within three cycles, credits are ignored until edge E4, and a register request waits without acknowledge until the core is out of reset, then is performed. A request that meets a core reset may be performed both before and after it, and a read acknowledged across the reset may return the value from before it.
    * - A management reset alone, during a request
      - Traffic goes on. The request ends without ``reg_ack``. A write in it is either performed whole or not at all; which is free. ``reg_req`` is first sampled again at edge M4, and a request then waits until the core has finished the old one.
 
