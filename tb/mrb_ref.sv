@@ -1,0 +1,571 @@
+// Nampa-MRB reference model
+package mrb_ref;
+
+  // slice geometry
+  localparam int PORTS = 8;
+  localparam int BANKS = 8;
+  localparam int CELLS_PER_BANK = 256;
+  localparam int TOTAL_CELLS = 2048;
+  localparam int MAX_GROUPS = 64;
+  localparam int MIN_GROUPS = 16;
+  localparam int MAX_CREDITS = 31;
+  localparam int MAX_PACKET_CELLS = 1024;
+
+  // register map
+  localparam logic [11:0] ADDR_CONFIG = 12'h000;
+  localparam logic [11:0] ADDR_STATUS = 12'h001;
+  localparam logic [11:0] ADDR_DIAG = 12'h002;
+  localparam logic [11:0] ADDR_DROP_COUNT = 12'h004;
+  localparam logic [11:0] ADDR_PARITY_COUNT = 12'h005;
+  localparam logic [11:0] ADDR_FREE_COUNT = 12'h008;
+  localparam logic [11:0] ADDR_CELLS_SENT = 12'h010;
+  localparam logic [11:0] ADDR_PACKETS_SENT = 12'h011;
+  localparam logic [11:0] ADDR_GROUP = 12'h100;
+  localparam logic [11:0] ADDR_RETAINED = 12'h200;
+
+  // Mismatches end the run after a few, so a broken design fails fast.
+  class bench_log;
+    static int errors = 0;
+    static int limit = 5;
+
+    static function void fail(longint unsigned cycle, string text);
+      errors++;
+      $display("cycle %0d: MISMATCH: %s", cycle, text);
+      $display("BENCH FAIL");
+      $error("%s", text);
+      if (errors >= limit) begin
+        $finish;
+      end
+    endfunction
+  endclass
+
+  // one cell as it crosses a port
+  typedef struct packed {
+    logic [127:0] data;
+    logic [3:0]   bytes;
+    logic         sop;
+    logic         eop;
+  } cell_t;
+
+  function automatic string cell_text(cell_t item);
+    return $sformatf("data %032h bytes %0d sop %0b eop %0b", item.data, item.bytes, item.sop, item.eop);
+  endfunction
+
+  function automatic string complete_text(bit complete);
+    if (complete) begin
+      return "complete";
+    end
+    return "not complete";
+  endfunction
+
+  // The same sequence in every simulator, whatever seeds $urandom.
+  class random_source;
+    longint unsigned state;
+
+    function new(longint unsigned seed);
+      state = seed * 64'h9E37_79B9_7F4A_7C15 + 64'h2545_F491_4F6C_DD1D;
+      if (state == 0) begin
+        state = 1;
+      end
+    endfunction
+
+    function int unsigned next();
+      longint unsigned product;
+      state = state ^ (state >> 12);
+      state = state ^ (state << 25);
+      state = state ^ (state >> 27);
+      product = state * 64'h2545_F491_4F6C_DD1D;
+      return int'(product >> 32);
+    endfunction
+
+    function int range(int low, int high);
+      int unsigned span;
+      span = int'(high - low + 1);
+      return low + int'(next() % span);
+    endfunction
+
+    function bit chance(int percent);
+      return (next() % 100) < percent;
+    endfunction
+  endclass
+
+  // one packet, from its first accepted cell on
+  class packet_c;
+    int unsigned id;
+    logic [7:0] bitmap;
+    int group;
+    cell_t cells[$];
+    bit complete;
+    longint unsigned complete_cycle;
+    bit parity_cell;
+    bit beyond_parity;
+  endclass
+
+  class mrb_model;
+    int num_groups = MAX_GROUPS;
+    longint unsigned cycle;
+    string message;
+
+    // registers
+    bit ingress_enable;
+    bit inject_parity;
+    bit parity_seen;
+    logic [7:0] bitmap[MAX_GROUPS];
+    bit enabled[MAX_GROUPS];
+    bit holds_cell[MAX_GROUPS];
+    int unsigned drop_count;
+    int unsigned cells_sent[PORTS];
+    int unsigned packets_sent[PORTS];
+
+    // group lists, read by each member port through its own place
+    packet_c list[MAX_GROUPS][$];
+    int unsigned list_base[MAX_GROUPS];
+    int unsigned stored[MAX_GROUPS];
+    int unsigned read_cells[MAX_GROUPS][PORTS];
+    int unsigned next_packet[MAX_GROUPS][PORTS];
+    bit parked[MAX_GROUPS];
+    int unsigned parked_before[MAX_GROUPS];
+
+    // packet in progress on each port
+    bit in_packet[PORTS];
+    int current_group[PORTS];
+    packet_c current[PORTS];
+    int current_cell[PORTS];
+    int unsigned passed_over[PORTS][MAX_GROUPS];
+
+    // packet in progress at the ingress
+    packet_c open_packet;
+    int open_group;
+    bit open_active;
+
+    function new();
+      reset();
+    endfunction
+
+    // Clear what a core reset clears.
+    function void reset();
+      ingress_enable = 1'b1;
+      inject_parity = 1'b0;
+      parity_seen = 1'b0;
+      drop_count = 0;
+      open_active = 1'b0;
+      open_packet = null;
+      open_group = -1;
+      for (int g = 0; g < MAX_GROUPS; g++) begin
+        bitmap[g] = 8'h00;
+        enabled[g] = 1'b0;
+        holds_cell[g] = 1'b0;
+        list[g].delete();
+        list_base[g] = 0;
+        stored[g] = 0;
+        parked[g] = 1'b0;
+        parked_before[g] = 0;
+        for (int p = 0; p < PORTS; p++) begin
+          read_cells[g][p] = 0;
+          next_packet[g][p] = 0;
+          passed_over[p][g] = 0;
+        end
+      end
+      for (int p = 0; p < PORTS; p++) begin
+        cells_sent[p] = 0;
+        packets_sent[p] = 0;
+        in_packet[p] = 1'b0;
+        current_group[p] = -1;
+        current[p] = null;
+        current_cell[p] = 0;
+      end
+    endfunction
+
+    // group state
+
+    function int unsigned fully_read(int g);
+      int unsigned lowest;
+      lowest = stored[g];
+      for (int p = 0; p < PORTS; p++) begin
+        if (bitmap[g][p] && read_cells[g][p] < lowest) begin
+          lowest = read_cells[g][p];
+        end
+      end
+      return lowest;
+    endfunction
+
+    // Retained cells once reclaim has caught up with the ports.
+    function int unsigned retained(int g);
+      if (parked[g]) begin
+        return stored[g] - parked_before[g];
+      end
+      return stored[g] - fully_read(g);
+    endfunction
+
+    // A parked group may or may not have freed the cell with the bad entry.
+    function int unsigned retained_low(int g);
+      if (parked[g] && retained(g) > 0) begin
+        return retained(g) - 1;
+      end
+      return retained(g);
+    endfunction
+
+    function bit non_empty(int g);
+      return retained(g) != 0 || (open_active && open_group == g);
+    endfunction
+
+    function int free_total();
+      int total;
+      total = TOTAL_CELLS;
+      for (int g = 0; g < MAX_GROUPS; g++) begin
+        total -= int'(retained(g));
+        total -= int'(holds_cell[g]);
+      end
+      return total;
+    endfunction
+
+    // Free cells before any reclaim: an upper bound on what the slice can hold.
+    function int free_without_reclaim();
+      int total;
+      total = TOTAL_CELLS;
+      for (int g = 0; g < MAX_GROUPS; g++) begin
+        total -= int'(stored[g] - fully_read(g));
+        total -= int'(holds_cell[g]);
+      end
+      return total;
+    endfunction
+
+    function int match(logic [7:0] packet_bitmap);
+      if (packet_bitmap == 8'h00) begin
+        return -1;
+      end
+      for (int g = 0; g < num_groups; g++) begin
+        if (enabled[g] && bitmap[g] == packet_bitmap) begin
+          return g;
+        end
+      end
+      return -1;
+    endfunction
+
+    // ingress
+
+    // Take one accepted cell; forced_group -2 lets the configuration decide.
+    function bit accept(cell_t item, logic [7:0] packet_bitmap, int unsigned id, int forced_group);
+      message = "";
+      if (item.sop) begin
+        if (open_active) begin
+          message = $sformatf("ingress: first cell of packet %0d while packet %0d is open", id, open_packet.id);
+          return 1'b0;
+        end
+        open_group = (forced_group == -2) ? match(packet_bitmap) : forced_group;
+        open_packet = new();
+        open_packet.id = id;
+        open_packet.bitmap = packet_bitmap;
+        open_packet.group = open_group;
+        open_active = 1'b1;
+        if (open_group < 0) begin
+          drop_count++;
+        end else begin
+          open_packet.beyond_parity = parked[open_group];
+          list[open_group].push_back(open_packet);
+        end
+      end else if (!open_active) begin
+        message = $sformatf("ingress: cell of packet %0d without a first cell", id);
+        return 1'b0;
+      end
+      open_packet.cells.push_back(item);
+      if (open_group >= 0) begin
+        if (inject_parity) begin
+          inject_parity = 1'b0;
+          parity_seen = 1'b1;
+          parked[open_group] = 1'b1;
+          parked_before[open_group] = stored[open_group];
+          open_packet.parity_cell = 1'b1;
+        end
+        stored[open_group]++;
+      end
+      if (item.eop) begin
+        open_packet.complete = 1'b1;
+        open_packet.complete_cycle = cycle;
+        open_active = 1'b0;
+      end
+      return 1'b1;
+    endfunction
+
+    // egress
+
+    function int count_port_groups(int port);
+      int count;
+      count = 0;
+      for (int g = 0; g < num_groups; g++) begin
+        if (bitmap[g][port] && (enabled[g] || next_packet[g][port] < list_base[g] + list[g].size())) begin
+          count++;
+        end
+      end
+      return count;
+    endfunction
+
+    function packet_c next_for_port(int g, int port);
+      int unsigned position;
+      position = next_packet[g][port] - list_base[g];
+      if (!bitmap[g][port] || position >= list[g].size()) begin
+        return null;
+      end
+      return list[g][position];
+    endfunction
+
+    // Drop packets that every member port has read.
+    function void retire(int g);
+      bit done;
+      while (list[g].size() > 0) begin
+        done = 1'b1;
+        for (int p = 0; p < PORTS; p++) begin
+          if (bitmap[g][p] && next_packet[g][p] <= list_base[g]) begin
+            done = 1'b0;
+          end
+        end
+        if (!done || !list[g][0].complete) begin
+          break;
+        end
+        void'(list[g].pop_front());
+        list_base[g]++;
+      end
+    endfunction
+
+    // Check one cell sent on a port; returns 0 with a message on a mismatch.
+    function bit egress_cell(int port, cell_t item);
+      packet_c candidate;
+      packet_c expected_packet;
+      cell_t expected;
+      int found;
+      int bound;
+      message = "";
+      if (!in_packet[port]) begin
+        if (!item.sop) begin
+          message = $sformatf("port %0d: cell outside a packet (%s)", port, cell_text(item));
+          return 1'b0;
+        end
+        found = -1;
+        for (int g = 0; g < num_groups; g++) begin
+          candidate = next_for_port(g, port);
+          if (candidate != null && candidate.cells.size() > 0 && candidate.cells[0] === item) begin
+            found = g;
+            expected_packet = candidate;
+          end
+        end
+        if (found < 0) begin
+          message = $sformatf("port %0d: first cell matches no group's next packet (%s); %s", port, cell_text(item), port_expectation(port));
+          return 1'b0;
+        end
+        if (expected_packet.beyond_parity) begin
+          message = $sformatf("port %0d: packet %0d of group %0d sent after a link entry that failed parity", port, expected_packet.id, found);
+          return 1'b0;
+        end
+        if (!expected_packet.complete || expected_packet.complete_cycle >= cycle) begin
+          message = $sformatf("port %0d: packet %0d of group %0d started before its last cell entered the slice", port, expected_packet.id, found);
+          return 1'b0;
+        end
+
+        // round robin by whole packets, with room for the reads already queued
+        bound = count_port_groups(port) + 6;
+        for (int g = 0; g < num_groups; g++) begin
+          candidate = next_for_port(g, port);
+          if (g != found && candidate != null && candidate.complete && !candidate.beyond_parity && !parked[g]) begin
+            passed_over[port][g]++;
+            if (passed_over[port][g] > bound) begin
+              message = $sformatf("port %0d: group %0d passed over %0d times while its packet %0d waited", port, g, passed_over[port][g], candidate.id);
+              return 1'b0;
+            end
+          end
+        end
+        passed_over[port][found] = 0;
+        in_packet[port] = 1'b1;
+        current_group[port] = found;
+        current[port] = expected_packet;
+        current_cell[port] = 0;
+      end else begin
+        expected = current[port].cells[current_cell[port]];
+        if (item !== expected) begin
+          message = $sformatf("port %0d: cell %0d of packet %0d of group %0d: got %s, expected %s", port, current_cell[port], current[port].id, current_group[port], cell_text(item), cell_text(expected));
+          return 1'b0;
+        end
+      end
+
+      // advance the port
+      read_cells[current_group[port]][port]++;
+      cells_sent[port]++;
+      current_cell[port]++;
+      if (item.eop) begin
+        packets_sent[port]++;
+        in_packet[port] = 1'b0;
+        next_packet[current_group[port]][port]++;
+        retire(current_group[port]);
+        current[port] = null;
+        current_group[port] = -1;
+      end
+      return 1'b1;
+    endfunction
+
+    // A core reset cuts the packet that a port is sending, and its MAC drops it.
+    function void cut_port(int port);
+      in_packet[port] = 1'b0;
+      current[port] = null;
+      current_group[port] = -1;
+    endfunction
+
+    function string port_expectation(int port);
+      string text;
+      packet_c candidate;
+      text = "";
+      for (int g = 0; g < num_groups; g++) begin
+        candidate = next_for_port(g, port);
+        if (candidate != null) begin
+          text = {text, $sformatf("group %0d next packet %0d (%0d cells, %s) first %s; ", g, candidate.id, candidate.cells.size(), complete_text(candidate.complete), cell_text(candidate.cells[0]))};
+        end
+      end
+      if (text == "") begin
+        text = "no packet expected";
+      end
+      return text;
+    endfunction
+
+    // Every packet sent that must be sent; a parked group's rest is never sent.
+    function bit port_drained(int port);
+      packet_c candidate;
+      if (in_packet[port]) begin
+        return 1'b0;
+      end
+      for (int g = 0; g < num_groups; g++) begin
+        candidate = next_for_port(g, port);
+        if (candidate != null && !candidate.parity_cell && !candidate.beyond_parity) begin
+          return 1'b0;
+        end
+      end
+      return 1'b1;
+    endfunction
+
+    function int cells_waiting(int port);
+      int count;
+      packet_c candidate;
+      count = 0;
+      for (int g = 0; g < num_groups; g++) begin
+        for (int unsigned position = 0; position < list[g].size(); position++) begin
+          candidate = list[g][position];
+          if (bitmap[g][port] && list_base[g] + position >= next_packet[g][port] && !candidate.parity_cell && !candidate.beyond_parity) begin
+            count += candidate.cells.size();
+          end
+        end
+      end
+      return count;
+    endfunction
+
+    // registers
+
+    function bit mapped(logic [11:0] address);
+      if (address == ADDR_CONFIG || address == ADDR_STATUS || address == ADDR_DIAG) return 1'b1;
+      if (address == ADDR_DROP_COUNT || address == ADDR_PARITY_COUNT) return 1'b1;
+      if (address >= ADDR_FREE_COUNT && address < ADDR_FREE_COUNT + BANKS) return 1'b1;
+      if (address >= ADDR_CELLS_SENT && address < ADDR_CELLS_SENT + 2 * PORTS) return 1'b1;
+      if (address >= ADDR_GROUP && address < ADDR_GROUP + num_groups) return 1'b1;
+      if (address >= ADDR_RETAINED && address < ADDR_RETAINED + num_groups) return 1'b1;
+      return 1'b0;
+    endfunction
+
+    function logic [31:0] group_value(int g);
+      return {22'd0, non_empty(g), enabled[g], bitmap[g]};
+    endfunction
+
+    // Value of a register once traffic has settled; mask gives the bits that the model knows.
+    function void read(logic [11:0] address, output logic [31:0] value, output logic [31:0] mask, output bit error);
+      value = 32'd0;
+      mask = 32'hFFFF_FFFF;
+      error = 1'b0;
+      if (!mapped(address)) begin
+        error = 1'b1;
+      end else if (address == ADDR_CONFIG) begin
+        value = {31'd0, ingress_enable};
+      end else if (address == ADDR_STATUS) begin
+        value = {30'd0, parity_seen, free_total() > 0};
+        mask = 32'hFFFF_00FF;
+      end else if (address == ADDR_DIAG) begin
+        value = {31'd0, inject_parity};
+      end else if (address == ADDR_DROP_COUNT) begin
+        value = drop_count;
+      end else if (address == ADDR_PARITY_COUNT) begin
+        value = 32'd0;
+        mask = parity_seen ? 32'd0 : 32'hFFFF_FFFF;
+      end else if (address >= ADDR_FREE_COUNT && address < ADDR_FREE_COUNT + BANKS) begin
+        value = 32'd0;
+        mask = 32'hFFFF_FE00;
+      end else if (address >= ADDR_CELLS_SENT && address < ADDR_CELLS_SENT + 2 * PORTS) begin
+        value = address[0] ? packets_sent[(address - ADDR_CELLS_SENT) / 2] : cells_sent[(address - ADDR_CELLS_SENT) / 2];
+      end else if (address >= ADDR_GROUP && address < ADDR_GROUP + num_groups) begin
+        value = group_value(int'(address - ADDR_GROUP));
+      end else begin
+        value = retained(int'(address - ADDR_RETAINED));
+        if (parked[int'(address - ADDR_RETAINED)]) begin
+          mask = 32'hFFFF_F000;
+        end
+      end
+    endfunction
+
+    // Whether a group write is refused, and why, against the settled state.
+    function bit group_refused(int g, logic [31:0] data, output string reason);
+      logic [7:0] new_bitmap;
+      bit new_enable;
+      new_bitmap = data[7:0];
+      new_enable = data[8];
+      reason = "";
+      if (new_enable && new_bitmap == 8'h00) begin
+        reason = "enable with a zero bitmap";
+      end
+      for (int h = 0; h < num_groups; h++) begin
+        if (new_enable && h != g && bitmap[h] == new_bitmap && (enabled[h] || non_empty(h))) begin
+          reason = $sformatf("enable with the bitmap of group %0d", h);
+        end
+      end
+      if (new_enable && !holds_cell[g] && free_total() <= 0) begin
+        reason = "first enable while no free cell is ready";
+      end
+      if (new_bitmap != bitmap[g] && (enabled[g] || non_empty(g))) begin
+        reason = "bitmap change of an enabled or non-empty group";
+      end
+      return reason != "";
+    endfunction
+
+    // Apply an acknowledged write; returns the expected reg_error.
+    function bit write(logic [11:0] address, logic [31:0] data, output string reason);
+      int g;
+      reason = "";
+      if (!mapped(address)) begin
+        reason = "unmapped address";
+        return 1'b1;
+      end
+      if (address == ADDR_CONFIG) begin
+        ingress_enable = data[0];
+        return 1'b0;
+      end
+      if (address == ADDR_DIAG) begin
+        inject_parity = data[0];
+        return 1'b0;
+      end
+      if (address >= ADDR_GROUP && address < ADDR_GROUP + num_groups) begin
+        g = int'(address - ADDR_GROUP);
+        if (group_refused(g, data, reason)) begin
+          return 1'b1;
+        end
+        if (!non_empty(g)) begin
+          for (int p = 0; p < PORTS; p++) begin
+            next_packet[g][p] = list_base[g] + list[g].size();
+            read_cells[g][p] = stored[g];
+          end
+        end
+        bitmap[g] = data[7:0];
+        enabled[g] = data[8];
+        if (data[8]) begin
+          holds_cell[g] = 1'b1;
+        end
+        return 1'b0;
+      end
+      reason = "read-only register";
+      return 1'b1;
+    endfunction
+
+  endclass
+
+endpackage

@@ -1,0 +1,2230 @@
+// Nampa-MRB slice testbench
+module mrb_tb;
+
+  import mrb_ref::*;
+
+  timeunit 1ns;
+  timeprecision 1ps;
+
+  localparam real MGMT_PERIOD_NS = 5.0;
+
+  // one cell queued for the ingress bus
+  typedef struct packed {
+    cell_t       item;
+    logic [7:0]  bitmap;
+    int unsigned id;
+    bit          deferred;
+  } entry_t;
+
+  // clocks and resets
+  logic clk = 1'b0;
+  logic mgmt_clk = 1'b0;
+  logic rst_n = 1'b0;
+  logic mgmt_rst_n = 1'b0;
+  real clk_period_ns = 0.833;
+
+  // ingress bus
+  logic         in_valid = 1'b0;
+  wire          in_ready;
+  logic         in_sop = 1'b0;
+  logic         in_eop = 1'b0;
+  logic [3:0]   in_bytes = 4'd0;
+  logic [7:0]   in_bitmap = 8'd0;
+  logic [127:0] in_data = 128'd0;
+
+  // egress ports
+  wire  [PORTS-1:0] eg_valid;
+  wire  [PORTS-1:0] eg_sop;
+  wire  [PORTS-1:0] eg_eop;
+  wire  [3:0]       eg_bytes [PORTS];
+  wire  [127:0]     eg_data [PORTS];
+  logic [PORTS-1:0] eg_credit = '0;
+
+  // register port
+  logic        reg_req = 1'b0;
+  logic        reg_write = 1'b0;
+  logic [11:0] reg_addr = 12'd0;
+  logic [31:0] reg_wdata = 32'd0;
+  wire         reg_ack;
+  wire  [31:0] reg_rdata;
+  wire         reg_error;
+
+  // scan, held off in the functional mode
+  logic        scan_en = 1'b0;
+  logic        test_mode = 1'b0;
+  logic [15:0] scan_in = 16'd0;
+  wire  [15:0] scan_out;
+
+  mrb dut (
+    .clk        (clk),
+    .rst_n      (rst_n),
+    .mgmt_clk   (mgmt_clk),
+    .mgmt_rst_n (mgmt_rst_n),
+    .in_valid   (in_valid),
+    .in_ready   (in_ready),
+    .in_sop     (in_sop),
+    .in_eop     (in_eop),
+    .in_bytes   (in_bytes),
+    .in_bitmap  (in_bitmap),
+    .in_data    (in_data),
+    .eg0_valid  (eg_valid[0]),
+    .eg0_sop    (eg_sop[0]),
+    .eg0_eop    (eg_eop[0]),
+    .eg0_bytes  (eg_bytes[0]),
+    .eg0_data   (eg_data[0]),
+    .eg0_credit (eg_credit[0]),
+    .eg1_valid  (eg_valid[1]),
+    .eg1_sop    (eg_sop[1]),
+    .eg1_eop    (eg_eop[1]),
+    .eg1_bytes  (eg_bytes[1]),
+    .eg1_data   (eg_data[1]),
+    .eg1_credit (eg_credit[1]),
+    .eg2_valid  (eg_valid[2]),
+    .eg2_sop    (eg_sop[2]),
+    .eg2_eop    (eg_eop[2]),
+    .eg2_bytes  (eg_bytes[2]),
+    .eg2_data   (eg_data[2]),
+    .eg2_credit (eg_credit[2]),
+    .eg3_valid  (eg_valid[3]),
+    .eg3_sop    (eg_sop[3]),
+    .eg3_eop    (eg_eop[3]),
+    .eg3_bytes  (eg_bytes[3]),
+    .eg3_data   (eg_data[3]),
+    .eg3_credit (eg_credit[3]),
+    .eg4_valid  (eg_valid[4]),
+    .eg4_sop    (eg_sop[4]),
+    .eg4_eop    (eg_eop[4]),
+    .eg4_bytes  (eg_bytes[4]),
+    .eg4_data   (eg_data[4]),
+    .eg4_credit (eg_credit[4]),
+    .eg5_valid  (eg_valid[5]),
+    .eg5_sop    (eg_sop[5]),
+    .eg5_eop    (eg_eop[5]),
+    .eg5_bytes  (eg_bytes[5]),
+    .eg5_data   (eg_data[5]),
+    .eg5_credit (eg_credit[5]),
+    .eg6_valid  (eg_valid[6]),
+    .eg6_sop    (eg_sop[6]),
+    .eg6_eop    (eg_eop[6]),
+    .eg6_bytes  (eg_bytes[6]),
+    .eg6_data   (eg_data[6]),
+    .eg6_credit (eg_credit[6]),
+    .eg7_valid  (eg_valid[7]),
+    .eg7_sop    (eg_sop[7]),
+    .eg7_eop    (eg_eop[7]),
+    .eg7_bytes  (eg_bytes[7]),
+    .eg7_data   (eg_data[7]),
+    .eg7_credit (eg_credit[7]),
+    .reg_req    (reg_req),
+    .reg_write  (reg_write),
+    .reg_addr   (reg_addr),
+    .reg_wdata  (reg_wdata),
+    .reg_ack    (reg_ack),
+    .reg_rdata  (reg_rdata),
+    .reg_error  (reg_error),
+    .scan_en    (scan_en),
+    .test_mode  (test_mode),
+    .scan_in    (scan_in),
+    .scan_out   (scan_out)
+  );
+
+  // run state
+  mrb_model model;
+  random_source rng;
+  string test_name;
+  int seed;
+  int num_groups;
+  int group_order[$];
+  longint unsigned cycle;
+  longint unsigned mgmt_cycle;
+  longint unsigned max_cycles = 400000;
+
+  // core reset tracking: edges since rst_n fell, and the E index after release
+  int core_fall_edges;
+  int release_edges = -1;
+  bit core_active;
+  bit reset_acted;
+  bit core_outputs_checked;
+  int first_accept_edge = -1;
+
+  // ingress driver
+  entry_t ingress_queue[$];
+  entry_t deferred[$];
+  entry_t offered;
+  bit offering;
+  bit ingress_allowed = 1'b1;
+  int ingress_idle_percent;
+  int unsigned packet_id;
+  longint unsigned accepted_cells;
+  longint unsigned last_progress_cycle;
+  int ready_low_run;
+  bit expect_ready_low;
+  bit traffic_stop;
+  bit pending_transfer;
+  bit edge_transfer;
+  bit reset_seen;
+  int traffic_running;
+  bit watch_stop;
+  bit watch_acked;
+
+  // MAC models and port checks
+  int slice_credits[PORTS];
+  int mac_cap[PORTS];
+  int mac_owed[PORTS];
+  bit mac_active[PORTS];
+  bit mac_hold[PORTS];
+  int mac_percent[PORTS];
+  int mac_start_edge[PORTS];
+  logic [3:0] stray_credit[PORTS];
+  longint unsigned last_cell_cycle[PORTS];
+  longint unsigned port_cells[PORTS];
+
+  // measurement window
+  longint unsigned window_start = 64'hFFFF_FFFF_FFFF_FFFF;
+  longint unsigned window_end;
+  longint unsigned window_accepted;
+  longint unsigned window_port_cells[PORTS];
+
+  // register requests
+  typedef struct packed {
+    bit          write;
+    logic [11:0] address;
+    logic [31:0] data;
+  } request_t;
+  request_t request_queue[$];
+  logic [31:0] result_value[int unsigned];
+  bit result_error[int unsigned];
+  int unsigned requests_issued;
+  int unsigned requests_done;
+  bit server_busy;
+  bit group_touched[MAX_GROUPS];
+  bit full_sweep;
+  bit start_test;
+  bit test_done;
+
+  // register port tracking
+  int mgmt_fall_edges;
+  int mgmt_release_edges = -1;
+  bit mgmt_outputs_checked;
+  bit mgmt_after_reset = 1'b1;
+  bit request_seen;
+  bit request_in_reset;
+  bit request_after_mgmt_reset;
+  longint unsigned request_start;
+  longint unsigned request_resume;
+
+  // reporting
+
+  function automatic void note(string text);
+    $display("cycle %0d: %s", cycle, text);
+  endfunction
+
+  function automatic void fail(string text);
+    bench_log::fail(cycle, text);
+  endfunction
+
+  // Pick one of two texts; a conditional operator would pad the shorter one.
+  function automatic string choose_text(bit condition, string when_true, string when_false);
+    if (condition) begin
+      return when_true;
+    end
+    return when_false;
+  endfunction
+
+  // clocks
+
+  initial begin
+    real high;
+    void'($value$plusargs("period_ns=%f", clk_period_ns));
+    high = $floor(clk_period_ns * 500.0) / 1000.0;
+    #0.2;
+    forever begin
+      clk = 1'b1;
+      #(high);
+      clk = 1'b0;
+      #(clk_period_ns - high);
+    end
+  end
+
+  initial begin
+    #1.37;
+    forever begin
+      mgmt_clk = 1'b1;
+      #(MGMT_PERIOD_NS / 2.0);
+      mgmt_clk = 1'b0;
+      #(MGMT_PERIOD_NS / 2.0);
+    end
+  end
+
+  // Take the core to reset at any phase and release it between edges.
+  task automatic core_reset(int hold_cycles);
+    #(clk_period_ns * real'(rng.range(5, 95)) / 100.0);
+    rst_n = 1'b0;
+    core_fall_edges = 0;
+    note("core reset asserted");
+    repeat (hold_cycles) @(posedge clk);
+    #(clk_period_ns * real'(rng.range(10, 90)) / 100.0);
+    rst_n = 1'b1;
+    note("core reset released");
+  endtask
+
+  // Clear what the core reset clears, once the reset has acted.
+  function automatic void core_reset_acts();
+    model.reset();
+    for (int p = 0; p < PORTS; p++) begin
+      slice_credits[p] = 0;
+      last_cell_cycle[p] = 0;
+    end
+    deferred.delete();
+    reset_acted = 1'b1;
+    first_accept_edge = -1;
+    expect_ready_low = 1'b0;
+  endfunction
+
+  // Rising edges only count; every check and drive happens at the falling edge, where
+  // the outputs of the last rising edge are settled and the inputs for the next one are set.
+  always @(posedge clk) begin : core_count
+    cycle++;
+    model.cycle = cycle;
+    if (cycle > max_cycles) begin
+      fail($sformatf("watchdog: run passed %0d cycles", max_cycles));
+      $finish;
+    end
+    if (!rst_n) begin
+      release_edges = -1;
+      core_active = 1'b0;
+      if (core_fall_edges < 1000) begin
+        core_fall_edges++;
+      end
+    end else begin
+      release_edges++;
+      if (release_edges == 4) begin
+        core_active = 1'b1;
+      end
+    end
+    edge_transfer = pending_transfer && rst_n;
+  end
+
+  // core clock falling edge: check the outputs, then drive the inputs
+  always @(negedge clk) begin : core_edge
+    cell_t item;
+    logic [PORTS-1:0] credit_next;
+    logic [127:0] idle_data;
+
+    // reset state, as of the last rising edge
+    if (release_edges < 0) begin
+      if (core_fall_edges == 1) begin
+        offering = 1'b0;
+        ingress_queue.delete();
+      end
+      if (core_fall_edges >= 3) begin
+        core_outputs_checked = 1'b1;
+        if (in_ready !== 1'b0) begin
+          fail("in_ready is not low while the core is in reset");
+        end
+        if (eg_valid !== '0) begin
+          fail($sformatf("egress valid %b while the core is in reset", eg_valid));
+        end
+      end
+    end else begin
+      if (reset_acted && release_edges <= 3 && in_ready !== 1'b0) begin
+        fail($sformatf("in_ready high before edge E5 (set at edge E%0d)", release_edges));
+      end
+      if (reset_acted && release_edges == 4 && in_ready !== 1'b1) begin
+        fail("in_ready is not high in the cycle after edge E4");
+      end
+    end
+
+    // unknown values
+    if (core_outputs_checked) begin
+      if ($isunknown(in_ready) || $isunknown(eg_valid)) begin
+        fail($sformatf("unknown value on in_ready (%b) or egress valid (%b)", in_ready, eg_valid));
+      end
+    end
+
+    // egress ports; the credit taken at the last rising edge counts first
+    for (int p = 0; p < PORTS; p++) begin
+      if (eg_credit[p] && release_edges >= 4) begin
+        slice_credits[p]++;
+      end
+      if (core_outputs_checked && eg_valid[p] === 1'b1 && (release_edges >= 0 || core_fall_edges <= 2)) begin
+        item = {eg_data[p], eg_bytes[p], eg_sop[p], eg_eop[p]};
+        if ($isunknown(item)) begin
+          fail($sformatf("port %0d: unknown value in a sent cell (%s)", p, cell_text(item)));
+        end
+        if (slice_credits[p] <= 0) begin
+          fail($sformatf("port %0d: cell sent without a credit, which overruns the MAC buffer of %0d cells", p, mac_cap[p]));
+        end
+        slice_credits[p]--;
+        if (last_cell_cycle[p] != 0 && cycle - last_cell_cycle[p] < 4) begin
+          fail($sformatf("port %0d: cells %0d cycles apart", p, cycle - last_cell_cycle[p]));
+        end
+        last_cell_cycle[p] = cycle;
+        if (!model.egress_cell(p, item)) begin
+          fail(model.message);
+        end
+        if (mac_active[p]) begin
+          mac_owed[p]++;
+        end
+        port_cells[p]++;
+        last_progress_cycle = cycle;
+        if (cycle >= window_start && cycle < window_end) begin
+          window_port_cells[p]++;
+        end
+      end
+    end
+
+    // ingress transfer at the last rising edge
+    if (offering && pending_transfer && !edge_transfer) begin
+      ready_low_run = 0;
+    end
+    if (edge_transfer) begin
+      if (first_accept_edge < 0) begin
+        first_accept_edge = release_edges;
+      end
+      if (offered.deferred) begin
+        deferred.push_back(offered);
+      end else if (!model.accept(offered.item, offered.bitmap, offered.id, -2)) begin
+        fail(model.message);
+      end
+      accepted_cells++;
+      last_progress_cycle = cycle;
+      if (cycle >= window_start && cycle < window_end) begin
+        window_accepted++;
+      end
+      offering = 1'b0;
+      void'(ingress_queue.pop_front());
+    end
+    edge_transfer = 1'b0;
+
+    // the reset acts at the third edge, after the cells sent before it are checked
+    if (release_edges < 0 && core_fall_edges == 3 && !reset_seen) begin
+      reset_seen = 1'b1;
+      core_reset_acts();
+    end
+    if (release_edges >= 0) begin
+      reset_seen = 1'b0;
+    end
+
+    // ingress driver
+    if (!offering && ingress_queue.size() > 0 && ingress_allowed && (release_edges >= 0 || core_fall_edges >= 3) && !rng.chance(ingress_idle_percent)) begin
+      offering = 1'b1;
+      offered = ingress_queue[0];
+    end
+    idle_data = {rng.next(), rng.next(), rng.next(), rng.next()};
+    if (offering) begin
+      in_valid = 1'b1;
+      in_sop = offered.item.sop;
+      in_eop = offered.item.eop;
+      in_bytes = offered.item.bytes;
+      in_bitmap = offered.item.sop ? offered.bitmap : 8'(rng.next());
+      in_data = offered.item.data;
+    end else begin
+      in_valid = 1'b0;
+      in_sop = idle_data[0];
+      in_eop = idle_data[1];
+      in_bytes = idle_data[7:4];
+      in_bitmap = idle_data[15:8];
+      in_data = idle_data;
+    end
+    pending_transfer = offering && in_ready === 1'b1;
+    if (offering && in_ready !== 1'b1) begin
+      ready_low_run++;
+    end else begin
+      ready_low_run = 0;
+    end
+    if (expect_ready_low && in_ready === 1'b1) begin
+      fail("in_ready high while CONFIG.ENABLE is 0");
+    end
+
+    // MAC credit returns; the MAC's egress side shares the core reset
+    for (int p = 0; p < PORTS; p++) begin
+      credit_next[p] = 1'b0;
+      if (release_edges < 0) begin
+        mac_active[p] = 1'b0;
+        mac_owed[p] = 0;
+      end else begin
+        if (!mac_active[p] && release_edges >= mac_start_edge[p] - 1) begin
+          mac_active[p] = 1'b1;
+          mac_owed[p] = mac_cap[p];
+        end
+        if (release_edges + 1 <= 3 && stray_credit[p][release_edges + 1]) begin
+          credit_next[p] = 1'b1;
+        end else if (mac_active[p] && !mac_hold[p] && mac_owed[p] > 0 && rng.chance(mac_percent[p])) begin
+          credit_next[p] = 1'b1;
+          mac_owed[p]--;
+        end
+      end
+    end
+    eg_credit = credit_next;
+  end
+
+  // management clock rising edge: count, and see requests start
+  always @(posedge mgmt_clk) begin : mgmt_count
+    mgmt_cycle++;
+    if (!mgmt_rst_n) begin
+      mgmt_release_edges = -1;
+      request_seen = 1'b0;
+      if (mgmt_fall_edges < 1000) begin
+        mgmt_fall_edges++;
+      end
+    end else begin
+      mgmt_release_edges++;
+      if (mgmt_outputs_checked && reg_req === 1'b1 && !request_seen) begin
+        request_seen = 1'b1;
+        request_start = mgmt_cycle;
+        request_resume = mgmt_cycle;
+        request_in_reset = !core_active;
+        request_after_mgmt_reset = mgmt_after_reset;
+        mgmt_after_reset = 1'b0;
+      end
+      if (request_seen && !core_active) begin
+        request_resume = mgmt_cycle;
+      end
+    end
+  end
+
+  // management clock falling edge: register port checks
+  always @(negedge mgmt_clk) begin : mgmt_edge
+    longint unsigned elapsed;
+    longint unsigned running;
+    int limit;
+
+    if (mgmt_release_edges < 0 && mgmt_fall_edges >= 3) begin
+      mgmt_outputs_checked = 1'b1;
+      if (reg_ack !== 1'b0 || reg_rdata !== 32'd0 || reg_error !== 1'b0) begin
+        fail("register port outputs not idle during the management reset");
+      end
+    end
+
+    if (mgmt_outputs_checked && $isunknown({reg_ack, reg_rdata, reg_error})) begin
+      fail($sformatf("unknown value on the register port: ack %b rdata %h error %b", reg_ack, reg_rdata, reg_error));
+    end
+
+    // An acknowledge set at rising edge A is in cycle A - start + 1 of the request.
+    if (mgmt_release_edges >= 0 && mgmt_outputs_checked) begin
+      if (reg_ack === 1'b1) begin
+        if (!request_seen) begin
+          fail("reg_ack without a request in progress");
+        end else begin
+          elapsed = mgmt_cycle - request_start + 1;
+          running = mgmt_cycle - request_resume + 1;
+          limit = request_after_mgmt_reset ? 24 : 12;
+          if (elapsed < 3) begin
+            fail($sformatf("reg_ack in mgmt_clk cycle %0d of the request, before cycle 3", elapsed));
+          end
+          if (running > limit) begin
+            fail($sformatf("reg_ack in mgmt_clk cycle %0d of the request with the core running, after cycle %0d", running, limit));
+          end
+          if (!core_active && request_in_reset) begin
+            fail("reg_ack while the core is in reset, for a request that started during the reset");
+          end
+        end
+        request_seen = 1'b0;
+      end else if (reg_rdata !== 32'd0 || reg_error !== 1'b0) begin
+        fail($sformatf("reg_rdata %h or reg_error %b while reg_ack is low", reg_rdata, reg_error));
+      end
+    end
+  end
+
+  // register access
+
+  // Every register request goes through one server process, in order.
+  task automatic reg_access(input bit write, input logic [11:0] address, input logic [31:0] data, output logic [31:0] value, output bit error);
+    int unsigned ticket;
+    ticket = requests_issued;
+    requests_issued++;
+    request_queue.push_back({write, address, data});
+    while (requests_done <= ticket) begin
+      @(negedge mgmt_clk);
+    end
+    value = result_value[ticket];
+    error = result_error[ticket];
+    result_value.delete(ticket);
+    result_error.delete(ticket);
+  endtask
+
+  initial begin : register_server
+    request_t request;
+    int unsigned ticket;
+    int waited;
+    forever begin
+      @(negedge mgmt_clk);
+      if (request_queue.size() == 0) begin
+        continue;
+      end
+      request = request_queue.pop_front();
+      ticket = requests_done;
+      server_busy = 1'b1;
+      reg_req = 1'b1;
+      reg_write = request.write;
+      reg_addr = request.address;
+      reg_wdata = request.write ? request.data : rng.next();
+      waited = 0;
+      result_value[ticket] = 32'd0;
+      result_error[ticket] = 1'b1;
+      forever begin
+        @(negedge mgmt_clk);
+        waited++;
+        if (reg_ack === 1'b1) begin
+          result_value[ticket] = reg_rdata;
+          result_error[ticket] = reg_error;
+          break;
+        end
+        if (waited > 600) begin
+          fail($sformatf("register %s of %03h: no reg_ack after %0d mgmt_clk cycles", choose_text(request.write, "write", "read"), request.address, waited));
+          break;
+        end
+      end
+      reg_req = 1'b0;
+      reg_write = 1'(rng.next());
+      reg_addr = 12'(rng.next());
+      reg_wdata = rng.next();
+      server_busy = 1'b0;
+      requests_done++;
+    end
+  end
+
+  task automatic reg_write_check(input logic [11:0] address, input logic [31:0] data);
+    logic [31:0] value;
+    bit error;
+    bit expected;
+    string reason;
+    if (address >= ADDR_GROUP && address < ADDR_GROUP + 12'(num_groups)) begin
+      group_touched[address - ADDR_GROUP] = 1'b1;
+    end
+    reg_access(1'b1, address, data, value, error);
+    expected = model.write(address, data, reason);
+    if (error !== expected) begin
+      fail($sformatf("write of %08h to %03h: reg_error %b, expected %b%s", data, address, error, expected, choose_text(expected, {" (", reason, ")"}, "")));
+    end
+  endtask
+
+  task automatic reg_read_check(input logic [11:0] address, output logic [31:0] value);
+    bit error;
+    logic [31:0] expected;
+    logic [31:0] mask;
+    bit expected_error;
+    reg_access(1'b0, address, 32'd0, value, error);
+    model.read(address, expected, mask, expected_error);
+    if (error !== expected_error || ((value ^ expected) & mask) != 32'd0) begin
+      fail($sformatf("read of %03h: %08h error %b, expected %08h (mask %08h) error %b", address, value, error, expected, mask, expected_error));
+    end
+  endtask
+
+  task automatic reg_read(input logic [11:0] address, output logic [31:0] value);
+    bit error;
+    reg_access(1'b0, address, 32'd0, value, error);
+    if (error !== 1'b0) begin
+      fail($sformatf("read of %03h refused", address));
+    end
+  endtask
+
+  function automatic logic [11:0] group_address(int g);
+    return ADDR_GROUP + 12'(g);
+  endfunction
+
+  function automatic logic [11:0] retained_address(int g);
+    return ADDR_RETAINED + 12'(g);
+  endfunction
+
+  task automatic enable_group(int g, logic [7:0] bitmap);
+    reg_write_check(group_address(g), {23'd0, 1'b1, bitmap});
+  endtask
+
+  task automatic write_config(bit enable);
+    if (enable) begin
+      expect_ready_low = 1'b0;
+    end
+    reg_write_check(ADDR_CONFIG, {31'd0, enable});
+    if (!enable) begin
+      expect_ready_low = 1'b1;
+    end
+  endtask
+
+  // Read the registers once traffic has settled and compare them with the model. Groups
+  // that the run never wrote are read only in a full sweep, besides the first and the last.
+  task automatic check_all_registers(string where);
+    logic [31:0] value;
+    int free_sum;
+    int retained_sum;
+    int holding;
+    int unsigned retained_value;
+    note($sformatf("register sweep (%s)", where));
+    reg_read_check(ADDR_CONFIG, value);
+    reg_read_check(ADDR_STATUS, value);
+    if (model.parity_seen && $countones(value[15:8]) != 1) begin
+      fail($sformatf("STATUS.BANK_PARITY %08b, expected one bank", value[15:8]));
+    end
+    if (!model.parity_seen && value[15:8] != 8'd0) begin
+      fail($sformatf("STATUS.BANK_PARITY %08b without a parity error", value[15:8]));
+    end
+    reg_read_check(ADDR_DIAG, value);
+    reg_read_check(ADDR_DROP_COUNT, value);
+    reg_read_check(ADDR_PARITY_COUNT, value);
+    if (model.parity_seen && value == 32'd0) begin
+      fail("PARITY_COUNT is 0 after a parity error");
+    end
+    for (int p = 0; p < PORTS; p++) begin
+      reg_read_check(ADDR_CELLS_SENT + 12'(2 * p), value);
+      reg_read_check(ADDR_PACKETS_SENT + 12'(2 * p), value);
+    end
+    retained_sum = 0;
+    holding = 0;
+    for (int g = 0; g < num_groups; g++) begin
+      if (!full_sweep && !group_touched[g] && g != 0 && g != num_groups - 1) begin
+        retained_sum += int'(model.retained(g));
+        holding += int'(model.holds_cell[g]);
+        continue;
+      end
+      reg_read_check(group_address(g), value);
+      reg_read_check(retained_address(g), value);
+      retained_value = value[11:0];
+      if (retained_value < model.retained_low(g) || retained_value > model.retained(g)) begin
+        fail($sformatf("RETAINED[%0d] is %0d, expected %0d to %0d", g, retained_value, model.retained_low(g), model.retained(g)));
+      end
+      retained_sum += int'(retained_value);
+      holding += int'(model.holds_cell[g]);
+    end
+    free_sum = 0;
+    for (int b = 0; b < BANKS; b++) begin
+      reg_read_check(ADDR_FREE_COUNT + 12'(b), value);
+      if (value > 32'(CELLS_PER_BANK)) begin
+        fail($sformatf("FREE_COUNT[%0d] is %0d, more than a bank holds", b, value));
+      end
+      free_sum += int'(value);
+    end
+    if (free_sum != TOTAL_CELLS - retained_sum - holding) begin
+      fail($sformatf("FREE_COUNT adds up to %0d, expected %0d (2048 less %0d retained, less %0d groups' next cells)", free_sum, TOTAL_CELLS - retained_sum - holding, retained_sum, holding));
+    end else begin
+      note($sformatf("free cells %0d, retained %0d, groups holding a next cell %0d", free_sum, retained_sum, holding));
+    end
+  endtask
+
+  task automatic read_free_sum(output int total);
+    logic [31:0] value;
+    total = 0;
+    for (int b = 0; b < BANKS; b++) begin
+      reg_read(ADDR_FREE_COUNT + 12'(b), value);
+      total += int'(value);
+    end
+  endtask
+
+  // Find NUM_GROUPS from the first unmapped group register.
+  task automatic probe_groups();
+    logic [31:0] value;
+    bit error;
+    int low;
+    int high;
+    int middle;
+    reg_access(1'b0, group_address(MIN_GROUPS - 1), 32'd0, value, error);
+    if (error) begin
+      fail($sformatf("GROUP[%0d] is unmapped, but at least %0d groups are specified", MIN_GROUPS - 1, MIN_GROUPS));
+    end
+    low = MIN_GROUPS;
+    high = MAX_GROUPS;
+    while (low < high) begin
+      middle = (low + high) / 2;
+      reg_access(1'b0, group_address(middle), 32'd0, value, error);
+      if (error) begin
+        high = middle;
+      end else begin
+        low = middle + 1;
+      end
+    end
+    num_groups = low;
+    model.num_groups = num_groups;
+    note($sformatf("the slice has %0d groups", num_groups));
+  endtask
+
+  // traffic
+
+  function automatic void queue_cell(logic [7:0] bitmap, int unsigned id, int index, bit sop, bit eop, bit deferred_cell);
+    entry_t entry;
+    entry.item.data = {id, 16'(index), bitmap, rng.next(), rng.next(), 8'(rng.next())};
+    entry.item.bytes = 4'(rng.next());
+    entry.item.sop = sop;
+    entry.item.eop = eop;
+    entry.bitmap = bitmap;
+    entry.id = id;
+    entry.deferred = deferred_cell;
+    ingress_queue.push_back(entry);
+  endfunction
+
+  function automatic void send_packet(logic [7:0] bitmap, int length);
+    packet_id++;
+    for (int k = 0; k < length; k++) begin
+      queue_cell(bitmap, packet_id, k, k == 0, k == length - 1, 1'b0);
+    end
+  endfunction
+
+  function automatic int random_length(int short_percent, int long_limit);
+    if (rng.chance(short_percent)) begin
+      return 1;
+    end
+    return rng.range(2, long_limit);
+  endfunction
+
+  task automatic wait_cycles(int count);
+    repeat (count) @(posedge clk);
+  endtask
+
+  task automatic wait_queue_below(int size);
+    longint unsigned since;
+    since = cycle;
+    while (ingress_queue.size() >= size) begin
+      @(posedge clk);
+      if (last_progress_cycle > since) begin
+        since = last_progress_cycle;
+      end
+      if (cycle - since > 8000) begin
+        fail($sformatf("ingress: no cell taken for 8000 cycles (in_ready %b, %0d cells queued)", in_ready, ingress_queue.size()));
+        return;
+      end
+    end
+  endtask
+
+  task automatic wait_ingress_empty();
+    wait_queue_below(1);
+    while (offering) begin
+      @(posedge clk);
+    end
+  endtask
+
+  function automatic string pending_text(logic [PORTS-1:0] skip);
+    string text;
+    text = "";
+    for (int p = 0; p < PORTS; p++) begin
+      if (!skip[p] && !model.port_drained(p)) begin
+        text = {text, $sformatf("port %0d (credits %0d, MAC owes %0d, in packet %0b): %0d cells waiting, %s; ", p, slice_credits[p], mac_owed[p], model.in_packet[p], model.cells_waiting(p), model.port_expectation(p))};
+      end
+    end
+    return text;
+  endfunction
+
+  // Wait until every port outside skip has sent all that it must, then stay quiet.
+  task automatic wait_drained(logic [PORTS-1:0] skip, int quiet);
+    bit drained;
+    longint unsigned since;
+    wait_ingress_empty();
+    since = cycle;
+    forever begin
+      drained = 1'b1;
+      for (int p = 0; p < PORTS; p++) begin
+        if (!skip[p] && !model.port_drained(p)) begin
+          drained = 1'b0;
+        end
+      end
+      if (drained) begin
+        break;
+      end
+      if (last_progress_cycle > since) begin
+        since = last_progress_cycle;
+      end
+      if (cycle - since > 6000) begin
+        fail($sformatf("egress stalled for 6000 cycles: %s", pending_text(skip)));
+        return;
+      end
+      @(posedge clk);
+    end
+    wait_cycles(quiet);
+  endtask
+
+  task automatic settle();
+    wait_drained('0, 300);
+  endtask
+
+  function automatic void set_mac(int p, int percent, bit hold);
+    mac_percent[p] = percent;
+    mac_hold[p] = hold;
+  endfunction
+
+  // Give a port's MAC more buffer, so it returns that many more credits.
+  function automatic void grow_mac(int p, int cap);
+    if (cap > mac_cap[p]) begin
+      mac_owed[p] += cap - mac_cap[p];
+      mac_cap[p] = cap;
+    end
+  endfunction
+
+  function automatic void shuffle_groups();
+    int pick;
+    int swap;
+    group_order.delete();
+    for (int g = 0; g < num_groups; g++) begin
+      group_order.push_back(g);
+    end
+    for (int g = num_groups - 1; g > 0; g--) begin
+      pick = rng.range(0, g);
+      swap = group_order[g];
+      group_order[g] = group_order[pick];
+      group_order[pick] = swap;
+    end
+  endfunction
+
+  function automatic int lowest_port_cells(longint unsigned start[PORTS]);
+    longint unsigned lowest;
+    lowest = port_cells[0] - start[0];
+    for (int p = 1; p < PORTS; p++) begin
+      if (port_cells[p] - start[p] < lowest) begin
+        lowest = port_cells[p] - start[p];
+      end
+    end
+    return int'(lowest);
+  endfunction
+
+  function automatic bit bitmap_in_use(logic [7:0] bitmap);
+    for (int g = 0; g < num_groups; g++) begin
+      if (model.bitmap[g] == bitmap) begin
+        return 1'b1;
+      end
+    end
+    return 1'b0;
+  endfunction
+
+  function automatic logic [7:0] unused_bitmap();
+    logic [7:0] bitmap;
+    do begin
+      bitmap = 8'(rng.range(1, 255));
+    end while (bitmap_in_use(bitmap));
+    return bitmap;
+  endfunction
+
+  // test: sustained workload and the two throughput figures
+  task automatic test_workload();
+    int unicast[PORTS];
+    int broadcast;
+    int rotation;
+    int next_port;
+    longint unsigned switch_cycle;
+    longint unsigned heads_accepted;
+    longint unsigned heads_start;
+    longint unsigned phase_accepted;
+    longint unsigned phase_cells[PORTS];
+    int ingress_figure;
+    int egress_figure;
+    int lowest;
+    int backlog;
+
+    broadcast = num_groups - 1;
+    for (int p = 0; p < PORTS; p++) begin
+      unicast[p] = p * ((num_groups - 1) / PORTS);
+      enable_group(unicast[p], 8'h01 << p);
+    end
+    enable_group(broadcast, 8'hFF);
+
+    // unicast: ports in rotation, a cell offered every cycle
+    note("unicast phase: each packet to one port, ports 0 to 7 in rotation");
+    ingress_idle_percent = 0;
+    window_accepted = 0;
+    window_start = cycle + 1000;
+    window_end = window_start + 8000;
+    switch_cycle = window_start + 3500;
+    rotation = PORTS;
+    next_port = 0;
+    while (cycle < window_end) begin
+      if (rotation == PORTS && cycle >= switch_cycle) begin
+        rotation = 4;
+        next_port = 0;
+        heads_start = accepted_cells;
+        note($sformatf("heads rate: four unicast groups feeding ports 0 to 3 for 4500 cycles (%0d cells taken so far)", accepted_cells));
+      end
+      while (ingress_queue.size() < 24) begin
+        send_packet(8'h01 << next_port, rng.range(1, 4));
+        next_port = (next_port + 1) % rotation;
+      end
+      @(posedge clk);
+      if (cycle % 2000 == 0) begin
+        note($sformatf("unicast phase: %0d cells taken", accepted_cells));
+      end
+    end
+    heads_accepted = accepted_cells - heads_start;
+    ingress_figure = int'(window_accepted * 1000 / (window_end - window_start));
+    note($sformatf("unicast window of %0d cycles: %0d cells taken", window_end - window_start, window_accepted));
+    note($sformatf("heads rate: %0d cells per 1000 cycles over the last 4500 cycles", heads_accepted * 1000 / 4500));
+    $display("FIGURE ingress_cells_per_kcycle %0d", ingress_figure);
+    settle();
+
+    // broadcast: bitmap 0xFF with the buffer kept busy
+    note("broadcast phase: bitmap 0xFF");
+    phase_accepted = accepted_cells;
+    for (int p = 0; p < PORTS; p++) begin
+      phase_cells[p] = port_cells[p];
+      window_port_cells[p] = 0;
+    end
+    window_start = cycle + 1000;
+    window_end = window_start + 8000;
+    while (cycle < window_end) begin
+      lowest = lowest_port_cells(phase_cells);
+      backlog = int'(accepted_cells - phase_accepted) - lowest;
+      while (ingress_queue.size() < 16 && backlog < 600) begin
+        send_packet(8'hFF, rng.range(1, 8));
+      end
+      @(posedge clk);
+      if (cycle % 2000 == 0) begin
+        note($sformatf("broadcast phase: %0d cells taken, lowest port has sent %0d", accepted_cells - phase_accepted, lowest));
+      end
+    end
+    egress_figure = 1000000;
+    for (int p = 0; p < PORTS; p++) begin
+      note($sformatf("broadcast window: port %0d sent %0d cells", p, window_port_cells[p]));
+      if (int'(window_port_cells[p] * 1000 / (window_end - window_start)) < egress_figure) begin
+        egress_figure = int'(window_port_cells[p] * 1000 / (window_end - window_start));
+      end
+    end
+    $display("FIGURE egress_cells_per_kcycle %0d", egress_figure);
+    settle();
+    check_all_registers("after the workload");
+  endtask
+
+  // test: unicast traffic with one-cell and long packets and credit stalls
+  task automatic test_unicast();
+    int group_of[PORTS];
+    longint unsigned hold_until[PORTS];
+    int port;
+    int length;
+
+    shuffle_groups();
+    for (int p = 0; p < PORTS; p++) begin
+      group_of[p] = group_order[p];
+      enable_group(group_of[p], 8'h01 << p);
+      set_mac(p, rng.range(30, 100), 1'b0);
+      hold_until[p] = 0;
+    end
+    ingress_idle_percent = 20;
+    note("unicast: 360 packets with credit stalls");
+    for (int n = 0; n < 360; n++) begin
+      port = rng.range(0, PORTS - 1);
+      if (rng.chance(3)) begin
+        length = rng.range(65, 200);
+      end else if (rng.chance(20)) begin
+        length = rng.range(17, 64);
+      end else begin
+        length = random_length(45, 16);
+      end
+      send_packet(8'h01 << port, length);
+      if (n == 180) begin
+        note("unicast: one packet of 1024 cells to port 7");
+        set_mac(7, 100, 1'b0);
+        hold_until[7] = 0;
+        send_packet(8'h80, MAX_PACKET_CELLS);
+      end
+      if (rng.chance(6)) begin
+        port = rng.range(0, PORTS - 1);
+        if (port != 7 || n < 170 || n > 200) begin
+          hold_until[port] = cycle + longint'(rng.range(200, 1500));
+          mac_hold[port] = 1'b1;
+        end
+      end
+      wait_queue_below(64);
+      for (int p = 0; p < PORTS; p++) begin
+        if (mac_hold[p] && cycle >= hold_until[p]) begin
+          mac_hold[p] = 1'b0;
+        end
+      end
+      if (n % 60 == 59) begin
+        note($sformatf("unicast: %0d packets queued, %0d cells taken", n + 1, accepted_cells));
+      end
+    end
+    for (int p = 0; p < PORTS; p++) begin
+      mac_hold[p] = 1'b0;
+    end
+    settle();
+    check_all_registers("after unicast traffic");
+  endtask
+
+  // test: multicast groups, several per port, round robin, drops
+  task automatic test_multicast();
+    int groups[$];
+    int count;
+    int pick;
+    int changed;
+    logic [7:0] bitmap;
+    logic [7:0] candidate;
+    logic [7:0] drawn[$];
+    int covered[PORTS];
+    longint unsigned hold_until[PORTS];
+    bit all_covered;
+
+    shuffle_groups();
+    count = 12;
+
+    // draw distinct bitmaps until every port is in three groups or more
+    do begin
+      drawn.delete();
+      for (int p = 0; p < PORTS; p++) begin
+        covered[p] = 0;
+      end
+      for (int k = 0; k < count; k++) begin
+        if (k == 0) begin
+          candidate = 8'hFF;
+        end else begin
+          do begin
+            candidate = 8'(rng.range(1, 254));
+          end while (candidate inside {drawn});
+        end
+        drawn.push_back(candidate);
+        for (int p = 0; p < PORTS; p++) begin
+          covered[p] += int'(candidate[p]);
+        end
+      end
+      all_covered = 1'b1;
+      for (int p = 0; p < PORTS; p++) begin
+        if (covered[p] < 3) begin
+          all_covered = 1'b0;
+        end
+      end
+    end while (!all_covered);
+    for (int k = 0; k < count; k++) begin
+      groups.push_back(group_order[k]);
+      enable_group(group_order[k], drawn[k]);
+    end
+    for (int p = 0; p < PORTS; p++) begin
+      set_mac(p, rng.range(40, 100), 1'b0);
+      hold_until[p] = 0;
+    end
+    ingress_idle_percent = 10;
+
+    note($sformatf("multicast: %0d groups, 420 packets", count));
+    for (int n = 0; n < 420; n++) begin
+      // reconfigure one group between packets
+      if (n == 140) begin
+        changed = groups[rng.range(1, count - 1)];
+        note($sformatf("multicast: disable group %0d (bitmap %02h)", changed, model.bitmap[changed]));
+        wait_ingress_empty();
+        wait_cycles(32);
+        reg_write_check(group_address(changed), {23'd0, 1'b0, model.bitmap[changed]});
+        wait_cycles(16);
+      end
+      if (n == 280) begin
+        for (int p = 0; p < PORTS; p++) begin
+          mac_hold[p] = 1'b0;
+        end
+        note($sformatf("multicast: drain, give group %0d a new bitmap and enable it", changed));
+        settle();
+        bitmap = unused_bitmap();
+        reg_write_check(group_address(changed), {23'd0, 1'b0, bitmap});
+        reg_write_check(group_address(changed), {23'd0, 1'b1, bitmap});
+        wait_cycles(16);
+      end
+      if (rng.chance(5)) begin
+        bitmap = unused_bitmap();
+      end else if (rng.chance(3)) begin
+        bitmap = 8'h00;
+      end else begin
+        bitmap = model.bitmap[groups[rng.range(0, count - 1)]];
+      end
+      send_packet(bitmap, random_length(30, 12));
+      if (rng.chance(4)) begin
+        pick = rng.range(0, PORTS - 1);
+        hold_until[pick] = cycle + longint'(rng.range(100, 800));
+        mac_hold[pick] = 1'b1;
+      end
+      wait_queue_below(48);
+      for (int p = 0; p < PORTS; p++) begin
+        if (mac_hold[p] && cycle >= hold_until[p]) begin
+          mac_hold[p] = 1'b0;
+        end
+      end
+      if (n % 70 == 69) begin
+        note($sformatf("multicast: %0d packets queued, %0d cells taken, %0d dropped", n + 1, accepted_cells, model.drop_count));
+      end
+    end
+    for (int p = 0; p < PORTS; p++) begin
+      mac_hold[p] = 1'b0;
+    end
+    settle();
+    check_all_registers("after multicast traffic");
+  endtask
+
+  // Read RETAINED of a group and the free total, and compare them with the drained state.
+  task automatic check_drained_group(int g, int start_free, string where, bit with_free = 1'b1);
+    logic [31:0] value;
+    int total;
+    reg_read(retained_address(g), value);
+    if (value != 32'd0) begin
+      fail($sformatf("%s: RETAINED[%0d] is %0d after draining, expected 0", where, g, value));
+    end
+    if (!with_free) begin
+      return;
+    end
+    read_free_sum(total);
+    if (total != start_free) begin
+      fail($sformatf("%s: FREE_COUNT adds up to %0d after draining, expected %0d", where, total, start_free));
+    end
+  endtask
+
+  // test: drains to empty, backlogs and reclaim corner cases
+  task automatic test_drain();
+    int g_single;
+    int g_pair;
+    int g_backlog;
+    int g_slow;
+    int g_fast;
+    int g_race;
+    int start_free;
+    int total;
+    longint unsigned seen;
+
+    shuffle_groups();
+    g_single = group_order[0];
+    g_pair = group_order[1];
+    g_backlog = group_order[2];
+    g_slow = group_order[3];
+    g_fast = group_order[4];
+    g_race = group_order[5];
+    enable_group(g_single, 8'h01);
+    enable_group(g_pair, 8'h06);
+    enable_group(g_backlog, 8'h08);
+    enable_group(g_slow, 8'h30);
+    enable_group(g_fast, 8'h80);
+    enable_group(g_race, 8'h40);
+    settle();
+    read_free_sum(start_free);
+    if (start_free != model.free_total()) begin
+      fail($sformatf("FREE_COUNT adds up to %0d after six enables, expected %0d", start_free, model.free_total()));
+    end
+
+    // R1: one-cell packets at light load, draining to empty between packets
+    note("R1: one-cell packets to one group, drained to empty between packets");
+    for (int n = 0; n < 12; n++) begin
+      send_packet(n < 8 ? 8'h01 : 8'h06, 1);
+      wait_drained('0, 200);
+      check_drained_group(n < 8 ? g_single : g_pair, start_free, $sformatf("R1 packet %0d", n), n == 7 || n == 11);
+    end
+
+    // R2: backlog behind a port without credits, then release
+    note("R2: backlog of 40 packets behind port 3 without credits");
+    mac_hold[3] = 1'b1;
+    for (int n = 0; n < 40; n++) begin
+      send_packet(8'h08, random_length(40, 8));
+    end
+    wait_drained(8'h08, 100);
+    note($sformatf("R2: port 3 released with %0d cells waiting", model.cells_waiting(3)));
+    mac_hold[3] = 1'b0;
+    wait_drained('0, 200);
+    check_drained_group(g_backlog, start_free, "R2");
+
+    // R5: a two-member group with one slow member
+    note("R5: two-member group, port 5 slow");
+    set_mac(5, 8, 1'b0);
+    for (int n = 0; n < 20; n++) begin
+      send_packet(8'h30, random_length(50, 4));
+    end
+    wait_drained('0, 200);
+    set_mac(5, 100, 1'b0);
+    check_drained_group(g_slow, start_free, "R5");
+
+    // later case 1: the only active group, read quickly, no traffic after
+    note("reclaim case 1: one-member group read quickly, then no traffic");
+    for (int n = 0; n < 10; n++) begin
+      send_packet(8'h80, rng.range(1, 3));
+    end
+    wait_drained('0, 300);
+    check_drained_group(g_fast, start_free, "reclaim case 1");
+    send_packet(8'h80, 1);
+    wait_drained('0, 300);
+    check_drained_group(g_fast, start_free, "reclaim case 1, single cell");
+
+    // later case 2: the next cell arrives as the held cell is freed
+    note("reclaim case 2: next cell swept across the free of the previous one");
+    for (int offset = 0; offset < 40; offset++) begin
+      seen = accepted_cells;
+      send_packet(8'h40, 1);
+      while (accepted_cells == seen) begin
+        @(posedge clk);
+      end
+      wait_cycles(offset);
+      send_packet(8'h40, 1);
+      wait_drained('0, 40);
+      if (offset % 8 == 7) begin
+        wait_cycles(200);
+        check_drained_group(g_race, start_free, $sformatf("reclaim case 2, offsets up to %0d", offset), offset == 39);
+      end
+    end
+    settle();
+    check_all_registers("after the drain cases");
+  endtask
+
+  // test: every register, refused writes, drops and counters
+  task automatic test_registers();
+    logic [31:0] value;
+    bit error;
+    logic [11:0] unmapped[$];
+    logic [11:0] read_only[$];
+    int g_a;
+    int g_b;
+    int g_c;
+    int g_d;
+    int g_e;
+    int g_top;
+    int unsigned mid_id;
+
+    shuffle_groups();
+    full_sweep = 1'b1;
+    check_all_registers("reset values, every register");
+    full_sweep = 1'b0;
+
+    // unmapped addresses
+    note("unmapped addresses: read 0 with reg_error, writes refused");
+    unmapped = '{12'h003, 12'h006, 12'h007, 12'h020, 12'h0FF, 12'h1FF, 12'h2FF, 12'h300, 12'h400, 12'h800, 12'hFFF};
+    unmapped.push_back(group_address(num_groups));
+    unmapped.push_back(retained_address(num_groups));
+    for (int k = 0; k < 4; k++) begin
+      unmapped.push_back(12'h020 + 12'(rng.range(0, 12'h0DF)));
+    end
+    foreach (unmapped[k]) begin
+      reg_access(1'b0, unmapped[k], 32'd0, value, error);
+      if (value !== 32'd0 || error !== 1'b1) begin
+        fail($sformatf("read of unmapped %03h: %08h error %b, expected 0 with error", unmapped[k], value, error));
+      end
+      reg_write_check(unmapped[k], rng.next());
+    end
+
+    // read-only registers
+    note("read-only registers refuse writes");
+    read_only = '{ADDR_STATUS, ADDR_DROP_COUNT, ADDR_PARITY_COUNT, ADDR_FREE_COUNT, ADDR_FREE_COUNT + 12'd7, ADDR_CELLS_SENT, ADDR_PACKETS_SENT + 12'd14};
+    read_only.push_back(retained_address(0));
+    read_only.push_back(retained_address(num_groups - 1));
+    foreach (read_only[k]) begin
+      reg_write_check(read_only[k], 32'hFFFF_FFFF);
+    end
+
+    // CONFIG and DIAG fields
+    note("CONFIG: ENABLE 0 holds in_ready low; LIMIT reads 0");
+    write_config(1'b0);
+    reg_write_check(ADDR_CONFIG, 32'hFFFF_FFF0);
+    reg_read_check(ADDR_CONFIG, value);
+    mid_id = 32'(accepted_cells);
+    send_packet(8'h5A, 2);
+    wait_cycles(300);
+    if (accepted_cells != longint'(mid_id)) begin
+      fail("a cell was taken while CONFIG.ENABLE was 0");
+    end
+    write_config(1'b1);
+    reg_read_check(ADDR_CONFIG, value);
+    wait_ingress_empty();
+    note("DIAG: only INJECT_PARITY is held");
+    reg_write_check(ADDR_DIAG, 32'hFFFF_FFFE);
+    reg_read_check(ADDR_DIAG, value);
+    reg_write_check(ADDR_DIAG, 32'h0000_0001);
+    reg_read_check(ADDR_DIAG, value);
+    reg_write_check(ADDR_DIAG, 32'h0000_0000);
+    reg_read_check(ADDR_DIAG, value);
+
+    // group writes
+    g_a = group_order[0];
+    g_b = group_order[1];
+    g_c = group_order[2];
+    g_d = group_order[3];
+    g_e = group_order[4];
+    g_top = num_groups - 1;
+    if (g_top == g_a || g_top == g_b || g_top == g_c || g_top == g_d || g_top == g_e) begin
+      g_top = group_order[5];
+    end
+    note("GROUP: bitmap while disabled, refused enables (R9, R11), refused bitmap changes");
+    reg_write_check(group_address(g_a), 32'h0000_0011);
+    reg_read_check(group_address(g_a), value);
+    reg_write_check(group_address(g_a), 32'h0000_0100);
+    reg_write_check(group_address(g_a), 32'h0000_0111);
+    reg_read_check(group_address(g_a), value);
+    reg_write_check(group_address(g_b), 32'h0000_0111);
+    reg_write_check(group_address(g_b), 32'h0000_0011);
+    reg_write_check(group_address(g_b), 32'h0000_0111);
+    reg_read_check(group_address(g_b), value);
+    reg_write_check(group_address(g_a), 32'h0000_0112);
+    reg_write_check(group_address(g_a), 32'h0000_0012);
+    reg_write_check(group_address(g_a), 32'hFFFF_FF11);
+    reg_read_check(group_address(g_a), value);
+    reg_write_check(group_address(g_a), 32'h0000_0011);
+    reg_read_check(group_address(g_a), value);
+    reg_write_check(group_address(g_b), 32'h0000_0111);
+    reg_read_check(group_address(g_b), value);
+    enable_group(g_top, 8'h81);
+    reg_read_check(group_address(g_top), value);
+
+    // non-empty group: bitmap change and equal enable refused
+    note("GROUP: a disabled group that retains cells keeps its bitmap");
+    enable_group(g_c, 8'h04);
+    mac_hold[2] = 1'b1;
+    send_packet(8'h04, 3);
+    send_packet(8'h04, 1);
+    wait_drained(8'h04, 100);
+    reg_read_check(group_address(g_c), value);
+    reg_read_check(retained_address(g_c), value);
+    reg_write_check(group_address(g_c), 32'h0000_0004);
+    reg_read_check(group_address(g_c), value);
+    reg_write_check(group_address(g_c), 32'h0000_0024);
+    reg_write_check(group_address(g_d), 32'h0000_0104);
+    reg_write_check(group_address(g_d), 32'h0000_0004);
+    reg_write_check(group_address(g_d), 32'h0000_0104);
+    mac_hold[2] = 1'b0;
+    settle();
+    reg_read_check(group_address(g_c), value);
+    reg_write_check(group_address(g_c), 32'h0000_0024);
+    reg_write_check(group_address(g_d), 32'h0000_0104);
+    reg_read_check(group_address(g_d), value);
+
+    // drops: unmatched, zero bitmap, disabled group
+    note("drops: unmatched, zero-bitmap and disabled-group packets are counted once each");
+    send_packet(8'h00, 1);
+    send_packet(8'h00, 5);
+    send_packet(8'h11, 3);
+    send_packet(8'h42, 1);
+    send_packet(8'h81, 2);
+    send_packet(8'h04, 4);
+    settle();
+    reg_read_check(ADDR_DROP_COUNT, value);
+
+    // disable in the middle of a packet: the packet completes
+    note("GROUP: disable in the middle of a packet");
+    enable_group(g_e, 8'h40);
+    packet_id++;
+    mid_id = packet_id;
+    for (int k = 0; k < 3; k++) begin
+      queue_cell(8'h40, mid_id, k, k == 0, 1'b0, 1'b0);
+    end
+    wait_ingress_empty();
+    wait_cycles(20);
+    reg_write_check(group_address(g_e), 32'h0000_0040);
+    for (int k = 3; k < 6; k++) begin
+      queue_cell(8'h40, mid_id, k, 1'b0, k == 5, 1'b0);
+    end
+    wait_ingress_empty();
+    wait_cycles(20);
+    send_packet(8'h40, 2);
+    settle();
+    check_all_registers("after the group writes and drops");
+  endtask
+
+  // test: core reset alone in mid-traffic
+  task automatic traffic(int packets, logic [7:0] bitmaps[$], int long_limit);
+    traffic_running++;
+    for (int n = 0; n < packets && !traffic_stop; n++) begin
+      send_packet(bitmaps[rng.range(0, bitmaps.size() - 1)], random_length(30, long_limit));
+      wait_queue_below(32);
+    end
+    traffic_running--;
+  endtask
+
+  task automatic test_core_reset();
+    logic [31:0] value;
+    logic [31:0] held_value;
+    bit held_error;
+    bit held_done;
+    bit write_done;
+    bit write_error;
+    logic [31:0] write_value;
+    int g_pair;
+    int g_other;
+    int g_wide;
+    int g_held;
+    int g_count;
+    logic [7:0] bitmaps[$];
+    int unsigned first_id;
+    longint unsigned sent_before;
+    string reason;
+
+    shuffle_groups();
+    g_pair = group_order[0];
+    g_other = group_order[1];
+    g_wide = group_order[2];
+    g_held = group_order[3];
+    g_count = group_order[4];
+    for (int p = 0; p < PORTS; p++) begin
+      set_mac(p, rng.range(50, 100), 1'b0);
+    end
+    enable_group(g_pair, 8'h03);
+    enable_group(g_other, 8'h04);
+    enable_group(g_wide, 8'hF0);
+    bitmaps = '{8'h03, 8'h04, 8'hF0, 8'h08};
+
+    // reset 1: a read in progress when the reset comes
+    note("core reset 1: in mid-traffic, with a register read in progress");
+    traffic_stop = 1'b0;
+    fork
+      traffic(200, bitmaps, 40);
+    join_none
+    wait_cycles(rng.range(900, 1300));
+    held_done = 1'b0;
+    fork
+      begin
+        reg_access(1'b0, group_address(g_pair), 32'd0, held_value, held_error);
+        held_done = 1'b1;
+      end
+    join_none
+    wait_cycles(rng.range(0, 12));
+    traffic_stop = 1'b1;
+    core_reset(8);
+    while (!held_done) begin
+      @(posedge clk);
+    end
+    while (traffic_running != 0) begin
+      @(posedge clk);
+    end
+    if (held_error || (held_value != 32'd0 && held_value[8:0] != 9'h103)) begin
+      fail($sformatf("read held across the core reset returned %08h error %b, expected the value before or after the reset", held_value, held_error));
+    end
+    note($sformatf("read held across the reset returned %08h", held_value));
+    wait_cycles(20);
+    check_all_registers("reset values after core reset 1");
+
+    // traffic again before reset 2
+    enable_group(g_pair, 8'h03);
+    enable_group(g_other, 8'h04);
+    enable_group(g_wide, 8'hF0);
+    traffic_stop = 1'b0;
+    fork
+      traffic(120, bitmaps, 30);
+    join_none
+    wait_cycles(rng.range(600, 900));
+    traffic_stop = 1'b1;
+
+    // reset 2: a write requested during the reset, and the first cell and credit allowed after it
+    note("core reset 2: a write requested during the reset, a cell at E5 and a credit at E4");
+    mac_cap[1] = 1;
+    mac_cap[2] = 5;
+    stray_credit[2] = 4'b1110;
+    write_done = 1'b0;
+    fork
+      begin
+        #(clk_period_ns * real'(rng.range(5, 95)) / 100.0);
+        rst_n = 1'b0;
+        core_fall_edges = 0;
+        note("core reset asserted");
+        wait_cycles(5);
+        packet_id++;
+        first_id = packet_id;
+        queue_cell(8'h02, first_id, 0, 1'b1, 1'b0, 1'b1);
+        fork
+          begin
+            reg_access(1'b1, group_address(g_held), {23'd0, 1'b1, 8'h02}, write_value, write_error);
+            write_done = 1'b1;
+          end
+        join_none
+        wait_cycles(rng.range(8, 20));
+        #(clk_period_ns * 0.5);
+        rst_n = 1'b1;
+        note("core reset released");
+      end
+    join
+    traffic_stop = 1'b0;
+    while (!write_done) begin
+      @(posedge clk);
+    end
+    if (write_error !== model.write(group_address(g_held), {23'd0, 1'b1, 8'h02}, reason)) begin
+      fail($sformatf("write held across the core reset: reg_error %b (%s)", write_error, reason));
+    end
+    stray_credit[2] = 4'b0000;
+    if (first_accept_edge != 5) begin
+      fail($sformatf("first cell after the core reset taken at edge E%0d, expected E5", first_accept_edge));
+    end else begin
+      note("first cell after the core reset taken at edge E5");
+    end
+    mac_hold[2] = 1'b1;
+
+    // decide whether the cell taken at E5 matched the group enabled during the reset
+    wait_cycles(100);
+    reg_read(retained_address(g_held), value);
+    if (deferred.size() != 1) begin
+      fail($sformatf("%0d deferred cells, expected the one taken at E5", deferred.size()));
+    end else begin
+      note($sformatf("the cell taken at E5 %s", choose_text(value == 32'd1, "matched the group enabled during the reset", "was dropped before the enable")));
+      if (value > 32'd1) begin
+        fail($sformatf("RETAINED[%0d] is %0d with one cell written", g_held, value));
+      end
+      if (!model.accept(deferred[0].item, deferred[0].bitmap, deferred[0].id, value == 32'd1 ? g_held : -1)) begin
+        fail(model.message);
+      end
+      deferred.delete();
+    end
+    queue_cell(8'h02, first_id, 1, 1'b0, 1'b1, 1'b0);
+    if (value != 32'd1) begin
+      send_packet(8'h02, 1);
+    end
+    sent_before = port_cells[1];
+    wait_cycles(300);
+    if (port_cells[1] == sent_before) begin
+      fail("port 1 sent nothing with the one credit returned at edge E4");
+    end
+    grow_mac(1, 31);
+
+    // credits pulsed at E1 to E3 must not count
+    enable_group(g_count, 8'h04);
+    sent_before = port_cells[2];
+    for (int n = 0; n < 12; n++) begin
+      send_packet(8'h04, 1);
+    end
+    wait_ingress_empty();
+    wait_cycles(300);
+    if (port_cells[2] - sent_before != 5) begin
+      fail($sformatf("port 2 sent %0d cells on its 5 initial credits", port_cells[2] - sent_before));
+    end
+    mac_hold[2] = 1'b0;
+    grow_mac(2, 31);
+    settle();
+    check_all_registers("after core reset 2");
+
+    // the run goes on normally
+    traffic(100, bitmaps, 20);
+    wait_ingress_empty();
+    wait_cycles(32);
+    enable_group(g_pair, 8'h03);
+    bitmaps = '{8'h03, 8'h02, 8'h04};
+    traffic(60, bitmaps, 20);
+    settle();
+    check_all_registers("after traffic following the resets");
+  endtask
+
+  // Assert the management reset at a chosen time after a write starts, then read back at M4.
+  task automatic mgmt_reset_in_write(int g, logic [7:0] new_bitmap, real delay_ns, output bit acked);
+    logic [31:0] config_value;
+    bit error;
+    int waited;
+    watch_acked = 1'b0;
+    watch_stop = 1'b0;
+    while (requests_done != requests_issued || server_busy) begin
+      @(negedge mgmt_clk);
+    end
+    @(negedge mgmt_clk);
+    reg_req = 1'b1;
+    reg_write = 1'b1;
+    reg_addr = group_address(g);
+    reg_wdata = {23'd0, 1'b0, new_bitmap};
+
+    // the request starts at the next rising edge; a watcher ends it if it is acknowledged first
+    @(posedge mgmt_clk);
+    fork
+      begin
+        while (!watch_stop) begin
+          @(negedge mgmt_clk);
+          if (!watch_stop && reg_ack === 1'b1 && mgmt_rst_n) begin
+            watch_acked = 1'b1;
+            reg_req = 1'b0;
+            watch_stop = 1'b1;
+          end
+        end
+      end
+    join_none
+    #(delay_ns);
+    watch_stop = 1'b1;
+    acked = watch_acked;
+
+    // reset, with the request fields changed while it acts
+    mgmt_rst_n = 1'b0;
+    mgmt_fall_edges = 0;
+    reg_req = 1'b0;
+    reg_write = 1'(rng.next());
+    reg_addr = 12'(rng.next());
+    reg_wdata = rng.next();
+    repeat (5) @(posedge mgmt_clk);
+    #(MGMT_PERIOD_NS * real'(rng.range(5, 95)) / 100.0);
+    mgmt_rst_n = 1'b1;
+    mgmt_after_reset = 1'b1;
+
+    // first request sampled at edge M4
+    repeat (4) @(posedge mgmt_clk);
+    @(negedge mgmt_clk);
+    reg_req = 1'b1;
+    reg_write = 1'b0;
+    reg_addr = ADDR_CONFIG;
+    reg_wdata = rng.next();
+    waited = 0;
+    config_value = 32'd0;
+    error = 1'b1;
+    forever begin
+      @(negedge mgmt_clk);
+      waited++;
+      if (reg_ack === 1'b1) begin
+        config_value = reg_rdata;
+        error = reg_error;
+        break;
+      end
+      if (waited > 200) begin
+        fail("no reg_ack for the request made at edge M4");
+        break;
+      end
+    end
+    reg_req = 1'b0;
+    if (error || config_value != {31'd0, model.ingress_enable}) begin
+      fail($sformatf("read of CONFIG at edge M4 returned %08h error %b", config_value, error));
+    end
+  endtask
+
+  function automatic string outcome_text(bit performed);
+    return choose_text(performed, "performed", "not performed");
+  endfunction
+
+  task automatic check_write_outcome(int g, logic [7:0] old_bitmap, logic [7:0] new_bitmap, bit acked);
+    logic [31:0] value;
+    string reason;
+    reg_read(group_address(g), value);
+    if (value == {24'd0, new_bitmap} && new_bitmap != old_bitmap) begin
+      void'(model.write(group_address(g), {23'd0, 1'b0, new_bitmap}, reason));
+    end else if (acked || value != {24'd0, old_bitmap}) begin
+      fail($sformatf("GROUP[%0d] reads %08h after a management reset in its write, expected %02h%s", g, value, new_bitmap, choose_text(acked, "", $sformatf(" or %02h", old_bitmap))));
+    end
+  endtask
+
+  task automatic check_writable_registers(int skip_group);
+    logic [31:0] value;
+    reg_read_check(ADDR_CONFIG, value);
+    reg_read_check(ADDR_DIAG, value);
+    for (int g = 0; g < num_groups; g++) begin
+      if (g != skip_group) begin
+        reg_read_check(group_address(g), value);
+      end
+    end
+  endtask
+
+  // test: management reset alone
+  task automatic test_mgmt_reset();
+    logic [31:0] value;
+    int g_busy[4];
+    int target;
+    int spare[$];
+    logic [7:0] old_bitmap;
+    logic [7:0] new_bitmap;
+    logic [7:0] bitmaps[$];
+    bit acked;
+    int trials;
+    real delay_ns;
+
+    shuffle_groups();
+    g_busy[0] = group_order[0];
+    g_busy[1] = group_order[1];
+    g_busy[2] = group_order[2];
+    g_busy[3] = group_order[3];
+    enable_group(g_busy[0], 8'h0F);
+    enable_group(g_busy[1], 8'h10);
+    enable_group(g_busy[2], 8'hE0);
+    enable_group(g_busy[3], 8'h33);
+    for (int g = 4; g < num_groups; g++) begin
+      spare.push_back(group_order[g]);
+    end
+    bitmaps = '{8'h0F, 8'h10, 8'hE0, 8'h33};
+    for (int p = 0; p < PORTS; p++) begin
+      set_mac(p, rng.range(50, 100), 1'b0);
+    end
+
+    // reset in the middle of a write, with traffic running
+    note("management reset in the middle of a write, with traffic running");
+    fork
+      traffic(260, bitmaps, 24);
+    join_none
+    wait_cycles(600);
+    for (int k = 0; k < 3; k++) begin
+      reg_read_check(group_address(g_busy[k]), value);
+    end
+    target = spare[0];
+    old_bitmap = model.bitmap[target];
+    new_bitmap = unused_bitmap();
+    mgmt_reset_in_write(target, new_bitmap, MGMT_PERIOD_NS * 1.3, acked);
+    check_write_outcome(target, old_bitmap, new_bitmap, acked);
+    note($sformatf("write before the reset %s", outcome_text(model.bitmap[target] == new_bitmap)));
+    while (traffic_running != 0) begin
+      @(posedge clk);
+    end
+    settle();
+    check_all_registers("after the management reset in traffic");
+
+    // later case 6: reset phase swept over the first two periods of a write, densest at the edge after its start
+    trials = 16;
+    note($sformatf("management reset phase sweep: %0d trials", trials));
+    for (int trial = 0; trial < trials; trial++) begin
+      target = spare[rng.range(0, spare.size() - 1)];
+      old_bitmap = model.bitmap[target];
+      new_bitmap = unused_bitmap();
+      if (trial % 2 == 0) begin
+        delay_ns = 0.2 + real'(trial) * 0.6 + real'(rng.range(0, 300)) / 1000.0;
+      end else begin
+        delay_ns = MGMT_PERIOD_NS + real'(rng.range(-500, 500)) / 1000.0;
+      end
+      mgmt_reset_in_write(target, new_bitmap, delay_ns, acked);
+      check_write_outcome(target, old_bitmap, new_bitmap, acked);
+      note($sformatf("trial %0d: reset %0.3f ns after the request started, write %s", trial, delay_ns, outcome_text(model.bitmap[target] == new_bitmap)));
+      if (trial == trials / 2 - 1 || trial == trials - 1) begin
+        note("every writable register read back");
+        check_writable_registers(-1);
+      end
+    end
+    traffic(40, bitmaps, 8);
+    settle();
+    check_all_registers("after the management reset sweep");
+  endtask
+
+  // test: link parity error injected through DIAG
+  task automatic test_parity();
+    logic [31:0] value;
+    int g_bad;
+    int g_other[3];
+    logic [7:0] bitmaps[$];
+
+    shuffle_groups();
+    g_bad = group_order[0];
+    g_other[0] = group_order[1];
+    g_other[1] = group_order[2];
+    g_other[2] = group_order[3];
+    enable_group(g_bad, 8'h03);
+    enable_group(g_other[0], 8'h04);
+    enable_group(g_other[1], 8'h18);
+    enable_group(g_other[2], 8'hE0);
+    bitmaps = '{8'h03, 8'h04, 8'h18, 8'hE0};
+    note("parity: traffic before the injection");
+    traffic(60, bitmaps, 6);
+    settle();
+
+    note("parity: inject a parity error into the next link entry, a one-cell packet of the group with bitmap 03");
+    reg_write_check(ADDR_DIAG, 32'h0000_0001);
+    reg_read_check(ADDR_DIAG, value);
+    send_packet(8'h03, 1);
+    wait_ingress_empty();
+    note("parity: traffic to every group; the bad group's later packets must never be sent");
+    traffic(160, bitmaps, 6);
+    settle();
+    wait_cycles(500);
+    check_all_registers("after the parity error");
+
+    note("parity: core reset clears the error");
+    core_reset(6);
+    wait_cycles(40);
+    check_all_registers("after the core reset");
+    enable_group(g_bad, 8'h03);
+    enable_group(g_other[0], 8'h04);
+    bitmaps = '{8'h03, 8'h04};
+    traffic(40, bitmaps, 6);
+    settle();
+    check_all_registers("after traffic to the repaired group");
+  endtask
+
+  // test: buffer exhausted by a port without credits
+  task automatic test_exhaust();
+    logic [31:0] value;
+    int g_full;
+    int g_wait;
+    int g_kept;
+    int g_new;
+    int fill;
+    int total;
+    bit waiting;
+    logic [7:0] bitmaps[$];
+
+    shuffle_groups();
+    g_full = group_order[0];
+    g_wait = group_order[1];
+    g_kept = group_order[2];
+    g_new = group_order[3];
+    enable_group(g_full, 8'h01);
+    enable_group(g_wait, 8'h02);
+    enable_group(g_kept, 8'h04);
+    reg_write_check(group_address(g_kept), 32'h0000_0004);
+    settle();
+    read_free_sum(total);
+    if (total != model.free_total()) begin
+      fail($sformatf("FREE_COUNT adds up to %0d before the fill, expected %0d", total, model.free_total()));
+    end
+
+    // fill the buffer behind port 0, then offer one packet of another group
+    fill = model.free_total();
+    note($sformatf("exhaust: %0d one-cell packets to port 0, which has no credits, then one packet to port 1", fill));
+    ingress_idle_percent = 0;
+    for (int n = 0; n < fill; n++) begin
+      send_packet(8'h01, 1);
+    end
+    send_packet(8'h02, 1);
+    while (ingress_queue.size() > 0 && ready_low_run < 400) begin
+      @(posedge clk);
+      if (ingress_queue.size() < fill && cycle % 1000 == 0) begin
+        note($sformatf("exhaust: %0d cells taken", accepted_cells));
+      end
+      if (cycle - last_progress_cycle > 8000) begin
+        fail("exhaust: ingress stalled before the buffer filled");
+        break;
+      end
+    end
+    waiting = ingress_queue.size() == 0;
+    wait_cycles(400);
+    note($sformatf("exhaust: %0d cells taken, in_ready %b, packet to port 1 %s", accepted_cells, in_ready, choose_text(waiting, "taken", "not taken")));
+    read_free_sum(total);
+    if (total != 0) begin
+      fail($sformatf("in_ready stayed low for 400 cycles while FREE_COUNT adds up to %0d", total));
+    end
+    reg_read(ADDR_STATUS, value);
+    if (value[0] !== 1'b0) begin
+      fail("STATUS.FREE_READY is 1 with the buffer full");
+    end
+    reg_read(retained_address(g_full), value);
+    if (value != 32'(model.stored[g_full])) begin
+      fail($sformatf("RETAINED[%0d] is %0d, expected %0d", g_full, value, model.stored[g_full]));
+    end
+
+    // R8: a first enable needs a free cell; a re-enable does not
+    note("R8: first enable refused while FREE_READY is 0; re-enable of a group that holds its cell accepted");
+    reg_write_check(group_address(g_new), 32'h0000_0108);
+    reg_write_check(group_address(g_kept), 32'h0000_0104);
+    reg_write_check(group_address(g_kept), 32'h0000_0004);
+
+    // later case 4: a first cell that matched waits for a free cell
+    if (waiting) begin
+      note("reclaim case 4: the waiting packet's group keeps its bitmap");
+      reg_read(group_address(g_wait), value);
+      if (value[9] !== 1'b1) begin
+        fail($sformatf("GROUP[%0d] reads %08h with a matched first cell waiting, expected NON_EMPTY", g_wait, value));
+      end
+      reg_read(retained_address(g_wait), value);
+      if (value != 32'd0) begin
+        fail($sformatf("RETAINED[%0d] is %0d with its first cell not yet written", g_wait, value));
+      end
+      reg_write_check(group_address(g_wait), 32'h0000_0002);
+      reg_write_check(group_address(g_wait), 32'h0000_0020);
+    end else begin
+      note("reclaim case 4 not reached: in_ready fell before the packet to port 1 was taken");
+    end
+
+    // release port 0 and recover
+    note("exhaust: port 0 gets its credits");
+    grow_mac(0, 31);
+    wait_drained('0, 300);
+    if (waiting) begin
+      reg_write_check(group_address(g_wait), 32'h0000_0102);
+    end
+    enable_group(g_new, 8'h08);
+    bitmaps = '{8'h01, 8'h02, 8'h08};
+    traffic(60, bitmaps, 6);
+    settle();
+    check_all_registers("after recovery");
+  endtask
+
+  // test: back-to-back packets of one group, full rate with broadcast, disable and re-enable
+  task automatic test_backtoback();
+    logic [31:0] value;
+    int g_one;
+    int g_two;
+    int g_all;
+    int g_held;
+    int g_same;
+    longint unsigned start;
+    longint unsigned taken;
+
+    shuffle_groups();
+    g_one = group_order[0];
+    g_two = group_order[1];
+    g_all = group_order[2];
+    g_held = group_order[3];
+    g_same = group_order[4];
+    enable_group(g_one, 8'h10);
+    enable_group(g_two, 8'h0C);
+    ingress_idle_percent = 0;
+
+    // R4: back-to-back packets of one group
+    note("R4: 200 back-to-back packets of one group, one-cell and multi-cell");
+    for (int n = 0; n < 200; n++) begin
+      send_packet(8'h10, random_length(45, 5));
+      wait_queue_below(32);
+    end
+    note("R4: back-to-back packets alternating between two groups");
+    for (int n = 0; n < 200; n++) begin
+      send_packet(n % 3 == 2 ? 8'h10 : 8'h0C, random_length(45, 4));
+      wait_queue_below(32);
+    end
+    settle();
+
+    // R3: full ingress rate with broadcast egress
+    note("R3: 700 cells at full ingress rate to the broadcast group");
+    enable_group(g_all, 8'hFF);
+    start = cycle;
+    taken = accepted_cells;
+    while (accepted_cells - taken < 700) begin
+      if (ingress_queue.size() < 16) begin
+        send_packet(8'hFF, rng.range(1, 6));
+      end
+      @(posedge clk);
+    end
+    note($sformatf("R3: 700 cells taken in %0d cycles", cycle - start));
+    settle();
+
+    // R8: disable and re-enable with retained cells
+    note("R8: disable and re-enable a group that retains cells");
+    enable_group(g_held, 8'h20);
+    mac_hold[5] = 1'b1;
+    for (int n = 0; n < 10; n++) begin
+      send_packet(8'h20, random_length(30, 4));
+    end
+    wait_ingress_empty();
+    wait_cycles(50);
+    reg_write_check(group_address(g_held), 32'h0000_0020);
+    reg_write_check(group_address(g_held), 32'h0000_0021);
+    reg_write_check(group_address(g_same), 32'h0000_0120);
+    reg_read_check(group_address(g_held), value);
+    for (int n = 0; n < 3; n++) begin
+      send_packet(8'h20, 2);
+    end
+    wait_ingress_empty();
+    wait_cycles(30);
+    reg_write_check(group_address(g_held), 32'h0000_0120);
+    for (int n = 0; n < 10; n++) begin
+      send_packet(8'h20, random_length(30, 4));
+    end
+    wait_ingress_empty();
+    wait_cycles(50);
+    reg_read_check(ADDR_DROP_COUNT, value);
+    mac_hold[5] = 1'b0;
+    settle();
+    check_all_registers("after disable and re-enable");
+  endtask
+
+  // test: long random mix
+  task automatic test_random();
+    int groups[$];
+    int count;
+    int pick;
+    int action;
+    logic [7:0] bitmap;
+    longint unsigned hold_until[PORTS];
+
+    shuffle_groups();
+    count = rng.range(6, 14);
+    for (int k = 0; k < count; k++) begin
+      groups.push_back(group_order[k]);
+      enable_group(group_order[k], unused_bitmap());
+    end
+    for (int p = 0; p < PORTS; p++) begin
+      set_mac(p, rng.range(20, 100), 1'b0);
+      hold_until[p] = 0;
+    end
+    note($sformatf("random: %0d groups, 500 steps", count));
+    for (int n = 0; n < 500; n++) begin
+      action = rng.range(0, 99);
+      if (action < 82) begin
+        if (rng.chance(6)) begin
+          bitmap = unused_bitmap();
+        end else if (rng.chance(2)) begin
+          bitmap = 8'h00;
+        end else begin
+          bitmap = model.bitmap[groups[rng.range(0, count - 1)]];
+        end
+        send_packet(bitmap, rng.chance(2) ? rng.range(40, 160) : random_length(35, 16));
+      end else if (action < 90) begin
+        pick = rng.range(0, PORTS - 1);
+        hold_until[pick] = cycle + longint'(rng.range(50, 1200));
+        mac_hold[pick] = 1'b1;
+      end else if (action < 93) begin
+        ingress_idle_percent = rng.range(0, 60);
+      end else if (action < 95) begin
+        pick = groups[rng.range(0, count - 1)];
+        note($sformatf("random: toggle enable of group %0d", pick));
+        wait_ingress_empty();
+        wait_cycles(32);
+        reg_write_check(group_address(pick), {23'd0, !model.enabled[pick], model.bitmap[pick]});
+        wait_cycles(16);
+      end else if (action < 96) begin
+        pick = groups[rng.range(0, count - 1)];
+        note($sformatf("random: new bitmap for group %0d", pick));
+        for (int p = 0; p < PORTS; p++) begin
+          mac_hold[p] = 1'b0;
+        end
+        settle();
+        bitmap = unused_bitmap();
+        reg_write_check(group_address(pick), {23'd0, 1'b0, model.bitmap[pick]});
+        reg_write_check(group_address(pick), {23'd0, 1'b0, bitmap});
+        reg_write_check(group_address(pick), {23'd0, 1'b1, bitmap});
+        wait_cycles(16);
+      end else if (action < 97) begin
+        note("random: ingress disabled for 200 cycles");
+        write_config(1'b0);
+        wait_cycles(200);
+        write_config(1'b1);
+      end else begin
+        pick = rng.range(0, 3);
+        reg_write_check(pick == 0 ? ADDR_DIAG + 12'd1 : (pick == 1 ? ADDR_FREE_COUNT : 12'h0A0), rng.next());
+      end
+      wait_queue_below(48);
+      for (int p = 0; p < PORTS; p++) begin
+        if (mac_hold[p] && cycle >= hold_until[p]) begin
+          mac_hold[p] = 1'b0;
+        end
+      end
+      if (n % 100 == 99) begin
+        note($sformatf("random: %0d steps, %0d cells taken, %0d packets dropped", n + 1, accepted_cells, model.drop_count));
+      end
+    end
+    for (int p = 0; p < PORTS; p++) begin
+      mac_hold[p] = 1'b0;
+    end
+    ingress_idle_percent = 0;
+    settle();
+    check_all_registers("after the random mix");
+  endtask
+
+  // Each test runs in its own process, which keeps every process small.
+  initial begin : run_workload
+    while (!start_test) begin
+      @(posedge clk);
+    end
+    if (test_name == "workload") begin
+      test_workload();
+      test_done = 1'b1;
+    end
+  end
+
+  initial begin : run_unicast
+    while (!start_test) begin
+      @(posedge clk);
+    end
+    if (test_name == "unicast") begin
+      test_unicast();
+      test_done = 1'b1;
+    end
+  end
+
+  initial begin : run_multicast
+    while (!start_test) begin
+      @(posedge clk);
+    end
+    if (test_name == "multicast") begin
+      test_multicast();
+      test_done = 1'b1;
+    end
+  end
+
+  initial begin : run_drain
+    while (!start_test) begin
+      @(posedge clk);
+    end
+    if (test_name == "drain") begin
+      test_drain();
+      test_done = 1'b1;
+    end
+  end
+
+  initial begin : run_registers
+    while (!start_test) begin
+      @(posedge clk);
+    end
+    if (test_name == "registers") begin
+      test_registers();
+      test_done = 1'b1;
+    end
+  end
+
+  initial begin : run_core_reset
+    while (!start_test) begin
+      @(posedge clk);
+    end
+    if (test_name == "core_reset") begin
+      test_core_reset();
+      test_done = 1'b1;
+    end
+  end
+
+  initial begin : run_mgmt_reset
+    while (!start_test) begin
+      @(posedge clk);
+    end
+    if (test_name == "mgmt_reset") begin
+      test_mgmt_reset();
+      test_done = 1'b1;
+    end
+  end
+
+  initial begin : run_parity
+    while (!start_test) begin
+      @(posedge clk);
+    end
+    if (test_name == "parity") begin
+      test_parity();
+      test_done = 1'b1;
+    end
+  end
+
+  initial begin : run_exhaust
+    while (!start_test) begin
+      @(posedge clk);
+    end
+    if (test_name == "exhaust") begin
+      test_exhaust();
+      test_done = 1'b1;
+    end
+  end
+
+  initial begin : run_backtoback
+    while (!start_test) begin
+      @(posedge clk);
+    end
+    if (test_name == "backtoback") begin
+      test_backtoback();
+      test_done = 1'b1;
+    end
+  end
+
+  initial begin : run_random
+    while (!start_test) begin
+      @(posedge clk);
+    end
+    if (test_name == "random") begin
+      test_random();
+      test_done = 1'b1;
+    end
+  end
+
+  initial begin : run_unknown
+    while (!start_test) begin
+      @(posedge clk);
+    end
+    if (!(test_name inside {"workload", "unicast", "multicast", "drain", "registers", "core_reset", "mgmt_reset", "parity", "exhaust", "backtoback", "random"})) begin
+      fail($sformatf("unknown test %s", test_name));
+      test_done = 1'b1;
+    end
+  end
+
+  // run
+  initial begin : run
+    if (!$value$plusargs("test=%s", test_name)) begin
+      test_name = "workload";
+    end
+    if (!$value$plusargs("seed=%d", seed)) begin
+      seed = 7;
+    end
+    rng = new(longint'(seed));
+    model = new();
+    num_groups = MIN_GROUPS;
+    for (int p = 0; p < PORTS; p++) begin
+      mac_cap[p] = MAX_CREDITS;
+      mac_percent[p] = 100;
+      mac_start_edge[p] = 4;
+      stray_credit[p] = 4'b0000;
+    end
+    if (test_name == "exhaust") begin
+      mac_cap[0] = 0;
+    end
+    $display("test %s, seed %0d, clk period %0.3f ns", test_name, seed, clk_period_ns);
+
+    // power-up reset of both domains
+    #(MGMT_PERIOD_NS * 6.0 + 0.31);
+    mgmt_rst_n = 1'b1;
+    mgmt_after_reset = 1'b1;
+    repeat (24) @(posedge clk);
+    #(clk_period_ns * 0.4);
+    rst_n = 1'b1;
+    while (!core_active) begin
+      @(posedge clk);
+    end
+    repeat (6) @(posedge mgmt_clk);
+    probe_groups();
+
+    start_test = 1'b1;
+    while (!test_done) begin
+      @(posedge clk);
+    end
+
+    note($sformatf("done: %0d cells taken, %0d packets dropped, cells sent per port %0d %0d %0d %0d %0d %0d %0d %0d", accepted_cells, model.drop_count, port_cells[0], port_cells[1], port_cells[2], port_cells[3], port_cells[4], port_cells[5], port_cells[6], port_cells[7]));
+    $display("FIGURE cycles %0d", cycle);
+    if (bench_log::errors == 0) begin
+      $display("BENCH PASS");
+    end else begin
+      $display("BENCH FAIL (%0d mismatches)", bench_log::errors);
+    end
+    $finish;
+  end
+
+endmodule
