@@ -5,7 +5,7 @@ module shift_tb;
 
   localparam int CHAINS = 16;
   localparam int HALF_PERIOD = 5000;
-  localparam int EXTRA_CYCLES = 96;
+  localparam int EXTRA_CYCLES = 200;
 
   logic         clk = 1'b0;
   logic         mgmt_clk = 1'b0;
