@@ -53,6 +53,8 @@ $(CHECKS_DIR)/models/cells.v: scripts/cell_models.tcl
 # scan shift through every chain, on the stitched netlist in the simulator
 # The chain table comes from the scan check, which may fail on other items while the
 # table is still complete; the bench refuses a table without all sixteen chains.
+# Shifting drives the memories' inputs at random, so the memory models' collision errors
+# are counted and do not end the run; the bench's own verdict decides.
 check-shift: $(CHECKS_DIR)/models/cells.v
 	@mkdir -p $(CHECKS_DIR)/shift
 	@rm -f $(CHECKS_DIR)/scan_chains.txt
@@ -62,9 +64,10 @@ check-shift: $(CHECKS_DIR)/models/cells.v
 	@DEF=$(CHECK_SCAN_DEF) NETLIST=$(CHECKS_DIR)/shift/mrb.v PLATFORM_DIR=$(CHECKS_PLATFORM) \
 		$(CHECKS_OPENROAD) scripts/write_netlist.tcl > $(CHECKS_DIR)/shift/netlist.log 2>&1 \
 		|| { $(CHECKS_SHOW) $(CHECKS_DIR)/shift/netlist.log; echo "check-shift: FAIL (no netlist)"; exit 1; }
-	$(CHECKS_POPPY) -nospecify $(CHECKS_DIR)/models/cells.v $(CHECKS_MODELS) $(CHECKS_DIR)/shift/mrb.v tests/shift_tb.sv \
-		--top shift_tb +chains=$(CHECKS_DIR)/scan_chains.txt > $(CHECKS_DIR)/shift/sim.log 2>&1; \
-		status=$$?; grep -E '^(shift|ERROR|error|Error)' $(CHECKS_DIR)/shift/sim.log; \
+	$(CHECKS_POPPY) -nospecify --error-exit 0 $(CHECKS_DIR)/models/cells.v $(CHECKS_MODELS) $(CHECKS_DIR)/shift/mrb.v \
+		tests/shift_tb.sv --top shift_tb +chains=$(CHECKS_DIR)/scan_chains.txt > $(CHECKS_DIR)/shift/sim.log 2>&1; \
+		status=$$?; grep -E '^(shift|ERROR|error|Error)' $(CHECKS_DIR)/shift/sim.log | grep -v 'while it is written'; \
+		echo "shift: $$(grep -c 'while it is written' $(CHECKS_DIR)/shift/sim.log) read and write collisions flagged by the memory models"; \
 		grep -q '^shift: PASS' $(CHECKS_DIR)/shift/sim.log && [ $$status -eq 0 ]
 
 # four-state run of the RTL from unknown: control outputs known after both resets
