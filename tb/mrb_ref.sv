@@ -60,7 +60,7 @@ package mrb_ref;
 
   // The same sequence in every simulator, whatever seeds $urandom.
   class random_source;
-    longint unsigned state;
+    longint unsigned state = 1;
 
     function new(longint unsigned seed);
       state = seed * 64'h9E37_79B9_7F4A_7C15 + 64'h2545_F491_4F6C_DD1D;
@@ -91,20 +91,20 @@ package mrb_ref;
 
   // one packet, from its first accepted cell on
   class packet_c;
-    int unsigned id;
-    logic [7:0] bitmap;
-    int group;
+    int unsigned id = 0;
+    logic [7:0] bitmap = 8'h00;
+    int group = -1;
     cell_t cells[$];
-    bit complete;
-    longint unsigned complete_cycle;
-    bit parity_cell;
-    bit beyond_parity;
+    bit complete = 1'b0;
+    longint unsigned complete_cycle = 0;
+    bit parity_cell = 1'b0;
+    bit beyond_parity = 1'b0;
   endclass
 
   class mrb_model;
     int num_groups = MAX_GROUPS;
-    longint unsigned cycle;
-    string message;
+    longint unsigned cycle = 0;
+    string message = "";
 
     // registers
     bit ingress_enable;
@@ -244,7 +244,8 @@ package mrb_ref;
 
     // ingress
 
-    // Take one accepted cell; forced_group -2 lets the configuration decide.
+    // Take one accepted cell; forced_group -2 lets the configuration decide. A cell
+    // without sop outside a packet is discarded and not counted.
     function bit accept(cell_t item, logic [7:0] packet_bitmap, int unsigned id, int forced_group);
       message = "";
       if (item.sop) begin
@@ -265,8 +266,7 @@ package mrb_ref;
           list[open_group].push_back(open_packet);
         end
       end else if (!open_active) begin
-        message = $sformatf("ingress: cell of packet %0d without a first cell", id);
-        return 1'b0;
+        return 1'b1;
       end
       open_packet.cells.push_back(item);
       if (open_group >= 0) begin

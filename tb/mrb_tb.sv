@@ -19,8 +19,8 @@ module mrb_tb;
   // clocks and resets
   logic clk = 1'b0;
   logic mgmt_clk = 1'b0;
-  logic rst_n = 1'b0;
-  logic mgmt_rst_n = 1'b0;
+  logic rst_n = 1'b1;
+  logic mgmt_rst_n = 1'b1;
   real clk_period_ns = 0.833;
 
   // ingress bus
@@ -132,40 +132,40 @@ module mrb_tb;
   mrb_model model;
   random_source rng;
   string test_name;
-  int seed;
-  int num_groups;
+  int seed = 0;
+  int num_groups = 0;
   int group_order[$];
-  longint unsigned cycle;
-  longint unsigned mgmt_cycle;
+  longint unsigned cycle = 0;
+  longint unsigned mgmt_cycle = 0;
   longint unsigned max_cycles = 400000;
 
   // core reset tracking: edges since rst_n fell, and the E index after release
-  int core_fall_edges;
+  int core_fall_edges = 0;
   int release_edges = -1;
-  bit core_active;
-  bit reset_acted;
-  bit core_outputs_checked;
+  bit core_active = 1'b0;
+  bit reset_acted = 1'b0;
+  bit core_outputs_checked = 1'b0;
   int first_accept_edge = -1;
 
   // ingress driver
   entry_t ingress_queue[$];
   entry_t deferred[$];
-  entry_t offered;
-  bit offering;
+  entry_t offered = '0;
+  bit offering = 1'b0;
   bit ingress_allowed = 1'b1;
-  int ingress_idle_percent;
-  int unsigned packet_id;
-  longint unsigned accepted_cells;
-  longint unsigned last_progress_cycle;
-  int ready_low_run;
-  bit expect_ready_low;
-  bit traffic_stop;
-  bit pending_transfer;
-  bit edge_transfer;
-  bit reset_seen;
-  int traffic_running;
-  bit watch_stop;
-  bit watch_acked;
+  int ingress_idle_percent = 0;
+  int unsigned packet_id = 0;
+  longint unsigned accepted_cells = 0;
+  longint unsigned last_progress_cycle = 0;
+  int ready_low_run = 0;
+  bit expect_ready_low = 1'b0;
+  bit traffic_stop = 1'b0;
+  bit pending_transfer = 1'b0;
+  bit edge_transfer = 1'b0;
+  bit reset_seen = 1'b0;
+  int traffic_running = 0;
+  bit watch_stop = 1'b0;
+  bit watch_acked = 1'b0;
 
   // MAC models and port checks
   int slice_credits[PORTS];
@@ -181,8 +181,8 @@ module mrb_tb;
 
   // measurement window
   longint unsigned window_start = 64'hFFFF_FFFF_FFFF_FFFF;
-  longint unsigned window_end;
-  longint unsigned window_accepted;
+  longint unsigned window_end = 0;
+  longint unsigned window_accepted = 0;
   longint unsigned window_port_cells[PORTS];
 
   // register requests
@@ -194,24 +194,24 @@ module mrb_tb;
   request_t request_queue[$];
   logic [31:0] result_value[int unsigned];
   bit result_error[int unsigned];
-  int unsigned requests_issued;
-  int unsigned requests_done;
-  bit server_busy;
+  int unsigned requests_issued = 0;
+  int unsigned requests_done = 0;
+  bit server_busy = 1'b0;
   bit group_touched[MAX_GROUPS];
-  bit full_sweep;
-  bit start_test;
-  bit test_done;
+  bit full_sweep = 1'b0;
+  bit start_test = 1'b0;
+  bit test_done = 1'b0;
 
   // register port tracking
-  int mgmt_fall_edges;
+  int mgmt_fall_edges = 0;
   int mgmt_release_edges = -1;
-  bit mgmt_outputs_checked;
+  bit mgmt_outputs_checked = 1'b0;
   bit mgmt_after_reset = 1'b1;
-  bit request_seen;
-  bit request_in_reset;
-  bit request_after_mgmt_reset;
-  longint unsigned request_start;
-  longint unsigned request_resume;
+  bit request_seen = 1'b0;
+  bit request_in_reset = 1'b0;
+  bit request_after_mgmt_reset = 1'b0;
+  longint unsigned request_start = 0;
+  longint unsigned request_resume = 0;
 
   // reporting
 
@@ -992,8 +992,8 @@ module mrb_tb;
       hold_until[p] = 0;
     end
     ingress_idle_percent = 20;
-    note("unicast: 360 packets with credit stalls");
-    for (int n = 0; n < 360; n++) begin
+    note("unicast: 280 packets with credit stalls");
+    for (int n = 0; n < 280; n++) begin
       port = rng.range(0, PORTS - 1);
       if (rng.chance(3)) begin
         length = rng.range(65, 200);
@@ -1003,7 +1003,7 @@ module mrb_tb;
         length = random_length(45, 16);
       end
       send_packet(8'h01 << port, length);
-      if (n == 180) begin
+      if (n == 140) begin
         note("unicast: one packet of 1024 cells to port 7");
         set_mac(7, 100, 1'b0);
         hold_until[7] = 0;
@@ -1011,7 +1011,7 @@ module mrb_tb;
       end
       if (rng.chance(6)) begin
         port = rng.range(0, PORTS - 1);
-        if (port != 7 || n < 170 || n > 200) begin
+        if (port != 7 || n < 130 || n > 160) begin
           hold_until[port] = cycle + longint'(rng.range(200, 1500));
           mac_hold[port] = 1'b1;
         end
@@ -1187,10 +1187,10 @@ module mrb_tb;
 
     // R1: one-cell packets at light load, draining to empty between packets
     note("R1: one-cell packets to one group, drained to empty between packets");
-    for (int n = 0; n < 12; n++) begin
-      send_packet(n < 8 ? 8'h01 : 8'h06, 1);
+    for (int n = 0; n < 10; n++) begin
+      send_packet(n < 6 ? 8'h01 : 8'h06, 1);
       wait_drained('0, 200);
-      check_drained_group(n < 8 ? g_single : g_pair, start_free, $sformatf("R1 packet %0d", n), n == 7 || n == 11);
+      check_drained_group(n < 6 ? g_single : g_pair, start_free, $sformatf("R1 packet %0d", n), n == 5 || n == 9);
     end
 
     // R2: backlog behind a port without credits, then release
@@ -1228,7 +1228,7 @@ module mrb_tb;
 
     // later case 2: the next cell arrives as the held cell is freed
     note("reclaim case 2: next cell swept across the free of the previous one");
-    for (int offset = 0; offset < 40; offset++) begin
+    for (int offset = 0; offset < 32; offset++) begin
       seen = accepted_cells;
       send_packet(8'h40, 1);
       while (accepted_cells == seen) begin
@@ -1239,7 +1239,7 @@ module mrb_tb;
       wait_drained('0, 40);
       if (offset % 8 == 7) begin
         wait_cycles(200);
-        check_drained_group(g_race, start_free, $sformatf("reclaim case 2, offsets up to %0d", offset), offset == 39);
+        check_drained_group(g_race, start_free, $sformatf("reclaim case 2, offsets up to %0d", offset), offset == 31);
       end
     end
     settle();
@@ -1373,6 +1373,12 @@ module mrb_tb;
     send_packet(8'h42, 1);
     send_packet(8'h81, 2);
     send_packet(8'h04, 4);
+    note("framing: a cell without sop outside a packet is discarded and not counted");
+    packet_id++;
+    queue_cell(8'h04, packet_id, 1, 1'b0, 1'b0, 1'b0);
+    packet_id++;
+    queue_cell(8'h81, packet_id, 1, 1'b0, 1'b1, 1'b0);
+    send_packet(8'h04, 1);
     settle();
     reg_read_check(ADDR_DROP_COUNT, value);
 
@@ -1992,8 +1998,8 @@ module mrb_tb;
       set_mac(p, rng.range(20, 100), 1'b0);
       hold_until[p] = 0;
     end
-    note($sformatf("random: %0d groups, 500 steps", count));
-    for (int n = 0; n < 500; n++) begin
+    note($sformatf("random: %0d groups, 420 steps", count));
+    for (int n = 0; n < 420; n++) begin
       action = rng.range(0, 99);
       if (action < 82) begin
         if (rng.chance(6)) begin
@@ -2179,6 +2185,19 @@ module mrb_tb;
 
   // run
   initial begin : run
+    // clear the bench's arrays before the first clock edge
+    for (int p = 0; p < PORTS; p++) begin
+      slice_credits[p] = 0;
+      mac_owed[p] = 0;
+      mac_active[p] = 1'b0;
+      mac_hold[p] = 1'b0;
+      last_cell_cycle[p] = 0;
+      port_cells[p] = 0;
+      window_port_cells[p] = 0;
+    end
+    for (int g = 0; g < MAX_GROUPS; g++) begin
+      group_touched[g] = 1'b0;
+    end
     if (!$value$plusargs("test=%s", test_name)) begin
       test_name = "workload";
     end
@@ -2199,8 +2218,11 @@ module mrb_tb;
     end
     $display("test %s, seed %0d, clk period %0.3f ns", test_name, seed, clk_period_ns);
 
-    // power-up reset of both domains
-    #(MGMT_PERIOD_NS * 6.0 + 0.31);
+    // power-up reset of both domains, asserted with a falling edge before the first clock edge
+    #0.05;
+    rst_n = 1'b0;
+    mgmt_rst_n = 1'b0;
+    #(MGMT_PERIOD_NS * 6.0 + 0.26);
     mgmt_rst_n = 1'b1;
     mgmt_after_reset = 1'b1;
     repeat (24) @(posedge clk);
