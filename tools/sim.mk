@@ -47,7 +47,7 @@ $(SIM_DIR)/cells.v: scripts/cell_models.tcl
 $(SIM_VERILATOR): $(SIM_DIR)/cells.v $(SIM_SOURCES) design.json
 	@mkdir -p $(SIM_DIR)
 	verilator --binary --timing -j $(SIM_THREADS) --top-module $(SIM_TOP) --timescale 1ns/1ps \
-		-Wno-fatal -Wno-lint -Wno-style --Mdir $(SIM_DIR)/verilator \
+		-Wno-fatal -Wno-lint -Wno-style --x-initial unique --x-assign unique --Mdir $(SIM_DIR)/verilator \
 		$(SIM_DIR)/cells.v $(SIM_SOURCES) > $(SIM_DIR)/verilator.log 2>&1 || { tail -20 $(SIM_DIR)/verilator.log; exit 1; }
 
 # every run in Verilator
