@@ -132,6 +132,7 @@ package mrb_ref;
     packet_c current[PORTS];
     int current_cell[PORTS];
     int unsigned passed_over[PORTS][MAX_GROUPS];
+    int unsigned most_passed_over = 0;
 
     // packet in progress at the ingress
     packet_c open_packet;
@@ -367,6 +368,9 @@ package mrb_ref;
           candidate = next_for_port(g, port);
           if (g != found && candidate != null && candidate.complete && !candidate.beyond_parity && !parked[g]) begin
             passed_over[port][g]++;
+            if (passed_over[port][g] > most_passed_over) begin
+              most_passed_over = passed_over[port][g];
+            end
             if (passed_over[port][g] > bound) begin
               message = $sformatf("port %0d: group %0d passed over %0d times while its packet %0d waited", port, g, passed_over[port][g], candidate.id);
               return 1'b0;

@@ -2240,6 +2240,7 @@ module mrb_tb;
     end
 
     note($sformatf("done: %0d cells taken, %0d packets dropped, cells sent per port %0d %0d %0d %0d %0d %0d %0d %0d", accepted_cells, model.drop_count, port_cells[0], port_cells[1], port_cells[2], port_cells[3], port_cells[4], port_cells[5], port_cells[6], port_cells[7]));
+    note($sformatf("round robin: a waiting group was passed over at most %0d times in a row", model.most_passed_over));
     $display("FIGURE cycles %0d", cycle);
     if (bench_log::errors == 0) begin
       $display("BENCH PASS");
