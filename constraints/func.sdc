@@ -111,6 +111,10 @@ set_false_path -hold -from [get_clocks clk] -to [get_clocks mgmt_clk]
 set_max_delay 833 -ignore_clock_latency -from [get_clocks mgmt_clk] -to [get_clocks clk]
 set_false_path -hold -from [get_clocks mgmt_clk] -to [get_clocks clk]
 
+# Give each reset a zero input delay, only so that every input has one. The bound below decides.
+set_input_delay {*}$core 0 [get_ports rst_n]
+set_input_delay {*}$management 0 [get_ports mgmt_rst_n]
+
 # Bound each asynchronous reset to one period of its own clock, so that assertion reaches every
 # synchronizer in time for the three-edge entry into reset. Its release is resynchronized, so hold
 # is not checked.

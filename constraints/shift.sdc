@@ -25,12 +25,6 @@ set_case_analysis 1 [get_ports scan_en]
 set_case_analysis 1 [get_ports test_mode]
 
 # port groups
-set ingress_inputs [get_ports -filter "direction == input" in_*]
-set ingress_outputs [get_ports -filter "direction == output" in_*]
-set credit_inputs [get_ports eg*_credit]
-set egress_outputs [get_ports -filter "direction == output" eg*]
-set register_inputs [get_ports -filter "direction == input" reg_*]
-set register_outputs [get_ports -filter "direction == output" reg_*]
 set core_scan_inputs {}
 set core_scan_outputs {}
 for {set chain 0} {$chain < 15} {incr chain} {
@@ -39,22 +33,14 @@ for {set chain 0} {$chain < 15} {incr chain} {
 }
 set management_scan_input [get_ports {scan_in[15]}]
 set management_scan_output [get_ports {scan_out[15]}]
-set control_inputs [get_ports {clk mgmt_clk rst_n mgmt_rst_n scan_en test_mode}]
+set functional_inputs [get_ports -filter "direction == input" {in_* eg* reg_*}]
+set functional_outputs [get_ports -filter "direction == output" {in_* eg* reg_*}]
 
-# drivers
-set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y $ingress_inputs
-set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y $credit_inputs
-set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y $register_inputs
-set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y $core_scan_inputs
-set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y $management_scan_input
-set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y $control_inputs
-
-# loads
-set_load 4 $ingress_outputs
-set_load 10 $egress_outputs
-set_load 5 $register_outputs
-set_load 5 $core_scan_outputs
-set_load 5 $management_scan_output
+# Drive and load every port as the specification asks for in this mode, which is one driver and
+# one load for all. The egress buses keep their heavier functional load.
+set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [all_inputs]
+set_load 5 [all_outputs]
+set_load 10 [get_ports -filter "direction == output" eg*]
 
 # derates
 set_timing_derate -early 0.95
@@ -85,26 +71,19 @@ set_input_delay {*}$management -min 0 $management_scan_input
 set_output_delay {*}$management -max 3000 $management_scan_output
 set_output_delay {*}$management -min 0 $management_scan_output
 
-# Keep the functional budgets on the other ports, whose registers still load and drive them while the chains shift.
-set_input_delay {*}$core -max 330 $ingress_inputs
-set_input_delay {*}$core -min 0 $ingress_inputs
-set_output_delay {*}$core -max 330 $ingress_outputs
-set_output_delay {*}$core -min 0 $ingress_outputs
-set_input_delay {*}$core -max 420 $credit_inputs
-set_input_delay {*}$core -min 0 $credit_inputs
-set_output_delay {*}$core -max 450 $egress_outputs
-set_output_delay {*}$core -min 0 $egress_outputs
-set_input_delay {*}$management -max 2250 $register_inputs
-set_input_delay {*}$management -min 0 $register_inputs
-set_output_delay {*}$management -max 2250 $register_outputs
-set_output_delay {*}$management -min 0 $register_outputs
-
 # Bound the crossings between the two clocks to one shift period. No chain changes clock, and the
 # tester runs the two clocks without a fixed phase, so hold is not checked between them.
 set_max_delay 10000 -ignore_clock_latency -from [get_clocks clk] -to [get_clocks mgmt_clk]
 set_false_path -hold -from [get_clocks clk] -to [get_clocks mgmt_clk]
 set_max_delay 10000 -ignore_clock_latency -from [get_clocks mgmt_clk] -to [get_clocks clk]
 set_false_path -hold -from [get_clocks mgmt_clk] -to [get_clocks clk]
+
+# Bound the functional ports to one shift period instead of giving them budgets. The tester neither
+# drives nor reads them while the chains shift, and their budgets hold in the functional mode.
+set_max_delay 10000 -ignore_clock_latency -from $functional_inputs
+set_false_path -hold -from $functional_inputs
+set_max_delay 10000 -ignore_clock_latency -to $functional_outputs
+set_false_path -hold -to $functional_outputs
 
 # Bound each reset to one shift period. Test mode passes it straight to the synchronous resets,
 # and the tester holds it still while the chains shift, so hold is not checked.
