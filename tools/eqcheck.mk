@@ -44,11 +44,13 @@ $(EQCHECK_DIR)/pass: $(EQCHECK_NETLIST) $(SYNTH_DIR)/inputs.sha256 tools/eqcheck
 		echo "  - ['in/net.v', 'in/ref.v.boxes']"; \
 		echo "verilog_design1_top: 'mrb'"; \
 		echo "verilog_design2_top: 'mrb'"; \
-		echo "liberty_files: [$(shell echo $(SYNTH_LIBS) | sed 's/ /, /g')]"; \
+		echo "liberty_files: [$(shell echo $(SYNTH_LIBS) $(SYNTH_MACRO_LIBS) | sed 's/ /, /g')]"; \
 		echo "mode: replace"; \
 		echo "golden_x: $$(cat $(EQCHECK_DIR)/golden_x)"; \
 		echo "coarse_cells: true"; \
 		echo "clock: ['clk', 'mgmt_clk']"; \
+		echo "reset: {rst_n: 0, mgmt_rst_n: 0}"; \
+		echo "reset_cycles: 8"; \
 		echo "control_rule: off"; \
 		echo "constants: {scan_en: 0}"; \
 		echo "hints: ['in/stages']"; \
