@@ -19,22 +19,17 @@ SYNTH_MACRO_LIBS := $(foreach macro,fakeram_256x128 fakeregfile_128x64 fakeregfi
 SYNTH_INPUTS := $(SYNTH_SOURCES) $(SYNTH_SDC) /opt/signoff/sdc.tcl tools/synth.tcl \
 	$(SYNTH_LIBS) $(SYNTH_MACRO_LIBS) $(wildcard $(ASAP7_DIR)/lef/*.lef) $(ASAP7_DIR)/setRC.tcl
 
-.PHONY: synth synth-timing synth-inputs
+.PHONY: synth synth-timing synth-inputs-check
 
 synth: $(SYNTH_DIR)/mrb.v
 
 # Renew the checksum stamp only when an input's content changes, so that dates alone start nothing.
-synth-inputs:
-	@mkdir -p $(SYNTH_DIR)
-	@{ sha256sum $(SYNTH_INPUTS); echo "NUM_GROUPS=$(NUM_GROUPS)"; gatesyn --version; } > $(SYNTH_DIR)/inputs.sha256.new
-	@if cmp -s $(SYNTH_DIR)/inputs.sha256.new $(SYNTH_DIR)/inputs.sha256; then \
-		rm $(SYNTH_DIR)/inputs.sha256.new; \
-	else \
-		mv $(SYNTH_DIR)/inputs.sha256.new $(SYNTH_DIR)/inputs.sha256; \
-		echo "synth: inputs changed"; \
-	fi
+$(SYNTH_DIR)/inputs.sha256: synth-inputs-check
+	@mkdir -p $(@D)
+	@{ sha256sum $(SYNTH_INPUTS); echo "NUM_GROUPS=$(NUM_GROUPS)"; gatesyn --version; } > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "synth: inputs changed"; fi
 
-$(SYNTH_DIR)/inputs.sha256: synth-inputs
+synth-inputs-check: ;
 
 # Synthesize the whole design at full size, with the stages that guide the equivalence check.
 $(SYNTH_DIR)/mrb.v: $(SYNTH_DIR)/inputs.sha256
