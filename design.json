@@ -58,7 +58,17 @@
     "data": [],
     "seconds": 40,
     "plusargs": [
-      "+test=workload"
+      "+test=workload",
+      "+test=unicast +seed=1",
+      "+test=multicast +seed=2",
+      "+test=drain",
+      "+test=registers",
+      "+test=core_reset",
+      "+test=mgmt_reset",
+      "+test=parity",
+      "+test=exhaust",
+      "+test=backtoback",
+      "+test=random +seed=3"
     ]
   },
   "spec": "doc/spec.rst",
