@@ -45,28 +45,40 @@ source $platform/setRC.tcl
 estimate_parasitics -placement
 
 # Check that each clock has a built tree
+# The clock pin must drive only the tree's repeaters, never a register or a clock gate.
 foreach clock {clk mgmt_clk} {
   set port [$block findBTerm $clock]
   if {$port eq "NULL" || [$port getNet] eq "NULL"} {
     cannot_run "clock port $clock is missing"
   }
-  set sinks [llength [[$port getNet] getITerms]]
-  judge {$sinks <= 16} tree_$clock "the $clock pin drives $sinks cell pins"
+  set sinks 0
+  set direct 0
+  foreach iterm [[$port getNet] getITerms] {
+    incr sinks
+    if {![regexp {^(BUF|INV|CKINV|HB)} [[[$iterm getInst] getMaster] getName]]} {
+      incr direct
+    }
+  }
+  judge {$sinks > 0 && $direct == 0} tree_$clock "the $clock pin drives $sinks cell pins, $direct of them not a repeater"
 }
 
 # Find the registers on the paths of a group of ports
 # Path ends lapse at the next timing query, so their pin names are taken first.
 proc port_registers {ports direction} {
   if {$direction eq "input"} {
-    set ends [find_timing_paths -from $ports -group_path_count 100000 -endpoint_path_count 1 -unique_paths_to_endpoint]
-    set property endpoint
+    set ends [find_timing_paths -from $ports -group_path_count 1000000 -endpoint_path_count 64 -unique_paths_to_endpoint]
+    set near endpoint
+    set far startpoint
   } else {
     set ends [find_timing_paths -to $ports -group_path_count 100000 -endpoint_path_count 8 -unique_paths_to_endpoint]
-    set property startpoint
+    set near startpoint
+    set far endpoint
   }
   set names {}
+  set reached {}
   foreach end $ends {
-    lappend names [get_full_name [get_property $end $property]]
+    lappend names [get_full_name [get_property $end $near]]
+    lappend reached [get_full_name [get_property $end $far]]
   }
   set registers [dict create]
   set others 0
@@ -84,7 +96,14 @@ proc port_registers {ports direction} {
     }
     dict set registers [get_full_name $inst] $clock_pin
   }
-  return [list $registers $others]
+  set missing {}
+  set reached [lsort -unique $reached]
+  foreach port $ports {
+    if {[lsearch -exact -sorted $reached [get_full_name $port]] < 0} {
+      lappend missing [get_full_name $port]
+    }
+  }
+  return [list $registers $others $missing]
 }
 
 # Report the insertion delay and skew by interface
@@ -99,7 +118,7 @@ set interfaces {
 puts [format "%-18s %-9s %9s %10s %10s %10s %9s" interface clock registers "min ps" "mean ps" "max ps" "skew ps"]
 foreach {interface direction patterns} $interfaces {
   set ports [get_ports $patterns]
-  lassign [port_registers $ports $direction] registers others
+  lassign [port_registers $ports $direction] registers others missing
   set arrivals [dict create]
   dict for {name clock_pin} $registers {
     set arrival [get_property $clock_pin arrival_max_rise]
@@ -120,7 +139,11 @@ foreach {interface direction patterns} $interfaces {
     set mean [expr {[tcl::mathop::+ {*}$values] / [llength $values]}]
     puts [format "%-18s %-9s %9d %10.1f %10.1f %10.1f %9.1f" $interface $clock_name [llength $values] $low $mean $high [expr {$high - $low}]]
   }
-  judge {[dict size $arrivals] == 1} $interface "[llength $ports] ports, [dict size $registers] registers on one clock, $others paths ending elsewhere"
+  judge {[dict size $arrivals] == 1} $interface \
+    "[llength $ports] ports, [dict size $registers] registers on [dict size $arrivals] clock, $others paths ending elsewhere"
+  if {[llength $missing] > 0} {
+    info_line $interface "[llength $missing] ports on no timed path to a register: [lrange $missing 0 7]"
+  }
 }
 
 finish
