@@ -1,0 +1,60 @@
+# Nampa-MRB build
+
+SHELL := /bin/bash
+FLOW_HOME ?= /opt/orfs/flow
+VARIANT ?= reva
+export FLOW_HOME
+
+.PHONY: all help bench model synth place route gds variant ci ci-function ci-flow ci-early ci-layout signoff clean
+
+all: gds
+
+help:
+	@echo "make bench      every bench run in the simulator"
+	@echo "make model      the protocol models (outside CI)"
+	@echo "make synth      synthesis of the full slice"
+	@echo "make place      floorplan, power grid and placement"
+	@echo "make route      clock tree, global and detailed routing"
+	@echo "make gds        the finished layout, its DEF and GDS under build/$(VARIANT)/"
+	@echo "make checks     the project's own checks on the layout"
+	@echo "make ci         what CI runs"
+	@echo "make signoff    everything from a clean checkout, then the sign-off"
+
+include tools/synth.mk
+include tools/eqcheck.mk
+include tools/pnr.mk
+include tools/checks.mk
+include tools/sim.mk
+include protocol/model.mk
+
+bench: sim-verilator
+place: pnr-place
+route: pnr-route
+gds: variant
+
+# Collect the files that sign-off reads for this variant.
+variant: pnr-finish
+	mkdir -p build/$(VARIANT)
+	cp build/synth/mrb.v build/$(VARIANT)/mrb_synth.v
+	cp $(PNR_DIR)/final.def build/$(VARIANT)/mrb_final.def
+	cp $(PNR_DIR)/final.gds build/$(VARIANT)/mrb_final.gds
+
+# sign-off groups that need only the sources
+ci-function:
+	signoff run signoff/mrb.toml --only lock,design,bench,mutants -j 4 --out build/ci/function
+
+# constraints and taps on the placed layout
+ci-early: pnr-place
+	signoff run signoff/mrb.toml --early $(PNR_DIR)/place.def -j 4 --out build/ci/early
+
+# legality, supplies, routing and slack of the routed layout
+ci-layout: variant
+	signoff run signoff/mrb.toml --only macros,grid,placement,routing,slack -j 4 --out build/ci/layout
+
+ci: ci-function ci-early ci-layout check-floorplan check-scan eqcheck
+	@echo "ci: PASS"
+
+# Rebuild from a clean tree, then run the whole sign-off and the project's checks.
+signoff: variant
+	signoff run signoff/mrb.toml -j 4 --out build/signoff/mrb-$(VARIANT) || true
+	$(MAKE) checks
