@@ -96,6 +96,7 @@ module mrb_regs
   logic                                static_error;
   logic                                bitmap_change;
   logic                                need_free;
+  logic                                need_setup;
 
   logic                                target_nonempty;
   logic                                late_refusal;
@@ -215,10 +216,12 @@ module mrb_regs
       static_error <= 1'b0;
       bitmap_change <= 1'b0;
       need_free <= 1'b0;
+      need_setup <= 1'b0;
     end else if (access_check) begin
       static_error <= address_error || (write_group && ((new_enable && (new_bitmap == 8'd0 || check_conflict)) || (check_bitmap_change && check_target_enabled)));
       bitmap_change <= check_bitmap_change;
       need_free <= new_enable && !check_target_initialized;
+      need_setup <= new_enable || check_target_initialized;
     end
   end
 
@@ -228,8 +231,9 @@ module mrb_regs
   assign late_refusal = (need_free && !free_ready) || (bitmap_change && target_nonempty);
   assign group_accept = access_commit && write_group && !static_error && !late_refusal;
 
-  // group setup strobes
-  assign group_setup_valid = group_accept && !target_nonempty;
+  // Set up no group that has never been enabled. It holds no next cell yet, so its tail is not
+  // defined, and its first enable sets up every port.
+  assign group_setup_valid = group_accept && !target_nonempty && need_setup;
   assign group_setup_first = group_setup_valid && need_free;
   assign group_setup_index = group_index;
 
