@@ -200,6 +200,7 @@ module mrb_ingress
   assign cell_group = head_cell.sop ? match_group : packet_group;
   assign advance_one = !stage_valid || advance_two;
 
+  // track the open packet, which only a first cell opens
   always_ff @(posedge clk) begin
     if (reset) begin
       packet_open <= 1'b0;
@@ -209,7 +210,7 @@ module mrb_ingress
     end else begin
       drop_event <= head_leave && head_cell.sop && !matched;
       if (head_leave) begin
-        packet_open <= !head_cell.eop;
+        packet_open <= (head_cell.sop || packet_open) && !head_cell.eop;
         if (head_cell.sop) begin
           packet_drop <= !matched;
           packet_group <= match_group;
