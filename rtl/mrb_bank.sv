@@ -61,10 +61,12 @@ module mrb_bank
   logic [INDEX_BITS-1:0]                cell_address;
   logic [CELL_BITS-1:0]                 cell_read_data;
   logic                                 link_read;
+  logic                                 link_read_enable;
   logic [INDEX_BITS-1:0]                link_read_index;
   logic                                 link_write;
   logic [INDEX_BITS-1:0]                link_write_index;
   link_entry_t                          link_write_entry;
+  logic                                 link_write_enable;
   logic [LINK_WORD_BITS-1:0]            link_read_data;
   logic                                 read_half;
   logic                                 data_pending;
@@ -122,8 +124,8 @@ module mrb_bank
     end
   end
 
-  // cell memory
-  assign cell_enable = write_here || egress_any;
+  // Keep the cell memory idle in reset, while the requests may still come from uncleared state.
+  assign cell_enable = !reset && (write_here || egress_any);
   assign cell_address = write_here ? write_pointer[INDEX_BITS-1:0] : egress_index;
 
   mrb_cell_ram u_cell_ram (
@@ -153,12 +155,16 @@ module mrb_bank
   assign link_write_index = write_here ? write_pointer[INDEX_BITS-1:0] : push_index;
   assign link_write_entry = write_here ? write_entry : push_entry;
 
+  // link memory enables, off in reset
+  assign link_read_enable = !reset && link_read;
+  assign link_write_enable = !reset && link_write;
+
   mrb_link_ram u_link_ram (
     .clk           (clk),
-    .read_enable   (link_read),
+    .read_enable   (link_read_enable),
     .read_address  (link_read_index[INDEX_BITS-1:1]),
     .read_data     (link_read_data),
-    .write_enable  (link_write),
+    .write_enable  (link_write_enable),
     .write_address (link_write_index[INDEX_BITS-1:1]),
     .write_half    ({link_write_index[0], !link_write_index[0]}),
     .write_data    ({link_write_entry, link_write_entry})

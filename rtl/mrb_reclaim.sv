@@ -125,6 +125,8 @@ module mrb_reclaim
   logic                                    head_write;
   logic [HEAD_ADDRESS_BITS-1:0]            head_write_group;
   logic [POINTER_BITS-1:0]                 head_write_pointer;
+  logic                                    head_read_enable;
+  logic                                    head_write_enable;
 
   // fetch lanes
   logic [LANES-1:0]                        lane_grant;
@@ -413,12 +415,16 @@ module mrb_reclaim
   assign head_write_group = head_setup_valid ? head_setup_group : decide_group;
   assign head_write_pointer = head_setup_valid ? head_setup_pointer : decide_successor;
 
+  // Keep the heads memory idle in reset, while the decision pipeline may still hold uncleared state.
+  assign head_read_enable = !reset && read_valid;
+  assign head_write_enable = !reset && head_write;
+
   mrb_head_ram u_head_ram (
     .clk           (clk),
-    .read_enable   (read_valid),
+    .read_enable   (head_read_enable),
     .read_address  (read_group),
     .read_data     (head_read_data),
-    .write_enable  (head_write),
+    .write_enable  (head_write_enable),
     .write_address (head_write_group),
     .write_data    ({{(LINK_WORD_BITS - POINTER_BITS){1'b0}}, head_write_pointer})
   );
