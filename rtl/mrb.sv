@@ -89,6 +89,7 @@ module mrb #(
 
   // resets
   logic                                         reset;
+  logic                                         reset_pending;
   logic                                         mgmt_reset;
 
   // configuration and status
@@ -187,17 +188,19 @@ module mrb #(
 
   // reset synchronizers
   mrb_reset_sync u_core_reset (
-    .clk       (clk),
-    .arst_n    (rst_n),
-    .test_mode (test_mode),
-    .reset     (reset)
+    .clk           (clk),
+    .arst_n        (rst_n),
+    .test_mode     (test_mode),
+    .reset         (reset),
+    .reset_pending (reset_pending)
   );
 
   mrb_reset_sync u_mgmt_reset (
-    .clk       (mgmt_clk),
-    .arst_n    (mgmt_rst_n),
-    .test_mode (test_mode),
-    .reset     (mgmt_reset)
+    .clk           (mgmt_clk),
+    .arst_n        (mgmt_rst_n),
+    .test_mode     (test_mode),
+    .reset         (mgmt_reset),
+    .reset_pending ()
   );
 
   // the stitched scan chains replace these ties
@@ -261,6 +264,7 @@ module mrb #(
   ) u_ingress (
     .clk                (clk),
     .reset              (reset),
+    .reset_pending      (reset_pending),
     .scan_en            (scan_en),
     .in_valid           (in_valid),
     .in_ready           (in_ready),
@@ -305,6 +309,7 @@ module mrb #(
   mrb_allocator u_allocator (
     .clk             (clk),
     .reset           (reset),
+    .reset_pending   (reset_pending),
     .scan_en         (scan_en),
     .alloc_valid     (alloc_valid),
     .alloc_pointer   (alloc_pointer),
@@ -330,6 +335,7 @@ module mrb #(
   ) u_reclaim (
     .clk                (clk),
     .reset              (reset),
+    .reset_pending      (reset_pending),
     .scan_en            (scan_en),
     .write_valid        (write_valid),
     .write_group        (write_group),
@@ -364,6 +370,7 @@ module mrb #(
     ) u_bank (
       .clk            (clk),
       .reset          (reset),
+      .reset_pending  (reset_pending),
       .scan_en        (scan_en),
       .notice_valid   (notice_valid),
       .notice_pointer (notice_pointer),
@@ -403,13 +410,14 @@ module mrb #(
 
   // crossbar
   mrb_xbar u_xbar (
-    .clk        (clk),
-    .reset      (reset),
-    .scan_en    (scan_en),
-    .bank_valid (bank_read_valid),
-    .bank_owner (bank_read_owner),
-    .bank_data  (bank_read_data),
-    .port_data  (port_data)
+    .clk           (clk),
+    .reset         (reset),
+    .reset_pending (reset_pending),
+    .scan_en       (scan_en),
+    .bank_valid    (bank_read_valid),
+    .bank_owner    (bank_read_owner),
+    .bank_data     (bank_read_data),
+    .port_data     (port_data)
   );
 
   // egress engines
@@ -419,6 +427,7 @@ module mrb #(
     ) u_egress (
       .clk             (clk),
       .reset           (reset),
+      .reset_pending   (reset_pending),
       .scan_en         (scan_en),
       .committed_tail  (committed_tail),
       .setup_valid     (port_setup_valid),

@@ -4,6 +4,7 @@ module mrb_allocator
 (
   input  logic                                     clk,
   input  logic                                     reset,
+  input  logic                                     reset_pending,
   input  logic                                     scan_en,
 
   // ready cell for the ingress and for a group's first enable
@@ -248,8 +249,8 @@ module mrb_allocator
 
     assign free_count[b] = count;
 
-    assert property (@(posedge clk) disable iff (reset !== 1'b0) !(return_here && hold_valid == 2'b11 && !hold_pop));
-    assert property (@(posedge clk) disable iff (reset !== 1'b0) !(refill_grant[b] && queue_count == 3'(QUEUE_DEPTH) && !dequeue));
+    assert property (@(posedge clk) disable iff (reset !== 1'b0 || reset_pending !== 1'b0) !(return_here && hold_valid == 2'b11 && !hold_pop));
+    assert property (@(posedge clk) disable iff (reset !== 1'b0 || reset_pending !== 1'b0) !(refill_grant[b] && queue_count == 3'(QUEUE_DEPTH) && !dequeue));
   end
 
   // take banks in rotation after the last one used
@@ -335,6 +336,6 @@ module mrb_allocator
     end
   end
 
-  assert property (@(posedge clk) disable iff (reset !== 1'b0) !(alloc_take && ready_count == '0));
+  assert property (@(posedge clk) disable iff (reset !== 1'b0 || reset_pending !== 1'b0) !(alloc_take && ready_count == '0));
 
 endmodule

@@ -6,6 +6,7 @@ module mrb_bank
 ) (
   input  logic                                  clk,
   input  logic                                  reset,
+  input  logic                                  reset_pending,
   input  logic                                  scan_en,
 
   // ingress write, announced one cycle ahead
@@ -208,8 +209,8 @@ module mrb_bank
   end
 
   // checks
-  assert property (@(posedge clk) disable iff (reset !== 1'b0) write_cycle == write_here);
-  assert property (@(posedge clk) disable iff (reset !== 1'b0) !(write_cycle && egress_any));
-  assert property (@(posedge clk) disable iff (reset !== 1'b0) !(write_cycle && push_grant));
+  assert property (@(posedge clk) disable iff (reset !== 1'b0 || reset_pending !== 1'b0) write_cycle == write_here);
+  assert property (@(posedge clk) disable iff (reset !== 1'b0 || reset_pending !== 1'b0) !(write_cycle && egress_any));
+  assert property (@(posedge clk) disable iff (reset !== 1'b0 || reset_pending !== 1'b0) !(write_cycle && push_grant));
 
 endmodule

@@ -6,6 +6,7 @@ module mrb_egress
 ) (
   input  logic                                    clk,
   input  logic                                    reset,
+  input  logic                                    reset_pending,
   input  logic                                    scan_en,
 
   // committed tails of every group
@@ -512,7 +513,7 @@ module mrb_egress
   end
 
   // checks
-  assert property (@(posedge clk) disable iff (reset !== 1'b0) !(queue_push && queue_count == 2'(QUEUE_DEPTH) && !queue_pop));
-  assert property (@(posedge clk) disable iff (reset !== 1'b0) !(next_load && pending_valid));
+  assert property (@(posedge clk) disable iff (reset !== 1'b0 || reset_pending !== 1'b0) !(queue_push && queue_count == 2'(QUEUE_DEPTH) && !queue_pop));
+  assert property (@(posedge clk) disable iff (reset !== 1'b0 || reset_pending !== 1'b0) !(next_load && pending_valid));
 
 endmodule

@@ -6,6 +6,7 @@ module mrb_ingress
 ) (
   input  logic                                    clk,
   input  logic                                    reset,
+  input  logic                                    reset_pending,
   input  logic                                    scan_en,
 
   // ingress cell bus
@@ -314,7 +315,7 @@ module mrb_ingress
     assign tail[g] = tail_row;
     assign committed_tail[g] = committed_row;
 
-    assert property (@(posedge clk) disable iff (reset !== 1'b0) !(tail_setup && (tail_write || commit)));
+    assert property (@(posedge clk) disable iff (reset !== 1'b0 || reset_pending !== 1'b0) !(tail_setup && (tail_write || commit)));
   end
 
   // I2 output register, which drives the I3 write
@@ -396,6 +397,6 @@ module mrb_ingress
   assign head_setup_group = setup_one_group;
   assign head_setup_pointer = setup_one_pointer;
 
-  assert property (@(posedge clk) disable iff (reset !== 1'b0) !(setup_take && !alloc_valid));
+  assert property (@(posedge clk) disable iff (reset !== 1'b0 || reset_pending !== 1'b0) !(setup_take && !alloc_valid));
 
 endmodule

@@ -6,6 +6,7 @@ module mrb_reclaim
 ) (
   input  logic                                         clk,
   input  logic                                         reset,
+  input  logic                                         reset_pending,
   input  logic                                         scan_en,
 
   // ingress write of this cycle
@@ -550,7 +551,7 @@ module mrb_reclaim
     assign response_entry[lane] = response_entry_one;
     assign response_good[lane] = !(^{response_entry[lane].next, response_entry[lane].eop, response_entry[lane].bytes, response_entry[lane].parity});
 
-    assert property (@(posedge clk) disable iff (reset !== 1'b0) count <= ($clog2(LANE_DEPTH)+1)'(LANE_DEPTH));
+    assert property (@(posedge clk) disable iff (reset !== 1'b0 || reset_pending !== 1'b0) count <= ($clog2(LANE_DEPTH)+1)'(LANE_DEPTH));
   end
 
   // lane room for a decision, and ingress throttle, from the registered lane counts
@@ -572,8 +573,8 @@ module mrb_reclaim
   end
 
   // checks
-  assert property (@(posedge clk) disable iff (reset !== 1'b0) !(free && !level_one && !level_two));
-  assert property (@(posedge clk) disable iff (reset !== 1'b0) !(read_valid && head_write && read_group == head_write_group));
-  assert property (@(posedge clk) disable iff (reset !== 1'b0) !(head_setup_valid && write_valid && head_setup_group == write_group));
+  assert property (@(posedge clk) disable iff (reset !== 1'b0 || reset_pending !== 1'b0) !(free && !level_one && !level_two));
+  assert property (@(posedge clk) disable iff (reset !== 1'b0 || reset_pending !== 1'b0) !(read_valid && head_write && read_group == head_write_group));
+  assert property (@(posedge clk) disable iff (reset !== 1'b0 || reset_pending !== 1'b0) !(head_setup_valid && write_valid && head_setup_group == write_group));
 
 endmodule

@@ -3,7 +3,8 @@ module mrb_reset_sync (
   input  logic clk,
   input  logic arst_n,
   input  logic test_mode,
-  output logic reset
+  output logic reset,
+  output logic reset_pending
 );
 
   logic meta;
@@ -31,5 +32,9 @@ module mrb_reset_sync (
 
   // Scan takes the reset straight from the pin.
   assign reset = test_mode ? !arst_n : !retime2_n;
+
+  // Flag a reset that has entered the chain and not yet reached its output, for the checks alone.
+  // At power-up this covers the edges at which the retiming flops still hold no defined value.
+  assign reset_pending = !test_mode && !(synced_n && retime1_n);
 
 endmodule

@@ -4,6 +4,7 @@ module mrb_xbar
 (
   input  logic                                         clk,
   input  logic                                         reset,
+  input  logic                                         reset_pending,
   input  logic                                         scan_en,
 
   // bank read data registers
@@ -43,7 +44,7 @@ module mrb_xbar
 
     assign port_data[e] = port_register;
 
-    assert property (@(posedge clk) disable iff (reset !== 1'b0) $onehot0(select));
+    assert property (@(posedge clk) disable iff (reset !== 1'b0 || reset_pending !== 1'b0) $onehot0(select));
   end
 
 endmodule
