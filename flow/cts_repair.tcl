@@ -69,6 +69,9 @@ foreach entry $::mrb_memory_clocks {
     [[$iterm getMTerm] getName] [$best getName] [expr {double($best_distance) / $dbu}]]
 }
 
+# Order the scan chains by clock leaf, so that hold repair pads only the steps between leaves
+source [file join [file dirname [info script]] scan_order.tcl]
+
 # Time with the built tree and the port budgets that follow it
 set ::clock_tree_built 1
 source $::env(MRB_SDC_FILE)

@@ -1,5 +1,8 @@
 # Setup repair after placement
 
+# Bar the same cells as the other steps, since the flow's legalization step sets no list
+set_dont_use $::env(DONT_USE_CELLS)
+
 # Repair setup at the slow corner on the legalized placement and legalize again, because
 # legalization alone moved some cells tens of microns and cost 70 ps. Hold waits for the tree.
 estimate_parasitics -placement
