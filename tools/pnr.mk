@@ -21,7 +21,7 @@ PNR_INPUTS_synth := $(PNR_NETLIST) constraints/func.sdc /opt/signoff/sdc.tcl
 PNR_INPUTS_floorplan := $(PNR_DIR)/synth.odb flow/floorplan.tcl flow/scan_swap.tcl flow/macros.tcl \
 	flow/pdn.tcl flow/pdn_band.tcl
 PNR_INPUTS_place := $(PNR_DIR)/floorplan.odb flow/pins.tcl flow/scan_stitch.tcl flow/place_repair.tcl
-PNR_INPUTS_cts := $(PNR_DIR)/place.odb flow/cts.tcl flow/cts_repair.tcl
+PNR_INPUTS_cts := $(PNR_DIR)/place.odb flow/cts.tcl flow/cts_repair.tcl flow/scan_order.tcl
 PNR_INPUTS_grt := $(PNR_DIR)/cts.odb
 PNR_INPUTS_route := $(PNR_DIR)/grt.odb
 PNR_INPUTS_finish := $(PNR_DIR)/route.odb
@@ -83,6 +83,7 @@ $(PNR_REPORTS)/place.log: $(PNR_DIR)/place.odb
 $(PNR_DIR)/cts.odb: $(PNR_DIR)/cts.inputs
 	$(call pnr_steps,cts,do-cts)
 	cp $(PNR_RESULTS)/4_cts.odb $@
+	cp $(PNR_RESULTS)/scan_chains.txt $(PNR_DIR)/scan_chains.txt
 
 $(PNR_DIR)/grt.odb: $(PNR_DIR)/grt.inputs
 	$(call pnr_steps,grt,do-5_1_grt)
