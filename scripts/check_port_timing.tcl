@@ -15,17 +15,16 @@ puts "Reading $def_file at corner $corner"
 set block [read_layout $def_file]
 set lib_dir $platform/lib/NLDM
 foreach vt {LVT RVT SLVT} {
-  set libs [glob -nocomplain \
-    $lib_dir/asap7sc7p5t_AO_${vt}_${corner}_nldm_*.lib.gz \
-    $lib_dir/asap7sc7p5t_INVBUF_${vt}_${corner}_nldm_*.lib.gz \
-    $lib_dir/asap7sc7p5t_OA_${vt}_${corner}_nldm_*.lib.gz \
-    $lib_dir/asap7sc7p5t_SIMPLE_${vt}_${corner}_nldm_*.lib.gz \
-    $lib_dir/asap7sc7p5t_SEQ_${vt}_${corner}_nldm_*.lib]
-  if {[llength $libs] != 5} {
-    cannot_run "expected five $vt $corner Liberty files in $lib_dir, found [llength $libs]"
-  }
-  foreach lib $libs {
-    read_liberty $lib
+  foreach lib [list \
+    asap7sc7p5t_AO_${vt}_${corner}_nldm_211120.lib.gz \
+    asap7sc7p5t_INVBUF_${vt}_${corner}_nldm_220122.lib.gz \
+    asap7sc7p5t_OA_${vt}_${corner}_nldm_211120.lib.gz \
+    asap7sc7p5t_SIMPLE_${vt}_${corner}_nldm_211120.lib.gz \
+    asap7sc7p5t_SEQ_${vt}_${corner}_nldm_220123.lib] {
+    if {![file isfile $lib_dir/$lib]} {
+      cannot_run "$lib_dir/$lib is missing"
+    }
+    read_liberty $lib_dir/$lib
   }
 }
 foreach memory {fakeram_256x128 fakeregfile_128x64 fakeregfile_64x64} {
