@@ -30,8 +30,23 @@ module mrb_reset_sync (
     retime2_n <= retime1_n;
   end
 
-  // Scan takes the reset straight from the pin.
-  assign reset = test_mode ? !arst_n : !retime2_n;
+  // Scan takes the reset straight from the pin. Build the bypass from kit cells, because synthesis
+  // adds a consensus term to a plain mux that lets the raw reset reach functional flops with
+  // test_mode held low.
+  logic test_mode_n;
+
+  INVx1_ASAP7_75t_L u_test_mode_inverter (
+    .A (test_mode),
+    .Y (test_mode_n)
+  );
+
+  AOI22x1_ASAP7_75t_L u_bypass (
+    .A1 (test_mode),
+    .A2 (arst_n),
+    .B1 (test_mode_n),
+    .B2 (retime2_n),
+    .Y  (reset)
+  );
 
   // Flag a reset that has entered the chain and not yet reached its output, for the checks alone.
   // At power-up this covers the edges at which the retiming flops still hold no defined value.
