@@ -27,9 +27,19 @@ module fakeregfile_128x64 (
     end
   end
 
-  // The macro gives no defined read data for a word that is written in the same cycle.
+  // The macro gives no defined read data for a word that is written in the same cycle. Skip
+  // the first two edges after power-up, where the logic's reset has not yet reached it and the
+  // data read is never used.
+  logic [1:0] powerup_edges = 2'd0;
+
   always_ff @(posedge rclk) begin
-    if (ren_in && wen_in && raddr_in == waddr_in) begin
+    if (powerup_edges != 2'd2) begin
+      powerup_edges <= powerup_edges + 2'd1;
+    end
+  end
+
+  always_ff @(posedge rclk) begin
+    if (powerup_edges == 2'd2 && ren_in && wen_in && raddr_in == waddr_in) begin
       $error("fakeregfile_128x64: read of word %0d while it is written", raddr_in);
     end
   end
