@@ -64,7 +64,7 @@ The sender must keep the packet framing: a packet starts with ``in_sop`` and end
 
 A packet is matched on its first cell. Its bitmap is compared with the bitmaps of the enabled groups, and the packet joins the lowest-numbered enabled group whose bitmap equals ``in_bitmap``. Every later cell of the packet goes to the same group, even if the group is disabled meanwhile. A packet that matches no enabled group, and every packet whose bitmap is zero, is taken whole and discarded, and ``DROP_COUNT`` counts it once.
 
-``in_ready`` is low while the core is in reset, while ``CONFIG.ENABLE`` is 0, and while the buffer has no free cell ready for the next cell. After a core reset it is first high in the cycle after edge E4, so the first cell can move at edge E5.
+``in_ready`` is low while the core is in reset, while ``CONFIG.ENABLE`` is 0, and while the slice's two-cell input buffer is full, which happens when no free cell is ready. Up to two cells can therefore be taken after the buffer runs out, and they wait in the input buffer. After a core reset it is first high in the cycle after edge E4, so the first cell can move at edge E5.
 
 A packet of a group whose ports take no cells stays in the buffer. Once the buffer is full, ``in_ready`` stays low for every group until a port takes cells or the core is reset.
 
