@@ -24,7 +24,7 @@ CHECKS_POPPY := poppy sim --threads 4 --seed 1
 checks:
 	@failed=""; \
 	for check in check-floorplan check-scan check-shift check-xprop check-xprop-netlist check-slvt check-ports; do \
-		$(MAKE) --no-print-directory $$check || failed="$$failed $$check"; \
+		$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) $$check || failed="$$failed $$check"; \
 	done; \
 	if [ -n "$$failed" ]; then echo "checks: FAIL:$$failed"; exit 1; fi; \
 	echo "checks: PASS"
