@@ -1,6 +1,6 @@
 // Nampa-MRB multicast replication buffer slice
 module mrb #(
-  parameter int NUM_GROUPS = 48
+  parameter int NUM_GROUPS = 32
 ) (
   // clocks and resets
   input  logic         clk,

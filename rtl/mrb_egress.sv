@@ -46,6 +46,10 @@ module mrb_egress
   output logic [CELL_BITS-1:0]                    out_data
 );
 
+  // Index a group array with exactly the bits it needs, so that no read passes the end at a
+  // power-of-two group count.
+  localparam int GROUP_BITS = $clog2(NUM_GROUPS);
+
   localparam int QUEUE_DEPTH = 3;
   localparam int QUEUE_WIDTH = CELL_BITS + BYTES_BITS + 2;
 
@@ -268,7 +272,7 @@ module mrb_egress
     if (reset) begin
       committed_current <= '0;
     end else begin
-      committed_current <= committed_tail[current_group];
+      committed_current <= committed_tail[current_group[GROUP_BITS-1:0]];
     end
   end
 
@@ -316,7 +320,7 @@ module mrb_egress
     end else begin
       recent_valid <= link_valid;
       recent_group <= current_group;
-      recent_available <= link_good && same_available && member[current_group];
+      recent_available <= link_good && same_available && member[current_group[GROUP_BITS-1:0]];
     end
   end
 
@@ -403,8 +407,8 @@ module mrb_egress
       reclaim_member <= 1'b0;
       reclaim_pointer <= '0;
     end else begin
-      reclaim_member <= member[reclaim_group];
-      reclaim_pointer <= pointer[reclaim_group];
+      reclaim_member <= member[reclaim_group[GROUP_BITS-1:0]];
+      reclaim_pointer <= pointer[reclaim_group[GROUP_BITS-1:0]];
     end
   end
 

@@ -120,6 +120,10 @@ module mrb_ingress
   logic [HEAD_ADDRESS_BITS-1:0]     setup_one_group;
   logic [POINTER_BITS-1:0]          setup_one_pointer;
 
+  // Index a group array with exactly the bits it needs, so that no read passes the end at a
+  // power-of-two group count.
+  localparam int GROUP_BITS = $clog2(NUM_GROUPS);
+
   // Lowest set bit, through a prefix OR.
   function automatic logic [NUM_GROUPS-1:0] lowest_one(logic [NUM_GROUPS-1:0] vector);
     logic [NUM_GROUPS-1:0] prefix;
@@ -259,7 +263,7 @@ module mrb_ingress
   assign fire = stage_valid && !stage_drop && alloc_valid && !setup_take && !fetch_throttle;
   assign advance_two = stage_valid && (stage_drop || (alloc_valid && !setup_take && !fetch_throttle));
   assign alloc_take = fire || setup_take;
-  assign old_tail = tail[stage_group];
+  assign old_tail = tail[stage_group[GROUP_BITS-1:0]];
   assign inject_done = fire && inject_parity;
   assign entry_parity = link_parity(alloc_pointer, stage_eop, stage_bytes) ^ inject_parity;
 
@@ -388,8 +392,8 @@ module mrb_ingress
       setup_one_pointer <= alloc_pointer;
       port_setup_valid <= setup_one_valid;
       port_setup_group <= setup_one_group;
-      port_setup_pointer <= setup_one_first ? setup_one_pointer : tail[setup_one_group];
-      port_setup_bitmap <= group_bitmap[setup_one_group];
+      port_setup_pointer <= setup_one_first ? setup_one_pointer : tail[setup_one_group[GROUP_BITS-1:0]];
+      port_setup_bitmap <= group_bitmap[setup_one_group[GROUP_BITS-1:0]];
     end
   end
 

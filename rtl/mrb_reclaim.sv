@@ -48,6 +48,10 @@ module mrb_reclaim
   output logic [NUM_BANKS-1:0]                         parity_bank
 );
 
+  // Index a group array with exactly the bits it needs, so that no read passes the end at a
+  // power-of-two group count.
+  localparam int GROUP_BITS = $clog2(NUM_GROUPS);
+
   localparam int LANES = 2;
   localparam int LANE_DEPTH = 8;
   localparam logic [3:0] LANE_OPEN_LIMIT = 4'd4;
@@ -200,8 +204,8 @@ module mrb_reclaim
 
   // forward a successor that a lane writes in this cycle
   always_comb begin
-    read_successor = successor[read_group];
-    read_successor_valid = successor_valid[read_group];
+    read_successor = successor[read_group[GROUP_BITS-1:0]];
+    read_successor_valid = successor_valid[read_group[GROUP_BITS-1:0]];
     forward_successor = gather_successor;
     forward_successor_valid = gather_successor_valid;
     for (int lane = 0; lane < LANES; lane++) begin
