@@ -8,7 +8,7 @@ CHECKS_SHOW := grep -E '^(PASS|FAIL|INFO|ERROR|Error|\[ERROR|Reading|Tracing|Wro
 # inputs
 CHECK_SYNTH_NETLIST ?= build/synth/mrb.v
 CHECK_PLACED_DEF ?= build/pnr/place.def
-CHECK_SCAN_DEF ?= $(CHECK_PLACED_DEF)
+CHECK_SCAN_DEF ?= $(CHECK_LAYOUT_DEF)
 CHECK_CTS_DEF ?= build/pnr/cts.def
 CHECK_FINAL_DEF ?= build/pnr/final.def
 CHECK_LAYOUT_DEF ?= $(if $(wildcard $(CHECK_FINAL_DEF)),$(CHECK_FINAL_DEF),$(CHECK_PLACED_DEF))
@@ -29,7 +29,7 @@ checks:
 	if [ -n "$$failed" ]; then echo "checks: FAIL:$$failed"; exit 1; fi; \
 	echo "checks: PASS"
 
-# floorplan, pins and layers on the placed layout
+# floorplan, pins and layers on the final layout, or the placed one before routing
 check-floorplan:
 	@mkdir -p $(CHECKS_DIR)
 	@DEF=$(CHECK_LAYOUT_DEF) SYNTH_NETLIST=$(CHECK_SYNTH_NETLIST) FLOW_CONFIG=flow/config.mk PLATFORM_DIR=$(CHECKS_PLATFORM) \
@@ -37,7 +37,7 @@ check-floorplan:
 		status=$$?; $(CHECKS_SHOW) $(CHECKS_DIR)/floorplan.log; \
 		tail -1 $(CHECKS_DIR)/floorplan.log | grep -q '^check_floorplan: PASS' && [ $$status -eq 0 ]
 
-# scan chains on the stitched layout
+# scan chains on the final layout, or the placed one before routing
 check-scan:
 	@mkdir -p $(CHECKS_DIR)
 	@DEF=$(CHECK_SCAN_DEF) CHAIN_TABLE=$(CHECKS_DIR)/scan_chains.txt PLATFORM_DIR=$(CHECKS_PLATFORM) \
