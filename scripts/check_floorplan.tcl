@@ -434,6 +434,7 @@ judge {$min_layer eq "M2" && $max_layer eq "M7"} routing_layers \
   "signal layers $min_layer (from $min_from) to $max_layer (from $max_from), plan M2 to M7"
 
 # Collect the x extent of every M7 shape of the block
+puts "Reading the M7 shapes of supply nets, pins and macros"
 set m7 [$tech findLayer M7]
 if {$m7 eq "NULL"} {
   cannot_run "the technology has no layer M7"
@@ -523,6 +524,7 @@ proc widest {gaps} {
 set band_width [expr {[$die dx] / 3.0}]
 
 # Add the M7 wires and vias of routed nets
+puts "Reading the wires of routed nets"
 set routed 0
 set signal_shapes 0
 set path_iterator [odb::dbWirePathItr]
