@@ -78,3 +78,46 @@ input_ns = [0.0, 3.0]
 name = "scan_out*"
 modes = ["shift"]
 output_ns = [0.0, 3.0]
+
+# the project's own checks, each shown to fail on a damaged input
+[[fault]]
+name = "cell_memory_mirrored_back"
+build = "tclsh tests/faults/flip_cell_memory.tcl build/pnr/place.def build/pnr/final.def"
+command = "make check-floorplan"
+says = "FAIL  orientation"
+
+[[fault]]
+name = "scan_input_cut"
+build = "tclsh tests/faults/cut_scan_input.tcl build/pnr/place.def build/pnr/final.def"
+command = "make check-scan"
+says = "FAIL  chains"
+
+[[fault]]
+name = "scan_enable_floating"
+build = "tclsh tests/faults/float_scan_enable.tcl build/pnr/place.def build/pnr/final.def"
+command = "make check-shift"
+says = "shift: FAIL"
+
+[[fault]]
+name = "config_enable_without_reset"
+patch = "tests/faults/enable_without_reset.patch"
+command = "make check-xprop"
+says = "xprop: FAIL"
+
+[[fault]]
+name = "output_gate_without_reset"
+patch = "tests/faults/output_gate_without_reset.patch"
+command = "make check-xprop"
+says = "depends on the start state"
+
+[[fault]]
+name = "all_cells_slvt"
+build = "tclsh tests/faults/slvt_everywhere.tcl build/pnr/place.def build/pnr/final.def"
+command = "make check-slvt"
+says = "FAIL  slvt_share"
+
+[[fault]]
+name = "clock_tree_dropped"
+build = "tclsh tests/faults/drop_clock_tree.tcl build/pnr/place.def build/pnr/cts.def build/pnr/final.def"
+command = "make check-ports"
+says = "FAIL  tree_clk"
