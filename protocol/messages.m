@@ -12,7 +12,7 @@ const
   FIXED_GROUP: 0;
   WRITTEN_GROUP: 1;
 
-  -- plan as amended, or one of its unamended variants
+  -- design as specified, or a variant before one of its fixes
   NO_FAULT: 0;
   EARLY_FETCH: 1;
   VALID_KEPT: 2;
@@ -148,6 +148,18 @@ begin
          & (engine[p].packet = GROUPS | engine[p].packet = g);
 end;
 
+function written_count(g: group_t): length_t;
+var count: length_t;
+begin
+  count := 0;
+  for c: cell_t do
+    if cell[c].owner = WRITTEN & cell[c].group = g then
+      count := count + 1;
+    end;
+  end;
+  return count;
+end;
+
 function drained(): boolean;
 begin
   return closed & source = GROUPS
@@ -255,7 +267,7 @@ begin
     group[g].retained := 0;
     undefine group[g].successor;
     group[g].valid := false;
-    group[g].pending := false;
+    group[g].pending := FAULT != EARLY_FETCH;
     group[g].mark := false;
     group[g].fetching := false;
     group[g].written_seq := false;
@@ -367,7 +379,8 @@ begin
   end;
 
   -- fetch the head's successor once the head is written
-  if FAULT != EARLY_FETCH & (empty | group[g].pending) then
+  assert FAULT = EARLY_FETCH | !empty | group[g].pending "write on a group that retained nothing fetched no successor";
+  if FAULT != EARLY_FETCH & group[g].pending then
     assert group[g].head = c "ingress fetch for a cell that is not the head";
     group[g].pending := false;
     start_fetch(g, c);
@@ -608,6 +621,11 @@ invariant "a valid successor is the head's link"
   forall g: group_t do
     !group[g].valid
     | (cell[group[g].head].owner = WRITTEN & cell[group[g].head].next = group[g].successor)
+  end;
+
+invariant "retained length counts written cells"
+  forall g: group_t do
+    group[g].retained = written_count(g)
   end;
 
 invariant "each group holds one next cell"

@@ -4,7 +4,7 @@ MODEL_DIR := build/protocol
 MODEL_THREADS ?= 4
 MODEL_CFLAGS := -std=c11 -O2 -mcx16
 
-# unamended variants of the plan, each of which must fail
+# variants of the design before one of its fixes, each of which must fail
 PIPELINE_FAULTS := EARLY_FETCH VALID_KEPT LATE_TAIL MARK_CLEARED LOST_MARK NO_OVERRIDE \
 	NO_PENDING NO_SAME_CYCLE NO_HOLD_BACK NO_FORWARD
 MESSAGES_FAULTS := EARLY_FETCH VALID_KEPT MARK_CLEARED LOST_MARK NO_OVERRIDE \
@@ -54,10 +54,10 @@ define model_build
 	gcc $(MODEL_CFLAGS) -o $(MODEL_DIR)/$(1)_$(2) $(MODEL_DIR)/$(1)_$(2).c -lpthread
 endef
 
-# Run the plan as amended, which must pass.
+# Run the design as specified, which must pass.
 define model_pass
 	$(call model_build,$(1),NO_FAULT,$(MODEL_THREADS))
-	@echo "model: $(1), plan as amended, $(MODEL_THREADS) threads"
+	@echo "model: $(1), design as specified, $(MODEL_THREADS) threads"
 	@$(MODEL_DIR)/$(1)_NO_FAULT > $(MODEL_DIR)/$(1).log 2>&1 \
 		|| { grep -v 'states explored' $(MODEL_DIR)/$(1).log | tail -60; echo "model: $(1) FAILED"; exit 1; }
 	@grep -q 'No error found' $(MODEL_DIR)/$(1).log || { echo "model: $(1) gave no result"; exit 1; }
@@ -65,7 +65,7 @@ define model_pass
 	@echo "model: $(1) passed, $$(grep -o '[0-9]* states, [0-9]* rules fired in [0-9]*s' $(MODEL_DIR)/$(1).log)"
 endef
 
-# Run one unamended variant, which must fail with its own failure.
+# Run one variant, which must fail with its own failure.
 define model_fail
 	$(call model_build,$(1),$(2),1)
 	@echo "model: $(1), variant $(2)"

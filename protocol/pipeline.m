@@ -8,7 +8,7 @@ const
   GROUPS: 2;
   ENTRIES_PER_WORD: 2;
 
-  -- plan as amended, or one of its unamended variants
+  -- design as specified, or a variant before one of its fixes
   NO_FAULT: 0;
   EARLY_FETCH: 1;
   VALID_KEPT: 2;
@@ -455,7 +455,7 @@ begin
     s.group[g].retained := 0;
     undefine s.group[g].successor;
     s.group[g].valid := false;
-    s.group[g].pending := false;
+    s.group[g].pending := FAULT != EARLY_FETCH & FAULT != NO_PENDING;
     s.group[g].mark := false;
     s.group[g].fetch := NONE;
     undefine s.group[g].fetch_cell;
@@ -804,9 +804,12 @@ begin
     elsif FAULT = NO_PENDING then
       trigger := s.i3.empty;
     elsif FAULT = NO_SAME_CYCLE then
-      trigger := s.i3.empty | s.group[g].pending;
+      trigger := s.group[g].pending;
     else
-      trigger := s.i3.empty | s.group[g].pending | pending_set[g];
+      trigger := s.group[g].pending | pending_set[g];
+    end;
+    if FAULT != EARLY_FETCH then
+      assert !s.i3.empty | trigger "write on a group that retained nothing fetched no successor";
     end;
     if pending_set[g] then
       cover "head moves onto the cell written in the same cycle" true;
@@ -815,7 +818,7 @@ begin
       assert n.group[g].head = c "ingress fetch for a cell that is not the head";
       assert s.group[g].fetch = NONE & n.group[g].fetch = NONE "second successor fetch for one group";
       if !s.i3.empty then
-        cover "fetch issued from the pending flop" true;
+        cover "fetch on a write to a group that retained cells" true;
       end;
       n.group[g].fetch := REQUESTED;
       n.group[g].fetch_cell := c;
