@@ -52,6 +52,11 @@ module mrb_bank
 
   logic                                 write_cycle;
   logic [LINK_ADDRESS_BITS-1:0]         write_word;
+  logic                                 notice_here;
+  logic                                 mask_high;
+  logic                                 mask_low;
+  logic                                 mask_half;
+  logic                                 push_ready;
   logic                                 write_here;
   logic [NUM_PORTS-1:0]                 egress_request;
   logic                                 fetch_request;
@@ -75,15 +80,39 @@ module mrb_bank
   logic                                 data_clk;
 
   // register the ingress notice
+  assign notice_here = notice_valid && notice_pointer[POINTER_BITS-1:INDEX_BITS] == BANK_NUMBER;
+
   always_ff @(posedge clk) begin
     if (reset) begin
       write_cycle <= 1'b0;
       write_word <= '0;
     end else begin
-      write_cycle <= notice_valid && notice_pointer[POINTER_BITS-1:INDEX_BITS] == BANK_NUMBER;
+      write_cycle <= notice_here;
       write_word <= notice_pointer[INDEX_BITS-1:1];
     end
   end
+
+  // Register the link write's half-word one cycle ahead, in one flop for each mask net, so that
+  // each net drives only the 32 mask pins of its half. The ingress half is known from the notice.
+  // A free-list return takes the half of its index as it was in the cycle before, and is held
+  // back for one cycle when that index has just changed.
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      mask_high <= 1'b0;
+      mask_low <= 1'b0;
+      mask_half <= 1'b0;
+    end else if (notice_here) begin
+      mask_high <= notice_pointer[0];
+      mask_low <= !notice_pointer[0];
+      mask_half <= notice_pointer[0];
+    end else begin
+      mask_high <= push_index[0];
+      mask_low <= !push_index[0];
+      mask_half <= push_index[0];
+    end
+  end
+
+  assign push_ready = push_valid && push_index[0] == mask_half;
 
   assign write_here = write_valid && write_pointer[POINTER_BITS-1:INDEX_BITS] == BANK_NUMBER;
 
@@ -106,7 +135,7 @@ module mrb_bank
     .refill_word    (refill_index[INDEX_BITS-1:1]),
     .fetch_request  (fetch_request),
     .fetch_word     (fetch_pointer[INDEX_BITS-1:1]),
-    .push_request   (push_valid),
+    .push_request   (push_ready),
     .egress_grant   (egress_grant),
     .refill_grant   (refill_grant),
     .fetch_grant    (fetch_grant),
@@ -167,7 +196,7 @@ module mrb_bank
     .read_data     (link_read_data),
     .write_enable  (link_write_enable),
     .write_address (link_write_index[INDEX_BITS-1:1]),
-    .write_half    ({link_write_index[0], !link_write_index[0]}),
+    .write_half    ({mask_high, mask_low}),
     .write_data    ({link_write_entry, link_write_entry})
   );
 
@@ -212,5 +241,7 @@ module mrb_bank
   assert property (@(posedge clk) disable iff (reset !== 1'b0 || reset_pending !== 1'b0) write_cycle == write_here);
   assert property (@(posedge clk) disable iff (reset !== 1'b0 || reset_pending !== 1'b0) !(write_cycle && egress_any));
   assert property (@(posedge clk) disable iff (reset !== 1'b0 || reset_pending !== 1'b0) !(write_cycle && push_grant));
+  assert property (@(posedge clk) disable iff (reset !== 1'b0 || reset_pending !== 1'b0) !link_write || mask_high == link_write_index[0]);
+  assert property (@(posedge clk) disable iff (reset !== 1'b0 || reset_pending !== 1'b0) !link_write || mask_low == !link_write_index[0]);
 
 endmodule

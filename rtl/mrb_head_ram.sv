@@ -1,6 +1,7 @@
 // Heads memory wrapper
 module mrb_head_ram (
   input  logic        clk,
+  input  logic        reset,
   input  logic        read_enable,
   input  logic [5:0]  read_address,
   output logic [63:0] read_data,
@@ -9,10 +10,23 @@ module mrb_head_ram (
   input  logic [63:0] write_data
 );
 
-  // Drive the mask from the write enable, so that no tie cells sit on the macro's pins.
+  // Drive the mask from a register of its own, so that no tie cells sit on the macro's pins and
+  // the write enable's gate drives only its own pin. The register is set in the first cycle out of
+  // reset, and the first write comes at least three cycles later.
+  logic        mask_enable;
   logic [63:0] write_mask;
 
-  assign write_mask = {64{write_enable}};
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      mask_enable <= 1'b0;
+    end else begin
+      mask_enable <= 1'b1;
+    end
+  end
+
+  assign write_mask = {64{mask_enable}};
+
+  assert property (@(posedge clk) disable iff (reset !== 1'b0) !write_enable || mask_enable);
 
   fakeregfile_64x64 u_macro (
     .rclk      (clk),

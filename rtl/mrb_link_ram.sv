@@ -11,6 +11,7 @@ module mrb_link_ram (
 );
 
   // Drive each half-word's mask pins from one net, so that hold repair buffers two nets, not 64.
+  // The bank drives each net from a flop of its own.
   logic [63:0] write_mask;
 
   assign write_mask = {{32{write_half[1]}}, {32{write_half[0]}}};

@@ -426,6 +426,7 @@ module mrb_reclaim
 
   mrb_head_ram u_head_ram (
     .clk           (clk),
+    .reset         (reset),
     .read_enable   (head_read_enable),
     .read_address  (read_group),
     .read_data     (head_read_data),
