@@ -84,6 +84,7 @@ module mrb_regs
   logic                                write_group;
   logic                                address_error;
   logic [8:0]                          write_data;
+  logic [NUM_GROUPS-1:0]               bitmap_equal;
   logic [7:0]                          new_bitmap;
   logic                                new_enable;
 
@@ -172,6 +173,7 @@ module mrb_regs
       write_group <= 1'b0;
       address_error <= 1'b0;
       write_data <= '0;
+      bitmap_equal <= '0;
     end else begin
       read_misc <= !request_write && request_in_misc;
       read_group <= !request_write && request_in_group;
@@ -184,6 +186,9 @@ module mrb_regs
       write_group <= request_write && request_in_group;
       address_error <= !request_mapped || (request_write && !request_writable);
       write_data <= request_wdata;
+      for (int g = 0; g < NUM_GROUPS; g++) begin
+        bitmap_equal[g] <= group_bitmap[g] == request_wdata[7:0];
+      end
     end
   end
 
@@ -197,10 +202,12 @@ module mrb_regs
   // match to group_nonempty. Between this check and the commit that set can therefore only
   // shrink, and a refusal that it causes is the outcome of the same write performed one cycle
   // earlier. The non-empty test of the written group itself, which a match can set while the
-  // group is enabled, is made in the commit cycle.
+  // group is enabled, is made in the commit cycle. The bitmaps themselves are compared in the
+  // capture cycle, because a request is captured only while no write is in check or commit, so
+  // no bitmap changes from capture to commit.
   always_comb begin
     for (int g = 0; g < NUM_GROUPS; g++) begin
-      bitmap_differs[g] = group_bitmap[g] != new_bitmap;
+      bitmap_differs[g] = !bitmap_equal[g];
       bitmap_conflicts[g] = !bitmap_differs[g] && (group_enable[g] || group_nonempty[g]) && !select[g];
     end
   end
