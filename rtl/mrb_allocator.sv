@@ -86,6 +86,7 @@ module mrb_allocator
     /* verilator lint_on UNUSEDSIGNAL */
     logic                                fresh_to_queue;
     logic [INDEX_BITS:0]                 count;
+    logic                                returned;
 
     // The reset value of bank 0 accounts for cell 0, which the output register holds.
     localparam logic [INDEX_BITS:0] FRESH_RESET = (b == 0) ? (INDEX_BITS+1)'(1) : '0;
@@ -238,12 +239,21 @@ module mrb_allocator
       end
     end
 
+    // Count a returned cell one cycle late, to keep the return's bank decode off the count adder.
+    always_ff @(posedge clk) begin
+      if (reset) begin
+        returned <= 1'b0;
+      end else begin
+        returned <= return_here;
+      end
+    end
+
     // free cells of the bank
     always_ff @(posedge clk) begin
       if (reset) begin
         count <= (INDEX_BITS+1)'(CELLS_PER_BANK);
       end else begin
-        count <= count + (INDEX_BITS+1)'(return_here) - (INDEX_BITS+1)'(taken && taken_bank == BANK_BITS'(b));
+        count <= count + (INDEX_BITS+1)'(returned) - (INDEX_BITS+1)'(taken && taken_bank == BANK_BITS'(b));
       end
     end
 
