@@ -117,6 +117,8 @@ module mrb_egress
   logic                                    credit_in;
   logic [CREDIT_BITS-1:0]                  credits;
   logic [1:0]                              reserved;
+  logic [CREDIT_BITS-1:0]                  credits_keep;
+  logic [1:0]                              reserved_keep;
   logic [1:0]                              pace;
   logic                                    send;
   logic                                    arrive_keep;
@@ -324,8 +326,9 @@ module mrb_egress
     end
   end
 
-  // A read may go while a queue place and a credit are free for its cell.
-  assign capacity = reserved != 2'd3 && credits != '0;
+  // A read may go while a queue place and a credit are free for its cell. Register that test
+  // from the counts of the next cycle, with and without this cycle's grant, so that the request
+  // starts at a register and no engine's counts reach another engine's grant in one cycle.
   assign request_valid = pending_valid && capacity;
   assign granted = request_valid && request_grant;
 
@@ -438,13 +441,22 @@ module mrb_egress
   end
 
   // credits and reserved places
+  assign credits_keep = credits + CREDIT_BITS'(credit_in) + CREDIT_BITS'(arrive_valid && arrive_kill);
+  assign reserved_keep = reserved - 2'(send) - 2'(arrive_valid && arrive_kill);
+
   always_ff @(posedge clk) begin
     if (reset) begin
       credits <= '0;
       reserved <= '0;
+      capacity <= 1'b0;
     end else begin
-      credits <= credits + CREDIT_BITS'(credit_in) + CREDIT_BITS'(arrive_valid && arrive_kill) - CREDIT_BITS'(granted);
-      reserved <= reserved + 2'(granted) - 2'(send) - 2'(arrive_valid && arrive_kill);
+      credits <= credits_keep - CREDIT_BITS'(granted);
+      reserved <= reserved_keep + 2'(granted);
+      if (granted) begin
+        capacity <= reserved_keep != 2'd2 && credits_keep != CREDIT_BITS'(1);
+      end else begin
+        capacity <= reserved_keep != 2'd3 && credits_keep != '0;
+      end
     end
   end
 
@@ -519,5 +531,6 @@ module mrb_egress
   // checks
   assert property (@(posedge clk) disable iff (reset !== 1'b0 || reset_pending !== 1'b0) !(queue_push && queue_count == 2'(QUEUE_DEPTH) && !queue_pop));
   assert property (@(posedge clk) disable iff (reset !== 1'b0 || reset_pending !== 1'b0) !(next_load && pending_valid));
+  assert property (@(posedge clk) disable iff (reset !== 1'b0 || reset_pending !== 1'b0) capacity == (reserved != 2'd3 && credits != '0));
 
 endmodule
