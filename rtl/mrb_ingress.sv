@@ -358,13 +358,12 @@ module mrb_ingress
     end
   end
 
-  // A group is non-empty from the match of a first cell until its write is counted.
+  // A group is non-empty from the match of a first cell until its write is counted. Take the
+  // match from the I2 register, not from the match logic of I1, so that reclaim's non-empty
+  // flags start at a register.
   always_comb begin
     for (int g = 0; g < NUM_GROUPS; g++) begin
       match_pending[g] = 1'b0;
-      if (head_leave && head_cell.sop && matched && match_group == HEAD_ADDRESS_BITS'(g)) begin
-        match_pending[g] = 1'b1;
-      end
       if (stage_valid && !advance_two && stage_sop && !stage_drop && stage_group == HEAD_ADDRESS_BITS'(g)) begin
         match_pending[g] = 1'b1;
       end
