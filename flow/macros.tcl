@@ -45,26 +45,43 @@ set link_height [expr {double([$link_master getHeight]) / $dbu}]
 set heads_width [expr {double([$heads_master getWidth]) / $dbu}]
 set heads_height [expr {double([$heads_master getHeight]) / $dbu}]
 
-# Snap a macro so that its signal pins sit on M4 tracks
-# The pins are 0.288 um apart on the west edge; a flipped macro needs its own offset, so the
-# first signal pin's centre is moved onto the track grid (0.012 + k * 0.048 um).
+# Return how far a value lies past a grid of pitch 0.048 um with the given origin
+proc past_track {value origin} {
+  set offset [expr {fmod($value - $origin, 0.048)}]
+  if {$offset < 0} {
+    set offset [expr {$offset + 0.048}]
+  }
+  return [expr {$offset < 1e-6 || 0.048 - $offset < 1e-6 ? 0.0 : $offset}]
+}
+
+# Snap a macro so that its signal pins sit on M4 tracks and between M5 tracks
+# The pins are 0.288 um apart on one edge. The first signal pin's centre is moved onto the
+# M4 track grid (0.012 + k * 0.048 um) in y, and in x toward the channel that its pins face,
+# midway between two M5 tracks. The router then reaches each pin on M4 from the channel.
+# Where an M5 track ran over the pins, it dropped vias on them whose metal touched the
+# memory's supply bars 24 nm inside its edge.
 proc on_track {inst x y orient direction} {
   set dbu [[$inst getBlock] getDbUnitsPerMicron]
   place_macro -macro_name [$inst getName] -location [list $x $y] -orientation $orient -exact
   foreach iterm [$inst getITerms] {
     if {[[$iterm getMTerm] getSigType] ni {POWER GROUND}} {
       set box [$iterm getBBox]
-      set centre [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]
+      set centre_x [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}]
+      set centre_y [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]
       break
     }
   }
-  set offset [expr {fmod($centre - 0.012, 0.048)}]
-  if {$offset < 0} {
-    set offset [expr {$offset + 0.048}]
-  }
-  if {$offset > 1e-6 && 0.048 - $offset > 1e-6} {
+  set offset [past_track $centre_y 0.012]
+  if {$offset > 0} {
     set y [expr {$direction eq "down" ? $y - $offset : $y + 0.048 - $offset}]
   }
+  set offset [past_track $centre_x 0.036]
+  set box [$inst getBBox]
+  if {$offset > 0} {
+    set west_pins [expr {$centre_x < ([$box xMin] + [$box xMax]) / 2.0 / $dbu}]
+    set x [expr {$west_pins ? $x - $offset : $x + 0.048 - $offset}]
+  }
+  set x [expr {round($x * $dbu) / double($dbu)}]
   set y [expr {round($y * $dbu) / double($dbu)}]
   $inst setPlacementStatus PLACED
   place_macro -macro_name [$inst getName] -location [list $x $y] -orientation $orient -exact
