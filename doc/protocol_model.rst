@@ -135,12 +135,12 @@ These figures come from one ``make -f protocol/model.mk model`` run on the proje
    * - pipeline model, design as specified
      - 3,088,754
      - 9,384,184
-     - 165 s
+     - 157 s
      - no error, every cover hit
    * - message model, design as specified
      - 18,296,232
      - 83,290,430
-     - 192 s
+     - 223 s
      - no error, every cover hit
    * - 10 pipeline variants and 7 message variants, one thread each
      - from 0 to 457,206 each
@@ -148,7 +148,7 @@ These figures come from one ``make -f protocol/model.mk model`` run on the proje
      - from 0 to 72 s each
      - each fails with its own counterexample
 
-The whole target took 15 minutes, most of it spent compiling the 19 checkers. Each model stays under the five minutes that a model may take, so neither was cut down further than the size above.
+The whole target took 15.5 minutes, most of it spent compiling the 19 checkers. Each model stays under the five minutes that a model may take, so neither was cut down further than the size above.
 
 Decisions
 ---------
