@@ -180,7 +180,7 @@ What the models leave out
 Counterexamples
 ---------------
 
-Each variant below is the design before one of its fixes, or without one of its stated stalls or bypasses. ``make model`` runs every one of them and requires its own failure. Rule numbers refer to *Nampa-MRB specification*, section Reclaim. The traces give the state at the end of each cycle (pipeline model) or step (message model). The bench test that covers each case is named in *Nampa-MRB design review*.
+Each variant below is the design before one of its fixes, or without one of its stated stalls or bypasses. ``make model`` runs every one of them and requires its own failure. Rule numbers refer to *Nampa-MRB specification*, section Reclaim. The failure ids are those of *Nampa-MRB design review*, which also names the bench test of each case.
 
 In the traces, cycle or step N gives what happens in it. C0 and C1 share one link word in bank 0, C2 and C3 in bank 1. G0 starts with C0 as its next cell and G1 with C2.
 
@@ -239,9 +239,9 @@ Mark cleared after a late pointer move (R5)
 
     Message model, same variant: a one-cell packet of G1 in C2, its successor valid, reclaim gathers P1 = C2, P1's read response moves the pointer, the decision clears the mark, deadlock.
 
-    Fix: rule 5. Bench: drain a two-member group and read ``RETAINED`` back at zero.
+    Fix: rule 5. Bench: ``test=drain``, a two-member group drained with ``RETAINED`` read back at zero.
 
-Mark lost while the successor is fetched
+Mark lost while the successor is fetched (S1)
     Pipeline model, variant LOST_MARK: a returning fetch does not mark the group.
 
     ::
@@ -256,9 +256,9 @@ Mark lost while the successor is fetched
 
     Variant NO_OVERRIDE (the fetch marks the group, but a decision that read the entry before the fetch returned still clears the mark) fails in the same cycles: the fetch returns in cycle 12, the R0 cycle of the decision that clears the mark again in cycle 13. Message model: the same two variants fail with a fetch response that arrives after, or between, the gather and the decision of a one-cell packet of G1.
 
-    Fix: rule 2. Bench: ``test=drain`` and ``test=random,seed=3``.
+    Fix: rule 2. Bench: ``test=drain``.
 
-No fetch when the last cell is freed as the next arrives
+No fetch when the last cell is freed as the next arrives (S2)
     Pipeline model, variant NO_PENDING: the earlier rule, in which only a write on a group that retained nothing issues the fetch.
 
     ::
@@ -272,9 +272,9 @@ No fetch when the last cell is freed as the next arrives
 
     Variant NO_SAME_CYCLE (the flag is kept, but I3 looks only at the flag's old value) fails in the same cycles: in cycle 8 the flag is set while I3 writes C1, no fetch is issued, and the flag stays set. Cycles 9 to 11 send packet C to G1, whose write of C3 finds the flag and fetches C3, which is not the head -> ingress fetch for a cell that is not the head.
 
-    Fix: rule 3 with its same-cycle case. Bench: ``test=drain`` with a second one-cell packet sent to a group while reclaim frees its last cell.
+    Fix: rule 3 with its same-cycle case. Bench: ``test=drain`` and ``test=random,seed=3``, with a one-cell packet sent to a group while reclaim frees its last cell.
 
-Link read of the word being written
+Link read of the word being written (S5)
     Pipeline model, variant NO_HOLD_BACK: a fetch or refill read of the word that the ingress writes is granted.
 
     ::
@@ -283,7 +283,7 @@ Link read of the word being written
         4      B in I3 writes C1, the other half of C0's word; the fetch of C0 is granted in bank 0
         5      the fetch returns an undefined word -> successor read from a word written in the same cycle
 
-    Fix: the arbiter holds the read back for one cycle. Bench: every run, with the link memory model's error on a read of a word written in the same cycle.
+    Fix: the arbiter holds the read back for one cycle. Bench: the link memory model's error on a read of a word written in the same cycle, in every run, and ``test=backtoback``.
 
 Decision on the heads memory's undefined read
     Pipeline model, variant NO_FORWARD: no forward path between decisions.
@@ -300,7 +300,7 @@ Decision on the heads memory's undefined read
 
     Fix: the new head and a cleared valid bit are forwarded to the next decision on the group. Bench: ``test=unicast,seed=1``.
 
-Group rewritten while a first cell is matched
+Group rewritten while a first cell is matched (S4)
     Message model, variant LATE_NON_EMPTY: a group counts as non-empty only while it retains cells.
 
     ::
@@ -312,9 +312,9 @@ Group rewritten while a first cell is matched
         5      the cell is written into C2
         6      P0 reads C2 -> read from a port outside the packet's bitmap
 
-    In the slice a matched first cell waits in I1 and I2 while the allocator has no ready cell, so the two register writes can fall in that time. Fix: a group is non-empty from the match of a first cell (rule 6). Bench: fill the buffer behind a port without credits, send a first cell of another group, disable that group and rewrite its bitmap while the cell waits, and expect ``reg_error`` on the bitmap write.
+    In the slice a matched first cell waits in I1 and I2 while the allocator has no ready cell, so the two register writes can fall in that time. Fix: a group is non-empty from the match of a first cell (rule 6). Bench: ``test=exhaust``, group writes refused while a matched first cell waits for a free cell.
 
-Port joins a group without a pointer
+Port joins a group without a pointer (R8)
     Message model, variant NO_POINTER_SET: a bitmap write leaves the pointers alone.
 
     ::
@@ -323,4 +323,4 @@ Port joins a group without a pointer
         2      G1 moved from P1 to P0 (accepted, G1 empty)
         3      P0 reads G1 through a pointer that it never had -> port joined a group without a pointer
 
-    Fix: the write sets the pointer of every joining port to the group's tail. Bench: move an empty group to another port, enable it and send packets, and check that the new port sends exactly those packets.
+    Fix: the write sets the pointer of every joining port to the group's tail. Bench: ``test=registers``, with an empty group moved to another port and then sent packets.
