@@ -6,3 +6,16 @@ synth-1-g64,5c92b20,synthesis,1,0,,,,27963.4,100369,trial at NUM_GROUPS 64; 2137
 synth-2,88b3b02,synthesis,5,0,,,,25765.6,83467,NUM_GROUPS 48; 19067 flops; slack by the synthesis estimate; area includes 13438 um2 of memories; hold not timed
 synth-2-g32,88b3b02,synthesis,0,0,,,,23399.9,66405,trial at NUM_GROUPS 32; 16203 flops
 synth-2-g40,88b3b02,synthesis,2,0,,,,24583.4,75310,trial at NUM_GROUPS 40; 17635 flops
+pnr-1,pre-b44f117,place,-61.0,-172.6,-138.6,51287,,28627,99627,"band in the middle third; engine fences by a wrong pattern; hold before repair with ideal clocks; 100097 instances after hold repair"
+pnr-2,pre-b44f117,place,-65.1,-2773.1,-137.8,94020,,28746,101049,"engines 0 1 6 7 fenced in the east strips (registers only); congestion map chose the west third for the band"
+pnr-3,pre-b44f117,place,-133.2,-2749.2,-140.1,42254,,28816,102116,"band in the west third; fences grown over engine logic; setup repair before legalization lost 70 ps"
+pnr-4,pre-b44f117,place,41.6,0.0,-139.9,43338,,28658,101637,"setup repair after legalization; 102506 instances after hold repair; overflow on the strip edges"
+pnr-5,pre-b44f117,place,25.7,0.0,-131.6,505,,28275,95131,"no engine fences (scratch folder); 95927 instances after hold repair"
+pnr-6,721404d,place,33.4,0.0,-128.6,1144,,28414,95372,"netlist of 06:12 (83467 cells); 96227 instances after hold repair with ideal clocks"
+pnr-6,721404d,grt,-29.7,-194.5,14.9,2659,,29818,110234,"after the tree and global-route repair; 12431 hold buffers (9200 on scan inputs); overflow against the adjusted capacity, no edge without free tracks; scan flops swapped to RVT and SLVT by the placement repair"
+pnr-7,721404d,grt,-59.0,-3291.8,14.6,2245,,30348,114781,"flops kept in LVT; 15597 hold cells, 12000 on scan inputs; placed WNS 25.2"
+pnr-8,c868bd3,grt,-41.4,-2233.1,14.9,2140,,29612,105390,"scan chains reordered by clock leaf after the tree; 6515 hold cells; overflow against the adjusted capacity only"
+pnr-9,c868bd3,route,,,,,539,,,"router violations at the link memories of banks 2 and 6, where an M5 track ran over the pins"
+pnr-10,uncommitted,route,,,,,1198,,,"working copy of the memory placement with pin rows centred under M5 tracks; stopped after 9 minutes in round 6"
+pnr-11,69196de,place,21.8,0.0,-136.6,787,,28559,95811,"pin rows midway between M5 tracks; 96356 instances after hold repair with ideal clocks"
+pnr-11,69196de,route,-10.2,-35.6,7.2,,0,29747,107347,"extracted in the flow, one process corner; 7966 hold cells; worst paths the egress data outputs; global route overflowed the adjusted capacity by 2576 with free tracks on every edge"
