@@ -5,7 +5,7 @@ Nampa-MRB is the multicast replication buffer of one slice of a tap aggregation 
 
 Packets with the same destination bitmap form a group. A group holds its packets as one singly linked list of cells, and each member port reads the list through its own read pointer. A cell is freed once the slowest member has read it. The starting point is the SRAM-based shared buffer of "Ultra-Low-Latency Data Link Layer TX Buffer Architecture for Wireless Communications", section IV, where a free list feeds many lists from one pool, writes run beside the other operations, and read and delete exclude each other (section IV, Operation Latency). The slice departs from it in three ways. A list has up to eight readers instead of one. The delete is made by a reclaim unit once every reader has passed a cell. The memory is split into eight banks, so that one cell can be written and two read in every cycle.
 
-The number of groups is the parameter ``NUM_GROUPS``, planned at 48 and accepted from 16 to 64. It sets most of the logic and none of the throughput.
+The number of groups is the parameter ``NUM_GROUPS``, accepted from 16 to 64. It sets most of the logic and none of the throughput. The design sets it to 32, for the reason given in section Sizes.
 
 Buffer organisation
 -------------------
@@ -41,25 +41,25 @@ Units
      - Contents
    * - ingress
      - ``mrb_ingress``
-     - input skid register, group match, drop counter, tail pointer and retained-length update per group, cell and link write with the pre-allocated successor
+     - two-place input buffer, group match, tail and committed tail per group, cell and link write with the pre-allocated successor, first-enable setup
    * - allocator
      - ``mrb_allocator``
-     - per bank a counter of never-used cells, a free list in link memory, a free count, a short queue of ready cells, and the bank choice for the next cell
+     - per bank a counter of never-used cells, a four-place bank queue, a two-place hold for returned cells, a free list in link memory and a free count, and a three-place ready queue in front of the ingress
    * - bank (8)
-     - ``mrb_bank``
-     - cell memory, link memory, arbiter, read data register
+     - ``mrb_bank``, ``mrb_bank_arbiter``
+     - cell memory, link memory, arbiter, write notice and mask registers, read data register
    * - egress engine (8)
      - ``mrb_egress``
-     - read pointer per group with two read ports, packet-available test, round-robin over groups by whole packets, read request, output queue, credit counter, port pacing, output register
+     - read pointer and member bit per group, with a second read port for reclaim, packet-available test, round-robin over groups by whole packets, read request, output queue, credit counter, port pacing, output register
    * - crossbar
      - ``mrb_xbar``
      - 8x8 crossbar of 128-bit read data from the bank read registers to the engines, one register stage
    * - reclaim
      - ``mrb_reclaim``
-     - heads memory, successors and their valid bits, retained lengths, marks, one group decision per cycle, cell returns to the allocator
+     - heads memory, successors and their flags, retained lengths, marks, decision pipeline, two fetch lanes, cell returns to the allocator
    * - registers
-     - ``mrb_regs``, ``mrb_reg_port``
-     - control and status registers in the ``clk`` domain, and the register port with its request/acknowledge crossing in the ``mgmt_clk`` domain
+     - ``mrb_regs``, ``mrb_reg_access``, ``mrb_reg_port``
+     - control and status registers and the access sequencer in the ``clk`` domain, and the register port in the ``mgmt_clk`` domain
    * - wrappers
      - ``mrb_cell_ram``, ``mrb_link_ram``, ``mrb_head_ram``, ``mrb_clock_gate``, ``mrb_sync``, ``mrb_reset_sync``
      - the only modules that name kit cells or macros
@@ -75,24 +75,30 @@ The ingress runs four stages, one cell per cycle.
    * - Stage
      - Work
    * - I0
-     - Registers the offered cell at the west edge. ``in_ready`` comes from a register, so a skid register takes the one cell that can arrive in the cycle after ``in_ready`` falls.
+     - A two-place input buffer takes the offered cell. ``in_ready`` is a register, set while ``CONFIG.ENABLE`` is 1 and the two places will not both be full in the next cycle, so the one cell that can arrive after ``in_ready`` falls still has a place.
    * - I1
-     - On a first cell, compares ``in_bitmap`` with the bitmaps of the enabled groups, and the lowest matching index wins. Later cells of the packet keep its group. A packet that matches nothing, or whose bitmap is zero, is marked for dropping.
+     - On a first cell, compares ``in_bitmap`` with the bitmaps of the enabled groups, and the lowest matching index wins. A zero bitmap never matches. Later cells of the packet keep its group. A packet that matches nothing is marked for dropping, and so is a cell without ``in_sop`` outside a packet. The result is registered at the end of I1.
    * - I2
-     - Reads the group's tail and retained length, takes a ready cell from the allocator as the successor, and writes the successor as the new tail and the length plus one at the end of the cycle. Tells the arbiter of the bank that I3 will write, and the link word it will write.
+     - Takes a cell from the ready queue as the successor, writes it as the group's new tail at the end of the cycle, and sends the bank and link word that I3 will write to that bank, which registers them. I2 stalls while the ready queue is empty, while a first enable takes the ready cell in the same cycle (the enable goes first), and while a fetch lane of reclaim holds five or more requests.
    * - I3
-     - Writes the cell data at the old tail and the link entry ``{successor, eop, bytes, parity}``. On the last cell of the packet, moves the group's committed tail to the successor.
+     - Writes the cell data at the old tail and the link entry ``{successor, eop, bytes, parity}``. The group's retained length counts the cell at the end of I3. On the last cell of the packet, the group's committed tail moves to the successor at the same edge.
 
-Because I2 writes the tail and the length in its own cycle, the next cell of the same group, one cycle behind, reads both already updated. Each group holds one pre-allocated cell, taken at its first enable after a core reset and kept through later disables, so the tail always names the cell that the next write fills. The committed tail moves only when a packet's last cell is written, so an egress port never starts an incomplete packet (a 25GbE MAC cannot take an underrun).
+Because I2 writes the tail in its own cycle, the next cell of the same group, one cycle behind, reads it already updated. Each group holds one pre-allocated cell, taken at its first enable after a core reset and kept through later disables, so the tail always names the cell that the next write fills. The committed tail moves only when a packet's last cell is written, so an egress port never starts an incomplete packet (a 25GbE MAC cannot take an underrun).
 
-A dropped packet is taken whole, and ``DROP_COUNT`` counts it once. A disabled group stops matching at the next first cell, and a packet in progress completes. The ingress stalls while the allocator has no ready cell. Every other cell of the buffer then belongs to a complete packet or is a group's pre-allocated cell, so a packet shorter than the buffer always completes once its ports take cells.
+A dropped packet is taken whole, and ``DROP_COUNT`` counts it once. A disabled group stops matching at the next first cell, and a packet in progress completes. A group is non-empty from the cycle in which its matched first cell stands in the register between I1 and I2 until that cell is counted, so ``NON_EMPTY`` rises at most two cycles after the match. The ingress stalls while the allocator has no ready cell. Every other cell of the buffer then belongs to a complete packet or is a group's pre-allocated cell, so a packet shorter than the buffer always completes once its ports take cells.
+
+A first enable takes the ready cell in the cycle of the register write. The group's tail, committed tail and heads-memory entry are written one cycle later, and the engines' pointers and member bits one cycle after that. A bitmap write to a group that has never been enabled sets up nothing, because the group has no next cell yet.
 
 Allocator and free lists
 ------------------------
 
-Each bank keeps its own free cells. After a core reset a bank hands out its never-used cells from a counter, and only then uses its free list, so the free lists need no initialization pass and ``in_ready`` rises a few cycles after reset. A bank's ready queue is refilled from the counter without a memory access, or from the head of the free list by a link read that returns the next free cell. The free count of each bank (``FREE_COUNT``) covers the counter, the list and the queue.
+Each bank keeps its own free cells. After a core reset a bank hands out its never-used cells from a counter, and only then uses its free list, so the free lists need no initialization pass. The three-place ready queue in front of the ingress holds cell 0 of bank 0 from reset (bank 0's counter starts at 1), so ``STATUS.FREE_READY`` is 1 from reset.
 
-The allocator picks banks in rotation and passes over a bank that has no ready cell, so successive cells of a packet go to different banks while more than one bank has a ready cell. A freed cell from reclaim goes straight into its bank's ready queue while the queue has room, and is otherwise pushed on the bank's free list by a link write. An allocation and a return in one cycle therefore meet in the queue without touching the link memory. A refill read whose entry fails parity is never followed, and the allocator stops using that bank's list until a core reset.
+Each bank fills its four-place queue from three sources, in this order: a cell popped from the free list, a returned cell from the hold, and a never-used cell. The ready queue takes one cell per cycle from the bank queues, choosing banks in rotation after the last bank used and passing over a bank with an empty queue, so successive cells of a packet go to different banks while more than one bank has a cell.
+
+A bank's allocator runs one link memory operation at a time. A returned cell waits in the two-place hold until the bank queue has room, and is pushed on the free list by a link write only while the bank queue is full and no pop is in flight. A pop (a link read of the list's head, which returns the next free cell) starts only when the never-used cells are used up, the hold is empty and the bank queue holds fewer than two cells. A pop whose entry fails parity is never followed, and the bank abandons its list until a core reset.
+
+``FREE_COUNT`` of each bank counts the never-used cells, the list, the hold and both queues. It drops one cycle after the ingress or a first enable takes a cell from the ready queue, and rises one cycle after reclaim returns a cell, so that neither the take nor the return's bank decode reaches the count adder.
 
 Banks and arbiter
 -----------------
@@ -114,36 +120,36 @@ Each bank has a single-port cell memory (256x128) and a two-port link memory (12
      - read
      - read
      - not in a cycle with an ingress write to the bank
-   * - reclaim read (link entry of a head, for its successor)
+   * - successor fetch (link entry of a head)
      -
      - read
      - not of the word that the ingress writes in that cycle
    * - free-list return (a freed cell pushed on the list)
      -
      - write
-     - not in a cycle with an ingress write to the bank
-   * - allocation refill (next cell of the list)
+     - not in a cycle with an ingress write to the bank, and not in the cycle after the pushed cell's half-word changed
+   * - allocation refill (pop of the list's head)
      -
      - read
      - not of the word that the ingress writes in that cycle
 
-The ingress tells the arbiter one cycle ahead both the bank and the link word that I3 will write. The arbiter holds back a link read of that word for one cycle, because the link memory gives no defined read data for a word that is written in the same cycle. This also covers a read of the other half of the written word.
+The ingress tells the bank one cycle ahead both that it will write and the link word, and the bank registers them. The arbiter holds back a link read of that word for one cycle, because the link memory gives no defined read data for a word that is written in the same cycle. This also covers a read of the other half of the written word. The bank drives its link memory's two mask halves from flops of its own, loaded one cycle ahead from the write notice or from the index of the cell to be pushed, so that each mask net drives only its own 32 pins. A push whose half-word differs from the one loaded waits one cycle for the flops.
 
 Priorities in revision A, highest first:
 
-1. egress reads, round-robin over the eight engines
+1. egress reads, round-robin over the engines after the one last granted
 2. allocation refills
-3. reclaim reads
+3. successor fetches
 4. free-list returns
 
-In revision B (ECO a), while the bank's free count is below eight, reclaim reads and free-list returns move ahead of egress reads.
+In revision B (ECO a), while the bank's free count is below eight, successor fetches and free-list returns move ahead of egress reads.
 
-At full load the eight arbiters see at most five requests per cycle between them (two egress reads, one reclaim read, one return and one refill) against seven grants, since one bank is being written. The cell memories see one write and at most two reads per cycle.
+At full load the eight arbiters see on average two egress reads, one successor fetch, one return and one refill per cycle between them, against seven grants, since one bank is being written. The cell memories see one write and at most two reads per cycle.
 
 Egress engines
 --------------
 
-An engine serves the groups whose bitmap has its port. The committed tails are registered once and sent east on one bus, and each engine compares them with its own pointers. It reads a group only while its pointer for that group differs from the group's committed tail, finishes a packet before it moves on, and moves round-robin over groups by whole packets. The read of one cell runs as follows.
+An engine serves the groups whose member bit it holds. It reads a group only while its pointer for that group differs from the group's committed tail, finishes a packet before it moves on, and moves round-robin over groups by whole packets. The read of one cell runs as follows.
 
 .. list-table::
    :header-rows: 1
@@ -153,22 +159,24 @@ An engine serves the groups whose bitmap has its port. The committed tails are r
    * - E0
      - The engine's request register holds the cell pointer.
    * - E1
-     - The request crosses to its bank and is arbitrated. Both macros capture the address at the end of E1.
+     - The request goes to its bank and is granted. Both macros capture the address at the end of E1, and the bank records the engine that owns the read.
    * - E2
-     - The link entry returns to the engine at the end of E2, and the bank read register takes the cell data at the same edge. The pointer moves to ``next``.
+     - The link entry returns to the engine at the end of E2, and the bank read register takes the cell data at the same edge.
    * - E3
-     - The crossbar register takes the data.
+     - The crossbar register takes the data. The pointer moves to ``next`` at the end of E3, and the next request is loaded into the request register at the same edge.
    * - E4
      - The port's output register sends the cell with ``sop``, ``eop`` and ``bytes``.
 
-The next pointer is back two cycles after the request, while the port needs a cell only every four cycles. An engine keeps a short queue of cells ahead of its output register (three cells), so a read delayed by contention costs no output slot. A port sends a cell only while it holds a credit. The credit counter is five bits wide and is zero after a core reset. The port's pacing keeps its cells at least four cycles apart.
+An engine has one read in flight, so it can issue a read every three cycles, while the port sends at most one cell every four. A read is requested only while a credit and a place in the three-cell output queue are free for its cell. The credit is taken at the grant. The test is a register loaded from the next cycle's counts, so that no engine's counts reach another engine's grant in one cycle. The credit counter is five bits wide and is zero after a core reset, and credits are counted from the input register of ``egN_credit``. The port's pacing keeps its cells at least four cycles apart.
 
-A read pointer moves once the cell's data has left the memory, so reclaim can free a cell while its copy still waits in an engine's queue. The pointer array has a second read port for reclaim, muxed at the engine and registered before it travels. An engine that receives a link entry with a parity error parks that group, and the error is counted and held in ``STATUS`` until a core reset. An accepted write of a group's bitmap sets every port's pointer for that group to the group's tail.
+The group choice runs ahead of the reads. Each cycle the engine registers, for every group, whether the group has a member bit and a pointer that differs from its committed tail, and overrides that bit for the group whose link entry has just returned. It chooses the next group with a packet round-robin after the current one, and reads that group's pointer in the following cycle. When a packet's last cell returns, the engine moves to the chosen group. If no other group has a packet, it goes on with the same group while its next pointer differs from the committed tail, and otherwise goes idle.
+
+A read pointer moves when the cell's data has left the memory, so reclaim can free a cell while its copy still waits in an engine's queue. The move reaches reclaim one cycle later. The pointer array's second read port serves reclaim, and its output is registered before it travels. An engine that receives a link entry with a parity error does not send that cell and returns its credit. It clears its own member bit of the group, so it never reads the group again and reclaim no longer waits for it. A packet in progress on that port is left without its last cell. The error is counted and held in ``STATUS`` until a core reset. An accepted write of a group's bitmap sets every port's pointer and member bit for that group.
 
 Crossbar
 --------
 
-Each engine has an 8:1 multiplexer over the eight bank read registers, selected by the bank of its own request two cycles earlier, and registered in E3. A bank grants one read per cycle, so each bank register feeds at most one engine in a cycle. A cell that goes to several ports is read once for each port. The read data leaves each bank inward, toward the middle band, where the crossbar stands.
+Each engine has an AND-OR multiplexer over the eight bank read registers, which selects the register whose recorded owner is that engine, and is registered in E3. An engine has one read in flight, so at most one bank selects it in a cycle. A cell that goes to several ports is read once for each port.
 
 Reclaim
 -------
@@ -184,44 +192,83 @@ Reclaim frees the head cell of a group once no member port still has to read it.
    * - head
      - heads memory (two-port 64x64), one word per group
      - each free, and the group's first enable
-   * - successor and its valid bit
+   * - successor
      - flops
-     - a returning link read (sets valid), a free (clears valid)
-   * - retained length, 12 bits
-     - flops
-     - ingress I2 (plus one), a free (minus one)
-   * - mark
+     - a returning fetch
+   * - successor valid bit
      - flop
-     - egress pointer moves, decisions, returning link reads
+     - a returning fetch (sets it when the entry passes parity), a free (clears it)
+   * - fetch in flight
+     - flop
+     - a fetch request (sets it), its return (clears it)
    * - fetch-pending flag
      - flop
-     - a free that moves the head onto an unwritten cell, the ingress write that fills it
+     - a first enable or a free that moves the head onto an unwritten cell (sets it), the ingress write that fills the cell (clears it)
+   * - mark
+     - flop
+     - egress pointer moves (set), decisions (clear)
+   * - parked
+     - flop
+     - a returning fetch whose entry fails parity
+   * - retained length, 12 bits
+     - flops
+     - ingress I3 (plus one), a free (minus one, one cycle later)
 
-Each cycle reclaim decides one marked group, chosen in round-robin order. It reads the group's head from the heads memory, the eight engines' pointers for the group through their second read ports, the successor, its valid bit and the retained length. It frees the head when all three of the following hold:
+Each cycle reclaim starts one decision, in four stages:
 
-- the group retains at least one cell
-- the successor is valid
-- no member port's pointer equals the head
+.. list-table::
+   :header-rows: 1
 
-A free returns the head to its bank as a free-list return, writes the successor into the heads memory as the new head, clears the valid bit and lowers the retained length by one. If the new head has been written, a link read of its entry (the fetch) is issued. The fetch returns the next successor in about three cycles, inside the four cycles that the slowest member needs for its next cell. The new head and the cleared valid bit are forwarded to a following decision on the same group. That decision takes them from the forward path and does not read the heads memory at the address written in that cycle, because the macro gives no defined read data then.
+   * - Stage
+     - Work
+   * - pick
+     - Chooses, round-robin after the last pick, a marked group that is not parked, whose successor is valid or in flight, and that is not already in the pipeline.
+   * - read
+     - Reads the group's head from the heads memory and the member ports' pointers and member bits through the engines' second read ports, and the successor and its valid bit from the flops, taking a fetch that returns in this cycle instead.
+   * - gather
+     - Registers the head and the pointers, takes a fetch that returns in this cycle, and notes whether a pointer of the group moved in this cycle, which is after the pointers were read.
+   * - decide
+     - Decides and commits at the end of the cycle.
+
+A group is never picked while it is in the pipeline, so a decision always reads the state that the previous decision on its group wrote. No entry needs forwarding from one decision to the next, and the heads memory is never read at the address that it writes in the same cycle.
+
+A decision goes ahead only when the successor is valid, the head's bank can take a returned cell (its hold will be empty), both fetch lanes hold four requests or fewer, and no first enable writes the heads memory in that cycle. It then frees the head if no member port's pointer equals the head, and otherwise holds. A free returns the head to the allocator, writes the successor into the heads memory as the new head, clears the valid bit and lowers the retained length by one in the next cycle. If the group retains two cells or more, the new head has been written, and the decision requests its fetch. Otherwise it sets the fetch-pending flag, and the ingress write that fills the new head requests the fetch.
+
+A fetch goes into one of two lanes, one for the even banks and one for the odd banks, each a queue of eight requests, and a decision and an ingress write can each add one in a cycle. The front of each lane requests its bank, and the successor is written at the end of the second cycle after the grant. The ingress stalls while either lane holds five or more requests, so the lanes never overflow.
 
 The reclaim rules are these:
 
-1. A successor becomes valid only from a link read issued after the head cell's link entry was written. A decision on an entry whose successor is not valid frees nothing.
-2. When a fetched successor becomes valid, the group's mark is set again, overriding a clear from a decision that read the older entry.
-3. The fetch-pending flag is set when the head moves onto a cell not yet written, including the group's pre-allocated cell at its first enable. The ingress write that fills the cell issues the fetch and clears the flag, also when the flag is set and the write lands in one cycle.
-4. The heads memory holds only heads and is written once per free. Successors and valid bits are flops written by returning link reads, so a fetch return never shares the macro's write port with a free.
-5. A pointer move of the group on any port sets its mark. A decision that frees keeps the mark. A decision that frees nothing clears the mark only if no pointer of that group moved after its pointers were read, and a mark set and cleared in one cycle stays set.
-6. The retained length changes by one for each counted cell and for each freed cell, and both on one group in one cycle cancel. A group is non-empty from the match of a first cell until that cell is counted, and afterwards while its retained length is not zero.
+1. A successor becomes valid only from a fetch issued after the head cell's link entry was written. A decision on an entry whose successor is not valid frees nothing.
+2. A decision that finds the successor not yet valid, or that cannot go ahead, leaves the mark as it was. A marked group whose fetch is in flight is therefore picked again until the fetch returns.
+3. The fetch-pending flag is set at a group's first enable and when a free moves the head onto a cell not yet written. The ingress write that fills the cell requests the fetch and clears the flag, also when that write and the freeing decision fall in one cycle.
+4. The heads memory holds only heads and is written once per free. Successors and valid bits are flops written by returning fetches, so a fetch never shares the macro's write port with a free.
+5. A pointer move of the group on any port sets its mark, and wins over a clear in the same cycle. A decision that holds clears the mark unless a pointer of the group moved after its pointers were read. A decision that frees keeps the mark, unless a member port's pointer equals the new head, and then clears it on the same terms.
+6. The retained length changes by one for each written cell and for each freed cell, and both on one group in one cycle cancel. A group is non-empty from the match of a first cell until that cell is counted, and afterwards while its retained length is not zero.
 
-A fetch whose entry fails parity leaves the successor invalid, so the group's cells stay held. The error is counted and held in ``STATUS``. The exact stage contents of the decision pipeline are given with the RTL.
+Rule 2 meets case S1 of *Nampa-MRB design review* differently from the case's fix, which sets the mark again when a fetch returns. Under unicast load the port usually stands at the new head after a free, so that decision clears the mark and only the port's next move can let the head go. A mark set by every returning fetch would then cost a second decision, which frees nothing, for most freed cells. Keeping the mark of a decision that had no valid successor, and picking a group while its fetch is in flight, reaches the same end without those decisions. Note that *Nampa-MRB protocol models* check the two-stage form of the decision with the fetch's return marking the group. The four-stage pipeline, its exclusion of a group that is in flight and rule 2 as built are not in the models.
+
+A fetch whose entry fails parity leaves the successor invalid and parks the group, so its cells stay held. The error is counted and held in ``STATUS``.
+
+Return stall and allocator serialization
+----------------------------------------
+
+The protocol models showed two stalls that the plan did not state, and the design has both.
+
+- A freed cell is registered before it reaches the allocator, and waits in its bank's two-place hold. Reclaim frees nothing into a bank whose hold is not going to be empty, so a second free never finds the hold full.
+- A bank's allocator runs one link memory operation at a time, as section Allocator and free lists gives. A return that meets a pop in flight waits in the hold.
 
 Registers
 ---------
 
-All control and status registers are in the ``clk`` domain, in ``mrb_regs``. The register port, ``mrb_reg_port``, runs on ``mgmt_clk`` and passes each request to the core through ``mrb_sync`` synchronizers, with its fields held stable by the requester until ``reg_ack``. The answer returns the same way. Each request is performed in a single ``clk`` cycle. The register map, the refusal rules for group writes and the counters are given in *Nampa-MRB interface*, sections Registers and Groups.
+All control and status registers are in the ``clk`` domain, in ``mrb_regs``. The register map, the refusal rules for group writes and the counters are given in *Nampa-MRB interface*, sections Registers and Groups. In revision A bits 7:4 of ``CONFIG`` have no flops. ECO b adds them (reset value 15, or 1,920 cells).
 
-In revision A bits 7:4 of ``CONFIG`` have no flops. ECO b adds them (reset value 15, or 1,920 cells).
+A request crosses between the clocks as a four-phase handshake of two levels, each through a two-flop ``mrb_sync`` synchronizer:
+
+1. The register port launches a request at the first edge of ``mgmt_clk`` at which ``reg_req`` is high, ``reg_ack`` is low, the acknowledge of the previous request has fallen and two edges have passed since the management reset. At that edge it captures ``reg_write``, ``reg_addr`` and ``reg_wdata[8:0]`` and raises its request level. Bits 31:9 of the write data are not held, because no register field uses them. The captured fields have no reset, so a management reset never changes them under a request that the core is performing.
+2. In the core the request level passes the synchronizer. In the next cycle the access sequencer captures the decoded address, the write data and the comparison of the written bitmap with every group's bitmap. The check cycle follows, and then the commit cycle, in which the write is performed, the read is sampled, and the state that the core changes by itself (``FREE_READY`` and the written group's ``NON_EMPTY``) is tested. One cycle later the acknowledge level rises, provided the request level is still high.
+3. The register port sees the acknowledge through its synchronizer, loads ``reg_rdata`` and ``reg_error``, drops its request level, and raises ``reg_ack`` for one cycle at the next edge.
+
+From the launch the core takes two synchronizer edges and four more cycles, 5 to 6 periods of ``clk`` or at most 5.0 ns, which is one period of ``mgmt_clk``. The acknowledge level is then sampled at the first or second edge of ``mgmt_clk`` after the launch, and ``reg_ack`` is high after the third or fourth edge, or the fifth when a synchronizer resolves late. A following request also waits until the acknowledge level has fallen through both synchronizers. The counts hold while ``clk`` is at least four times as fast as ``mgmt_clk``. The answer registers on the core side have no reset, so a read acknowledged across a core reset returns the value from before it. A management reset acts at the third edge after ``mgmt_rst_n`` falls, so a ``reg_ack`` can still appear in the first two edges.
 
 Memories and wrappers
 ---------------------
@@ -254,191 +301,158 @@ Memories and wrappers
      - 234.08
      - ``mrb_head_ram``
 
-The 17 macros take 13,717 um2. All their signal pins are on the west edge on M4, and their supply pins are M4 stripes across the macro. The kit's models of the two-port memories have the wrong ports, so the project's own models are used, and they report a read of a word that is written in the same cycle as an error.
+The 17 macros take 13,717 um2. All their signal pins are on the west edge on M4, and their supply pins are M4 stripes across the macro. The kit's models of the two-port memories have the wrong ports, so the project's own models are used, and they report a read of a word that is written in the same cycle as an error. Every memory's read and write enables are held off during reset.
 
-Each memory has only a typical timing view (0.7 V, 25 C), so every memory instance carries a 10% derate in every timing corner. Each memory input needs about 55 ps of hold at the fast corner. To keep the hold repair small, the link memory's 64 mask pins are driven from one net per half-word and the heads memory's from its write enable. Sign-off assumes 3 mW for each cell memory and 1.5 mW for each two-port memory, 37.5 mW in all.
+Each memory has only a typical timing view (0.7 V, 25 C), so every memory instance carries a 10% derate in every timing corner. Each memory input needs about 55 ps of hold at the fast corner. To keep the hold repair small, the link memory's mask halves come from the bank's own flops, and the heads memory's mask from a register of its own. Sign-off assumes 3 mW for each cell memory and 1.5 mW for each two-port memory, 37.5 mW in all.
 
 Sizes
 -----
 
-The main sizes below are derived from the design's bus widths and the kit's cell and macro dimensions. They are estimates until the first synthesis and placement, whose counts runs/ records.
-
-**Flops.** The estimate is 13,000 flops at ``NUM_GROUPS`` = 48. The groups whose size the design fixes are:
+The plan estimated 88,000 placed instances at ``NUM_GROUPS`` = 48, hold and clock tree cells included. Synthesis counted more, so the group count was set from the counts. The figures come from the run records *Synthesis 1* and *Synthesis 2* (cells with the memories, before scan insertion) and from the layout runs at 48 groups.
 
 .. list-table::
    :header-rows: 1
 
-   * - Flops
-     - Bits
-     - At 48 groups
-   * - read pointers, 8 ports x groups x 11
-     - 88 per group
-     - 4,224
-   * - tails and committed tails
-     - 22 per group
-     - 1,056
-   * - retained lengths
-     - 12 per group
-     - 576
-   * - successors and valid bits
-     - 12 per group
-     - 576
-   * - group bitmap and enable
-     - 9 per group
-     - 432
-   * - marks and fetch-pending flags
-     - 2 per group
-     - 96
-   * - bank read registers
-     - 8 x 128
-     - 1,024
-   * - crossbar registers
-     - 8 x 128
-     - 1,024
-   * - output registers (valid, sop, eop, bytes, data)
-     - 8 x 135
-     - 1,080
-   * - counters (drop, parity, cells and packets per port) and free counts
-     - 18 x 32 + 8 x 9
-     - 648
+   * - ``NUM_GROUPS``
+     - Cells, synthesis 2
+     - Flops, synthesis 2
+     - Placed instances at 30% added
+   * - 32
+     - 66,405
+     - 16,203
+     - about 86,300
+   * - 40
+     - 75,310
+     - 17,635
+     - about 97,900
+   * - 48
+     - 83,467
+     - 19,067
+     - about 108,500
 
-These rows give 10,736 flops, of which 6,960 (145 per group) scale with the group count. About 2,300 flops then remain within the estimate for the ingress stages, the allocator queues, the arbiters, the engines' output queues and the register port. Note that three whole cells of queue per engine would take about 3,200 flops on their own, so the estimate holds only if the crossbar and output registers count among the queue's places. At ``NUM_GROUPS`` = 16 the group-scaled flops fall to 2,320, which removes about a third of the flops together with the pointer comparisons that scale with them.
-
-**Cell area.** ASAP7's scan flop (``SDFHx1``, 1.35 x 0.27 um) takes 0.3645 um2, so 13,000 scan flops take about 4,740 um2. The estimate is 10,700 um2 of cells after scan insertion, and about 10,000 um2 at the floorplan. The first synthesis counts the cells, and ``NUM_GROUPS`` is then set within 16 to 64 to come nearest 88,000 placed instances, allowing for the repair, hold and clock tree cells that the first placement shows, including the hold cells on the 2,398 memory inputs.
-
-**Outline.** The core is a rectangle 1.5 times taller than wide at 56% utilization, counting macros. Its area is (cells + 13,717 um2) / 0.56.
-
-.. list-table::
-   :header-rows: 1
-
-   * - Cell area (um2)
-     - Core area (um2)
-     - Width (um)
-     - Height (um)
-     - Density outside the macros
-   * - 10,000
-     - 42,352
-     - 168.0
-     - 252.0
-     - 35%
-   * - 10,700
-     - 43,602
-     - 170.5
-     - 255.7
-     - 36%
-
-The outline is computed from the first synthesis and frozen at RTL freeze. The figures below use the planned 168 um by 252 um.
-
-**Bands.** One bank is a cell memory (16.72 um), a channel of about 8 um and a link memory (8.36 um), 33.08 um in all. Four banks take 132.3 um of the width and leave an east strip of 35.7 um. Each bank band is as tall as the cell memory, 84 um. The two bands take 168 um of the height, and the remaining 84 um hold the middle band (about 74 um) and the south strip (about 10 um).
-
-.. list-table::
-   :header-rows: 1
-
-   * - Region
-     - Free area (um2)
-     - Cells at 60% (um2)
-   * - middle band, less the heads memory
-     - 12,198
-     - 7,319
-   * - east strips, two
-     - 5,994
-     - 3,597
-   * - bank channels, eight
-     - 5,376
-     - 3,226
-   * - beside the link memories, eight
-     - 3,371
-     - 2,023
-   * - south strip
-     - 1,680
-     - 1,008
-
-The middle band holds most of the logic and is the region that limits the density. Macro halos and keep-outs are not subtracted here.
-
-**Wires.** The crossbar takes 8 x 128 = 1,024 wires from the bank read registers and gives 1,024 to the engines, through 1,024 8:1 multiplexers. About 1,750 wires run east-west past the bank columns:
-
-.. list-table::
-   :header-rows: 1
-
-   * - Bus
-     - Wires
-   * - read data of the six banks west of the crossbar, 6 x 128
-     - 768
-   * - committed tails to the engines, 48 x 11
-     - 528
-   * - ingress write to the banks (data, link entry, address)
-     - about 155
-   * - egress requests and returning link entries
-     - about 230
-   * - pointers to reclaim, 8 x 11
-     - 88
-
-The middle band offers about 1,540 M4 tracks and 1,150 M6 tracks (pitches 0.048 um and 0.064 um), before power straps. The memories block M1 to M4 only, so each bank band offers another 1,310 M6 tracks over the macros for east-west buses, and M5 and M7 carry north-south ones.
+At 48 groups, placement, the clock tree and hold repair added about 30% to the synthesized cells: *Detailed routing 9 to 11: memory pin rows* ends with 107,347 instances from the 83,467 cells of synthesis 2 (29%), and *Placement, clock tree and global route 6 to 8* counts 105,390 to 110,234 after global routing (26% to 32%). With the same share, 32 groups come nearest 88,000 placed instances, so ``NUM_GROUPS`` is 32. Each group costs about 1,080 cells and 170 flops (*Synthesis 1*). The pointer arrays, their tail comparison and the per-group state of reclaim scale with the group count, and the crossbar does not. The layout has not yet been run at 32 groups.
 
 Floorplan
 ---------
 
+The floorplan script sizes the core from the synthesized cells, the memories and the well taps at 56% utilization, 1.5 times taller than wide, and snaps the die to the placement and M5 track grids with the core four rows inside it. The memories, pins and power grid are then placed by query. The layout runs so far were made at 48 groups, where *Project checks* measured a die of 178.848 um by 268.380 um at 55.88% utilization. At 32 groups, *Synthesis 2* gives 23,400 um2, of which 13,438 um2 are the memories by their Liberty views, which leaves 9,962 um2 of standard cells, so the core comes to about (9,962 + 13,717) / 0.56 = 42,300 um2 before the taps, about 168 um by 252 um.
+
 ::
 
-                           north, 168 um (planned)
-     +----------------------------------------------------------+
-     | C0>|ch|<L0  C1>|ch|<L1  C2>|ch|<L2  C3>|ch|<L3 | eg0     |  bank band 0-3
-     |                                                | eg1     |  84 um
-     +----------------------------------------------------------+
-     | ingress | allocator  reclaim  heads | crossbar           |  middle band, about 74 um
-  W  | regs    |                           | eg2 eg3 eg4 eg5    |  E
-     +----------------------------------------------------------+
-     | C4>|ch|<L4  C5>|ch|<L5  C6>|ch|<L6  C7>|ch|<L7 | eg6     |  bank band 4-7
-     |                                                | eg7     |  84 um
-     +----------------------------------------------------------+
-     | register port, mgmt_clk logic, scan, clocks, resets      |  south strip
-     +----------------------------------------------------------+
-                      south, clk enters near the centre
+                                      north
+     +------------------------------------------------------------+
+     | C0>|ch|<L0  C1>|ch|<L1  C2>|ch|<L2  C3>|ch|<L3 |           |  bank band 0-3, 84 um
+     +------------------------------------------------+           |
+  W  | ingress pins              heads memory                     |  E  egress pins,
+     |                                                            |     port 0 northmost
+     +------------------------------------------------+           |
+     | C4>|ch|<L4  C5>|ch|<L5  C6>|ch|<L6  C7>|ch|<L7 |           |  bank band 4-7, 84 um
+     +------------------------------------------------------------+
+     | south strip, 10.8 um: register port, scan and clock pins   |
+     +------------------------------------------------------------+
+     |<---- west third, no M7 ---->|
+                                      south
 
-   C = cell memory, mirrored, pins facing east (>)
+   C = cell memory, pins facing east (>)
    L = link memory, pins facing west (<)
-   ch = channel of about 8 um with the bank's arbiter and read register
+   ch = channel of 8 um with the bank's arbiter and registers
+
+The memories and pins are fixed by the scripts, and the placer places all logic, the egress engines included, at one density.
 
 .. list-table::
    :header-rows: 1
 
-   * - Region
-     - Contents
-   * - bank bands
-     - Banks 0 to 3 in a row along the north edge, banks 4 to 7 along the south strip. Each cell memory faces its link memory across the channel.
-   * - channels
-     - Arbiter, read data register and link entry registers of the bank. Channel mouths get soft placement blockages.
-   * - middle band
-     - Ingress and registers at the west, next to the ingress pins. Allocator, reclaim and heads memory in the centre. Crossbar and engines 2 to 5 toward the east.
-   * - east strips
-     - Engines 0 and 1 beside the north band and engines 6 and 7 beside the south band, each next to its pins.
-   * - south strip
-     - Register port and the rest of the ``mgmt_clk`` domain, the south pins and the clock entry.
+   * - Item
+     - As built
+   * - bank columns
+     - A bank is a cell memory, a channel of 8 um and a link memory, 33.102 um in all on the site grid. Banks 0 to 3 abut along the north edge of the core from its west edge, and banks 4 to 7 along the south edge above a strip of 10.8 um. In each bank the cell memory's pins face east and the link memory's west, across the channel. The north memories are placed MY and R0 and the south ones R180 and MX, so that in both bands the read data leaves the pin row at its end toward the middle band.
+   * - memory pin rows
+     - Each memory is shifted so that its first signal pin lies on an M4 track and midway between two M5 tracks. An M5 track over the pins made the router drop vias whose M4 met the memory's supply bars, 539 violations at two link memories, and the shift took them to none (*Detailed routing 9 to 11: memory pin rows*).
+   * - heads memory
+     - In the centre of the middle band.
+   * - channel mouths
+     - A soft placement blockage 4 um deep in front of each channel, where the memory pin wires leave it. The placer keeps it clear, and repair buffers may still use it. The memories have a halo of 1 um.
+   * - east strip and middle band
+     - Whatever the four bank columns leave. At the die of the layout runs, the east strip is 176.688 - 4 x 33.102 = 44.28 um wide and the middle band 266.22 - 2 x 84 - 10.8 = 87.42 um tall. At the core estimated above for 32 groups they come to about 35.5 um and 73.0 um.
+   * - placement
+     - One density of 0.60 for the whole die, timing- and routability-driven, with setup repair after legalization and a second legalization.
+   * - egress engines
+     - Placed without fences. The placer spreads each engine over the east part of the die and fills the east strips by itself.
 
-Each region's density is set from the first synthesis and held near 60%. The pins follow the data flow: ingress on the west edge, egress on the east edge in port order with port 0 northmost and each credit beside its port, and the register port, scan, clocks and resets on the south edge. The port registers stand within a few microns of their pins.
+The placement departs from the plan in one point. The plan fenced egress engines 0, 1, 6 and 7 into the east strips to keep the middle band near 60% (case R13 of *Nampa-MRB design review*). Each engine talks to every bank, the crossbar, the committed tails and reclaim, so about 2,400 nets crossed the edge of each fenced strip and global routing overflowed by 43,338 tracks (*Placement 3 and 4: repair after legalization*). Without the fences the overflow fell to 505 tracks, the middle band stayed at the target density, and 6,500 fewer repair buffers were needed, for 16 ps less setup slack (*Placement 5: no engine fences*).
+
+The pins follow the data flow, all 1,350 on their planned edges (*Project checks*):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Edge
+     - Layer
+     - Pins
+   * - west
+     - M4
+     - the ingress bus, spread evenly over the height of the middle band
+   * - east
+     - M4
+     - the egress ports in port order, port 0 northmost, spread over the whole height, each port's ``egN_credit`` first and a gap of four pin places between ports
+   * - south
+     - M5
+     - each ``clk`` chain's ``scan_in`` and ``scan_out`` under the column of flops that it runs through, the register port, ``scan_in[15]``, ``scan_out[15]``, ``mgmt_clk`` and ``mgmt_rst_n`` west of the centre, and ``clk``, ``rst_n``, ``scan_en`` and ``test_mode`` at the centre, every pin clear of the M5 straps
 
 Power grid
 ----------
 
-The grid has M1 and M2 rails along the rows, M5 and M6 straps, and M7 straps that are the block's supply pins. The macros' M4 supply stripes are reached from the M5 straps that cross them. Signals route on M2 to M7.
+The grid has M1 and M2 rails along the rows, M5 and M6 straps, and M7 straps that are the block's supply pins. Signals route on M2 to M7.
 
-One contiguous vertical band, a third of the die width, carries no M7 shape of the block, neither signal nor supply, and is left to the top level's inter-slice bus. At the planned width it is 55 um to 56 um wide, and it is set from the frozen die width so that it never covers less than a third of the M7 tracks. Its position is chosen with the first congestion map and stated in *Nampa-MRB integration notes*. Under the band, cells are fed through M6 alone from the M7 straps on either side, up to about 28 um away. The M6 straps there are therefore wider or denser than elsewhere.
+.. list-table::
+   :header-rows: 1
 
-The static IR drop target is 2.5% of the supply per rail, measured from the block's own supply pins. The top level feeds the block where its M8 straps cross the M7 straps, and its own drop adds to the block's. The strap widths and pitches are set in the grid script, and the drop at the workload's power, across the reserved band too, is recorded in runs/ from the sign-off ir check.
+   * - Layer
+     - Width (um)
+     - Pitch (um)
+     - Where
+   * - M1, M2
+     - 0.018
+     - 0.54
+     - rails on every row
+   * - M5
+     - 0.12
+     - 5.4
+     - over the core, and every 2.7 um over each memory to reach its M4 supply bars
+   * - M6
+     - 0.288
+     - 5.4
+     - over the core
+   * - M6, reinforcement
+     - 0.544, two pairs
+     - 5.4
+     - under the reserved band, up to the first M7 strap east of it
+   * - M7
+     - 0.544
+     - 10.8
+     - outside the reserved band
+
+One contiguous vertical band, a third of the die width, carries no M7 shape of the block, neither signal nor supply, and is left to the top level's inter-slice bus. It is the west third of the die, from the west edge, because the route guides of the first placements showed the least routing demand there both ways (431 mm vertical and 379 mm horizontal, against 504 and 546 mm in the middle third and 743 and 666 mm in the east third, *Placement 1 and 2: band position*). In the layout runs it ran from x 0 to 59.7 um against a third of the die of 59.6 um (*Project checks*). The position is stated in *Nampa-MRB integration notes*.
+
+Under the band, cells are fed through M6 alone from the M7 straps east of it, up to the band's whole width away. The two extra pairs of M6 straps give each net 0.288 + 2 x 0.544 = 1.376 um of M6 in every 5.4 um there, nearly five times the 0.288 um elsewhere. They are cut back to the band and the nearest M7 strap beyond it once the grid is built.
+
+The static IR drop target is 2.5% of the supply per rail, measured from the block's own supply pins. The top level feeds the block where its M8 straps cross the M7 straps, and its own drop adds to the block's. A hand estimate at about 140 mW gives a lateral drop across the band of about 8 mV of the 17.5 mV that 2.5% of 0.7 V allows (*Placement 1 and 2: band position*). The sign-off drop analysis has not been run.
 
 Clocking
 --------
 
-The core clock ``clk`` (1.2 GHz, period 833 ps) enters on the south edge near the centre. The management clock ``mgmt_clk`` (200 MHz) is asynchronous to it and clocks only the register port in the south strip. Both clocks run at 100 MHz in the shift mode.
+The core clock ``clk`` (1.2 GHz, period 833 ps) enters on the south edge near the centre. The management clock ``mgmt_clk`` (200 MHz) is asynchronous to it and clocks only the register port. Both clocks run at 100 MHz in the shift mode.
 
-The tree is built for the registers alone. The memories' clock pins are hung on the register tree after clock tree synthesis, at the leaves nearest them, so that a memory is clocked close to the registers that drive it. This keeps the hold repair on the 2,398 memory inputs small.
+The tree is built for the registers alone, from LVT buffers (BUFx4 to BUFx16f), with its wires estimated on M5. The memories' clock pins are taken off their nets before the tree is built and are then hung on the register clock net whose driver stands nearest to them, so that a memory is clocked like the registers around it and its inputs need only the memory's own hold in delay cells. At 48 groups the ``clk`` tree had 19,002 sinks, a latency of 308 to 330 ps and a skew of 22 ps, and ``mgmt_clk`` had 65 sinks at 145 ps (*Placement, clock tree and global route 6 to 8*).
 
-Register groups of eight bits or more with a common enable (pointer array rows, output queue entries, counters) sit behind a clock gate, ``mrb_clock_gate``. Every clock gate's enable is forced on by its domain's synchronous reset, so gated flops reset too. The flops and clock buffers are one threshold flavour, RVT, the flavour of the clock gate that the wrapper names. Other cells are LVT and RVT, with SLVT kept to at most 32% of the cells.
+Register groups of eight bits or more with a common enable (pointer array rows, queue entries, successors, retained lengths, counters) sit behind a clock gate, ``mrb_clock_gate``. Every clock gate's enable is ORed with its domain's synchronous reset, so gated flops reset too. The flops, clock gates and clock buffers are one threshold flavour, LVT. Other cells are LVT, RVT and SLVT, with SLVT kept to at most 32% of the cells. *Project checks* measured 11.61% SLVT on the routed layout at 48 groups.
 
 Resets
 ------
 
-``rst_n`` and ``mgmt_rst_n`` are active low and asserted asynchronously. Each enters a reset synchronizer, ``mrb_reset_sync``, of two flops with an asynchronous clear, whose release is synchronized to the domain's clock. Two more flops without an asynchronous reset follow and retime the assertion as well. Every synchronous reset and every clock-gate enable of the domain comes from the last of them, so both change only on a clock edge and are timed as ordinary paths. With ``test_mode`` high the synchronizer is bypassed and the reset comes straight from the pin.
+``rst_n`` and ``mgmt_rst_n`` are active low and asserted asynchronously. Each enters a reset synchronizer, ``mrb_reset_sync``, of two flops with an asynchronous clear, whose release is synchronized to the domain's clock. Two more flops without an asynchronous reset follow and retime the assertion as well. Every synchronous reset and every clock-gate enable of the domain comes from the last of them, so both change only on a clock edge and are timed as ordinary paths.
+
+With ``test_mode`` high the synchronizer is bypassed and the reset comes straight from the pin. The bypass is built from two kit cells in the wrapper, an inverter and an AOI22, because synthesis adds a consensus term to a plain multiplexer, and that term lets the raw reset reach functional flops with ``test_mode`` low. With the kit cells the raw reset reaches only the synchronizer's own gate.
 
 In the terms of *Nampa-MRB interface*, section Clocks and resets, the release runs as follows for the core (and alike for the management domain with edges M0 to M4):
 
@@ -458,12 +472,14 @@ In the terms of *Nampa-MRB interface*, section Clocks and resets, the release ru
    * - E4
      - credits are counted from this edge on, and ``in_ready`` is high in the following cycle
 
-Assertion passes the two retiming flops, so the core is in reset within three edges of ``rst_n`` falling. A core reset alone empties the buffer, disables every group and clears the counters, while a management reset alone leaves traffic running. The interface gives what each port does meanwhile.
+Assertion passes the two retiming flops, so the core is in reset within three edges of ``rst_n`` falling. A core reset alone empties the buffer, disables every group and clears the counters, while a management reset alone leaves traffic running. The interface gives what each port does meanwhile. The data paths, pointer arrays, tails, committed tails, successors and queue entries have no reset, because each is written before it is used and a valid or member bit with a reset guards every read. The design's assertions are held off until the synchronizer has settled.
 
 Test
 ----
 
-All flops except those of the synchronizers (``mrb_sync`` and ``mrb_reset_sync``) are scanned, on 16 chains stitched by location. Chain 15 holds the ``mgmt_clk`` flops and chains 0 to 14 the ``clk`` flops, so no chain changes clock. At 13,000 flops a ``clk`` chain holds about 870. ASAP7's scan flop has no asynchronous reset, so every functional flop has a synchronous reset from its domain's reset synchronizer, and ``test_mode`` bypasses the synchronizers. The scan flop has only an inverted output, so a chain may invert its data between cells, and the scan shift simulation allows for it. Clock gates take ``scan_en`` on their test enable.
+All flops except those of the synchronizers (``mrb_sync`` and ``mrb_reset_sync``) are scanned, on 16 chains. Chain 15 holds the ``mgmt_clk`` flops and chains 0 to 14 the ``clk`` flops, so no chain changes clock. The chains are stitched by location after placement and reordered after the clock tree so that each takes the flops of one clock leaf in a row, which cut the hold cells from 15,597 to 6,515 (*Placement, clock tree and global route 6 to 8*). At 48 groups a ``clk`` chain held 1,266 or 1,267 flops and chain 15 held 61 (*Project checks*). At 32 groups, with 16,203 flops, of which 8 are synchronizer flops, a ``clk`` chain holds about (16,203 - 8 - 61) / 15, or about 1,076.
+
+ASAP7's scan flop has no asynchronous reset, so every functional flop has a synchronous reset from its domain's reset synchronizer, and ``test_mode`` bypasses the synchronizers. The scan flop has only an inverted output, so a flop whose loads need the true output gets an inverter behind it, a chain may invert its data between cells, and the scan shift simulation allows for it. Clock gates take ``scan_en`` on their test enable.
 
 Timing budgets
 --------------
@@ -494,7 +510,7 @@ The core clock is timed at SS (0.63 V, 100 C) for setup and at FF for hold, with
      - 2.25 ns
      - 2.60 ns
 
-The memories have only typical views, so a 10% derate applies to each memory instance on top of the 5% OCV, and figures that rest on these views are estimates. In the functional mode the timing exceptions are limited to the clock-domain crossings of the register port and the asynchronous reset inputs, each bounded by a maximum delay. The shift mode holds ``scan_en`` and ``test_mode`` by case analysis. Each exception has a written reason in the constraints, and the slack of every mode and corner is recorded in runs/.
+The memories have only typical views, so a 10% derate applies to each memory instance on top of the 5% OCV, and figures that rest on these views are estimates. In the functional mode the timing exceptions are limited to the clock-domain crossings of the register port and the asynchronous reset inputs, each bounded by a maximum delay. Each mode holds ``scan_en`` and ``test_mode`` by case analysis, and the shift mode bounds the functional ports by a maximum delay instead of a budget. Each exception has a written reason in the constraints, and the slack of every mode and corner is recorded in runs/.
 
 An egress read must reach the output register at most five cycles after the port's registered request, without contention. The pipeline gives four:
 
@@ -512,14 +528,14 @@ An egress read must reach the output register at most five cycles after the port
    * - 4 (end of E4)
      - cell in the output register
 
-An ingress write to the same bank delays the grant by one cycle, which gives five. Another engine's read of the same bank, or in revision B a reclaim read or return ahead of it, delays it further, and the engine's queue absorbs that delay.
+An ingress write to the same bank delays the grant by one cycle, which gives five. Another engine's read of the same bank, or in revision B a successor fetch or return ahead of it, delays it further, and the engine's queue absorbs that delay.
 
 ECO provisions (revision B)
 ---------------------------
 
 Revision A ships without the two changes and revision B with them. Floorplan, macros, pins, power grid and clock tree stay frozen, and each ECO may add or resize 400 cells and move 1,500.
 
-- ECO a compares each bank's free count with eight and, while it is below, moves reclaim reads and free-list returns ahead of egress reads in that bank's arbiter.
-- ECO b adds four flops in bits 7:4 of ``CONFIG``, a compare of the retained length that I2 already reads against the limit times 128, and the drop of the packet at its first cell, counted in ``DROP_COUNT``.
+- ECO a compares each bank's free count with eight and, while it is below, moves successor fetches and free-list returns ahead of egress reads in that bank's arbiter.
+- ECO b adds four flops in bits 7:4 of ``CONFIG``, a compare of the matched group's retained length against the limit times 128, and the drop of the packet at its first cell, counted in ``DROP_COUNT``. The ingress reads no retained length in revision A, so the compare needs a read of reclaim's lengths, and the length it reads lags by the cell in I3, which is counted at the end of I3.
 
-The four new flops join the configuration register's clock gate and the nearest scan chain. The placement near the ingress and near the bank channels keeps room for about 200 cells each. Each ECO is a patch of the RTL in eco/, a script on revision A's routed database, an equivalence proof against the patched RTL, and the variant ``revb`` with its own sign-off configuration.
+The four new flops join the configuration register's clock gate and the nearest scan chain. No region is set aside for the ECO cells. The placement density of 0.60 leaves room near the ingress and the bank channels as elsewhere. Each ECO is a patch of the RTL in eco/, a script on revision A's routed database, an equivalence proof against the patched RTL, and the variant ``revb`` with its own sign-off configuration.
