@@ -68,7 +68,8 @@
       "+test=parity",
       "+test=exhaust",
       "+test=backtoback",
-      "+test=random +seed=3"
+      "+test=random +seed=3",
+      "+test=groups +seed=4"
     ]
   },
   "spec": "doc/spec.rst",

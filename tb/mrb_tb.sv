@@ -175,6 +175,7 @@ module mrb_tb;
   bit mac_hold[PORTS];
   int mac_percent[PORTS];
   int mac_start_edge[PORTS];
+  int mac_grant[PORTS];
   logic [3:0] stray_credit[PORTS];
   longint unsigned last_cell_cycle[PORTS];
   longint unsigned port_cells[PORTS];
@@ -450,6 +451,10 @@ module mrb_tb;
         end
         if (release_edges + 1 <= 3 && stray_credit[p][release_edges + 1]) begin
           credit_next[p] = 1'b1;
+        end else if (mac_active[p] && mac_hold[p] && mac_grant[p] > 0 && mac_owed[p] > 0) begin
+          credit_next[p] = 1'b1;
+          mac_owed[p]--;
+          mac_grant[p]--;
         end else if (mac_active[p] && !mac_hold[p] && mac_owed[p] > 0 && rng.chance(mac_percent[p])) begin
           credit_next[p] = 1'b1;
           mac_owed[p]--;
@@ -741,7 +746,8 @@ module mrb_tb;
 
   function automatic void queue_cell(logic [7:0] bitmap, int unsigned id, int index, bit sop, bit eop, bit deferred_cell);
     entry_t entry;
-    entry.item.data = {id, 16'(index), bitmap, rng.next(), rng.next(), 8'(rng.next())};
+    // Draw every data bit, so that each bit of each port toggles.
+    entry.item.data = {rng.next(), rng.next(), rng.next(), rng.next()};
     entry.item.bytes = 4'(rng.next());
     entry.item.sop = sop;
     entry.item.eop = eop;
@@ -1797,10 +1803,21 @@ module mrb_tb;
     check_all_registers("after the core reset");
     enable_group(g_bad, 8'h03);
     enable_group(g_other[0], 8'h04);
-    bitmaps = '{8'h03, 8'h04};
+    enable_group(g_other[2], 8'hF0);
+    bitmaps = '{8'h03, 8'h04, 8'hF0};
     traffic(40, bitmaps, 6);
     settle();
     check_all_registers("after traffic to the repaired group");
+
+    // a second error, read by ports 4 to 7 while other groups keep them busy
+    note("parity: inject a parity error into a one-cell packet of the group with bitmap F0");
+    reg_write_check(ADDR_DIAG, 32'h0000_0001);
+    send_packet(8'hF0, 1);
+    wait_ingress_empty();
+    traffic(80, bitmaps, 6);
+    settle();
+    wait_cycles(500);
+    check_all_registers("after the parity error on ports 4 to 7");
   endtask
 
   // test: buffer exhausted by a port without credits
@@ -1899,6 +1916,106 @@ module mrb_tb;
     traffic(60, bitmaps, 6);
     settle();
     check_all_registers("after recovery");
+    stall_sweep(g_full);
+  endtask
+
+  // Fill the buffer through the group of port 0, then offer one first cell of each other group in
+  // turn. Each waits for a free cell with NON_EMPTY set and nothing retained, until one credit on
+  // port 0 frees a cell. Ports 1 to 7 are held without credits, so every cell written stays.
+  task automatic stall_sweep(int g_fill);
+    logic [31:0] value;
+    logic [7:0] bitmap;
+    int order[$];
+    int total;
+    int needed;
+    int checked;
+    longint unsigned seen;
+
+    note("stall sweep: enable every group on ports 1 to 7");
+    bitmap = 8'h02;
+    for (int g = 0; g < num_groups; g++) begin
+      if (g == g_fill || model.enabled[g]) begin
+        continue;
+      end
+      if (!bitmap_in_use(8'hFE)) begin
+        enable_group(g, 8'hFE);
+        continue;
+      end
+      while (bitmap_in_use(bitmap) || bitmap[0]) begin
+        bitmap++;
+      end
+      enable_group(g, bitmap);
+    end
+    settle();
+
+    // take every credit of ports 1 to 7 with a group that they all read
+    for (int p = 0; p < PORTS; p++) begin
+      mac_hold[p] = 1'b1;
+    end
+    wait_cycles(20);
+    needed = 0;
+    for (int p = 1; p < PORTS; p++) begin
+      if (slice_credits[p] > needed) begin
+        needed = slice_credits[p];
+      end
+    end
+    for (int g = 0; g < num_groups; g++) begin
+      if (g != g_fill && model.enabled[g] && model.bitmap[g] != 8'h01) begin
+        order.push_back(g);
+      end
+    end
+    for (int n = 0; n < needed; n++) begin
+      send_packet(8'hFE, 1);
+    end
+    wait_ingress_empty();
+    wait_cycles(200);
+
+    // fill the buffer, counting the cells that port 0 still sends
+    read_free_sum(total);
+    needed = total + slice_credits[0];
+    note($sformatf("stall sweep: %0d cells fill the buffer", needed));
+    for (int n = 0; n < needed; n++) begin
+      send_packet(8'h01, 1);
+    end
+    wait_ingress_empty();
+    wait_cycles(200);
+    read_free_sum(total);
+    if (total != 0) begin
+      fail($sformatf("stall sweep: FREE_COUNT adds up to %0d with the buffer filled", total));
+    end
+
+    // one waiting first cell per group
+    checked = 0;
+    foreach (order[k]) begin
+      if (model.retained(order[k]) != 0 || model.bitmap[order[k]][0]) begin
+        continue;
+      end
+      seen = accepted_cells;
+      send_packet(model.bitmap[order[k]], 1);
+      wait_ingress_empty();
+      wait_cycles(10);
+      reg_read(group_address(order[k]), value);
+      if (value[9] !== 1'b1) begin
+        fail($sformatf("stall sweep: GROUP[%0d] reads %08h with its first cell waiting for a free cell, expected NON_EMPTY", order[k], value));
+      end
+      reg_read(retained_address(order[k]), value);
+      if (value != 32'd0) begin
+        fail($sformatf("stall sweep: RETAINED[%0d] is %0d with its first cell not yet written", order[k], value));
+      end
+      mac_grant[0]++;
+      wait_cycles(40);
+      reg_read(retained_address(order[k]), value);
+      if (value != 32'd1) begin
+        fail($sformatf("stall sweep: RETAINED[%0d] is %0d once port 0 freed a cell, expected 1", order[k], value));
+      end
+      checked++;
+    end
+    note($sformatf("stall sweep: %0d groups read NON_EMPTY while their first cell waited", checked));
+    for (int p = 0; p < PORTS; p++) begin
+      mac_hold[p] = 1'b0;
+    end
+    settle();
+    check_all_registers("after the stall sweep");
   endtask
 
   // test: back-to-back packets of one group, full rate with broadcast, disable and re-enable
@@ -2062,6 +2179,104 @@ module mrb_tb;
     check_all_registers("after the random mix");
   endtask
 
+  // test: every group index in the match, in the refusal of an equal bitmap and in each port's
+  // pointer array. The bitmaps have even weight, so a bitmap with one bit flipped matches no group,
+  // and the second round takes their complements, so each port is in every pair of groups once.
+  task automatic test_groups();
+    logic [31:0] value;
+    logic [7:0] codes[$];
+    logic [7:0] base[MAX_GROUPS];
+    logic [7:0] round_bitmap[MAX_GROUPS];
+    logic [7:0] near;
+    int pick;
+    int misses;
+    int last;
+
+    for (int code = 1; code < 255; code++) begin
+      if ($countones(8'(code)) % 2 == 0) begin
+        codes.push_back(8'(code));
+      end
+    end
+    for (int g = 0; g < num_groups; g++) begin
+      pick = rng.range(0, codes.size() - 1);
+      base[g] = codes[pick];
+      codes.delete(pick);
+    end
+    for (int p = 0; p < PORTS; p++) begin
+      set_mac(p, rng.range(40, 100), 1'b0);
+    end
+    last = num_groups - 1;
+
+    for (int round = 0; round < 2; round++) begin
+      for (int g = 0; g < num_groups; g++) begin
+        round_bitmap[g] = (round == 0) ? base[g] : ~base[g];
+      end
+
+      // enable each group, then ask for its bitmap on the next group, which must be refused
+      note($sformatf("groups round %0d: enable all %0d groups, each bitmap refused on the next group", round, num_groups));
+      for (int g = 0; g < num_groups; g++) begin
+        enable_group(g, round_bitmap[g]);
+        if (g < last) begin
+          reg_write_check(group_address(g + 1), {23'd0, 1'b1, round_bitmap[g]});
+        end
+      end
+      reg_write_check(group_address(0), {23'd0, 1'b0, round_bitmap[0]});
+      reg_write_check(group_address(0), {23'd0, 1'b1, round_bitmap[last]});
+      reg_write_check(group_address(0), {23'd0, 1'b1, round_bitmap[0]});
+      for (int g = 0; g < num_groups; g++) begin
+        if (model.enabled[g] !== 1'b1 || model.bitmap[g] !== round_bitmap[g]) begin
+          fail($sformatf("groups round %0d: group %0d not enabled with bitmap %02h", round, g, round_bitmap[g]));
+        end
+      end
+
+      // packets to every group, with a one-bit miss of each group's bitmap in between
+      note($sformatf("groups round %0d: packets to every group and %0d one-bit misses", round, num_groups * 8));
+      misses = 0;
+      for (int n = 0; n < num_groups * 8; n++) begin
+        pick = rng.range(0, last);
+        send_packet(round_bitmap[pick], random_length(40, 4));
+        near = round_bitmap[n / 8] ^ (8'h01 << (n % 8));
+        send_packet(near, 1);
+        misses++;
+        wait_queue_below(32);
+      end
+      settle();
+      reg_read_check(ADDR_DROP_COUNT, value);
+      note($sformatf("groups round %0d: %0d misses dropped, DROP_COUNT %0d", round, misses, value));
+
+      // disable every group; the next round rewrites the bitmaps
+      for (int g = 0; g < num_groups; g++) begin
+        reg_write_check(group_address(g), {23'd0, 1'b0, round_bitmap[g]});
+      end
+    end
+    full_sweep = 1'b1;
+    check_all_registers("after both rounds");
+    full_sweep = 1'b0;
+
+    // free-list reuse: bursts into held ports, then drains with the ingress idle, so that freed
+    // cells go onto the free lists and the next burst writes beside the cells that it pops
+    for (int g = 0; g < num_groups; g++) begin
+      reg_write_check(group_address(g), {23'd0, 1'b1, round_bitmap[g]});
+    end
+    for (int burst = 0; burst < 6; burst++) begin
+      note($sformatf("reuse burst %0d: 400 cells to every group with the ports held", burst));
+      for (int p = 0; p < PORTS; p++) begin
+        mac_hold[p] = rng.chance(70);
+      end
+      ingress_idle_percent = 0;
+      for (int n = 0; n < 160; n++) begin
+        send_packet(round_bitmap[rng.range(0, last)], rng.range(1, 4));
+      end
+      wait_ingress_empty();
+      for (int p = 0; p < PORTS; p++) begin
+        mac_hold[p] = 1'b0;
+      end
+      wait_drained('0, 20);
+    end
+    settle();
+    check_all_registers("after the reuse bursts");
+  endtask
+
   // Each test runs in its own process, which keeps every process small.
   initial begin : run_workload
     while (!start_test) begin
@@ -2173,11 +2388,21 @@ module mrb_tb;
     end
   end
 
+  initial begin : run_groups
+    while (!start_test) begin
+      @(posedge clk);
+    end
+    if (test_name == "groups") begin
+      test_groups();
+      test_done = 1'b1;
+    end
+  end
+
   initial begin : run_unknown
     while (!start_test) begin
       @(posedge clk);
     end
-    if (!(test_name inside {"workload", "unicast", "multicast", "drain", "registers", "core_reset", "mgmt_reset", "parity", "exhaust", "backtoback", "random"})) begin
+    if (!(test_name inside {"workload", "unicast", "multicast", "drain", "registers", "core_reset", "mgmt_reset", "parity", "exhaust", "backtoback", "random", "groups"})) begin
       fail($sformatf("unknown test %s", test_name));
       test_done = 1'b1;
     end
@@ -2211,6 +2436,7 @@ module mrb_tb;
       mac_cap[p] = MAX_CREDITS;
       mac_percent[p] = 100;
       mac_start_edge[p] = 4;
+      mac_grant[p] = 0;
       stray_credit[p] = 4'b0000;
     end
     if (test_name == "exhaust") begin
