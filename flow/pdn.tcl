@@ -20,7 +20,8 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 # The band is the west third of the die, from its west edge. The first congestion map of the
 # placed slice showed the least routing there, 431 mm of vertical and 379 mm of horizontal
 # route guides against 504 and 546 mm in the middle third and 743 and 666 mm in the east one,
-# where the crossbar and the egress engines lie.
+# where the crossbar and the egress engines lie. With the band in the middle third, where the
+# memories leave east-west wires only M6, global routing overflowed and detailed routing failed.
 set ::mrb_band_left 0.0
 set ::mrb_band_right [expr {$die_width / 3.0}]
 puts [format "pdn: M7 kept free from x %.3f to %.3f um" $::mrb_band_left $::mrb_band_right]

@@ -18,4 +18,6 @@ pnr-8,c868bd3,grt,-41.4,-2233.1,14.9,2140,,29612,105390,"scan chains reordered b
 pnr-9,c868bd3,route,,,,,539,,,"router violations at the link memories of banks 2 and 6, where an M5 track ran over the pins"
 pnr-10,uncommitted,route,,,,,1198,,,"working copy of the memory placement with pin rows centred under M5 tracks; stopped after 9 minutes in round 6"
 pnr-11,69196de,place,21.8,0.0,-136.6,787,,28559,95811,"pin rows midway between M5 tracks; 96356 instances after hold repair with ideal clocks"
-pnr-11,69196de,route,-10.2,-35.6,7.2,,0,29747,107347,"extracted in the flow, one process corner; 7966 hold cells; worst paths the egress data outputs; global route overflowed the adjusted capacity by 2576 with free tracks on every edge"
+pnr-11,69196de,route,-10.2,-35.6,7.2,,0,29747,107347,"extracted in the flow, one process corner; 7966 hold cells; worst paths the egress data outputs; global route overflowed the adjusted capacity by 2576 with free tracks on every edge; flow drop analysis 37.0 mV worst on VDD (5.9%), under the band"
+pnr-12,69196de,grt,,,,32036,,,,"band in the middle third with two wide M6 straps per 5.4 um (scratch folder); global route failed"
+pnr-13,69196de,route,,,,7966,500,,,"band in the middle third with one wide M6 strap per 5.4 um (scratch folder); unrouted nets after 5 rounds"
