@@ -11,6 +11,11 @@ package mrb_ref;
   localparam int MAX_CREDITS = 31;
   localparam int MAX_PACKET_CELLS = 1024;
 
+  // Cycles from a packet's last cell at the ingress to its group's turn at a port, with the
+  // reads that a port makes ahead of its output: a group whose packet was complete this long
+  // before a port ended its last packet must be served in round-robin order.
+  localparam int ROUND_ROBIN_SLACK = 40;
+
   // register map
   localparam logic [11:0] ADDR_CONFIG = 12'h000;
   localparam logic [11:0] ADDR_STATUS = 12'h001;
@@ -132,6 +137,8 @@ package mrb_ref;
     packet_c current[PORTS];
     int current_cell[PORTS];
     int unsigned passed_over[PORTS][MAX_GROUPS];
+    int last_group[PORTS];
+    longint unsigned last_end[PORTS];
     int unsigned most_passed_over = 0;
 
     // packet in progress at the ingress
@@ -174,6 +181,8 @@ package mrb_ref;
         current_group[p] = -1;
         current[p] = null;
         current_cell[p] = 0;
+        last_group[p] = -1;
+        last_end[p] = 0;
       end
     endfunction
 
@@ -378,6 +387,22 @@ package mrb_ref;
           end
         end
         passed_over[port][found] = 0;
+
+        // strict round robin after the group served last, from the groups waiting long enough
+        if (last_group[port] >= 0) begin
+          for (int step = 1; step < num_groups; step++) begin
+            int g;
+            g = (last_group[port] + step) % num_groups;
+            if (g == found) begin
+              break;
+            end
+            candidate = next_for_port(g, port);
+            if (candidate != null && candidate.complete && !candidate.beyond_parity && !candidate.parity_cell && !parked[g] && candidate.complete_cycle + ROUND_ROBIN_SLACK < last_end[port]) begin
+              message = $sformatf("port %0d: group %0d served after group %0d while group %0d, between them in round-robin order, had packet %0d complete since cycle %0d", port, found, last_group[port], g, candidate.id, candidate.complete_cycle);
+              return 1'b0;
+            end
+          end
+        end
         in_packet[port] = 1'b1;
         current_group[port] = found;
         current[port] = expected_packet;
@@ -397,6 +422,8 @@ package mrb_ref;
       if (item.eop) begin
         packets_sent[port]++;
         in_packet[port] = 1'b0;
+        last_group[port] = current_group[port];
+        last_end[port] = cycle;
         next_packet[current_group[port]][port]++;
         retire(current_group[port]);
         current[port] = null;
@@ -408,6 +435,7 @@ package mrb_ref;
     // A core reset cuts the packet that a port is sending, and its MAC drops it.
     function void cut_port(int port);
       in_packet[port] = 1'b0;
+      last_group[port] = -1;
       current[port] = null;
       current_group[port] = -1;
     endfunction
