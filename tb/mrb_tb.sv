@@ -2011,6 +2011,20 @@ module mrb_tb;
       checked++;
     end
     note($sformatf("stall sweep: %0d groups read NON_EMPTY while their first cell waited", checked));
+
+    // With the buffer full, one cell waits for a free cell and two more fill the input buffer.
+    seen = accepted_cells;
+    for (int k = 0; k < 4; k++) begin
+      send_packet(model.bitmap[order[k]], 1);
+    end
+    wait_cycles(150);
+    note($sformatf("stall sweep: %0d of 4 cells taken with the buffer full, in_ready %b", accepted_cells - seen, in_ready));
+    if (accepted_cells - seen > 3 || in_ready !== 1'b0) begin
+      fail($sformatf("stall sweep: %0d of 4 cells taken with the buffer full and in_ready %b, expected 3 at most and in_ready low", accepted_cells - seen, in_ready));
+    end
+    mac_grant[0] += 4;
+    wait_ingress_empty();
+    wait_cycles(60);
     for (int p = 0; p < PORTS; p++) begin
       mac_hold[p] = 1'b0;
     end
