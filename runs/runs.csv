@@ -21,3 +21,4 @@ pnr-11,69196de,place,21.8,0.0,-136.6,787,,28559,95811,"pin rows midway between M
 pnr-11,69196de,route,-10.2,-35.6,7.2,,0,29747,107347,"extracted in the flow, one process corner; 7966 hold cells; worst paths the egress data outputs; global route overflowed the adjusted capacity by 2576 with free tracks on every edge; flow drop analysis 37.0 mV worst on VDD (5.9%), under the band"
 pnr-12,69196de,grt,,,,32036,,,,"band in the middle third with two wide M6 straps per 5.4 um (scratch folder); global route failed"
 pnr-13,69196de,route,,,,7966,500,,,"band in the middle third with one wide M6 strap per 5.4 um (scratch folder); unrouted nets after 5 rounds"
+synth-3,30b8ca6,synthesis,4,0,,,,23322.5,64870,NUM_GROUPS 32; 16277 flops; slack by the synthesis estimate; area includes 13438 um2 of memories
