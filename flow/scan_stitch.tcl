@@ -83,7 +83,8 @@ proc centre {inst} {
   return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
 }
 
-# Add a buffer at a place, from one net to another
+# Add a buffer at a place, from one net to another. Its name must differ from every net's,
+# because a netlist reader rejects a cell and a wire of one name.
 proc add_buffer {name master input output location} {
   set buffer [odb::dbInst_create [$input getBlock] $master $name]
   [$buffer findITerm A] connect $input
@@ -228,7 +229,7 @@ set leaf_master [$db findMaster BUFx4_ASAP7_75t_L]
 set branch_master [$db findMaster BUFx8_ASAP7_75t_L]
 set root_master [$db findMaster BUFx12f_ASAP7_75t_L]
 set root_net [odb::dbNet_create $block scan_enable_root]
-add_buffer scan_enable_root $root_master $enable_net $root_net [pin_centre $enable_port]
+add_buffer scan_enable_root_buffer $root_master $enable_net $root_net [pin_centre $enable_port]
 
 # Group the clock gates by their place, west to east
 set gates {}
@@ -263,13 +264,13 @@ foreach members $groups {
       incr y $load_y
     }
     set location [list [expr {$x / [llength $loads]}] [expr {$y / [llength $loads]}]]
-    add_buffer "scan_enable_leaf_$leaves" $leaf_master $branch_net $leaf_net $location
+    add_buffer "scan_enable_leaf_buffer_$leaves" $leaf_master $branch_net $leaf_net $location
     incr sum_x [lindex $location 0]
     incr sum_y [lindex $location 1]
     incr leaves
     incr group_leaves
   }
-  add_buffer "scan_enable_branch_$branches" $branch_master $root_net $branch_net \
+  add_buffer "scan_enable_branch_buffer_$branches" $branch_master $root_net $branch_net \
     [list [expr {$sum_x / $group_leaves}] [expr {$sum_y / $group_leaves}]]
   incr branches
 }
