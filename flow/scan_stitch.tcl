@@ -242,36 +242,56 @@ foreach pin $enables {
 set groups $chains
 lappend groups [lmap entry [lsort -integer -index 1 $gates] {lindex $entry 0}]
 
+# Build each group's tree in three levels: a trunk buffer per group, a branch buffer per few
+# leaves, and leaf buffers at the flops. One branch over a whole chain left its leaf inputs at
+# 450 ps of slew, over the library's limit.
+set branch_fanout 8
 set leaves 0
 set branches 0
+set trunks 0
 foreach members $groups {
   if {[llength $members] == 0} {
     continue
   }
-  set branch_net [odb::dbNet_create $block "scan_enable_branch_$branches"]
-  set sum_x 0
-  set sum_y 0
-  set group_leaves 0
+  set trunk_net [odb::dbNet_create $block "scan_enable_trunk_$trunks"]
+  set trunk_x 0
+  set trunk_y 0
+  set trunk_branches 0
+  set chunks {}
   for {set start 0} {$start < [llength $members]} {incr start $leaf_fanout} {
-    set loads [lrange $members $start [expr {$start + $leaf_fanout - 1}]]
-    set leaf_net [odb::dbNet_create $block "scan_enable_leaf_$leaves"]
-    set x 0
-    set y 0
-    foreach inst $loads {
-      [$inst findITerm SE] connect $leaf_net
-      lassign [centre $inst] load_x load_y
-      incr x $load_x
-      incr y $load_y
-    }
-    set location [list [expr {$x / [llength $loads]}] [expr {$y / [llength $loads]}]]
-    add_buffer "scan_enable_leaf_buffer_$leaves" $leaf_master $branch_net $leaf_net $location
-    incr sum_x [lindex $location 0]
-    incr sum_y [lindex $location 1]
-    incr leaves
-    incr group_leaves
+    lappend chunks [lrange $members $start [expr {$start + $leaf_fanout - 1}]]
   }
-  add_buffer "scan_enable_branch_buffer_$branches" $branch_master $root_net $branch_net \
-    [list [expr {$sum_x / $group_leaves}] [expr {$sum_y / $group_leaves}]]
-  incr branches
+  for {set first 0} {$first < [llength $chunks]} {incr first $branch_fanout} {
+    set branch_net [odb::dbNet_create $block "scan_enable_branch_$branches"]
+    set sum_x 0
+    set sum_y 0
+    set branch_leaves 0
+    foreach loads [lrange $chunks $first [expr {$first + $branch_fanout - 1}]] {
+      set leaf_net [odb::dbNet_create $block "scan_enable_leaf_$leaves"]
+      set x 0
+      set y 0
+      foreach inst $loads {
+        [$inst findITerm SE] connect $leaf_net
+        lassign [centre $inst] load_x load_y
+        incr x $load_x
+        incr y $load_y
+      }
+      set location [list [expr {$x / [llength $loads]}] [expr {$y / [llength $loads]}]]
+      add_buffer "scan_enable_leaf_buffer_$leaves" $leaf_master $branch_net $leaf_net $location
+      incr sum_x [lindex $location 0]
+      incr sum_y [lindex $location 1]
+      incr leaves
+      incr branch_leaves
+    }
+    set location [list [expr {$sum_x / $branch_leaves}] [expr {$sum_y / $branch_leaves}]]
+    add_buffer "scan_enable_branch_buffer_$branches" $branch_master $trunk_net $branch_net $location
+    incr trunk_x [lindex $location 0]
+    incr trunk_y [lindex $location 1]
+    incr branches
+    incr trunk_branches
+  }
+  add_buffer "scan_enable_trunk_buffer_$trunks" $root_master $root_net $trunk_net \
+    [list [expr {$trunk_x / $trunk_branches}] [expr {$trunk_y / $trunk_branches}]]
+  incr trunks
 }
-puts "scan: [llength $enables] scan enables on one root buffer, $branches branches and $leaves leaf buffers"
+puts "scan: [llength $enables] scan enables on one root buffer, $trunks trunks, $branches branches and $leaves leaf buffers"
