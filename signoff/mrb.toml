@@ -1,5 +1,5 @@
 # Nampa-MRB slice, level mrb
-include = "signoff/mrb.limits.toml"
+include = ["signoff/mrb.limits.toml", "signoff/feed_points.toml"]
 name = "mrb-$variant"
 design = "design.json"
 patience = 3
@@ -121,3 +121,37 @@ name = "clock_tree_dropped"
 build = "tclsh tests/faults/drop_clock_tree.tcl build/pnr/place.def build/pnr/cts.def build/pnr/final.def"
 command = "make check-ports"
 says = "FAIL  tree_clk"
+
+# register port crossings
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_reg_port.request_level"]
+reason = "four-phase request level, synchronized into the core clock"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_regs.u_access.acknowledge_level"]
+reason = "four-phase acknowledge level, synchronized into the management clock"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_reg_port.request_write", "u_reg_port.request_address", "u_reg_port.request_wdata"]
+reason = "request fields held from the launch until the acknowledge, captured after the synchronized request level"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_regs.u_access.response_rdata", "u_regs.u_access.response_error"]
+reason = "answer held from before the acknowledge level rises until the next request, captured after the synchronized acknowledge"
+
+# scan shift mode
+[[crossing]]
+scheme = "other"
+modes = ["shift"]
+from = ["rst_n", "mgmt_rst_n"]
+reason = "test_mode takes each reset straight from its pin while the tester shifts"
+
+# register port bits that no register field uses
+[[allow]]
+what = "unread_input"
+names = ["reg_wdata[9]", "reg_wdata[10]", "reg_wdata[11]", "reg_wdata[12]", "reg_wdata[13]", "reg_wdata[14]", "reg_wdata[15]", "reg_wdata[16]", "reg_wdata[17]", "reg_wdata[18]", "reg_wdata[19]", "reg_wdata[20]", "reg_wdata[21]", "reg_wdata[22]", "reg_wdata[23]", "reg_wdata[24]", "reg_wdata[25]", "reg_wdata[26]", "reg_wdata[27]", "reg_wdata[28]", "reg_wdata[29]", "reg_wdata[30]", "reg_wdata[31]"]
+reason = "no register field lies above bit 8, in revision A or B, so the register port holds only bits 8 to 0 of the write data"
