@@ -22,8 +22,10 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 # route guides against 504 and 546 mm in the middle third and 743 and 666 mm in the east one,
 # where the crossbar and the egress engines lie. With the band in the middle third, where the
 # memories leave east-west wires only M6, global routing overflowed and detailed routing failed.
-set ::mrb_band_left 0.0
-set ::mrb_band_right [expr {$die_width / 3.0}]
+# Start the band one M7 strap pair in from the west edge, so that its M6 is fed from both sides.
+# Fed from the east alone, the band's cells dropped 5.3% of the supply in the sign-off analysis.
+set ::mrb_band_left [expr {$core_left + 2.0 + 1.184 + 0.6}]
+set ::mrb_band_right [expr {$::mrb_band_left + $die_width / 3.0}]
 puts [format "pdn: M7 kept free from x %.3f to %.3f um" $::mrb_band_left $::mrb_band_right]
 
 # Place the M7 straps on both sides of the band
