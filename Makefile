@@ -5,7 +5,7 @@ FLOW_HOME ?= /opt/orfs/flow
 VARIANT ?= reva
 export FLOW_HOME
 
-.PHONY: all help bench model synth place route gds variant ci ci-function ci-flow ci-early ci-layout signoff clean
+.PHONY: all help bench model synth place route gds variant ci ci-function ci-early ci-layout ci-eqcheck signoff
 
 all: gds
 
@@ -41,7 +41,7 @@ variant: pnr-finish
 
 # sign-off groups that need only the sources
 ci-function:
-	signoff run signoff/mrb.toml --only lock,design,bench,mutants -j 4 --out build/ci/function
+	signoff run signoff/mrb.toml --only lock,design,bench,coverage,mutants -j 4 --out build/ci/function
 
 # constraints and taps on the placed layout
 ci-early: pnr-place
@@ -51,7 +51,11 @@ ci-early: pnr-place
 ci-layout: variant
 	signoff run signoff/mrb.toml --only macros,grid,placement,routing,slack -j 4 --out build/ci/layout
 
-ci: ci-function ci-early ci-layout check-floorplan check-scan eqcheck
+# Prove the routed netlist equal to the RTL.
+ci-eqcheck: pnr-finish
+	$(MAKE) eqcheck EQCHECK_NETLIST=$(PNR_DIR)/final.v EQCHECK_DIR=$(shell mkdir -p build && realpath build)/eqfinal
+
+ci: ci-function ci-early ci-layout check-floorplan check-scan ci-eqcheck
 	@echo "ci: PASS"
 
 # Rebuild from a clean tree, then run the whole sign-off and the project's checks.
