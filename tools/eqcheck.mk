@@ -2,7 +2,7 @@
 
 EQCHECK_NETLIST ?= $(SYNTH_DIR)/mrb.v
 EQCHECK_STAGES ?= $(SYNTH_DIR)/stages
-EQCHECK_DIR ?= $(realpath build)/synth/eqcheck
+EQCHECK_DIR ?= $(shell mkdir -p build && realpath build)/synth/eqcheck
 EQCHECK_WALL_S ?= 3600
 
 .PHONY: eqcheck
