@@ -231,16 +231,22 @@ set root_master [$db findMaster BUFx12f_ASAP7_75t_L]
 set root_net [odb::dbNet_create $block scan_enable_root]
 add_buffer scan_enable_root_buffer $root_master $enable_net $root_net [pin_centre $enable_port]
 
-# Group the clock gates by their place, west to east
+# Group the clock gates by their place, in columns 20 um wide, west to east and south to north
+# within a column. Sorted by x alone, a leaf took gates from the whole height of the die, and its
+# wire left the gates' test enables at 400 ps of slew.
+set column_width [expr {20 * [$block getDbUnitsPerMicron]}]
 set gates {}
 foreach pin $enables {
   set inst [$pin getInst]
   if {[regexp {^ICG} [[$inst getMaster] getName]]} {
-    lappend gates [list $inst {*}[centre $inst]]
+    lassign [centre $inst] x y
+    lappend gates [list $inst [expr {$x / $column_width}] $y]
   }
 }
+set gates [lsort -integer -index 2 $gates]
+set gates [lsort -integer -index 1 $gates]
 set groups $chains
-lappend groups [lmap entry [lsort -integer -index 1 $gates] {lindex $entry 0}]
+lappend groups [lmap entry $gates {lindex $entry 0}]
 
 # Build each group's tree in three levels: a trunk buffer per group, a branch buffer per few
 # leaves, and leaf buffers at the flops. One branch over a whole chain left its leaf inputs at
