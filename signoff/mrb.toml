@@ -85,18 +85,21 @@ name = "cell_memory_mirrored_back"
 build = "tclsh tests/faults/flip_cell_memory.tcl build/pnr/place.def build/pnr/final.def"
 command = "make check-floorplan"
 says = "FAIL  orientation"
+needs = ["build/pnr/place.def", "build/pnr/final.def", "build/synth/mrb.v"]
 
 [[fault]]
 name = "scan_input_cut"
 build = "tclsh tests/faults/cut_scan_input.tcl build/pnr/place.def build/pnr/final.def"
 command = "make check-scan"
 says = "FAIL  chains"
+needs = ["build/pnr/place.def", "build/pnr/final.def", "build/synth/mrb.v"]
 
 [[fault]]
 name = "scan_enable_floating"
 build = "tclsh tests/faults/float_scan_enable.tcl build/pnr/place.def build/pnr/final.def"
 command = "make check-shift"
 says = "shift: FAIL"
+needs = ["build/pnr/place.def", "build/pnr/final.def", "build/synth/mrb.v"]
 
 [[fault]]
 name = "config_enable_without_reset"
@@ -115,12 +118,14 @@ name = "all_cells_slvt"
 build = "tclsh tests/faults/slvt_everywhere.tcl build/pnr/place.def build/pnr/final.def"
 command = "make check-slvt"
 says = "FAIL  slvt_share"
+needs = ["build/pnr/place.def", "build/pnr/final.def", "build/synth/mrb.v"]
 
 [[fault]]
 name = "clock_tree_dropped"
 build = "tclsh tests/faults/drop_clock_tree.tcl build/pnr/place.def build/pnr/cts.def build/pnr/final.def"
 command = "make check-ports"
 says = "FAIL  tree_clk"
+needs = ["build/pnr/place.def", "build/pnr/cts.def", "build/pnr/final.def"]
 
 # register port crossings
 [[crossing]]
