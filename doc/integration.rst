@@ -40,7 +40,7 @@ The pins follow the data flow. Each port register stands within a few microns of
      -
      -
 
-Each egress port's group of 136 pins lies beside its engine. At the planned outline (168 um by 252 um) ports 0 and 1 share the 84 um beside the north bank band, ports 2 to 5 the 74 um of the middle band, and ports 6 and 7 the 84 um beside the south bank band. The pin order file of the hand-off gives every pin's edge, layer and position, and it is the reference for the top level's routing.
+The egress pins are spread over the full height of the east edge, 255.96 um at the frozen outline, in port order from the north. The pin order file of the hand-off gives every pin's edge, layer and position, and it is the reference for the top level's routing.
 
 Reserved M7 band
 ----------------
@@ -53,13 +53,13 @@ One contiguous vertical band of the slice, a third of its width, carries no M7 s
    * - Item
      - Value
    * - width
-     - a third of the frozen die width, 55 um to 56 um at the planned outline
+     - a third of the frozen die width of 170.64 um, 56.88 um
    * - position
-     - not yet fixed, chosen with the first congestion map of the slice
+     - x = 4.864 um to 61.744 um from the slice's west edge, over the full height
    * - layers free for the top level inside the band
      - M7
 
-The position is taken from the flow once the first congestion map has been read, and it is recorded with that run in runs/. The LEF then carries it as the absence of M7 obstruction over the band.
+The band lies over the west part of the slice, where the first congestion maps showed the least routing. It starts one M7 strap pair in from the west edge, so that the M6 straps under it are fed from M7 on both sides. The LEF carries it as the absence of M7 obstruction over the band.
 
 Power
 -----
@@ -76,7 +76,7 @@ The slice has one supply net of each kind, ``VDD`` and ``VSS``. Its supply pins 
    * - feed points
      - crossings of the top level's M8 straps with the slice's M7 straps
    * - M8 strap pitch assumed at the feed points
-     - not yet fixed, taken from the slice's grid script with the first power run
+     - 21.6 um, with the first strap 10.8 um from the south edge (the slice's drop analysis feeds the grid at these crossings)
    * - static IR drop of the slice, per rail
      - at most 2.5% of the supply, measured from the slice's own supply pins
 
