@@ -22,3 +22,6 @@ pnr-11,69196de,route,-10.2,-35.6,7.2,,0,29747,107347,"extracted in the flow, one
 pnr-12,69196de,grt,,,,32036,,,,"band in the middle third with two wide M6 straps per 5.4 um (scratch folder); global route failed"
 pnr-13,69196de,route,,,,7966,500,,,"band in the middle third with one wide M6 strap per 5.4 um (scratch folder); unrouted nets after 5 rounds"
 synth-3,30b8ca6,synthesis,4,0,,,,23322.5,64870,NUM_GROUPS 32; 16277 flops; slack by the synthesis estimate; area includes 13438 um2 of memories
+reva-1,66dd967,route,25.9,0,6.5,,0,12461,80972,whole sign-off; IR 5.27%; clock slew and one port register open; 137 slew pins
+revx,2e66292,route,34.3,0,8.1,,0,,,band one strap pair in from the west edge; IR 2.29%; 46 slew pins
+reva-2,a28f936,route,,,,,0,,,clock gates grouped in columns for the scan enable tree; 1 slew pin
