@@ -11,7 +11,7 @@ eqcheck: $(EQCHECK_DIR)/pass
 
 # eqcheck refuses paths through links and inputs in its own folder, so it runs in the real folder
 # with copies of its inputs one folder below.
-$(EQCHECK_DIR)/pass: $(EQCHECK_NETLIST) $(SYNTH_DIR)/inputs.sha256 tools/eqcheck.mk
+$(EQCHECK_DIR)/pass: $(EQCHECK_NETLIST) $(SYNTH_DIR)/inputs.sha256 tools/equiv.mk
 	rm -rf $(EQCHECK_DIR)
 	mkdir -p $(EQCHECK_DIR)/in
 
@@ -63,3 +63,8 @@ $(EQCHECK_DIR)/pass: $(EQCHECK_NETLIST) $(SYNTH_DIR)/inputs.sha256 tools/eqcheck
 	cd $(EQCHECK_DIR) && eqcheck --config job.yaml > eqcheck.log 2>&1; \
 		status=$$?; tail -5 eqcheck.log; echo "eqcheck: exit $$status"; test $$status -eq 0
 	touch $@
+
+# Prove the routed netlist equal to the RTL, in a folder of its own.
+.PHONY: equiv-routed
+equiv-routed: pnr-finish
+	$(MAKE) eqcheck EQCHECK_NETLIST=$(PNR_DIR)/final.v EQCHECK_DIR=$(shell mkdir -p build && realpath build)/eqfinal
