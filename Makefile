@@ -5,7 +5,7 @@ FLOW_HOME ?= /opt/orfs/flow
 VARIANT ?= reva
 export FLOW_HOME
 
-.PHONY: all help bench model synth place route gds variant ci ci-function ci-early ci-layout ci-eqcheck signoff
+.PHONY: all help bench model synth place route gds variant ci ci-function ci-early ci-layout signoff
 
 all: gds
 
@@ -20,11 +20,7 @@ help:
 	@echo "make ci         what CI runs"
 	@echo "make signoff    everything from a clean checkout, then the sign-off"
 
-include tools/synth.mk
-include tools/eqcheck.mk
-include tools/pnr.mk
-include tools/checks.mk
-include tools/sim.mk
+include tools/synth.mk tools/equiv.mk tools/pnr.mk tools/checks.mk tools/sim.mk tools/require.mk
 include protocol/model.mk
 
 bench: sim-verilator
@@ -51,11 +47,7 @@ ci-early: pnr-place
 ci-layout: variant
 	signoff run signoff/mrb.toml --only macros,grid,placement,routing,slack -j 4 --out build/ci/layout
 
-# Prove the routed netlist equal to the RTL.
-ci-eqcheck: pnr-finish
-	$(MAKE) eqcheck EQCHECK_NETLIST=$(PNR_DIR)/final.v EQCHECK_DIR=$(shell mkdir -p build && realpath build)/eqfinal
-
-ci: ci-function ci-early ci-layout check-floorplan check-scan ci-eqcheck
+ci: require-tools ci-function ci-early ci-layout check-floorplan check-scan equiv-routed
 	@echo "ci: PASS"
 
 # Rebuild from a clean tree, then run the whole sign-off and the project's checks.
