@@ -22,7 +22,15 @@ was checked with ``--only power,ir,electrical,slack,routing`` (run revx).
    * - Static drop, worst rail
      - 5.27% (36.9 mV)
      - 2.29% (16.1 mV)
-     - see the run's report
+     - 2.29% (VDD), 2.16% (VSS)
+   * - Clock pin slew at TT over 60 ps
+     - 170 pins, worst 118 ps
+     - not run
+     - 223 pins, worst 147 ps
+   * - Port registers outside the skew window
+     - 1 (51 ps against 41.65 ps)
+     - not run
+     - 0
    * - Pins over the slew limit
      - 137
      - 46

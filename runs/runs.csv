@@ -24,4 +24,4 @@ pnr-13,69196de,route,,,,7966,500,,,"band in the middle third with one wide M6 st
 synth-3,30b8ca6,synthesis,4,0,,,,23322.5,64870,NUM_GROUPS 32; 16277 flops; slack by the synthesis estimate; area includes 13438 um2 of memories
 reva-1,66dd967,route,25.9,0,6.5,,0,12461,80972,whole sign-off; IR 5.27%; clock slew and one port register open; 137 slew pins
 revx,2e66292,route,34.3,0,8.1,,0,,,band one strap pair in from the west edge; IR 2.29%; 46 slew pins
-reva-2,a28f936,route,,,,,0,,,clock gates grouped in columns for the scan enable tree; 1 slew pin
+reva-2,a28f936,route,,,,,0,,,clock gates grouped in columns for the scan enable tree; IR 2.29%; 1 slew pin; clock slew 147 ps at 223 pins
