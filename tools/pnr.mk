@@ -10,7 +10,8 @@ PNR_CORES ?= 8
 PNR_TOOL := /usr/local/bin/laypnr
 PNR_PICTURE_STAGE ?= place
 
-PNR_FLOW = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+# The flow's steps run one at a time, also under make -j, since a stage names several in order.
+PNR_FLOW = $(MAKE) --no-print-directory -j 1 -f $(FLOW_HOME)/Makefile \
 	DESIGN_CONFIG=$(abspath flow/config.mk) WORK_HOME=$(PNR_WORK) \
 	OPENROAD_EXE=$(PNR_TOOL) NUM_CORES=$(PNR_CORES) \
 	SYNTH_NETLIST_FILES=$(abspath $(PNR_NETLIST))
@@ -20,9 +21,10 @@ PNR_SETTINGS := flow/config.mk tools/pnr.mk
 PNR_INPUTS_synth := $(PNR_NETLIST) constraints/func.sdc /opt/signoff/sdc.tcl
 PNR_INPUTS_floorplan := $(PNR_DIR)/synth.odb flow/floorplan.tcl flow/scan_swap.tcl flow/macros.tcl \
 	flow/pdn.tcl flow/pdn_band.tcl
-PNR_INPUTS_place := $(PNR_DIR)/floorplan.odb flow/pins.tcl flow/scan_stitch.tcl flow/place_repair.tcl
-PNR_INPUTS_cts := $(PNR_DIR)/place.odb flow/cts.tcl flow/cts_repair.tcl flow/scan_order.tcl
-PNR_INPUTS_grt := $(PNR_DIR)/cts.odb
+PNR_INPUTS_place := $(PNR_DIR)/floorplan.odb flow/pins.tcl flow/scan_stitch.tcl flow/scan_enable.tcl \
+	flow/place_repair.tcl
+PNR_INPUTS_cts := $(PNR_DIR)/place.odb flow/cts.tcl flow/cts_repair.tcl flow/scan_order.tcl flow/scan_enable.tcl
+PNR_INPUTS_grt := $(PNR_DIR)/cts.odb flow/grt_repair.tcl
 PNR_INPUTS_route := $(PNR_DIR)/grt.odb
 PNR_INPUTS_finish := $(PNR_DIR)/route.odb
 
