@@ -68,4 +68,5 @@ export HOLD_SLACK_MARGIN = 15
 export SETUP_SLACK_MARGIN = 0
 
 # route
+export POST_GLOBAL_ROUTE_TCL = $(MRB_FLOW)/grt_repair.tcl
 export SKIP_REPORT_METRICS = 1

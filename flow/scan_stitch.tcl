@@ -3,7 +3,6 @@
 set block [ord::get_db_block]
 set db [ord::get_db]
 set core_chains 15
-set leaf_fanout 24
 
 # Return the output pin that drives a net, or the input port
 proc driver_of {net} {
@@ -77,22 +76,7 @@ proc sweep {net} {
   }
 }
 
-# Return the centre of an instance in database units
-proc centre {inst} {
-  set box [$inst getBBox]
-  return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
-}
-
-# Add a buffer at a place, from one net to another. Its name must differ from every net's,
-# because a netlist reader rejects a cell and a wire of one name.
-proc add_buffer {name master input output location} {
-  set buffer [odb::dbInst_create [$input getBlock] $master $name]
-  [$buffer findITerm A] connect $input
-  [$buffer findITerm Y] connect $output
-  $buffer setLocation {*}$location
-  $buffer setPlacementStatus PLACED
-  return $buffer
-}
+source [file join [file dirname [info script]] scan_enable.tcl]
 
 # Return the centre of a port's pin
 proc pin_centre {bterm} {
@@ -225,79 +209,43 @@ foreach name [lsort -unique $old_nets] {
   }
 }
 
-set leaf_master [$db findMaster BUFx4_ASAP7_75t_L]
-set branch_master [$db findMaster BUFx8_ASAP7_75t_L]
 set root_master [$db findMaster BUFx12f_ASAP7_75t_L]
 set root_net [odb::dbNet_create $block scan_enable_root]
-add_buffer scan_enable_root_buffer $root_master $enable_net $root_net [pin_centre $enable_port]
 
-# Group the clock gates by their place, in columns 20 um wide, west to east and south to north
-# within a column. Sorted by x alone, a leaf took gates from the whole height of the die, and its
-# wire left the gates' test enables at 400 ps of slew.
-set column_width [expr {20 * [$block getDbUnitsPerMicron]}]
+# Build each chain's tree in three levels: a trunk buffer per chain, a branch buffer per few
+# leaves, and leaf buffers at the flops. One branch over a whole chain left its leaf inputs at
+# 450 ps of slew, over the library's limit.
+set trunks 0
+foreach members $chains {
+  set trunk_net [odb::dbNet_create $block "scan_enable_trunk_$trunks"]
+  set location [enable_tree $block $members $trunk_net scan_enable]
+  add_enable_buffer "scan_enable_trunk_${trunks}_buffer" $root_master $root_net $trunk_net $location
+  incr trunks
+}
+
+# Hang the clock gates on one untouchable net for now
+# The clock tree builder moves each gate to its registers, up to 190 um away, so the gates'
+# leaves are built after the tree (flow/cts_repair.tcl). Until then the net is left out of
+# repair, and the case analysis on scan_en keeps it out of timing.
+set gate_net [odb::dbNet_create $block scan_enable_gates]
 set gates {}
 foreach pin $enables {
   set inst [$pin getInst]
   if {[regexp {^ICG} [[$inst getMaster] getName]]} {
-    lassign [centre $inst] x y
-    lappend gates [list $inst [expr {$x / $column_width}] $y]
+    $pin connect $gate_net
+    lappend gates $inst
   }
 }
-set gates [lsort -integer -index 2 $gates]
-set gates [lsort -integer -index 1 $gates]
-set groups $chains
-lappend groups [lmap entry $gates {lindex $entry 0}]
+set gate_x 0
+set gate_y 0
+foreach inst $gates {
+  lassign [centre $inst] x y
+  incr gate_x $x
+  incr gate_y $y
+}
+set location [list [expr {$gate_x / [llength $gates]}] [expr {$gate_y / [llength $gates]}]]
+add_enable_buffer scan_enable_gates_buffer $root_master $root_net $gate_net $location
 
-# Build each group's tree in three levels: a trunk buffer per group, a branch buffer per few
-# leaves, and leaf buffers at the flops. One branch over a whole chain left its leaf inputs at
-# 450 ps of slew, over the library's limit.
-set branch_fanout 8
-set leaves 0
-set branches 0
-set trunks 0
-foreach members $groups {
-  if {[llength $members] == 0} {
-    continue
-  }
-  set trunk_net [odb::dbNet_create $block "scan_enable_trunk_$trunks"]
-  set trunk_x 0
-  set trunk_y 0
-  set trunk_branches 0
-  set chunks {}
-  for {set start 0} {$start < [llength $members]} {incr start $leaf_fanout} {
-    lappend chunks [lrange $members $start [expr {$start + $leaf_fanout - 1}]]
-  }
-  for {set first 0} {$first < [llength $chunks]} {incr first $branch_fanout} {
-    set branch_net [odb::dbNet_create $block "scan_enable_branch_$branches"]
-    set sum_x 0
-    set sum_y 0
-    set branch_leaves 0
-    foreach loads [lrange $chunks $first [expr {$first + $branch_fanout - 1}]] {
-      set leaf_net [odb::dbNet_create $block "scan_enable_leaf_$leaves"]
-      set x 0
-      set y 0
-      foreach inst $loads {
-        [$inst findITerm SE] connect $leaf_net
-        lassign [centre $inst] load_x load_y
-        incr x $load_x
-        incr y $load_y
-      }
-      set location [list [expr {$x / [llength $loads]}] [expr {$y / [llength $loads]}]]
-      add_buffer "scan_enable_leaf_buffer_$leaves" $leaf_master $branch_net $leaf_net $location
-      incr sum_x [lindex $location 0]
-      incr sum_y [lindex $location 1]
-      incr leaves
-      incr branch_leaves
-    }
-    set location [list [expr {$sum_x / $branch_leaves}] [expr {$sum_y / $branch_leaves}]]
-    add_buffer "scan_enable_branch_buffer_$branches" $branch_master $trunk_net $branch_net $location
-    incr trunk_x [lindex $location 0]
-    incr trunk_y [lindex $location 1]
-    incr branches
-    incr trunk_branches
-  }
-  add_buffer "scan_enable_trunk_buffer_$trunks" $root_master $root_net $trunk_net \
-    [list [expr {$trunk_x / $trunk_branches}] [expr {$trunk_y / $trunk_branches}]]
-  incr trunks
-}
-puts "scan: [llength $enables] scan enables on one root buffer, $trunks trunks, $branches branches and $leaves leaf buffers"
+# Drive the trunks from the scan_en pin, last, since a kept net takes no new loads
+add_enable_buffer scan_enable_root_buffer $root_master $enable_net $root_net [pin_centre $enable_port]
+puts "scan: [llength $enables] scan enables on one root buffer, $trunks chain trunks with $::mrb_enable_branches branches and $::mrb_enable_leaves leaves, and [llength $gates] clock gates"
