@@ -5,7 +5,7 @@ FLOW_HOME ?= /opt/orfs/flow
 VARIANT ?= reva
 export FLOW_HOME
 
-.PHONY: all help bench model synth place route gds variant ci ci-function ci-early ci-layout signoff
+.PHONY: all help bench model synth place route gds variant ci ci-function ci-early ci-layout ci-routed signoff
 
 all: gds
 
@@ -47,10 +47,16 @@ ci-early: pnr-place
 ci-layout: variant
 	signoff run signoff/mrb.toml --only macros,grid,placement,routing,slack -j 4 --out build/ci/layout
 
-ci: require-tools ci-function ci-early ci-layout check-floorplan check-scan equiv-routed
+# The function checks run beside the flow, and the early run beside the clock tree and routing.
+ci: require-tools
+	$(MAKE) --no-print-directory -j 3 ci-function ci-early ci-routed
 	@echo "ci: PASS"
 
+ci-routed: ci-layout
+	$(MAKE) --no-print-directory check-floorplan check-scan equiv-routed
+
 # Rebuild from a clean tree, then run the whole sign-off and the project's checks.
+# SIGNOFF_FLAGS=--record renews runs/signoff.csv.
 signoff: variant
-	signoff run signoff/mrb.toml -j 4 --out build/signoff/mrb-$(VARIANT) || true
+	signoff run signoff/mrb.toml -j 4 $(SIGNOFF_FLAGS) --out build/signoff/mrb-$(VARIANT) || true
 	$(MAKE) checks
