@@ -159,7 +159,7 @@ All registers are 32 bits wide. Bits that are not listed read 0, and writes to t
    * - 0x000
      - ``CONFIG``
      - RW
-     - 0x00000001
+     - 0x00000001 (revision B: 0x000000F1)
      - Bit 0 ``ENABLE``: the ingress takes cells. Bits 7:4 ``LIMIT``: reserved in revision A (read 0, writes ignored); the retention limit in revision B, see below.
    * - 0x001
      - ``STATUS``
@@ -257,6 +257,18 @@ Revision B
 
 Revision B adds two changes. Everything else is as above.
 
-ECO a. When a bank's ``FREE_COUNT`` is below eight, its arbiter puts reclaim reads and free-list returns ahead of egress reads. This changes only latency, within the five-cycle limit for a read without contention.
+ECO a. When a bank's ``FREE_COUNT`` is below eight, its arbiter grants an egress read only in a cycle in which no allocation refill, successor fetch or free-list return requests the bank. The order is then refills, fetches, returns and egress reads. The compare uses the registered free count, which follows a take or a return by one cycle. An egress read can wait behind these requests as behind any contention, and the port's three-cell queue absorbs the delay. The read of a port whose bank is idle still takes at most five cycles.
 
-ECO b. ``CONFIG.LIMIT`` (bits 7:4) is read and written, with a reset value of 15, so ``CONFIG`` resets to 0x000000F1. A packet is dropped at its first cell, and counted in ``DROP_COUNT``, when its group already retains more than ``LIMIT`` x 128 cells. With ``LIMIT`` = 0 a packet is dropped whenever its group retains any cell.
+ECO b. ``CONFIG.LIMIT`` (bits 7:4) is read and written, with a reset value of 15, so ``CONFIG`` resets to 0x000000F1 in revision B. A write to ``CONFIG`` sets both fields, so write back the ``LIMIT`` that you read when you change ``ENABLE``. A packet is dropped at its first cell, and counted once in ``DROP_COUNT``, when its group already retains more than ``LIMIT`` x 128 cells. With ``LIMIT`` = 0 a packet is dropped whenever its group retains any cell. A dropped packet changes neither ``RETAINED`` nor ``NON_EMPTY``, and the later cells of an accepted packet are always written, so a group can pass the limit by the rest of that packet.
+
+The retained length that a first cell is compared with is the group's ``RETAINED`` in the cycle in which the cell is matched. It does not yet count up to two cells of the group that the slice has taken but not written, and it still counts a cell whose free was decided in the cycle before. A packet that follows the group's previous packet directly can therefore be accepted with up to two cells more than the limit retained.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Requests
+     - Outcome
+   * - A ``CONFIG`` write and a first cell of a group near the limit
+     - The cell is compared with either the old or the new ``LIMIT``. Which is free, because the write crosses from ``mgmt_clk``.
+   * - A packet that the limit drops while no free cell is ready
+     - The packet is dropped without waiting for a free cell, as an unmatched packet is.

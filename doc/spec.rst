@@ -260,7 +260,7 @@ The protocol models showed two stalls that the plan did not state, and the desig
 Registers
 ---------
 
-All control and status registers are in the ``clk`` domain, in ``mrb_regs``. The register map, the refusal rules for group writes and the counters are given in *Nampa-MRB interface*, sections Registers and Groups. In revision A bits 7:4 of ``CONFIG`` have no flops. ECO b adds them (reset value 15, or 1,920 cells).
+All control and status registers are in the ``clk`` domain, in ``mrb_regs``. The register map, the refusal rules for group writes and the counters are given in *Nampa-MRB interface*, sections Registers and Groups. In revision A bits 7:4 of ``CONFIG`` have no flops. ECO b adds them (reset value 15, or 1,920 cells) on the core clock beside ``ENABLE``, since ``CONFIG`` has no clock gate.
 
 A request crosses between the clocks as a four-phase handshake of two levels, each through a two-flop ``mrb_sync`` synchronizer:
 
@@ -535,7 +535,7 @@ ECO provisions (revision B)
 
 Revision A ships without the two changes and revision B with them. Floorplan, macros, pins, power grid and clock tree stay frozen, and each ECO may add or resize 400 cells and move 1,500.
 
-- ECO a compares each bank's free count with eight and, while it is below, moves successor fetches and free-list returns ahead of egress reads in that bank's arbiter.
-- ECO b adds four flops in bits 7:4 of ``CONFIG``, a compare of the matched group's retained length against the limit times 128, and the drop of the packet at its first cell, counted in ``DROP_COUNT``. The ingress reads no retained length in revision A, so the compare needs a read of reclaim's lengths, and the length it reads lags by the cell in I3, which is counted at the end of I3.
+- ECO a (``eco/eco_a.patch``) adds a registered compare of each bank's free count with eight in the allocator. While it is below, the bank's arbiter grants an egress read only when no refill, successor fetch or free-list return requests the bank, so the order becomes refills, fetches, returns, egress reads. Refills stay first because a bank asks for one only when its ready queue is nearly empty, which is when the ingress needs it, and a refill and a return never meet, because the allocator pushes only with a full queue and pops only with an empty hold.
+- ECO b (``eco/eco_b.patch``) adds four flops for ``CONFIG.LIMIT`` and, in I1, a compare of every group's retained length with the limit times 128. A group over the limit is taken out of the match, so its packet goes down the unmatched path, dropped whole and counted once. The compare reads reclaim's registered lengths, which do not yet count the group's cells in I2 and I3. Because no two enabled groups share a bitmap, taking a group out of the match can never pass its packet to another group.
 
-The four new flops join the configuration register's clock gate and the nearest scan chain. No region is set aside for the ECO cells. The placement density of 0.60 leaves room near the ingress and the bank channels as elsewhere. Each ECO is a patch of the RTL in eco/, a script on revision A's routed database, an equivalence proof against the patched RTL, and the variant ``revb`` with its own sign-off configuration.
+``CONFIG`` has no clock gate, so the four new flops sit beside ``ENABLE`` on the core clock with a load enable and join the nearest scan chain. No region is set aside for the ECO cells. The placement density of 0.60 leaves room near the ingress and the bank channels as elsewhere. Each ECO is a patch of the RTL in eco/, applied by ``make revb-rtl`` to a copy under ``build/revb/rtl/``, a script on revision A's routed database, an equivalence proof against the patched RTL, and the variant ``revb`` with its own sign-off configuration.

@@ -1,7 +1,6 @@
 # Nampa-MRB slice, level mrb
-include = ["signoff/mrb.limits.toml", "signoff/feed_points.toml"]
+include = ["signoff/mrb.limits.toml", "signoff/feed_points.toml", "signoff/$variant.toml"]
 name = "mrb-$variant"
-design = "design.json"
 patience = 3
 
 [vars]

@@ -16,6 +16,17 @@ package mrb_ref;
   // before a port ended its last packet must be served in round-robin order.
   localparam int ROUND_ROBIN_SLACK = 40;
 
+  // Revision B compares a group's retained length at each first cell. That length lags the
+  // bus: the written cells ahead of the first cell in the ingress pipeline may not be counted
+  // yet, a port may have freed cells that still wait in its output queue (none while it holds no
+  // credit and gets none), and reclaim frees a cell some cycles after its last reader. Inside
+  // these bounds the model accepts either outcome.
+  localparam int INGRESS_LAG_CELLS = 2;
+  localparam int READ_AHEAD_CELLS = 4;
+  localparam int RECLAIM_LAG_CYCLES = 200;
+  localparam int LIMIT_UNIT = 128;
+  localparam int LIMIT_RESET = 15;
+
   // register map
   localparam logic [11:0] ADDR_CONFIG = 12'h000;
   localparam logic [11:0] ADDR_STATUS = 12'h001;
@@ -104,12 +115,48 @@ package mrb_ref;
     longint unsigned complete_cycle = 0;
     bit parity_cell = 1'b0;
     bit beyond_parity = 1'b0;
+    bit undecided = 1'b0;
+    int taken_low = 0;
+    int dropped_high = 0;
+    int unsigned dropped_mark = 0;
+    int threshold = 0;
   endclass
+
+  // the fully read count of a group from one cycle on
+  typedef struct packed {
+    longint unsigned cycle;
+    int unsigned count;
+  } read_mark_t;
+
+  // outcome of the last limit decision
+  typedef enum int {
+    LIMIT_NONE,
+    LIMIT_ACCEPTED,
+    LIMIT_DROPPED,
+    LIMIT_UNDECIDED
+  } limit_outcome_t;
 
   class mrb_model;
     int num_groups = MAX_GROUPS;
     longint unsigned cycle = 0;
     string message = "";
+
+    // revision B
+    bit revision_b = 1'b0;
+    int unsigned limit;
+    int unsigned undecided_cells[MAX_GROUPS];
+    int unsigned dropped_cells[MAX_GROUPS];
+    int unsigned undecided_packets;
+    int recent_groups[$];
+    read_mark_t read_marks[MAX_GROUPS][$];
+    int unsigned settled_read[MAX_GROUPS];
+    bit port_quiet[PORTS];
+    limit_outcome_t last_outcome;
+    int last_low;
+    int last_high;
+    int unsigned limit_drops = 0;
+    int unsigned undecided_seen = 0;
+    int unsigned undecided_taken = 0;
 
     // registers
     bit ingress_enable;
@@ -146,7 +193,8 @@ package mrb_ref;
     int open_group;
     bit open_active;
 
-    function new();
+    function new(bit revision = 1'b0);
+      revision_b = revision;
       reset();
     endfunction
 
@@ -159,7 +207,15 @@ package mrb_ref;
       open_active = 1'b0;
       open_packet = null;
       open_group = -1;
+      limit = revision_b ? LIMIT_RESET : 0;
+      undecided_packets = 0;
+      recent_groups.delete();
+      last_outcome = LIMIT_NONE;
       for (int g = 0; g < MAX_GROUPS; g++) begin
+        undecided_cells[g] = 0;
+        dropped_cells[g] = 0;
+        read_marks[g].delete();
+        settled_read[g] = 0;
         bitmap[g] = 8'h00;
         enabled[g] = 1'b0;
         holds_cell[g] = 1'b0;
@@ -252,6 +308,141 @@ package mrb_ref;
       return -1;
     endfunction
 
+    // retention limit
+
+    // Fully read count of a group as it was RECLAIM_LAG_CYCLES ago.
+    function int unsigned old_read(int g);
+      while (read_marks[g].size() > 0 && read_marks[g][0].cycle + RECLAIM_LAG_CYCLES <= cycle) begin
+        settled_read[g] = read_marks[g][0].count;
+        void'(read_marks[g].pop_front());
+      end
+      return settled_read[g];
+    endfunction
+
+    function void mark_read(int g);
+      int unsigned count;
+      count = fully_read(g);
+      if (read_marks[g].size() > 0 ? count != read_marks[g][$].count : count != settled_read[g]) begin
+        read_marks[g].push_back({cycle, count});
+      end
+      void'(old_read(g));
+    endfunction
+
+    // Bounds of the retained length that the slice can compare for a first cell of group g,
+    // and the low bound if every undecided packet before it was taken.
+    function void retained_bounds(int g, output int low, output int high, output int taken_low);
+      int written_low;
+      int read_low;
+      int read_high;
+      written_low = int'(stored[g]);
+      foreach (recent_groups[k]) begin
+        if (recent_groups[k] == g) begin
+          written_low--;
+        end
+      end
+      read_low = int'(old_read(g));
+      read_high = int'(stored[g]);
+      for (int p = 0; p < PORTS; p++) begin
+        if (bitmap[g][p] && int'(read_cells[g][p]) + (port_quiet[p] ? 0 : READ_AHEAD_CELLS) < read_high) begin
+          read_high = int'(read_cells[g][p]) + (port_quiet[p] ? 0 : READ_AHEAD_CELLS);
+        end
+      end
+      if (parked[g]) begin
+        if (int'(parked_before[g]) < read_low) begin
+          read_low = int'(parked_before[g]);
+        end
+        read_high = int'(parked_before[g]) + 1;
+      end
+      taken_low = written_low - read_high;
+      low = taken_low - int'(undecided_cells[g]);
+      if (low < 0) begin
+        low = 0;
+      end
+      high = int'(stored[g]) - read_low;
+    endfunction
+
+    // Decide a first cell matched to group g against CONFIG.LIMIT.
+    function limit_outcome_t limit_decision(int g, packet_c item);
+      int threshold;
+      threshold = int'(limit) * LIMIT_UNIT;
+      retained_bounds(g, last_low, last_high, item.taken_low);
+      item.dropped_high = last_high;
+      item.dropped_mark = dropped_cells[g];
+      item.threshold = threshold;
+      if (last_low > threshold) begin
+        return LIMIT_DROPPED;
+      end
+      if (last_high <= threshold) begin
+        return LIMIT_ACCEPTED;
+      end
+      return LIMIT_UNDECIDED;
+    endfunction
+
+    // The bench calls this once the ingress has been idle, with free cells ready, long enough
+    // for every written cell to be counted in its group's retained length.
+    function void ingress_settled();
+      recent_groups.delete();
+    endfunction
+
+    // An undecided packet that a port skipped was dropped by the slice. Undecided packets resolve
+    // in list order, so the cells of those before it that were dropped are known by then, and
+    // the drop must leave the group above the limit.
+    function bit resolve_dropped(int g, int unsigned position);
+      packet_c item;
+      int high;
+      item = list[g][position];
+      high = item.dropped_high - int'(dropped_cells[g] - item.dropped_mark);
+      undecided_cells[g] -= item.cells.size();
+      dropped_cells[g] += item.cells.size();
+      stored[g] -= item.cells.size();
+      undecided_packets--;
+      drop_count++;
+      limit_drops++;
+      list[g].delete(position);
+      if (high <= item.threshold) begin
+        message = $sformatf("limit: packet %0d of group %0d was dropped with at most %0d cells retained, limit %0d cells", item.id, g, high, item.threshold);
+        return 1'b0;
+      end
+      return 1'b1;
+    endfunction
+
+    // An undecided packet that a port sent was taken, which must leave the group within the limit.
+    function bit resolve_accepted(packet_c item);
+      int low;
+      low = item.taken_low - int'(dropped_cells[item.group] - item.dropped_mark);
+      undecided_cells[item.group] -= item.cells.size();
+      undecided_packets--;
+      undecided_taken++;
+      item.undecided = 1'b0;
+      if (low > item.threshold) begin
+        message = $sformatf("limit: packet %0d of group %0d was taken with at least %0d cells retained, limit %0d cells", item.id, item.group, low, item.threshold);
+        return 1'b0;
+      end
+      return 1'b1;
+    endfunction
+
+    // Settle every undecided packet one way, once the slice's DROP_COUNT tells which.
+    function bit resolve_all(bit dropped);
+      bit good;
+      int unsigned position;
+      good = 1'b1;
+      message = "";
+      for (int g = 0; g < MAX_GROUPS; g++) begin
+        position = 0;
+        while (position < list[g].size()) begin
+          if (!list[g][position].undecided) begin
+            position++;
+          end else if (dropped) begin
+            good &= resolve_dropped(g, position);
+          end else begin
+            good &= resolve_accepted(list[g][position]);
+            position++;
+          end
+        end
+      end
+      return good;
+    endfunction
+
     // ingress
 
     // Take one accepted cell; forced_group -2 lets the configuration decide. A cell
@@ -267,8 +458,20 @@ package mrb_ref;
         open_packet = new();
         open_packet.id = id;
         open_packet.bitmap = packet_bitmap;
-        open_packet.group = open_group;
         open_active = 1'b1;
+        last_outcome = LIMIT_NONE;
+        if (revision_b && open_group >= 0) begin
+          last_outcome = limit_decision(open_group, open_packet);
+          if (last_outcome == LIMIT_DROPPED) begin
+            open_group = -1;
+            limit_drops++;
+          end else if (last_outcome == LIMIT_UNDECIDED) begin
+            open_packet.undecided = 1'b1;
+            undecided_packets++;
+            undecided_seen++;
+          end
+        end
+        open_packet.group = open_group;
         if (open_group < 0) begin
           drop_count++;
         end else begin
@@ -280,6 +483,13 @@ package mrb_ref;
       end
       open_packet.cells.push_back(item);
       if (open_group >= 0) begin
+        recent_groups.push_back(open_group);
+        if (recent_groups.size() > INGRESS_LAG_CELLS) begin
+          void'(recent_groups.pop_front());
+        end
+        if (open_packet.undecided) begin
+          undecided_cells[open_group]++;
+        end
         if (inject_parity) begin
           inject_parity = 1'b0;
           parity_seen = 1'b1;
@@ -344,6 +554,8 @@ package mrb_ref;
       cell_t expected;
       int found;
       int bound;
+      int skipped;
+      int unsigned position;
       message = "";
       if (!in_packet[port]) begin
         if (!item.sop) begin
@@ -351,11 +563,36 @@ package mrb_ref;
           return 1'b0;
         end
         found = -1;
+        skipped = 0;
         for (int g = 0; g < num_groups; g++) begin
           candidate = next_for_port(g, port);
           if (candidate != null && candidate.cells.size() > 0 && candidate.cells[0] === item) begin
             found = g;
             expected_packet = candidate;
+            skipped = 0;
+          end else begin
+            // an undecided packet that the port passes by was dropped
+            position = next_packet[g][port] - list_base[g];
+            while (candidate != null && candidate.undecided && position + 1 < list[g].size()) begin
+              position++;
+              candidate = list[g][position];
+              if (candidate.cells.size() > 0 && candidate.cells[0] === item) begin
+                found = g;
+                expected_packet = candidate;
+                skipped = int'(position - (next_packet[g][port] - list_base[g]));
+                break;
+              end
+            end
+          end
+        end
+        if (found >= 0) begin
+          for (int k = 0; k < skipped; k++) begin
+            if (!resolve_dropped(found, next_packet[found][port] - list_base[found])) begin
+              return 1'b0;
+            end
+          end
+          if (expected_packet.undecided && !resolve_accepted(expected_packet)) begin
+            return 1'b0;
           end
         end
         if (found < 0) begin
@@ -375,7 +612,7 @@ package mrb_ref;
         bound = count_port_groups(port) + 6;
         for (int g = 0; g < num_groups; g++) begin
           candidate = next_for_port(g, port);
-          if (g != found && candidate != null && candidate.complete && !candidate.beyond_parity && !parked[g]) begin
+          if (g != found && candidate != null && candidate.complete && !candidate.beyond_parity && !candidate.undecided && !parked[g]) begin
             passed_over[port][g]++;
             if (passed_over[port][g] > most_passed_over) begin
               most_passed_over = passed_over[port][g];
@@ -397,7 +634,7 @@ package mrb_ref;
               break;
             end
             candidate = next_for_port(g, port);
-            if (candidate != null && candidate.complete && !candidate.beyond_parity && !candidate.parity_cell && !parked[g] && candidate.complete_cycle + ROUND_ROBIN_SLACK < last_end[port]) begin
+            if (candidate != null && candidate.complete && !candidate.beyond_parity && !candidate.parity_cell && !candidate.undecided && !parked[g] && candidate.complete_cycle + ROUND_ROBIN_SLACK < last_end[port]) begin
               message = $sformatf("port %0d: group %0d served after group %0d while group %0d, between them in round-robin order, had packet %0d complete since cycle %0d", port, found, last_group[port], g, candidate.id, candidate.complete_cycle);
               return 1'b0;
             end
@@ -417,6 +654,7 @@ package mrb_ref;
 
       // advance the port
       read_cells[current_group[port]][port]++;
+      mark_read(current_group[port]);
       cells_sent[port]++;
       current_cell[port]++;
       if (item.eop) begin
@@ -498,6 +736,10 @@ package mrb_ref;
       return 1'b0;
     endfunction
 
+    function logic [31:0] config_value();
+      return {24'd0, 4'(limit), 3'd0, ingress_enable};
+    endfunction
+
     function logic [31:0] group_value(int g);
       return {22'd0, non_empty(g), enabled[g], bitmap[g]};
     endfunction
@@ -510,7 +752,7 @@ package mrb_ref;
       if (!mapped(address)) begin
         error = 1'b1;
       end else if (address == ADDR_CONFIG) begin
-        value = {31'd0, ingress_enable};
+        value = config_value();
       end else if (address == ADDR_STATUS) begin
         value = {30'd0, parity_seen, free_total() > 0};
         mask = 32'hFFFF_00FF;
@@ -570,6 +812,9 @@ package mrb_ref;
       end
       if (address == ADDR_CONFIG) begin
         ingress_enable = data[0];
+        if (revision_b) begin
+          limit = data[7:4];
+        end
         return 1'b0;
       end
       if (address == ADDR_DIAG) begin
@@ -586,6 +831,8 @@ package mrb_ref;
             next_packet[g][p] = list_base[g] + list[g].size();
             read_cells[g][p] = stored[g];
           end
+          read_marks[g].delete();
+          settled_read[g] = stored[g];
         end
         bitmap[g] = data[7:0];
         enabled[g] = data[8];

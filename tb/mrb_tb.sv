@@ -8,6 +8,12 @@ module mrb_tb;
 
   localparam real MGMT_PERIOD_NS = 5.0;
 
+  // Edges from a credit sampled at an idle port to its cell in the output register: four for
+  // a read without contention and no ingress write to its bank, and one for the credit to reach
+  // the request register. The interface gives no figure for that one edge, so it is the value
+  // seen on revision A with the buffer nearly empty.
+  localparam int CREDIT_TO_CELL = 5;
+
   // one cell queued for the ingress bus
   typedef struct packed {
     cell_t       item;
@@ -132,6 +138,9 @@ module mrb_tb;
   mrb_model model;
   random_source rng;
   string test_name;
+  string test_list[$];
+  string current_test;
+  bit revision_b = 1'b0;
   int seed = 0;
   int num_groups = 0;
   int group_order[$];
@@ -185,6 +194,12 @@ module mrb_tb;
   longint unsigned window_end = 0;
   longint unsigned window_accepted = 0;
   longint unsigned window_port_cells[PORTS];
+
+  // read latency probe: a credit to an idle port, timed to its cell
+  int probe_port = -1;
+  bit probe_armed = 1'b0;
+  longint unsigned probe_edge = 0;
+  int probe_latency = -1;
 
   // register requests
   typedef struct packed {
@@ -361,6 +376,10 @@ module mrb_tb;
           fail($sformatf("port %0d: cells %0d cycles apart", p, cycle - last_cell_cycle[p]));
         end
         last_cell_cycle[p] = cycle;
+        if (p == probe_port && probe_edge != 0) begin
+          probe_latency = int'(cycle - probe_edge);
+          probe_edge = 0;
+        end
         if (!model.egress_cell(p, item)) begin
           fail(model.message);
         end
@@ -455,6 +474,10 @@ module mrb_tb;
           credit_next[p] = 1'b1;
           mac_owed[p]--;
           mac_grant[p]--;
+          if (probe_armed && p == probe_port) begin
+            probe_armed = 1'b0;
+            probe_edge = cycle + 1;
+          end
         end else if (mac_active[p] && !mac_hold[p] && mac_owed[p] > 0 && rng.chance(mac_percent[p])) begin
           credit_next[p] = 1'b1;
           mac_owed[p]--;
@@ -462,6 +485,11 @@ module mrb_tb;
       end
     end
     eg_credit = credit_next;
+
+    // a port without credit whose MAC returns none reads nothing ahead
+    for (int p = 0; p < PORTS; p++) begin
+      model.port_quiet[p] = slice_credits[p] == 0 && mac_hold[p] && mac_grant[p] == 0;
+    end
   end
 
   // management clock rising edge: count, and see requests start
@@ -641,9 +669,35 @@ module mrb_tb;
     if (enable) begin
       expect_ready_low = 1'b0;
     end
-    reg_write_check(ADDR_CONFIG, {31'd0, enable});
+    reg_write_check(ADDR_CONFIG, {24'd0, 4'(model.limit), 3'd0, enable});
     if (!enable) begin
       expect_ready_low = 1'b1;
+    end
+  endtask
+
+  // Settle the model's undecided limit decisions from DROP_COUNT, read with the ingress idle:
+  // a count that rose by all of them or by none says which.
+  task automatic resolve_undecided();
+    logic [31:0] value;
+    int unsigned extra;
+    if (model.undecided_packets == 0) begin
+      return;
+    end
+    reg_read(ADDR_DROP_COUNT, value);
+    extra = value - model.drop_count;
+    if (extra == model.undecided_packets) begin
+      note($sformatf("limit: the slice dropped the %0d packets whose retained length was within the lag of the limit", extra));
+      if (!model.resolve_all(1'b1)) begin
+        fail(model.message);
+      end
+    end else if (extra == 0) begin
+      note($sformatf("limit: the slice took the %0d packets whose retained length was within the lag of the limit", model.undecided_packets));
+      if (!model.resolve_all(1'b0)) begin
+        fail(model.message);
+      end
+    end else begin
+      fail($sformatf("limit: DROP_COUNT is %0d, %0d above the certain drops, with %0d packets undecided", value, extra, model.undecided_packets));
+      void'(model.resolve_all(1'b1));
     end
   endtask
 
@@ -655,6 +709,7 @@ module mrb_tb;
     int retained_sum;
     int holding;
     int unsigned retained_value;
+    resolve_undecided();
     note($sformatf("register sweep (%s)", where));
     reg_read_check(ADDR_CONFIG, value);
     reg_read_check(ADDR_STATUS, value);
@@ -811,9 +866,11 @@ module mrb_tb;
   // Wait until every port outside skip has sent all that it must, then stay quiet.
   task automatic wait_drained(logic [PORTS-1:0] skip, int quiet);
     bit drained;
+    bit resolved;
     longint unsigned since;
     wait_ingress_empty();
     since = cycle;
+    resolved = 1'b0;
     forever begin
       drained = 1'b1;
       for (int p = 0; p < PORTS; p++) begin
@@ -826,6 +883,12 @@ module mrb_tb;
       end
       if (last_progress_cycle > since) begin
         since = last_progress_cycle;
+      end
+
+      // a packet that the slice dropped within the lag of the limit is never sent
+      if (cycle - since > 400 && model.undecided_packets > 0 && !resolved) begin
+        resolve_undecided();
+        resolved = 1'b1;
       end
       if (cycle - since > 6000) begin
         fail($sformatf("egress stalled for 6000 cycles: %s", pending_text(skip)));
@@ -1297,7 +1360,7 @@ module mrb_tb;
     end
 
     // CONFIG and DIAG fields
-    note("CONFIG: ENABLE 0 holds in_ready low; LIMIT reads 0");
+    note(choose_text(revision_b, "CONFIG: ENABLE 0 holds in_ready low; LIMIT holds its value", "CONFIG: ENABLE 0 holds in_ready low; LIMIT reads 0"));
     write_config(1'b0);
     reg_write_check(ADDR_CONFIG, 32'hFFFF_FFF0);
     reg_read_check(ADDR_CONFIG, value);
@@ -1658,7 +1721,7 @@ module mrb_tb;
       end
     end
     reg_req = 1'b0;
-    if (error || config_value != {31'd0, model.ingress_enable}) begin
+    if (error || config_value != model.config_value()) begin
       fail($sformatf("read of CONFIG at edge M4 returned %08h error %b", config_value, error));
     end
   endtask
@@ -1827,7 +1890,9 @@ module mrb_tb;
     int g_wait;
     int g_kept;
     int g_new;
+    int g_spill;
     int fill;
+    int spill;
     int total;
     bit waiting;
     logic [7:0] bitmaps[$];
@@ -1837,9 +1902,15 @@ module mrb_tb;
     g_wait = group_order[1];
     g_kept = group_order[2];
     g_new = group_order[3];
+    g_spill = group_order[4];
     enable_group(g_full, 8'h01);
     enable_group(g_wait, 8'h02);
     enable_group(g_kept, 8'h04);
+
+    // Revision B holds one group below the whole buffer, so a second group of port 0 takes the rest.
+    if (revision_b) begin
+      enable_group(g_spill, 8'h81);
+    end
     reg_write_check(group_address(g_kept), 32'h0000_0004);
     settle();
     read_free_sum(total);
@@ -1849,10 +1920,14 @@ module mrb_tb;
 
     // fill the buffer behind port 0, then offer one packet of another group
     fill = model.free_total();
+    spill = revision_b ? fill - fill_share(fill) : 0;
     note($sformatf("exhaust: %0d one-cell packets to port 0, which has no credits, then one packet to port 1", fill));
     ingress_idle_percent = 0;
-    for (int n = 0; n < fill; n++) begin
+    for (int n = 0; n < fill - spill; n++) begin
       send_packet(8'h01, 1);
+    end
+    for (int n = 0; n < spill; n++) begin
+      send_packet(8'h81, 1);
     end
     send_packet(8'h02, 1);
     while (ingress_queue.size() > 0 && ready_low_run < 400) begin
@@ -1919,6 +1994,17 @@ module mrb_tb;
     stall_sweep(g_full);
   endtask
 
+  // Cells of a fill that one group takes: all of them in revision A, and in revision B
+  // enough to stay well below the reset limit, so that no first cell of the fill meets it.
+  function automatic int fill_share(int cells);
+    int most;
+    most = LIMIT_RESET * LIMIT_UNIT - 128;
+    if (revision_b && cells > most) begin
+      return most;
+    end
+    return cells;
+  endfunction
+
   // Fill the buffer through the group of port 0, then offer one first cell of each other group in
   // turn. Each waits for a free cell with NON_EMPTY set and nothing retained, until one credit on
   // port 0 frees a cell. Ports 1 to 7 are held without credits, so every cell written stays.
@@ -1974,8 +2060,11 @@ module mrb_tb;
     read_free_sum(total);
     needed = total + slice_credits[0];
     note($sformatf("stall sweep: %0d cells fill the buffer", needed));
-    for (int n = 0; n < needed; n++) begin
+    for (int n = 0; n < fill_share(needed); n++) begin
       send_packet(8'h01, 1);
+    end
+    for (int n = fill_share(needed); n < needed; n++) begin
+      send_packet(8'hFE, 1);
     end
     wait_ingress_empty();
     wait_cycles(200);
@@ -2108,6 +2197,359 @@ module mrb_tb;
     mac_hold[5] = 1'b0;
     settle();
     check_all_registers("after disable and re-enable");
+  endtask
+
+  // Hold a port and let it spend the credits that it holds on one-cell packets of its own
+  // group, so that it reads nothing ahead and its groups keep every cell.
+  task automatic starve_port(int p);
+    int rounds;
+    mac_hold[p] = 1'b1;
+    wait_cycles(8);
+    rounds = 0;
+    while (slice_credits[p] > model.cells_waiting(p) && rounds < 4) begin
+      for (int n = model.cells_waiting(p); n < slice_credits[p]; n++) begin
+        send_packet(8'h01 << p, 1);
+      end
+      wait_drained(~(8'h01 << p), 20);
+      rounds++;
+    end
+    if (slice_credits[p] != 0) begin
+      fail($sformatf("port %0d still holds %0d credits after it was held", p, slice_credits[p]));
+    end
+  endtask
+
+  // Send cells to a group in packets of up to sixteen cells.
+  function automatic void send_cells(logic [7:0] bitmap, int cells);
+    int length;
+    while (cells > 0) begin
+      length = (cells > 16) ? 16 : cells;
+      send_packet(bitmap, length);
+      cells -= length;
+    end
+  endfunction
+
+  task automatic write_limit(int limit);
+    note($sformatf("limit: CONFIG.LIMIT %0d, %0d cells", limit, limit * LIMIT_UNIT));
+    reg_write_check(ADDR_CONFIG, {24'd0, 4'(limit), 3'd0, model.ingress_enable});
+  endtask
+
+  // Offer one packet of group g once every cell before it is counted, and check that the model
+  // decides it as the step intends. While the group's ports are held, the drop count and the
+  // retained length are read back at once; otherwise the ports send what was taken.
+  task automatic limit_probe(int g, int length, limit_outcome_t expected, string step, bit held = 1'b1);
+    logic [31:0] value;
+    wait_ingress_empty();
+    wait_cycles(40);
+    model.ingress_settled();
+    send_packet(model.bitmap[g], length);
+    wait_ingress_empty();
+    wait_cycles(40);
+    if (model.last_outcome != expected) begin
+      fail($sformatf("limit, %s: the model decided %s for group %0d retaining %0d to %0d cells against %0d, the step needs %s", step, model.last_outcome.name(), g, model.last_low, model.last_high, model.limit * LIMIT_UNIT, expected.name()));
+    end
+    note($sformatf("limit, %s: group %0d retained %0d cells, limit %0d cells, packet of %0d cells %s", step, g, model.last_high, model.limit * LIMIT_UNIT, length, choose_text(expected == LIMIT_DROPPED, "dropped", "taken")));
+    if (held) begin
+      reg_read_check(ADDR_DROP_COUNT, value);
+      reg_read_check(retained_address(g), value);
+    end
+  endtask
+
+  // test: CONFIG.LIMIT and the drop of packets whose group retains more than the limit
+  task automatic test_limit();
+    logic [31:0] value;
+    logic [31:0] data;
+    int g_main;
+    int g_second;
+    int g_third;
+    int g_fourth;
+    int steps[$];
+    int unsigned mid_id;
+    int unsigned taken_before;
+    int unsigned dropped_before;
+
+    if (!revision_b) begin
+      fail("the limit test needs +revision=b");
+      return;
+    end
+    shuffle_groups();
+    g_main = group_order[0];
+    g_second = group_order[1];
+    g_third = group_order[2];
+    g_fourth = group_order[3];
+
+    // reset value and every LIMIT value
+    note("limit: CONFIG reads 000000F1 after reset, and LIMIT takes every value");
+    reg_read_check(ADDR_CONFIG, value);
+    if (value !== 32'h0000_00F1) begin
+      fail($sformatf("CONFIG reads %08h after reset, expected 000000F1", value));
+    end
+    for (int limit = 0; limit < 16; limit++) begin
+      data = rng.next();
+      data[7:4] = 4'(limit);
+      data[0] = 1'b1;
+      reg_write_check(ADDR_CONFIG, data);
+      reg_read_check(ADDR_CONFIG, value);
+      if (value !== {24'd0, 4'(limit), 4'h1}) begin
+        fail($sformatf("CONFIG reads %08h after a write of %08h", value, data));
+      end
+    end
+    note("limit: ENABLE 0 keeps LIMIT, and LIMIT survives ENABLE");
+    reg_write_check(ADDR_CONFIG, 32'h0000_0090);
+    expect_ready_low = 1'b1;
+    reg_read_check(ADDR_CONFIG, value);
+    write_config(1'b1);
+    reg_read_check(ADDR_CONFIG, value);
+    if (value !== 32'h0000_0091) begin
+      fail($sformatf("CONFIG reads %08h after ENABLE was set again, expected 00000091", value));
+    end
+
+    // groups on ports 0 to 3, each port held without credits
+    enable_group(g_main, 8'h01);
+    enable_group(g_second, 8'h02);
+    enable_group(g_third, 8'h04);
+    enable_group(g_fourth, 8'h08);
+    for (int p = 0; p < 4; p++) begin
+      starve_port(p);
+    end
+    wait_cycles(RECLAIM_LAG_CYCLES + 20);
+
+    // boundary at 128 cells
+    write_limit(1);
+    send_cells(8'h01, LIMIT_UNIT - int'(model.retained(g_main)));
+    limit_probe(g_main, 1, LIMIT_ACCEPTED, "exactly LIMIT x 128 retained");
+    limit_probe(g_main, 1, LIMIT_DROPPED, "one cell over the limit");
+    limit_probe(g_main, 5, LIMIT_DROPPED, "a five-cell packet over the limit, dropped whole and counted once");
+
+    // packet in progress across the limit
+    send_cells(8'h02, 100);
+    limit_probe(g_second, 40, LIMIT_ACCEPTED, "a 40-cell packet that starts below the limit");
+    limit_probe(g_second, 1, LIMIT_DROPPED, "after the 40-cell packet crossed the limit");
+
+    // LIMIT lowered in mid-packet
+    note("limit: LIMIT lowered to 0 in the middle of a packet");
+    wait_ingress_empty();
+    wait_cycles(40);
+    model.ingress_settled();
+    packet_id++;
+    mid_id = packet_id;
+    for (int k = 0; k < 3; k++) begin
+      queue_cell(8'h04, mid_id, k, k == 0, 1'b0, 1'b0);
+    end
+    wait_ingress_empty();
+    wait_cycles(20);
+    if (model.last_outcome != LIMIT_ACCEPTED) begin
+      fail($sformatf("limit: the model decided %s for the first cell of an empty group", model.last_outcome.name()));
+    end
+    write_limit(0);
+    for (int k = 3; k < 6; k++) begin
+      queue_cell(8'h04, mid_id, k, 1'b0, k == 5, 1'b0);
+    end
+    wait_ingress_empty();
+    wait_cycles(40);
+    reg_read_check(retained_address(g_third), value);
+    limit_probe(g_third, 1, LIMIT_DROPPED, "LIMIT 0 with six cells retained");
+
+    // LIMIT 0
+    limit_probe(g_fourth, 2, LIMIT_ACCEPTED, "LIMIT 0 with nothing retained");
+    limit_probe(g_fourth, 1, LIMIT_DROPPED, "LIMIT 0 with two cells retained");
+
+    // Packets back to back across the limit: the slice may take a few past it while the cells
+    // ahead of each first cell are still in its pipeline, and the model accepts either outcome.
+    write_limit(1);
+    note("limit: 140 one-cell packets back to back across the limit of group 0x08");
+    taken_before = model.undecided_taken;
+    dropped_before = model.limit_drops;
+    for (int n = 0; n < 140; n++) begin
+      send_packet(8'h08, 1);
+    end
+    wait_ingress_empty();
+    mac_hold[3] = 1'b0;
+    wait_drained(8'h07, 300);
+    resolve_undecided();
+    note($sformatf("limit: the slice took %0d packets past the limit while it was in flux, and dropped %0d", model.undecided_taken - taken_before, model.limit_drops - dropped_before));
+    starve_port(3);
+
+    // boundaries at 256 and 512 cells
+    steps = '{2, 4};
+    foreach (steps[k]) begin
+      write_limit(steps[k]);
+      send_cells(8'h01, steps[k] * LIMIT_UNIT - int'(model.retained(g_main)));
+      limit_probe(g_main, 1, LIMIT_ACCEPTED, $sformatf("exactly %0d cells retained", steps[k] * LIMIT_UNIT));
+      limit_probe(g_main, 1, LIMIT_DROPPED, $sformatf("%0d cells retained", steps[k] * LIMIT_UNIT + 1));
+    end
+    check_all_registers("with four groups held at their limits");
+
+    // drain, then take packets again
+    note("limit: ports 0 to 3 get their credits and drain");
+    for (int p = 0; p < 4; p++) begin
+      mac_hold[p] = 1'b0;
+    end
+    settle();
+    check_drained_group(g_main, model.free_total(), "limit, drained");
+    limit_probe(g_main, 3, LIMIT_ACCEPTED, "after the port drained", 1'b0);
+    write_limit(0);
+    settle();
+    limit_probe(g_main, 1, LIMIT_ACCEPTED, "LIMIT 0 after the port drained", 1'b0);
+    settle();
+    check_all_registers("after the drain");
+
+    // boundary at the reset value
+    write_limit(LIMIT_RESET);
+    starve_port(0);
+    wait_cycles(RECLAIM_LAG_CYCLES + 20);
+    note("limit: fill group 0x01 to 1,920 cells");
+    send_cells(8'h01, LIMIT_RESET * LIMIT_UNIT - int'(model.retained(g_main)));
+    limit_probe(g_main, 1, LIMIT_ACCEPTED, "exactly 1,920 cells retained");
+    limit_probe(g_main, 1, LIMIT_DROPPED, "1,921 cells retained");
+    limit_probe(g_main, 8, LIMIT_DROPPED, "an eight-cell packet at 1,921 cells retained");
+    send_cells(8'h02, 30);
+    wait_ingress_empty();
+    check_all_registers("with 1,921 cells in one group");
+    note("limit: port 0 drains 1,921 cells");
+    mac_hold[0] = 1'b0;
+    settle();
+    check_all_registers("after the last drain");
+  endtask
+
+  // Give a held port one credit and time its cell, from the edge that samples the credit to the
+  // edge that loads the port's output register.
+  task automatic probe_read(int p, output int latency);
+    longint unsigned start;
+    probe_latency = -1;
+    probe_port = p;
+    probe_armed = 1'b1;
+    mac_grant[p]++;
+    start = cycle;
+    while (probe_latency < 0 && cycle - start < 200) begin
+      @(posedge clk);
+    end
+    latency = probe_latency;
+    probe_port = -1;
+    probe_armed = 1'b0;
+    if (latency < 0) begin
+      fail($sformatf("port %0d sent no cell within 200 cycles of one credit", p));
+    end else if (latency > CREDIT_TO_CELL) begin
+      fail($sformatf("port %0d: cell %0d cycles after its credit, more than the %0d of a read without contention", p, latency, CREDIT_TO_CELL));
+    end
+  endtask
+
+  // test: free counts below eight under multicast load, and reads without contention there
+  task automatic test_lowfree();
+    logic [31:0] value;
+    logic [7:0] bitmaps[$];
+    int g_probe;
+    int latency;
+    int slowest;
+    int below[BANKS];
+    int lowest[BANKS];
+    int samples;
+    bit sampling;
+    longint unsigned stop;
+
+    shuffle_groups();
+    g_probe = group_order[0];
+    enable_group(g_probe, 8'h01);
+    bitmaps = '{8'h1E, 8'hE0, 8'h66, 8'h98};
+    foreach (bitmaps[k]) begin
+      enable_group(group_order[k + 1], bitmaps[k]);
+    end
+
+    // reads on port 0 with the buffer nearly empty
+    note("low free: read latency on port 0 with the buffer nearly empty");
+    starve_port(0);
+    for (int n = 0; n < 24; n++) begin
+      send_packet(8'h01, 1);
+    end
+    wait_ingress_empty();
+    wait_cycles(60);
+    slowest = 0;
+    for (int n = 0; n < 4; n++) begin
+      probe_read(0, latency);
+      slowest = (latency > slowest) ? latency : slowest;
+      wait_cycles(60);
+    end
+    note($sformatf("low free: credit to cell at most %0d cycles with the buffer nearly empty", slowest));
+
+    // fill the rest of the buffer behind ports 1 to 7
+    note("low free: multicast packets fill the buffer behind ports 1 to 7, which are held");
+    for (int p = 1; p < PORTS; p++) begin
+      mac_hold[p] = 1'b1;
+    end
+    ingress_idle_percent = 0;
+    stop = cycle + 20000;
+    while (ready_low_run < 200 && cycle < stop) begin
+      if (ingress_queue.size() < 16) begin
+        send_packet(bitmaps[rng.range(0, bitmaps.size() - 1)], rng.range(1, 8));
+      end
+      @(posedge clk);
+    end
+    ingress_allowed = 1'b0;
+    wait_cycles(100);
+    for (int b = 0; b < BANKS; b++) begin
+      reg_read(ADDR_FREE_COUNT + 12'(b), value);
+      if (value >= 32'd8) begin
+        fail($sformatf("low free: FREE_COUNT[%0d] is %0d with the buffer filled, expected below eight", b, value));
+      end
+    end
+
+    // reads on port 0 with every bank below eight free cells and nothing else moving
+    note("low free: read latency on port 0 with every bank below eight free cells");
+    for (int n = 0; n < 8; n++) begin
+      probe_read(0, latency);
+      if (latency > slowest) begin
+        fail($sformatf("low free: credit to cell %0d cycles with free counts below eight, %0d with the buffer nearly empty", latency, slowest));
+      end
+      wait_cycles(80);
+    end
+
+    // multicast load at full ingress rate with the buffer full and every port moving
+    note("low free: every port runs, the ingress offers multicast packets at full rate for 3000 cycles");
+    ingress_allowed = 1'b1;
+    for (int p = 0; p < PORTS; p++) begin
+      set_mac(p, rng.range(40, 100), 1'b0);
+    end
+    for (int b = 0; b < BANKS; b++) begin
+      below[b] = 0;
+      lowest[b] = CELLS_PER_BANK;
+    end
+    samples = 0;
+    sampling = 1'b1;
+    stop = cycle + 3000;
+    fork
+      begin
+        while (sampling) begin
+          reg_read(ADDR_FREE_COUNT + 12'(samples % BANKS), value);
+          if (value < 32'd8) begin
+            below[samples % BANKS]++;
+          end
+          if (int'(value) < lowest[samples % BANKS]) begin
+            lowest[samples % BANKS] = int'(value);
+          end
+          samples++;
+        end
+      end
+    join_none
+    while (cycle < stop) begin
+      if (ingress_queue.size() < 16) begin
+        send_packet(bitmaps[rng.range(0, bitmaps.size() - 1)], rng.range(1, 8));
+      end
+      @(posedge clk);
+      if (cycle % 2000 == 0) begin
+        note($sformatf("low free: %0d cells taken, %0d FREE_COUNT samples", accepted_cells, samples));
+      end
+    end
+    sampling = 1'b0;
+    for (int b = 0; b < BANKS; b++) begin
+      note($sformatf("low free: bank %0d read below eight free cells in %0d samples, lowest %0d", b, below[b], lowest[b]));
+      if (below[b] == 0) begin
+        fail($sformatf("low free: FREE_COUNT[%0d] never read below eight under load", b));
+      end
+    end
+    for (int p = 0; p < PORTS; p++) begin
+      set_mac(p, 100, 1'b0);
+    end
+    settle();
+    check_all_registers("after the low-free phase");
   endtask
 
   // test: long random mix
@@ -2291,139 +2733,258 @@ module mrb_tb;
     check_all_registers("after the reuse bursts");
   endtask
 
-  // Each test runs in its own process, which keeps every process small.
-  initial begin : run_workload
-    while (!start_test) begin
+  // Split a comma-separated list of tests.
+  function automatic void split_tests(string text);
+    int start;
+    start = 0;
+    for (int k = 0; k <= text.len(); k++) begin
+      if (k == text.len() || text[k] == ",") begin
+        test_list.push_back(text.substr(start, k - 1));
+        start = k + 1;
+      end
+    end
+  endfunction
+
+  // Start the next test of a list from a core reset, with the MAC models and the bench's
+  // own state as they are at power-up.
+  task automatic next_test_reset(string name);
+    note($sformatf("core reset before test %s", name));
+    for (int p = 0; p < PORTS; p++) begin
+      mac_hold[p] = 1'b0;
+      mac_percent[p] = 100;
+      mac_grant[p] = 0;
+      mac_cap[p] = (name == "exhaust" && p == 0) ? 0 : MAX_CREDITS;
+      stray_credit[p] = 4'b0000;
+    end
+    for (int g = 0; g < MAX_GROUPS; g++) begin
+      group_touched[g] = 1'b0;
+    end
+    full_sweep = 1'b0;
+    ingress_idle_percent = 0;
+    ingress_allowed = 1'b1;
+    traffic_stop = 1'b0;
+    core_reset(6);
+    while (!core_active) begin
       @(posedge clk);
     end
-    if (test_name == "workload") begin
-      test_workload();
-      test_done = 1'b1;
+    wait_cycles(20);
+  endtask
+
+  // Each test runs in its own process, which keeps every process small.
+  initial begin : run_workload
+    forever begin
+      while (!start_test) begin
+        @(posedge clk);
+      end
+      if (current_test == "workload") begin
+        test_workload();
+        test_done = 1'b1;
+      end
+      while (start_test) begin
+        @(posedge clk);
+      end
     end
   end
 
   initial begin : run_unicast
-    while (!start_test) begin
-      @(posedge clk);
-    end
-    if (test_name == "unicast") begin
-      test_unicast();
-      test_done = 1'b1;
+    forever begin
+      while (!start_test) begin
+        @(posedge clk);
+      end
+      if (current_test == "unicast") begin
+        test_unicast();
+        test_done = 1'b1;
+      end
+      while (start_test) begin
+        @(posedge clk);
+      end
     end
   end
 
   initial begin : run_multicast
-    while (!start_test) begin
-      @(posedge clk);
-    end
-    if (test_name == "multicast") begin
-      test_multicast();
-      test_done = 1'b1;
+    forever begin
+      while (!start_test) begin
+        @(posedge clk);
+      end
+      if (current_test == "multicast") begin
+        test_multicast();
+        test_done = 1'b1;
+      end
+      while (start_test) begin
+        @(posedge clk);
+      end
     end
   end
 
   initial begin : run_drain
-    while (!start_test) begin
-      @(posedge clk);
-    end
-    if (test_name == "drain") begin
-      test_drain();
-      test_done = 1'b1;
+    forever begin
+      while (!start_test) begin
+        @(posedge clk);
+      end
+      if (current_test == "drain") begin
+        test_drain();
+        test_done = 1'b1;
+      end
+      while (start_test) begin
+        @(posedge clk);
+      end
     end
   end
 
   initial begin : run_registers
-    while (!start_test) begin
-      @(posedge clk);
-    end
-    if (test_name == "registers") begin
-      test_registers();
-      test_done = 1'b1;
+    forever begin
+      while (!start_test) begin
+        @(posedge clk);
+      end
+      if (current_test == "registers") begin
+        test_registers();
+        test_done = 1'b1;
+      end
+      while (start_test) begin
+        @(posedge clk);
+      end
     end
   end
 
   initial begin : run_core_reset
-    while (!start_test) begin
-      @(posedge clk);
-    end
-    if (test_name == "core_reset") begin
-      test_core_reset();
-      test_done = 1'b1;
+    forever begin
+      while (!start_test) begin
+        @(posedge clk);
+      end
+      if (current_test == "core_reset") begin
+        test_core_reset();
+        test_done = 1'b1;
+      end
+      while (start_test) begin
+        @(posedge clk);
+      end
     end
   end
 
   initial begin : run_mgmt_reset
-    while (!start_test) begin
-      @(posedge clk);
-    end
-    if (test_name == "mgmt_reset") begin
-      test_mgmt_reset();
-      test_done = 1'b1;
+    forever begin
+      while (!start_test) begin
+        @(posedge clk);
+      end
+      if (current_test == "mgmt_reset") begin
+        test_mgmt_reset();
+        test_done = 1'b1;
+      end
+      while (start_test) begin
+        @(posedge clk);
+      end
     end
   end
 
   initial begin : run_parity
-    while (!start_test) begin
-      @(posedge clk);
-    end
-    if (test_name == "parity") begin
-      test_parity();
-      test_done = 1'b1;
+    forever begin
+      while (!start_test) begin
+        @(posedge clk);
+      end
+      if (current_test == "parity") begin
+        test_parity();
+        test_done = 1'b1;
+      end
+      while (start_test) begin
+        @(posedge clk);
+      end
     end
   end
 
   initial begin : run_exhaust
-    while (!start_test) begin
-      @(posedge clk);
-    end
-    if (test_name == "exhaust") begin
-      test_exhaust();
-      test_done = 1'b1;
+    forever begin
+      while (!start_test) begin
+        @(posedge clk);
+      end
+      if (current_test == "exhaust") begin
+        test_exhaust();
+        test_done = 1'b1;
+      end
+      while (start_test) begin
+        @(posedge clk);
+      end
     end
   end
 
   initial begin : run_backtoback
-    while (!start_test) begin
-      @(posedge clk);
-    end
-    if (test_name == "backtoback") begin
-      test_backtoback();
-      test_done = 1'b1;
+    forever begin
+      while (!start_test) begin
+        @(posedge clk);
+      end
+      if (current_test == "backtoback") begin
+        test_backtoback();
+        test_done = 1'b1;
+      end
+      while (start_test) begin
+        @(posedge clk);
+      end
     end
   end
 
   initial begin : run_random
-    while (!start_test) begin
-      @(posedge clk);
-    end
-    if (test_name == "random") begin
-      test_random();
-      test_done = 1'b1;
+    forever begin
+      while (!start_test) begin
+        @(posedge clk);
+      end
+      if (current_test == "random") begin
+        test_random();
+        test_done = 1'b1;
+      end
+      while (start_test) begin
+        @(posedge clk);
+      end
     end
   end
 
   initial begin : run_groups
-    while (!start_test) begin
-      @(posedge clk);
-    end
-    if (test_name == "groups") begin
-      test_groups();
-      test_done = 1'b1;
+    forever begin
+      while (!start_test) begin
+        @(posedge clk);
+      end
+      if (current_test == "groups") begin
+        test_groups();
+        test_done = 1'b1;
+      end
+      while (start_test) begin
+        @(posedge clk);
+      end
     end
   end
 
-  initial begin : run_unknown
-    while (!start_test) begin
-      @(posedge clk);
+  initial begin : run_limit
+    forever begin
+      while (!start_test) begin
+        @(posedge clk);
+      end
+      if (current_test == "limit") begin
+        test_limit();
+        test_done = 1'b1;
+      end
+      while (start_test) begin
+        @(posedge clk);
+      end
     end
-    if (!(test_name inside {"workload", "unicast", "multicast", "drain", "registers", "core_reset", "mgmt_reset", "parity", "exhaust", "backtoback", "random", "groups"})) begin
-      fail($sformatf("unknown test %s", test_name));
-      test_done = 1'b1;
+  end
+
+  initial begin : run_lowfree
+    forever begin
+      while (!start_test) begin
+        @(posedge clk);
+      end
+      if (current_test == "lowfree") begin
+        test_lowfree();
+        test_done = 1'b1;
+      end
+      while (start_test) begin
+        @(posedge clk);
+      end
     end
   end
 
   // run
   initial begin : run
+    string revision_text;
+
     // clear the bench's arrays before the first clock edge
     for (int p = 0; p < PORTS; p++) begin
       slice_credits[p] = 0;
@@ -2443,8 +3004,12 @@ module mrb_tb;
     if (!$value$plusargs("seed=%d", seed)) begin
       seed = 7;
     end
+    if ($value$plusargs("revision=%s", revision_text)) begin
+      revision_b = revision_text == "b";
+    end
+    split_tests(test_name);
     rng = new(longint'(seed));
-    model = new();
+    model = new(revision_b);
     num_groups = MIN_GROUPS;
     for (int p = 0; p < PORTS; p++) begin
       mac_cap[p] = MAX_CREDITS;
@@ -2453,10 +3018,13 @@ module mrb_tb;
       mac_grant[p] = 0;
       stray_credit[p] = 4'b0000;
     end
-    if (test_name == "exhaust") begin
+    if (test_list[0] == "exhaust") begin
       mac_cap[0] = 0;
     end
     $display("test %s, seed %0d, clk period %0.3f ns", test_name, seed, clk_period_ns);
+    if (revision_b) begin
+      $display("revision B: CONFIG.LIMIT and the arbiter priority at low free counts");
+    end
 
     // power-up reset of both domains, asserted with a falling edge before the first clock edge
     #0.05;
@@ -2474,9 +3042,25 @@ module mrb_tb;
     repeat (6) @(posedge mgmt_clk);
     probe_groups();
 
-    start_test = 1'b1;
-    while (!test_done) begin
-      @(posedge clk);
+    // each test of the list in turn, from a core reset after the first
+    foreach (test_list[k]) begin
+      if (!(test_list[k] inside {"workload", "unicast", "multicast", "drain", "registers", "core_reset", "mgmt_reset", "parity", "exhaust", "backtoback", "random", "groups", "limit", "lowfree"})) begin
+        fail($sformatf("unknown test %s", test_list[k]));
+        break;
+      end
+      if (k > 0) begin
+        next_test_reset(test_list[k]);
+      end
+      current_test = test_list[k];
+      test_done = 1'b0;
+      start_test = 1'b1;
+      while (!test_done) begin
+        @(posedge clk);
+      end
+      if (k + 1 < test_list.size()) begin
+        start_test = 1'b0;
+        @(posedge clk);
+      end
     end
 
     note($sformatf("done: %0d cells taken, %0d packets dropped, cells sent per port %0d %0d %0d %0d %0d %0d %0d %0d", accepted_cells, model.drop_count, port_cells[0], port_cells[1], port_cells[2], port_cells[3], port_cells[4], port_cells[5], port_cells[6], port_cells[7]));

@@ -1,0 +1,16 @@
+{
+  "plusargs": [
+    "+test=workload +revision=b",
+    "+test=unicast +seed=1 +revision=b",
+    "+test=multicast,lowfree +seed=2 +revision=b",
+    "+test=drain +revision=b",
+    "+test=registers,limit +revision=b",
+    "+test=core_reset +revision=b",
+    "+test=mgmt_reset +revision=b",
+    "+test=parity +revision=b",
+    "+test=exhaust +revision=b",
+    "+test=backtoback +revision=b",
+    "+test=random +seed=3 +revision=b",
+    "+test=groups +seed=4 +revision=b"
+  ]
+}

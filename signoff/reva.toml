@@ -1,0 +1,2 @@
+# Revision A of level mrb
+design = "design.json"

@@ -1,0 +1,19 @@
+# Revision B of level mrb: ECO a and ECO b on revision A's routed layout
+design = "build/revb/design.json"
+
+# Floorplan, pins, macros, power grid and clock tree stay as in revision A. Cells may be added,
+# resized and moved within the ECO budget below, so placement and logic are not frozen.
+[frozen]
+start = "build/reva/mrb_final.def"
+keep = ["ports", "pins", "pin_order", "outline", "clock_tree"]
+reason = "ECO a and ECO b are made on revision A's routed layout, whose outline, pins and clock tree are frozen; the four new CONFIG flops join an existing clock net"
+
+# ECO budget of the two changes together: 400 cells added or resized and 1,500 moved for each
+[[goal]]
+figure = "eco_cells_added_or_resized"
+value = "cells_added + cells_resized"
+max = 800
+
+[[goal]]
+figure = "cells_moved"
+max = 3000
