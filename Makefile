@@ -5,7 +5,7 @@ FLOW_HOME ?= /opt/orfs/flow
 VARIANT ?= reva
 export FLOW_HOME
 
-.PHONY: all help bench model synth place route gds variant ci ci-function ci-early ci-layout ci-routed signoff
+.PHONY: all help bench model synth place route gds variant ci ci-function ci-function-revb ci-early ci-layout ci-routed signoff
 
 all: gds
 
@@ -49,8 +49,12 @@ ci-layout: variant
 
 # The function checks run beside the flow, and the early run beside the clock tree and routing.
 ci: require-tools
-	$(MAKE) --no-print-directory -j 3 ci-function ci-early ci-routed
+	$(MAKE) --no-print-directory -j 3 ci-function ci-function-revb ci-early ci-routed
 	@echo "ci: PASS"
+
+# revision B's patched RTL and its bench runs
+ci-function-revb: revb-rtl
+	signoff run signoff/mrb.toml -D variant=revb --only design,bench -j 2 --out build/ci/function-revb
 
 ci-routed: ci-layout
 	$(MAKE) --no-print-directory check-floorplan check-scan equiv-routed
