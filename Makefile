@@ -28,8 +28,9 @@ place: pnr-place
 route: pnr-route
 gds: variant
 
-# Collect the files that sign-off reads for this variant.
-variant: pnr-finish
+# Collect the files that sign-off reads for this variant. The placed and clock tree DEFs are
+# made too, since the project's checks and their faults read them.
+variant: pnr-finish pnr-place pnr-cts
 	mkdir -p build/$(VARIANT)
 	cp build/synth/mrb.v build/$(VARIANT)/mrb_synth.v
 	cp $(PNR_DIR)/final.def build/$(VARIANT)/mrb_final.def
