@@ -21,7 +21,7 @@ help:
 	@echo "make signoff    everything from a clean checkout, then the sign-off"
 
 include tools/synth.mk tools/equiv.mk tools/pnr.mk tools/checks.mk tools/sim.mk tools/require.mk
-include protocol/model.mk eco/eco.mk
+include protocol/model.mk eco/eco.mk tools/eco_flow.mk
 
 bench: sim-verilator
 place: pnr-place
