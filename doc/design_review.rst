@@ -20,67 +20,67 @@ A row stays open until its test or run has run and passed. The status column giv
      - serious
      - The successor has a valid bit, set only by a link read issued after the head cell's entry was written. A decision with an invalid successor frees nothing (rule 1).
      - Protocol pipeline model. ``test=drain``: one-cell packets to one group at light load, drained to empty between packets, with every ``FREE_COUNT`` back at its start value.
-     - closed (run reva-1, bench and models passing)
+     - closed (runs reva-1 and reva-3, bench and models passing)
    * - R2
      - With a backlog, decisions on one group in two following cycles freed the head and then its successor before the successor's fetch had returned, which left the head undefined.
      - serious
      - A free clears the successor's valid bit, and a group is never picked while a decision on it is in the pipeline, so the next decision reads the cleared bit and frees nothing until the fetch returns.
      - Protocol pipeline model (variant VALID_KEPT, on the two-stage decision with a forwarded entry). ``test=unicast,seed=1``: one port's credits stopped, a backlog built and released, every cell sent once and the free counts restored.
-     - closed (run reva-1, bench and models passing)
+     - closed (runs reva-1 and reva-3, bench and models passing)
    * - R3
      - At one cell per cycle, the ingress write and an egress read met on a single-port cell memory about every fourth cycle. The read returned the wrong cell or the write was lost.
      - serious
      - The bank that I3 writes is known in I2 and grants no cell read in that cycle. The read waits one cycle, which gives five cycles, within the limit.
      - Assertion in the bank that no egress read is granted in a cycle with an ingress write to it. ``test=workload`` and ``test=multicast,seed=2`` at the full ingress rate.
-     - closed (run reva-1, bench and models passing)
+     - closed (runs reva-1 and reva-3, bench and models passing)
    * - R4
      - On back-to-back cells of one group, the second cell read the tail and retained length before the first cell's update and overwrote it. A cell leaked and the length counted one for two.
      - serious
      - The tail is written at the end of I2, so the next cell reads it updated. The retained length is counted in reclaim at the end of I3 for every written cell, and the ingress never reads it to add to it.
      - Protocol pipeline model (variant LATE_TAIL). ``test=backtoback``: back-to-back multi-cell and one-cell packets of one group.
-     - closed (run reva-1, bench and models passing)
+     - closed (runs reva-1 and reva-3, bench and models passing)
    * - R5
      - A decision that freed nothing cleared a mark set by the slow member of a two-member group just after its pointer was read. The group's last cell stayed held until new traffic came.
      - minor
      - A decision that frees nothing clears the mark only if no pointer of the group moved after its pointers were read, and a mark set and cleared in one cycle stays set (rule 5).
      - ``test=drain``: a two-member group drained, with ``RETAINED`` read back at zero.
-     - closed (run reva-1, bench and models passing)
+     - closed (runs reva-1 and reva-3, bench and models passing)
    * - R6
      - The synchronous reset never reached flops behind clock gates. A core reset with no register write left groups enabled and counters counting, and at power-up the gated flops stayed unknown.
      - serious
      - Every clock gate's enable is forced on by its domain's synchronous reset.
      - Four-state reset simulation, with no control output unknown after reset, and beside it the reset-state check's comparison of four random two-state starts with that run (``make check-xprop``), because a four-state run alone takes an unknown clock-gate enable as an edge and resets the gated flop. ``test=core_reset`` with register read-back.
-     - closed (run reva-1, bench and models passing)
+     - closed (runs reva-1 and reva-3, bench and models passing)
    * - R7
      - A core reset alone broke the credit loop. Credits returned after the reset overran a counter reset to 8, or were lost with one reset to 0, and the MAC saw a cut packet as an underrun.
      - serious
      - Credit counters reset to zero and count from edge E4. The MAC's egress side shares the core reset, returns its initial credits after release and discards a cut packet, as *Nampa-MRB integration notes*, section Resets, states.
      - ``test=core_reset`` with the MAC model on the same reset, checking that no MAC buffer overruns afterwards.
-     - closed (run reva-1, bench and models passing)
+     - closed (runs reva-1 and reva-3, bench and models passing)
    * - R8
      - A disable and re-enable took a new tail while a port still pointed into the old list. An enable while the allocator was empty took a cell that did not exist.
      - serious
      - The tail is taken once, at the first enable after reset, and kept through a disable. A first enable with no ready cell is refused. A disable acts between packets. A bitmap write sets the member ports' pointers to the tail.
      - Protocol message model (variant NO_POINTER_SET). ``test=registers``: disable and re-enable with retained cells. ``test=exhaust``: an enable while the buffer is exhausted.
-     - closed (run reva-1, bench and models passing)
+     - closed (runs reva-1 and reva-3, bench and models passing)
    * - R9
      - Packets with a zero bitmap matched a group with a zero bitmap, which no engine served. After about 2,000 cells the ingress stalled for good.
      - serious
      - A zero ``in_bitmap`` matches no group and its packet is dropped and counted. Enabling a group with a zero bitmap is refused.
      - ``test=registers``: the refused enable, and zero-bitmap packets dropped and counted in ``DROP_COUNT``.
-     - closed (run reva-1, bench and models passing)
+     - closed (runs reva-1 and reva-3, bench and models passing)
    * - R10
      - A link parity error was only counted. A flipped next-pointer bit handed a live cell of one group to another.
      - serious
      - A link entry that fails parity is never followed. The reader stops, and the error is counted and held in ``STATUS`` until a core reset.
      - ``test=parity``: an error injected through ``DIAG.INJECT_PARITY``, checking that no wrong cell is sent.
-     - closed (run reva-1, bench and models passing)
+     - closed (runs reva-1 and reva-3, bench and models passing)
    * - R11
      - Two groups with one bitmap reordered packets at a shared port.
      - minor
      - Enabling a group whose bitmap equals that of another enabled or non-empty group is refused.
      - ``test=registers``: the refused write.
-     - closed (run reva-1, bench and models passing)
+     - closed (runs reva-1 and reva-3, bench and models passing)
    * - R12
      - ECO b's claims failed at their limits. The retention limit does not bound what a dead port holds, and a limit of 0 meaning "disabled" contradicted the requirement.
      - minor
@@ -92,25 +92,25 @@ A row stays open until its test or run has run and passed. The status column giv
      - serious
      - The plan fenced egress engines 0, 1, 6 and 7 into the east strips. As built the engines are placed without fences, because the fences sent about 2,400 nets across each strip's edge and overflowed global routing. The placer then holds the whole die, middle band included, at a density of 0.60. Buses may cross the memories on M5 to M7.
      - Run records *Placement 3 and 4: repair after legalization* and *Placement 5: no engine fences*, with the global-route overflow. Sign-off early run on the placed design.
-     - closed (run reva-1, bench and models passing)
+     - closed (runs reva-1 and reva-3, bench and models passing)
    * - R14
      - The block took the whole 2.5% IR-drop limit, and the band without M7, 55 um wide, is fed only through M6.
      - serious
      - The M6 straps under the band are wider or denser. The 2.5% stays the slice's own target, measured from its supply pins, because the requirement states it for this block. The top level's drop is the top level's budget, as *Nampa-MRB integration notes*, section Power, states.
      - Sign-off ir check, with the drop across the reserved band reported in runs/.
-     - closed: 2.29% in run reva-2 (5.27% in reva-1)
+     - closed: 2.29% in runs reva-2 and reva-3 (5.27% in reva-1)
    * - R15
      - The two-port memories were not derated, though their timing views are also typical only, so the sign-off constraint check would fail.
      - serious
      - All three memory types carry the 10% derate.
      - Sign-off early run (sdc check) on the first placed design.
-     - closed (run reva-1, bench and models passing)
+     - closed (runs reva-1 and reva-3, bench and models passing)
    * - R16
      - The hold cells on the 2,398 memory inputs, about 12,000 cells, were left out of the size estimate.
      - minor
      - The size estimate counts hold and clock tree cells when ``NUM_GROUPS`` is chosen. The link memory's mask pins are driven from one net per half-word.
      - First placement record in runs/, with hold repair at the fast corner and the instance count.
-     - closed (run reva-1, bench and models passing)
+     - closed (runs reva-1 and reva-3, bench and models passing)
    * - S1
      - A one-member group was the only active one, and its port had read cells A and B. Reclaim freed A, B became the head and the fetch of its successor began. In the next cycle a decision on the group found the successor invalid, freed nothing and, since no pointer had moved, cleared the mark. When the successor became valid nothing marked the group, so B stayed held. Such leftovers accumulate until the buffer fills and the slice hangs.
      - serious
@@ -122,28 +122,28 @@ A row stays open until its test or run has run and passed. The status column giv
      - serious
      - A fetch-pending flag per group is set when the head moves onto an unwritten cell. The ingress write that fills the cell issues the fetch and clears the flag, also when both happen in one cycle (rule 3).
      - Protocol pipeline model (variants NO_PENDING and NO_SAME_CYCLE). ``test=drain`` and ``test=random,seed=3``.
-     - closed (run reva-1, bench and models passing)
+     - closed (runs reva-1 and reva-3, bench and models passing)
    * - S3
      - With head, successor and valid bit in one heads-memory word, every free needed two writes to the macro (the new head, then the fetched successor about three cycles later). Four unicast groups at one cell per cycle need one free per cycle, so two writes per cycle into one write port capped reclaim at 500 cells per 1,000 cycles. The 2,048-cell buffer hides this for about 4,000 cycles, after which the ingress falls to half rate.
      - serious
      - The heads memory holds only heads and is written once per free. Successors and valid bits are flops written by returning link reads (rule 4).
      - ``test=workload``: a unicast phase of well over 4,000 cycles at one cell per cycle, measured by ``FIGURE ingress_cells_per_kcycle``.
-     - closed (run reva-1, bench and models passing)
+     - closed (runs reva-1 and reva-3, bench and models passing)
    * - S4
      - Group 5, enabled with bitmap 0x01 and empty, matched a first cell in I1, which then waited in I2 for a free cell while a slow port's group filled the buffer. Software disabled group 5 and wrote bitmap 0x02, which was accepted because the group retained nothing, and port 1's pointer was set to the tail. The waiting packet was then written to group 5 and sent by port 1 instead of port 0.
      - serious
      - A group is non-empty from the match of a first cell until that cell is counted (rule 6), so the refusal rules of *Nampa-MRB interface*, section Groups, hold.
      - Protocol message model (variant LATE_NON_EMPTY). ``test=exhaust``: group writes refused while a matched first cell waits for a free cell. ``test=registers``.
-     - closed (run reva-1, bench and models passing)
+     - closed (runs reva-1 and reva-3, bench and models passing)
    * - S5
      - One link word holds the entries of cells 6 and 7. Cell 6 was a group's tail and cell 7 was on a free list. The ingress wrote entry 6 through the mask while the arbiter granted a refill that read entry 7. Such a two-port memory gives no defined read data for that case, so a wrong next pointer could reach the allocator (parity misses an even number of flipped bits), which could then hand out a live cell. Reclaim reads had the same hazard.
      - serious
      - The ingress tells the arbiter the link word it writes one cycle ahead, and the arbiter holds back a link read of that word in that cycle.
      - Protocol pipeline model (variant NO_HOLD_BACK). The link memory model's error on a read of a word written in the same cycle, active in every bench run. ``test=workload`` and ``test=backtoback``.
-     - closed (run reva-1, bench and models passing)
+     - closed (runs reva-1 and reva-3, bench and models passing)
    * - S6
      - The reset synchronizers asserted asynchronously, and their output reached every flop as a synchronous reset through its data input, so the assertion edge could break setup or hold anywhere. A management reset just before the edge that captured a register write could leave the request flag set while some address bits cleared, and the core side would then write a wrong register while traffic ran. RTL simulation and timing analysis both miss this.
      - serious
      - Each reset synchronizer is followed by two flops without an asynchronous reset that retime the assertion, and every synchronous reset and clock-gate enable comes from the last of them.
      - ``test=core_reset`` and ``test=mgmt_reset``. Sign-off crossings and constrained checks.
-     - closed (run reva-1, bench and models passing)
+     - closed (runs reva-1 and reva-3, bench and models passing)

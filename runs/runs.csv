@@ -25,3 +25,6 @@ synth-3,30b8ca6,synthesis,4,0,,,,23322.5,64870,NUM_GROUPS 32; 16277 flops; slack
 reva-1,66dd967,route,25.9,0,6.5,,0,12461,80972,whole sign-off; IR 5.27%; clock slew and one port register open; 137 slew pins
 revx,2e66292,route,34.3,0,8.1,,0,,,band one strap pair in from the west edge; IR 2.29%; 46 slew pins
 reva-2,a28f936,route,,,,,0,,,clock gates grouped in columns for the scan enable tree; IR 2.29%; 1 slew pin; clock slew 147 ps at 223 pins
+reva-3,86d2e3e,route,27.9,0,12.3,,0,12522,81601,"whole sign-off from a clean checkout; memory clock buffers and enable tree after the clock tree; clock pin slew 32.7 ps at TT; IR 2.29%; faults failed on a missing placed DEF, passed in reva-3f after commit f2d919e"
+reva-3f,f2d919e,route,,,,,,,,"--only faults on the build of reva-3 with the placed and clock tree DEFs made; 7 of 7 faults caught"
+revb-1,0ef53a2,route,-339.6,,13.4,,8656,,,"draft ECO flow, both ECOs; 1907 patch cells (limit 400 each); 85 endpoints differ on a fresh draw; proof undecided; slack at the global route's estimate"
