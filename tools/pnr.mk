@@ -109,3 +109,19 @@ pnr-picture: $(PNR_DIR)/$(PNR_PICTURE_STAGE).def
 	QT_QPA_PLATFORM=offscreen MRB_DEF=$(abspath $<) MRB_IMAGE=$(abspath doc/layout.png) \
 		openroad -no_init -exit flow/picture.tcl > $(PNR_DIR)/picture.log 2>&1 \
 		|| { tail -20 $(PNR_DIR)/picture.log; exit 1; }
+
+# Hand-off views of the routed block: LEF, netlist, SPEF, SDC, pin list and GDS, and a timing
+# model for each corner, each written in a session of its own.
+HANDOFF_DIR := build/handoff
+.PHONY: handoff
+handoff: variant
+	mkdir -p $(HANDOFF_DIR)
+	@for corner in SS TT FF; do \
+		echo "handoff: $$corner"; \
+		MRB_CORNER=$$corner MRB_HANDOFF=$(abspath $(HANDOFF_DIR)) MRB_ODB=$(abspath $(PNR_DIR)/final.odb) \
+			MRB_SDC=$(abspath constraints/func.sdc) $(PNR_TOOL) -threads $(PNR_CORES) -exit flow/handoff.tcl \
+			> $(HANDOFF_DIR)/$$corner.log 2>&1 || { tail -20 $(HANDOFF_DIR)/$$corner.log; exit 1; }; \
+	done
+	cp build/$(VARIANT)/mrb_final.gds $(HANDOFF_DIR)/mrb.gds
+	cp constraints/func.sdc constraints/shift.sdc $(HANDOFF_DIR)/
+	ls $(HANDOFF_DIR)
