@@ -17,6 +17,9 @@ help:
 	@echo "make route      clock tree, global and detailed routing"
 	@echo "make gds        the finished layout, its DEF and GDS under build/$(VARIANT)/"
 	@echo "make checks     the project's own checks on the layout"
+	@echo "make handoff    the hand-off views under build/handoff/"
+	@echo "make revb-rtl   revision B's patched RTL under build/revb/"
+	@echo "make revb       the draft ECO flow for revision B"
 	@echo "make ci         what CI runs"
 	@echo "make signoff    everything from a clean checkout, then the sign-off"
 
