@@ -98,5 +98,19 @@ the tree's buffers and nets are kept from repair. A last repair after global rou
 every chain's trunk (505 ps in a trial without it), and also catches a hold buffer that hold
 repair had put in front of fifteen mask pins of a link memory (576 ps at SS in a trial).
 
+Second whole run
+----------------
+
+The same build, with the configuration of commit a4b25c7 and the placed and clock tree DEFs made
+by ``make variant``, was signed off whole again with ``make signoff SIGNOFF_FLAGS=--record``
+(run reva-3b, 95 minutes). It recorded the same figures into ``runs/signoff.csv``.
+
+::
+
+    PASS  drc          3 of 3 items passed, 5262 s
+    PASS  mutants      2 of 2 items passed, 5356 s
+    PASS  faults       7 of 7 items passed, 718 s
+    SIGNOFF PASS mrb-reva: 28 passed; not applicable: lock, frozen, antenna, rebuilt, levels, record
+
 Not checked by this record: the revision B layout, which the ECO flow does not yet make (run
 revb-1).

@@ -28,3 +28,4 @@ reva-2,a28f936,route,,,,,0,,,clock gates grouped in columns for the scan enable 
 reva-3,86d2e3e,route,27.9,0,12.3,,0,12522,81601,"whole sign-off from a clean checkout; memory clock buffers and enable tree after the clock tree; clock pin slew 32.7 ps at TT; IR 2.29%; faults failed on a missing placed DEF, passed in reva-3f after commit f2d919e"
 reva-3f,f2d919e,route,,,,,,,,"--only faults on the build of reva-3 with the placed and clock tree DEFs made; 7 of 7 faults caught"
 revb-1,0ef53a2,route,-339.6,,13.4,,8656,,,"draft ECO flow, both ECOs; 1907 patch cells (limit 400 each); 85 endpoints differ on a fresh draw; proof undecided; slack at the global route's estimate"
+reva-3b,a4b25c7,route,27.9,0,12.3,,0,12522,81601,"second whole sign-off on the build of reva-3 with the placed and clock tree DEFs made; SIGNOFF PASS, 28 checks"
