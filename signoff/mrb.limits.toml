@@ -94,3 +94,10 @@ min = 1000
 [[goal]]
 figure = "bench_egress_cells_per_kcycle"
 min = 250
+
+# outline fixed at RTL freeze: 1.5 times taller than wide at 56% utilization of the frozen
+# synthesis, a die of 170.64 um by 255.96 um
+[[goal]]
+figure = "die_area_um2"
+min = 43676
+max = 43678
