@@ -1,4 +1,4 @@
-# Layout picture
+# Placement density picture
 
 set lef_dir $::env(FLOW_HOME)/platforms/asap7/lef
 read_lef $lef_dir/asap7_tech_1x_201209.lef
