@@ -104,9 +104,17 @@ $(PNR_DIR)/final.odb: $(PNR_DIR)/finish.inputs
 $(PNR_DIR)/%.def: $(PNR_DIR)/%.odb flow/export_def.tcl
 	$(call pnr_def,$*)
 
-# Draw the layout in openroad, which reads the DEF
-pnr-picture: $(PNR_DIR)/$(PNR_PICTURE_STAGE).def
-	QT_QPA_PLATFORM=offscreen MRB_DEF=$(abspath $<) MRB_IMAGE=$(abspath doc/layout.png) \
+# Draw the routed layout by unit with KLayout's Python, and the placement density in openroad
+# The drawing script needs a Python with the klayout module.
+PYTHON_EXE ?= python3
+PICTURE_LEFS := $(addprefix $(FLOW_HOME)/platforms/asap7/lef/,asap7sc7p5t_28_L_1x_220121a.lef \
+	asap7sc7p5t_28_R_1x_220121a.lef asap7sc7p5t_28_SL_1x_220121a.lef fakeram_256x128.lef \
+	fakeregfile_128x64.lef fakeregfile_64x64.lef)
+pnr-picture: $(PNR_DIR)/final.def $(PNR_DIR)/$(PNR_PICTURE_STAGE).def
+	$(PYTHON_EXE) scripts/draw_layout.py --def $(PNR_DIR)/final.def $(addprefix --lef ,$(PICTURE_LEFS)) \
+		--output doc/layout.png
+	QT_QPA_PLATFORM=offscreen MRB_DEF=$(abspath $(PNR_DIR)/$(PNR_PICTURE_STAGE).def) \
+		MRB_IMAGE=$(abspath runs/layout_density.png) \
 		openroad -no_init -exit flow/picture.tcl > $(PNR_DIR)/picture.log 2>&1 \
 		|| { tail -20 $(PNR_DIR)/picture.log; exit 1; }
 
