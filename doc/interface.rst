@@ -255,13 +255,83 @@ Where two requests meet on one resource, the outcome is as follows.
 Revision B
 ----------
 
-Revision B adds two changes. Everything else is as above.
+Revision B adds two changes. Everything else is as above. In this section cycle k is the cycle of ``clk`` that ends at rising edge k.
 
-ECO a. When a bank's ``FREE_COUNT`` is below eight, its arbiter grants an egress read only in a cycle in which no allocation refill, successor fetch or free-list return requests the bank. The order is then refills, fetches, returns and egress reads. The compare uses the registered free count, which follows a take or a return by one cycle. An egress read can wait behind these requests as behind any contention, and the port's three-cell queue absorbs the delay. The read of a port whose bank is idle still takes at most five cycles.
+Retention limit (ECO b)
+~~~~~~~~~~~~~~~~~~~~~~~
 
-ECO b. ``CONFIG.LIMIT`` (bits 7:4) is read and written, with a reset value of 15, so ``CONFIG`` resets to 0x000000F1 in revision B. A write to ``CONFIG`` sets both fields, so write back the ``LIMIT`` that you read when you change ``ENABLE``. A packet is dropped at its first cell, and counted once in ``DROP_COUNT``, when its group already retains more than ``LIMIT`` x 128 cells. With ``LIMIT`` = 0 a packet is dropped whenever its group retains any cell. A dropped packet changes neither ``RETAINED`` nor ``NON_EMPTY``, and the later cells of an accepted packet are always written, so a group can pass the limit by the rest of that packet.
+Revision B gives ``CONFIG`` a second field.
 
-The retained length that a first cell is compared with is the group's ``RETAINED`` in the cycle in which the cell is matched. It does not yet count up to two cells of the group that the slice has taken but not written, and it still counts a cell whose free was decided in the cycle before. A packet that follows the group's previous packet directly can therefore be accepted with up to two cells more than the limit retained.
+.. list-table::
+   :header-rows: 1
+
+   * - Bits
+     - Field
+     - Access
+     - Reset
+     - Description
+   * - 0
+     - ``ENABLE``
+     - RW
+     - 1
+     - The ingress takes cells.
+   * - 7:4
+     - ``LIMIT``
+     - RW (revision A: reads 0, writes ignored)
+     - 15
+     - Retention limit of every group, in units of 128 cells.
+
+``CONFIG`` therefore resets to 0x000000F1. A write to ``CONFIG`` sets both fields, so when you change ``ENABLE``, write back the ``LIMIT`` that you read.
+
+A packet that matches group G is dropped at its first cell when G retains more than ``LIMIT`` x 128 cells. The packet is then taken whole and discarded like an unmatched packet. None of its cells is written, no port sends any of them, ``RETAINED[G]``, ``NON_EMPTY``, the free counts and the group's tail stay as they were, and ``DROP_COUNT`` counts the packet once. Unmatched packets and packets with a zero bitmap are dropped as in revision A. Every drop is counted once, whatever mix of unmatched and limit drops arrives back to back.
+
+The decision is made at the first cell alone. Once a first cell has been accepted, every later cell of its packet is written, also when ``LIMIT`` is lowered or the group passes the limit during the packet, so a group can exceed the limit by the rest of a packet.
+
+.. list-table::
+   :header-rows: 1
+
+   * - ``LIMIT``
+     - A first cell of group G is dropped when the compared length is
+   * - 0
+     - 1 or more
+   * - N (1 to 14)
+     - N x 128 + 1 or more
+   * - 15 (reset)
+     - 1,921 or more
+
+The ingress decides each cell in one cycle, its decision cycle, in which the cell is either given its place in the group's list or dropped. The compared length is ``RETAINED[G]`` as it stands in the decision cycle of the first cell, the value that a register read performed in that cycle would return. It lags the traffic as follows:
+
+- A cell of G is added to ``RETAINED[G]`` at the end of the cycle after its decision cycle. Of the cells of G that the slice has accepted, exactly one is missing from the compared length when the first cell's decision cycle directly follows that of the last cell of G, and none otherwise.
+- A freed cell still counts when reclaim freed it in the decision cycle or in the cycle before.
+
+When the ingress does not stall, a cell that moves on the bus at edge k has its decision cycle k+2 and is counted in ``RETAINED[G]`` from cycle k+4 on. A first cell that moves at edge j is compared in cycle j+2. Its compared length therefore includes every cell of G that moved at edge j-2 or earlier, and not a cell of G that moved at edge j-1. With no cell of G freed (its ports hold no credits, for example), you can predict the outcome exactly:
+
+.. list-table::
+   :header-rows: 1
+
+   * - First cell on the bus
+     - Compared length
+   * - at the edge right after the last cell of G
+     - the cells of G accepted before it, less one
+   * - one edge or more later
+     - the cells of G accepted before it
+
+The ingress stalls while no free cell is ready, while a first enable takes the ready cell, or while reclaim holds back the ingress. A first cell that waits is compared again in each cycle, and the compare of its decision cycle counts. It can therefore be dropped when the group's last cell is counted, or ``LIMIT`` is lowered, while it waits. A first cell over the limit never waits for a free cell.
+
+Arbiter order while a bank is low on free cells (ECO a)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A bank is low in a cycle when its ``FREE_COUNT[B]``, as a read in that cycle would return it, is below eight. That count includes the bank's cells in the ready queue and the returned cells that wait to be pushed on its free list. A take of a free cell, or a return of a freed cell, changes it at the end of the following cycle, so the compare sees the change two cycles later. While bank B is low, its arbiter grants an egress read only in a cycle in which no allocation refill, successor fetch or free-list return requests bank B. The order is then:
+
+1. allocation refills
+2. successor fetches
+3. free-list returns
+4. egress reads, round-robin over the ports
+
+Otherwise the order of revision A holds, with egress reads first. An egress read can wait behind these requests as behind any contention, and the port's three-cell queue absorbs the delay. The read of a port whose bank is idle still takes at most five cycles.
+
+Collisions
+~~~~~~~~~~
 
 .. list-table::
    :header-rows: 1
@@ -269,6 +339,8 @@ The retained length that a first cell is compared with is the group's ``RETAINED
    * - Requests
      - Outcome
    * - A ``CONFIG`` write and a first cell of a group near the limit
-     - The cell is compared with either the old or the new ``LIMIT``. Which is free, because the write crosses from ``mgmt_clk``.
+     - ``LIMIT`` changes at the end of the write's commit cycle in the core, before ``reg_ack``. A first cell that moves on the bus after the ``mgmt_clk`` cycle in which ``reg_ack`` is high is compared with the new ``LIMIT``. A first cell whose decision cycle came before the request started is compared with the old one. For a cell in between, either is possible, because the write crosses from ``mgmt_clk``. A packet already accepted is never dropped.
    * - A packet that the limit drops while no free cell is ready
      - The packet is dropped without waiting for a free cell, as an unmatched packet is.
+   * - A limit drop and an unmatched drop back to back
+     - Both are counted in ``DROP_COUNT``, one each.

@@ -85,7 +85,7 @@ The ingress runs four stages, one cell per cycle.
 
 Because I2 writes the tail in its own cycle, the next cell of the same group, one cycle behind, reads it already updated. Each group holds one pre-allocated cell, taken at its first enable after a core reset and kept through later disables, so the tail always names the cell that the next write fills. The committed tail moves only when a packet's last cell is written, so an egress port never starts an incomplete packet (a 25GbE MAC cannot take an underrun).
 
-A dropped packet is taken whole, and ``DROP_COUNT`` counts it once. A disabled group stops matching at the next first cell, and a packet in progress completes. A group is non-empty from the cycle in which its matched first cell stands in the register between I1 and I2 until that cell is counted, so ``NON_EMPTY`` rises at most two cycles after the match. The ingress stalls while the allocator has no ready cell. Every other cell of the buffer then belongs to a complete packet or is a group's pre-allocated cell, so a packet shorter than the buffer always completes once its ports take cells.
+A dropped packet is taken whole, and ``DROP_COUNT`` counts it once. In revision B, I2 also drops a first cell whose group retains more than the retention limit (section ECO provisions). A disabled group stops matching at the next first cell, and a packet in progress completes. A group is non-empty from the cycle in which its matched first cell stands in the register between I1 and I2 until that cell is counted, so ``NON_EMPTY`` rises at most two cycles after the match. The ingress stalls while the allocator has no ready cell. Every other cell of the buffer then belongs to a complete packet or is a group's pre-allocated cell, so a packet shorter than the buffer always completes once its ports take cells.
 
 A first enable takes the ready cell in the cycle of the register write. The group's tail, committed tail and heads-memory entry are written one cycle later, and the engines' pointers and member bits one cycle after that. A bitmap write to a group that has never been enabled sets up nothing, because the group has no next cell yet.
 
@@ -142,7 +142,7 @@ Priorities in revision A, highest first:
 3. successor fetches
 4. free-list returns
 
-In revision B (ECO a), while the bank's free count is below eight, successor fetches and free-list returns move ahead of egress reads.
+In revision B (ECO a), while the bank's free count is below eight, allocation refills, successor fetches and free-list returns all go ahead of egress reads, in that order (section ECO provisions).
 
 At full load the eight arbiters see on average two egress reads, one successor fetch, one return and one refill per cycle between them, against seven grants, since one bank is being written. The cell memories see one write and at most two reads per cycle.
 
@@ -528,14 +528,34 @@ An egress read must reach the output register at most five cycles after the port
    * - 4 (end of E4)
      - cell in the output register
 
-An ingress write to the same bank delays the grant by one cycle, which gives five. Another engine's read of the same bank, or in revision B a successor fetch or return ahead of it, delays it further, and the engine's queue absorbs that delay.
+An ingress write to the same bank delays the grant by one cycle, which gives five. Another engine's read of the same bank, or in revision B a refill, successor fetch or return ahead of it, delays it further, and the engine's queue absorbs that delay.
 
 ECO provisions (revision B)
 ---------------------------
 
-Revision A ships without the two changes and revision B with them. Floorplan, macros, pins, power grid and clock tree stay frozen, and each ECO may add or resize 400 cells and move 1,500.
+Revision A ships without the two changes and revision B with them. Floorplan, macros, pins, power grid and clock tree stay frozen, and each ECO may add or resize 400 cells and move 1,500. Each ECO is a patch of the RTL in eco/, and ``make revb-rtl`` applies ECO a and then ECO b to a copy under ``build/revb/rtl/``, so revision A's RTL stays as it is. What the two changes do at the ports and registers, with the exact lag of each compare, is given in *Nampa-MRB interface*, section Revision B.
 
-- ECO a (``eco/eco_a.patch``) adds a registered compare of each bank's free count with eight in the allocator. While it is below, the bank's arbiter grants an egress read only when no refill, successor fetch or free-list return requests the bank, so the order becomes refills, fetches, returns, egress reads. Refills stay first because a bank asks for one only when its ready queue is nearly empty, which is when the ingress needs it, and a refill and a return never meet, because the allocator pushes only with a full queue and pops only with an empty hold.
-- ECO b (``eco/eco_b.patch``) adds four flops for ``CONFIG.LIMIT`` and, in I1, a compare of every group's retained length with the limit times 128. A group over the limit is taken out of the match, so its packet goes down the unmatched path, dropped whole and counted once. The compare reads reclaim's registered lengths, which do not yet count the group's cells in I2 and I3. Because no two enabled groups share a bitmap, taking a group out of the match can never pass its packet to another group.
+ECO a
+~~~~~
 
-``CONFIG`` has no clock gate, so the four new flops sit beside ``ENABLE`` on the core clock with a load enable and join the nearest scan chain. No region is set aside for the ECO cells. The placement density of 0.60 leaves room near the ingress and the bank channels as elsewhere. Each ECO is a patch of the RTL in eco/, applied by ``make revb-rtl`` to a copy under ``build/revb/rtl/``, a script on revision A's routed database, an equivalence proof against the patched RTL, and the variant ``revb`` with its own sign-off configuration.
+ECO a (``eco/eco_a.patch``) compares each bank's free count with eight in the allocator and closes the bank's egress requests on the result.
+
+- The compare is combinational on the allocator's count register, a NOR of ``count[8:3]``, so it adds no flop. It sees exactly the count that a read of ``FREE_COUNT`` returns in the same cycle, with the ready queue and the hold included. The count itself follows a take or a return through a register, so the compare sees either two cycles after it happens.
+- In the arbiter the low flag joins the ingress write as a second reason to close the egress requests. While the bank is low, an egress read is granted only in a cycle in which no refill, successor fetch or free-list return requests the bank, so the order becomes refills, fetches, returns, egress reads. The round-robin pointer still moves only on an egress grant.
+- Refills stay first because a bank asks for one only when its bank queue is nearly empty, which is when the ingress needs it. A refill and a return never meet, because the allocator pushes only with a full bank queue and pops only with an empty hold.
+- The gate takes the requests before the hold-back of a link read of the word that the ingress writes, and before the bar on returns in an ingress write cycle. Both apply only in an ingress write cycle, in which no egress read is granted anyway, so the result is the same.
+
+ECO b
+~~~~~
+
+ECO b (``eco/eco_b.patch``) adds ``CONFIG.LIMIT`` and drops a packet at its first cell when its group retains more than ``LIMIT`` x 128 cells.
+
+- ``LIMIT`` is four flops in ``mrb_regs`` beside ``ENABLE``, on the core clock with the same load enable, since ``CONFIG`` has no clock gate. They reset to 15 and read back on bits 7:4. They are the only new flops.
+- The compare is made in I2, where the matched group already stands in the I1 output register. Each group's retained length is cut to six bits, its whole blocks of 128 cells (bits 11:7) and one bit for a part block (any of bits 6:0). One multiplexer of the groups picks the six bits of the staged group, and one compare with ``{0, LIMIT, 0}`` decides, which is the same as comparing the full length with ``LIMIT`` x 128.
+- A first cell over the limit leaves I2 in the same cycle, like an unmatched cell. It takes no ready cell, sends no write notice, and writes no tail, so the drop never waits for a free cell. The compare runs in every cycle that a first cell spends in I2, and the cycle in which the cell leaves decides.
+- The later cells of the packet are dropped through the existing packet-drop flop of I1, which the limit drop sets. The next cell leaves I1 in the same cycle as the dropped first cell leaves I2, before that flop is set, so the limit drop also enters its drop decision directly. No packet flop is added.
+- ``DROP_COUNT`` is now counted from I2, as a first cell leaves it with either drop. At most one cell leaves I2 per cycle, so an unmatched drop and a limit drop never meet in the counter. Unmatched drops are counted one cycle later than in revision A.
+- The retained length in I2 does not yet count the group's cell in I3, which is counted at the end of I3, and still counts a cell that reclaim frees in the same cycle or the cycle before, because reclaim lowers the length one cycle after the free.
+- The non-empty flags are not gated by the compare. A first cell that waits in I2 marks its group non-empty, but a group over the limit retains a cell in every cycle of that wait and of the drop, so the flag is already set and a dropped packet never changes it.
+
+The compare adds the multiplexer and the compare to the path from the staged group to the I2 fire signal, which enables the tail clock gates and the ready queue's take.

@@ -89,7 +89,7 @@
 -  // No cell read in an ingress write cycle, since the cell memory has one port.
 -  assign egress_open = write_cycle ? '0 : egress_request;
 +  // No cell read in an ingress write cycle, since the cell memory has one port. While the bank
-+  // runs low on free cells, a cell read also waits for any link memory request, so that
++  // runs low on free cells, a cell read also waits for any link memory request, so that refills,
 +  // reclaim's fetches and the free-list returns go first.
 +  assign link_any = refill_request || fetch_request || push_request;
 +  assign egress_open = (write_cycle || (free_low && link_any)) ? '0 : egress_request;

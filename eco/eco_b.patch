@@ -36,30 +36,79 @@
    input  logic [NUM_GROUPS-1:0][7:0]              group_bitmap,
    input  logic [NUM_GROUPS-1:0]                   group_enable,
    input  logic                                    inject_parity,
-@@ -83,6 +85,7 @@
-   logic                             skid_load;
+@@ -103,6 +105,10 @@
+   logic                             stage_drop;
+   logic [HEAD_ADDRESS_BITS-1:0]     stage_group;
+   logic                             stage_clk;
++  logic [NUM_GROUPS-1:0][5:0]       retained_blocks;
++  logic [5:0]                       stage_blocks;
++  logic                             over_limit;
++  logic                             limit_drop;
+   logic                             setup_take;
+   logic                             fire;
+   logic                             advance_two;
+@@ -200,8 +206,9 @@
+   assign matched = |hit && head_cell.bitmap != 8'd0;
+   assign match_group = encode(hit_first);
  
-   // I1 match
-+  logic [NUM_GROUPS-1:0]            over_limit;
-   logic [NUM_GROUPS-1:0]            hit;
-   logic [NUM_GROUPS-1:0]            hit_first;
-   logic                             matched;
-@@ -189,10 +192,13 @@
+-  // A cell outside a packet is dropped with it.
+-  assign cell_drop = head_cell.sop ? !matched : (packet_drop || !packet_open);
++  // A cell outside a packet is dropped with it. The next cell of a packet that I2 drops at the
++  // limit leaves I1 in that same cycle, before packet_drop is set, so it takes the drop directly.
++  assign cell_drop = head_cell.sop ? !matched : (packet_drop || limit_drop || !packet_open);
+   assign cell_group = head_cell.sop ? match_group : packet_group;
+   assign advance_one = !stage_valid || advance_two;
+ 
+@@ -213,13 +220,17 @@
+       packet_group <= '0;
+       drop_event <= 1'b0;
+     end else begin
+-      drop_event <= head_leave && head_cell.sop && !matched;
++      // Count drops as their first cells leave I2, one at most per cycle, so that an unmatched
++      // drop and a limit drop never meet in the counter.
++      drop_event <= stage_valid && stage_sop && (stage_drop || over_limit);
+       if (head_leave) begin
+         packet_open <= (head_cell.sop || packet_open) && !head_cell.eop;
+-        if (head_cell.sop) begin
+-          packet_drop <= !matched;
+-          packet_group <= match_group;
+-        end
++      end
++      if (head_leave && head_cell.sop) begin
++        packet_drop <= !matched;
++        packet_group <= match_group;
++      end else if (limit_drop) begin
++        packet_drop <= 1'b1;
+       end
+     end
+   end
+@@ -258,10 +269,24 @@
      end
    end
  
--  // I1: match the bitmap of a first cell, lowest enabled group first
-+  // I1: match the bitmap of a first cell, lowest enabled group first. A group that already retains
-+  // more than the limit matches nothing, so that its packet is dropped and counted as an unmatched
-+  // one. The length read here does not yet count the group's cells in I2 and I3.
-   always_comb begin
-     for (int g = 0; g < NUM_GROUPS; g++) begin
--      hit[g] = group_enable[g] && group_bitmap[g] == head_cell.bitmap;
-+      over_limit[g] = group_retained[g] > LENGTH_BITS'({retention_limit, 7'd0});
-+      hit[g] = group_enable[g] && !over_limit[g] && group_bitmap[g] == head_cell.bitmap;
-     end
-   end
- 
++  // I2: drop a first cell whose group retains more than the limit. The length does not yet count
++  // the group's cell in I3, and still counts a cell that reclaim frees in this cycle or the last.
++  // Each length is cut to its whole 128-cell blocks and one bit for a part block before the group
++  // multiplexer, which then carries six bits instead of twelve.
++  always_comb begin
++    for (int g = 0; g < NUM_GROUPS; g++) begin
++      retained_blocks[g] = {group_retained[g][LENGTH_BITS-1:7], |group_retained[g][6:0]};
++    end
++  end
++
++  assign stage_blocks = retained_blocks[stage_group[GROUP_BITS-1:0]];
++  assign over_limit = stage_blocks > {1'b0, retention_limit, 1'b0};
++  assign limit_drop = stage_valid && stage_sop && !stage_drop && over_limit;
++
+   // I2: take a ready cell as the successor, unless a first enable takes it in this cycle
+   assign setup_take = setup_valid && setup_first;
+-  assign fire = stage_valid && !stage_drop && alloc_valid && !setup_take && !fetch_throttle;
+-  assign advance_two = stage_valid && (stage_drop || (alloc_valid && !setup_take && !fetch_throttle));
++  assign fire = stage_valid && !stage_drop && !limit_drop && alloc_valid && !setup_take && !fetch_throttle;
++  assign advance_two = stage_valid && (stage_drop || limit_drop || (alloc_valid && !setup_take && !fetch_throttle));
+   assign alloc_take = fire || setup_take;
+   assign old_tail = tail[stage_group[GROUP_BITS-1:0]];
+   assign inject_done = fire && inject_parity;
 --- a/mrb_regs.sv
 +++ b/mrb_regs.sv
 @@ -21,6 +21,7 @@
