@@ -212,7 +212,7 @@ Writes to ``CONFIG``, ``DIAG`` and ``GROUP[G]`` are the only writes that can suc
 Groups
 ------
 
-A group holds its packets as one linked list of cells, which each member port reads through its own pointer. A cell is freed once every member port has read it. ``RETAINED[G]`` counts the cells of group G that are written and not yet freed. A group is non-empty (``NON_EMPTY`` = 1) while it retains a cell, and from at most two cycles after a first cell is matched to it until that cell is counted in ``RETAINED[G]``. A bitmap can only change while the group is disabled, and register writes are at least one full handshake apart, so a packet that has matched a group always keeps the bitmap it matched.
+A group holds its packets as one linked list of cells, which each member port reads through its own pointer. A cell is freed once every member port has read it. ``RETAINED[G]`` counts the cells of group G that are written and not yet freed. A group is non-empty (``NON_EMPTY`` = 1) while it retains a cell, and from at most two cycles after a first cell is matched to it until that cell is counted in ``RETAINED[G]`` (in revision B, unless the limit drops that cell). A bitmap can only change while the group is disabled, and register writes are at least one full handshake apart, so a packet that has matched a group always keeps the bitmap it matched.
 
 Each group also holds one free cell as the place of its next write. The group takes it at its first enable after a core reset and keeps it through later disables, so the sum of the eight ``FREE_COUNT`` values is 2,048 less the retained cells, less one cell for each group that has been enabled since the reset.
 
@@ -283,7 +283,7 @@ Revision B gives ``CONFIG`` a second field.
 
 ``CONFIG`` therefore resets to 0x000000F1. A write to ``CONFIG`` sets both fields, so when you change ``ENABLE``, write back the ``LIMIT`` that you read.
 
-A packet that matches group G is dropped at its first cell when G retains more than ``LIMIT`` x 128 cells. The packet is then taken whole and discarded like an unmatched packet. None of its cells is written, no port sends any of them, ``RETAINED[G]``, ``NON_EMPTY``, the free counts and the group's tail stay as they were, and ``DROP_COUNT`` counts the packet once. Unmatched packets and packets with a zero bitmap are dropped as in revision A. Every drop is counted once, whatever mix of unmatched and limit drops arrives back to back.
+A packet that matches group G is dropped at its first cell when G retains more than ``LIMIT`` x 128 cells. The packet is then taken whole and discarded like an unmatched packet. None of its cells is written, no port sends any of them, ``RETAINED[G]``, the free counts and the group's tail stay as they were, ``NON_EMPTY`` follows the group's written cells alone, and ``DROP_COUNT`` counts the packet once. Unmatched packets and packets with a zero bitmap are dropped as in revision A. Every drop is counted once, whatever mix of unmatched and limit drops arrives back to back.
 
 The decision is made at the first cell alone. Once a first cell has been accepted, every later cell of its packet is written, also when ``LIMIT`` is lowered or the group passes the limit during the packet, so a group can exceed the limit by the rest of a packet.
 
@@ -299,36 +299,27 @@ The decision is made at the first cell alone. Once a first cell has been accepte
    * - 15 (reset)
      - 1,921 or more
 
-The ingress decides each cell in one cycle, its decision cycle, in which the cell is either given its place in the group's list or dropped. The compared length is ``RETAINED[G]`` as it stands in the decision cycle of the first cell, the value that a register read performed in that cycle would return. It lags the traffic as follows:
+The ingress decides each cell in one cycle, its decision cycle, in which the cell is either given its place in the group's list or dropped. The compared length is every cell of G that the slice has written or is writing when the first cell's decision cycle begins, less the cells that reclaim has freed up to two cycles before:
 
-- A cell of G is added to ``RETAINED[G]`` at the end of the cycle after its decision cycle. Of the cells of G that the slice has accepted, exactly one is missing from the compared length when the first cell's decision cycle directly follows that of the last cell of G, and none otherwise.
-- A freed cell still counts when reclaim freed it in the decision cycle or in the cycle before.
+- A cell of G accepted in any earlier decision cycle counts, also the one accepted in the cycle right before, which the ingress adds to ``RETAINED[G]`` for the compare until reclaim counts it. Dropped cells never count.
+- A freed cell still counts when reclaim freed it in the decision cycle or in the cycle before, so a packet can be dropped up to two cycles before a free would let it in.
 
-When the ingress does not stall, a cell that moves on the bus at edge k has its decision cycle k+2 and is counted in ``RETAINED[G]`` from cycle k+4 on. A first cell that moves at edge j is compared in cycle j+2. Its compared length therefore includes every cell of G that moved at edge j-2 or earlier, and not a cell of G that moved at edge j-1. With no cell of G freed (its ports hold no credits, for example), you can predict the outcome exactly:
-
-.. list-table::
-   :header-rows: 1
-
-   * - First cell on the bus
-     - Compared length
-   * - at the edge right after the last cell of G
-     - the cells of G accepted before it, less one
-   * - one edge or more later
-     - the cells of G accepted before it
+With no cell of G freed (its ports hold no credits, for example), you can therefore predict the outcome exactly: a first cell of G is dropped when more than ``LIMIT`` x 128 cells of G were accepted before it, back to back or not.
 
 The ingress stalls while no free cell is ready, while a first enable takes the ready cell, or while reclaim holds back the ingress. A first cell that waits is compared again in each cycle, and the compare of its decision cycle counts. It can therefore be dropped when the group's last cell is counted, or ``LIMIT`` is lowered, while it waits. A first cell over the limit never waits for a free cell.
 
 Arbiter order while a bank is low on free cells (ECO a)
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-A bank is low in a cycle when its ``FREE_COUNT[B]``, as a read in that cycle would return it, is below eight. That count includes the bank's cells in the ready queue and the returned cells that wait to be pushed on its free list. A take of a free cell, or a return of a freed cell, changes it at the end of the following cycle, so the compare sees the change two cycles later. While bank B is low, its arbiter grants an egress read only in a cycle in which no allocation refill, successor fetch or free-list return requests bank B. The order is then:
+A bank is low in a cycle when its ``FREE_COUNT[B]``, as a read in that cycle would return it, is below eight. That count includes the bank's cells in the ready queue and the returned cells that wait to be pushed on its free list. A take of a free cell, or a return of a freed cell, changes it at the end of the following cycle, so the low test sees the change two cycles later.
+
+In revision A an egress read of a bank always goes ahead of its link memory requests (allocation refills, successor fetches and free-list returns). In revision B, when a link memory request of bank B waits in a cycle in which bank B is low, the next cycle belongs to the link memory requests: no egress read of bank B is granted in it, and the waiting requests are granted in the order
 
 1. allocation refills
 2. successor fetches
 3. free-list returns
-4. egress reads, round-robin over the ports
 
-Otherwise the order of revision A holds, with egress reads first. An egress read can wait behind these requests as behind any contention, and the port's three-cell queue absorbs the delay. The read of a port whose bank is idle still takes at most five cycles.
+In every other cycle the order of revision A holds, egress reads first, round-robin over the ports. A link memory request of a low bank therefore waits at most one cycle behind egress reads, and while requests keep waiting, they go ahead of egress reads in every other cycle at least. An egress read can wait behind these requests as behind any contention, and the port's three-cell queue absorbs the delay. The read of a port whose bank is idle still takes at most five cycles.
 
 Collisions
 ~~~~~~~~~~

@@ -85,7 +85,7 @@ The ingress runs four stages, one cell per cycle.
 
 Because I2 writes the tail in its own cycle, the next cell of the same group, one cycle behind, reads it already updated. Each group holds one pre-allocated cell, taken at its first enable after a core reset and kept through later disables, so the tail always names the cell that the next write fills. The committed tail moves only when a packet's last cell is written, so an egress port never starts an incomplete packet (a 25GbE MAC cannot take an underrun).
 
-A dropped packet is taken whole, and ``DROP_COUNT`` counts it once. In revision B, I2 also drops a first cell whose group retains more than the retention limit (section ECO provisions). A disabled group stops matching at the next first cell, and a packet in progress completes. A group is non-empty from the cycle in which its matched first cell stands in the register between I1 and I2 until that cell is counted, so ``NON_EMPTY`` rises at most two cycles after the match. The ingress stalls while the allocator has no ready cell. Every other cell of the buffer then belongs to a complete packet or is a group's pre-allocated cell, so a packet shorter than the buffer always completes once its ports take cells.
+A dropped packet is taken whole, and ``DROP_COUNT`` counts it once. In revision B, I2 also drops a first cell whose group retains more than the retention limit (section ECO provisions). A disabled group stops matching at the next first cell, and a packet in progress completes. A group is non-empty from the cycle in which its matched first cell stands in the register between I1 and I2 until that cell is counted, so ``NON_EMPTY`` rises at most two cycles after the match. In revision B this holds for first cells that are not dropped at the limit. The ingress stalls while the allocator has no ready cell. Every other cell of the buffer then belongs to a complete packet or is a group's pre-allocated cell, so a packet shorter than the buffer always completes once its ports take cells.
 
 A first enable takes the ready cell in the cycle of the register write. The group's tail, committed tail and heads-memory entry are written one cycle later, and the engines' pointers and member bits one cycle after that. A bitmap write to a group that has never been enabled sets up nothing, because the group has no next cell yet.
 
@@ -538,12 +538,14 @@ Revision A ships without the two changes and revision B with them. Floorplan, ma
 ECO a
 ~~~~~
 
-ECO a (``eco/eco_a.patch``) compares each bank's free count with eight in the allocator and closes the bank's egress requests on the result.
+ECO a (``eco/eco_a.patch``) compares each bank's free count with eight in the allocator and gives the bank's link memory requests the cycle after one of them had to wait.
 
-- The compare is combinational on the allocator's count register, a NOR of ``count[8:3]``, so it adds no flop. It sees exactly the count that a read of ``FREE_COUNT`` returns in the same cycle, with the ready queue and the hold included. The count itself follows a take or a return through a register, so the compare sees either two cycles after it happens.
-- In the arbiter the low flag joins the ingress write as a second reason to close the egress requests. While the bank is low, an egress read is granted only in a cycle in which no refill, successor fetch or free-list return requests the bank, so the order becomes refills, fetches, returns, egress reads. The round-robin pointer still moves only on an egress grant.
+- The compare is combinational on the allocator's count register, a NOR of ``count[8:3]``. It sees exactly the count that a read of ``FREE_COUNT`` returns in the same cycle, with the ready queue and the hold included. The count itself follows a take or a return through a register, so the compare sees either two cycles after it happens.
+- Each bank arbiter gains one flop, ``link_first``. It is set at the end of a cycle in which the bank is low and a refill, successor fetch or free-list return requests the bank without a grant, and cleared otherwise. In a cycle with ``link_first`` set, the egress requests are closed as in an ingress write cycle, so the waiting link requests are granted in their usual order, refills, fetches, returns. While the bank stays low and link requests keep waiting, egress reads therefore come only in cycles that no waiting link request claims. The round-robin pointer still moves only on an egress grant.
+- The flop keeps the free count and the link requests, which arrive late from the allocator and reclaim, off the egress grant paths. A first layout trial that closed the egress requests on the same cycle's link requests missed setup by about 260 ps at the egress grants and the cell memory address, which no repair within the budget could mend.
 - Refills stay first because a bank asks for one only when its bank queue is nearly empty, which is when the ingress needs it. A refill and a return never meet, because the allocator pushes only with a full bank queue and pops only with an empty hold.
-- The gate takes the requests before the hold-back of a link read of the word that the ingress writes, and before the bar on returns in an ingress write cycle. Both apply only in an ingress write cycle, in which no egress read is granted anyway, so the result is the same.
+- A cycle that ``link_first`` gives away is lost to egress reads when the link request it was set for is held back in that cycle by the ingress write rules, or is granted in it anyway. The next cycle then decides again.
+- The eight ``link_first`` flops are the only new flops of ECO a. They sit on the core clock beside each arbiter's round-robin pointer and join the scan chains.
 
 ECO b
 ~~~~~
@@ -555,7 +557,7 @@ ECO b (``eco/eco_b.patch``) adds ``CONFIG.LIMIT`` and drops a packet at its firs
 - A first cell over the limit leaves I2 in the same cycle, like an unmatched cell. It takes no ready cell, sends no write notice, and writes no tail, so the drop never waits for a free cell. The compare runs in every cycle that a first cell spends in I2, and the cycle in which the cell leaves decides.
 - The later cells of the packet are dropped through the existing packet-drop flop of I1, which the limit drop sets. The next cell leaves I1 in the same cycle as the dropped first cell leaves I2, before that flop is set, so the limit drop also enters its drop decision directly. No packet flop is added.
 - ``DROP_COUNT`` is now counted from I2, as a first cell leaves it with either drop. At most one cell leaves I2 per cycle, so an unmatched drop and a limit drop never meet in the counter. Unmatched drops are counted one cycle later than in revision A.
-- The retained length in I2 does not yet count the group's cell in I3, which is counted at the end of I3, and still counts a cell that reclaim frees in the same cycle or the cycle before, because reclaim lowers the length one cycle after the free.
-- The non-empty flags are not gated by the compare. A first cell that waits in I2 marks its group non-empty, but a group over the limit retains a cell in every cycle of that wait and of the drop, so the flag is already set and a dropped packet never changes it.
+- The retained length in I2 does not yet count the group's cell in I3, which reclaim counts at the end of I3, so the ingress adds that cell from its register of the written group (``write_select``) to the part-block bit before the multiplexer. The compare is then exact for every cell that the slice has written or is writing. A cell that reclaim frees in the same cycle or the cycle before still counts, because reclaim lowers the length one cycle after the free, so a drop can come one or two cycles before the free would allow the packet.
+- The non-empty flags are not gated by the compare. A first cell that is dropped at the limit never raises a flag by itself, so a group's ``NON_EMPTY`` follows its written cells alone and falls with the free of its last cell, also when a first cell of that group was matched and then dropped.
 
-The compare adds the multiplexer and the compare to the path from the staged group to the I2 fire signal, which enables the tail clock gates and the ready queue's take.
+The compare adds the multiplexer and the compare to the paths from the staged group and from reclaim's length flops to every signal that the limit drop reaches in I2 and I1: the fire signal (tail clock gates, the ready queue's take), the head, input buffer and stage clock-gate enables, ``in_ready``, the stage and packet drop flops, and the non-empty flags.

@@ -74,25 +74,45 @@
    // ingress write of this cycle
    input  logic                          write_cycle,
    input  logic [LINK_ADDRESS_BITS-1:0]  write_word,
-@@ -30,6 +33,7 @@
+@@ -30,6 +33,8 @@
    logic [NUM_PORTS-1:0]         choice_low;
    logic [NUM_PORTS-1:0]         choice;
    logic                         egress_any;
 +  logic                         link_any;
++  logic                         link_first;
    logic                         refill_open;
    logic                         fetch_open;
    logic [$clog2(NUM_PORTS)-1:0] last;
-@@ -39,8 +43,11 @@
+@@ -39,8 +44,9 @@
      lowest_one = vector & ~(vector - NUM_PORTS'(1));
    endfunction
  
 -  // No cell read in an ingress write cycle, since the cell memory has one port.
 -  assign egress_open = write_cycle ? '0 : egress_request;
-+  // No cell read in an ingress write cycle, since the cell memory has one port. While the bank
-+  // runs low on free cells, a cell read also waits for any link memory request, so that refills,
-+  // reclaim's fetches and the free-list returns go first.
-+  assign link_any = refill_request || fetch_request || push_request;
-+  assign egress_open = (write_cycle || (free_low && link_any)) ? '0 : egress_request;
++  // No cell read in an ingress write cycle, since the cell memory has one port, nor in a cycle
++  // that link_first gives to the link memory requests.
++  assign egress_open = (write_cycle || link_first) ? '0 : egress_request;
    assign egress_any = |egress_open;
  
    // round-robin over the engines after the last one granted
+@@ -65,6 +71,20 @@
+   assign fetch_grant = !egress_any && !refill_open && fetch_open;
+   assign push_grant = !egress_any && !refill_open && !fetch_open && push_request && !write_cycle;
+ 
++  // While the bank runs low on free cells, a link memory request that waits in one cycle holds
++  // off the cell reads of the next, so that refills, reclaim's fetches and the free-list returns
++  // go ahead of egress reads. The hold comes from a flop to keep the late requests and the free
++  // count off the egress grant paths.
++  assign link_any = refill_request || fetch_request || push_request;
++
++  always_ff @(posedge clk) begin
++    if (reset) begin
++      link_first <= 1'b0;
++    end else begin
++      link_first <= free_low && link_any && !(refill_grant || fetch_grant || push_grant);
++    end
++  end
++
+   always_ff @(posedge clk) begin
+     if (reset) begin
+       last <= '0;

@@ -86,13 +86,13 @@
      end
    end
  
-+  // I2: drop a first cell whose group retains more than the limit. The length does not yet count
-+  // the group's cell in I3, and still counts a cell that reclaim frees in this cycle or the last.
-+  // Each length is cut to its whole 128-cell blocks and one bit for a part block before the group
-+  // multiplexer, which then carries six bits instead of twelve.
++  // I2: drop a first cell whose group retains more than the limit. The group's cell in I3 is not
++  // yet in its length, so write_select adds it, while a cell that reclaim frees in this cycle or
++  // the last still counts. Each length is cut to its whole 128-cell blocks and one bit for the
++  // rest before the group multiplexer, which then carries six bits instead of twelve.
 +  always_comb begin
 +    for (int g = 0; g < NUM_GROUPS; g++) begin
-+      retained_blocks[g] = {group_retained[g][LENGTH_BITS-1:7], |group_retained[g][6:0]};
++      retained_blocks[g] = {group_retained[g][LENGTH_BITS-1:7], |group_retained[g][6:0] || write_select[g]};
 +    end
 +  end
 +
