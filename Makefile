@@ -17,14 +17,15 @@ help:
 	@echo "make route      clock tree, global and detailed routing"
 	@echo "make gds        the finished layout, its DEF and GDS under build/$(VARIANT)/"
 	@echo "make checks     the project's own checks on the layout"
-	@echo "make handoff    the hand-off views under build/handoff/"
+	@echo "make handoff    the hand-off views of REVISION (reva, revb) under build/handoff/"
+	@echo "make check-handoff  the hand-off views read back against the layout"
 	@echo "make revb-rtl   revision B's patched RTL under build/revb/"
 	@echo "make revb       the draft ECO flow for revision B"
 	@echo "make ci         what CI runs"
 	@echo "make signoff    everything from a clean checkout, then the sign-off"
 
 include tools/synth.mk tools/equiv.mk tools/pnr.mk tools/checks.mk tools/sim.mk tools/require.mk
-include protocol/model.mk eco/eco.mk tools/eco_flow.mk
+include protocol/model.mk eco/eco.mk tools/eco_flow.mk scripts/handoff.mk
 
 bench: sim-verilator
 place: pnr-place

@@ -118,18 +118,64 @@ pnr-picture: $(PNR_DIR)/final.def $(PNR_DIR)/$(PNR_PICTURE_STAGE).def
 		openroad -no_init -exit flow/picture.tcl > $(PNR_DIR)/picture.log 2>&1 \
 		|| { tail -20 $(PNR_DIR)/picture.log; exit 1; }
 
-# Hand-off views of the routed block: LEF, netlist, SPEF, SDC, pin list and GDS, and a timing
-# model for each corner, each written in a session of its own.
-HANDOFF_DIR := build/handoff
-.PHONY: handoff
-handoff: variant
-	mkdir -p $(HANDOFF_DIR)
-	@for corner in SS TT FF; do \
-		echo "handoff: $$corner"; \
-		MRB_CORNER=$$corner MRB_HANDOFF=$(abspath $(HANDOFF_DIR)) MRB_ODB=$(abspath $(PNR_DIR)/final.odb) \
-			MRB_SDC=$(abspath constraints/func.sdc) $(PNR_TOOL) -threads $(PNR_CORES) -exit flow/handoff.tcl \
-			> $(HANDOFF_DIR)/$$corner.log 2>&1 || { tail -20 $(HANDOFF_DIR)/$$corner.log; exit 1; }; \
+# Hand-off views of a routed revision, written by laypnr from its database. Each timing corner
+# and each mode has a session of its own, since a second corner loaded would give the fast
+# model the slow clock-to-output delays. REVISION=revb reads the ECO flow's layout.
+REVISION ?= reva
+HANDOFF_DIR = build/handoff/$(REVISION)
+HANDOFF_CORNERS := SS TT FF
+HANDOFF_MODES := func shift
+HANDOFF_DEF = build/$(REVISION)/mrb_final.def
+HANDOFF_GDS = build/$(REVISION)/mrb_final.gds
+HANDOFF_ODB_reva = $(PNR_DIR)/final.odb
+HANDOFF_ODB_revb = $(REVB_RESULTS)/6_final.odb
+HANDOFF_NETLIST_reva = $(PNR_DIR)/final.v
+HANDOFF_NETLIST_revb = $(REVB_DIR)/mrb_final.v
+HANDOFF_LAYOUT_reva = variant
+HANDOFF_LAYOUT_revb = revb
+HANDOFF_ODB = $(HANDOFF_ODB_$(REVISION))
+HANDOFF_NETLIST = $(HANDOFF_NETLIST_$(REVISION))
+HANDOFF_SESSION = $(PNR_TOOL) -threads $(PNR_CORES) -exit
+
+.PHONY: handoff handoff-views handoff-reference
+
+# Build the revision's layout, then its views
+handoff: $(HANDOFF_LAYOUT_$(REVISION))
+	$(MAKE) --no-print-directory handoff-views REVISION=$(REVISION)
+
+# Run one hand-off session with its output in a log, and show its end if it fails
+HANDOFF_RUN = run() { echo "handoff: $(REVISION) $$1"; log=$(HANDOFF_DIR)/log/$$2.log; script=$$3; shift 3; \
+	env "$$@" $(HANDOFF_SESSION) $$script > $$log 2>&1 || { tail -20 $$log; exit 1; }; }
+
+# Write the views from the routed layout as it stands
+handoff-views:
+	@test -n "$(HANDOFF_ODB)" || { echo "handoff: no layout is known for revision $(REVISION)"; exit 1; }
+	@for file in $(HANDOFF_ODB) $(HANDOFF_DEF) $(HANDOFF_GDS) $(HANDOFF_NETLIST); do \
+		test -s $$file || { echo "handoff: $$file is missing, so revision $(REVISION) is not routed yet"; exit 1; }; \
 	done
-	cp build/$(VARIANT)/mrb_final.gds $(HANDOFF_DIR)/mrb.gds
-	cp constraints/func.sdc constraints/shift.sdc $(HANDOFF_DIR)/
-	ls $(HANDOFF_DIR)
+	rm -rf $(HANDOFF_DIR)
+	mkdir -p $(HANDOFF_DIR)/log
+	@$(HANDOFF_RUN); for corner in $(HANDOFF_CORNERS); do \
+		run "timing model and parasitics at $$corner" $$corner flow/handoff.tcl MRB_CORNER=$$corner \
+			MRB_HANDOFF=$(abspath $(HANDOFF_DIR)) MRB_ODB=$(abspath $(HANDOFF_ODB)) MRB_SDC=$(abspath constraints/func.sdc); \
+	done
+	@$(HANDOFF_RUN); run "abstract and pin order" views flow/handoff_views.tcl \
+		MRB_HANDOFF=$(abspath $(HANDOFF_DIR)) MRB_ODB=$(abspath $(HANDOFF_ODB))
+	@$(HANDOFF_RUN); for mode in $(HANDOFF_MODES); do \
+		run "constraints of mode $$mode" $$mode flow/handoff_sdc.tcl MRB_MODE=$$mode \
+			MRB_HANDOFF=$(abspath $(HANDOFF_DIR)) MRB_ODB=$(abspath $(HANDOFF_ODB)) \
+			MRB_SPEF=$(abspath $(HANDOFF_DIR))/mrb_SS.spef MRB_SDC=$(abspath constraints)/$$mode.sdc; \
+	done
+	cp $(HANDOFF_GDS) $(HANDOFF_DIR)/mrb.gds
+	cp $(HANDOFF_NETLIST) $(HANDOFF_DIR)/mrb.v
+	@ls -l $(HANDOFF_DIR)
+
+# The layout's own port timing at each corner, for the hand-off check
+handoff-reference:
+	@test -n "$(HANDOFF_ODB)" || { echo "handoff: no layout is known for revision $(REVISION)"; exit 1; }
+	mkdir -p $(HANDOFF_DIR)/log $(HANDOFF_DIR)/check
+	@$(HANDOFF_RUN); for corner in $(HANDOFF_CORNERS); do \
+		run "port timing of the layout at $$corner" reference_$$corner flow/handoff_timing.tcl \
+			MRB_CORNER=$$corner MRB_ODB=$(abspath $(HANDOFF_ODB)) MRB_SDC=$(abspath constraints/func.sdc) \
+			MRB_ARCS=$(abspath $(HANDOFF_DIR))/check/reference_$$corner.txt; \
+	done
