@@ -62,10 +62,10 @@
       "+test=unicast +seed=1",
       "+test=multicast +seed=2",
       "+test=drain",
-      "+test=registers",
+      "+test=registers,arbiter",
       "+test=core_reset",
       "+test=mgmt_reset",
-      "+test=parity",
+      "+test=parity,freelist +link_fault_edge=17000",
       "+test=exhaust",
       "+test=backtoback",
       "+test=random +seed=3",

@@ -104,7 +104,7 @@ A port sends each packet of each group whose bitmap has bit N, whole and in the 
 
 After a core reset, a credit that is high at edge E4 or later is counted, and one that is high at edge E3 or earlier is ignored. ``egN_valid`` is low from the third rising edge of ``clk`` after ``rst_n`` falls until a cell is sent after the reset. A packet cut by a core reset is not completed, so the MAC's egress side must share the core reset and discard a packet that it has only partly received.
 
-A read takes four cycles from the engine's request register to the port's output register, or five when an ingress write to the same bank takes the cycle. A read that meets another read in its bank waits for the arbiter, which grants the engines in round-robin order. Each port reads up to three cells ahead, and a cell read ahead waits in the port's queue for its four-cycle slot.
+A read takes four cycles from the engine's request register to the port's output register, or five when an ingress write to the same bank takes the cycle. A read that meets another read in its bank waits for the arbiter, which grants the engines in round-robin order, starting after the engine granted last. After a core reset every arbiter starts as if engine 0 had been granted last, so engine 1 goes first. Each port reads up to three cells ahead, and a cell read ahead waits in the port's queue for its four-cycle slot.
 
 Register port
 -------------

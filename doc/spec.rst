@@ -137,7 +137,7 @@ The ingress tells the bank one cycle ahead both that it will write and the link 
 
 Priorities in revision A, highest first:
 
-1. egress reads, round-robin over the engines after the one last granted
+1. egress reads, round-robin over the engines after the one last granted (engine 0 after a core reset)
 2. allocation refills
 3. successor fetches
 4. free-list returns

@@ -13,8 +13,30 @@ module fakeregfile_128x64 (
 
   logic [63:0] memory [0:127];
 
+  // The testbench can ask for a memory fault with +link_fault_edge=N. At the Nth rising edge of
+  // wclk the model flips bit 16 of both 32-bit entries of every word, the parity bit of a link
+  // entry, so that the slice reads entries with a parity error.
+  int unsigned fault_edge = 0;
+  int unsigned write_edges = 0;
+  logic [63:0] fault_mask;
+
+  initial begin
+    if (!$value$plusargs("link_fault_edge=%d", fault_edge)) begin
+      fault_edge = 0;
+    end
+  end
+
+  always_ff @(posedge wclk) begin
+    write_edges <= write_edges + 1;
+  end
+
+  assign fault_mask = (fault_edge != 0 && write_edges + 1 == fault_edge) ? 64'h0001_0000_0001_0000 : 64'd0;
+
   // write the masked bits
   always_ff @(posedge wclk) begin
+    for (int word = 0; word < 128; word++) begin
+      memory[word] <= memory[word] ^ fault_mask;
+    end
     if (wen_in) begin
       memory[waddr_in] <= (memory[waddr_in] & ~wmask_in) | (wdata_in & wmask_in);
     end

@@ -55,6 +55,13 @@ package mrb_ref;
     endfunction
   endclass
 
+  // shared with the modules bound into the slice
+  class bench_probe;
+    static int unsigned bound_instances = 0;
+    static longint unsigned index_reads = 0;
+    static longint unsigned arbiter_grants = 0;
+  endclass
+
   // one cell as it crosses a port
   typedef struct packed {
     logic [127:0] data;

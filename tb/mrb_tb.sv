@@ -2733,6 +2733,231 @@ module mrb_tb;
     check_all_registers("after the reuse bursts");
   endtask
 
+  // Reset the core with every MAC held, so that no port holds a credit until the test grants one.
+  task automatic reset_ports_held();
+    for (int p = 0; p < PORTS; p++) begin
+      mac_hold[p] = 1'b1;
+      mac_grant[p] = 0;
+    end
+    core_reset(6);
+    while (!core_active) begin
+      @(posedge clk);
+    end
+    wait_cycles(20);
+  endtask
+
+  // Give each port of a set one credit at the same edge, and time each cell from the edge that
+  // samples the credit to the edge that loads the output register.
+  task automatic credit_ports(logic [PORTS-1:0] ports, output int latency[PORTS]);
+    longint unsigned start;
+    longint unsigned sent[PORTS];
+    bit waiting;
+
+    // set the credits between a rising edge and the falling edge that drives them
+    @(posedge clk);
+    #(clk_period_ns / 4.0);
+    for (int p = 0; p < PORTS; p++) begin
+      latency[p] = -1;
+      sent[p] = port_cells[p];
+      if (ports[p]) begin
+        mac_grant[p]++;
+      end
+    end
+    start = cycle + 1;
+
+    // wait for every cell
+    repeat (200) begin
+      @(posedge clk);
+      #(clk_period_ns / 4.0);
+      waiting = 1'b0;
+      for (int p = 0; p < PORTS; p++) begin
+        if (ports[p] && latency[p] < 0 && port_cells[p] != sent[p]) begin
+          latency[p] = int'(last_cell_cycle[p] - start);
+        end
+        if (ports[p] && latency[p] < 0) begin
+          waiting = 1'b1;
+        end
+      end
+      if (!waiting) begin
+        break;
+      end
+    end
+    for (int p = 0; p < PORTS; p++) begin
+      if (ports[p] && latency[p] < 0) begin
+        fail($sformatf("port %0d sent no cell within 200 cycles of one credit", p));
+      end
+    end
+  endtask
+
+  // test: egress grant order in a bank, seen at the ports. After a core reset the allocator
+  // takes banks 0, 1, 2 and so on in turn, so each take below lands in a known bank.
+  task automatic test_arbiter();
+    logic [31:0] value;
+    int g_fill;
+    int g_six;
+    int g_low_pair;
+    int g_high_pair;
+    int latency[PORTS];
+    int expected;
+
+    reset_ports_held();
+    shuffle_groups();
+    g_fill = group_order[0];
+    g_six = group_order[1];
+    g_low_pair = group_order[2];
+    g_high_pair = group_order[3];
+
+    // place the cells: takes 0 to 12 in banks 0 to 7, then 0 to 4
+    note("arbiter: a cell of ports 1 and 2 in bank 6, and a cell of port 6 and one of ports 6 and 7 in bank 1");
+    ingress_idle_percent = 0;
+    enable_group(g_fill, 8'h01);
+    enable_group(g_six, 8'h40);
+    for (int n = 0; n < 4; n++) begin
+      send_packet(8'h01, 1);
+    end
+    wait_ingress_empty();
+    wait_cycles(8);
+    enable_group(g_low_pair, 8'h06);
+    send_packet(8'h01, 1);
+    send_packet(8'h01, 1);
+    wait_ingress_empty();
+    wait_cycles(8);
+    enable_group(g_high_pair, 8'hC0);
+    send_packet(8'h40, 1);
+    send_packet(8'hC0, 1);
+    send_packet(8'h06, 1);
+    wait_ingress_empty();
+    wait_cycles(40);
+
+    // confirm the banks: two takes from banks 0 to 4, one from banks 5 to 7
+    for (int b = 0; b < BANKS; b++) begin
+      reg_read(ADDR_FREE_COUNT + 12'(b), value);
+      expected = CELLS_PER_BANK - ((b < 5) ? 2 : 1);
+      if (value != 32'(expected)) begin
+        fail($sformatf("arbiter: FREE_COUNT[%0d] is %0d, expected %0d from the allocator's bank rotation", b, value, expected));
+      end
+    end
+
+    // bank 6: its first two reads since the reset meet, and engine 1 goes first after a reset
+    credit_ports(8'h06, latency);
+    note($sformatf("arbiter: bank 6, ports 1 and 2 together: cells after %0d and %0d cycles", latency[1], latency[2]));
+    if (latency[1] != CREDIT_TO_CELL || latency[2] != CREDIT_TO_CELL + 1) begin
+      fail($sformatf("arbiter: the first two reads that meet in bank 6 after a reset took %0d and %0d cycles for ports 1 and 2, expected %0d and %0d with engine 1 first", latency[1], latency[2], CREDIT_TO_CELL, CREDIT_TO_CELL + 1));
+    end
+
+    // bank 1: port 6 reads alone, so engine 7 is next after it when both meet
+    credit_ports(8'h40, latency);
+    note($sformatf("arbiter: bank 1, port 6 alone: cell after %0d cycles", latency[6]));
+    if (latency[6] != CREDIT_TO_CELL) begin
+      fail($sformatf("arbiter: a read without contention in bank 1 took %0d cycles, expected %0d", latency[6], CREDIT_TO_CELL));
+    end
+    credit_ports(8'hC0, latency);
+    note($sformatf("arbiter: bank 1, ports 6 and 7 together after engine 6: port 7 after %0d cycles, port 6 after %0d", latency[7], latency[6]));
+    if (latency[7] != CREDIT_TO_CELL || latency[6] != CREDIT_TO_CELL + 1) begin
+      fail($sformatf("arbiter: after engine 6 was granted last in bank 1, ports 7 and 6 took %0d and %0d cycles, expected %0d and %0d in round-robin order", latency[7], latency[6], CREDIT_TO_CELL, CREDIT_TO_CELL + 1));
+    end
+
+    // release every port
+    for (int p = 0; p < PORTS; p++) begin
+      mac_hold[p] = 1'b0;
+    end
+    settle();
+    check_all_registers("after the arbiter test");
+  endtask
+
+  // Wait for the memory fault that +link_fault_edge asks of every link memory model, at that
+  // rising edge of the core clock, and fail if the test reaches this point too late.
+  task automatic corrupt_link_memories();
+    longint unsigned fault_edge;
+    if (!$value$plusargs("link_fault_edge=%d", fault_edge)) begin
+      fail("freelist: the run has no +link_fault_edge, so the link memories get no fault");
+      return;
+    end
+    if (cycle >= fault_edge) begin
+      fail($sformatf("freelist: reached the fault at cycle %0d, after edge %0d of +link_fault_edge", cycle, fault_edge));
+      return;
+    end
+    note($sformatf("freelist: idle from cycle %0d until the link memory fault at edge %0d", cycle, fault_edge));
+    wait (cycle >= fault_edge + 2);
+  endtask
+
+  // test: a free-list pop that reads a link entry with a parity error, in every bank. The fault
+  // comes from the link memory model, at the edge that +link_fault_edge gives.
+  task automatic test_freelist();
+    logic [31:0] value;
+    int fill;
+    int total;
+    int retained_sum;
+
+    reset_ports_held();
+    shuffle_groups();
+    for (int p = 0; p < PORTS; p++) begin
+      enable_group(group_order[p], 8'h01 << p);
+    end
+
+    // use up every never-used cell, then free them all onto the lists
+    fill = model.free_total();
+    note($sformatf("freelist: %0d one-cell packets to the eight ports, held without credits", fill));
+    ingress_idle_percent = 0;
+    for (int n = 0; n < fill; n++) begin
+      send_packet(8'h01 << (n % PORTS), 1);
+    end
+    wait_ingress_empty();
+    wait_cycles(40);
+    read_free_sum(total);
+    if (total != 0) begin
+      fail($sformatf("freelist: FREE_COUNT adds up to %0d with the buffer full", total));
+    end
+    note("freelist: the ports send every cell, and the freed cells go onto the free lists");
+    for (int p = 0; p < PORTS; p++) begin
+      mac_grant[p] = model.cells_waiting(p);
+    end
+    wait_drained('0, 300);
+    check_all_registers("after the buffer was freed");
+
+    // A pop follows a free list's head entry, so every bank that pops finds the fault.
+    note("freelist: flip the parity bit of every link entry, then take four cells of each bank");
+    corrupt_link_memories();
+    for (int n = 0; n < 4 * BANKS; n++) begin
+      send_packet(8'h01 << (n % PORTS), 1);
+    end
+    wait_ingress_empty();
+    wait_cycles(60);
+    reg_read(ADDR_STATUS, value);
+    note($sformatf("freelist: STATUS %08h", value));
+    if (value[1] !== 1'b1 || value[15:8] !== 8'hFF) begin
+      fail($sformatf("freelist: STATUS.PARITY_ERROR %b and BANK_PARITY %08b after a bad pop in every bank, expected 1 and 11111111", value[1], value[15:8]));
+    end
+    reg_read(ADDR_PARITY_COUNT, value);
+    note($sformatf("freelist: PARITY_COUNT %0d", value));
+    if (value < 32'd1 || value > 32'(BANKS)) begin
+      fail($sformatf("freelist: PARITY_COUNT %0d after one bad pop in each of %0d banks", value, BANKS));
+    end
+
+    // Without its list a bank serves only cells that come back, so traffic goes on.
+    note("freelist: traffic on the returned cells alone");
+    for (int p = 0; p < PORTS; p++) begin
+      mac_hold[p] = 1'b0;
+    end
+    for (int n = 0; n < 64; n++) begin
+      send_packet(8'h01 << rng.range(0, PORTS - 1), rng.range(1, 3));
+    end
+    settle();
+
+    // A freed cell now waits in reclaim while its bank's queue and hold are full, so only the
+    // sum of free and retained cells is fixed.
+    retained_sum = 0;
+    for (int p = 0; p < PORTS; p++) begin
+      reg_read(retained_address(group_order[p]), value);
+      retained_sum += int'(value[11:0]);
+    end
+    read_free_sum(total);
+    note($sformatf("freelist: after the traffic %0d cells free and %0d retained, all of them sent", total, retained_sum));
+    if (total + retained_sum != TOTAL_CELLS - PORTS) begin
+      fail($sformatf("freelist: FREE_COUNT adds up to %0d with %0d cells retained, expected %0d together", total, retained_sum, TOTAL_CELLS - PORTS));
+    end
+  endtask
+
   // Split a comma-separated list of tests.
   function automatic void split_tests(string text);
     int start;
@@ -2981,6 +3206,36 @@ module mrb_tb;
     end
   end
 
+  initial begin : run_arbiter
+    forever begin
+      while (!start_test) begin
+        @(posedge clk);
+      end
+      if (current_test == "arbiter") begin
+        test_arbiter();
+        test_done = 1'b1;
+      end
+      while (start_test) begin
+        @(posedge clk);
+      end
+    end
+  end
+
+  initial begin : run_freelist
+    forever begin
+      while (!start_test) begin
+        @(posedge clk);
+      end
+      if (current_test == "freelist") begin
+        test_freelist();
+        test_done = 1'b1;
+      end
+      while (start_test) begin
+        @(posedge clk);
+      end
+    end
+  end
+
   // run
   initial begin : run
     string revision_text;
@@ -3044,7 +3299,7 @@ module mrb_tb;
 
     // each test of the list in turn, from a core reset after the first
     foreach (test_list[k]) begin
-      if (!(test_list[k] inside {"workload", "unicast", "multicast", "drain", "registers", "core_reset", "mgmt_reset", "parity", "exhaust", "backtoback", "random", "groups", "limit", "lowfree"})) begin
+      if (!(test_list[k] inside {"workload", "unicast", "multicast", "drain", "registers", "core_reset", "mgmt_reset", "parity", "exhaust", "backtoback", "random", "groups", "limit", "lowfree", "arbiter", "freelist"})) begin
         fail($sformatf("unknown test %s", test_list[k]));
         break;
       end
@@ -3065,6 +3320,9 @@ module mrb_tb;
 
     note($sformatf("done: %0d cells taken, %0d packets dropped, cells sent per port %0d %0d %0d %0d %0d %0d %0d %0d", accepted_cells, model.drop_count, port_cells[0], port_cells[1], port_cells[2], port_cells[3], port_cells[4], port_cells[5], port_cells[6], port_cells[7]));
     note($sformatf("round robin: a waiting group was passed over at most %0d times in a row", model.most_passed_over));
+    if (bench_probe::bound_instances > 0) begin
+      note($sformatf("bound checks: %0d instances, %0d queue reads within their three entries, %0d arbiter grants in round-robin order", bench_probe::bound_instances, bench_probe::index_reads, bench_probe::arbiter_grants));
+    end
     $display("FIGURE cycles %0d", cycle);
     if (bench_log::errors == 0) begin
       $display("BENCH PASS");
