@@ -1,15 +1,18 @@
 # Testbench runs in Verilator and in Poppy
 
 # Every run of the design description's bench, with the first clock's period added last,
-# as sign-off runs it. Verilator runs two-state; Poppy runs four-state, with the kit's
+# as sign-off runs it, plus the checks that tb/mrb_bounds.sv binds inside the slice. Sign-off's
+# bench may not reach inside, so only these runs carry them, and a run whose log lacks their
+# summary fails. Verilator runs two-state; Poppy runs four-state, with the kit's
 # cell models for the clock gate that the RTL instantiates.
 
 SIM_DIR ?= build/bench
 SIM_PLATFORM ?= $(FLOW_HOME)/platforms/asap7
 SIM_THREADS ?= 4
+SIM_BOUNDS ?= tb/mrb_bounds.sv
 SIM_DESIGN := python3 -c 'import json, sys; d = json.load(open("design.json")); print(eval(sys.argv[1]))'
 SIM_TOP := $(shell $(SIM_DESIGN) 'd["bench"]["top"]')
-SIM_SOURCES := $(shell $(SIM_DESIGN) '" ".join(d["files"] + d["bench"]["files"])')
+SIM_SOURCES := $(shell $(SIM_DESIGN) '" ".join(d["files"] + d["bench"]["files"])') $(SIM_BOUNDS)
 SIM_PERIOD_NS := $(shell $(SIM_DESIGN) 'd["clocks"][0]["period_ns"]')
 SIM_VERILATOR := $(SIM_DIR)/verilator/V$(SIM_TOP)
 
@@ -27,7 +30,8 @@ define sim_runs
 	    ms=$$(( ($$(date +%s%N) - start) / 1000000 )); \
 	    total=$$((total + ms)); \
 	    verdict=$$(grep -E '^BENCH (PASS|FAIL)' $$log | tail -1); \
-	    if [ $$status -eq 0 ] && [ "$$verdict" = "BENCH PASS" ] && ! grep -qE 'BENCH FAIL|MISMATCH|%Error' $$log; then \
+	    if [ $$status -eq 0 ] && [ "$$verdict" = "BENCH PASS" ] && ! grep -qE 'BENCH FAIL|MISMATCH|%Error' $$log \
+	      && { [ -z "$(SIM_BOUNDS)" ] || grep -qE 'bound checks: [1-9]' $$log; }; then \
 	      result=PASS; \
 	    else \
 	      result=FAIL; failed=$$((failed + 1)); \
