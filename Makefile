@@ -5,7 +5,7 @@ FLOW_HOME ?= /opt/orfs/flow
 VARIANT ?= reva
 export FLOW_HOME
 
-.PHONY: all help bench model synth place route gds variant ci ci-function ci-function-revb ci-early ci-layout ci-routed signoff
+.PHONY: all help bench model synth place route gds variant ci ci-function ci-function-revb ci-early ci-layout ci-routed signoff signoff-reva signoff-revb
 
 all: gds
 
@@ -22,7 +22,8 @@ help:
 	@echo "make revb-rtl   revision B's patched RTL under build/revb/"
 	@echo "make revb       the draft ECO flow for revision B"
 	@echo "make ci         what CI runs"
-	@echo "make signoff    everything from a clean checkout, then the sign-off"
+	@echo "make signoff    everything from a clean checkout, then the sign-off of both revisions"
+	@echo "make signoff-reva, signoff-revb   one revision's part of it"
 
 include tools/synth.mk tools/equiv.mk tools/pnr.mk tools/checks.mk tools/sim.mk tools/require.mk
 include protocol/model.mk eco/eco.mk tools/eco_flow.mk scripts/handoff.mk
@@ -64,8 +65,34 @@ ci-function-revb: revb-rtl
 ci-routed: ci-layout
 	$(MAKE) --no-print-directory check-floorplan check-scan equiv-routed
 
-# Rebuild from a clean tree, then run the whole sign-off and the project's checks.
+# Rebuild from a clean tree, then run the whole sign-off of each revision, one after the other,
+# with the project's checks and the hand-off views. Revision B is made by the ECO stages on
+# revision A's routed layout. Each part runs to its end, and the target fails if any part failed.
 # SIGNOFF_FLAGS=--record renews runs/signoff.csv.
-signoff: variant
-	signoff run signoff/mrb.toml -j 4 $(SIGNOFF_FLAGS) --out build/signoff/mrb-$(VARIANT) || true
-	$(MAKE) checks
+signoff:
+	@failed=""; \
+	for part in signoff-reva signoff-revb; do \
+		$(MAKE) --no-print-directory $$part || failed="$$failed $$part"; \
+	done; \
+	if [ -n "$$failed" ]; then echo "signoff: FAIL:$$failed"; exit 1; fi; \
+	echo "signoff: PASS"
+
+signoff-reva: variant
+	@mkdir -p build/signoff
+	@failed=""; \
+	signoff run signoff/mrb.toml -j 4 $(SIGNOFF_FLAGS) --out build/signoff/mrb-reva || failed="$$failed sign-off"; \
+	$(MAKE) --no-print-directory checks || failed="$$failed checks"; \
+	$(MAKE) --no-print-directory equiv-routed || failed="$$failed equivalence"; \
+	$(MAKE) --no-print-directory handoff-views check-handoff REVISION=reva || failed="$$failed hand-off"; \
+	if [ -n "$$failed" ]; then echo "signoff-reva: FAIL:$$failed"; exit 1; fi; \
+	echo "signoff-reva: PASS"
+
+signoff-revb: revb
+	@mkdir -p build/signoff
+	@failed=""; \
+	signoff run signoff/mrb.toml -D variant=revb -j 4 $(SIGNOFF_FLAGS) --out build/signoff/mrb-revb || failed="$$failed sign-off"; \
+	$(MAKE) --no-print-directory revb-checks || failed="$$failed checks"; \
+	$(MAKE) --no-print-directory revb-equiv || failed="$$failed equivalence"; \
+	$(MAKE) --no-print-directory handoff-views check-handoff REVISION=revb || failed="$$failed hand-off"; \
+	if [ -n "$$failed" ]; then echo "signoff-revb: FAIL:$$failed"; exit 1; fi; \
+	echo "signoff-revb: PASS"
