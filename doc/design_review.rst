@@ -25,7 +25,7 @@ A row stays open until its test or run has run and passed. The status column giv
      - With a backlog, decisions on one group in two following cycles freed the head and then its successor before the successor's fetch had returned, which left the head undefined.
      - serious
      - A free clears the successor's valid bit, and a group is never picked while a decision on it is in the pipeline, so the next decision reads the cleared bit and frees nothing until the fetch returns.
-     - Protocol pipeline model (variant VALID_KEPT, on the two-stage decision with a forwarded entry). ``test=unicast,seed=1``: one port's credits stopped, a backlog built and released, every cell sent once and the free counts restored.
+     - Protocol pipeline model (variant VALID_KEPT; NO_EXCLUSION, in which the pick ignores the pipeline, fails with a decision on a stale head). ``test=unicast,seed=1``: one port's credits stopped, a backlog built and released, every cell sent once and the free counts restored.
      - closed (runs reva-1 and reva-3, bench and models passing)
    * - R3
      - At one cell per cycle, the ingress write and an egress read met on a single-port cell memory about every fourth cycle. The read returned the wrong cell or the write was lost.
@@ -115,8 +115,8 @@ A row stays open until its test or run has run and passed. The status column giv
      - A one-member group was the only active one, and its port had read cells A and B. Reclaim freed A, B became the head and the fetch of its successor began. In the next cycle a decision on the group found the successor invalid, freed nothing and, since no pointer had moved, cleared the mark. When the successor became valid nothing marked the group, so B stayed held. Such leftovers accumulate until the buffer fills and the slice hangs.
      - serious
      - A decision that finds the successor not yet valid leaves the mark as it was, and reclaim picks a marked group while its fetch is in flight, so the group is decided again until the successor is valid (rule 2). The fix as first written, a mark set by every returning fetch, was not built, because under unicast load it costs a second decision, which frees nothing, for most freed cells.
-     - Protocol pipeline model (variants LOST_MARK and NO_OVERRIDE), for the fix as first written. The mark rule as built is not in the models. ``test=drain``.
-     - closed by the bench; the mark rule as built is not model-checked
+     - Protocol pipeline model, which follows the mark rule as built and passes, and its variant LOST_MARK, the rule before the fix, which deadlocks when a successor fetch waits one cycle behind another port's read. ``test=drain``.
+     - closed: bench in runs reva-1 and reva-3, pipeline model passing and its variant LOST_MARK failing as required
    * - S2
      - A group retained one cell H, already read by every member, and its next cell T was in I2. Reclaim freed H in that cycle, so the retained length stayed at one and the head moved to T, which was written only in the next cycle. Neither fetch rule applied (T was not yet written, and the group never retained nothing), so T's successor never became valid and the group's cells accumulated until the ingress stopped for every group.
      - serious

@@ -74,29 +74,35 @@ One rule is one clock cycle, and every register takes its next value at the end 
    * - Stage
      - Work in the model
    * - I2
-     - reads the tail and retained length of its group, takes a ready cell (banks in rotation, passing over a bank with none) and writes the new tail and the length plus one at the end of the cycle; stalls, with the source, while no bank has a ready cell
+     - reads the tail of its group, takes a ready cell (banks in rotation, passing over a bank with none) and writes the new tail at the end of the cycle; stalls, with the source, while no bank has a ready cell
    * - I3
-     - writes the cell and its link entry at the old tail, moves the committed tail on a last cell, and issues the fetch of the written cell when the group's fetch-pending flag is set or is set by the decision of the same cycle
+     - writes the cell and its link entry at the old tail, adds one to the retained length, moves the committed tail on a last cell, and issues the fetch of the written cell when the group's fetch-pending flag is set or when the decision of the same cycle moves the head onto it
    * - E0
      - an idle engine picks an eligible group (pointer not at the committed tail, a packet finished before another starts) and registers its request
    * - E1
      - the request waits at its bank until granted; the bank reads the cell and its link entry at the end of the granted cycle
    * - E2
      - the link entry returns, and the pointer moves and marks the group at the end of the cycle; the engine is idle in the next cycle
-   * - R0
-     - picks a marked group and reads its head from the heads memory, its successor, valid bit and retained length, and the member ports' pointers, all registered for R1; notes a pointer move or a fetch return of that group in the same cycle
-   * - R1
-     - decides on the registered entry, or on the entry forwarded from a decision of the previous cycle on the same group; a free writes the successor as the new head, clears the valid bit, lowers the length, registers the freed cell for return and either requests the fetch of the new head (length read at R0 of two or more) or sets the fetch-pending flag
+   * - pick
+     - chooses a group that is marked, whose successor is valid or whose fetch is in flight, and that is in none of the three stages below; when several qualify, any of them, and when one qualifies, always one
+   * - read
+     - reads the group's head from the heads memory and the member ports' pointers, and the successor and its valid bit, taking a fetch that returns in this cycle instead
+   * - gather
+     - registers the head and pointers, takes a fetch that returns in this cycle, and notes a pointer move of the group that reaches reclaim in this cycle (the move of a pointer written after the read)
+   * - decide
+     - goes ahead when the successor is valid and the freed cell can leave the return register; frees the head if no member pointer equals it and otherwise holds; a free writes the successor as the new head, clears the valid bit, registers the freed cell for return, lowers the length one cycle later, and requests the fetch of the new head (length of two or more in this cycle), or sets the fetch-pending flag, or leaves the fetch to the ingress write of this cycle
+   * - mark
+     - set by a pointer move one cycle after the pointer is written (the engine registers the move), and a set wins over a clear; cleared by a decision that holds, or that frees while a member pointer equals the new head, unless its gather stage saw a move of the group; kept by a decision that cannot go ahead
    * - fetch
-     - one request per group; granted like any link read, and the successor is valid and the group marked at the end of the cycle after the grant
+     - one request per group, in a first-in first-out queue per bank (a decision queues ahead of an ingress write of the same cycle); the link entry is read at the end of the grant cycle and the successor is valid, without marking the group, at the end of the second cycle after the grant
    * - return
-     - the freed cell enters its bank's ready queue in the next cycle if the queue is empty and no refill is in flight, and is otherwise pushed on the free list by a granted link write
+     - the freed cell enters its bank's ready queue in the next cycle if the queue is empty and no refill is in flight, is pushed on the free list by a granted link write when the queue is full and no refill is in flight, and otherwise waits
    * - refill
      - an empty queue takes a never-used cell at once, or requests a link read of the free list's head, which returns the cell and the new head one cycle after its grant
 
-Each bank grants one request besides the ingress write per cycle. It grants no egress read in a cycle in which the ingress writes it, no push either (one write port), and holds back a fetch or a refill read of the word that the ingress writes in that cycle. The order between requesters may be the revision A order or the revision B order in every cycle, in either direction among engines and among fetches, so the model covers both revisions and every round-robin state.
+Each bank grants one request besides the ingress write per cycle. It grants no egress read in a cycle in which the ingress writes it, no push either (one write port), and holds back a fetch or a refill read of the word that the ingress writes in that cycle. The order between requesters may be the revision A order or the revision B order in every cycle, in either direction among engines, so the model covers both revisions and every round-robin state. Fetches leave each bank's queue in order. In the revision A order, the read of an engine outside the model may also take a bank from a fetch in the first cycle that the fetch requests it. This stands for the other six ports, which in the full slice can hold a fetch back for several cycles, and it is the delay that exposes case S1.
 
-The heads memory gives no defined data for a read of the entry that is written in the same cycle, like the link memory, so the model reads it as undefined then.
+The heads memory gives no defined data for a read of the entry that is written in the same cycle, like the link memory, so the model reads it as undefined then. The exclusion at the pick keeps that from happening, and variant NO_EXCLUSION shows what it prevents.
 
 Checks
 ------
@@ -115,14 +121,14 @@ Checks
    * - fetches
      - a link entry is fetched only after it was written, a fetch is for the current head, and a group has at most one fetch in flight; a write on a group that retained nothing always issues one
    * - deadlock
-     - at any point traffic may stop (a packet in progress completes). In the pipeline model every choice is then fixed: the source finishes its packet, each idle engine reads the lowest eligible group, the arbiters use the revision A order and reclaim picks the lowest marked group. A state that then repeats itself without every cell back in the allocator is a deadlock (Rumur's stuttering check). In the message model a state with no rule to fire that is not drained is a deadlock (Rumur's stuck check).
+     - at any point traffic may stop (a packet in progress completes). In the pipeline model every choice is then fixed: the source finishes its packet, each idle engine reads the lowest eligible group, the arbiters use the revision A order without outside reads, and reclaim picks the lowest group that qualifies. A state that then repeats itself without every cell back in the allocator is a deadlock (Rumur's stuttering check). In the message model a state with no rule to fire that is not drained is a deadlock (Rumur's stuck check).
 
-Covers make sure that the races are reached: a cell freed, a no-free decision that keeps a mark set after its read, the head moving onto the cell that I3 writes in the same cycle, a fetch held back by an ingress write to its word, a decision on a forwarded entry, a push on and a refill from a free list, and in the message model a group moved to the other port. A cover that is never hit fails the run.
+Covers make sure that the races are reached: a cell freed, a decision that keeps a mark moved after its read, a decision that keeps the mark while the successor is fetched (case S1), a free that keeps the mark because every member is past the new head, a fetch that returns while its group is in the pipeline, the head moving onto the cell that I3 writes in the same cycle, a fetch held back by an ingress write to its word, a push on and a refill from a free list, and in the message model a group moved to the other port. A cover that is never hit fails the run.
 
 Results
 -------
 
-These figures come from one ``make -f protocol/model.mk model`` run on the project's machine (15 cores, four checker threads).
+The pipeline figures come from the runs of the model described here, on the project's machine (15 cores), with four checker threads for the design and one for each variant. The message model was not run again with this model, and its figures are from the last whole ``make model`` run.
 
 .. list-table::
    :header-rows: 1
@@ -132,38 +138,41 @@ These figures come from one ``make -f protocol/model.mk model`` run on the proje
      - Rules fired
      - Time
      - Result
-   * - pipeline model, design as specified
-     - 3,088,754
-     - 9,384,184
-     - 157 s
+   * - pipeline model, design as built
+     - 3,787,538
+     - 10,362,632
+     - 277 s
      - no error, every cover hit
+   * - pipeline model, variant LOST_MARK (mark rule before case S1)
+     - 101,643
+     - 243,613
+     - 30 s
+     - deadlock, as required
    * - message model, design as specified
      - 18,296,232
      - 83,290,430
      - 223 s
      - no error, every cover hit
-   * - 10 pipeline variants and 7 message variants, one thread each
-     - from 0 to 457,206 each
+   * - other pipeline variants, one thread each
+     - from 2 to 250,314 each
      -
-     - from 0 to 72 s each
+     - from 0 to 56 s each
      - each fails with its own counterexample
 
-The whole target took 15.5 minutes, most of it spent compiling the 19 checkers. Each model stays under the five minutes that a model may take, so neither was cut down further than the size above.
+The pipeline model of the design takes 277 s of the five minutes that a model may take. It got there by limiting the outside reads to the first cycle of a fetch, described under what the models leave out. Without that limit the run had explored 6.5 million states after 15 minutes and was stopped. Generating and compiling each checker takes about 25 s.
 
 Decisions
 ---------
 
 The specification leaves some details open, and the models had to fix them. The specification must state each of them, or the RTL must be shown to match a model that takes another choice.
 
-- Reclaim reads everything that a decision uses in R0 and registers it: the head from the heads memory, the successor, its valid bit and the retained length from their flops, and the member ports' pointers. R1 decides and writes. An entry can therefore be one cycle old, which makes two of the specification's rules necessary rather than cautious. The forward of the new entry (head and a cleared valid bit) from one decision to the next on the same group is needed, because the heads memory gives no data for the entry being written. The same-cycle case of the fetch-pending flag is needed, because a cell counted by I2 in the R0 cycle is missing from the length that R1 uses.
-- The new head counts as written when the retained length read in R0 is two or more. Otherwise the fetch-pending flag is set.
-- The fetch-pending flag is set at a group's first enable, and I3 issues the fetch when the flag is set or is set by the decision of the same cycle. A write on a group that retained nothing then always finds the flag set, which the model asserts, so no rule of its own is needed for that case.
-- A decision that frees nothing keeps the mark when a pointer of its group moved, or the group's fetch returned, in its R0 cycle. A pointer move or a fetch return in its R1 cycle wins over its clear.
-- Each group has one fetch request (a flop and the head's address), and at most one fetch per group is in flight. The request goes to the bank in the cycle after the decision or the I3 write, and the successor is valid, and the group marked, at the end of the cycle after its grant.
-- A freed cell is held in a return register for at least one cycle. It enters its bank's ready queue when the queue is empty and no refill is in flight, and is otherwise pushed on the free list when the arbiter grants the write. Reclaim frees nothing while the register holds a cell that cannot leave in that cycle. The specification states no such stall, but without it a second free would have nowhere to go.
-- A bank's allocator does one link memory operation at a time. A refill starts only when the ready queue is empty and no return enters it, and the queue's slot stays reserved until the refill returns. A return pushes only when the queue is full or a refill is in flight.
+- The pipeline model follows ``mrb_reclaim`` stage by stage: pick, read, gather and decide, a group in none of the stages when it is picked, and no forward from one decision to the next. The retained length is counted at I3 and lowered one cycle after a free, and the decision reads it in its own cycle, so a cell that I3 writes in the decision's cycle is missing from it. That is why the ingress write of the same cycle issues the fetch of a new head that the decision counted as unwritten.
+- The mark is set by a pointer move, which reaches reclaim one cycle after the pointer is written, and a set wins over a clear. A decision clears it when it holds, or when it frees while a member pointer equals the new head, unless its gather stage saw a move of the group. A free that leaves every member past the new head keeps the mark, so the group is decided again. A decision that cannot go ahead keeps the mark, and a group qualifies for the pick while its fetch is in flight, so the decision is repeated until the successor is valid (rule 2). A returning fetch does not mark the group.
+- Each group has one fetch in flight at most, in a queue per bank. The request goes to the bank in the cycle after the decision or the I3 write, and the successor is valid at the end of the second cycle after the grant.
+- A freed cell is held in a return register for at least one cycle. It enters its bank's ready queue when the queue is empty and no refill is in flight, and is pushed on the free list when the queue is full, no refill is in flight and the arbiter grants the write. Otherwise it waits. Reclaim frees nothing while the register holds a cell that cannot leave in that cycle.
+- A bank's allocator does one link memory operation at a time. A refill starts only when the ready queue is empty and no return enters it, and the queue's slot stays reserved until the refill returns. An earlier form of the model pushed a return while a refill was in flight, which the allocator never does, and once fetches could be held back the two link operations met and lost a cell.
 - An engine has one read in flight, and registers its next request in the cycle after its pointer moves.
-- The arbiters may use either revision's order in every cycle, and any order among engines and among fetches.
+- The arbiters may use either revision's order in every cycle, and any order among engines. Fetches leave a bank in the order that they were queued.
 - A register write of a group's bitmap is accepted only while the group is disabled and not non-empty, where non-empty includes a first cell that has matched the group and is not yet counted. The write sets the pointer of every port that joins the group to the group's tail.
 - In the message model a bank performs a request as it is sent, the ingress counts and writes a cell in one step, and reclaim makes one decision at a time, taking the retained length when it decides.
 
@@ -175,12 +184,17 @@ What the models leave out
 - In the message model, the cycle between the ingress count (I2) and write (I3), which the pipeline model covers; the fetch-pending flag therefore never acts there without an empty group.
 - In the pipeline model, register writes: the bitmaps are fixed. The registered copy of the committed tails that the engines compare is left out, because it only delays reads.
 - A group's first enable and the writes that are refused for it (an equal bitmap, no ready cell). Both groups start enabled with their next cells, and G0 is never rewritten. The order between packets of different groups at one port is free in the models, so round-robin fairness between groups is not checked.
+- In the pipeline model, contention from outside the model lasts one cycle and only holds back a fetch in the first cycle that it requests its bank. Longer waits, and outside reads that hold back the model's own engines, refills or pushes, are not checked. The fetch queues hold at most two requests, so the stall of a decision on a queue of more than four requests and the ingress throttle at five are never reached, and no group is first enabled, so a first enable never stalls a decision.
+- The model's engine moves its pointer at the end of the cycle after its grant, one cycle sooner than ``mrb_egress``, which registers the link entry once more. The move then reaches reclaim one cycle later, as in the RTL.
+- A decision held back by the return register is never reached at this size. With four cells, whenever a decision can free, the freed cell finds its bank's queue empty. The rule that such a decision keeps its mark is in the model but is not exercised.
 - Fairness. Deadlock is checked as above, with one fixed fair choice after traffic stops in the pipeline model. A starved engine or group under endless traffic, and a loop of more than one state without progress after traffic stops, are not checked.
 
 Counterexamples
 ---------------
 
 Each variant below is the design before one of its fixes, or without one of its stated stalls or bypasses. ``make model`` runs every one of them and requires its own failure. Rule numbers refer to *Nampa-MRB specification*, section Reclaim. The failure ids are those of *Nampa-MRB design review*, which also names the bench test of each case.
+
+The pipeline traces of R1, R4, R5, S2 and S5 below come from the earlier form of the pipeline model, with a two-stage decision. Each of these variants fails with the same failure in the model described here, at other cycles, and its current trace is in its log. The traces of S1 and of the exclusion are from the current model.
 
 In the traces, cycle or step N gives what happens in it. C0 and C1 share one link word in bank 0, C2 and C3 in bank 1. G0 starts with C0 as its next cell and G1 with C2.
 
@@ -196,20 +210,11 @@ Successor fetched before the head is written (R1)
     Fix: a successor is valid only from a fetch issued after the head's entry is written (rule 1). Bench: ``test=drain``.
 
 Second decision frees with an unknown successor (R2)
-    Pipeline model, variant VALID_KEPT: the forwarded entry keeps the successor valid.
-
-    ::
-
-        1-16   one-cell packets to G0 and G1; G1 ends with C1 -> C2 written, C0 next, P1 has read C1
-        17     P1 pointer C2 -> C0 (past both cells); R0 picks G1 and reads P1 = C2
-        18     R1 frees C1 (P1 = C2 is not the head): head := C2, fetch of C2 requested;
-               R0 picks G1 again, the heads memory read is undefined (written this cycle)
-        19     R1 takes the forwarded entry (head C2) with its valid bit still set, P1 = C0
-               -> frees C2 with no successor known
+    Pipeline model, variant VALID_KEPT: a free leaves the successor's valid bit set. The next decision on the group takes the old successor, which is now the head itself, as valid, and the check that a valid successor is the head's link fails at the end of the free (20,905 states).
 
     Message model, variant VALID_KEPT (a free leaves the valid bit set): one one-cell packet to G1 in C2, read by P1, successor C1 fetched, C2 freed. The head is now C1 with a valid successor C1, its own unwritten self, and the next decision would free G1's next cell.
 
-    Fix: the forwarded entry carries a cleared valid bit, and a free clears the flop. Bench: ``test=unicast,seed=1`` (backlog on one port, released).
+    Fix: a free clears the valid bit, and a group is not picked while it is in the pipeline. Bench: ``test=unicast,seed=1`` (backlog on one port, released).
 
 Back-to-back cells overwrite the tail (R4)
     Pipeline model, variant LATE_TAIL: tail and length written at the end of I3.
@@ -242,21 +247,30 @@ Mark cleared after a late pointer move (R5)
     Fix: rule 5. Bench: ``test=drain``, a two-member group drained with ``RETAINED`` read back at zero.
 
 Mark lost while the successor is fetched (S1)
-    Pipeline model, variant LOST_MARK: a returning fetch does not mark the group.
+    Pipeline model, variant LOST_MARK: the mark rule before the fix, in which a decision that finds the successor not valid frees nothing and clears the mark unless a pointer moved after its read. Everything else is the design as built.
 
     ::
 
-        1-4    one-cell packets A and B for G0 written back to back into C0 and C1; traffic stops
-        4-10   P0 and P1 read C0, then C1; both pointers end at C3
-        10     R1 frees C0: head := C1, fetch of C1 requested
-        11     fetch of C1 granted
-        12     R1 on C1, with the valid bit clear as read in cycle 11, frees nothing and no pointer
-               moved -> mark cleared; the fetch returns, C1's successor is valid, nothing marks G0
-        13     the decision read in cycle 12 frees nothing; no group is marked, C1 held -> deadlock
+        1-6    one-cell packets A and B for G0 written into C0 and C1; fetch of C0 returns,
+               successor C1 valid
+        4-10   P0 and P1 read C0, then C1; both pointers end at C3 (G0's next cell)
+        10     decide frees C0 (pointers C1 as read in cycle 8): head := C1, fetch of C1 queued;
+               the moves of cycle 10 keep G0 marked
+        12     first request of the fetch; an engine of another port takes bank 0;
+               pick chooses G0 (marked, fetch in flight)
+        13     traffic stops
+        14     fetch of C1 granted; gather reads P0 = P1 = C3
+        15     fetch returns, too late for the decide stage, which finds the successor not
+               valid and, with no move after its read, clears the mark
+        16     C1's successor is valid, G0 is not marked and both ports are past C1;
+               nothing marks G0 again, C1 is held -> deadlock
 
-    Variant NO_OVERRIDE (the fetch marks the group, but a decision that read the entry before the fetch returned still clears the mark) fails in the same cycles: the fetch returns in cycle 12, the R0 cycle of the decision that clears the mark again in cycle 13. Message model: the same two variants fail with a fetch response that arrives after, or between, the gather and the decision of a one-cell packet of G1.
+    The design as built keeps the mark in cycle 15, picks G0 again and frees C1 four cycles later. A returning fetch does not mark the group in either form. The fix as first written, in which it does, is not in the pipeline model. The message model still checks that form (variants LOST_MARK and NO_OVERRIDE of the message model).
 
     Fix: rule 2. Bench: ``test=drain``.
+
+Mark cleared by a free while every member is past the new head
+    Pipeline model, variant FREE_CLEARS: a free clears the mark even when no member pointer equals the new head. After a group's last two cells have been read by every member, the free of the first leaves no move to come, the second stays held and the buffer deadlocks. The variant shows that the comparison with the new head in rule 5 is needed.
 
 No fetch when the last cell is freed as the next arrives (S2)
     Pipeline model, variant NO_PENDING: the earlier rule, in which only a write on a group that retained nothing issues the fetch.
@@ -285,20 +299,10 @@ Link read of the word being written (S5)
 
     Fix: the arbiter holds the read back for one cycle. Bench: the link memory model's error on a read of a word written in the same cycle, in every run, and ``test=backtoback``.
 
-Decision on the heads memory's undefined read
-    Pipeline model, variant NO_FORWARD: no forward path between decisions.
+Decision on a group already in the pipeline
+    Pipeline model, variant NO_EXCLUSION: the pick takes a group that is in the read, gather or decide stage. A second decision then reads the head and the valid bit before the first decision has written them, and frees the old head a second time -> decision on a stale head (26,362 states). Where the read falls in the cycle of the write, the heads memory gives no defined data.
 
-    ::
-
-        1-5    one-cell packet A for G1 in C2 (successor C1); fetch of C2; P1 reads C2
-        6      P1 pointer -> C1; R0 picks G1 (reads P1 = C2)
-        7      R1 frees nothing (P1 = C2 = head); R0 picks G1 again (P1 = C1)
-        8      R1 frees C2: head := C1 in the heads memory; R0 picks G1 and reads its head in the
-               same cycle -> undefined, with the old valid bit set
-        9      R1 decides on that entry -> decision on a head read in the cycle it was written
-               (with a memory that returned the old head, C2 would be freed twice)
-
-    Fix: the new head and a cleared valid bit are forwarded to the next decision on the group. Bench: ``test=unicast,seed=1``.
+    Fix: a group is not picked while it is in the pipeline. Bench: ``test=unicast,seed=1``.
 
 Group rewritten while a first cell is matched (S4)
     Message model, variant LATE_NON_EMPTY: a group counts as non-empty only while it retains cells.

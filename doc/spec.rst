@@ -245,7 +245,7 @@ The reclaim rules are these:
 5. A pointer move of the group on any port sets its mark, and wins over a clear in the same cycle. A decision that holds clears the mark unless a pointer of the group moved after its pointers were read. A decision that frees keeps the mark, unless a member port's pointer equals the new head, and then clears it on the same terms.
 6. The retained length changes by one for each written cell and for each freed cell, and both on one group in one cycle cancel. A group is non-empty from the match of a first cell until that cell is counted, and afterwards while its retained length is not zero.
 
-Rule 2 meets case S1 of *Nampa-MRB design review* differently from the case's fix, which sets the mark again when a fetch returns. Under unicast load the port usually stands at the new head after a free, so that decision clears the mark and only the port's next move can let the head go. A mark set by every returning fetch would then cost a second decision, which frees nothing, for most freed cells. Keeping the mark of a decision that had no valid successor, and picking a group while its fetch is in flight, reaches the same end without those decisions. Note that *Nampa-MRB protocol models* check the two-stage form of the decision with the fetch's return marking the group. The four-stage pipeline, its exclusion of a group that is in flight and rule 2 as built are not in the models.
+Rule 2 meets case S1 of *Nampa-MRB design review* differently from the case's fix, which sets the mark again when a fetch returns. Under unicast load the port usually stands at the new head after a free, so that decision clears the mark and only the port's next move can let the head go. A mark set by every returning fetch would then cost a second decision, which frees nothing, for most freed cells. Keeping the mark of a decision that had no valid successor, and picking a group while its fetch is in flight, reaches the same end without those decisions. The pipeline model of *Nampa-MRB protocol models* checks the four-stage pipeline, its exclusion of a group that is in flight and rule 2 as built, and its variant LOST_MARK, with the mark rule from before S1, finds the deadlock of case S1. The message model still checks the form in which a returning fetch marks the group.
 
 A fetch whose entry fails parity leaves the successor invalid and parks the group, so its cells stay held. The error is counted and held in ``STATUS``.
 

@@ -4,23 +4,25 @@ MODEL_DIR := build/protocol
 MODEL_THREADS ?= 4
 MODEL_CFLAGS := -std=c11 -O2 -mcx16
 
-# variants of the design before one of its fixes, each of which must fail
-PIPELINE_FAULTS := EARLY_FETCH VALID_KEPT LATE_TAIL MARK_CLEARED LOST_MARK NO_OVERRIDE \
-	NO_PENDING NO_SAME_CYCLE NO_HOLD_BACK NO_FORWARD
+# Variants of the design before one of its fixes, each of which must fail. The
+# pipeline's LOST_MARK is the mark rule before case S1 of the design review: a
+# decision without a valid successor clears the mark.
+PIPELINE_FAULTS := EARLY_FETCH VALID_KEPT LATE_TAIL MARK_CLEARED LOST_MARK FREE_CLEARS \
+	NO_PENDING NO_SAME_CYCLE NO_HOLD_BACK NO_EXCLUSION
 MESSAGES_FAULTS := EARLY_FETCH VALID_KEPT MARK_CLEARED LOST_MARK NO_OVERRIDE \
 	LATE_NON_EMPTY NO_POINTER_SET
 
 # the failure that each variant must give
 pipeline_EARLY_FETCH := successor fetched before the head cell was written
-pipeline_VALID_KEPT := freed a head whose successor is unknown
+pipeline_VALID_KEPT := a valid successor is the head's link
 pipeline_LATE_TAIL := ingress wrote a cell that is not its group's next cell
 pipeline_MARK_CLEARED := deadlock
 pipeline_LOST_MARK := deadlock
-pipeline_NO_OVERRIDE := deadlock
+pipeline_FREE_CLEARS := deadlock
 pipeline_NO_PENDING := deadlock
 pipeline_NO_SAME_CYCLE := ingress fetch for a cell that is not the head
 pipeline_NO_HOLD_BACK := successor read from a word written in the same cycle
-pipeline_NO_FORWARD := decision on a head read in the cycle it was written
+pipeline_NO_EXCLUSION := decision on a stale head
 messages_EARLY_FETCH := successor fetched before the head cell was written
 messages_VALID_KEPT := a valid successor is the head's link
 messages_MARK_CLEARED := deadlock

@@ -17,21 +17,23 @@ const
   LOST_MARK: 5;
   NO_PENDING: 6;
   NO_HOLD_BACK: 7;
-  NO_FORWARD: 8;
+  NO_EXCLUSION: 8;
   NO_SAME_CYCLE: 9;
-  NO_OVERRIDE: 10;
+  FREE_CLEARS: 10;
   FAULT: NO_FAULT;
 
-  -- bank requesters besides the ingress write: engines, then fetches, refill, push
+  -- bank requesters besides the ingress write: engines, then fetches, refill,
+  -- push, and an engine of another port
   FETCH_BASE: PORTS;
   REFILL: PORTS + GROUPS;
   PUSH: PORTS + GROUPS + 1;
-  NO_GRANT: PORTS + GROUPS + 2;
+  OUTSIDE: PORTS + GROUPS + 2;
+  NO_GRANT: PORTS + GROUPS + 3;
 
-  -- choices of one cycle (two ports)
+  -- choices of one cycle (two ports, two banks)
   SOURCE_CHOICES: 1 + 2 * GROUPS;
   ENGINE_CHOICES: (GROUPS + 1) * (GROUPS + 1);
-  ORDER_CHOICES: 4;
+  ORDER_CHOICES: 8;
 
 type
   cell_t: 0..CELLS - 1;
@@ -45,7 +47,7 @@ type
 
   owner_t: enum { FRESH, LISTED, QUEUED, NEXT, WRITTEN, RETURNING };
   stage_t: enum { IDLE, E1, E2 };
-  read_t: enum { NONE, REQUESTED, RETURNING_DATA };
+  read_t: enum { NONE, REQUESTED, RETURNING_DATA, RESPONDING };
 
   -- cell memory, link entry and ownership of one cell
   cell_record: record
@@ -70,6 +72,8 @@ type
     fetch: read_t;
     fetch_cell: cell_t;
     fetch_next: link_t;
+    behind: boolean;
+    first_request: boolean;
     written_seq: boolean;
   end;
 
@@ -102,17 +106,15 @@ type
     empty: boolean;
   end;
 
-  -- entry, length and pointers read at R0 for the decision at R1
-  decision_record: record
+  -- gather and decide registers of reclaim
+  stage_record: record
     valid: boolean;
     group: group_t;
     head: cell_t;
     successor: cell_t;
     successor_valid: boolean;
-    retained: length_t;
     pointer: array [port_t] of cell_t;
     moved: boolean;
-    fetched: boolean;
   end;
 
   state_t: record
@@ -129,10 +131,14 @@ type
     i3: ingress_record;
     return_valid: boolean;
     return_cell: cell_t;
-    decision: decision_record;
-    forward_valid: boolean;
-    forward_group: group_t;
-    forward_head: cell_t;
+    move_valid: array [port_t] of boolean;
+    move_group: array [port_t] of group_t;
+    read_valid: boolean;
+    read_group: group_t;
+    gather: stage_record;
+    decide: stage_record;
+    freed_valid: boolean;
+    freed_group: group_t;
     source_ok: array [0..SOURCE_CHOICES - 1] of boolean;
     engines_ok: array [0..ENGINE_CHOICES - 1] of boolean;
     order_ok: array [0..ORDER_CHOICES - 1] of boolean;
@@ -196,10 +202,12 @@ begin
          & !s.bank[b].queue_valid & s.bank[b].refill = NONE;
 end;
 
+-- A return waits while a refill is in flight, so that one list operation runs
+-- at a time.
 function push_wanted(b: bank_t): boolean;
 begin
   return s.return_valid & bank_of(s.return_cell) = b
-         & (s.bank[b].queue_valid | s.bank[b].refill != NONE);
+         & s.bank[b].queue_valid & s.bank[b].refill = NONE;
 end;
 
 -- bank arbitration
@@ -214,6 +222,7 @@ begin
     return s.engine[r].stage = E1 & bank_of(s.engine[r].cell) = b & !writes_bank(b);
   elsif r < REFILL then
     return s.group[r - FETCH_BASE].fetch = REQUESTED
+           & !s.group[r - FETCH_BASE].behind
            & bank_of(s.group[r - FETCH_BASE].fetch_cell) = b
            & !read_held(s.group[r - FETCH_BASE].fetch_cell);
   elsif r = REFILL then
@@ -239,6 +248,21 @@ begin
          & (forall g: group_t do s.group[g].retained = 0 & s.group[g].fetch = NONE end)
          & (forall p: port_t do s.engine[p].stage = IDLE end)
          & (forall b: bank_t do s.bank[b].refill = NONE end);
+end;
+
+-- reclaim pick: marked, successor valid or on its way, not in the pipeline
+function in_pipeline(g: group_t): boolean;
+begin
+  return (s.read_valid & s.read_group = g)
+         | (s.gather.valid & s.gather.group = g)
+         | (s.decide.valid & s.decide.group = g);
+end;
+
+function candidate(g: group_t): boolean;
+begin
+  return s.group[g].mark
+         & (s.group[g].valid | s.group[g].fetch != NONE)
+         & (FAULT = NO_EXCLUSION | !in_pipeline(g));
 end;
 
 -- cell held by group g, written or next to be written
@@ -271,16 +295,28 @@ begin
   return count;
 end;
 
+-- Queue a successor fetch. A bank's fetches leave in the order they were
+-- queued, and a decision queues ahead of an ingress write in the same cycle.
+procedure queue_fetch(var n: state_t; k: group_t; c: cell_t);
+begin
+  n.group[k].fetch := REQUESTED;
+  n.group[k].fetch_cell := c;
+  n.group[k].first_request := true;
+  n.group[k].behind := exists j: group_t do
+                         j != k & n.group[j].fetch = REQUESTED & bank_of(n.group[j].fetch_cell) = bank_of(c)
+                       end;
+end;
+
 -- Keep the choices that the next cycle may take, as functions of the state
 -- (they add no states). Once traffic stops, every choice is fixed: the source
 -- finishes its packet, each idle engine reads the lowest eligible group, the
--- arbiters use the revision A order and reclaim picks the lowest marked group.
+-- arbiters use the revision A order and reclaim picks the lowest candidate.
 procedure derive_choices();
 var
   can_take: boolean;
   forced: 0..ENGINE_CHOICES - 1;
   weight: 1..ENGINE_CHOICES;
-  first_marked: group_or_none_t;
+  first_candidate: group_or_none_t;
   engine_ok: boolean;
   choice: group_or_none_t;
   fixed: group_or_none_t;
@@ -342,7 +378,11 @@ begin
 
   -- Order bit 0 selects the revision B order (reclaim reads and returns ahead
   -- of egress reads and refills). Bit 1 reverses the order among engines and
-  -- among fetches, which covers every round-robin state.
+  -- among fetches, which covers every round-robin state. Bit 2 adds a read by
+  -- an engine of one of the six ports that the model leaves out, granted in
+  -- the revision A order ahead of a fetch in the first cycle that the fetch
+  -- requests its bank. A fetch can then return one cycle late, as it can in
+  -- the full slice, where it may wait longer.
   for b: bank_t do
     egress_first := NO_GRANT;
     egress_last := NO_GRANT;
@@ -366,7 +406,7 @@ begin
     refill_ok := grantable(b, REFILL);
     push_ok := grantable(b, PUSH);
     for order: 0..ORDER_CHOICES - 1 do
-      if order >= 2 then
+      if order % 4 >= 2 then
         egress := egress_last;
         fetch := fetch_last;
       else
@@ -395,6 +435,12 @@ begin
           s.winner[order][b] := REFILL;
         end;
       end;
+      if order >= 4 & order % 2 = 0 & !writes_bank(b)
+         & s.winner[order][b] >= FETCH_BASE & s.winner[order][b] < REFILL then
+        if s.group[s.winner[order][b] - FETCH_BASE].first_request then
+          s.winner[order][b] := OUTSIDE;
+        end;
+      end;
     end;
   end;
   for order: 0..ORDER_CHOICES - 1 do
@@ -406,19 +452,21 @@ begin
                               end);
   end;
 
-  first_marked := GROUPS;
+  -- Reclaim picks whenever it has a candidate. Either candidate may win, which
+  -- covers every round-robin state.
+  first_candidate := GROUPS;
   for g: group_t do
-    if first_marked = GROUPS & s.group[g].mark then
-      first_marked := g;
+    if first_candidate = GROUPS & candidate(g) then
+      first_candidate := g;
     end;
   end;
   for pick: group_or_none_t do
     if s.closed then
-      s.pick_ok[pick] := pick = first_marked;
+      s.pick_ok[pick] := pick = first_candidate;
     elsif pick = GROUPS then
-      s.pick_ok[pick] := first_marked = GROUPS;
+      s.pick_ok[pick] := first_candidate = GROUPS;
     else
-      s.pick_ok[pick] := s.group[pick].mark;
+      s.pick_ok[pick] := candidate(pick);
     end;
   end;
 end;
@@ -460,6 +508,8 @@ begin
     s.group[g].fetch := NONE;
     undefine s.group[g].fetch_cell;
     undefine s.group[g].fetch_next;
+    s.group[g].behind := false;
+    s.group[g].first_request := FAULT = EARLY_FETCH;
     s.group[g].written_seq := false;
     if FAULT = EARLY_FETCH then
       s.group[g].fetch := REQUESTED;
@@ -493,11 +543,18 @@ begin
   s.i3.valid := false;
   s.return_valid := false;
   undefine s.return_cell;
-  undefine s.decision;
-  s.decision.valid := false;
-  s.forward_valid := false;
-  undefine s.forward_group;
-  undefine s.forward_head;
+  for p: port_t do
+    s.move_valid[p] := false;
+    undefine s.move_group[p];
+  end;
+  s.read_valid := false;
+  undefine s.read_group;
+  undefine s.gather;
+  s.gather.valid := false;
+  undefine s.decide;
+  s.decide.valid := false;
+  s.freed_valid := false;
+  undefine s.freed_group;
   derive_choices();
 end;
 
@@ -530,29 +587,28 @@ var
   n: state_t;
   grant: array [bank_t] of requester_t;
   moved: array [group_t] of boolean;
-  fetched: array [group_t] of boolean;
   unmark: array [group_t] of boolean;
   pending_set: array [group_t] of boolean;
   increment: array [group_t] of 0..1;
   return_leaves: boolean;
   freed: boolean;
+  unmarked: boolean;
+  head_hit: boolean;
+  successor_hit: boolean;
   advanced: boolean;
   trigger: boolean;
-  head: cell_t;
-  successor: cell_t;
-  successor_valid: boolean;
   g: group_t;
   c: cell_t;
-  b: bank_t;
   taken: bank_t;
 begin
   n := s;
   for k: bank_t do
     grant[k] := s.winner[order][k];
   end;
+
+  -- moves registered by the engines in the previous cycle
   for k: group_t do
-    moved[k] := false;
-    fetched[k] := false;
+    moved[k] := exists p: port_t do s.move_valid[p] & s.move_group[p] = k end;
     unmark[k] := false;
     pending_set[k] := false;
     increment[k] := 0;
@@ -575,7 +631,8 @@ begin
       assert s.engine[p].next != CELLS "egress followed the end of a list";
       n.pointer[p][g] := s.engine[p].next;
       n.read_seq[p][g] := !s.read_seq[p][g];
-      moved[g] := true;
+      n.move_valid[p] := true;
+      n.move_group[p] := g;
       if s.engine[p].last then
         n.engine[p].packet := GROUPS;
       end;
@@ -585,6 +642,9 @@ begin
       undefine n.engine[p].first;
       undefine n.engine[p].next;
       undefine n.engine[p].last;
+    else
+      n.move_valid[p] := false;
+      undefine n.move_group[p];
     end;
   end;
 
@@ -615,9 +675,10 @@ begin
     end;
   end;
 
-  -- reclaim: successor fetch returns
+  -- reclaim: successor fetch, written at the end of the second cycle after its grant
   for k: group_t do
-    if s.group[k].fetch = RETURNING_DATA then
+    n.group[k].first_request := false;
+    if s.group[k].fetch = RESPONDING then
       assert s.group[k].fetch_cell = s.group[k].head "successor fetched for a cell that is not the head";
       assert !isundefined(s.group[k].fetch_next) "successor read from a word written in the same cycle";
       assert s.group[k].fetch_next != CELLS "successor fetched from a free-list entry";
@@ -626,18 +687,17 @@ begin
       n.group[k].fetch := NONE;
       undefine n.group[k].fetch_cell;
       undefine n.group[k].fetch_next;
-      if FAULT != LOST_MARK then
-        fetched[k] := true;
-      end;
-    end;
-  end;
-
-  -- reclaim: successor fetch granted
-  for k: group_t do
-    if s.group[k].fetch = REQUESTED & grant[bank_of(s.group[k].fetch_cell)] = FETCH_BASE + k then
+    elsif s.group[k].fetch = RETURNING_DATA then
+      n.group[k].fetch := RESPONDING;
+    elsif s.group[k].fetch = REQUESTED & grant[bank_of(s.group[k].fetch_cell)] = FETCH_BASE + k then
       c := s.group[k].fetch_cell;
       assert s.cell[c].owner = WRITTEN & s.cell[c].group = k "successor fetched before the head cell was written";
       n.group[k].fetch := RETURNING_DATA;
+      for j: group_t do
+        if n.group[j].fetch = REQUESTED & bank_of(n.group[j].fetch_cell) = bank_of(c) then
+          n.group[j].behind := false;
+        end;
+      end;
       if writes_word(c) then
         undefine n.group[k].fetch_next;
       else
@@ -700,66 +760,61 @@ begin
     end;
   end;
 
-  -- reclaim: decision (R1), on the entry read at R0 or the one forwarded
-  if s.decision.valid then
-    g := s.decision.group;
-    if FAULT != NO_FORWARD & s.forward_valid & s.forward_group = g then
-      head := s.forward_head;
-      cover "decision on a forwarded entry" true;
-      successor_valid := FAULT = VALID_KEPT;
-      undefine successor;
+  -- reclaim: decide stage
+  if s.decide.valid then
+    g := s.decide.group;
+    unmarked := false;
+    if s.decide.successor_valid & (!s.return_valid | return_leaves) then
+      assert !isundefined(s.decide.head) "decision on a head read in the cycle it was written";
+      head_hit := exists p: port_t do member(p, g) & s.decide.pointer[p] = s.decide.head end;
+      successor_hit := exists p: port_t do member(p, g) & s.decide.pointer[p] = s.decide.successor end;
+      freed := !head_hit;
+      unmarked := head_hit | successor_hit | (FAULT = FREE_CLEARS);
+      if freed & !successor_hit then
+        cover "free keeps the mark while every member is past the new head" true;
+      end;
+    elsif s.decide.successor_valid then
+      -- held back by the return path: the mark stays
+      unmarked := false;
     else
-      successor_valid := s.decision.successor_valid;
-      if isundefined(s.decision.head) then
-        undefine head;
-      else
-        head := s.decision.head;
+      if s.group[g].fetch != NONE then
+        cover "decision while the successor is fetched keeps the mark" true;
       end;
-      if successor_valid then
-        successor := s.decision.successor;
-      else
-        undefine successor;
-      end;
+      unmarked := (FAULT = LOST_MARK);
     end;
-    if s.decision.retained >= 1 & successor_valid & (!s.return_valid | return_leaves) then
-      assert !isundefined(head) "decision on a head read in the cycle it was written";
-      freed := forall p: port_t do !member(p, g) | s.decision.pointer[p] != head end;
+    if unmarked & s.decide.moved & FAULT != MARK_CLEARED then
+      cover "decision keeps a mark moved after its read" true;
+      unmarked := false;
     end;
+    unmark[g] := unmarked;
+
     if freed then
-      assert !isundefined(successor) "freed a head whose successor is unknown";
-      assert head = s.group[g].head "decision on a stale head";
-      assert s.cell[head].owner = WRITTEN & s.cell[head].group = g "freed a cell that its group does not hold";
+      assert s.group[g].retained >= 1 "freed from a group that retains nothing";
+      assert s.decide.head = s.group[g].head "decision on a stale head";
+      assert s.cell[s.decide.head].owner = WRITTEN & s.cell[s.decide.head].group = g "freed a cell that its group does not hold";
       cover "cell freed" true;
-      n.cell[head].owner := RETURNING;
-      undefine n.cell[head].group;
-      undefine n.cell[head].data;
-      undefine n.cell[head].first;
-      undefine n.cell[head].open;
-      undefine n.cell[head].next;
-      undefine n.cell[head].last;
+      c := s.decide.head;
+      n.cell[c].owner := RETURNING;
+      undefine n.cell[c].group;
+      undefine n.cell[c].data;
+      undefine n.cell[c].first;
+      undefine n.cell[c].open;
+      undefine n.cell[c].next;
+      undefine n.cell[c].last;
       n.return_valid := true;
-      n.return_cell := head;
-      n.group[g].head := successor;
-      n.group[g].valid := false;
-      undefine n.group[g].successor;
-      n.forward_valid := true;
-      n.forward_group := g;
-      n.forward_head := successor;
-      if s.decision.retained >= 2 | FAULT = EARLY_FETCH then
+      n.return_cell := c;
+      n.group[g].head := s.decide.successor;
+      if FAULT != VALID_KEPT then
+        n.group[g].valid := false;
+        undefine n.group[g].successor;
+      end;
+
+      -- fetch the new head's successor now if it is written, else at its write
+      if s.group[g].retained >= 2 | FAULT = EARLY_FETCH then
         assert s.group[g].fetch = NONE "second successor fetch for one group";
-        n.group[g].fetch := REQUESTED;
-        n.group[g].fetch_cell := successor;
+        queue_fetch(n, g, s.decide.successor);
       else
         pending_set[g] := true;
-      end;
-    else
-      unmark[g] := !((s.decision.moved & FAULT != MARK_CLEARED)
-                     | (s.decision.fetched & FAULT != NO_OVERRIDE));
-      if s.decision.moved then
-        cover "no-free decision keeps a mark moved after its read" true;
-      end;
-      if s.decision.fetched & !s.decision.moved then
-        cover "no-free decision keeps a mark set by a fetch after its read" true;
       end;
     end;
   end;
@@ -768,9 +823,6 @@ begin
     if !n.return_valid then
       undefine n.return_cell;
     end;
-    n.forward_valid := false;
-    undefine n.forward_group;
-    undefine n.forward_head;
   end;
 
   -- ingress: cell and link write (I3)
@@ -785,6 +837,7 @@ begin
     n.cell[c].next := s.i3.next;
     n.cell[c].last := s.i3.last;
     n.group[g].written_seq := !s.group[g].written_seq;
+    increment[g] := 1;
     if s.i3.last then
       n.group[g].committed := s.i3.next;
       for k: cell_t do
@@ -795,7 +848,6 @@ begin
     end;
     if FAULT = LATE_TAIL then
       n.group[g].tail := s.i3.next;
-      increment[g] := 1;
     end;
 
     -- fetch the head's successor once the head is written
@@ -820,8 +872,7 @@ begin
       if !s.i3.empty then
         cover "fetch on a write to a group that retained cells" true;
       end;
-      n.group[g].fetch := REQUESTED;
-      n.group[g].fetch_cell := c;
+      queue_fetch(n, g, c);
       n.group[g].pending := false;
       pending_set[g] := false;
     end;
@@ -832,7 +883,7 @@ begin
     end;
   end;
 
-  -- ingress: tail, length and successor (I2)
+  -- ingress: tail and successor (I2)
   advanced := false;
   if s.i2.valid & ready_cell() then
     g := s.i2.group;
@@ -857,10 +908,9 @@ begin
     n.i3.last := s.i2.last;
     n.i3.cell := s.group[g].tail;
     n.i3.next := c;
-    n.i3.empty := s.group[g].retained = 0;
+    n.i3.empty := written_count(g) = 0 & !(s.i3.valid & s.i3.group = g);
     if FAULT != LATE_TAIL then
       n.group[g].tail := c;
-      increment[g] := 1;
     end;
     advanced := true;
   else
@@ -889,54 +939,85 @@ begin
     end;
   end;
 
-  -- retained lengths
+  -- retained lengths: a written cell at I3, a freed cell one cycle after its decision
   for k: group_t do
-    if freed & k = s.decision.group then
+    if s.freed_valid & s.freed_group = k then
       n.group[k].retained := s.group[k].retained + increment[k] - 1;
     else
       n.group[k].retained := s.group[k].retained + increment[k];
     end;
   end;
+  n.freed_valid := freed;
+  if freed then
+    n.freed_group := s.decide.group;
+  else
+    undefine n.freed_group;
+  end;
 
-  -- marks: a set wins over a clear in the same cycle
+  -- marks: a move wins over a clear in the same cycle
   for k: group_t do
     if FAULT = MARK_CLEARED then
-      n.group[k].mark := ((s.group[k].mark | moved[k]) & !unmark[k]) | fetched[k];
-    elsif FAULT = NO_OVERRIDE then
-      n.group[k].mark := ((s.group[k].mark | fetched[k]) & !unmark[k]) | moved[k];
+      n.group[k].mark := (s.group[k].mark | moved[k]) & !unmark[k];
     else
-      n.group[k].mark := (s.group[k].mark & !unmark[k]) | moved[k] | fetched[k];
+      n.group[k].mark := moved[k] | (s.group[k].mark & !unmark[k]);
     end;
   end;
 
-  -- reclaim: pick a marked group, read its head and pointers (R0)
-  if pick != GROUPS then
-    n.decision.valid := true;
-    n.decision.group := pick;
-    if freed & s.decision.group = pick then
-      undefine n.decision.head;
+  -- reclaim: gather stage into the decide registers, with a successor written in this cycle
+  if s.gather.valid then
+    g := s.gather.group;
+    n.decide := s.gather;
+    n.decide.moved := moved[g];
+    if s.group[g].fetch = RESPONDING then
+      cover "fetch returns while its group is in the pipeline" true;
+      n.decide.successor := s.group[g].fetch_next;
+      n.decide.successor_valid := true;
+    end;
+  else
+    undefine n.decide;
+    n.decide.valid := false;
+  end;
+
+  -- reclaim: read stage, heads memory and the engines' pointers
+  if s.read_valid then
+    g := s.read_group;
+    n.gather.valid := true;
+    n.gather.group := g;
+    if freed & s.decide.group = g then
+      undefine n.gather.head;
     else
-      n.decision.head := s.group[pick].head;
+      n.gather.head := s.group[g].head;
     end;
     for p: port_t do
-      if member(p, pick) then
-        n.decision.pointer[p] := s.pointer[p][pick];
+      if member(p, g) then
+        n.gather.pointer[p] := s.pointer[p][g];
       else
-        undefine n.decision.pointer[p];
+        undefine n.gather.pointer[p];
       end;
     end;
-    n.decision.successor_valid := s.group[pick].valid;
-    if s.group[pick].valid then
-      n.decision.successor := s.group[pick].successor;
+    if s.group[g].fetch = RESPONDING then
+      n.gather.successor := s.group[g].fetch_next;
+      n.gather.successor_valid := true;
+    elsif s.group[g].valid then
+      n.gather.successor := s.group[g].successor;
+      n.gather.successor_valid := true;
     else
-      undefine n.decision.successor;
+      undefine n.gather.successor;
+      n.gather.successor_valid := false;
     end;
-    n.decision.retained := s.group[pick].retained;
-    n.decision.moved := moved[pick];
-    n.decision.fetched := fetched[pick];
+    undefine n.gather.moved;
   else
-    undefine n.decision;
-    n.decision.valid := false;
+    undefine n.gather;
+    n.gather.valid := false;
+  end;
+
+  -- reclaim: pick
+  if pick != GROUPS then
+    n.read_valid := true;
+    n.read_group := pick;
+  else
+    n.read_valid := false;
+    undefine n.read_group;
   end;
 
   -- reset the sequence tags of a group that holds nothing
@@ -975,7 +1056,7 @@ invariant "a valid successor is the head's link"
 invariant "retained length counts written cells"
   forall g: group_t do
     s.group[g].retained
-      = written_count(g) + (FAULT != LATE_TAIL & s.i3.valid & s.i3.group = g ? 1 : 0)
+      = written_count(g) + (s.freed_valid & s.freed_group = g ? 1 : 0)
   end;
 
 invariant "each group holds one next cell"
