@@ -67,7 +67,7 @@
       "+test=mgmt_reset",
       "+test=parity,freelist +link_fault_edge=17000",
       "+test=exhaust",
-      "+test=backtoback",
+      "+test=backtoback,limit",
       "+test=random +seed=3",
       "+test=groups +seed=4"
     ]

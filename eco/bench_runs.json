@@ -9,7 +9,7 @@
     "+test=mgmt_reset +revision=b",
     "+test=parity +revision=b",
     "+test=exhaust +revision=b",
-    "+test=backtoback +revision=b",
+    "+test=backtoback,low_order +revision=b",
     "+test=random +seed=3 +revision=b",
     "+test=groups +seed=4 +revision=b"
   ]

@@ -16,12 +16,11 @@ package mrb_ref;
   // before a port ended its last packet must be served in round-robin order.
   localparam int ROUND_ROBIN_SLACK = 40;
 
-  // Revision B compares a group's retained length at each first cell. That length lags the
-  // bus: the written cells ahead of the first cell in the ingress pipeline may not be counted
-  // yet, a port may have freed cells that still wait in its output queue (none while it holds no
-  // credit and gets none), and reclaim frees a cell some cycles after its last reader. Inside
-  // these bounds the model accepts either outcome.
-  localparam int INGRESS_LAG_CELLS = 2;
+  // Revision B compares a group's retained length at each first cell, and that length counts
+  // every cell of the group taken before it. Frees are not seen exactly: a port may have freed
+  // cells that still wait in its output queue (none while it holds no credit and gets none), and
+  // reclaim frees a cell some cycles after its last reader. A first cell whose outcome these
+  // bounds leave open fails the run, so a test near the limit must hold the group's ports.
   localparam int READ_AHEAD_CELLS = 4;
   localparam int RECLAIM_LAG_CYCLES = 200;
   localparam int LIMIT_UNIT = 128;
@@ -122,11 +121,6 @@ package mrb_ref;
     longint unsigned complete_cycle = 0;
     bit parity_cell = 1'b0;
     bit beyond_parity = 1'b0;
-    bit undecided = 1'b0;
-    int taken_low = 0;
-    int dropped_high = 0;
-    int unsigned dropped_mark = 0;
-    int threshold = 0;
   endclass
 
   // the fully read count of a group from one cycle on
@@ -139,8 +133,7 @@ package mrb_ref;
   typedef enum int {
     LIMIT_NONE,
     LIMIT_ACCEPTED,
-    LIMIT_DROPPED,
-    LIMIT_UNDECIDED
+    LIMIT_DROPPED
   } limit_outcome_t;
 
   class mrb_model;
@@ -151,10 +144,6 @@ package mrb_ref;
     // revision B
     bit revision_b = 1'b0;
     int unsigned limit;
-    int unsigned undecided_cells[MAX_GROUPS];
-    int unsigned dropped_cells[MAX_GROUPS];
-    int unsigned undecided_packets;
-    int recent_groups[$];
     read_mark_t read_marks[MAX_GROUPS][$];
     int unsigned settled_read[MAX_GROUPS];
     bit port_quiet[PORTS];
@@ -162,8 +151,6 @@ package mrb_ref;
     int last_low;
     int last_high;
     int unsigned limit_drops = 0;
-    int unsigned undecided_seen = 0;
-    int unsigned undecided_taken = 0;
 
     // registers
     bit ingress_enable;
@@ -215,12 +202,8 @@ package mrb_ref;
       open_packet = null;
       open_group = -1;
       limit = revision_b ? LIMIT_RESET : 0;
-      undecided_packets = 0;
-      recent_groups.delete();
       last_outcome = LIMIT_NONE;
       for (int g = 0; g < MAX_GROUPS; g++) begin
-        undecided_cells[g] = 0;
-        dropped_cells[g] = 0;
         read_marks[g].delete();
         settled_read[g] = 0;
         bitmap[g] = 8'h00;
@@ -335,18 +318,12 @@ package mrb_ref;
       void'(old_read(g));
     endfunction
 
-    // Bounds of the retained length that the slice can compare for a first cell of group g,
-    // and the low bound if every undecided packet before it was taken.
-    function void retained_bounds(int g, output int low, output int high, output int taken_low);
-      int written_low;
+    // Bounds of the retained length that the slice compares for a first cell of group g.
+    function void retained_bounds(int g, output int low, output int high);
+      int written;
       int read_low;
       int read_high;
-      written_low = int'(stored[g]);
-      foreach (recent_groups[k]) begin
-        if (recent_groups[k] == g) begin
-          written_low--;
-        end
-      end
+      written = int'(stored[g]);
       read_low = int'(old_read(g));
       read_high = int'(stored[g]);
       for (int p = 0; p < PORTS; p++) begin
@@ -360,94 +337,29 @@ package mrb_ref;
         end
         read_high = int'(parked_before[g]) + 1;
       end
-      taken_low = written_low - read_high;
-      low = taken_low - int'(undecided_cells[g]);
+      low = written - read_high;
       if (low < 0) begin
         low = 0;
       end
-      high = int'(stored[g]) - read_low;
+      high = written - read_low;
     endfunction
 
-    // Decide a first cell matched to group g against CONFIG.LIMIT.
-    function limit_outcome_t limit_decision(int g, packet_c item);
+    // Decide a first cell matched to group g against CONFIG.LIMIT; 0 with a message when the
+    // bounds leave the outcome open.
+    function bit limit_decision(int g, output limit_outcome_t outcome);
       int threshold;
       threshold = int'(limit) * LIMIT_UNIT;
-      retained_bounds(g, last_low, last_high, item.taken_low);
-      item.dropped_high = last_high;
-      item.dropped_mark = dropped_cells[g];
-      item.threshold = threshold;
+      retained_bounds(g, last_low, last_high);
       if (last_low > threshold) begin
-        return LIMIT_DROPPED;
+        outcome = LIMIT_DROPPED;
+        return 1'b1;
       end
-      if (last_high <= threshold) begin
-        return LIMIT_ACCEPTED;
-      end
-      return LIMIT_UNDECIDED;
-    endfunction
-
-    // The bench calls this once the ingress has been idle, with free cells ready, long enough
-    // for every written cell to be counted in its group's retained length.
-    function void ingress_settled();
-      recent_groups.delete();
-    endfunction
-
-    // An undecided packet that a port skipped was dropped by the slice. Undecided packets resolve
-    // in list order, so the cells of those before it that were dropped are known by then, and
-    // the drop must leave the group above the limit.
-    function bit resolve_dropped(int g, int unsigned position);
-      packet_c item;
-      int high;
-      item = list[g][position];
-      high = item.dropped_high - int'(dropped_cells[g] - item.dropped_mark);
-      undecided_cells[g] -= item.cells.size();
-      dropped_cells[g] += item.cells.size();
-      stored[g] -= item.cells.size();
-      undecided_packets--;
-      drop_count++;
-      limit_drops++;
-      list[g].delete(position);
-      if (high <= item.threshold) begin
-        message = $sformatf("limit: packet %0d of group %0d was dropped with at most %0d cells retained, limit %0d cells", item.id, g, high, item.threshold);
+      outcome = LIMIT_ACCEPTED;
+      if (last_high > threshold) begin
+        message = $sformatf("limit: first cell of group %0d with %0d to %0d cells retained against a limit of %0d cells, so its outcome is open", g, last_low, last_high, threshold);
         return 1'b0;
       end
       return 1'b1;
-    endfunction
-
-    // An undecided packet that a port sent was taken, which must leave the group within the limit.
-    function bit resolve_accepted(packet_c item);
-      int low;
-      low = item.taken_low - int'(dropped_cells[item.group] - item.dropped_mark);
-      undecided_cells[item.group] -= item.cells.size();
-      undecided_packets--;
-      undecided_taken++;
-      item.undecided = 1'b0;
-      if (low > item.threshold) begin
-        message = $sformatf("limit: packet %0d of group %0d was taken with at least %0d cells retained, limit %0d cells", item.id, item.group, low, item.threshold);
-        return 1'b0;
-      end
-      return 1'b1;
-    endfunction
-
-    // Settle every undecided packet one way, once the slice's DROP_COUNT tells which.
-    function bit resolve_all(bit dropped);
-      bit good;
-      int unsigned position;
-      good = 1'b1;
-      message = "";
-      for (int g = 0; g < MAX_GROUPS; g++) begin
-        position = 0;
-        while (position < list[g].size()) begin
-          if (!list[g][position].undecided) begin
-            position++;
-          end else if (dropped) begin
-            good &= resolve_dropped(g, position);
-          end else begin
-            good &= resolve_accepted(list[g][position]);
-            position++;
-          end
-        end
-      end
-      return good;
     endfunction
 
     // ingress
@@ -455,6 +367,8 @@ package mrb_ref;
     // Take one accepted cell; forced_group -2 lets the configuration decide. A cell
     // without sop outside a packet is discarded and not counted.
     function bit accept(cell_t item, logic [7:0] packet_bitmap, int unsigned id, int forced_group);
+      bit decided;
+      decided = 1'b1;
       message = "";
       if (item.sop) begin
         if (open_active) begin
@@ -468,14 +382,10 @@ package mrb_ref;
         open_active = 1'b1;
         last_outcome = LIMIT_NONE;
         if (revision_b && open_group >= 0) begin
-          last_outcome = limit_decision(open_group, open_packet);
+          decided = limit_decision(open_group, last_outcome);
           if (last_outcome == LIMIT_DROPPED) begin
             open_group = -1;
             limit_drops++;
-          end else if (last_outcome == LIMIT_UNDECIDED) begin
-            open_packet.undecided = 1'b1;
-            undecided_packets++;
-            undecided_seen++;
           end
         end
         open_packet.group = open_group;
@@ -490,13 +400,6 @@ package mrb_ref;
       end
       open_packet.cells.push_back(item);
       if (open_group >= 0) begin
-        recent_groups.push_back(open_group);
-        if (recent_groups.size() > INGRESS_LAG_CELLS) begin
-          void'(recent_groups.pop_front());
-        end
-        if (open_packet.undecided) begin
-          undecided_cells[open_group]++;
-        end
         if (inject_parity) begin
           inject_parity = 1'b0;
           parity_seen = 1'b1;
@@ -511,7 +414,7 @@ package mrb_ref;
         open_packet.complete_cycle = cycle;
         open_active = 1'b0;
       end
-      return 1'b1;
+      return decided;
     endfunction
 
     // egress
@@ -561,8 +464,6 @@ package mrb_ref;
       cell_t expected;
       int found;
       int bound;
-      int skipped;
-      int unsigned position;
       message = "";
       if (!in_packet[port]) begin
         if (!item.sop) begin
@@ -570,36 +471,11 @@ package mrb_ref;
           return 1'b0;
         end
         found = -1;
-        skipped = 0;
         for (int g = 0; g < num_groups; g++) begin
           candidate = next_for_port(g, port);
           if (candidate != null && candidate.cells.size() > 0 && candidate.cells[0] === item) begin
             found = g;
             expected_packet = candidate;
-            skipped = 0;
-          end else begin
-            // an undecided packet that the port passes by was dropped
-            position = next_packet[g][port] - list_base[g];
-            while (candidate != null && candidate.undecided && position + 1 < list[g].size()) begin
-              position++;
-              candidate = list[g][position];
-              if (candidate.cells.size() > 0 && candidate.cells[0] === item) begin
-                found = g;
-                expected_packet = candidate;
-                skipped = int'(position - (next_packet[g][port] - list_base[g]));
-                break;
-              end
-            end
-          end
-        end
-        if (found >= 0) begin
-          for (int k = 0; k < skipped; k++) begin
-            if (!resolve_dropped(found, next_packet[found][port] - list_base[found])) begin
-              return 1'b0;
-            end
-          end
-          if (expected_packet.undecided && !resolve_accepted(expected_packet)) begin
-            return 1'b0;
           end
         end
         if (found < 0) begin
@@ -619,7 +495,7 @@ package mrb_ref;
         bound = count_port_groups(port) + 6;
         for (int g = 0; g < num_groups; g++) begin
           candidate = next_for_port(g, port);
-          if (g != found && candidate != null && candidate.complete && !candidate.beyond_parity && !candidate.undecided && !parked[g]) begin
+          if (g != found && candidate != null && candidate.complete && !candidate.beyond_parity && !parked[g]) begin
             passed_over[port][g]++;
             if (passed_over[port][g] > most_passed_over) begin
               most_passed_over = passed_over[port][g];
@@ -641,7 +517,7 @@ package mrb_ref;
               break;
             end
             candidate = next_for_port(g, port);
-            if (candidate != null && candidate.complete && !candidate.beyond_parity && !candidate.parity_cell && !candidate.undecided && !parked[g] && candidate.complete_cycle + ROUND_ROBIN_SLACK < last_end[port]) begin
+            if (candidate != null && candidate.complete && !candidate.beyond_parity && !candidate.parity_cell && !parked[g] && candidate.complete_cycle + ROUND_ROBIN_SLACK < last_end[port]) begin
               message = $sformatf("port %0d: group %0d served after group %0d while group %0d, between them in round-robin order, had packet %0d complete since cycle %0d", port, found, last_group[port], g, candidate.id, candidate.complete_cycle);
               return 1'b0;
             end

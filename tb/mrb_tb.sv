@@ -675,32 +675,6 @@ module mrb_tb;
     end
   endtask
 
-  // Settle the model's undecided limit decisions from DROP_COUNT, read with the ingress idle:
-  // a count that rose by all of them or by none says which.
-  task automatic resolve_undecided();
-    logic [31:0] value;
-    int unsigned extra;
-    if (model.undecided_packets == 0) begin
-      return;
-    end
-    reg_read(ADDR_DROP_COUNT, value);
-    extra = value - model.drop_count;
-    if (extra == model.undecided_packets) begin
-      note($sformatf("limit: the slice dropped the %0d packets whose retained length was within the lag of the limit", extra));
-      if (!model.resolve_all(1'b1)) begin
-        fail(model.message);
-      end
-    end else if (extra == 0) begin
-      note($sformatf("limit: the slice took the %0d packets whose retained length was within the lag of the limit", model.undecided_packets));
-      if (!model.resolve_all(1'b0)) begin
-        fail(model.message);
-      end
-    end else begin
-      fail($sformatf("limit: DROP_COUNT is %0d, %0d above the certain drops, with %0d packets undecided", value, extra, model.undecided_packets));
-      void'(model.resolve_all(1'b1));
-    end
-  endtask
-
   // Read the registers once traffic has settled and compare them with the model. Groups
   // that the run never wrote are read only in a full sweep, besides the first and the last.
   task automatic check_all_registers(string where);
@@ -709,7 +683,6 @@ module mrb_tb;
     int retained_sum;
     int holding;
     int unsigned retained_value;
-    resolve_undecided();
     note($sformatf("register sweep (%s)", where));
     reg_read_check(ADDR_CONFIG, value);
     reg_read_check(ADDR_STATUS, value);
@@ -866,11 +839,9 @@ module mrb_tb;
   // Wait until every port outside skip has sent all that it must, then stay quiet.
   task automatic wait_drained(logic [PORTS-1:0] skip, int quiet);
     bit drained;
-    bit resolved;
     longint unsigned since;
     wait_ingress_empty();
     since = cycle;
-    resolved = 1'b0;
     forever begin
       drained = 1'b1;
       for (int p = 0; p < PORTS; p++) begin
@@ -883,12 +854,6 @@ module mrb_tb;
       end
       if (last_progress_cycle > since) begin
         since = last_progress_cycle;
-      end
-
-      // a packet that the slice dropped within the lag of the limit is never sent
-      if (cycle - since > 400 && model.undecided_packets > 0 && !resolved) begin
-        resolve_undecided();
-        resolved = 1'b1;
       end
       if (cycle - since > 6000) begin
         fail($sformatf("egress stalled for 6000 cycles: %s", pending_text(skip)));
@@ -2233,25 +2198,50 @@ module mrb_tb;
     reg_write_check(ADDR_CONFIG, {24'd0, 4'(limit), 3'd0, model.ingress_enable});
   endtask
 
-  // Offer one packet of group g once every cell before it is counted, and check that the model
-  // decides it as the step intends. While the group's ports are held, the drop count and the
-  // retained length are read back at once; otherwise the ports send what was taken.
+  // Offer one packet of group g after an idle gap, and check that the model decides it as the
+  // step intends. While the group's ports are held, the drop count and the retained length are
+  // read back at once; otherwise the ports send what was taken.
   task automatic limit_probe(int g, int length, limit_outcome_t expected, string step, bit held = 1'b1);
     logic [31:0] value;
+    int unsigned retained_before;
     wait_ingress_empty();
     wait_cycles(40);
-    model.ingress_settled();
+    retained_before = model.retained(g);
     send_packet(model.bitmap[g], length);
     wait_ingress_empty();
     wait_cycles(40);
     if (model.last_outcome != expected) begin
-      fail($sformatf("limit, %s: the model decided %s for group %0d retaining %0d to %0d cells against %0d, the step needs %s", step, model.last_outcome.name(), g, model.last_low, model.last_high, model.limit * LIMIT_UNIT, expected.name()));
+      fail($sformatf("limit, %s: the model decided %s for group %0d retaining %0d cells against %0d, the step needs %s", step, model.last_outcome.name(), g, model.last_high, model.limit * LIMIT_UNIT, expected.name()));
     end
-    note($sformatf("limit, %s: group %0d retained %0d cells, limit %0d cells, packet of %0d cells %s", step, g, model.last_high, model.limit * LIMIT_UNIT, length, choose_text(expected == LIMIT_DROPPED, "dropped", "taken")));
+    note($sformatf("limit, %s: group %0d retained %0d cells, limit %0d cells, packet of %0d cells %s", step, g, retained_before, model.limit * LIMIT_UNIT, length, choose_text(expected == LIMIT_DROPPED, "dropped", "taken")));
     if (held) begin
       reg_read_check(ADDR_DROP_COUNT, value);
       reg_read_check(retained_address(g), value);
     end
+  endtask
+
+  // Offer one-cell packets of group g back to back after an idle gap, and check that the model
+  // takes as many as the step expects. Every cell taken before a first cell counts, also the
+  // one right ahead of it, so the group never passes the limit by more than the last packet.
+  task automatic limit_burst(int g, int packets, int taken, string step);
+    logic [31:0] value;
+    int unsigned stored_before;
+    int unsigned drops_before;
+    wait_ingress_empty();
+    wait_cycles(40);
+    stored_before = model.stored[g];
+    drops_before = model.limit_drops;
+    for (int n = 0; n < packets; n++) begin
+      send_packet(model.bitmap[g], 1);
+    end
+    wait_ingress_empty();
+    wait_cycles(40);
+    if (model.stored[g] - stored_before != taken || model.limit_drops - drops_before != packets - taken) begin
+      fail($sformatf("limit, %s: the model took %0d of %0d packets back to back and dropped %0d, the step needs %0d taken", step, model.stored[g] - stored_before, packets, model.limit_drops - drops_before, taken));
+    end
+    note($sformatf("limit, %s: %0d of %0d one-cell packets back to back taken, group %0d now retains %0d cells", step, taken, packets, g, model.retained(g)));
+    reg_read_check(ADDR_DROP_COUNT, value);
+    reg_read_check(retained_address(g), value);
   endtask
 
   // test: CONFIG.LIMIT and the drop of packets whose group retains more than the limit
@@ -2262,20 +2252,33 @@ module mrb_tb;
     int g_second;
     int g_third;
     int g_fourth;
-    int steps[$];
     int unsigned mid_id;
-    int unsigned taken_before;
-    int unsigned dropped_before;
+    int unsigned drops_before;
 
-    if (!revision_b) begin
-      fail("the limit test needs +revision=b");
-      return;
-    end
     shuffle_groups();
     g_main = group_order[0];
     g_second = group_order[1];
     g_third = group_order[2];
     g_fourth = group_order[3];
+
+    // revision A: LIMIT reads 0 whatever is written, and nothing is dropped at a limit
+    if (!revision_b) begin
+      note("limit: revision A reads CONFIG.LIMIT as 0 and ignores writes to it");
+      for (int limit = 1; limit < 16; limit += 5) begin
+        reg_write_check(ADDR_CONFIG, {24'd0, 4'(limit), 4'h1});
+        reg_read_check(ADDR_CONFIG, value);
+      end
+      enable_group(g_main, 8'h01);
+      starve_port(0);
+      wait_cycles(RECLAIM_LAG_CYCLES + 20);
+      limit_probe(g_main, 1, LIMIT_NONE, "revision A, a packet into an empty group");
+      limit_probe(g_main, 1, LIMIT_NONE, "revision A, a packet with one cell retained, which LIMIT 0 of revision B drops");
+      limit_burst(g_main, 3, 3, "revision A, back to back with two cells retained");
+      mac_hold[0] = 1'b0;
+      settle();
+      check_all_registers("after the revision A limit checks");
+      return;
+    end
 
     // reset value and every LIMIT value
     note("limit: CONFIG reads 000000F1 after reset, and LIMIT takes every value");
@@ -2303,7 +2306,7 @@ module mrb_tb;
       fail($sformatf("CONFIG reads %08h after ENABLE was set again, expected 00000091", value));
     end
 
-    // groups on ports 0 to 3, each port held without credits
+    // groups on ports 0 to 3, each port held without credits, so that no cell is freed
     enable_group(g_main, 8'h01);
     enable_group(g_second, 8'h02);
     enable_group(g_third, 8'h04);
@@ -2313,12 +2316,38 @@ module mrb_tb;
     end
     wait_cycles(RECLAIM_LAG_CYCLES + 20);
 
+    // boundary at LIMIT 0, also with packets back to back
+    write_limit(0);
+    limit_probe(g_fourth, 1, LIMIT_ACCEPTED, "LIMIT 0 with nothing retained");
+    limit_probe(g_fourth, 1, LIMIT_DROPPED, "LIMIT 0 with one cell retained");
+    limit_burst(g_third, 3, 1, "LIMIT 0, an empty group, the second packet right behind the first");
+
     // boundary at 128 cells
     write_limit(1);
     send_cells(8'h01, LIMIT_UNIT - int'(model.retained(g_main)));
     limit_probe(g_main, 1, LIMIT_ACCEPTED, "exactly LIMIT x 128 retained");
-    limit_probe(g_main, 1, LIMIT_DROPPED, "one cell over the limit");
-    limit_probe(g_main, 5, LIMIT_DROPPED, "a five-cell packet over the limit, dropped whole and counted once");
+    limit_probe(g_main, 5, LIMIT_DROPPED, "a five-cell packet one cell over the limit, dropped whole and counted once");
+    limit_probe(g_main, 1, LIMIT_DROPPED, "one cell over the limit after a drop");
+
+    // back to back from 127 cells: taken at 127 and 128, dropped from 129 on
+    send_cells(8'h08, LIMIT_UNIT - 1 - int'(model.retained(g_fourth)));
+    limit_burst(g_fourth, 5, 2, "LIMIT 1, five packets back to back from 127 cells retained");
+
+    // limit drops between unmatched and zero-bitmap drops, each counted once
+    note("limit: limit drops, unmatched and zero-bitmap packets back to back");
+    wait_ingress_empty();
+    wait_cycles(40);
+    drops_before = model.drop_count;
+    for (int n = 0; n < 4; n++) begin
+      send_packet(8'h01, 1 + n % 2);
+      send_packet((n % 2 == 0) ? unused_bitmap() : 8'h00, 1 + n % 3);
+    end
+    wait_ingress_empty();
+    wait_cycles(40);
+    if (model.drop_count - drops_before != 8) begin
+      fail($sformatf("limit: the model counted %0d of eight packets dropped back to back", model.drop_count - drops_before));
+    end
+    reg_read_check(ADDR_DROP_COUNT, value);
 
     // packet in progress across the limit
     send_cells(8'h02, 100);
@@ -2329,7 +2358,6 @@ module mrb_tb;
     note("limit: LIMIT lowered to 0 in the middle of a packet");
     wait_ingress_empty();
     wait_cycles(40);
-    model.ingress_settled();
     packet_id++;
     mid_id = packet_id;
     for (int k = 0; k < 3; k++) begin
@@ -2338,7 +2366,7 @@ module mrb_tb;
     wait_ingress_empty();
     wait_cycles(20);
     if (model.last_outcome != LIMIT_ACCEPTED) begin
-      fail($sformatf("limit: the model decided %s for the first cell of an empty group", model.last_outcome.name()));
+      fail($sformatf("limit: the model decided %s for the first cell of a group below the limit", model.last_outcome.name()));
     end
     write_limit(0);
     for (int k = 3; k < 6; k++) begin
@@ -2347,36 +2375,13 @@ module mrb_tb;
     wait_ingress_empty();
     wait_cycles(40);
     reg_read_check(retained_address(g_third), value);
-    limit_probe(g_third, 1, LIMIT_DROPPED, "LIMIT 0 with six cells retained");
+    limit_probe(g_third, 1, LIMIT_DROPPED, "LIMIT 0 after the packet in progress finished");
 
-    // LIMIT 0
-    limit_probe(g_fourth, 2, LIMIT_ACCEPTED, "LIMIT 0 with nothing retained");
-    limit_probe(g_fourth, 1, LIMIT_DROPPED, "LIMIT 0 with two cells retained");
-
-    // Packets back to back across the limit: the slice may take a few past it while the cells
-    // ahead of each first cell are still in its pipeline, and the model accepts either outcome.
-    write_limit(1);
-    note("limit: 140 one-cell packets back to back across the limit of group 0x08");
-    taken_before = model.undecided_taken;
-    dropped_before = model.limit_drops;
-    for (int n = 0; n < 140; n++) begin
-      send_packet(8'h08, 1);
-    end
-    wait_ingress_empty();
-    mac_hold[3] = 1'b0;
-    wait_drained(8'h07, 300);
-    resolve_undecided();
-    note($sformatf("limit: the slice took %0d packets past the limit while it was in flux, and dropped %0d", model.undecided_taken - taken_before, model.limit_drops - dropped_before));
-    starve_port(3);
-
-    // boundaries at 256 and 512 cells
-    steps = '{2, 4};
-    foreach (steps[k]) begin
-      write_limit(steps[k]);
-      send_cells(8'h01, steps[k] * LIMIT_UNIT - int'(model.retained(g_main)));
-      limit_probe(g_main, 1, LIMIT_ACCEPTED, $sformatf("exactly %0d cells retained", steps[k] * LIMIT_UNIT));
-      limit_probe(g_main, 1, LIMIT_DROPPED, $sformatf("%0d cells retained", steps[k] * LIMIT_UNIT + 1));
-    end
+    // boundary at 768 cells
+    write_limit(6);
+    send_cells(8'h01, 6 * LIMIT_UNIT - int'(model.retained(g_main)));
+    limit_probe(g_main, 1, LIMIT_ACCEPTED, "exactly 768 cells retained");
+    limit_probe(g_main, 1, LIMIT_DROPPED, "769 cells retained");
     check_all_registers("with four groups held at their limits");
 
     // drain, then take packets again
@@ -2402,11 +2407,23 @@ module mrb_tb;
     limit_probe(g_main, 1, LIMIT_ACCEPTED, "exactly 1,920 cells retained");
     limit_probe(g_main, 1, LIMIT_DROPPED, "1,921 cells retained");
     limit_probe(g_main, 8, LIMIT_DROPPED, "an eight-cell packet at 1,921 cells retained");
-    send_cells(8'h02, 30);
+
+    // a packet over the limit is dropped without waiting for a free cell
+    starve_port(1);
+    wait_cycles(RECLAIM_LAG_CYCLES + 20);
+    note($sformatf("limit: group 0x02 takes the last %0d free cells", model.free_total()));
+    send_cells(8'h02, model.free_total());
     wait_ingress_empty();
-    check_all_registers("with 1,921 cells in one group");
-    note("limit: port 0 drains 1,921 cells");
+    wait_cycles(40);
+    reg_read(ADDR_STATUS, value);
+    if (value[0] !== 1'b0) begin
+      fail("limit: STATUS.FREE_READY is 1 with every free cell taken");
+    end
+    limit_probe(g_main, 8, LIMIT_DROPPED, "an eight-cell packet over the limit while no free cell is ready");
+    check_all_registers("with 1,921 cells in one group and no free cell");
+    note("limit: ports 0 and 1 drain");
     mac_hold[0] = 1'b0;
+    mac_hold[1] = 1'b0;
     settle();
     check_all_registers("after the last drain");
   endtask
@@ -2550,6 +2567,139 @@ module mrb_tb;
     end
     settle();
     check_all_registers("after the low-free phase");
+  endtask
+
+  // test: the bank arbiters' order below and above eight free cells. The order itself is seen
+  // only inside the banks; here the ports and FREE_COUNT show that the case was reached and
+  // that every cell still arrives, with idle-bank reads within their latency.
+  task automatic test_low_order();
+    logic [31:0] value;
+    logic [7:0] bitmaps[$];
+    int g_hold;
+    int hold_cells;
+    int latency;
+    int below[BANKS];
+    int samples;
+    bit sampling;
+    longint unsigned stop;
+
+    // start again with every MAC empty, so that each port reads only when the test lets it
+    note("low order: core reset with every MAC returning no credits");
+    for (int p = 0; p < PORTS; p++) begin
+      mac_cap[p] = 0;
+    end
+    core_reset(6);
+    while (!core_active) begin
+      @(posedge clk);
+    end
+    wait_cycles(20);
+    shuffle_groups();
+    g_hold = group_order[0];
+    enable_group(g_hold, 8'h01);
+    bitmaps = '{8'h0E, 8'h70, 8'h82, 8'h54, 8'hA8};
+    foreach (bitmaps[k]) begin
+      enable_group(group_order[k + 1], bitmaps[k]);
+    end
+
+    // fill most of the buffer behind port 0 and the rest behind ports 1 to 7
+    hold_cells = fill_share(model.free_total() - 160);
+    note($sformatf("low order: %0d cells behind port 0, then packets to ports 1 to 7 until the buffer is full", hold_cells));
+    ingress_idle_percent = 0;
+    send_cells(8'h01, hold_cells);
+    stop = cycle + 8000;
+    while (ready_low_run < 100 && cycle < stop) begin
+      if (ingress_queue.size() < 16) begin
+        send_packet(bitmaps[rng.range(0, bitmaps.size() - 1)], rng.range(1, 8));
+      end
+      @(posedge clk);
+    end
+    for (int b = 0; b < BANKS; b++) begin
+      reg_read(ADDR_FREE_COUNT + 12'(b), value);
+      if (value >= 32'd8) begin
+        fail($sformatf("low order: FREE_COUNT[%0d] is %0d with the buffer full, expected below eight", b, value));
+      end
+    end
+
+    // reads of an idle bank with every bank below eight free cells
+    mac_hold[0] = 1'b1;
+    grow_mac(0, MAX_CREDITS);
+    for (int n = 0; n < 2; n++) begin
+      probe_read(0, latency);
+      note($sformatf("low order: credit to cell %0d cycles on port 0 with every bank below eight free cells", latency));
+      wait_cycles(40);
+    end
+
+    // ports 1 to 7 read five overlapping groups while the ingress refills what they free
+    note("low order: ports 1 to 7 read their groups while the ingress keeps the buffer full for 2000 cycles");
+    for (int p = 1; p < PORTS; p++) begin
+      set_mac(p, rng.range(40, 100), 1'b0);
+      grow_mac(p, MAX_CREDITS);
+    end
+    for (int b = 0; b < BANKS; b++) begin
+      below[b] = 0;
+    end
+    samples = 0;
+    sampling = 1'b1;
+    fork
+      begin
+        while (sampling) begin
+          reg_read(ADDR_FREE_COUNT + 12'(samples % BANKS), value);
+          if (value < 32'd8) begin
+            below[samples % BANKS]++;
+          end
+          samples++;
+        end
+      end
+    join_none
+    stop = cycle + 2000;
+    while (cycle < stop) begin
+      if (ingress_queue.size() < 16) begin
+        send_packet(bitmaps[rng.range(0, bitmaps.size() - 1)], rng.range(1, 8));
+      end
+      @(posedge clk);
+    end
+    sampling = 1'b0;
+    for (int b = 0; b < BANKS; b++) begin
+      note($sformatf("low order: bank %0d read below eight free cells in %0d samples", b, below[b]));
+      if (below[b] == 0) begin
+        fail($sformatf("low order: FREE_COUNT[%0d] never read below eight while the buffer was kept full", b));
+      end
+    end
+
+    // the same reads with free cells to spare
+    note("low order: ports 1 to 7 drain, then read their groups at a fifth of the ingress rate for 1200 cycles");
+    wait_drained(8'h01, 40);
+    for (int b = 0; b < BANKS; b++) begin
+      reg_read(ADDR_FREE_COUNT + 12'(b), value);
+      if (value < 32'd8) begin
+        fail($sformatf("low order: FREE_COUNT[%0d] is %0d after ports 1 to 7 drained, expected eight or more", b, value));
+      end
+    end
+    ingress_idle_percent = 80;
+    stop = cycle + 1200;
+    while (cycle < stop) begin
+      if (ingress_queue.size() < 4) begin
+        send_packet(bitmaps[rng.range(0, bitmaps.size() - 1)], rng.range(1, 8));
+      end
+      @(posedge clk);
+    end
+
+    // The buffer fills again at the full ingress rate while the ports read, so the free counts
+    // fall through eight with returned cells on the free lists, and the banks refill from them.
+    note("low order: the ingress offers cells at full rate until the buffer is full again");
+    ingress_idle_percent = 0;
+    stop = cycle + 3000;
+    while (ready_low_run < 100 && cycle < stop) begin
+      if (ingress_queue.size() < 16) begin
+        send_packet(bitmaps[rng.range(0, bitmaps.size() - 1)], rng.range(1, 8));
+      end
+      @(posedge clk);
+    end
+    wait_drained(8'h01, 40);
+    probe_read(0, latency);
+    note($sformatf("low order: credit to cell %0d cycles on port 0 with free cells to spare", latency));
+    wait_cycles(40);
+    check_all_registers("after the low order test, with port 0 holding its cells");
   endtask
 
   // test: long random mix
@@ -3205,6 +3355,20 @@ module mrb_tb;
       end
     end
   end
+  initial begin : run_low_order
+    forever begin
+      while (!start_test) begin
+        @(posedge clk);
+      end
+      if (current_test == "low_order") begin
+        test_low_order();
+        test_done = 1'b1;
+      end
+      while (start_test) begin
+        @(posedge clk);
+      end
+    end
+  end
 
   initial begin : run_arbiter
     forever begin
@@ -3299,7 +3463,7 @@ module mrb_tb;
 
     // each test of the list in turn, from a core reset after the first
     foreach (test_list[k]) begin
-      if (!(test_list[k] inside {"workload", "unicast", "multicast", "drain", "registers", "core_reset", "mgmt_reset", "parity", "exhaust", "backtoback", "random", "groups", "limit", "lowfree", "arbiter", "freelist"})) begin
+      if (!(test_list[k] inside {"workload", "unicast", "multicast", "drain", "registers", "core_reset", "mgmt_reset", "parity", "exhaust", "backtoback", "random", "groups", "limit", "lowfree", "arbiter", "freelist", "low_order"})) begin
         fail($sformatf("unknown test %s", test_list[k]));
         break;
       end
