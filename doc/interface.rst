@@ -299,14 +299,14 @@ The decision is made at the first cell alone. Once a first cell has been accepte
    * - 15 (reset)
      - 1,921 or more
 
-The ingress decides each cell in one cycle, its decision cycle, in which the cell is either given its place in the group's list or dropped. The compared length is every cell of G that the slice has written or is writing when the first cell's decision cycle begins, less the cells that reclaim has freed up to two cycles before:
+The ingress decides each cell in one cycle, its decision cycle, in which the cell is either given its place in the group's list or dropped. A first cell's decision cycle is at the earliest the cycle after its match cycle, the cycle in which it leaves the match stage. The compared length counts:
 
-- A cell of G accepted in any earlier decision cycle counts, also the one accepted in the cycle right before, which the ingress adds to ``RETAINED[G]`` for the compare until reclaim counts it. Dropped cells never count.
-- A freed cell still counts when reclaim freed it in the decision cycle or in the cycle before, so a packet can be dropped up to two cycles before a free would let it in.
+- every cell of G accepted before the first cell, back to back or not (dropped cells never count),
+- every cell of G that reclaim had not freed two cycles before the match cycle, so a cell freed in the cycle before the match cycle or later still counts, and a packet can be dropped up to three cycles, or as long as it waits, before a free would let it in.
 
-With no cell of G freed (its ports hold no credits, for example), you can therefore predict the outcome exactly: a first cell of G is dropped when more than ``LIMIT`` x 128 cells of G were accepted before it, back to back or not.
+With no cell of G freed (its ports hold no credits, for example), you can therefore predict the outcome exactly: a first cell of G is dropped when more than ``LIMIT`` x 128 cells of G were accepted before it. One case is an exception. When the two cells accepted in the two decision cycles right before the first cell's both belong to G, and bring G from ``LIMIT`` x 128 - 1 cells to ``LIMIT`` x 128 + 1, the first cell is accepted, so G then holds one cell more than the rule allows. With one idle cycle between such cells, or with ``LIMIT`` = 0, this cannot happen.
 
-The ingress stalls while no free cell is ready, while a first enable takes the ready cell, or while reclaim holds back the ingress. A first cell that waits is compared again in each cycle, and the compare of its decision cycle counts. It can therefore be dropped when the group's last cell is counted, or ``LIMIT`` is lowered, while it waits. A first cell over the limit never waits for a free cell.
+The ingress stalls while no free cell is ready, while a first enable takes the ready cell, or while reclaim holds back the ingress. A first cell that waits keeps the length of its match cycle and is compared with ``LIMIT`` again in each cycle, and the compare of its decision cycle counts. It can therefore be dropped when ``LIMIT`` is lowered while it waits. A first cell over the limit never waits for a free cell.
 
 Arbiter order while a bank is low on free cells (ECO a)
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~

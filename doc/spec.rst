@@ -552,12 +552,13 @@ ECO b
 
 ECO b (``eco/eco_b.patch``) adds ``CONFIG.LIMIT`` and drops a packet at its first cell when its group retains more than ``LIMIT`` x 128 cells.
 
-- ``LIMIT`` is four flops in ``mrb_regs`` beside ``ENABLE``, on the core clock with the same load enable, since ``CONFIG`` has no clock gate. They reset to 15 and read back on bits 7:4. They are the only new flops.
-- The compare is made in I2, where the matched group already stands in the I1 output register. Each group's retained length is cut to six bits, its whole blocks of 128 cells (bits 11:7) and one bit for a part block (any of bits 6:0). One multiplexer of the groups picks the six bits of the staged group, and one compare with ``{0, LIMIT, 0}`` decides, which is the same as comparing the full length with ``LIMIT`` x 128.
-- A first cell over the limit leaves I2 in the same cycle, like an unmatched cell. It takes no ready cell, sends no write notice, and writes no tail, so the drop never waits for a free cell. The compare runs in every cycle that a first cell spends in I2, and the cycle in which the cell leaves decides.
-- The later cells of the packet are dropped through the existing packet-drop flop of I1, which the limit drop sets. The next cell leaves I1 in the same cycle as the dropped first cell leaves I2, before that flop is set, so the limit drop also enters its drop decision directly. No packet flop is added.
+- ``LIMIT`` is four flops in ``mrb_regs`` beside ``ENABLE``, on the core clock with the same load enable, since ``CONFIG`` has no clock gate. They reset to 15 and read back on bits 7:4.
+- I1 picks the matched group's retained length as the cell leaves I1. Each group's length is cut to six bits, its whole blocks of 128 cells (bits 11:7) and one bit for the rest (any of bits 6:0), and the group's cell in I3, which reclaim counts only at the end of that cycle, is added to the second through the register of the written group (``write_select``). The register rules let no two enabled groups share a bitmap, so the match vector is one-hot or zero and picks the six bits without a priority. They are stored with the cell in the I1 output register, six flops without reset on the stage clock.
+- I2 compares the stored bits with ``LIMIT``. The cell that I2 passed on in the cycle in which the first cell entered stands in I3 in the entry cycle, and the ingress adds it when its group is the first cell's, from the written group and valid registers, or from the flop ``behind_held`` while the first cell waits in I2. Without that cell the length is more than ``LIMIT`` x 128 exactly when the six bits exceed ``{0, LIMIT, 0}``, and with it exactly when the whole blocks reach ``LIMIT``, except when the cell added through ``write_select`` also stood at a block boundary (see *Nampa-MRB interface*, section Revision B).
+- The compare in I2 starts at flops only, so the multiplexer of the 32 lengths stays off the I2 fire path, which enables the tail clock gates and the ready queue's take. A first layout trial that picked the length in I2 by the staged group missed setup by about 540 ps on that path.
+- A first cell over the limit leaves I2 in the same cycle, like an unmatched cell. It takes no ready cell, sends no write notice, and writes no tail, so the drop never waits for a free cell. A first cell that waits in I2 is compared in every cycle with the current ``LIMIT``, and the cycle in which it leaves decides.
+- The later cells of the packet are dropped through the existing packet-drop flop of I1, which the limit drop sets. The next cell leaves I1 in the same cycle as the dropped first cell leaves I2, before that flop is set, so the limit drop also enters its drop decision directly.
 - ``DROP_COUNT`` is now counted from I2, as a first cell leaves it with either drop. At most one cell leaves I2 per cycle, so an unmatched drop and a limit drop never meet in the counter. Unmatched drops are counted one cycle later than in revision A.
-- The retained length in I2 does not yet count the group's cell in I3, which reclaim counts at the end of I3, so the ingress adds that cell from its register of the written group (``write_select``) to the part-block bit before the multiplexer. The compare is then exact for every cell that the slice has written or is writing. A cell that reclaim frees in the same cycle or the cycle before still counts, because reclaim lowers the length one cycle after the free, so a drop can come one or two cycles before the free would allow the packet.
+- A cell that reclaim frees in the first cell's I1 cycle, in the cycle before it, or later still counts, because the length is taken in I1 and reclaim lowers it one cycle after the free.
 - The non-empty flags are not gated by the compare. A first cell that is dropped at the limit never raises a flag by itself, so a group's ``NON_EMPTY`` follows its written cells alone and falls with the free of its last cell, also when a first cell of that group was matched and then dropped.
-
-The compare adds the multiplexer and the compare to the paths from the staged group and from reclaim's length flops to every signal that the limit drop reaches in I2 and I1: the fire signal (tail clock gates, the ready queue's take), the head, input buffer and stage clock-gate enables, ``in_ready``, the stage and packet drop flops, and the non-empty flags.
+- The new flops are ``LIMIT``'s four, the six stored bits and ``behind_held``.

@@ -36,30 +36,45 @@
    input  logic [NUM_GROUPS-1:0][7:0]              group_bitmap,
    input  logic [NUM_GROUPS-1:0]                   group_enable,
    input  logic                                    inject_parity,
-@@ -103,6 +105,10 @@
+@@ -103,6 +105,13 @@
    logic                             stage_drop;
    logic [HEAD_ADDRESS_BITS-1:0]     stage_group;
    logic                             stage_clk;
 +  logic [NUM_GROUPS-1:0][5:0]       retained_blocks;
++  logic [5:0]                       match_blocks;
 +  logic [5:0]                       stage_blocks;
++  logic                             stage_behind;
++  logic                             behind_held;
 +  logic                             over_limit;
 +  logic                             limit_drop;
    logic                             setup_take;
    logic                             fire;
    logic                             advance_two;
-@@ -200,8 +206,9 @@
+@@ -200,8 +209,21 @@
    assign matched = |hit && head_cell.bitmap != 8'd0;
    assign match_group = encode(hit_first);
  
 -  // A cell outside a packet is dropped with it.
 -  assign cell_drop = head_cell.sop ? !matched : (packet_drop || !packet_open);
++  // I1: pick the matched group's retained length for the limit compare in I2. Each length is cut
++  // to its whole 128-cell blocks and one bit for the rest, to which the group's cell in I3 is
++  // added, since reclaim counts that cell only at the end of this cycle. The register rules let no
++  // two enabled groups share a bitmap, so hit is one-hot or zero and picks without a priority.
++  always_comb begin
++    match_blocks = '0;
++    for (int g = 0; g < NUM_GROUPS; g++) begin
++      retained_blocks[g] = {group_retained[g][LENGTH_BITS-1:7], |group_retained[g][6:0] || write_select[g]};
++      match_blocks = match_blocks | (hit[g] ? retained_blocks[g] : 6'd0);
++    end
++  end
++
 +  // A cell outside a packet is dropped with it. The next cell of a packet that I2 drops at the
 +  // limit leaves I1 in that same cycle, before packet_drop is set, so it takes the drop directly.
 +  assign cell_drop = head_cell.sop ? !matched : (packet_drop || limit_drop || !packet_open);
    assign cell_group = head_cell.sop ? match_group : packet_group;
    assign advance_one = !stage_valid || advance_two;
  
-@@ -213,13 +220,17 @@
+@@ -213,13 +235,17 @@
        packet_group <= '0;
        drop_event <= 1'b0;
      end else begin
@@ -82,23 +97,33 @@
        end
      end
    end
-@@ -258,10 +269,24 @@
+@@ -246,6 +272,7 @@
+     end
+     stage_bytes <= head_cell.bytes;
+     stage_data <= head_cell.data;
++    stage_blocks <= match_blocks;
+   end
+ 
+   always_ff @(posedge clk) begin
+@@ -258,10 +285,26 @@
      end
    end
  
-+  // I2: drop a first cell whose group retains more than the limit. The group's cell in I3 is not
-+  // yet in its length, so write_select adds it, while a cell that reclaim frees in this cycle or
-+  // the last still counts. Each length is cut to its whole 128-cell blocks and one bit for the
-+  // rest before the group multiplexer, which then carries six bits instead of twelve.
-+  always_comb begin
-+    for (int g = 0; g < NUM_GROUPS; g++) begin
-+      retained_blocks[g] = {group_retained[g][LENGTH_BITS-1:7], |group_retained[g][6:0] || write_select[g]};
++  // I2: drop a first cell whose group retains more than the limit. The length from I1 lacks the
++  // group's cell that I2 passed on as this one entered, which stands in I3 in the entry cycle and
++  // is held in behind_held while the cell waits. With that cell the length is more than LIMIT x
++  // 128 exactly when its whole blocks reach LIMIT.
++  assign stage_behind = (write_valid && write_group == stage_group) || behind_held;
++  assign over_limit = stage_behind ? stage_blocks[5:1] >= {1'b0, retention_limit} : stage_blocks > {1'b0, retention_limit, 1'b0};
++  assign limit_drop = stage_valid && stage_sop && !stage_drop && over_limit;
++
++  always_ff @(posedge clk) begin
++    if (reset) begin
++      behind_held <= 1'b0;
++    end else begin
++      behind_held <= stage_valid && !advance_two && stage_behind;
 +    end
 +  end
-+
-+  assign stage_blocks = retained_blocks[stage_group[GROUP_BITS-1:0]];
-+  assign over_limit = stage_blocks > {1'b0, retention_limit, 1'b0};
-+  assign limit_drop = stage_valid && stage_sop && !stage_drop && over_limit;
 +
    // I2: take a ready cell as the successor, unless a first enable takes it in this cycle
    assign setup_take = setup_valid && setup_first;
