@@ -5,12 +5,13 @@ FLOW_HOME ?= /opt/orfs/flow
 VARIANT ?= reva
 export FLOW_HOME
 
-.PHONY: all help bench model synth place route gds variant ci ci-function ci-function-revb ci-early ci-layout ci-routed signoff signoff-reva signoff-revb
+.PHONY: all help bench bench-revb model synth place route gds variant ci ci-function ci-function-revb ci-early ci-layout ci-routed signoff signoff-reva signoff-revb
 
 all: gds
 
 help:
-	@echo "make bench      every bench run in the simulator"
+	@echo "make bench      every bench run in the simulator, with the checks inside the slice"
+	@echo "make bench-revb the same for revision B"
 	@echo "make model      the protocol models (outside CI)"
 	@echo "make synth      synthesis of the full slice"
 	@echo "make place      floorplan, power grid and placement"
@@ -29,6 +30,10 @@ include tools/synth.mk tools/equiv.mk tools/pnr.mk tools/checks.mk tools/sim.mk 
 include protocol/model.mk eco/eco.mk tools/eco_flow.mk scripts/handoff.mk
 
 bench: sim-verilator
+
+# revision B's bench runs, with the same checks inside the slice
+bench-revb: revb-rtl
+	$(MAKE) --no-print-directory sim-verilator SIM_DESIGN_FILE=build/revb/design.json SIM_DIR=build/bench-revb
 place: pnr-place
 route: pnr-route
 gds: variant

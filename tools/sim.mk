@@ -9,8 +9,9 @@
 SIM_DIR ?= build/bench
 SIM_PLATFORM ?= $(FLOW_HOME)/platforms/asap7
 SIM_THREADS ?= 4
-SIM_BOUNDS ?= tb/mrb_bounds.sv
-SIM_DESIGN := python3 -c 'import json, sys; d = json.load(open("design.json")); print(eval(sys.argv[1]))'
+SIM_BOUNDS ?= tb/mrb_bounds.sv tb/mrb_arbiter_watch.sv
+SIM_DESIGN_FILE ?= design.json
+SIM_DESIGN := python3 -c 'import json, sys; d = json.load(open("$(SIM_DESIGN_FILE)")); print(eval(sys.argv[1]))'
 SIM_TOP := $(shell $(SIM_DESIGN) 'd["bench"]["top"]')
 SIM_SOURCES := $(shell $(SIM_DESIGN) '" ".join(d["files"] + d["bench"]["files"])') $(SIM_BOUNDS)
 SIM_PERIOD_NS := $(shell $(SIM_DESIGN) 'd["clocks"][0]["period_ns"]')
@@ -48,7 +49,7 @@ $(SIM_DIR)/cells.v: scripts/cell_models.tcl
 	@mkdir -p $(dir $@)
 	tclsh scripts/cell_models.tcl $(SIM_PLATFORM)/verilog/stdcell $@
 
-$(SIM_VERILATOR): $(SIM_DIR)/cells.v $(SIM_SOURCES) design.json
+$(SIM_VERILATOR): $(SIM_DIR)/cells.v $(SIM_SOURCES) $(SIM_DESIGN_FILE)
 	@mkdir -p $(SIM_DIR)
 	verilator --binary --timing -j $(SIM_THREADS) --top-module $(SIM_TOP) --timescale 1ns/1ps \
 		-Wno-fatal -Wno-lint -Wno-style --x-initial unique --x-assign unique --Mdir $(SIM_DIR)/verilator \
