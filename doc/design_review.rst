@@ -1,7 +1,7 @@
 Nampa-MRB design review
 =======================
 
-Before design work the plan was reviewed against the requirements by reviewers who had no part in it. They worked concrete cases through it and reported only faults that they could show, each with its failing case (R1 to R16). The plan was then corrected. A second review of the plan gave six more cases (S1 to S6), whose fixes are now in the design. The table gives each failing case, its severity, the fix or the reason for none, and the test or run that covers it. Rule numbers refer to *Nampa-MRB specification*, section Reclaim.
+Before design work the plan was reviewed against the requirements by reviewers who had no part in it. They worked concrete cases through it and reported only faults that they could show, each with its failing case (R1 to R16). The plan was then corrected. A second review of the plan gave six more cases (S1 to S6), whose fixes are now in the design. ECO b changes the ingress pipeline, so its change was reviewed the same way by a reader who had no part in it and got only the requirements, the specification and the patch (B1 to B6). The table gives each failing case, its severity, the fix or the reason for none, and the test or run that covers it. Rule numbers refer to *Nampa-MRB specification*, section Reclaim.
 
 A row stays open until its test or run has run and passed. The status column gives the state at commit of the README's figures. The bench runs are named by their arguments (``test=drain``). The protocol models run with ``make model``, and their own document gives what they cover and leave out. Layout items cite the run records in runs/ and the sign-off checks by name.
 
@@ -85,8 +85,8 @@ A row stays open until its test or run has run and passed. The status column giv
      - ECO b's claims failed at their limits. The retention limit does not bound what a dead port holds, and a limit of 0 meaning "disabled" contradicted the requirement.
      - minor
      - The claims were removed. The field means what the requirement says (drop when the group retains more than limit x 128 cells), with a reset value of 15.
-     - A revision B bench run at the limit boundary. None of the named runs covers revision B yet.
-     - open: revision B is not built
+     - ``test=registers,limit`` with ``+revision=b``: the ports' credits withheld, the packet at exactly ``LIMIT`` x 128 cells taken and the next dropped and counted once, at ``LIMIT`` 0, 1, 6 and 15, and ``CONFIG`` read back in both revisions.
+     - closed by the bench (revision B runs passing); revision B's sign-off is listed in the README
    * - R13
      - The middle band was packed to over 70% before repair while the east strips stayed nearly empty, with about 1,750 east-west wires past the bank columns.
      - serious
@@ -147,3 +147,39 @@ A row stays open until its test or run has run and passed. The status column giv
      - Each reset synchronizer is followed by two flops without an asynchronous reset that retime the assertion, and every synchronous reset and clock-gate enable comes from the last of them.
      - ``test=core_reset`` and ``test=mgmt_reset``. Sign-off crossings and constrained checks.
      - closed (runs reva-1 and reva-3, bench and models passing)
+   * - B1
+     - ECO b as first patched picked the staged group's retained length in I2 through a 32-way multiplexer and compared it there, so the compare reached the I2 fire signal, the head, input buffer and stage clock-gate enables, ``in_ready`` and the non-empty flags. The specification named only the fire path, and the layout of that form missed setup by about 540 ps at the allocator's ready count.
+     - medium
+     - I1 picks the matched group's length by the one-hot match and stores six bits with the cell, so the compare in I2 starts at flops only.
+     - ECO b's layout stage and revision B's sign-off slack check (runs in runs/).
+     - fixed in the patch; see the README for revision B's sign-off
+   * - B2
+     - With ``LIMIT`` = 0 and an empty group, two one-cell packets of the group back to back were both taken, because the second was compared before the first was counted. A long second packet could pass the limit by its whole length.
+     - low
+     - The compare adds the group's cells that the slice has accepted but reclaim has not yet counted. One case stays, stated in *Nampa-MRB interface*: two cells taken back to back that bring the group from ``LIMIT`` x 128 - 1 to ``LIMIT`` x 128 + 1 let the next first cell in, because six bits cannot show the step across the block boundary.
+     - ``test=registers,limit`` with ``+revision=b``: back-to-back bursts at ``LIMIT`` 0 and 1, and the one case above.
+     - closed by the bench; the one case is a stated limit of the design
+   * - B3
+     - A group whose only cell was freed in the cycle before the compare was still seen to retain it, so a packet was dropped that a free one cycle earlier would have let in.
+     - low
+     - None. The compare reads reclaim's registered lengths, which follow a free one cycle late, and the interface states how long a freed cell still counts.
+     - No directed test. The bench's limit runs withhold credits, so no cell is freed near the boundary.
+     - accepted as specified
+   * - B4
+     - The Groups section said that ``NON_EMPTY`` is set from a first cell's match until the cell is counted, which a first cell dropped at the limit never is. Its group's flag fell two cycles after the match.
+     - low
+     - The Groups section limits the rule to first cells that are not dropped, and the Revision B section says that ``NON_EMPTY`` follows the written cells alone.
+     - ``test=registers,limit`` with ``+revision=b``: every register, ``NON_EMPTY`` included, read and compared with the model after the drops.
+     - closed
+   * - B5
+     - The lag table counted the cells that the slice "accepted" or "moved", and a reader could count dropped cells among them, which gave a boundary one packet off.
+     - low
+     - The interface says that dropped cells never count.
+     - ``test=registers,limit`` with ``+revision=b``: limit drops mixed with unmatched and zero-bitmap drops back to back.
+     - closed
+   * - B6
+     - Software written for revision A that writes ``CONFIG`` = 0x1 to enable the ingress sets ``LIMIT`` to 0 in revision B, so every group that holds a cell drops its next packet.
+     - low
+     - The interface and the integration notes tell you to write back the ``LIMIT`` that you read, which revision A ignores.
+     - ``test=registers,limit`` with ``+revision=b``: every ``LIMIT`` value read back, and ``ENABLE`` written without changing ``LIMIT``.
+     - closed
