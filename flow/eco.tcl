@@ -1,4 +1,4 @@
-# Functional ECO on the routed layout
+# Functional ECO on a routed layout
 
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design $::env(MRB_ECO_START).odb $::env(MRB_ECO_START).sdc
@@ -7,6 +7,7 @@ set block [ord::get_db_block]
 set db [ord::get_db]
 set dbu [$block getDbUnitsPerMicron]
 set report [open $::env(MRB_ECO_REPORT) w]
+source [file join [file dirname [info script]] eco_chains.tcl]
 
 proc note {text} {
   puts "eco: $text"
@@ -19,15 +20,17 @@ proc centre {inst} {
   return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
 }
 
-proc is_filler {inst} {
-  return [expr {[[$inst getMaster] getType] eq "CORE_SPACER"}]
+proc note_slack {stage} {
+  note "slack $stage: setup [sta::format_time [sta::worst_slack_cmd max] 1] ps,\
+ hold [sta::format_time [sta::worst_slack_cmd min] 1] ps, setup TNS [sta::format_time [sta::total_negative_slack_cmd max] 1] ps"
 }
 
 # Record the start
-remove_fillers
 set start [dict create]
 foreach inst [$block getInsts] {
-  dict set start [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]
+  if {[[$inst getMaster] getType] ne "CORE_SPACER"} {
+    dict set start [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]
+  }
 }
 set start_pins [dict create]
 foreach net [$block getNets] {
@@ -40,105 +43,132 @@ foreach net [$block getNets] {
   }
   dict set start_pins [$net getName] [lsort $pins]
 }
-note "start: [dict size $start] cells"
-global_route -start_incremental -allow_congestion
+note "start: [dict size $start] cells besides fillers"
 
-# Apply the patch
-source $::env(MRB_ECO_PATCH)
+# Count the changes against the start
+proc count_changes {} {
+  set added {}
+  set resized {}
+  set moved {}
+  set present [dict create]
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[[$inst getMaster] getType] eq "CORE_SPACER"} {
+      continue
+    }
+    set name [$inst getName]
+    dict set present $name 1
+    if {![dict exists $::start $name]} {
+      lappend added $inst
+      continue
+    }
+    lassign [dict get $::start $name] master location orient
+    if {[[$inst getMaster] getName] ne $master} {
+      lappend resized $inst
+    }
+    if {[$inst getLocation] ne $location || [$inst getOrient] ne $orient} {
+      lappend moved $inst
+    }
+  }
+  set removed 0
+  foreach name [dict keys $::start] {
+    if {![dict exists $present $name]} {
+      incr removed
+    }
+  }
+  return [list $added $removed $resized $moved]
+}
+
+proc note_changes {stage} {
+  lassign [count_changes] added removed resized moved
+  note "$stage: [llength $added] added, $removed removed, [llength $resized] resized, [llength $moved] moved"
+}
+
+# Take on the new netlist
+# The hook gives the layout the scan netlist of the changed RTL. Cells that still serve stay,
+# with their wires, and the incremental session drops the wires of nets whose pins change.
+remove_fillers
+global_route -start_incremental -allow_congestion
+source $::env(MRB_ECO_NETLIST_HOOK)
+note_changes "new netlist"
+
+# Hang each new register on its reference register's clock leaf and scan enable leaf
+# The new netlist gives a new register a clock of the same source, which is checked before the
+# register moves to the leaf. Both leaves are kept from repair, so each is released for the one
+# connection.
+lassign [count_changes] added
+set plain_names [dict create]
+foreach name [dict keys $start] {
+  dict lappend plain_names [plain_name $name] $name
+}
+set new_flops {}
+foreach inst $added {
+  if {![regexp {^SDF} [[$inst getMaster] getName]]} {
+    continue
+  }
+  set name [$inst getName]
+  set reference_plain [reference_name $name $::env(MRB_ECO_REFERENCE)]
+  if {$reference_plain eq "" || ![dict exists $plain_names $reference_plain]
+      || [llength [dict get $plain_names $reference_plain]] != 1} {
+    error "eco: the new register $name has no single reference register ($reference_plain)"
+  }
+  set reference [$block findInst [lindex [dict get $plain_names $reference_plain] 0]]
+  set source [clock_source [$inst findITerm CLK]]
+  set reference_source [clock_source [$reference findITerm CLK]]
+  if {$source ne $reference_source} {
+    error "eco: $name is clocked from $source, its reference [$reference getName] from $reference_source"
+  }
+  foreach pin {CLK SE} {
+    set net [[$reference findITerm $pin] getNet]
+    set kept [$net isDoNotTouch]
+    $net setDoNotTouch 0
+    set iterm [$inst findITerm $pin]
+    set old [$iterm getNet]
+    $iterm disconnect
+    $iterm connect $net
+    $net setDoNotTouch $kept
+    if {$old ne "NULL" && [llength [$old getITerms]] + [llength [$old getBTerms]] <= 1} {
+      note "leaf: [$old getName] left without loads"
+    }
+  }
+  lappend new_flops [list $inst $reference]
+  note "register: $name on clock net [[[$inst findITerm CLK] getNet] getName] and scan enable net\
+ [[[$inst findITerm SE] getNet] getName] of [$reference getName], clock from $source"
+}
+
+# Find the bank channels: between each cell memory and the far edge of its link memory, over
+# the height of the cell memory, and 10 um past each end
+# ECO b's first layout moved cells out of the channels to the soft blockages at their ends, and
+# those mouths then held most of its 2,050 router violations.
+set channels {}
+set clearance [expr {10 * $dbu}]
+set die [$block getDieArea]
+set die_middle [expr {([$die yMin] + [$die yMax]) / 2}]
+for {set bank 0} {$bank < 8} {incr bank} {
+  set cell_box [[$block findInst "g_bank\\\[$bank\\\].u_bank.u_cell_ram.u_macro"] getBBox]
+  set link_box [[$block findInst "g_bank\\\[$bank\\\].u_bank.u_link_ram.u_macro"] getBBox]
+  set toward_middle [expr {[$cell_box yMin] > $die_middle ? "south" : "north"}]
+  lappend channels [list [$cell_box xMax] [expr {[$cell_box yMin] - $clearance}] [$link_box xMax] \
+    [expr {[$cell_box yMax] + $clearance}] $toward_middle]
+}
+
+proc in_channel {x y} {
+  foreach channel $::channels {
+    lassign $channel x0 y0 x1 y1 side
+    if {$x >= $x0 && $x <= $x1 && $y >= $y0 && $y <= $y1} {
+      return $channel
+    }
+  }
+  return ""
+}
+
+# Place each new cell at the mean place of the cells that it connects to
+# The old cells stay where they are, and new ones follow each other over a few rounds. Clock,
+# scan and nets of over 40 pins are left out, as they say nothing of the place. A place in a
+# bank channel moves past the channel's end toward the middle band.
 set new_cells [dict create]
-foreach inst $::eco_cells {
+foreach inst $added {
   dict set new_cells [$inst getName] 1
 }
-
-# Remove the cells left without loads
-# A load that is not itself removed means the patch and the layout disagree, so the run stops.
-set dead [dict create]
-foreach name $::eco_dead_cells {
-  dict set dead $name 1
-}
-set dead_nets {}
-foreach name $::eco_dead_cells {
-  set inst [$block findInst $name]
-  if {$inst eq "NULL"} {
-    error "eco: no cell $name to remove"
-  }
-  foreach iterm [$inst getITerms] {
-    set net [$iterm getNet]
-    if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} {
-      continue
-    }
-    lappend dead_nets [$net getName]
-    if {![$iterm isOutputSignal]} {
-      continue
-    }
-    if {[llength [$net getBTerms]] > 0} {
-      error "eco: $name drives a port"
-    }
-    foreach load [$net getITerms] {
-      if {![$load isOutputSignal] && ![dict exists $dead [[$load getInst] getName]]} {
-        error "eco: $name still drives [[$load getInst] getName]"
-      }
-    }
-  }
-}
-foreach name $::eco_dead_cells {
-  odb::dbInst_destroy [$block findInst $name]
-}
-foreach name [lsort -unique [concat $dead_nets $::eco_old_nets]] {
-  set net [$block findNet $name]
-  if {$net ne "NULL" && [llength [$net getITerms]] == 0 && [llength [$net getBTerms]] == 0} {
-    odb::dbNet_destroy $net
-  }
-}
-note "removed: [llength $::eco_dead_cells] cells without loads"
-
-# Make the new registers scan flops on their reference register's clock leaf
-# The kit's scan flop has only QN, so a register with Q gets an inverter, as in the scan swap.
-set new_flops {}
-foreach entry $::eco_new_flops {
-  lassign $entry flop reference_name
-  set name [$flop getName]
-  set reference [$block findInst $reference_name]
-  if {$reference eq "NULL"} {
-    error "eco: no reference register $reference_name for $name"
-  }
-  set master_name [[$flop getMaster] getName]
-  if {![regexp {^DFF([HL])(QN|Q)x([0-9])_ASAP7_75t_([A-Z]+)$} $master_name -> edge output drive flavour]} {
-    error "eco: $name is a $master_name, which has no scan twin"
-  }
-  set data [[$flop findITerm D] getNet]
-  set out [[$flop findITerm $output] getNet]
-  odb::dbInst_destroy $flop
-  dict unset new_cells $name
-
-  set flop [odb::dbInst_create $block [$db findMaster "SDF${edge}x${drive}_ASAP7_75t_$flavour"] $name]
-  dict set new_cells $name 1
-  [$flop findITerm D] connect $data
-  [$flop findITerm CLK] connect [[$reference findITerm CLK] getNet]
-  # Join the reference's scan enable leaf, which the layout keeps from repair
-  set enable_net [[$reference findITerm SE] getNet]
-  set kept [$enable_net isDoNotTouch]
-  $enable_net setDoNotTouch 0
-  [$flop findITerm SE] connect $enable_net
-  $enable_net setDoNotTouch $kept
-  if {$output eq "QN"} {
-    [$flop findITerm QN] connect $out
-  } else {
-    set inner [odb::dbNet_create $block "${name}_qn"]
-    [$flop findITerm QN] connect $inner
-    set inverter [odb::dbInst_create $block [$db findMaster "INVx3_ASAP7_75t_$flavour"] "${name}_q"]
-    [$inverter findITerm A] connect $inner
-    [$inverter findITerm Y] connect $out
-    dict set new_cells [$inverter getName] 1
-  }
-  lappend new_flops [list $flop $reference]
-  note "register: $name on the clock net [[[$reference findITerm CLK] getNet] getName] of $reference_name"
-}
-
-# Place new cells near what they connect to
-# Each new cell goes to the mean place of the cells on its nets, the old ones fixed, over a few
-# rounds. Clock, scan and nets of over 40 pins are left out, as they say nothing of the place.
-set places [dict create]
 set neighbours [dict create]
 dict for {name flag} $new_cells {
   set inst [$block findInst $name]
@@ -164,6 +194,7 @@ foreach entry $new_flops {
   lassign $entry flop reference
   dict lappend neighbours [$flop getName] [$reference getName] [$reference getName]
 }
+set places [dict create]
 for {set round 0} {$round < 20} {incr round} {
   dict for {name list} $neighbours {
     set sum_x 0
@@ -187,11 +218,23 @@ for {set round 0} {$round < 20} {incr round} {
     }
   }
 }
-# Spread the new cells over bins of 4 um, at most 8 to a bin, nearest bin first
-# The mean places of a long copied cone fall on one spot, and a few hundred cells there left
-# more nets than tracks for the router.
+set row_height [[lindex [$block getRows] 0] getSite]
+set row_height [$row_height getHeight]
+set moved_out 0
+dict for {name place} $places {
+  lassign $place x y
+  set channel [in_channel $x $y]
+  if {$channel ne ""} {
+    lassign $channel x0 y0 x1 y1 side
+    set y [expr {$side eq "south" ? $y0 - $row_height : $y1 + $row_height}]
+    dict set places $name [list $x $y]
+    incr moved_out
+  }
+}
+note "placed: [dict size $places] new cells at the mean place of their neighbours, $moved_out of them moved out of a bank channel"
+
+# Spread the new cells over bins of 4 um, at most 4 to a bin, nearest bin first
 set bin [expr {4 * $dbu}]
-set bin_limit 8
 set filled [dict create]
 foreach name [lsort [dict keys $new_cells]] {
   if {![dict exists $places $name]} {
@@ -207,11 +250,16 @@ foreach name [lsort [dict keys $new_cells]] {
         if {max(abs($dx), abs($dy)) != $ring} {
           continue
         }
+        set bin_x [expr {($column + $dx) * $bin + $bin / 2}]
+        set bin_y [expr {($row + $dy) * $bin + $bin / 2}]
         set key "[expr {$column + $dx}] [expr {$row + $dy}]"
-        if {![dict exists $filled $key] || [dict get $filled $key] < $bin_limit} {
+        if {[in_channel $bin_x $bin_y] ne ""} {
+          continue
+        }
+        if {![dict exists $filled $key] || [dict get $filled $key] < 4} {
           dict incr filled $key
           if {$ring > 0} {
-            dict set places $name [list [expr {($column + $dx) * $bin + $bin / 2}] [expr {($row + $dy) * $bin + $bin / 2}]]
+            dict set places $name [list $bin_x $bin_y]
           }
           set found 1
         }
@@ -219,78 +267,18 @@ foreach name [lsort [dict keys $new_cells]] {
     }
   }
 }
-foreach name [dict keys $new_cells] {
+dict for {name place} $places {
   set inst [$block findInst $name]
-  lassign [dict get $places $name] x y
+  lassign $place x y
   set master [$inst getMaster]
   $inst setLocation [expr {$x - [$master getWidth] / 2}] [expr {$y - [$master getHeight] / 2}]
   $inst setPlacementStatus PLACED
 }
-note "placed: [dict size $new_cells] new cells at the mean place of their neighbours"
-
-# Stitch each new register after the nearest scan flop on its clock leaf
-proc scan_successor {net} {
-  set queue [list $net]
-  set found {}
-  set seen [dict create]
-  while {[llength $queue] > 0} {
-    set queue [lassign $queue net]
-    if {[dict exists $seen [$net getName]]} {
-      continue
-    }
-    dict set seen [$net getName] 1
-    foreach iterm [$net getITerms] {
-      if {[$iterm isOutputSignal]} {
-        continue
-      }
-      set inst [$iterm getInst]
-      set master [[$inst getMaster] getName]
-      if {[regexp {^SDF} $master] && [[$iterm getMTerm] getName] eq "SI"} {
-        lappend found $iterm
-      } elseif {[string match scan_out_buffer_* [$inst getName]]} {
-        lappend found $iterm
-      } elseif {[regexp {^(BUF|HB)} $master]} {
-        lappend queue [[$inst findITerm Y] getNet]
-      }
-    }
-  }
-  return $found
-}
-
-foreach entry $new_flops {
-  lassign $entry flop reference
-  lassign [centre $flop] x y
-  set best ""
-  foreach iterm [[[$flop findITerm CLK] getNet] getITerms] {
-    set inst [$iterm getInst]
-    if {$inst eq $flop || [dict exists $new_cells [$inst getName]] || ![regexp {^SDF} [[$inst getMaster] getName]]} {
-      continue
-    }
-    lassign [centre $inst] other_x other_y
-    set distance [expr {abs($other_x - $x) + abs($other_y - $y)}]
-    if {$best eq "" || $distance < $best_distance} {
-      set best $inst
-      set best_distance $distance
-    }
-  }
-  if {$best eq ""} {
-    error "eco: no scan flop on the clock leaf of [$flop getName]"
-  }
-  set successors [scan_successor [[$best findITerm QN] getNet]]
-  if {[llength $successors] != 1} {
-    error "eco: [$best getName] has [llength $successors] scan successors"
-  }
-  set next_pin [lindex $successors 0]
-  set link [$next_pin getNet]
-  $next_pin disconnect
-  $next_pin connect [[$flop findITerm QN] getNet]
-  [$flop findITerm SI] connect $link
-  note "scan: [$flop getName] after [$best getName], before [[$next_pin getInst] getName]"
-}
 
 # Legalize with the old cells locked
 # Only where the new cells find no room are the old cells around them unlocked, in growing
-# windows, so that every move of an old cell is asked for.
+# windows, so that every move of an old cell is asked for. Registers, clock cells, memories
+# and taps stay locked.
 proc on_clock {inst} {
   foreach iterm [$inst getITerms] {
     set net [$iterm getNet]
@@ -301,23 +289,27 @@ proc on_clock {inst} {
   return 0
 }
 
-proc lock_old {new_cells window} {
+proc lock_old {free_cells window} {
   set block [ord::get_db_block]
   set dbu [$block getDbUnitsPerMicron]
   set boxes {}
-  dict for {name flag} $new_cells {
+  foreach name $free_cells {
     lassign [centre [$block findInst $name]] x y
     lappend boxes [list [expr {$x - $window * $dbu}] [expr {$y - $window * $dbu}] [expr {$x + $window * $dbu}] [expr {$y + $window * $dbu}]]
   }
+  set free_set [dict create]
+  foreach name $free_cells {
+    dict set free_set $name 1
+  }
   set locked 0
   foreach inst [$block getInsts] {
-    if {[dict exists $new_cells [$inst getName]] || [$inst getPlacementStatus] ni {PLACED LOCKED}} {
+    if {[dict exists $free_set [$inst getName]] || [$inst getPlacementStatus] ni {PLACED LOCKED}} {
       continue
     }
     set free 0
+    lassign [centre $inst] x y
     if {$window > 0 && ![regexp {^(SDF|DFF|ICG|fake)} [[$inst getMaster] getName]] && [[$inst getMaster] getType] ne "CORE_WELLTAP"
-        && ![on_clock $inst]} {
-      lassign [centre $inst] x y
+        && ![on_clock $inst] && [in_channel $x $y] eq ""} {
       foreach box $boxes {
         lassign $box x0 y0 x1 y1
         if {$x >= $x0 && $x <= $x1 && $y >= $y0 && $y <= $y1} {
@@ -344,112 +336,86 @@ proc unlock_all {} {
   }
 }
 
+# Legalize new cells with the bank channels blocked, then resized old cells where they stand
+# A resized old cell in a channel stays there, as it was, so the channels are blocked only while
+# the new cells find their places.
+proc legalize_cells {stage free_cells blocked} {
+  set block [ord::get_db_block]
+  set blockages {}
+  if {$blocked} {
+    foreach channel $::channels {
+      lassign $channel x0 y0 x1 y1
+      lappend blockages [odb::dbBlockage_create $block $x0 $y0 $x1 $y1]
+    }
+  }
+  set placed 0
+  foreach window {0 3 6 12 24} {
+    set locked [lock_old $free_cells $window]
+    if {![catch {detailed_placement} message]} {
+      set placed 1
+      break
+    }
+    note "$stage: no legal place with window $window um: $message"
+  }
+  unlock_all
+  foreach blockage $blockages {
+    odb::dbBlockage_destroy $blockage
+  }
+  if {!$placed} {
+    error "eco: $stage found no legal place"
+  }
+  note "$stage: [llength $free_cells] cells legal with $locked cells locked, window $window um"
+}
+
+proc legalize {stage new_cells resized_cells} {
+  if {[llength $new_cells] > 0} {
+    legalize_cells "$stage, new cells" $new_cells 1
+  }
+  if {[llength $resized_cells] > 0} {
+    legalize_cells "$stage, resized cells" $resized_cells 0
+  }
+  set block [ord::get_db_block]
+  set inside 0
+  foreach name $new_cells {
+    lassign [centre [$block findInst $name]] x y
+    if {[in_channel $x $y] ne ""} {
+      incr inside
+    }
+  }
+  note "$stage: $inside of [llength $new_cells] new cells in a bank channel"
+  check_placement -verbose
+}
+
 set_placement_padding -global -left $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT) \
   -right $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT)
-set placed 0
-foreach window {0 3 6 12 24} {
-  set locked [lock_old $new_cells $window]
-  note "legalize: $locked old cells locked, window $window um"
-  if {![catch {detailed_placement} message]} {
-    set placed 1
-    break
-  }
-  note "legalize: failed with window $window um: $message"
-}
-unlock_all
-if {!$placed} {
-  error "eco: the new cells found no legal place"
-}
-check_placement -verbose
-
-# Count moves of old cells
-proc count_changes {start} {
-  set block [ord::get_db_block]
-  set added 0
-  set resized 0
-  set moved 0
-  set present [dict create]
-  foreach inst [$block getInsts] {
-    if {[is_filler $inst]} {
-      continue
-    }
-    set name [$inst getName]
-    dict set present $name 1
-    if {![dict exists $start $name]} {
-      incr added
-      continue
-    }
-    lassign [dict get $start $name] master location orient
-    if {[[$inst getMaster] getName] ne $master} {
-      incr resized
-    }
-    if {[$inst getLocation] ne $location || [$inst getOrient] ne $orient} {
-      incr moved
-    }
-  }
-  set removed 0
-  dict for {name entry} $start {
-    if {![dict exists $present $name]} {
-      incr removed
-    }
-  }
-  return [list $added $removed $resized $moved]
-}
-lassign [count_changes $start] added removed resized moved
-note "after legalization: $added added, $removed removed, $resized resized, $moved moved"
+legalize "legalize" [dict keys $new_cells] {}
+note_changes "after legalization"
 
 # Route the new nets globally and time them
 global_route -end_incremental
 estimate_parasitics -global_routing
-report_worst_slack -max -digits 1
-report_worst_slack -min -digits 1
-report_tns -digits 1
-report_checks -path_delay max -group_path_count 3 -fields {slew cap fanout} -digits 1 > $::env(REPORTS_DIR)/eco_setup_paths.rpt
-report_checks -path_delay min -group_path_count 3 -fields {slew cap fanout} -digits 1 > $::env(REPORTS_DIR)/eco_hold_paths.rpt
-if {[info exists ::env(MRB_ECO_STOP)]} {
-  write_verilog $::env(RESULTS_DIR)/eco_patched.v -remove_cells [find_physical_only_masters]
-  exit
-}
+note_slack "new cells at the global route"
 
-# Repair setup and hold where the patch broke them
-# Every old cell is held untouched, so that the repair sizes and buffers only the patch and
-# its nets, and the counts of resized and moved cells stay those of legalization.
+# Repair slew and load, then setup and hold within the budget
+# The hook sizes and buffers in steps that it takes back where they pass the budget. No cell is
+# moved, rebuilt or cloned by it.
 global_route -start_incremental -allow_congestion
-set held {}
-foreach inst [$block getInsts] {
-  if {[dict exists $start [$inst getName]] && ![$inst isDoNotTouch]} {
-    $inst setDoNotTouch 1
-    lappend held $inst
-  }
-}
 repair_design -slew_margin 10 -cap_margin 10
-repair_timing -setup -setup_margin 0 -skip_cell_moves -skip_gate_cloning -skip_vt_swap -verbose
-repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -skip_cell_moves -verbose
-foreach inst $held {
-  $inst setDoNotTouch 0
+note_changes "after slew repair"
+source $::env(MRB_ECO_REPAIR_HOOK)
+lassign [count_changes] added removed resized moved
+set added_names {}
+foreach inst $added {
+  lappend added_names [$inst getName]
 }
-set new_cells [dict create]
-foreach inst [$block getInsts] {
-  if {![dict exists $start [$inst getName]]} {
-    dict set new_cells [$inst getName] 1
-  }
+set resized_names {}
+foreach inst $resized {
+  lappend resized_names [$inst getName]
 }
-set placed 0
-foreach window {0 3 6 12 24} {
-  lock_old $new_cells $window
-  if {![catch {detailed_placement} message]} {
-    set placed 1
-    break
-  }
-  note "legalize after repair: failed with window $window um: $message"
-}
-unlock_all
-if {!$placed} {
-  error "eco: the repair cells found no legal place"
-}
-check_placement -verbose
+legalize "legalize after repair" $added_names $resized_names
+note_changes "after repair"
 
-# Destroy the wires of every net whose pins changed or moved
+# Drop the wires of every net whose pins changed or moved
 set touched 0
 foreach net [$block getNets] {
   if {[$net getSigType] in {POWER GROUND}} {
@@ -479,27 +445,34 @@ foreach net [$block getNets] {
 }
 note "wires: $touched nets touched"
 global_route -end_incremental
-
-# Report timing at the global routes
 estimate_parasitics -global_routing
-report_worst_slack -max -digits 1
-report_worst_slack -min -digits 1
-lassign [count_changes $start] added removed resized moved
-note "after repair: $added added, $removed removed, $resized resized, $moved moved"
+note_slack "repaired at the global route"
+report_checks -path_delay max -group_path_count 5 -fields {slew cap fanout} -digits 1 > $::env(REPORTS_DIR)/eco_grt_setup_paths.rpt
 
-# Route in detail
-# A second call goes on from the first one's wires where violations are left.
+# Route in detail, and repair antennas where the new wires break the rule
+set route_args [list -output_drc $::env(REPORTS_DIR)/eco_route_drc.rpt -verbose 1]
+foreach {variable option} {dbProcessNode -db_process_node OR_SEED -or_seed VIA_IN_PIN_MIN_LAYER -via_in_pin_bottom_layer
+    VIA_IN_PIN_MAX_LAYER -via_in_pin_top_layer} {
+  if {[info exists ::env($variable)] && $::env($variable) ne ""} {
+    lappend route_args $option $::env($variable)
+  }
+}
 proc route_violations {} {
   return [llength [regexp -all -inline -line {^\s*violation type} [exec cat $::env(REPORTS_DIR)/eco_route_drc.rpt]]]
 }
-detailed_route -output_drc $::env(REPORTS_DIR)/eco_route_drc.rpt -verbose 1
+detailed_route {*}$route_args
 set violations [route_violations]
 note "route: $violations violations after detailed routing"
-if {$violations > 0} {
-  detailed_route -output_drc $::env(REPORTS_DIR)/eco_route_drc.rpt -verbose 1
+set antennas [check_antennas]
+note "antennas: $antennas nets break the rule"
+for {set round 0} {$round < 3 && $antennas > 0} {incr round} {
+  repair_antennas
+  detailed_route {*}$route_args
   set violations [route_violations]
-  note "route: $violations violations after a second detailed routing"
+  set antennas [check_antennas]
+  note "antennas: $antennas nets after repair round [expr {$round + 1}], $violations router violations"
 }
+check_antennas -report_file $::env(REPORTS_DIR)/eco_antennas.log
 
 # Fill and connect supplies
 filler_placement $::env(FILL_CELLS)
@@ -507,19 +480,24 @@ global_connect
 check_placement
 
 # Time the routed layout with extracted parasitics
-# Extraction refuses a layout with shorts, so the route's own estimate stands in then.
-define_process_corner -ext_model_index 0 X
-if {[catch {extract_parasitics -ext_model_file $::env(RCX_RULES)} message]} {
-  note "slack: no extraction ($message), timed on the global routes"
-  estimate_parasitics -global_routing
+extract_parasitics -for_timing -ext_model_file $::env(RCX_RULES)
+note_slack "routed and extracted"
+report_checks -path_delay max -group_path_count 5 -fields {slew cap fanout} -digits 1 > $::env(REPORTS_DIR)/eco_setup_paths.rpt
+report_checks -path_delay min -group_path_count 5 -digits 1 > $::env(REPORTS_DIR)/eco_hold_paths.rpt
+
+# Record the chains and the changes
+set scan_flops [write_chains $block $::env(MRB_ECO_CHAINS)]
+note "chains: $scan_flops scan flops, order in [file tail $::env(MRB_ECO_CHAINS)]"
+set handle [open $::env(MRB_ECO_CHAINS)]
+foreach line [split [read $handle] \n] {
+  if {[regexp {^chain} $line]} {
+    note $line
+  }
 }
-report_worst_slack -max -digits 1
-report_worst_slack -min -digits 1
-catch {note "slack: setup [sta::format_time [sta::worst_slack_cmd max] 1] ps, hold [sta::format_time [sta::worst_slack_cmd min] 1] ps"}
+close $handle
+note_changes "final"
 
 # Write the layout
-lassign [count_changes $start] added removed resized moved
-note "final: $added added, $removed removed, $resized resized, $moved moved"
 write_db $::env(RESULTS_DIR)/6_final.odb
 write_def $::env(RESULTS_DIR)/6_final.def
 write_verilog $::env(RESULTS_DIR)/6_final.v -remove_cells [find_physical_only_masters]

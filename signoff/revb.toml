@@ -6,7 +6,8 @@ design = "build/revb/design.json"
 [frozen]
 start = "build/reva/mrb_final.def"
 keep = ["ports", "pins", "pin_order", "outline", "clock_tree"]
-reason = "ECO a and ECO b are made on revision A's routed layout, whose outline, pins and clock tree are frozen; the four new CONFIG flops join an existing clock net"
+except = ["g_bank*.u_bank.u_arbiter.link_first*", "u_regs.retention_limit*"]
+reason = "ECO a and ECO b are made on revision A's routed layout, whose outline, pins and clock tree are frozen; the eight hold-off flops of ECO a and the four CONFIG.LIMIT flops of ECO b are new sinks on existing leaves of the tree, beside each arbiter's round-robin register and beside CONFIG.ENABLE"
 
 # ECO budget of the two changes together: 400 cells added or resized and 1,500 moved for each
 [[goal]]

@@ -1,69 +1,169 @@
 # Revision B layout by ECO on revision A, with the team's tools
 
-REVB_SYNTH_DIR := $(REVB_DIR)/synth
-REVB_ECO_DIR := $(REVB_DIR)/eco
-REVB_WORK := $(abspath $(REVB_DIR))/orfs
-REVB_RESULTS := $(REVB_WORK)/results/asap7/mrb/base
-REVB_SOURCES = $(shell python3 -c 'import json; print(" ".join(json.load(open("$(REVB_DIR)/design.json"))["files"]))')
+REVB_ABS := $(abspath $(REVB_DIR))
+REVB_SOURCES_OF = $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))' | sed 's|rtl/|$(1)/|g')
+REVB_PNR_TOOL := /usr/local/bin/laypnr
+REVB_CORES ?= 4
 
-# The layout steps run in a flow folder of their own, started from revision A's routed database.
-REVB_FLOW = $(PNR_FLOW) WORK_HOME=$(REVB_WORK)
+# ECO budget of each stage, and the share that setup repair leaves to hold repair
+REVB_BUDGET ?= 400
+REVB_MOVES ?= 1500
+REVB_HOLD_RESERVE ?= 30
+REVB_REPAIR_ROUNDS ?= 8
 
-.PHONY: revb revb-synth revb-patch revb-layout revb-check revb-equiv
+# New registers of each ECO and the register whose clock leaf, scan enable leaf and chain place
+# each takes, as a pattern of the new name and the replacement that makes the reference's:
+# each arbiter's hold-off flop follows that arbiter's round-robin register, and CONFIG.LIMIT
+# follows CONFIG.ENABLE.
+REVB_REFERENCE_a := {^(g_bank\[[0-7]\]\.u_bank\.u_arbiter)\.link_first} {\1.last[0]}
+REVB_REFERENCE_b := $(REVB_REFERENCE_a) {^u_regs\.retention_limit\[[0-3]\]} {u_regs.slice_enable}
 
-revb: $(REVB_DIR)/mrb_synth.v $(REVB_DIR)/mrb_final.def $(REVB_DIR)/mrb_final.gds
-revb-synth: $(REVB_DIR)/mrb_synth.v
-revb-patch: $(REVB_ECO_DIR)/patch.tcl
-revb-layout: $(REVB_DIR)/mrb_final.def
+# Each stage runs the flow's make in a folder of its own.
+REVB_FLOW = $(MAKE) --no-print-directory -j 1 -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(abspath flow/config.mk) \
+	OPENROAD_EXE=$(REVB_PNR_TOOL) NUM_CORES=$(REVB_CORES) SYNTH_NETLIST_FILES=$(abspath $(PNR_NETLIST))
 
-# Synthesize the patched RTL with revision A's script and settings
-$(REVB_DIR)/mrb_synth.v: revb-rtl
-	$(MAKE) --no-print-directory synth SYNTH_DIR=$(REVB_SYNTH_DIR) SYNTH_SOURCES="$(REVB_SOURCES)"
-	cmp -s $(REVB_SYNTH_DIR)/mrb.v $@ || cp $(REVB_SYNTH_DIR)/mrb.v $@
+.PHONY: revb revb-a revb-b revb-reva-choices revb-budget revb-frozen revb-equiv revb-equiv-a revb-equiv-b revb-scan revb-shift
 
-# Write the functional patch from revision A's routed netlist
-$(REVB_ECO_DIR)/patch.tcl: $(REVB_DIR)/mrb_synth.v $(PNR_DIR)/final.v $(PNR_DIR)/final.def scripts/eco_patch.py
-	mkdir -p $(REVB_ECO_DIR)
-	python3 scripts/eco_patch.py --layout $(PNR_DIR)/final.v --placement $(PNR_DIR)/final.def --target $(REVB_DIR)/mrb_synth.v \
-		--liberty $(SYNTH_LIBS) $(SYNTH_MACRO_LIBS) --patch $@.new --report $(REVB_ECO_DIR)/patch.txt \
-		> $(REVB_ECO_DIR)/patch.log 2>&1 || { tail -20 $(REVB_ECO_DIR)/patch.log; exit 1; }
-	grep -E "differing|added|reused|without loads" $(REVB_ECO_DIR)/patch.log
-	mv $@.new $@
+revb: variant $(REVB_DIR)/mrb_final.def $(REVB_DIR)/mrb_final.gds $(REVB_DIR)/mrb_synth.v revb-budget revb-frozen
+revb-a: $(REVB_DIR)/eco_a/budget.txt
+revb-b: $(REVB_DIR)/eco_b/budget.txt
 
-# Apply the patch to the routed database, then place, repair, route and fill
-$(REVB_RESULTS)/6_final.odb: $(REVB_ECO_DIR)/patch.tcl $(PNR_DIR)/final.odb flow/eco.tcl
-	rm -f $(REVB_RESULTS)/6_final.*
-	mkdir -p $(REVB_RESULTS)
-	cp $(PNR_DIR)/final.odb $(REVB_RESULTS)/reva.odb
-	cp $(PNR_RESULTS)/6_final.sdc $(REVB_RESULTS)/reva.sdc
-	@echo "revb: applying the patch to the routed layout"
-	MRB_ECO_START=reva MRB_ECO_PATCH=$(abspath $(REVB_ECO_DIR)/patch.tcl) MRB_ECO_REPORT=$(abspath $(REVB_ECO_DIR)/layout.txt) \
-		$(REVB_FLOW) run RUN_SCRIPT=$(abspath flow/eco.tcl) > $(REVB_ECO_DIR)/layout.log 2>&1 \
-		|| { tail -40 $(REVB_ECO_DIR)/layout.log; exit 1; }
-	cat $(REVB_ECO_DIR)/layout.txt
-	test -s $@
+# Synthesize revision A again with the choices written, and hold the netlist to the one that
+# was laid out, so that the ECO netlists are built like it.
+revb-reva-choices: $(REVB_DIR)/reva_synth/choices.txt
+$(REVB_DIR)/reva_synth/choices.txt: $(SYNTH_DIR)/mrb.v tools/synth_eco.tcl
+	rm -rf $(@D) && mkdir -p $(@D)
+	@echo "revb: synthesizing revision A again to write its choices"
+	gatesyn --run-record $(@D)/run.json tools/synth_eco.tcl $(@D) $(SYNTH_SDC) $(SYNTH_SOURCES) \
+		> $(@D)/synth.log 2>&1 || { tail -20 $(@D)/synth.log; exit 1; }
+	cmp $(@D)/mrb.v $(SYNTH_DIR)/mrb.v
+	@echo "revb: the netlist equals revision A's byte for byte"
 
-$(REVB_DIR)/mrb_final.def: $(REVB_RESULTS)/6_final.odb
-	cp $(REVB_RESULTS)/6_final.def $@
-	cp $(REVB_RESULTS)/6_final.v $(REVB_DIR)/mrb_final.v
+# Patch a copy of the frozen RTL with ECO a alone, as revb-rtl patches it with both.
+$(REVB_DIR)/eco_a/rtl/mrb.sv: eco/eco_a.patch $(wildcard rtl/*.sv)
+	rm -rf $(@D) $(@D).new
+	mkdir -p $(dir $(@D))
+	cp -r rtl $(@D).new
+	output=$$(patch -p1 --fuzz=0 --no-backup-if-mismatch -d $(@D).new < eco/eco_a.patch 2>&1); \
+		status=$$?; echo "$$output"; \
+		if [ $$status -ne 0 ] || echo "$$output" | grep -qv '^patching file '; then \
+			echo "revb: eco/eco_a.patch does not apply cleanly"; exit 1; fi
+	mv $(@D).new $(@D)
+
+$(REVB_DIR)/rtl/mrb.sv: eco/eco_a.patch eco/eco_b.patch $(wildcard rtl/*.sv)
+	$(MAKE) --no-print-directory revb-rtl
+
+# Stage inputs: ECO a starts from revision A's routed database, ECO b from ECO a's.
+REVB_RTL_a := $(REVB_DIR)/eco_a/rtl
+REVB_RTL_b := $(REVB_DIR)/rtl
+REVB_START_ODB_a := $(PNR_DIR)/final.odb
+REVB_START_SDC_a := $(PNR_RESULTS)/6_final.sdc
+REVB_START_DEF_a := $(PNR_DIR)/final.def
+REVB_START_ODB_b := $(REVB_ABS)/eco_a/orfs/results/asap7/mrb/base/6_final.odb
+REVB_START_SDC_b := $(REVB_ABS)/eco_a/orfs/results/asap7/mrb/base/6_final.sdc
+REVB_START_DEF_b := $(REVB_DIR)/eco_a/final.def
+
+# Build one ECO stage: synthesis like revision A, scan netlist, layout, GDS and budget
+define revb_stage
+REVB_STAGE_$(1) := $(REVB_ABS)/eco_$(1)
+REVB_RESULTS_$(1) := $(REVB_ABS)/eco_$(1)/orfs/results/asap7/mrb/base
+
+$(REVB_DIR)/eco_$(1)/synth/mrb.v: $(REVB_RTL_$(1))/mrb.sv $(REVB_DIR)/reva_synth/choices.txt tools/synth_eco.tcl
+	rm -rf $$(@D) && mkdir -p $$(@D)
+	@echo "revb: synthesizing ECO $(1) like revision A"
+	MRB_SYNTH_LIKE=$(REVB_DIR)/reva_synth/choices.txt gatesyn --run-record $$(@D)/run.json tools/synth_eco.tcl \
+		$$(@D) $(SYNTH_SDC) $$(call REVB_SOURCES_OF,$(REVB_RTL_$(1))) > $$(@D)/synth.log 2>&1 \
+		|| { tail -20 $$(@D)/synth.log; exit 1; }
+	grep -E "FLOW-040|FLOW-063|PROOF-001" $$(@D)/synth.log
+
+# Trace the start layout's chains and give the new netlist the layout's scan cells and chains
+$(REVB_DIR)/eco_$(1)/start_chains.txt: $$(REVB_START_ODB_$(1)) flow/eco_chains.tcl flow/eco_export_chains.tcl
+	mkdir -p $$(@D)
+	MRB_ECO_START_ODB=$$(abspath $$(REVB_START_ODB_$(1))) MRB_ECO_START_CHAINS=$$(abspath $$@) \
+		$(REVB_PNR_TOOL) -threads $(REVB_CORES) -exit flow/eco_export_chains.tcl > $$(@D)/start_chains.log 2>&1 \
+		|| { tail -20 $$(@D)/start_chains.log; exit 1; }
+	grep "^chains:" $$(@D)/start_chains.log
+
+$(REVB_DIR)/eco_$(1)/scan.v: $(REVB_DIR)/eco_$(1)/synth/mrb.v $(REVB_DIR)/eco_$(1)/start_chains.txt flow/eco_scan_netlist.tcl
+	MRB_ECO_SYNTH_NETLIST=$$(abspath $$<) MRB_ECO_START_CHAINS=$$(abspath $(REVB_DIR)/eco_$(1)/start_chains.txt) \
+		MRB_ECO_REFERENCE='$(REVB_REFERENCE_$(1))' MRB_ECO_SCAN_NETLIST=$$(abspath $$@) \
+		$(REVB_FLOW) WORK_HOME=$$(REVB_STAGE_$(1))/orfs run RUN_SCRIPT=$(abspath flow/eco_scan_netlist.tcl) \
+		> $$(@D)/scan.log 2>&1 || { tail -20 $$(@D)/scan.log; exit 1; }
+	grep "^scan netlist:" $$(@D)/scan.log
+
+# Lay out the stage on its starting database
+$$(REVB_RESULTS_$(1))/6_final.odb: $(REVB_DIR)/eco_$(1)/scan.v $$(REVB_START_ODB_$(1)) flow/eco.tcl flow/eco_chains.tcl \
+		tools/eco_update.tcl tools/eco_repair.tcl
+	rm -f $$(REVB_RESULTS_$(1))/6_*
+	mkdir -p $$(REVB_RESULTS_$(1))
+	cp $$(REVB_START_ODB_$(1)) $$(REVB_RESULTS_$(1))/start.odb
+	cp $$(REVB_START_SDC_$(1)) $$(REVB_RESULTS_$(1))/start.sdc
+	@echo "revb: ECO $(1) on the routed layout"
+	MRB_ECO_START=start MRB_ECO_REPORT=$$(REVB_STAGE_$(1))/layout.txt MRB_ECO_CHAINS=$$(REVB_STAGE_$(1))/chains.txt \
+		MRB_ECO_SCAN_NETLIST=$$(REVB_STAGE_$(1))/scan.v MRB_ECO_REFERENCE='$(REVB_REFERENCE_$(1))' \
+		MRB_ECO_NETLIST_HOOK=$(abspath tools/eco_update.tcl) MRB_ECO_REPAIR_HOOK=$(abspath tools/eco_repair.tcl) \
+		MRB_ECO_BUDGET=$(REVB_BUDGET) MRB_ECO_HOLD_RESERVE=$(REVB_HOLD_RESERVE) MRB_ECO_REPAIR_ROUNDS=$(REVB_REPAIR_ROUNDS) \
+		$(REVB_FLOW) WORK_HOME=$$(REVB_STAGE_$(1))/orfs run RUN_SCRIPT=$(abspath flow/eco.tcl) \
+		> $$(REVB_STAGE_$(1))/layout.log 2>&1 || { tail -40 $$(REVB_STAGE_$(1))/layout.log; exit 1; }
+	cat $$(REVB_STAGE_$(1))/layout.txt
+	test -s $$@
+
+$(REVB_DIR)/eco_$(1)/final.def: $$(REVB_RESULTS_$(1))/6_final.odb
+	cp $$(REVB_RESULTS_$(1))/6_final.def $$@
+	cp $$(REVB_RESULTS_$(1))/6_final.v $(REVB_DIR)/eco_$(1)/final.v
 
 # Stream the GDS with the flow's own merge step
-$(REVB_DIR)/mrb_final.gds: $(REVB_RESULTS)/6_final.odb
-	$(REVB_FLOW) do-gds > $(REVB_ECO_DIR)/gds.log 2>&1 || { tail -20 $(REVB_ECO_DIR)/gds.log; exit 1; }
-	cp $(REVB_RESULTS)/6_final.gds $@
+$(REVB_DIR)/eco_$(1)/final.gds: $$(REVB_RESULTS_$(1))/6_final.odb
+	$(REVB_FLOW) WORK_HOME=$$(REVB_STAGE_$(1))/orfs do-gds > $(REVB_DIR)/eco_$(1)/gds.log 2>&1 \
+		|| { tail -20 $(REVB_DIR)/eco_$(1)/gds.log; exit 1; }
+	cp $$(REVB_RESULTS_$(1))/6_final.gds $$@
 
-# Simulate the ECO'd netlist against the patched synthesis with a draw of its own, as a quick
-# screen before the proof. The patch was built from other draws, so this one can show a wrong match.
-revb-check: $(REVB_DIR)/mrb_final.def
-	python3 scripts/eco_patch.py --budget 0 --seed 7 --words 1024 --check-words 1 --layout $(REVB_DIR)/mrb_final.v \
-		--target $(REVB_DIR)/mrb_synth.v --liberty $(SYNTH_LIBS) $(SYNTH_MACRO_LIBS) \
-		--patch $(REVB_ECO_DIR)/check.tcl --report $(REVB_ECO_DIR)/check.txt > $(REVB_ECO_DIR)/check.log 2>&1 \
-		|| { tail -20 $(REVB_ECO_DIR)/check.log; exit 1; }
-	@grep "endpoints differ" $(REVB_ECO_DIR)/check.log
-	@grep -q "^eco_patch: 0 endpoints differ" $(REVB_ECO_DIR)/check.log
+# Count the stage's changes against its start, and fail over the budget
+$(REVB_DIR)/eco_$(1)/budget.txt: $(REVB_DIR)/eco_$(1)/final.def $(REVB_DIR)/eco_$(1)/final.gds scripts/eco_budget.py
+	python3 scripts/eco_budget.py --name "ECO $(1)" --max-changed $(REVB_BUDGET) --max-moved $(REVB_MOVES) \
+		--list $(REVB_DIR)/eco_$(1)/changes.txt $$(REVB_START_DEF_$(1)) $(REVB_DIR)/eco_$(1)/final.def | tee $$@.new
+	@! grep -q "^FAIL" $$@.new
+	mv $$@.new $$@
 
-# Prove the ECO'd netlist equal to the patched RTL, as the revision A netlist is proved
-revb-equiv: $(REVB_DIR)/mrb_final.def
-	$(MAKE) --no-print-directory eqcheck SYNTH_DIR=$(REVB_SYNTH_DIR) SYNTH_SOURCES="$(REVB_SOURCES)" \
-		EQCHECK_NETLIST=$(REVB_DIR)/mrb_final.v EQCHECK_STAGES=$(REVB_SYNTH_DIR)/stages \
-		EQCHECK_DIR=$(shell mkdir -p build && realpath build)/revb/eqcheck
+# Prove the stage's routed netlist equal to its patched RTL
+revb-equiv-$(1): $(REVB_DIR)/eco_$(1)/final.def
+	$(MAKE) --no-print-directory eqcheck SYNTH_DIR=$(REVB_DIR)/eco_$(1)/synth \
+		SYNTH_SOURCES="$$(call REVB_SOURCES_OF,$(REVB_RTL_$(1)))" \
+		EQCHECK_NETLIST=$(REVB_DIR)/eco_$(1)/final.v EQCHECK_STAGES=$(REVB_DIR)/eco_$(1)/synth/stages \
+		EQCHECK_DIR=$$(shell mkdir -p build && realpath build)/revb/eco_$(1)/eqcheck
+endef
+
+$(eval $(call revb_stage,a))
+$(eval $(call revb_stage,b))
+
+# ECO b starts where ECO a passed its budget
+$(REVB_DIR)/eco_b/start_chains.txt: $(REVB_DIR)/eco_a/budget.txt
+
+# Revision B is the result of ECO b, with the netlist of the RTL carrying both patches.
+$(REVB_DIR)/mrb_final.def: $(REVB_DIR)/eco_b/budget.txt
+	cp $(REVB_DIR)/eco_b/final.def $@
+	cp $(REVB_DIR)/eco_b/final.v $(REVB_DIR)/mrb_final.v
+
+$(REVB_DIR)/mrb_final.gds: $(REVB_DIR)/eco_b/final.gds
+	cp $< $@
+
+$(REVB_DIR)/mrb_synth.v: $(REVB_DIR)/eco_b/synth/mrb.v
+	cp $< $@
+
+revb-budget: $(REVB_DIR)/eco_a/budget.txt $(REVB_DIR)/eco_b/budget.txt
+
+# Hold the memories and the supply grid of revision B to revision A's
+revb-frozen: $(REVB_DIR)/mrb_final.def scripts/eco_frozen.py
+	python3 scripts/eco_frozen.py $(PNR_DIR)/final.def $(REVB_DIR)/mrb_final.def
+
+# Prove each stage against its patched RTL: ECO a against revision A plus ECO a, ECO b against
+# both patches
+revb-equiv: revb-equiv-a revb-equiv-b
+
+# Check the chains of revision B and shift through them in the simulator
+REVB_CHECKS := $(REVB_DIR)/checks
+revb-scan: $(REVB_DIR)/mrb_final.def
+	$(MAKE) --no-print-directory check-scan CHECK_SCAN_DEF=$(REVB_DIR)/mrb_final.def CHECKS_DIR=$(REVB_CHECKS)
+
+revb-shift: $(REVB_DIR)/mrb_final.def
+	$(MAKE) --no-print-directory check-shift CHECK_SCAN_DEF=$(REVB_DIR)/mrb_final.def CHECKS_DIR=$(REVB_CHECKS)
