@@ -14,9 +14,11 @@ REVB_REPAIR_ROUNDS ?= 8
 # New registers of each ECO and the register whose clock leaf, scan enable leaf and chain place
 # each takes, as a pattern of the new name and the replacement that makes the reference's:
 # each arbiter's hold-off flop follows that arbiter's round-robin register, and CONFIG.LIMIT
-# follows CONFIG.ENABLE.
+# follows CONFIG.ENABLE. The stored length of ECO b follows the other I2 stage registers, and
+# its held flag the I2 valid flag.
 REVB_REFERENCE_a := {^(g_bank\[[0-7]\]\.u_bank\.u_arbiter)\.link_first} {\1.last[0]}
-REVB_REFERENCE_b := $(REVB_REFERENCE_a) {^u_regs\.retention_limit\[[0-3]\]} {u_regs.slice_enable}
+REVB_REFERENCE_b := $(REVB_REFERENCE_a) {^u_regs\.retention_limit\[[0-3]\]} {u_regs.slice_enable} \
+	{^u_ingress\.stage_blocks\[[0-5]\]} {u_ingress.stage_bytes[0]} {^u_ingress\.behind_held} {u_ingress.stage_valid}
 
 # Each stage runs the flow's make in a folder of its own.
 REVB_FLOW = $(MAKE) --no-print-directory -j 1 -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(abspath flow/config.mk) \
