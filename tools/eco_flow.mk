@@ -24,7 +24,7 @@ REVB_REFERENCE_b := $(REVB_REFERENCE_a) {^u_regs\.retention_limit\[[0-3]\]} {u_r
 REVB_FLOW = $(MAKE) --no-print-directory -j 1 -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(abspath flow/config.mk) \
 	OPENROAD_EXE=$(REVB_PNR_TOOL) NUM_CORES=$(REVB_CORES) SYNTH_NETLIST_FILES=$(abspath $(PNR_NETLIST))
 
-.PHONY: revb revb-a revb-b revb-reva-choices revb-budget revb-frozen revb-equiv revb-equiv-a revb-equiv-b revb-scan revb-shift
+.PHONY: revb revb-a revb-b revb-reva-choices revb-budget revb-frozen revb-equiv revb-equiv-a revb-equiv-b revb-scan revb-shift revb-checks
 
 revb: variant $(REVB_DIR)/mrb_final.def $(REVB_DIR)/mrb_final.gds $(REVB_DIR)/mrb_synth.v revb-budget revb-frozen
 revb-a: $(REVB_DIR)/eco_a/budget.txt
@@ -169,3 +169,9 @@ revb-scan: $(REVB_DIR)/mrb_final.def
 
 revb-shift: $(REVB_DIR)/mrb_final.def
 	$(MAKE) --no-print-directory check-shift CHECK_SCAN_DEF=$(REVB_DIR)/mrb_final.def CHECKS_DIR=$(REVB_CHECKS)
+
+# The project's checks on revision B's layout and netlist, with its own budget and frozen compares
+revb-checks: $(REVB_DIR)/mrb_final.def revb-budget revb-frozen
+	$(MAKE) --no-print-directory checks CHECK_FINAL_DEF=$(REVB_DIR)/mrb_final.def CHECK_SCAN_DEF=$(REVB_DIR)/mrb_final.def \
+		CHECK_SYNTH_NETLIST=$(REVB_DIR)/mrb_synth.v CHECKS_DIR=$(REVB_CHECKS) \
+		CHECKS_RTL="$(call REVB_SOURCES_OF,$(REVB_RTL_b))"
