@@ -24,9 +24,10 @@ REVB_REFERENCE_b := $(REVB_REFERENCE_a) {^u_regs\.retention_limit\[[0-3]\]} {u_r
 REVB_FLOW = $(MAKE) --no-print-directory -j 1 -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(abspath flow/config.mk) \
 	OPENROAD_EXE=$(REVB_PNR_TOOL) NUM_CORES=$(REVB_CORES) SYNTH_NETLIST_FILES=$(abspath $(PNR_NETLIST))
 
-.PHONY: revb revb-a revb-b revb-reva-choices revb-budget revb-frozen revb-equiv revb-equiv-a revb-equiv-b revb-scan revb-shift revb-checks
+.PHONY: revb revb-files revb-a revb-b revb-reva-choices revb-budget revb-frozen revb-equiv revb-equiv-a revb-equiv-b revb-scan revb-shift revb-checks
 
-revb: variant $(REVB_DIR)/mrb_final.def $(REVB_DIR)/mrb_final.gds $(REVB_DIR)/mrb_synth.v revb-budget revb-frozen
+revb: revb-files revb-budget revb-frozen
+revb-files: variant $(REVB_DIR)/mrb_final.def $(REVB_DIR)/mrb_final.gds $(REVB_DIR)/mrb_synth.v
 revb-a: $(REVB_DIR)/eco_a/budget.txt
 revb-b: $(REVB_DIR)/eco_b/budget.txt
 
@@ -141,8 +142,10 @@ $(eval $(call revb_stage,b))
 # ECO b starts where ECO a passed its budget
 $(REVB_DIR)/eco_b/start_chains.txt: $(REVB_DIR)/eco_a/budget.txt
 
-# Revision B is the result of ECO b, with the netlist of the RTL carrying both patches.
-$(REVB_DIR)/mrb_final.def: $(REVB_DIR)/eco_b/budget.txt
+# Revision B is the result of ECO b, with the netlist of the RTL carrying both patches. The files
+# are made also when ECO b is over its budget, so that sign-off can report on them, and make revb
+# then fails at the budget.
+$(REVB_DIR)/mrb_final.def: $(REVB_DIR)/eco_b/final.def
 	cp $(REVB_DIR)/eco_b/final.def $@
 	cp $(REVB_DIR)/eco_b/final.v $(REVB_DIR)/mrb_final.v
 
