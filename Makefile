@@ -92,7 +92,7 @@ signoff-reva: variant
 	if [ -n "$$failed" ]; then echo "signoff-reva: FAIL:$$failed"; exit 1; fi; \
 	echo "signoff-reva: PASS"
 
-signoff-revb: revb
+signoff-revb: revb-files
 	@mkdir -p build/signoff
 	@failed=""; \
 	signoff run signoff/mrb.toml -D variant=revb -j 4 $(SIGNOFF_FLAGS) --out build/signoff/mrb-revb || failed="$$failed sign-off"; \
