@@ -29,3 +29,7 @@ reva-3,86d2e3e,route,27.9,0,12.3,,0,12522,81601,"whole sign-off from a clean che
 reva-3f,f2d919e,route,,,,,,,,"--only faults on the build of reva-3 with the placed and clock tree DEFs made; 7 of 7 faults caught"
 revb-1,0ef53a2,route,-339.6,,13.4,,8656,,,"draft ECO flow, both ECOs; 1907 patch cells (limit 400 each); 85 endpoints differ on a fresh draw; proof undecided; slack at the global route's estimate"
 reva-3b,a4b25c7,route,27.9,0,12.3,,0,12522,81601,"second whole sign-off on the build of reva-3 with the placed and clock tree DEFs made; SIGNOFF PASS, 28 checks"
+revb-2,6189b97,route,-409.5,-227848.6,12.9,,0,,81723,"ECO a first form (combinational hold-off): netlist update with the layout's scan cells and chains, own placement, no repair; 127 added 16 resized 5 removed; repair variants broke the budget; slacks in the layout tool"
+revb-3,6189b97,route,21.7,0,12.8,,0,,81765,"ECO a registered hold-off: 171 added 142 resized 7 removed 43 moved, budget PASS; proof exit 0; slacks in the layout tool"
+revb-4,6189b97,route,-578.9,-81950.5,12.9,,1,,82225,"ECO b I2 compare on revb-3: 541 added 26 resized 81 removed 3 moved, budget FAIL 567; proof exit 0; sign-off --only slack: setup SS -535.7 ps"
+revb-5,e19caaa,route,-305.8,-21243.6,12.9,,0,,82176,"ECO b length taken in I1 on revb-3: 420 added 12 resized 9 removed 0 moved, budget FAIL 432; proof exit 0; slacks in the layout tool"
