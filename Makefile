@@ -60,7 +60,7 @@ ci-layout: variant
 
 # The function checks run beside the flow, and the early run beside the clock tree and routing.
 ci: require-tools
-	$(MAKE) --no-print-directory -j 3 ci-function ci-function-revb ci-early ci-routed
+	$(MAKE) --no-print-directory -j 3 ci-function ci-routed ci-early ci-function-revb bench bench-revb
 	@echo "ci: PASS"
 
 # revision B's patched RTL and its bench runs
