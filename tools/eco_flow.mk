@@ -178,3 +178,8 @@ revb-checks: $(REVB_DIR)/mrb_final.def revb-budget revb-frozen
 	$(MAKE) --no-print-directory checks CHECK_FINAL_DEF=$(REVB_DIR)/mrb_final.def CHECK_SCAN_DEF=$(REVB_DIR)/mrb_final.def \
 		CHECK_SYNTH_NETLIST=$(REVB_DIR)/mrb_synth.v CHECKS_DIR=$(REVB_CHECKS) \
 		CHECKS_RTL="$(call REVB_SOURCES_OF,$(REVB_RTL_b))"
+
+# Revision B's hand-off reads ECO b's database and proof. These are set here rather than beside
+# revision A's in pnr.mk, whose content is an input of every layout stage.
+HANDOFF_ODB_revb = $(REVB_RESULTS_b)/6_final.odb
+HANDOFF_PROOF_revb = build/revb/eco_b/eqcheck
