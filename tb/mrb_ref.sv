@@ -26,6 +26,15 @@ package mrb_ref;
   localparam int LIMIT_UNIT = 128;
   localparam int LIMIT_RESET = 15;
 
+  // The one exception of the limit rule depends on the cycles in which the ingress decides
+  // cells, which the ports do not show. The model takes them as the bus cycles plus a fixed
+  // delay only while no stall cause can be active: enough free cells for the ready queue, no
+  // reclaim traffic, and no first enable. An outcome that rests on this while a stall was
+  // possible fails the run. STEADY_FREE_CELLS is the bench's own margin, not a figure of the
+  // interface.
+  localparam int STEADY_FREE_CELLS = 64;
+  localparam int ENABLE_LAG_CYCLES = 200;
+
   // register map
   localparam logic [11:0] ADDR_CONFIG = 12'h000;
   localparam logic [11:0] ADDR_STATUS = 12'h001;
@@ -151,6 +160,22 @@ package mrb_ref;
     int last_low;
     int last_high;
     int unsigned limit_drops = 0;
+    int unsigned exception_accepts = 0;
+    bit last_exception;
+
+    // the last three cells that moved on the ingress bus, newest first, with the group that
+    // took each (-1 for a dropped cell)
+    longint unsigned recent_cycle[3];
+    int recent_group[3];
+    int recent_count;
+
+    // stall causes of the ingress, as far as the ports and registers show them
+    bit egress_seen;
+    longint unsigned last_egress_cycle;
+    bit empty_write_seen;
+    longint unsigned last_empty_write_cycle;
+    bit timed_seen;
+    longint unsigned last_timed_cycle;
 
     // registers
     bit ingress_enable;
@@ -203,6 +228,15 @@ package mrb_ref;
       open_group = -1;
       limit = revision_b ? LIMIT_RESET : 0;
       last_outcome = LIMIT_NONE;
+      last_exception = 1'b0;
+      recent_count = 0;
+      egress_seen = 1'b0;
+      empty_write_seen = 1'b0;
+      timed_seen = 1'b0;
+      for (int k = 0; k < 3; k++) begin
+        recent_cycle[k] = 0;
+        recent_group[k] = -1;
+      end
       for (int g = 0; g < MAX_GROUPS; g++) begin
         read_marks[g].delete();
         settled_read[g] = 0;
@@ -344,22 +378,94 @@ package mrb_ref;
       high = written - read_low;
     endfunction
 
+    // Whether the ingress can be taken to decide each cell two cycles after it moved on the bus.
+    function bit ingress_steady(output string cause);
+      cause = "";
+      if (free_total() < STEADY_FREE_CELLS) begin
+        cause = $sformatf("only %0d free cells", free_total());
+      end
+      if (egress_seen && last_egress_cycle + RECLAIM_LAG_CYCLES > cycle) begin
+        cause = $sformatf("a port sent a cell in cycle %0d", last_egress_cycle);
+      end
+      if (empty_write_seen && last_empty_write_cycle + RECLAIM_LAG_CYCLES > cycle) begin
+        cause = $sformatf("a cell went into an empty group in cycle %0d", last_empty_write_cycle);
+      end
+      for (int p = 0; p < PORTS; p++) begin
+        if (!port_quiet[p] && (in_packet[p] || cells_waiting(p) > 0)) begin
+          cause = $sformatf("port %0d can read", p);
+        end
+      end
+      return cause == "";
+    endfunction
+
     // Decide a first cell matched to group g against CONFIG.LIMIT; 0 with a message when the
-    // bounds leave the outcome open.
+    // bounds leave the outcome open. A first cell is dropped when the group holds more than
+    // LIMIT x 128 cells, with one exception: when the two cells decided in the two cycles right
+    // before its match cycle both went to g and took it from LIMIT x 128 - 1 to LIMIT x 128 + 1,
+    // it is taken. These are the two bus cycles right before its own, as long as the ingress
+    // does not stall.
     function bit limit_decision(int g, output limit_outcome_t outcome);
       int threshold;
+      bit pair;
+      bit steady;
+      bit back_to_back;
+      bit exception;
+      bit can_accept;
+      bit can_drop;
+      string cause;
       threshold = int'(limit) * LIMIT_UNIT;
       retained_bounds(g, last_low, last_high);
-      if (last_low > threshold) begin
+      last_exception = 1'b0;
+
+      // the exception's count, and whether the bus shows its timing
+      pair = limit > 0 && recent_count >= 2 && recent_group[0] == g && recent_group[1] == g;
+      pair = pair && last_low <= threshold + 1 && last_high >= threshold + 1;
+      steady = 1'b0;
+      back_to_back = 1'b0;
+      cause = "";
+      if (pair) begin
+        steady = ingress_steady(cause);
+        back_to_back = recent_cycle[1] + 1 == recent_cycle[0] && recent_cycle[0] + 1 == cycle;
+        last_timed_cycle = cycle;
+        timed_seen = 1'b1;
+      end
+      exception = pair && steady && back_to_back;
+
+      // every outcome that the bounds and the timing allow
+      can_accept = last_low <= threshold || (pair && (!steady || back_to_back));
+      can_drop = last_high > threshold + 1 || (last_low <= threshold + 1 && last_high >= threshold + 1 && !exception);
+      if (can_accept && can_drop) begin
+        outcome = LIMIT_ACCEPTED;
+        if (pair && !steady) begin
+          message = $sformatf("limit: first cell of group %0d with %0d to %0d cells retained against a limit of %0d cells, right behind two cells of its group, while the ingress may have stalled (%s), so its outcome is open", g, last_low, last_high, threshold, cause);
+        end else begin
+          message = $sformatf("limit: first cell of group %0d with %0d to %0d cells retained against a limit of %0d cells, so its outcome is open", g, last_low, last_high, threshold);
+        end
+        return 1'b0;
+      end
+      if (can_drop) begin
         outcome = LIMIT_DROPPED;
         return 1'b1;
       end
       outcome = LIMIT_ACCEPTED;
-      if (last_high > threshold) begin
-        message = $sformatf("limit: first cell of group %0d with %0d to %0d cells retained against a limit of %0d cells, so its outcome is open", g, last_low, last_high, threshold);
-        return 1'b0;
+      if (last_low > threshold) begin
+        last_exception = 1'b1;
+        exception_accepts++;
       end
       return 1'b1;
+    endfunction
+
+    // Note one cell that moved on the ingress bus and the group that took it.
+    function void note_cell(int g);
+      for (int k = 2; k > 0; k--) begin
+        recent_cycle[k] = recent_cycle[k - 1];
+        recent_group[k] = recent_group[k - 1];
+      end
+      recent_cycle[0] = cycle;
+      recent_group[0] = g;
+      if (recent_count < 3) begin
+        recent_count++;
+      end
     endfunction
 
     // ingress
@@ -396,10 +502,16 @@ package mrb_ref;
           list[open_group].push_back(open_packet);
         end
       end else if (!open_active) begin
+        note_cell(-1);
         return 1'b1;
       end
       open_packet.cells.push_back(item);
+      note_cell(open_group);
       if (open_group >= 0) begin
+        if (retained_low(open_group) == 0) begin
+          last_empty_write_cycle = cycle;
+          empty_write_seen = 1'b1;
+        end
         if (inject_parity) begin
           inject_parity = 1'b0;
           parity_seen = 1'b1;
@@ -536,6 +648,8 @@ package mrb_ref;
       end
 
       // advance the port
+      last_egress_cycle = cycle;
+      egress_seen = 1'b1;
       read_cells[current_group[port]][port]++;
       mark_read(current_group[port]);
       cells_sent[port]++;
@@ -716,6 +830,10 @@ package mrb_ref;
           end
           read_marks[g].delete();
           settled_read[g] = stored[g];
+        end
+        // A first enable stalls the ingress for one cycle before its acknowledge.
+        if (data[8] && !holds_cell[g] && timed_seen && last_timed_cycle + ENABLE_LAG_CYCLES > cycle) begin
+          bench_log::fail(cycle, $sformatf("limit: first enable of group %0d acknowledged %0d cycles after a first cell whose outcome rests on an ingress without stalls", g, cycle - last_timed_cycle));
         end
         bitmap[g] = data[7:0];
         enabled[g] = data[8];

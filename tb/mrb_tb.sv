@@ -2221,16 +2221,19 @@ module mrb_tb;
   endtask
 
   // Offer one-cell packets of group g back to back after an idle gap, and check that the model
-  // takes as many as the step expects. Every cell taken before a first cell counts, also the
-  // one right ahead of it, so the group never passes the limit by more than the last packet.
-  task automatic limit_burst(int g, int packets, int taken, string step);
+  // takes as many as the step expects, and how many of them only the limit's exception lets in.
+  // Every cell taken before a first cell counts, but two cells of the group right ahead of it
+  // that pass LIMIT x 128 together let it in, so the group can pass the limit by one more cell.
+  task automatic limit_burst(int g, int packets, int taken, string step, int excepted = 0);
     logic [31:0] value;
     int unsigned stored_before;
     int unsigned drops_before;
+    int unsigned exceptions_before;
     wait_ingress_empty();
     wait_cycles(40);
     stored_before = model.stored[g];
     drops_before = model.limit_drops;
+    exceptions_before = model.exception_accepts;
     for (int n = 0; n < packets; n++) begin
       send_packet(model.bitmap[g], 1);
     end
@@ -2239,7 +2242,59 @@ module mrb_tb;
     if (model.stored[g] - stored_before != taken || model.limit_drops - drops_before != packets - taken) begin
       fail($sformatf("limit, %s: the model took %0d of %0d packets back to back and dropped %0d, the step needs %0d taken", step, model.stored[g] - stored_before, packets, model.limit_drops - drops_before, taken));
     end
-    note($sformatf("limit, %s: %0d of %0d one-cell packets back to back taken, group %0d now retains %0d cells", step, taken, packets, g, model.retained(g)));
+    if (model.exception_accepts - exceptions_before != excepted) begin
+      fail($sformatf("limit, %s: the model took %0d packets by the exception, the step needs %0d", step, model.exception_accepts - exceptions_before, excepted));
+    end
+    note($sformatf("limit, %s: %0d of %0d one-cell packets back to back taken, %0d by the exception, group %0d now retains %0d cells", step, taken, packets, excepted, g, model.retained(g)));
+    reg_read_check(ADDR_DROP_COUNT, value);
+    reg_read_check(retained_address(g), value);
+  endtask
+
+  // Bring group g to LIMIT x 128 - 1 cells, then offer two one-cell packets and a first cell,
+  // with idle cycles after the first packet and after the second as given. Only with no idle
+  // cycle is the first cell taken above the limit. The bus is driven cycle by cycle here, and
+  // the cycles in which the three cells moved are checked, so a low in_ready fails the step.
+  task automatic limit_pair(int g, int idle_first, int idle_second, limit_outcome_t expected, string step);
+    logic [31:0] value;
+    int idle[3];
+    int unsigned exceptions_before;
+    int unsigned stored_before;
+    send_cells(model.bitmap[g], int'(model.limit) * LIMIT_UNIT - 1 - int'(model.retained(g)));
+    wait_ingress_empty();
+    wait_cycles(40);
+    exceptions_before = model.exception_accepts;
+    stored_before = model.stored[g];
+    idle = '{idle_first, idle_second, 0};
+
+    // drive the three cells with the idle cycles between them
+    ingress_allowed = 1'b0;
+    for (int n = 0; n < 3; n++) begin
+      send_packet(model.bitmap[g], 1);
+    end
+    @(posedge clk);
+    for (int n = 0; n < 3; n++) begin
+      ingress_allowed = 1'b1;
+      @(posedge clk);
+      if (idle[n] > 0) begin
+        ingress_allowed = 1'b0;
+        repeat (idle[n]) @(posedge clk);
+      end
+    end
+    ingress_allowed = 1'b1;
+    wait_ingress_empty();
+    wait_cycles(40);
+
+    // the bus cycles, then the outcome
+    if (model.recent_cycle[1] - model.recent_cycle[2] != longint'(idle_first + 1) || model.recent_cycle[0] - model.recent_cycle[1] != longint'(idle_second + 1)) begin
+      fail($sformatf("limit, %s: the cells moved in cycles %0d, %0d and %0d, not with %0d and %0d idle cycles between them", step, model.recent_cycle[2], model.recent_cycle[1], model.recent_cycle[0], idle_first, idle_second));
+    end
+    if (model.last_outcome != expected || model.stored[g] - stored_before != ((expected == LIMIT_ACCEPTED) ? 3 : 2)) begin
+      fail($sformatf("limit, %s: the model decided %s for group %0d after taking %0d cells, the step needs %s", step, model.last_outcome.name(), g, model.stored[g] - stored_before, expected.name()));
+    end
+    if (model.exception_accepts - exceptions_before != ((expected == LIMIT_ACCEPTED) ? 1 : 0)) begin
+      fail($sformatf("limit, %s: the model took %0d first cells by the exception", step, model.exception_accepts - exceptions_before));
+    end
+    note($sformatf("limit, %s: group %0d from %0d cells, idle cycles %0d and %0d, first cell %s, now %0d cells", step, g, stored_before - model.fully_read(g), idle_first, idle_second, choose_text(expected == LIMIT_DROPPED, "dropped", "taken"), model.retained(g)));
     reg_read_check(ADDR_DROP_COUNT, value);
     reg_read_check(retained_address(g), value);
   endtask
@@ -2329,9 +2384,9 @@ module mrb_tb;
     limit_probe(g_main, 5, LIMIT_DROPPED, "a five-cell packet one cell over the limit, dropped whole and counted once");
     limit_probe(g_main, 1, LIMIT_DROPPED, "one cell over the limit after a drop");
 
-    // back to back from 127 cells: taken at 127 and 128, dropped from 129 on
+    // back to back from 127 cells: taken at 127 and 128, at 129 by the exception, then dropped
     send_cells(8'h08, LIMIT_UNIT - 1 - int'(model.retained(g_fourth)));
-    limit_burst(g_fourth, 5, 2, "LIMIT 1, five packets back to back from 127 cells retained");
+    limit_burst(g_fourth, 5, 3, "LIMIT 1, five packets back to back from 127 cells retained", 1);
 
     // limit drops between unmatched and zero-bitmap drops, each counted once
     note("limit: limit drops, unmatched and zero-bitmap packets back to back");
@@ -2376,6 +2431,13 @@ module mrb_tb;
     wait_cycles(40);
     reg_read_check(retained_address(g_third), value);
     limit_probe(g_third, 1, LIMIT_DROPPED, "LIMIT 0 after the packet in progress finished");
+
+    // the exception exactly, and the rule with one idle cycle before the first cell or between
+    // the two cells ahead of it
+    write_limit(2);
+    limit_pair(g_third, 0, 0, LIMIT_ACCEPTED, "LIMIT 2, two cells back to back from 255 cells, the first cell right behind");
+    limit_pair(g_fourth, 0, 1, LIMIT_DROPPED, "LIMIT 2, two cells back to back from 255 cells, one idle cycle before the first cell");
+    limit_pair(g_second, 1, 0, LIMIT_DROPPED, "LIMIT 2, two cells from 255 cells with one idle cycle between them, the first cell right behind");
 
     // boundary at 768 cells
     write_limit(6);
