@@ -562,3 +562,10 @@ ECO b (``eco/eco_b.patch``) adds ``CONFIG.LIMIT`` and drops a packet at its firs
 - A cell that reclaim frees in the first cell's I1 cycle, in the cycle before it, or later still counts, because the length is taken in I1 and reclaim lowers it one cycle after the free.
 - The non-empty flags are not gated by the compare. A first cell that is dropped at the limit never raises a flag by itself, so a group's ``NON_EMPTY`` follows its written cells alone and falls with the free of its last cell, also when a first cell of that group was matched and then dropped.
 - The new flops are ``LIMIT``'s four, the six stored bits and ``behind_held``.
+
+ECO stages
+~~~~~~~~~~
+
+Each ECO is a stage of its own on a routed database: ECO a on revision A's, as ``make`` rebuilds it, and ECO b on ECO a's result. A stage synthesizes its patched RTL as revision A's synthesis built the unchanged text, gives the new netlist the layout's scan cells and chains, and takes it on in the routed database, so that every cell that still serves stays where it is. Each new register joins the clock leaf, scan enable leaf and chain place of a register beside it: each ``link_first`` that of its arbiter's round-robin pointer, ``LIMIT`` that of ``ENABLE``, the stored length that of the other I2 stage registers and ``behind_held`` that of the I2 valid flag. New cells are placed beside the logic they join and kept out of the channels between the bank memories, where the first trial's router violations lay. Repair sizes cells in steps that are taken back when they would pass the budget, and hold repair follows. The stage then routes the touched nets, fills, and writes the database, DEF, netlist and GDS. A script counts each stage's added, resized, removed and moved cells against its start, and another holds the memories and the supply shapes to revision A's.
+
+ECO a fits its budget and meets the clock. ECO b does not: the matched group's retained length lies in 32 registers spread over the reclaim area, and every form tried brings it into the cycle between the match and the decision through wide multiplexing whose new cells sit far from their inputs (``runs/revb-5.rst``). A copy of the group lengths near the ingress, or room kept free beside it in revision A's floorplan, would be needed.
