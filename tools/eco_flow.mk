@@ -173,13 +173,14 @@ revb-scan: $(REVB_DIR)/mrb_final.def
 revb-shift: $(REVB_DIR)/mrb_final.def
 	$(MAKE) --no-print-directory check-shift CHECK_SCAN_DEF=$(REVB_DIR)/mrb_final.def CHECKS_DIR=$(REVB_CHECKS)
 
-# The project's checks on revision B's layout and netlist, with its own budget and frozen compares
-revb-checks: $(REVB_DIR)/mrb_final.def revb-budget revb-frozen
+# The project's checks on revision B's layout, netlist and RTL, with its own budget and frozen
+# compares. Each runs to its end, and the target fails if any failed.
+revb-checks: $(REVB_DIR)/mrb_final.def
+	@failed=""; \
+	$(MAKE) --no-print-directory revb-budget || failed="$$failed budget"; \
+	$(MAKE) --no-print-directory revb-frozen || failed="$$failed frozen"; \
 	$(MAKE) --no-print-directory checks CHECK_FINAL_DEF=$(REVB_DIR)/mrb_final.def CHECK_SCAN_DEF=$(REVB_DIR)/mrb_final.def \
 		CHECK_SYNTH_NETLIST=$(REVB_DIR)/mrb_synth.v CHECKS_DIR=$(REVB_CHECKS) \
-		CHECKS_RTL="$(call REVB_SOURCES_OF,$(REVB_RTL_b))"
-
-# Revision B's hand-off reads ECO b's database and proof. These are set here rather than beside
-# revision A's in pnr.mk, whose content is an input of every layout stage.
-HANDOFF_ODB_revb = $(REVB_RESULTS_b)/6_final.odb
-HANDOFF_PROOF_revb = build/revb/eco_b/eqcheck
+		CHECKS_RTL="$(call REVB_SOURCES_OF,$(REVB_RTL_b))" || failed="$$failed checks"; \
+	if [ -n "$$failed" ]; then echo "revb-checks: FAIL:$$failed"; exit 1; fi; \
+	echo "revb-checks: PASS"
