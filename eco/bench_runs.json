@@ -7,7 +7,7 @@
     "+test=registers,limit +revision=b",
     "+test=core_reset +revision=b",
     "+test=mgmt_reset +revision=b",
-    "+test=parity +revision=b",
+    "+test=parity,freelist +link_fault_edge=17000 +revision=b",
     "+test=exhaust +revision=b",
     "+test=backtoback,low_order +revision=b",
     "+test=random +seed=3 +revision=b",
