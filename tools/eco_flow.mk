@@ -184,3 +184,8 @@ revb-checks: $(REVB_DIR)/mrb_final.def
 		CHECKS_RTL="$(call REVB_SOURCES_OF,$(REVB_RTL_b))" || failed="$$failed checks"; \
 	if [ -n "$$failed" ]; then echo "revb-checks: FAIL:$$failed"; exit 1; fi; \
 	echo "revb-checks: PASS"
+
+# Revision B's hand-off reads ECO b's database and proof. These are set here rather than beside
+# revision A's in pnr.mk, whose content is an input of every layout stage.
+HANDOFF_ODB_revb = $(REVB_RESULTS_b)/6_final.odb
+HANDOFF_PROOF_revb = build/revb/eco_b/eqcheck
