@@ -58,8 +58,12 @@ Mutant 27 survived in revision B because revision B's parity run lacked the free
 catches it in revision A. Commit dc0a6fa adds that test to revision B's parity run. It passes on
 revision B, and it was not run in a mutant check of revision B.
 
+With the table of commit c8eb538, ``signoff run signoff/mrb.toml -D variant=revb --only frozen`` on the same build passed, 6 of 6 items, with 19 new registers allowed on existing clock leaves.
+
 The sign-off goals count both ECOs together and pass at 744 of 800. The stage report, which holds
 each ECO to its own 400, fails ECO b at 432.
+
+After the sign-off, ``make signoff-revb`` ran ``make revb-checks``: the floorplan, scan, shift, reset-state, SLVT (4.14%) and port-clock checks passed on revision B, the frozen compare passed, and the budget check failed on ECO b (432 of 400). Both stages' proofs ended in exit 0. Its hand-off step failed, because a rewrite of the ECO make include had dropped revision B's hand-off paths. With them put back (commit dc4900e), ``make handoff-views check-handoff REVISION=revb`` on the same build wrote every view and passed the check, 176 items.
 
 The whole run's report, shortened:
 
