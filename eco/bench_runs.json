@@ -4,7 +4,7 @@
     "+test=unicast +seed=1 +revision=b",
     "+test=multicast,lowfree +seed=2 +revision=b",
     "+test=drain +revision=b",
-    "+test=registers,limit +revision=b",
+    "+test=registers,limit,arbiter +revision=b",
     "+test=core_reset +revision=b",
     "+test=mgmt_reset +revision=b",
     "+test=parity,freelist +link_fault_edge=17000 +revision=b",
