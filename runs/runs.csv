@@ -35,3 +35,5 @@ revb-4,6189b97,route,-578.9,-81950.5,12.9,,1,,82225,"ECO b I2 compare on revb-3:
 revb-5,e19caaa,route,-305.8,-21243.6,12.9,,0,,82176,"ECO b length taken in I1 on revb-3: 420 added 12 resized 9 removed 0 moved, budget FAIL 432; proof exit 0; slacks in the layout tool"
 reva-4,2560d58,route,27.9,0,12.3,,0,12522,81601,"make signoff-reva from a clean checkout under the final limits (die area goal); SIGNOFF PASS, 28 checks; mutants 100% and 100%, none surviving; coverage 100.0% lines and 99.1% branches; rebuilt DEF equal to layout 3"
 revb-6,a153a52,route,-268.5,-16660,12.4,,0,12581,82176,"make signoff-revb on the reva-4 build: ECO a then ECO b (trial 5 form); SIGNOFF FAIL, 25 passed; failed slack (setup SS), clocks (67.5 ps at two LIMIT flops at TT), electrical (two pins at 326 ps), frozen (table without ECO b I1-form registers); goals met (744 of 800, 43 moved); mutant 27 survived"
+rel-1/reva,377e4f7,route,27.9,0,12.3,,0,12522,81601,"make signoff from a clean checkout, revision A part: SIGNOFF PASS, 29 checks with the lock; checks, proof and hand-off check (176 items) pass; DEF equal to reva-4's"
+rel-1/revb,377e4f7,route,-268.5,-16660,12.4,,0,12581,82176,"make signoff from a clean checkout, revision B part: ECO a 313 of 400, ECO b 432 of 400; SIGNOFF FAIL, 27 passed; failed slack (setup SS), clocks (67.5 ps at two LIMIT flops), electrical (two pins at 326 ps); frozen passes; control mutants 100 and 105 survived (arbiter test missing from revision B's list, added in 4ef5202); DEF equal to revb-6's"
