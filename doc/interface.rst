@@ -299,14 +299,15 @@ The decision is made at the first cell alone. Once a first cell has been accepte
    * - 15 (reset)
      - 1,921 or more
 
-The ingress decides each cell in one cycle, its decision cycle, in which the cell is either given its place in the group's list or dropped. A first cell's decision cycle is at the earliest the cycle after its match cycle, the cycle in which it leaves the match stage. The compared length counts:
+The ingress decides each cell in one cycle, its decision cycle, in which the cell is either given its place in the group's list or dropped. A first cell's decision cycle is at the earliest the cycle after its match cycle, the cycle in which it leaves the match stage. The limit decides a first cell in its match cycle m, from the group's length and ``LIMIT`` as they stood before it:
 
-- every cell of G accepted before the first cell, back to back or not (dropped cells never count),
-- every cell of G that reclaim had not freed two cycles before the match cycle, so a cell freed in the cycle before the match cycle or later still counts, and a packet can be dropped up to three cycles, or as long as it waits, before a free would let it in.
+- the length is ``RETAINED[G]`` in cycle m - 1, which counts every cell of G accepted in a decision cycle up to m - 3 (dropped cells never count),
+- a cell that reclaim frees in cycle m - 3 or earlier is no longer counted, and a cell freed in cycle m - 2 or later still counts,
+- ``LIMIT`` is the value it holds in cycle m - 2, so a ``CONFIG`` write whose commit cycle is w applies to first cells whose match cycle is w + 3 or later.
 
-With no cell of G freed (its ports hold no credits, for example), you can therefore predict the outcome exactly: a first cell of G is dropped when more than ``LIMIT`` x 128 cells of G were accepted before it. One case is an exception. When the two cells accepted in the two decision cycles right before the first cell's both belong to G, and bring G from ``LIMIT`` x 128 - 1 cells to ``LIMIT`` x 128 + 1, the first cell is accepted, so G then holds one cell more than the rule allows. With one idle cycle between such cells, or with ``LIMIT`` = 0, this cannot happen.
+With no cell of G freed (its ports hold no credits, for example), you can therefore predict the outcome exactly: a first cell of G is dropped when more than ``LIMIT`` x 128 cells of G were accepted in decision cycles up to three cycles before its match cycle. The cells of G accepted in the first cell's match cycle and the two cycles before it are not yet counted. When they carry G past ``LIMIT`` x 128, the first cell is still accepted, so G can pass the limit by one more packet. Decisions come one per cycle, so at most three cells are not counted, and with three idle decision cycles after the last cell of G, none is.
 
-The ingress stalls while no free cell is ready, while a first enable takes the ready cell, or while reclaim holds back the ingress. A first cell that waits keeps the length of its match cycle and is compared with ``LIMIT`` again in each cycle, and the compare of its decision cycle counts. It can therefore be dropped when ``LIMIT`` is lowered while it waits. A first cell over the limit never waits for a free cell.
+The ingress stalls while no free cell is ready, while a first enable takes the ready cell, or while reclaim holds back the ingress. A first cell that waits in the match stage is decided in the cycle in which it leaves it. Once it has left, its outcome is fixed: a lowered ``LIMIT`` no longer drops it while it waits for a free cell, and a first cell over the limit never waits for one.
 
 Arbiter order while a bank is low on free cells (ECO a)
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -330,7 +331,7 @@ Collisions
    * - Requests
      - Outcome
    * - A ``CONFIG`` write and a first cell of a group near the limit
-     - ``LIMIT`` changes at the end of the write's commit cycle in the core, before ``reg_ack``. A first cell that moves on the bus after the ``mgmt_clk`` cycle in which ``reg_ack`` is high is compared with the new ``LIMIT``. A first cell whose decision cycle came before the request started is compared with the old one. For a cell in between, either is possible, because the write crosses from ``mgmt_clk``. A packet already accepted is never dropped.
+     - ``LIMIT`` changes at the end of the write's commit cycle in the core, before ``reg_ack``, and applies from the third cycle after the commit cycle. A first cell that moves on the bus after the ``mgmt_clk`` cycle in which ``reg_ack`` is high is compared with the new ``LIMIT``. A first cell whose match cycle came before the request started is compared with the old one. For a cell in between, either is possible, because the write crosses from ``mgmt_clk``. A packet already accepted is never dropped.
    * - A packet that the limit drops while no free cell is ready
      - The packet is dropped without waiting for a free cell, as an unmatched packet is.
    * - A limit drop and an unmatched drop back to back
