@@ -139,6 +139,10 @@ foreach inst $added {
 # the height of the cell memory, and 10 um past each end
 # ECO b's first layout moved cells out of the channels to the soft blockages at their ends, and
 # those mouths then held most of its 2,050 router violations.
+# With MRB_ECO_CHANNELS set to link, a channel is only the gap between the two memories over the
+# link memory's height and 2 um past each end, and a cell leaves it past its nearer end. ECO b's
+# cells join the group registers and the match logic around the upper end of bank 4's gap,
+# which the full channel would keep them from, while its router violations lay in the gap.
 set channels {}
 set clearance [expr {10 * $dbu}]
 set die [$block getDieArea]
@@ -146,6 +150,12 @@ set die_middle [expr {([$die yMin] + [$die yMax]) / 2}]
 for {set bank 0} {$bank < 8} {incr bank} {
   set cell_box [[$block findInst "g_bank\\\[$bank\\\].u_bank.u_cell_ram.u_macro"] getBBox]
   set link_box [[$block findInst "g_bank\\\[$bank\\\].u_bank.u_link_ram.u_macro"] getBBox]
+  if {$::env(MRB_ECO_CHANNELS) eq "link"} {
+    set link_clearance [expr {2 * $dbu}]
+    lappend channels [list [$cell_box xMax] [expr {[$link_box yMin] - $link_clearance}] [$link_box xMax] \
+      [expr {[$link_box yMax] + $link_clearance}] nearer]
+    continue
+  }
   set toward_middle [expr {[$cell_box yMin] > $die_middle ? "south" : "north"}]
   lappend channels [list [$cell_box xMax] [expr {[$cell_box yMin] - $clearance}] [$link_box xMax] \
     [expr {[$cell_box yMax] + $clearance}] $toward_middle]
@@ -190,9 +200,16 @@ dict for {name flag} $new_cells {
   }
   dict set neighbours $name $list
 }
+# A new register with MRB_ECO_REGISTERS_AT set to reference stands beside its reference alone,
+# so that its clock pin is as near the leaf as the reference's. ECO b's copy of LIMIT, placed
+# among its 32 loads, had 87 ps of slew at its clock pin.
 foreach entry $new_flops {
   lassign $entry flop reference
-  dict lappend neighbours [$flop getName] [$reference getName] [$reference getName]
+  if {$::env(MRB_ECO_REGISTERS_AT) eq "reference"} {
+    dict set neighbours [$flop getName] [list [$reference getName]]
+  } else {
+    dict lappend neighbours [$flop getName] [$reference getName] [$reference getName]
+  }
 }
 set places [dict create]
 for {set round 0} {$round < 20} {incr round} {
@@ -221,11 +238,23 @@ for {set round 0} {$round < 20} {incr round} {
 set row_height [[lindex [$block getRows] 0] getSite]
 set row_height [$row_height getHeight]
 set moved_out 0
+set at_reference [dict create]
+if {$::env(MRB_ECO_REGISTERS_AT) eq "reference"} {
+  foreach entry $new_flops {
+    dict set at_reference [[lindex $entry 0] getName] 1
+  }
+}
 dict for {name place} $places {
   lassign $place x y
+  if {[dict exists $at_reference $name]} {
+    continue
+  }
   set channel [in_channel $x $y]
   if {$channel ne ""} {
     lassign $channel x0 y0 x1 y1 side
+    if {$side eq "nearer"} {
+      set side [expr {$y - $y0 < $y1 - $y ? "south" : "north"}]
+    }
     set y [expr {$side eq "south" ? $y0 - $row_height : $y1 + $row_height}]
     dict set places $name [list $x $y]
     incr moved_out
@@ -400,7 +429,7 @@ note_slack "new cells at the global route"
 # The hook sizes and buffers in steps that it takes back where they pass the budget. No cell is
 # moved, rebuilt or cloned by it.
 global_route -start_incremental -allow_congestion
-repair_design -slew_margin 10 -cap_margin 10
+repair_design -slew_margin $::env(MRB_ECO_SLEW_MARGIN) -cap_margin $::env(MRB_ECO_SLEW_MARGIN)
 note_changes "after slew repair"
 source $::env(MRB_ECO_REPAIR_HOOK)
 lassign [count_changes] added removed resized moved
