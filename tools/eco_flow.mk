@@ -11,14 +11,42 @@ REVB_MOVES ?= 1500
 REVB_HOLD_RESERVE ?= 30
 REVB_REPAIR_ROUNDS ?= 8
 
+# Repair, bank channels and register places of each stage
+# ECO a keeps the flow's hold margin of 15 ps, a reserve of 30 cells for hold repair, setup
+# repair by sizing alone, the whole channels free and its new registers between their loads and
+# references. ECO b starts from a layout whose worst old hold path has 12.9 ps, which that margin
+# would buffer for no new path, so it repairs only paths that miss 5 ps, which took one cell in
+# its trials, and keeps one cell for that. Its setup repair may buffer and takes on the worst
+# tenth of the failing ends, and slew repair keeps a 5 % margin, which left the trials' last
+# setup round inside the budget. Only the gap between bank 4's memories is kept free of its
+# cells, and its registers stand beside their references, whose clock leaves they join.
+REVB_HOLD_MARGIN_a := 15
+REVB_HOLD_MARGIN_b := 5
+REVB_HOLD_RESERVE_a := $(REVB_HOLD_RESERVE)
+REVB_HOLD_RESERVE_b := 1
+REVB_SLEW_MARGIN_a := 10
+REVB_SLEW_MARGIN_b := 5
+REVB_HOLD_OPTIONS_a :=
+REVB_HOLD_OPTIONS_b := -hold_missed_only
+REVB_SETUP_OPTIONS_a :=
+REVB_SETUP_OPTIONS_b := -repair_tns 10
+REVB_SETUP_MOVES_a := size
+REVB_SETUP_MOVES_b := size buffer
+REVB_CHANNELS_a := memory
+REVB_CHANNELS_b := link
+REVB_REGISTERS_AT_a := neighbours
+REVB_REGISTERS_AT_b := reference
+
 # New registers of each ECO and the register whose clock leaf, scan enable leaf and chain place
-# each takes, as a pattern of the new name and the replacement that makes the reference's:
-# each arbiter's hold-off flop follows that arbiter's round-robin register, and CONFIG.LIMIT
-# follows CONFIG.ENABLE. The stored length of ECO b follows the other I2 stage registers, and
-# its held flag the I2 valid flag.
+# each takes, as a pattern of the new name and the replacement that makes the reference's. The
+# first rule that matches counts. Each arbiter's hold-off flop follows that arbiter's round-robin
+# register, and CONFIG.LIMIT follows CONFIG.ENABLE. Each group's match enable follows the
+# group's non-empty flag, which lies beside the group's length registers, and the copy of LIMIT
+# the non-empty flag of group 18, between the two ends of the group strip.
 REVB_REFERENCE_a := {^(g_bank\[[0-7]\]\.u_bank\.u_arbiter)\.link_first} {\1.last[0]}
 REVB_REFERENCE_b := $(REVB_REFERENCE_a) {^u_regs\.retention_limit\[[0-3]\]} {u_regs.slice_enable} \
-	{^u_ingress\.stage_blocks\[[0-5]\]} {u_ingress.stage_bytes[0]} {^u_ingress\.behind_held} {u_ingress.stage_valid}
+	{^u_ingress\.limit_copy\[[0-3]\]} {u_reclaim.nonempty[18]} \
+	{^u_ingress\.match_enable\[([0-9]+)\]} {u_reclaim.nonempty[\1]}
 
 # Each stage runs the flow's make in a folder of its own.
 REVB_FLOW = $(MAKE) --no-print-directory -j 1 -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(abspath flow/config.mk) \
@@ -105,7 +133,11 @@ $$(REVB_RESULTS_$(1))/6_final.odb: $(REVB_DIR)/eco_$(1)/scan.v $$(REVB_START_ODB
 	MRB_ECO_START=start MRB_ECO_REPORT=$$(REVB_STAGE_$(1))/layout.txt MRB_ECO_CHAINS=$$(REVB_STAGE_$(1))/chains.txt \
 		MRB_ECO_SCAN_NETLIST=$$(REVB_STAGE_$(1))/scan.v MRB_ECO_REFERENCE='$(REVB_REFERENCE_$(1))' \
 		MRB_ECO_NETLIST_HOOK=$(abspath tools/eco_update.tcl) MRB_ECO_REPAIR_HOOK=$(abspath tools/eco_repair.tcl) \
-		MRB_ECO_BUDGET=$(REVB_BUDGET) MRB_ECO_HOLD_RESERVE=$(REVB_HOLD_RESERVE) MRB_ECO_REPAIR_ROUNDS=$(REVB_REPAIR_ROUNDS) \
+		MRB_ECO_BUDGET=$(REVB_BUDGET) MRB_ECO_HOLD_RESERVE=$(REVB_HOLD_RESERVE_$(1)) MRB_ECO_REPAIR_ROUNDS=$(REVB_REPAIR_ROUNDS) \
+		MRB_ECO_HOLD_MARGIN=$(REVB_HOLD_MARGIN_$(1)) MRB_ECO_CHANNELS=$(REVB_CHANNELS_$(1)) \
+		MRB_ECO_HOLD_OPTIONS='$(REVB_HOLD_OPTIONS_$(1))' MRB_ECO_SETUP_OPTIONS='$(REVB_SETUP_OPTIONS_$(1))' \
+		MRB_ECO_SETUP_MOVES='$(REVB_SETUP_MOVES_$(1))' \
+		MRB_ECO_REGISTERS_AT=$(REVB_REGISTERS_AT_$(1)) MRB_ECO_SLEW_MARGIN=$(REVB_SLEW_MARGIN_$(1)) \
 		$(REVB_FLOW) WORK_HOME=$$(REVB_STAGE_$(1))/orfs run RUN_SCRIPT=$(abspath flow/eco.tcl) \
 		> $$(REVB_STAGE_$(1))/layout.log 2>&1 || { tail -40 $$(REVB_STAGE_$(1))/layout.log; exit 1; }
 	cat $$(REVB_STAGE_$(1))/layout.txt

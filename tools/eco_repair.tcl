@@ -5,14 +5,16 @@
 # each step sizes alone and -few_cells keeps it to a few timed changes.
 # MRB_ECO_HOLD_RESERVE cells stay for hold repair.
 set budget [expr {$::env(MRB_ECO_BUDGET) - $::env(MRB_ECO_HOLD_RESERVE)}]
+set setup_options $::env(MRB_ECO_SETUP_OPTIONS)
+set hold_options $::env(MRB_ECO_HOLD_OPTIONS)
 for {set round 1} {$round <= $::env(MRB_ECO_REPAIR_ROUNDS)} {incr round} {
   set before [sta::worst_slack_cmd max]
   if {$before >= 0} {
     break
   }
   begin_trial
-  repair_timing -setup -setup_margin 0 -few_cells -sequence {size} -skip_gate_cloning -skip_pin_swap -skip_remap \
-    -skip_last_gasp
+  repair_timing -setup -setup_margin 0 -few_cells -sequence $::env(MRB_ECO_SETUP_MOVES) -skip_gate_cloning -skip_pin_swap -skip_remap \
+    -skip_last_gasp {*}$setup_options
   lassign [count_changes] added removed resized moved
   set used [expr {[llength $added] + [llength $resized]}]
   if {$used > $budget} {
@@ -27,6 +29,6 @@ for {set round 1} {$round <= $::env(MRB_ECO_REPAIR_ROUNDS)} {incr round} {
   }
 }
 
-# Repair hold at the fast corner
-repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -skip_cell_moves
+# Repair hold at the fast corner, to the stage's own margin
+repair_timing -hold -hold_margin $::env(MRB_ECO_HOLD_MARGIN) -skip_cell_moves {*}$hold_options
 note_slack "hold repair"
