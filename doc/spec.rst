@@ -85,7 +85,7 @@ The ingress runs four stages, one cell per cycle.
 
 Because I2 writes the tail in its own cycle, the next cell of the same group, one cycle behind, reads it already updated. Each group holds one pre-allocated cell, taken at its first enable after a core reset and kept through later disables, so the tail always names the cell that the next write fills. The committed tail moves only when a packet's last cell is written, so an egress port never starts an incomplete packet (a 25GbE MAC cannot take an underrun).
 
-A dropped packet is taken whole, and ``DROP_COUNT`` counts it once. In revision B, I2 also drops a first cell whose group retains more than the retention limit (section ECO provisions). A disabled group stops matching at the next first cell, and a packet in progress completes. A group is non-empty from the cycle in which its matched first cell stands in the register between I1 and I2 until that cell is counted, so ``NON_EMPTY`` rises at most two cycles after the match. In revision B this holds for first cells that are not dropped at the limit. The ingress stalls while the allocator has no ready cell. Every other cell of the buffer then belongs to a complete packet or is a group's pre-allocated cell, so a packet shorter than the buffer always completes once its ports take cells.
+A dropped packet is taken whole, and ``DROP_COUNT`` counts it once. In revision B, a group that retains more than the retention limit matches no first cell, so its packets are dropped as unmatched ones (section ECO provisions). A disabled group stops matching at the next first cell, and a packet in progress completes. A group is non-empty from the cycle in which its matched first cell stands in the register between I1 and I2 until that cell is counted, so ``NON_EMPTY`` rises at most two cycles after the match. In revision B this holds for first cells that are not dropped at the limit. The ingress stalls while the allocator has no ready cell. Every other cell of the buffer then belongs to a complete packet or is a group's pre-allocated cell, so a packet shorter than the buffer always completes once its ports take cells.
 
 A first enable takes the ready cell in the cycle of the register write. The group's tail, committed tail and heads-memory entry are written one cycle later, and the engines' pointers and member bits one cycle after that. A bitmap write to a group that has never been enabled sets up nothing, because the group has no next cell yet.
 
@@ -552,20 +552,56 @@ ECO b
 
 ECO b (``eco/eco_b.patch``) adds ``CONFIG.LIMIT`` and drops a packet at its first cell when its group retains more than ``LIMIT`` x 128 cells.
 
+Three earlier forms (``runs/revb-1.rst``, ``runs/revb-4.rst``, ``runs/revb-5.rst``) brought the matched group's length, or the compare of every group, into the cycle between the match and the decision. The length registers lie spread over about 100 um of the group strip west of bank 5, and the match logic sits at its upper end, around (20, 105) um, so each of those forms put wide multiplexing with far inputs on the match path. The forms below keep the compare in a cycle of its own, so that only a flag per group meets the match. Their figures are from layout trials on ECO a's routed database (``runs/revb-7.rst``).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 12 12 14 24 20
+
+   * - Form
+     - Cells at the netlist update
+     - Cells after repair, setup in the layout tool
+     - Longest new wire
+     - Logic depth in each cycle
+     - Boundary
+   * - A. Limit flags picked into the drop of I1
+     - 330
+     - 435, -293.9 ps
+     - about 100 um, match logic to the flags
+     - flags: length to flag, 6 levels. I1: match, then the pick and the drop, 9 levels and more
+     - length of the cycle before the match cycle
+   * - B. Limit flags picked into an I2 flag beside the match
+     - 331
+     - 353, -19.7 ps
+     - about 70 um, group lengths to the flags
+     - flags: 6 levels. I1: match, then a 32-way AND-OR of 3 levels. I2: flag, then one gate to the take
+     - as A, and unmatched drops counted one cycle later
+   * - C. Match enables (chosen)
+     - 325
+     - 354, -40.8 ps before the last repair changes
+     - about 60 um, the copy of ``LIMIT`` to the far groups
+     - enables: length to enable, 6 levels. I1: revision A's match, unchanged
+     - as A, and a group enable reaches the match one cycle later
+   * - D. Block counts copied beside the ingress
+     - about 330 by estimate (192 flops)
+     - not built
+     - none on the match path
+     - I1: a 6-bit pick of 32 copies, 5 levels, and a compare in I2
+     - exact, as the first form
+
+Form C is built. It leaves the match path of revision A as it is, so no new gate or load meets the match. It also leaves the drop, the count and I2 as they are, and needs the fewest cells. Form B also came near, but it changes the drop count's cycle and puts a 32-way pick on the match. Form A missed by far. Form D would add 192 flops to the clock leaves of the ingress and was dropped by estimate.
+
 - ``LIMIT`` is four flops in ``mrb_regs`` beside ``ENABLE``, on the core clock with the same load enable, since ``CONFIG`` has no clock gate. They reset to 15 and read back on bits 7:4.
-- I1 picks the matched group's retained length as the cell leaves I1. Each group's length is cut to six bits, its whole blocks of 128 cells (bits 11:7) and one bit for the rest (any of bits 6:0), and the group's cell in I3, which reclaim counts only at the end of that cycle, is added to the second through the register of the written group (``write_select``). The register rules let no two enabled groups share a bitmap, so the match vector is one-hot or zero and picks the six bits without a priority. They are stored with the cell in the I1 output register, six flops without reset on the stage clock.
-- I2 compares the stored bits with ``LIMIT``. The cell that I2 passed on in the cycle in which the first cell entered stands in I3 in the entry cycle, and the ingress adds it when its group is the first cell's, from the written group and valid registers, or from the flop ``behind_held`` while the first cell waits in I2. Without that cell the length is more than ``LIMIT`` x 128 exactly when the six bits exceed ``{0, LIMIT, 0}``, and with it exactly when the whole blocks reach ``LIMIT``, except when the cell added through ``write_select`` also stood at a block boundary (see *Nampa-MRB interface*, section Revision B).
-- The compare in I2 starts at flops only, so the multiplexer of the 32 lengths stays off the I2 fire path, which enables the tail clock gates and the ready queue's take. A first layout trial that picked the length in I2 by the staged group missed setup by about 540 ps on that path.
-- A first cell over the limit leaves I2 in the same cycle, like an unmatched cell. It takes no ready cell, sends no write notice, and writes no tail, so the drop never waits for a free cell. A first cell that waits in I2 is compared in every cycle with the current ``LIMIT``, and the cycle in which it leaves decides.
-- The later cells of the packet are dropped through the existing packet-drop flop of I1, which the limit drop sets. The next cell leaves I1 in the same cycle as the dropped first cell leaves I2, before that flop is set, so the limit drop also enters its drop decision directly.
-- ``DROP_COUNT`` is now counted from I2, as a first cell leaves it with either drop. At most one cell leaves I2 per cycle, so an unmatched drop and a limit drop never meet in the counter. Unmatched drops are counted one cycle later than in revision A.
-- A cell that reclaim frees in the first cell's I1 cycle, in the cycle before it, or later still counts, because the length is taken in I1 and reclaim lowers it one cycle after the free.
-- The non-empty flags are not gated by the compare. A first cell that is dropped at the limit never raises a flag by itself, so a group's ``NON_EMPTY`` follows its written cells alone and falls with the free of its last cell, also when a first cell of that group was matched and then dropped.
-- The new flops are ``LIMIT``'s four, the six stored bits and ``behind_held``.
+- A copy of ``LIMIT`` (``limit_copy``, four flops) stands in the middle of the group strip, beside the non-empty flag of group 18, so that no compare is more than about 60 um from it.
+- Each group has a match enable flop, ``match_enable[G]``, set at the end of a cycle in which the group is enabled and ``RETAINED[G]`` is at most the copy of ``LIMIT`` x 128. The compare is an OR of bits 6:0 and a carry chain over bits 11:7 against ``LIMIT``, six levels, and has a cycle of its own. The flop stands beside the group's non-empty flag and its length registers.
+- The match takes ``match_enable[G]`` where revision A takes ``ENABLE`` of the group. A group over the limit therefore matches no first cell, and its packets are dropped as unmatched ones, through revision A's drop, packet-drop flop and drop count. The drop never waits for a free cell, and ``NON_EMPTY`` and ``RETAINED[G]`` follow the written cells alone.
+- The match sees a group's enable one cycle later than in revision A. A group write reaches the match from the core's commit cycle, which the interface leaves open by the crossing from ``mgmt_clk``, and a group's bitmap can only change while the group is disabled, so a first cell never meets a mix of old and new settings.
+- A first cell with match cycle m is compared with ``RETAINED[G]`` of cycle m - 1 and with ``LIMIT`` of cycle m - 2 (*Nampa-MRB interface*, section Revision B).
+- The new flops are the four of ``LIMIT``, the four of its copy and the 32 match enables. The copy and the enables have no reset, because they follow the reset values of ``LIMIT``, the lengths and the group enables within two cycles, and the core reset lasts longer.
 
 ECO stages
 ~~~~~~~~~~
 
-Each ECO is a stage of its own on a routed database: ECO a on revision A's, as ``make`` rebuilds it, and ECO b on ECO a's result. A stage synthesizes its patched RTL as revision A's synthesis built the unchanged text, gives the new netlist the layout's scan cells and chains, and takes it on in the routed database, so that every cell that still serves stays where it is. Each new register joins the clock leaf, scan enable leaf and chain place of a register beside it: each ``link_first`` that of its arbiter's round-robin pointer, ``LIMIT`` that of ``ENABLE``, the stored length that of the other I2 stage registers and ``behind_held`` that of the I2 valid flag. New cells are placed beside the logic they join and kept out of the channels between the bank memories, where the first trial's router violations lay. Repair sizes cells in steps that are taken back when they would pass the budget, and hold repair follows. The stage then routes the touched nets, fills, and writes the database, DEF, netlist and GDS. A script counts each stage's added, resized, removed and moved cells against its start, and another holds the memories and the supply shapes to revision A's.
+Each ECO is a stage of its own on a routed database: ECO a on revision A's, as ``make`` rebuilds it, and ECO b on ECO a's result. A stage synthesizes its patched RTL as revision A's synthesis built the unchanged text, gives the new netlist the layout's scan cells and chains, and takes it on in the routed database, so that every cell that still serves stays where it is. Each new register joins the clock leaf, scan enable leaf and chain place of a register beside it: each ``link_first`` that of its arbiter's round-robin pointer, ``LIMIT`` that of ``ENABLE``, each match enable that of its group's non-empty flag and the copy of ``LIMIT`` that of group 18's. New cells are placed beside the logic they join and kept out of the channels between the bank memories, where the first trial's router violations lay. Repair sizes cells in steps that are taken back when they would pass the budget, and hold repair follows. The stage then routes the touched nets, fills, and writes the database, DEF, netlist and GDS. A script counts each stage's added, resized, removed and moved cells against its start, and another holds the memories and the supply shapes to revision A's.
 
-ECO a fits its budget and meets the clock. ECO b does not: the matched group's retained length lies in 32 registers spread over the reclaim area, and every form tried brings it into the cycle between the match and the decision through wide multiplexing whose new cells sit far from their inputs (``runs/revb-5.rst``). A copy of the group lengths near the ingress, or room kept free beside it in revision A's floorplan, would be needed.
+ECO b's stage differs from ECO a's in four settings, each for a cause found in its trials (``runs/revb-7.rst``). Its new registers stand beside their references instead of among their loads, so that their clock pins lie as near the leaf as the reference's. Only the gap between bank 4's memories, where its router violations lay, is kept free of new cells, because the group registers and the match logic fill the rest of that channel. Hold is repaired only where a path misses 5 ps, since the start layout's worst old hold path has 12.9 ps. Setup repair may buffer, and takes on the worst tenth of the failing ends in one pass per round.

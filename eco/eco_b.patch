@@ -41,7 +41,7 @@
  
    // I1 match
 +  logic [3:0]                       limit_copy;
-+  logic [NUM_GROUPS-1:0]            group_over;
++  logic [NUM_GROUPS-1:0]            match_enable;
    logic [NUM_GROUPS-1:0]            hit;
    logic [NUM_GROUPS-1:0]            hit_first;
    logic                             matched;
@@ -49,23 +49,23 @@
      end
    end
  
-+  // flag the groups over the retention limit
-+  // The limit is copied beside the groups, and the flags follow the lengths one cycle later, so
-+  // that the match sees only flops there. Neither needs a reset, because both settle while the
-+  // core reset lasts.
++  // enable each group's match while it is within the retention limit
++  // A group over the limit matches no first cell, so its packets are dropped as unmatched. The
++  // enables are taken one cycle after the lengths and the group enables, and the limit is copied
++  // beside them, so that the match sees only flops there. Neither needs a reset, because both
++  // settle while the core reset lasts.
 +  always_ff @(posedge clk) begin
 +    limit_copy <= retention_limit;
 +    for (int g = 0; g < NUM_GROUPS; g++) begin
-+      group_over[g] <= group_retained[g] > LENGTH_BITS'({limit_copy, 7'd0});
++      match_enable[g] <= group_enable[g] && group_retained[g] <= LENGTH_BITS'({limit_copy, 7'd0});
 +    end
 +  end
 +
    // I1: match the bitmap of a first cell, lowest enabled group first
-+  // A group over the limit matches no first cell, so that its packets are dropped as unmatched.
    always_comb begin
      for (int g = 0; g < NUM_GROUPS; g++) begin
 -      hit[g] = group_enable[g] && group_bitmap[g] == head_cell.bitmap;
-+      hit[g] = group_enable[g] && !group_over[g] && group_bitmap[g] == head_cell.bitmap;
++      hit[g] = match_enable[g] && group_bitmap[g] == head_cell.bitmap;
      end
    end
  

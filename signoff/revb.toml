@@ -6,8 +6,8 @@ design = "build/revb/design.json"
 [frozen]
 start = "build/reva/mrb_final.def"
 keep = ["ports", "pins", "pin_order", "outline", "clock_tree"]
-except = ["g_bank*.u_bank.u_arbiter.link_first*", "u_regs.retention_limit*", "u_ingress.stage_blocks*", "u_ingress.behind_held*"]
-reason = "ECO a and ECO b are made on revision A's routed layout, whose outline, pins and clock tree are frozen; the eight hold-off flops of ECO a and the eleven flops of ECO b (CONFIG.LIMIT, the stored length and its held flag) are new sinks on existing leaves of the tree, beside each arbiter's round-robin register, beside CONFIG.ENABLE and beside the I2 stage registers"
+except = ["g_bank*.u_bank.u_arbiter.link_first*", "u_regs.retention_limit*", "u_ingress.limit_copy*", "u_ingress.match_enable*"]
+reason = "ECO a and ECO b are made on revision A's routed layout, whose outline, pins and clock tree are frozen; the eight hold-off flops of ECO a and the 40 flops of ECO b (CONFIG.LIMIT, its copy and the 32 group match enables) are new sinks on existing leaves of the tree, beside each arbiter's round-robin register, beside CONFIG.ENABLE and beside the groups' non-empty flags"
 
 # ECO budget of the two changes together: 400 cells added or resized and 1,500 moved for each
 [[goal]]
