@@ -16,24 +16,32 @@ package mrb_ref;
   // before a port ended its last packet must be served in round-robin order.
   localparam int ROUND_ROBIN_SLACK = 40;
 
-  // Revision B compares a group's retained length at each first cell, and that length counts
-  // every cell of the group taken before it. Frees are not seen exactly: a port may have freed
-  // cells that still wait in its output queue (none while it holds no credit and gets none), and
-  // reclaim frees a cell some cycles after its last reader. A first cell whose outcome these
-  // bounds leave open fails the run, so a test near the limit must hold the group's ports.
+  // Revision B compares a group's retained length at each first cell. Frees are not seen
+  // exactly: a port may have freed cells that still wait in its output queue (none while it
+  // holds no credit and gets none), and reclaim frees a cell some cycles after its last reader,
+  // which also covers the two cycles until the compared length shows a free. A first cell whose
+  // outcome these bounds leave open fails the run, so a test near the limit must hold the
+  // group's ports.
   localparam int READ_AHEAD_CELLS = 4;
   localparam int RECLAIM_LAG_CYCLES = 200;
   localparam int LIMIT_UNIT = 128;
   localparam int LIMIT_RESET = 15;
 
-  // The one exception of the limit rule depends on the cycles in which the ingress decides
-  // cells, which the ports do not show. The model takes them as the bus cycles plus a fixed
-  // delay only while no stall cause can be active: enough free cells for the ready queue, no
-  // reclaim traffic, and no first enable. An outcome that rests on this while a stall was
-  // possible fails the run. STEADY_FREE_CELLS is the bench's own margin, not a figure of the
-  // interface.
+  // The compared length leaves out the cells decided in the first cell's match cycle and the two
+  // cycles before it. The model takes the ingress to decide each cell two cycles after it moved
+  // on the bus, and to match a first cell in the cycle after, only while no stall cause can be
+  // active: enough free cells for the ready queue, no reclaim traffic, and no first enable. An
+  // outcome that rests on this while a stall was possible fails the run. STEADY_FREE_CELLS is
+  // the bench's own margin, not a figure of the interface.
+  localparam int WINDOW_CELLS = 3;
+  localparam int RECENT_CELLS = WINDOW_CELLS + 1;
   localparam int STEADY_FREE_CELLS = 64;
   localparam int ENABLE_LAG_CYCLES = 200;
+
+  // A new LIMIT applies from the third cycle after the write's commit cycle, which comes before
+  // the acknowledge. The model holds both values from the request until this many cycles after
+  // the acknowledge is seen.
+  localparam int LIMIT_LAG_CYCLES = 3;
 
   // register map
   localparam logic [11:0] ADDR_CONFIG = 12'h000;
@@ -160,14 +168,29 @@ package mrb_ref;
     int last_low;
     int last_high;
     int unsigned limit_drops = 0;
-    int unsigned exception_accepts = 0;
-    bit last_exception;
+    int unsigned window_accepts = 0;
+    bit last_window;
 
-    // the last three cells that moved on the ingress bus, newest first, with the group that
-    // took each (-1 for a dropped cell)
-    longint unsigned recent_cycle[3];
-    int recent_group[3];
-    int recent_count;
+    // a LIMIT write from its request until it certainly applies
+    bit limit_pending;
+    int unsigned limit_other;
+    longint unsigned limit_settle_cycle;
+
+    // the last first cell that the limit decided, with the lengths that a stall allows
+    bit first_waiting;
+    int first_low;
+    int first_high;
+
+    // the last cells that moved on the ingress bus, newest first, with the group that took each
+    // (-1 for a dropped cell), and for a first cell that may still wait in the match stage, the
+    // lengths that it may be compared with and its outcome
+    longint unsigned recent_cycle[RECENT_CELLS];
+    int recent_group[RECENT_CELLS];
+    bit recent_waiting[RECENT_CELLS];
+    int recent_first_group[RECENT_CELLS];
+    int recent_low[RECENT_CELLS];
+    int recent_high[RECENT_CELLS];
+    limit_outcome_t recent_outcome[RECENT_CELLS];
 
     // stall causes of the ingress, as far as the ports and registers show them
     bit egress_seen;
@@ -228,14 +251,18 @@ package mrb_ref;
       open_group = -1;
       limit = revision_b ? LIMIT_RESET : 0;
       last_outcome = LIMIT_NONE;
-      last_exception = 1'b0;
-      recent_count = 0;
+      last_window = 1'b0;
+      limit_pending = 1'b0;
+      limit_other = limit;
+      limit_settle_cycle = 0;
+      first_waiting = 1'b0;
       egress_seen = 1'b0;
       empty_write_seen = 1'b0;
       timed_seen = 1'b0;
-      for (int k = 0; k < 3; k++) begin
+      for (int k = 0; k < RECENT_CELLS; k++) begin
         recent_cycle[k] = 0;
         recent_group[k] = -1;
+        recent_waiting[k] = 1'b0;
       end
       for (int g = 0; g < MAX_GROUPS; g++) begin
         read_marks[g].delete();
@@ -381,90 +408,166 @@ package mrb_ref;
     // Whether the ingress can be taken to decide each cell two cycles after it moved on the bus.
     function bit ingress_steady(output string cause);
       cause = "";
-      if (free_total() < STEADY_FREE_CELLS) begin
-        cause = $sformatf("only %0d free cells", free_total());
-      end
       if (egress_seen && last_egress_cycle + RECLAIM_LAG_CYCLES > cycle) begin
         cause = $sformatf("a port sent a cell in cycle %0d", last_egress_cycle);
+        return 1'b0;
       end
       if (empty_write_seen && last_empty_write_cycle + RECLAIM_LAG_CYCLES > cycle) begin
         cause = $sformatf("a cell went into an empty group in cycle %0d", last_empty_write_cycle);
+        return 1'b0;
+      end
+      if (free_total() < STEADY_FREE_CELLS) begin
+        cause = $sformatf("only %0d free cells", free_total());
+        return 1'b0;
       end
       for (int p = 0; p < PORTS; p++) begin
         if (!port_quiet[p] && (in_packet[p] || cells_waiting(p) > 0)) begin
           cause = $sformatf("port %0d can read", p);
+          return 1'b0;
         end
       end
-      return cause == "";
+      return 1'b1;
+    endfunction
+
+    // Whether a compared length in [low, high] can give each outcome, for any LIMIT that may
+    // apply.
+    function void limit_outcomes(int low, int high, output bit can_accept, output bit can_drop);
+      int unsigned least;
+      int unsigned most;
+      least = limit;
+      most = limit;
+      if (limit_pending || cycle < limit_settle_cycle) begin
+        least = (limit_other < limit) ? limit_other : limit;
+        most = (limit_other > limit) ? limit_other : limit;
+      end
+      can_accept = low <= int'(most) * LIMIT_UNIT;
+      can_drop = high > int'(least) * LIMIT_UNIT;
     endfunction
 
     // Decide a first cell matched to group g against CONFIG.LIMIT; 0 with a message when the
-    // bounds leave the outcome open. A first cell is dropped when the group holds more than
-    // LIMIT x 128 cells, with one exception: when the two cells decided in the two cycles right
-    // before its match cycle both went to g and took it from LIMIT x 128 - 1 to LIMIT x 128 + 1,
-    // it is taken. These are the two bus cycles right before its own, as long as the ingress
-    // does not stall.
+    // outcome is open. The first cell is dropped when the compared length is more than LIMIT x
+    // 128. That length counts every cell of g taken before it except those among the last three
+    // on the bus that were decided in its match cycle or the two cycles before. With a steady
+    // ingress these are the cells that moved in the three bus cycles before its own. A stall
+    // can leave out any of the three, but never counts the newest of them when it is that close.
     function bit limit_decision(int g, output limit_outcome_t outcome);
-      int threshold;
-      bit pair;
+      int timed_count;
+      int least_count;
+      int most_count;
+      int unread;
+      bit timed_accept;
+      bit timed_drop;
+      bit any_accept;
+      bit any_drop;
       bit steady;
-      bit back_to_back;
-      bit exception;
-      bit can_accept;
-      bit can_drop;
       string cause;
-      threshold = int'(limit) * LIMIT_UNIT;
       retained_bounds(g, last_low, last_high);
-      last_exception = 1'b0;
+      last_window = 1'b0;
 
-      // the exception's count, and whether the bus shows its timing
-      pair = limit > 0 && recent_count >= 2 && recent_group[0] == g && recent_group[1] == g;
-      pair = pair && last_low <= threshold + 1 && last_high >= threshold + 1;
-      steady = 1'b0;
-      back_to_back = 1'b0;
-      cause = "";
-      if (pair) begin
-        steady = ingress_steady(cause);
-        back_to_back = recent_cycle[1] + 1 == recent_cycle[0] && recent_cycle[0] + 1 == cycle;
-        last_timed_cycle = cycle;
-        timed_seen = 1'b1;
-      end
-      exception = pair && steady && back_to_back;
-
-      // every outcome that the bounds and the timing allow
-      can_accept = last_low <= threshold || (pair && (!steady || back_to_back));
-      can_drop = last_high > threshold + 1 || (last_low <= threshold + 1 && last_high >= threshold + 1 && !exception);
-      if (can_accept && can_drop) begin
-        outcome = LIMIT_ACCEPTED;
-        if (pair && !steady) begin
-          message = $sformatf("limit: first cell of group %0d with %0d to %0d cells retained against a limit of %0d cells, right behind two cells of its group, while the ingress may have stalled (%s), so its outcome is open", g, last_low, last_high, threshold, cause);
-        end else begin
-          message = $sformatf("limit: first cell of group %0d with %0d to %0d cells retained against a limit of %0d cells, so its outcome is open", g, last_low, last_high, threshold);
+      // cells of g among the last three on the bus
+      timed_count = 0;
+      least_count = 0;
+      most_count = 0;
+      for (int k = 0; k < WINDOW_CELLS; k++) begin
+        if (recent_group[k] == g) begin
+          most_count++;
+          if (recent_cycle[k] + WINDOW_CELLS >= cycle) begin
+            timed_count++;
+            if (k == 0) begin
+              least_count = 1;
+            end
+          end
         end
+      end
+
+      // A cell that a port has sent was decided long before, so a stall cannot leave it out.
+      unread = int'(stored[g]);
+      for (int p = 0; p < PORTS; p++) begin
+        if (bitmap[g][p] && int'(stored[g] - read_cells[g][p]) < unread) begin
+          unread = int'(stored[g] - read_cells[g][p]);
+        end
+      end
+      if (most_count > unread) begin
+        most_count = unread;
+      end
+
+      // outcomes with the bus timing, and with any stall
+      limit_outcomes(last_low - timed_count, last_high - timed_count, timed_accept, timed_drop);
+      limit_outcomes(last_low - most_count, last_high - least_count, any_accept, any_drop);
+      steady = ingress_steady(cause);
+      outcome = timed_drop ? LIMIT_DROPPED : LIMIT_ACCEPTED;
+      if (timed_accept && timed_drop) begin
+        message = $sformatf("limit: first cell of group %0d with %0d to %0d cells retained, %0d of them not yet counted, against a limit of %0d cells", g, last_low, last_high, timed_count, limit * LIMIT_UNIT);
+        if (limit_pending || cycle < limit_settle_cycle) begin
+          message = {message, $sformatf(" or %0d cells while a write of LIMIT takes effect", limit_other * LIMIT_UNIT)};
+        end
+        message = {message, ", so its outcome is open"};
         return 1'b0;
       end
-      if (can_drop) begin
-        outcome = LIMIT_DROPPED;
-        return 1'b1;
+      if (any_accept && any_drop) begin
+        last_timed_cycle = cycle;
+        timed_seen = 1'b1;
+        if (!steady) begin
+          message = $sformatf("limit: first cell of group %0d with %0d to %0d cells retained against a limit of %0d cells, %0d of them among the last three cells on the bus, while the ingress may have stalled (%s), so its outcome is open", g, last_low, last_high, limit * LIMIT_UNIT, most_count, cause);
+          return 1'b0;
+        end
       end
-      outcome = LIMIT_ACCEPTED;
-      if (last_low > threshold) begin
-        last_exception = 1'b1;
-        exception_accepts++;
+
+      // Until it has left the match stage, a later LIMIT write can still decide it.
+      first_waiting = !steady;
+      first_low = last_low - most_count;
+      first_high = last_high - least_count;
+      if (outcome == LIMIT_ACCEPTED && last_low > int'(limit) * LIMIT_UNIT) begin
+        last_window = 1'b1;
+        window_accepts++;
       end
       return 1'b1;
     endfunction
 
     // Note one cell that moved on the ingress bus and the group that took it.
-    function void note_cell(int g);
-      for (int k = 2; k > 0; k--) begin
+    function void note_cell(int g, int limit_group);
+      for (int k = RECENT_CELLS - 1; k > 0; k--) begin
         recent_cycle[k] = recent_cycle[k - 1];
         recent_group[k] = recent_group[k - 1];
+        recent_waiting[k] = recent_waiting[k - 1];
+        recent_first_group[k] = recent_first_group[k - 1];
+        recent_low[k] = recent_low[k - 1];
+        recent_high[k] = recent_high[k - 1];
+        recent_outcome[k] = recent_outcome[k - 1];
       end
       recent_cycle[0] = cycle;
       recent_group[0] = g;
-      if (recent_count < 3) begin
-        recent_count++;
+      recent_waiting[0] = limit_group >= 0 && first_waiting;
+      recent_first_group[0] = limit_group;
+      recent_low[0] = first_low;
+      recent_high[0] = first_high;
+      recent_outcome[0] = last_outcome;
+      first_waiting = 1'b0;
+    endfunction
+
+    // A CONFIG write has been requested. A first cell that may still wait in the match stage is
+    // decided with whichever LIMIT holds when it leaves. Two cells behind a first cell fill the
+    // input buffer, so once they have moved, it has left, and so has every cell while the
+    // ingress is steady.
+    function void limit_request(int unsigned value);
+      bit can_accept;
+      bit can_drop;
+      string cause;
+      if (!revision_b || value == limit) begin
+        return;
+      end
+      limit_pending = 1'b1;
+      limit_other = value;
+      if (ingress_steady(cause)) begin
+        return;
+      end
+      for (int k = 0; k < 2; k++) begin
+        if (recent_waiting[k]) begin
+          limit_outcomes(recent_low[k], recent_high[k], can_accept, can_drop);
+          if ((recent_outcome[k] == LIMIT_ACCEPTED && can_drop) || (recent_outcome[k] == LIMIT_DROPPED && can_accept)) begin
+            bench_log::fail(cycle, $sformatf("limit: LIMIT written from %0d to %0d while a first cell of group %0d may still wait in the match stage, so its outcome is open", limit, value, recent_first_group[k]));
+          end
+        end
       end
     endfunction
 
@@ -474,7 +577,10 @@ package mrb_ref;
     // without sop outside a packet is discarded and not counted.
     function bit accept(cell_t item, logic [7:0] packet_bitmap, int unsigned id, int forced_group);
       bit decided;
+      int limit_group;
       decided = 1'b1;
+      limit_group = -1;
+      first_waiting = 1'b0;
       message = "";
       if (item.sop) begin
         if (open_active) begin
@@ -488,6 +594,7 @@ package mrb_ref;
         open_active = 1'b1;
         last_outcome = LIMIT_NONE;
         if (revision_b && open_group >= 0) begin
+          limit_group = open_group;
           decided = limit_decision(open_group, last_outcome);
           if (last_outcome == LIMIT_DROPPED) begin
             open_group = -1;
@@ -502,11 +609,11 @@ package mrb_ref;
           list[open_group].push_back(open_packet);
         end
       end else if (!open_active) begin
-        note_cell(-1);
+        note_cell(-1, -1);
         return 1'b1;
       end
       open_packet.cells.push_back(item);
-      note_cell(open_group);
+      note_cell(open_group, limit_group);
       if (open_group >= 0) begin
         if (retained_low(open_group) == 0) begin
           last_empty_write_cycle = cycle;
@@ -810,7 +917,12 @@ package mrb_ref;
       if (address == ADDR_CONFIG) begin
         ingress_enable = data[0];
         if (revision_b) begin
+          if (data[7:4] != limit) begin
+            limit_other = limit;
+            limit_settle_cycle = cycle + LIMIT_LAG_CYCLES;
+          end
           limit = data[7:4];
+          limit_pending = 1'b0;
         end
         return 1'b0;
       end

@@ -626,6 +626,9 @@ module mrb_tb;
     if (address >= ADDR_GROUP && address < ADDR_GROUP + 12'(num_groups)) begin
       group_touched[address - ADDR_GROUP] = 1'b1;
     end
+    if (address == ADDR_CONFIG) begin
+      model.limit_request(data[7:4]);
+    end
     reg_access(1'b1, address, data, value, error);
     expected = model.write(address, data, reason);
     if (error !== expected) begin
@@ -2196,6 +2199,19 @@ module mrb_tb;
   task automatic write_limit(int limit);
     note($sformatf("limit: CONFIG.LIMIT %0d, %0d cells", limit, limit * LIMIT_UNIT));
     reg_write_check(ADDR_CONFIG, {24'd0, 4'(limit), 3'd0, model.ingress_enable});
+    wait_cycles(LIMIT_LAG_CYCLES);
+  endtask
+
+  // Wait until the model can take the ingress as steady, so that an outcome near the limit rests
+  // on the bus cycles alone. A buffer without free cells is never steady, so the wait is capped.
+  task automatic wait_steady();
+    string cause;
+    int waited;
+    waited = 0;
+    while (!model.ingress_steady(cause) && waited < RECLAIM_LAG_CYCLES + 40) begin
+      @(posedge clk);
+      waited++;
+    end
   endtask
 
   // Offer one packet of group g after an idle gap, and check that the model decides it as the
@@ -2206,6 +2222,7 @@ module mrb_tb;
     int unsigned retained_before;
     wait_ingress_empty();
     wait_cycles(40);
+    wait_steady();
     retained_before = model.retained(g);
     send_packet(model.bitmap[g], length);
     wait_ingress_empty();
@@ -2221,19 +2238,19 @@ module mrb_tb;
   endtask
 
   // Offer one-cell packets of group g back to back after an idle gap, and check that the model
-  // takes as many as the step expects, and how many of them only the limit's exception lets in.
-  // Every cell taken before a first cell counts, but two cells of the group right ahead of it
-  // that pass LIMIT x 128 together let it in, so the group can pass the limit by one more cell.
-  task automatic limit_burst(int g, int packets, int taken, string step, int excepted = 0);
+  // takes as many as the step expects, and how many of them it takes only because the cells of
+  // g among the three ahead of each are not counted yet.
+  task automatic limit_burst(int g, int packets, int taken, string step, int window = 0);
     logic [31:0] value;
     int unsigned stored_before;
     int unsigned drops_before;
-    int unsigned exceptions_before;
+    int unsigned window_before;
     wait_ingress_empty();
     wait_cycles(40);
+    wait_steady();
     stored_before = model.stored[g];
     drops_before = model.limit_drops;
-    exceptions_before = model.exception_accepts;
+    window_before = model.window_accepts;
     for (int n = 0; n < packets; n++) begin
       send_packet(model.bitmap[g], 1);
     end
@@ -2242,59 +2259,61 @@ module mrb_tb;
     if (model.stored[g] - stored_before != taken || model.limit_drops - drops_before != packets - taken) begin
       fail($sformatf("limit, %s: the model took %0d of %0d packets back to back and dropped %0d, the step needs %0d taken", step, model.stored[g] - stored_before, packets, model.limit_drops - drops_before, taken));
     end
-    if (model.exception_accepts - exceptions_before != excepted) begin
-      fail($sformatf("limit, %s: the model took %0d packets by the exception, the step needs %0d", step, model.exception_accepts - exceptions_before, excepted));
+    if (model.window_accepts - window_before != window) begin
+      fail($sformatf("limit, %s: the model took %0d packets over the limit, the step needs %0d", step, model.window_accepts - window_before, window));
     end
-    note($sformatf("limit, %s: %0d of %0d one-cell packets back to back taken, %0d by the exception, group %0d now retains %0d cells", step, taken, packets, excepted, g, model.retained(g)));
+    note($sformatf("limit, %s: %0d of %0d one-cell packets back to back taken, %0d of them over the limit, group %0d now retains %0d cells", step, taken, packets, window, g, model.retained(g)));
     reg_read_check(ADDR_DROP_COUNT, value);
     reg_read_check(retained_address(g), value);
   endtask
 
-  // Bring group g to LIMIT x 128 - 1 cells, then offer two one-cell packets and a first cell,
-  // with idle cycles after the first packet and after the second as given. Only with no idle
-  // cycle is the first cell taken above the limit. The bus is driven cycle by cycle here, and
-  // the cycles in which the three cells moved are checked, so a low in_ready fails the step.
-  task automatic limit_pair(int g, int idle_first, int idle_second, limit_outcome_t expected, string step);
+  // Bring group g to base cells, then offer a packet of the given cells back to back and, after
+  // the given idle cycles, a one-cell packet. The bus is driven cycle by cycle here, and the
+  // cycles in which the cells moved are checked, so a low in_ready fails the step.
+  task automatic limit_window(int g, int base, int cells, int idle, limit_outcome_t expected, string step);
     logic [31:0] value;
-    int idle[3];
-    int unsigned exceptions_before;
+    int unsigned window_before;
     int unsigned stored_before;
-    send_cells(model.bitmap[g], int'(model.limit) * LIMIT_UNIT - 1 - int'(model.retained(g)));
+    int over;
+    send_cells(model.bitmap[g], base - int'(model.retained(g)));
     wait_ingress_empty();
     wait_cycles(40);
-    exceptions_before = model.exception_accepts;
+    wait_steady();
+    window_before = model.window_accepts;
     stored_before = model.stored[g];
-    idle = '{idle_first, idle_second, 0};
 
-    // drive the three cells with the idle cycles between them
+    // drive the packet, the idle cycles and the first cell
     ingress_allowed = 1'b0;
-    for (int n = 0; n < 3; n++) begin
-      send_packet(model.bitmap[g], 1);
-    end
+    send_packet(model.bitmap[g], cells);
+    send_packet(model.bitmap[g], 1);
     @(posedge clk);
-    for (int n = 0; n < 3; n++) begin
-      ingress_allowed = 1'b1;
-      @(posedge clk);
-      if (idle[n] > 0) begin
-        ingress_allowed = 1'b0;
-        repeat (idle[n]) @(posedge clk);
-      end
-    end
     ingress_allowed = 1'b1;
+    repeat (cells) @(posedge clk);
+    if (idle > 0) begin
+      ingress_allowed = 1'b0;
+      repeat (idle) @(posedge clk);
+      ingress_allowed = 1'b1;
+    end
     wait_ingress_empty();
     wait_cycles(40);
 
     // the bus cycles, then the outcome
-    if (model.recent_cycle[1] - model.recent_cycle[2] != longint'(idle_first + 1) || model.recent_cycle[0] - model.recent_cycle[1] != longint'(idle_second + 1)) begin
-      fail($sformatf("limit, %s: the cells moved in cycles %0d, %0d and %0d, not with %0d and %0d idle cycles between them", step, model.recent_cycle[2], model.recent_cycle[1], model.recent_cycle[0], idle_first, idle_second));
+    if (model.recent_cycle[0] - model.recent_cycle[1] != longint'(idle + 1)) begin
+      fail($sformatf("limit, %s: the first cell moved in cycle %0d, the cell ahead in cycle %0d, not %0d idle cycles before", step, model.recent_cycle[0], model.recent_cycle[1], idle));
     end
-    if (model.last_outcome != expected || model.stored[g] - stored_before != ((expected == LIMIT_ACCEPTED) ? 3 : 2)) begin
+    for (int k = 1; k < cells && k < RECENT_CELLS - 1; k++) begin
+      if (model.recent_cycle[k] - model.recent_cycle[k + 1] != 1) begin
+        fail($sformatf("limit, %s: cells of the packet moved in cycles %0d and %0d, not back to back", step, model.recent_cycle[k + 1], model.recent_cycle[k]));
+      end
+    end
+    over = (expected == LIMIT_ACCEPTED && base + cells > int'(model.limit) * LIMIT_UNIT) ? 1 : 0;
+    if (model.last_outcome != expected || model.stored[g] - stored_before != cells + ((expected == LIMIT_ACCEPTED) ? 1 : 0)) begin
       fail($sformatf("limit, %s: the model decided %s for group %0d after taking %0d cells, the step needs %s", step, model.last_outcome.name(), g, model.stored[g] - stored_before, expected.name()));
     end
-    if (model.exception_accepts - exceptions_before != ((expected == LIMIT_ACCEPTED) ? 1 : 0)) begin
-      fail($sformatf("limit, %s: the model took %0d first cells by the exception", step, model.exception_accepts - exceptions_before));
+    if (model.window_accepts - window_before != over) begin
+      fail($sformatf("limit, %s: the model took %0d first cells over the limit, the step needs %0d", step, model.window_accepts - window_before, over));
     end
-    note($sformatf("limit, %s: group %0d from %0d cells, idle cycles %0d and %0d, first cell %s, now %0d cells", step, g, stored_before - model.fully_read(g), idle_first, idle_second, choose_text(expected == LIMIT_DROPPED, "dropped", "taken"), model.retained(g)));
+    note($sformatf("limit, %s: group %0d from %0d cells, %0d cells, %0d idle cycles, first cell %s, now %0d cells", step, g, base, cells, idle, choose_text(expected == LIMIT_DROPPED, "dropped", "taken"), model.retained(g)));
     reg_read_check(ADDR_DROP_COUNT, value);
     reg_read_check(retained_address(g), value);
   endtask
@@ -2309,6 +2328,7 @@ module mrb_tb;
     int g_fourth;
     int unsigned mid_id;
     int unsigned drops_before;
+    int unsigned waiting_retained;
 
     shuffle_groups();
     g_main = group_order[0];
@@ -2375,7 +2395,7 @@ module mrb_tb;
     write_limit(0);
     limit_probe(g_fourth, 1, LIMIT_ACCEPTED, "LIMIT 0 with nothing retained");
     limit_probe(g_fourth, 1, LIMIT_DROPPED, "LIMIT 0 with one cell retained");
-    limit_burst(g_third, 3, 1, "LIMIT 0, an empty group, the second packet right behind the first");
+    limit_burst(g_third, 2, 2, "LIMIT 0, an empty group, the second packet right behind the first, which is not counted yet", 1);
 
     // boundary at 128 cells
     write_limit(1);
@@ -2384,9 +2404,10 @@ module mrb_tb;
     limit_probe(g_main, 5, LIMIT_DROPPED, "a five-cell packet one cell over the limit, dropped whole and counted once");
     limit_probe(g_main, 1, LIMIT_DROPPED, "one cell over the limit after a drop");
 
-    // back to back from 127 cells: taken at 127 and 128, at 129 by the exception, then dropped
+    // Back to back from 127 cells, each first cell leaves out the three cells ahead of it, so
+    // packets are taken up to 131 cells and dropped from 132 on.
     send_cells(8'h08, LIMIT_UNIT - 1 - int'(model.retained(g_fourth)));
-    limit_burst(g_fourth, 5, 3, "LIMIT 1, five packets back to back from 127 cells retained", 1);
+    limit_burst(g_fourth, 8, 5, "LIMIT 1, eight packets back to back from 127 cells retained", 3);
 
     // limit drops between unmatched and zero-bitmap drops, each counted once
     note("limit: limit drops, unmatched and zero-bitmap packets back to back");
@@ -2432,12 +2453,13 @@ module mrb_tb;
     reg_read_check(retained_address(g_third), value);
     limit_probe(g_third, 1, LIMIT_DROPPED, "LIMIT 0 after the packet in progress finished");
 
-    // the exception exactly, and the rule with one idle cycle before the first cell or between
-    // the two cells ahead of it
+    // edges of the three cells not yet counted: the oldest with no idle cycle and with one, the
+    // newest with two idle cycles and with three
     write_limit(2);
-    limit_pair(g_third, 0, 0, LIMIT_ACCEPTED, "LIMIT 2, two cells back to back from 255 cells, the first cell right behind");
-    limit_pair(g_fourth, 0, 1, LIMIT_DROPPED, "LIMIT 2, two cells back to back from 255 cells, one idle cycle before the first cell");
-    limit_pair(g_second, 1, 0, LIMIT_DROPPED, "LIMIT 2, two cells from 255 cells with one idle cycle between them, the first cell right behind");
+    limit_window(g_second, 256, 3, 0, LIMIT_ACCEPTED, "LIMIT 2, three cells from 256 cells, the first cell right behind");
+    limit_window(g_third, 256, 3, 1, LIMIT_DROPPED, "LIMIT 2, three cells from 256 cells, one idle cycle before the first cell");
+    limit_window(g_fourth, 254, 3, 2, LIMIT_ACCEPTED, "LIMIT 2, three cells from 254 cells, two idle cycles before the first cell");
+    limit_window(g_main, 254, 3, 3, LIMIT_DROPPED, "LIMIT 2, three cells from 254 cells, three idle cycles before the first cell");
 
     // boundary at 768 cells
     write_limit(6);
@@ -2483,6 +2505,28 @@ module mrb_tb;
     end
     limit_probe(g_main, 8, LIMIT_DROPPED, "an eight-cell packet over the limit while no free cell is ready");
     check_all_registers("with 1,921 cells in one group and no free cell");
+
+    // A first cell below the limit matches and waits for a free cell, with two cells of its packet
+    // behind it. LIMIT 0 written meanwhile must not drop it.
+    note("limit: LIMIT lowered to 0 while a first cell of group 0x02 waits for a free cell");
+    send_packet(8'h02, 3);
+    wait_ingress_empty();
+    wait_cycles(40);
+    if (model.last_outcome != LIMIT_ACCEPTED) begin
+      fail($sformatf("limit: the model decided %s for a first cell below the limit", model.last_outcome.name()));
+    end
+    waiting_retained = model.retained(g_second) - 3;
+    reg_read(retained_address(g_second), value);
+    if (value != waiting_retained) begin
+      fail($sformatf("limit: RETAINED[%0d] is %0d before LIMIT is lowered, expected %0d with the packet waiting for a free cell", g_second, value, waiting_retained));
+    end
+    write_limit(0);
+    wait_cycles(40);
+    reg_read(retained_address(g_second), value);
+    if (value != waiting_retained) begin
+      fail($sformatf("limit: RETAINED[%0d] is %0d after LIMIT was lowered, expected %0d with the packet still waiting", g_second, value, waiting_retained));
+    end
+    note($sformatf("limit: group %0d retains %0d cells with its three-cell packet waiting, which must be written and sent once port 0 frees cells", g_second, value));
     note("limit: ports 0 and 1 drain");
     mac_hold[0] = 1'b0;
     mac_hold[1] = 1'b0;
