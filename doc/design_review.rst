@@ -1,7 +1,7 @@
 Nampa-MRB design review
 =======================
 
-Before design work the plan was reviewed against the requirements by reviewers who had no part in it. They worked concrete cases through it and reported only faults that they could show, each with its failing case (R1 to R16). The plan was then corrected. A second review of the plan gave six more cases (S1 to S6), whose fixes are now in the design. ECO b changes the ingress pipeline, so its change was reviewed the same way by a reader who had no part in it and got only the requirements, the specification and the patch (B1 to B6). The table gives each failing case, its severity, the fix or the reason for none, and the test or run that covers it. Rule numbers refer to *Nampa-MRB specification*, section Reclaim.
+Before design work the plan was reviewed against the requirements by reviewers who had no part in it. They worked concrete cases through it and reported only faults that they could show, each with its failing case (R1 to R16). The plan was then corrected. A second review of the plan gave six more cases (S1 to S6), whose fixes are now in the design. ECO b changes the ingress pipeline, so its change was reviewed the same way by a reader who had no part in it and got only the requirements, the specification and the patch (B1 to B6). Its fourth form was reviewed again, first in a variant with an I2 flag (B7 to B13) and then as built, with match enables (B14 and later). The table gives each failing case, its severity, the fix or the reason for none, and the test or run that covers it. Rule numbers refer to *Nampa-MRB specification*, section Reclaim.
 
 A row stays open until its test or run has run and passed. The status column gives the state at commit of the README's figures. The bench runs are named by their arguments (``test=drain``). The protocol models run with ``make model``, and their own document gives what they cover and leave out. Layout items cite the run records in runs/ and the sign-off checks by name.
 
@@ -152,13 +152,13 @@ A row stays open until its test or run has run and passed. The status column giv
      - medium
      - I1 picks the matched group's length by the one-hot match and stores six bits with the cell, so the compare in I2 starts at flops only.
      - ECO b's layout stage and revision B's sign-off slack check (runs in runs/).
-     - fixed in the patch; see the README for revision B's sign-off
+     - superseded: the fourth form compares in a cycle of its own, and only a match enable meets the match (B7)
    * - B2
      - With ``LIMIT`` = 0 and an empty group, two one-cell packets of the group back to back were both taken, because the second was compared before the first was counted. A long second packet could pass the limit by its whole length.
      - low
      - The compare adds the group's cells that the slice has accepted but reclaim has not yet counted. One case stays, stated in *Nampa-MRB interface*: two cells taken back to back that bring the group from ``LIMIT`` x 128 - 1 to ``LIMIT`` x 128 + 1 let the next first cell in, because six bits cannot show the step across the block boundary.
      - ``test=registers,limit`` with ``+revision=b``: back-to-back bursts at ``LIMIT`` 0 and 1, and the one case above.
-     - closed by the bench; the one case is a stated limit of the design
+     - superseded: the fourth form leaves up to three cells uncounted, as the interface states (B11)
    * - B3
      - A group whose only cell was freed in the cycle before the compare was still seen to retain it, so a packet was dropped that a free one cycle earlier would have let in.
      - low
@@ -183,3 +183,69 @@ A row stays open until its test or run has run and passed. The status column giv
      - The interface and the integration notes tell you to write back the ``LIMIT`` that you read, which revision A ignores.
      - ``test=registers,limit`` with ``+revision=b``: every ``LIMIT`` value read back, and ``ENABLE`` written without changing ``LIMIT``.
      - closed
+   * - B7
+     - In the fourth form's variant with an I2 flag, the pick of the matched group's flag came after the match, revision A's tightest ingress path, and its new gates sat 55 um from the match terms they loaded: -182.7 ps at the flag, and four of revision A's match paths went from at least +21.7 ps to -13 to -38 ps.
+     - serious
+     - Each group's flag becomes the group's match enable, which the match takes in place of the group's enable, so the match gains no gate and no load (form C in the specification).
+     - Layout trial 7.12 (``runs/revb-7.rst``): +21.6 ps routed. Revision B's sign-off slack check in the release run.
+     - fixed; closed by the release run
+   * - B8
+     - The same variant added 331 cells at the netlist update and 363 after slew repair, and its one setup repair round came to 434 of the 390 left, so it was taken back and the stage ended failing setup with 364 cells.
+     - serious
+     - Form C needs 325 cells at the netlist update. Setup repair may buffer and works on the worst tenth of the failing ends, and hold repair, which needed one cell in every trial of form C, keeps one cell.
+     - Layout trial 7.12: 398 of 400. The per-ECO budget check of ``make revb-checks`` in the release run.
+     - fixed; closed by the release run
+   * - B9
+     - The new flops were pushed out of bank 4's channel by the stage's channel rule, 23 to 52 um from their references, and two clock leaves grew from 14 to 25 and from 12 to 22 sinks with much longer wires. The clock pin slew of those flops was not measured.
+     - medium
+     - Registers placed beside their references are exempt from the channel rule, only the gap between the two memories is kept free, and no reference lies in that gap. The enables spread over six leaves, at most 11 on one.
+     - Revision B's sign-off clocks check (clock pin slew at TT) in the release run.
+     - fixed; closed by the release run
+   * - B10
+     - The frozen table of revision B named the third form's registers and not the fourth form's, so the frozen check would fail as in run revb-6.
+     - medium
+     - The table names ``limit_copy`` and ``match_enable``.
+     - Revision B's sign-off frozen check in the release run.
+     - fixed; closed by the release run
+   * - B11
+     - The bench's reference model predicted the third form's rule: with ``LIMIT`` = 0, six one-cell packets of an empty group back to back, the design takes four and the model expects the second to be dropped.
+     - medium
+     - The model takes the interface's rule: ``RETAINED[G]`` of the cycle before the match cycle and ``LIMIT`` of two cycles before it.
+     - ``test=registers,limit`` with ``+revision=b``, with cases at both edges of the three-cell window.
+     - see the README
+   * - B12
+     - The interface said that a group can pass the limit by one more packet, but up to three more short packets get in.
+     - low
+     - The interface says up to three, with the example above.
+     - The same run.
+     - fixed
+   * - B13
+     - The specification, the README and the pending list still described earlier forms.
+     - low
+     - Rewritten for form C.
+     - None.
+     - fixed
+   * - B14
+     - In the form as built, the bench's limit test still expected the third form's counts (at ``LIMIT`` 0, three one-cell packets back to back into an empty group: one taken where the design takes three).
+     - serious
+     - The bench takes the interface's rule (B11).
+     - ``make bench-revb``: 12 of 12 pass on commit 0212fad, ``test=registers,limit,arbiter`` included.
+     - closed
+   * - B15
+     - Revision A and B alike: when a disable or a rewrite of an enabled, empty group commits in the decision cycle of a first cell of that group matched one cycle before, ``NON_EMPTY`` still reads 0, the write is taken as one to an empty group, and the ports' pointers are set from the tail after that cell, so its packet would never be sent. Shown on the ingress alone in a short simulation, not at the ports.
+     - serious
+     - None in this release: revision A's RTL is frozen, and the case is not ECO b's. A fix would count a group whose first cell is in I2 as non-empty in the commit cycle (``match_pending``).
+     - None yet. The bench's register tests do not write a group in the cycle of its first match.
+     - open
+   * - B16
+     - The interface did not say that in revision B the match sees a group's ``ENABLE`` one cycle after the commit.
+     - low
+     - The Revision B section says so.
+     - None needed at the ports, since ``reg_ack`` comes later.
+     - fixed
+   * - B17
+     - The specification gave about 60 um as the longest new wire, where the layout trial has 88.5 um from the copy of ``LIMIT`` to the far compares; two of the 32 match enables sit 22 and 23 um from their references, where their bins were full.
+     - low
+     - The specification gives about 90 um.
+     - Layout trial 7.12 and the sign-off clocks check.
+     - fixed

@@ -307,6 +307,8 @@ The ingress decides each cell in one cycle, its decision cycle, in which the cel
 
 With no cell of G freed (its ports hold no credits, for example), you can therefore predict the outcome exactly: a first cell of G is dropped when more than ``LIMIT`` x 128 cells of G were accepted in decision cycles up to three cycles before its match cycle. The cells of G accepted in the first cell's match cycle and the two cycles before it are not yet counted. When they carry G past ``LIMIT`` x 128, the first cell is still accepted. Decisions come one per cycle, so at most three cells are not counted, and with three idle decision cycles after the last cell of G, none is. Short packets of G back to back can therefore let up to three more packets in (with ``LIMIT`` = 0 and one-cell packets, the first four are accepted).
 
+In revision B the match also sees a group write to ``ENABLE`` one cycle after its commit cycle, so a first cell whose match cycle is the cycle after the commit still meets the group's old ``ENABLE``. This lies inside the window that the collision table leaves open for a group write and a first cell, since ``reg_ack`` comes several cycles later.
+
 The ingress stalls while no free cell is ready, while a first enable takes the ready cell, or while reclaim holds back the ingress. A first cell that waits in the match stage is decided in the cycle in which it leaves it. Once it has left, its outcome is fixed: a lowered ``LIMIT`` no longer drops it while it waits for a free cell, and a first cell over the limit never waits for one.
 
 Arbiter order while a bank is low on free cells (ECO a)

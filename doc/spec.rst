@@ -579,7 +579,7 @@ Three earlier forms (``runs/revb-1.rst``, ``runs/revb-4.rst``, ``runs/revb-5.rst
    * - C. Match enables (chosen)
      - 325
      - 354, -40.8 ps before the last repair changes
-     - about 60 um, the copy of ``LIMIT`` to the far groups
+     - about 90 um, the copy of ``LIMIT`` to the far compares
      - enables: length to enable, 6 levels. I1: revision A's match, unchanged
      - as A, and a group enable reaches the match one cycle later
    * - D. Block counts copied beside the ingress
@@ -592,7 +592,7 @@ Three earlier forms (``runs/revb-1.rst``, ``runs/revb-4.rst``, ``runs/revb-5.rst
 Form C is built. It leaves the match path of revision A as it is, so no new gate or load meets the match. It also leaves the drop, the count and I2 as they are, and needs the fewest cells. Form B also came near, but it changes the drop count's cycle and puts a 32-way pick on the match. Form A missed by far. Form D would add 192 flops to the clock leaves of the ingress and was dropped by estimate.
 
 - ``LIMIT`` is four flops in ``mrb_regs`` beside ``ENABLE``, on the core clock with the same load enable, since ``CONFIG`` has no clock gate. They reset to 15 and read back on bits 7:4.
-- A copy of ``LIMIT`` (``limit_copy``, four flops) stands in the middle of the group strip, beside the non-empty flag of group 18, so that no compare is more than about 60 um from it.
+- A copy of ``LIMIT`` (``limit_copy``, four flops) stands beside the non-empty flag of group 18, between the two ends of the group strip. Its buffered nets reach compares up to about 90 um away, in a cycle of their own.
 - Each group has a match enable flop, ``match_enable[G]``, set at the end of a cycle in which the group is enabled and ``RETAINED[G]`` is at most the copy of ``LIMIT`` x 128. The compare is an OR of bits 6:0 and a carry chain over bits 11:7 against ``LIMIT``, six levels, and has a cycle of its own. The flop stands beside the group's non-empty flag and its length registers.
 - The match takes ``match_enable[G]`` where revision A takes ``ENABLE`` of the group. A group over the limit therefore matches no first cell, and its packets are dropped as unmatched ones, through revision A's drop, packet-drop flop and drop count. The drop never waits for a free cell, and ``NON_EMPTY`` and ``RETAINED[G]`` follow the written cells alone.
 - The match sees a group's enable one cycle later than in revision A. A group write reaches the match from the core's commit cycle, which the interface leaves open by the crossing from ``mgmt_clk``, and a group's bitmap can only change while the group is disabled, so a first cell never meets a mix of old and new settings.
