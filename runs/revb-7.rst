@@ -6,7 +6,9 @@ each rebuild found unchanged (DEF equal byte for byte to run rel-1's). They trie
 structures of a fourth form, in which each group's retained length is compared with ``LIMIT`` in
 a cycle of its own, and the stage settings that the first results pointed at. The last trial
 closes: +21.6 ps after routing, with 398 cells added or resized. All slacks are the layout
-tool's, at SS with extracted parasitics. Every trial used 4 threads.
+tool's, at SS with extracted parasitics. Every trial used 4 threads. Trials 7.1 to 7.11 ran on
+working copies of the patch and the stage settings, which the table describes and which were
+not committed; trial 7.12 is the state of commits b58adbe and 51862fe.
 
 .. list-table::
    :header-rows: 1

@@ -37,3 +37,17 @@ reva-4,2560d58,route,27.9,0,12.3,,0,12522,81601,"make signoff-reva from a clean 
 revb-6,a153a52,route,-268.5,-16660,12.4,,0,12581,82176,"make signoff-revb on the reva-4 build: ECO a then ECO b (trial 5 form); SIGNOFF FAIL, 25 passed; failed slack (setup SS), clocks (67.5 ps at two LIMIT flops at TT), electrical (two pins at 326 ps), frozen (table without ECO b I1-form registers); goals met (744 of 800, 43 moved); mutant 27 survived"
 rel-1/reva,377e4f7,route,27.9,0,12.3,,0,12522,81601,"make signoff from a clean checkout, revision A part: SIGNOFF PASS, 29 checks with the lock; checks, proof and hand-off check (176 items) pass; DEF equal to reva-4's"
 rel-1/revb,377e4f7,route,-268.5,-16660,12.4,,0,12581,82176,"make signoff from a clean checkout, revision B part: ECO a 313 of 400, ECO b 432 of 400; SIGNOFF FAIL, 27 passed; failed slack (setup SS), clocks (67.5 ps at two LIMIT flops), electrical (two pins at 326 ps); frozen passes; control mutants 100 and 105 survived (arbiter test missing from revision B's list, added in 4ef5202); DEF equal to revb-6's"
+revb-7.1,uncommitted,route,-281.7,-2728,12.6,,0,,,"ECO b trial: flags picked into the I1 drop, LIMIT from the register block, whole channels kept free; 410 added, 48 resized; budget 458 FAIL"
+revb-7.2,uncommitted,route,-187.4,-637,11.1,,81,,,"ECO b trial: one OR of the match with the flags, copy of LIMIT, channels open; 397 added, 10 resized; 81 router violations in bank 4's gap; budget 407 FAIL"
+revb-7.2k,uncommitted,route,-421.2,-7629,12.2,,566,,,"as 7.2 with whole channels kept free: 234 cells moved up to 75 um; 507 added, 38 resized; budget 545 FAIL"
+revb-7.3,uncommitted,placement,,,,,,,,"ECO b trial: flags masking each hit; 585 added and 147 removed at the netlist update, stopped at a placement check"
+revb-7.4,uncommitted,route,-139.5,-429,12.7,,0,,,"ECO b trial: flags picked into an I2 flag on the stage clock, only bank gaps kept free; 394 added, 11 resized; budget 405 FAIL"
+revb-7.4a,uncommitted,route,-293.9,-1481,10.7,,0,,,"as 7.1 with the copy and gap settings of 7.4; 389 added, 46 resized; budget 435 FAIL"
+revb-7.5,uncommitted,route,-176.0,-390,12.6,,0,,,"I2 flag, registers beside references, hold repair only where missed; 359 added, 1 resized; budget 360 PASS"
+revb-7.6,uncommitted,route,-182.7,-295,12.9,,0,,,"I2 flag on the core clock, setup repair may buffer; 362 added, 2 resized; budget 364 PASS; with a budget of 1000, +18.2 ps at 464 cells"
+revb-7.7,uncommitted,route,-165.3,-744,7.2,,0,,,"one I2 flag for each quarter of the groups; 382 added, 2 resized; budget 384 PASS"
+revb-7.8,uncommitted,route,-19.7,-45,8.4,,0,,,"flags and I2 flag beside the match logic; 351 added, 2 resized; budget 353 PASS"
+revb-7.9,uncommitted,route,-29.1,-179,10.4,,0,,,"match enables beside the match logic; 343 added, 1 resized, 1 moved; budget 344 PASS"
+revb-7.10,uncommitted,route,-40.8,-261,9.8,,0,,,"match enables beside each group's registers; 352 added, 2 resized; setup round taken back at 399 of 395; budget 354 PASS"
+revb-7.10n,uncommitted,route,-79.3,-687,9.7,,0,,,"as 7.10 without the copy of LIMIT; 332 added, 2 resized; budget 334 PASS"
+revb-7.12,51862fe,route,21.6,0,10.2,,0,,,"as 7.10 with one cell kept for hold and a 5% slew margin; 353 added, 45 resized, 15 moved; budget 398 PASS; proof exit 0"
