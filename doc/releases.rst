@@ -1,0 +1,20 @@
+Nampa-MRB releases
+==================
+
+Each release names the commit that holds it, the run that built and signed it off, and what
+that run signs off. A release is also tagged where the repository keeps tags (``v1.0``,
+``v1.1``), but a tag does not travel with every copy of the branch, so this list is the record.
+The run records are in ``runs/``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 12 20 60
+
+   * - Release
+     - Commit
+     - Run
+     - Signed off
+   * - 1.0
+     - bed71b4
+     - rel-1 (``runs/rel-1.rst``), ``make signoff SIGNOFF_FLAGS=--record`` from a clean checkout of commit 377e4f7, whose later commits change the README only
+     - Revision A: SIGNOFF PASS with 29 checks, the lock check among them; ``make checks``, the routed netlist's proof and the hand-off check passed. Revision B is not signed off: ECO b, in its third form, missed its budget (432 of 400) and setup at SS, and its sign-off ended in SIGNOFF FAIL on slack, clocks and electrical.
