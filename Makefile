@@ -5,7 +5,7 @@ FLOW_HOME ?= /opt/orfs/flow
 VARIANT ?= reva
 export FLOW_HOME
 
-.PHONY: all help bench bench-revb model synth place route gds variant ci ci-function ci-function-revb ci-early ci-layout ci-routed signoff signoff-reva signoff-revb
+.PHONY: all help bench bench-revb model synth place route gds variant ci ci-function ci-function-revb ci-early ci-layout ci-routed signoff signoff-reva signoff-revb revb-picture
 
 all: gds
 
@@ -21,7 +21,8 @@ help:
 	@echo "make handoff    the hand-off views of REVISION (reva, revb) under build/handoff/"
 	@echo "make check-handoff  the hand-off views read back against the layout"
 	@echo "make revb-rtl   revision B's patched RTL under build/revb/"
-	@echo "make revb       the draft ECO flow for revision B"
+	@echo "make revb       revision B by the ECO stages on revision A's layout"
+	@echo "make revb-picture  revision B's layout with the ECO stages' cells marked"
 	@echo "make ci         what CI runs"
 	@echo "make signoff    everything from a clean checkout, then the sign-off of both revisions"
 	@echo "make signoff-reva, signoff-revb   one revision's part of it"
@@ -66,6 +67,12 @@ ci: require-tools
 # revision B's patched RTL and its bench runs
 ci-function-revb: revb-rtl
 	signoff run signoff/mrb.toml -D variant=revb --only design,bench -j 2 --out build/ci/function-revb
+
+# Revision B's routed layout with each ECO stage's added, resized and moved cells marked
+revb-picture: $(REVB_DIR)/mrb_final.def $(REVB_DIR)/eco_a/budget.txt $(REVB_DIR)/eco_b/budget.txt
+	$(PYTHON_EXE) scripts/draw_layout.py --def $(REVB_DIR)/mrb_final.def $(addprefix --lef ,$(PICTURE_LEFS)) \
+		--changes a=$(REVB_DIR)/eco_a/changes.txt --changes b=$(REVB_DIR)/eco_b/changes.txt \
+		--title "mrb revision B, ECO cells" --output doc/layout_revb.png
 
 ci-routed: ci-layout
 	$(MAKE) --no-print-directory check-floorplan check-scan equiv-routed

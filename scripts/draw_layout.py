@@ -38,6 +38,15 @@ COLOURS = {
     "band": 0x000000,
 }
 
+# The ECO picture's colours, kept after the others so that the unit picture's layers stay as they were
+COLOURS.update({
+    "unchanged": 0xd2d2d2,
+    "eco a changed": 0x8fb4f5,
+    "eco a added": 0x1f4fc0,
+    "eco b changed": 0xffa83c,
+    "eco b added": 0xd01010,
+})
+
 NAMED_UNITS = [
     (re.compile(r"u_ingress\."), "ingress"),
     (re.compile(r"u_allocator\."), "allocator"),
@@ -64,7 +73,31 @@ def parse_arguments():
     parser.add_argument("--width", type=int, default=900)
     parser.add_argument("--height", type=int, default=860)
     parser.add_argument("--oversampling", type=int, default=1)
+    parser.add_argument("--changes", action="append", default=[], metavar="ECO=FILE",
+                        help="an ECO stage's change list (a or b); the picture then marks its cells "
+                             "and draws the others in grey")
+    parser.add_argument("--mark", type=float, default=1.6, help="side of a changed cell's mark, um")
     return parser.parse_args()
+
+
+def read_changes(specifications):
+    """Return {cell: (eco, kind)} from the ECO stages' change lists, a later list over an earlier one."""
+    changes = {}
+    counts = collections.Counter()
+    for specification in specifications:
+        eco, _sign, path = specification.partition("=")
+        if eco not in ("a", "b") or not path:
+            sys.exit(f"draw_layout: --changes wants a=FILE or b=FILE, not {specification}")
+        with open(path) as handle:
+            for number, line in enumerate(handle, 1):
+                words = line.split()
+                if len(words) != 3 or words[0] not in ("added", "removed", "resized", "moved"):
+                    sys.exit(f"draw_layout: unread line {number} of {path}: {line.strip()[:80]}")
+                kind, name, _master = words
+                counts[eco, kind] += 1
+                if kind != "removed":
+                    changes[name.replace("\\", "")] = (eco, "added" if kind == "added" else "changed")
+    return changes, counts
 
 
 def read_lef_sizes(paths):
@@ -314,7 +347,24 @@ def main():
     if len(bands) != 1:
         sys.exit(f"draw_layout: expected one M7 blockage for the reserved band, found {len(bands)}")
 
-    kind, unit, unreached, generated = assign_units(design)
+    changes, change_counts = read_changes(arguments.changes)
+    if arguments.changes:
+        names = {name for name, *_rest in design["components"]}
+        absent = [name for name in changes if name not in names]
+        if absent:
+            sys.exit(f"draw_layout: {len(absent)} changed cells are not in the DEF, such as {absent[0]}")
+        print("draw_layout: " + ", ".join(f"ECO {eco} {kind} {count}" for (eco, kind), count in sorted(change_counts.items())))
+        kind = {}
+        for name, master, *_rest in design["components"]:
+            if FILLER_NAMES.match(name) or master.startswith(("FILLER", "DECAP", "TAPCELL")):
+                kind[name] = "filler"
+            elif master.startswith("fake"):
+                kind[name] = "memory"
+            else:
+                kind[name] = "unchanged"
+        unit, unreached, generated = {}, 0, 0
+    else:
+        kind, unit, unreached, generated = assign_units(design)
 
     # Lay out one drawing layer for each colour
     layout = db.Layout()
@@ -350,11 +400,19 @@ def main():
     def swatch(name, x, y, size=4.0):
         shapes(name).insert(db.DBox(x, y - size / 2, x + size, y + size / 2))
 
-    # Draw the cells
+    # Draw the cells, and mark the changed ones over them
     memories = []
+    marks = []
     for name, master, x, y, orient in design["components"]:
         box = cell_box(design, sizes, master, x, y, orient)
-        if kind[name] == "memory":
+        if name in changes:
+            eco, change = changes[name]
+            half = arguments.mark / 2.0
+            centre = box.center()
+            marks.append((f"eco {eco} {change}", db.DBox(centre.x - half, centre.y - half, centre.x + half, centre.y + half)))
+        if kind[name] == "unchanged":
+            shapes("unchanged").insert(box)
+        elif kind[name] == "memory":
             memories.append((name, box))
         elif kind[name] == "filler":
             shapes("filler").insert(box)
@@ -362,6 +420,8 @@ def main():
             shapes("shared").insert(box)
         else:
             shapes(unit[name]).insert(box)
+    for layer_name, box in marks:
+        shapes(layer_name).insert(box)
 
     # Outline and name the memories, keeping each name clear of the band edges
     band_edges = [value / dbu for value in (bands[0][1], bands[0][3])]
@@ -428,6 +488,9 @@ def main():
     pitch = 6.5
     write(arguments.title, legend_left, row)
     row -= pitch * 1.5
+    if arguments.changes:
+        draw_change_legend(arguments, change_counts, legend_left, row, pitch, swatch, write)
+        return render(arguments, layout, layers, view_box, scale, origins)
     for name in ("ingress", "allocator"):
         swatch(name, legend_left, row)
         write(name, legend_left + 6.0, row)
@@ -475,6 +538,44 @@ def main():
             write(note, legend_left, row)
         row -= pitch * 0.7
 
+    render(arguments, layout, layers, view_box, scale, origins)
+
+
+def draw_change_legend(arguments, counts, left, row, pitch, swatch, write):
+    """Name the change marks and the rest in the legend."""
+    entries = []
+    for eco in ("a", "b"):
+        if any(key[0] == eco for key in counts):
+            entries.append((f"eco {eco} added", f"ECO {eco} added {counts[eco, 'added']}"))
+            entries.append((f"eco {eco} changed",
+                            f"ECO {eco} resized {counts[eco, 'resized']}, moved {counts[eco, 'moved']}"))
+    entries += [("unchanged", "cells unchanged"), ("filler", "fill and taps"), ("memory", "memory"),
+                ("band", "reserved M7 band")]
+    for name, label in entries:
+        swatch(name, left, row)
+        write(label, left + 6.0, row)
+        row -= pitch
+    row -= pitch * 0.5
+    notes = [
+        "Each added, resized or moved",
+        "cell is marked by a square of",
+        f"{arguments.mark:g} um at its place. A cell",
+        "that both stages changed takes",
+        "the later stage's mark. Removed",
+        "cells are not drawn.",
+        "",
+        "Drawn by scripts/draw_layout.py",
+        "from the routed DEF and the",
+        "stages' change lists.",
+    ]
+    for note in notes:
+        if note:
+            write(note, left, row)
+        row -= pitch * 0.7
+
+
+def render(arguments, layout, layers, view_box, scale, origins):
+    """Draw the layers with solid fills, outlined memories and band, and write the picture."""
     # Render with solid fills and outlined memories and band
     view = lay.LayoutView()
     view.set_config("background-color", "#ffffff")
