@@ -187,32 +187,32 @@ A row stays open until its test or run has run and passed. The status column giv
      - In the fourth form's variant with an I2 flag, the pick of the matched group's flag came after the match, revision A's tightest ingress path, and its new gates sat 55 um from the match terms they loaded: -182.7 ps at the flag, and four of revision A's match paths went from at least +21.7 ps to -13 to -38 ps.
      - serious
      - Each group's flag becomes the group's match enable, which the match takes in place of the group's enable, so the match gains no gate and no load (form C in the specification).
-     - Layout trial 7.12 (``runs/revb-7.rst``): +21.6 ps routed. Revision B's sign-off slack check in the release run.
-     - fixed; closed by the release run
+     - Layout trial 7.12 (``runs/revb-7.rst``): +21.6 ps routed. Revision B's sign-off slack check in run rel-2: +27.9 ps at SS, on a path of revision A's own.
+     - closed (run rel-2)
    * - B8
      - The same variant added 331 cells at the netlist update and 363 after slew repair, and its one setup repair round came to 434 of the 390 left, so it was taken back and the stage ended failing setup with 364 cells.
      - serious
      - Form C needs 325 cells at the netlist update. Setup repair may buffer and works on the worst tenth of the failing ends, and hold repair, which needed one cell in every trial of form C, keeps one cell.
-     - Layout trial 7.12: 398 of 400. The per-ECO budget check of ``make revb-checks`` in the release run.
-     - fixed; closed by the release run
+     - Layout trial 7.12: 398 of 400. The per-ECO budget check of ``make revb-checks`` in run rel-2: 398 of 400.
+     - closed (run rel-2)
    * - B9
      - The new flops were pushed out of bank 4's channel by the stage's channel rule, 23 to 52 um from their references, and two clock leaves grew from 14 to 25 and from 12 to 22 sinks with much longer wires. The clock pin slew of those flops was not measured.
      - medium
      - Registers placed beside their references are exempt from the channel rule, only the gap between the two memories is kept free, and no reference lies in that gap. The enables spread over six leaves, at most 11 on one.
-     - Revision B's sign-off clocks check (clock pin slew at TT) in the release run.
-     - fixed; closed by the release run
+     - Revision B's sign-off clocks check in run rel-2: clock pin slew at TT at most 37.8 ps, at a register of ECO a.
+     - closed (run rel-2)
    * - B10
      - The frozen table of revision B named the third form's registers and not the fourth form's, so the frozen check would fail as in run revb-6.
      - medium
      - The table names ``limit_copy`` and ``match_enable``.
-     - Revision B's sign-off frozen check in the release run.
-     - fixed; closed by the release run
+     - Revision B's sign-off frozen check in run rel-2: 6 of 6 items.
+     - closed (run rel-2)
    * - B11
      - The bench's reference model predicted the third form's rule: with ``LIMIT`` = 0, six one-cell packets of an empty group back to back, the design takes four and the model expects the second to be dropped.
      - medium
      - The model takes the interface's rule: ``RETAINED[G]`` of the cycle before the match cycle and ``LIMIT`` of two cycles before it.
-     - ``test=registers,limit`` with ``+revision=b``, with cases at both edges of the three-cell window.
-     - see the README
+     - ``test=registers,limit`` with ``+revision=b``, with cases at both edges of the three-cell window, in revision B's bench check of run rel-2 (16 of 16 items).
+     - closed (run rel-2)
    * - B12
      - The interface said that a group can pass the limit by one more packet, but up to three more short packets get in.
      - low
@@ -247,5 +247,5 @@ A row stays open until its test or run has run and passed. The status column giv
      - The specification gave about 60 um as the longest new wire, where the layout trial has 88.5 um from the copy of ``LIMIT`` to the far compares; two of the 32 match enables sit 22 and 23 um from their references, where their bins were full.
      - low
      - The specification gives about 90 um.
-     - Layout trial 7.12 and the sign-off clocks check.
-     - fixed
+     - Layout trial 7.12, and the sign-off clocks check of run rel-2.
+     - closed (run rel-2)

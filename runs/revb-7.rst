@@ -207,5 +207,7 @@ at +26.5 ps), and its worst hold paths are the scan hops from the new enables at
 grow to at most 1,100 flops. The clock pin slew of the new flops at TT, and every other sign-off
 check, were not measured in these trials.
 
-Not checked in these trials: the equivalence proofs, the sign-off checks and the bench. They are
-in the record of the release run.
+Not checked in these trials: the equivalence proofs, the sign-off checks and the bench. Release
+run rel-2 (``runs/rel-2.rst``) rebuilt trial 7.12's stage from a clean checkout with the same
+counts and slacks, and ran them all: both proofs exit 0, SIGNOFF PASS for revision B, and clock pin
+slew at TT of at most 37.8 ps.

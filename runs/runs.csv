@@ -51,3 +51,5 @@ revb-7.9,uncommitted,route,-29.1,-179,10.4,,0,,,"match enables beside the match 
 revb-7.10,uncommitted,route,-40.8,-261,9.8,,0,,,"match enables beside each group's registers; 352 added, 2 resized; setup round taken back at 399 of 395; budget 354 PASS"
 revb-7.10n,uncommitted,route,-79.3,-687,9.7,,0,,,"as 7.10 without the copy of LIMIT; 332 added, 2 resized; budget 334 PASS"
 revb-7.12,51862fe,route,21.6,0,10.2,,0,,,"as 7.10 with one cell kept for hold and a 5% slew margin; 353 added, 45 resized, 15 moved; budget 398 PASS; proof exit 0"
+rel-2/reva,8c927c4,route,27.9,0,12.3,,0,12522,81601,"make signoff from a clean checkout, revision A part: SIGNOFF PASS, 29 passed; make checks, routed netlist proof and hand-off check (176 items) pass; DEF equal to release 1.0's (commit bed71b4 rebuilt)"
+rel-2/revb,8c927c4,route,27.9,0,9.8,,0,12586,82111,"make signoff from a clean checkout, revision B part: ECO a 313 of 400 and 43 moved, ECO b 398 of 400 and 15 moved; SIGNOFF PASS, 30 passed; clock pin slew 37.8 ps at TT; mutants 30 of 30, control 20 of 20; make revb-checks, both stage proofs and hand-off check (176 items) pass"

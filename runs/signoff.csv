@@ -18,17 +18,17 @@ mrb-reva,wire_length_um,1.01466e+06
 mrb-revb,bench_cycles,23492
 mrb-revb,bench_egress_cells_per_kcycle,250
 mrb-revb,bench_ingress_cells_per_kcycle,1000
-mrb-revb,cell_area_um2,12581.1
+mrb-revb,cell_area_um2,12585.8
 mrb-revb,core_area_um2,42760.2
 mrb-revb,die_area_um2,43677
-mrb-revb,eco_cells_added_or_resized,744
-mrb-revb,excepted_endpoints,14798
+mrb-revb,eco_cells_added_or_resized,707
+mrb-revb,excepted_endpoints,14796
 mrb-revb,exceptions,24
-mrb-revb,hold_slack_ns,0.012351
+mrb-revb,hold_slack_ns,0.009792
 mrb-revb,max_delays_ns,15.833
 mrb-revb,period_ns,0.833
-mrb-revb,power_mw,146.92
-mrb-revb,setup_slack_ns,-0.268484
-mrb-revb,synth_cells,65353
-mrb-revb,timed_endpoints,73158
-mrb-revb,wire_length_um,1.04979e+06
+mrb-revb,power_mw,146.947
+mrb-revb,setup_slack_ns,0.027867
+mrb-revb,synth_cells,65468
+mrb-revb,timed_endpoints,73274
+mrb-revb,wire_length_um,1.03509e+06
