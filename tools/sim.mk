@@ -3,13 +3,16 @@
 # Every run of the design description's bench, with the first clock's period added last,
 # as sign-off runs it, plus the checks that tb/mrb_bounds.sv binds inside the slice. Sign-off's
 # bench may not reach inside, so only these runs carry them, and a run whose log lacks their
-# summary fails. Verilator runs two-state; Poppy runs four-state, with the kit's
+# summary fails. A run also fails when SIM_WATCH_SUMMARY is set and no line of its log matches
+# it. SIM_EXTRA_RUN adds one run that the design description does not list. Verilator runs two-state; Poppy runs four-state, with the kit's
 # cell models for the clock gate that the RTL instantiates.
 
 SIM_DIR ?= build/bench
 SIM_PLATFORM ?= $(FLOW_HOME)/platforms/asap7
 SIM_THREADS ?= 4
 SIM_BOUNDS ?= tb/mrb_bounds.sv tb/mrb_arbiter_watch.sv
+SIM_WATCH_SUMMARY ?=
+SIM_EXTRA_RUN ?=
 SIM_DESIGN_FILE ?= design.json
 SIM_DESIGN := python3 -c 'import json, sys; d = json.load(open("$(SIM_DESIGN_FILE)")); print(eval(sys.argv[1]))'
 SIM_TOP := $(shell $(SIM_DESIGN) 'd["bench"]["top"]')
@@ -20,7 +23,7 @@ SIM_VERILATOR := $(SIM_DIR)/verilator/V$(SIM_TOP)
 # Run each plusargs entry of the bench with COMMAND, judge its log, and print its time.
 define sim_runs
 	@mkdir -p $(SIM_DIR)/$(1)
-	@$(SIM_DESIGN) '"\n".join(d["bench"]["plusargs"])' | { \
+	@{ $(SIM_DESIGN) '"\n".join(d["bench"]["plusargs"])'; [ -z "$(SIM_EXTRA_RUN)" ] || echo "$(SIM_EXTRA_RUN)"; } | { \
 	  failed=0; total=0; \
 	  while read -r args; do \
 	    name=$$(echo "$$args" | tr -d '+' | tr ' ' ','); \
@@ -32,7 +35,8 @@ define sim_runs
 	    total=$$((total + ms)); \
 	    verdict=$$(grep -E '^BENCH (PASS|FAIL)' $$log | tail -1); \
 	    if [ $$status -eq 0 ] && [ "$$verdict" = "BENCH PASS" ] && ! grep -qE 'BENCH FAIL|MISMATCH|%Error' $$log \
-	      && { [ -z "$(SIM_BOUNDS)" ] || grep -qE 'bound checks: [1-9]' $$log; }; then \
+	      && { [ -z "$(SIM_BOUNDS)" ] || grep -qE 'bound checks: [1-9]' $$log; } \
+	      && { [ -z "$(SIM_WATCH_SUMMARY)" ] || grep -qE '$(SIM_WATCH_SUMMARY)' $$log; }; then \
 	      result=PASS; \
 	    else \
 	      result=FAIL; failed=$$((failed + 1)); \
