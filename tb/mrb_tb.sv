@@ -2534,6 +2534,83 @@ module mrb_tb;
     check_all_registers("after the last drain");
   endtask
 
+  // test: LIMIT raised inside a stream of first cells, revision B only
+  task automatic test_limit_stream();
+    int g;
+
+    if (!revision_b) begin
+      fail("limit_stream: the test needs +revision=b");
+      return;
+    end
+    shuffle_groups();
+    g = group_order[0];
+    enable_group(g, 8'h04);
+    limit_raised_in_stream(g);
+  endtask
+
+  // Raise LIMIT while one-cell packets of a group over the old limit arrive back to back. The
+  // ports cannot see the commit cycle, so each cell is held back from the model until the drop
+  // count shows where the new LIMIT took over. Only a single switch from drops to accepted cells
+  // passes the egress check, and the watch inside the slice judges the exact cycle.
+  task automatic limit_raised_in_stream(int g);
+    int stream_cells = 240;
+    logic [31:0] value;
+    int unsigned drops_before;
+    int unsigned retained_before;
+    int unsigned dropped;
+    int unsigned taken;
+    int raised;
+
+    // hold port 2 and leave at least one cell in the group at LIMIT 0
+    note("limit: LIMIT raised from 0 while one-cell packets of group 0x04 arrive back to back");
+    write_limit(LIMIT_RESET);
+    starve_port(2);
+    wait_cycles(RECLAIM_LAG_CYCLES + 20);
+    if (model.retained(g) == 0) begin
+      send_packet(8'h04, 1);
+      wait_ingress_empty();
+      wait_cycles(40);
+    end
+    wait_steady();
+    write_limit(0);
+    reg_read(retained_address(g), value);
+    retained_before = value;
+    reg_read(ADDR_DROP_COUNT, value);
+    drops_before = value;
+    raised = (int'(retained_before) + stream_cells + LIMIT_UNIT - 1) / LIMIT_UNIT;
+
+    // start the stream, then write the new LIMIT in its middle
+    for (int n = 0; n < stream_cells; n++) begin
+      packet_id++;
+      queue_cell(8'h04, packet_id, 0, 1'b1, 1'b1, 1'b1);
+    end
+    wait_cycles(16);
+    reg_write_check(ADDR_CONFIG, {24'd0, 4'(raised), 3'd0, model.ingress_enable});
+    wait_ingress_empty();
+    wait_cycles(40);
+
+    // find the switch from the drop count and the retained length
+    reg_read(ADDR_DROP_COUNT, value);
+    dropped = value - drops_before;
+    reg_read(retained_address(g), value);
+    taken = value - retained_before;
+    if (deferred.size() != stream_cells || dropped + taken != stream_cells || dropped == 0 || taken == 0) begin
+      fail($sformatf("limit: %0d of %0d cells taken, %0d dropped and %0d written around the raise of LIMIT to %0d, expected a switch inside the stream", deferred.size(), stream_cells, dropped, taken, raised));
+    end
+    note($sformatf("limit: LIMIT raised to %0d inside the stream, the first %0d packets dropped and the last %0d taken", raised, dropped, taken));
+
+    // hand the held cells to the model, drops first
+    foreach (deferred[k]) begin
+      if (!model.accept(deferred[k].item, deferred[k].bitmap, deferred[k].id, k < int'(dropped) ? -1 : g)) begin
+        fail(model.message);
+      end
+    end
+    deferred.delete();
+    mac_hold[2] = 1'b0;
+    settle();
+    check_all_registers("after LIMIT was raised inside a stream");
+  endtask
+
   // Give a held port one credit and time its cell, from the edge that samples the credit to the
   // edge that loads the port's output register.
   task automatic probe_read(int p, output int latency);
@@ -3447,6 +3524,21 @@ module mrb_tb;
     end
   end
 
+  initial begin : run_limit_stream
+    forever begin
+      while (!start_test) begin
+        @(posedge clk);
+      end
+      if (current_test == "limit_stream") begin
+        test_limit_stream();
+        test_done = 1'b1;
+      end
+      while (start_test) begin
+        @(posedge clk);
+      end
+    end
+  end
+
   initial begin : run_lowfree
     forever begin
       while (!start_test) begin
@@ -3569,7 +3661,7 @@ module mrb_tb;
 
     // each test of the list in turn, from a core reset after the first
     foreach (test_list[k]) begin
-      if (!(test_list[k] inside {"workload", "unicast", "multicast", "drain", "registers", "core_reset", "mgmt_reset", "parity", "exhaust", "backtoback", "random", "groups", "limit", "lowfree", "arbiter", "freelist", "low_order"})) begin
+      if (!(test_list[k] inside {"workload", "unicast", "multicast", "drain", "registers", "core_reset", "mgmt_reset", "parity", "exhaust", "backtoback", "random", "groups", "limit", "limit_stream", "lowfree", "arbiter", "freelist", "low_order"})) begin
         fail($sformatf("unknown test %s", test_list[k]));
         break;
       end
