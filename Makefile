@@ -5,7 +5,7 @@ FLOW_HOME ?= /opt/orfs/flow
 VARIANT ?= reva
 export FLOW_HOME
 
-.PHONY: all help bench bench-revb model synth place route gds variant ci ci-function ci-function-revb ci-early ci-layout ci-routed signoff signoff-reva signoff-revb revb-picture
+.PHONY: all help bench bench-revb model synth place route gds variant ci ci-function ci-function-revb ci-early ci-layout ci-routed signoff signoff-reva signoff-revb revb-picture revb-mutants
 
 all: gds
 
@@ -23,6 +23,7 @@ help:
 	@echo "make revb-rtl   revision B's patched RTL under build/revb/"
 	@echo "make revb       revision B by the ECO stages on revision A's layout"
 	@echo "make revb-picture  revision B's layout with the ECO stages' cells marked"
+	@echo "make revb-mutants  ECO b's mutants against revision B's limit runs"
 	@echo "make ci         what CI runs"
 	@echo "make signoff    everything from a clean checkout, then the sign-off of both revisions"
 	@echo "make signoff-reva, signoff-revb   one revision's part of it"
@@ -32,9 +33,21 @@ include protocol/model.mk eco/eco.mk tools/eco_flow.mk scripts/handoff.mk
 
 bench: sim-verilator
 
-# revision B's bench runs, with the same checks inside the slice
+# Revision B's bench runs, with the same checks inside the slice and the retention limit watch,
+# whose summary must count at least one first cell. The run that raises LIMIT inside a stream is
+# added here and is not in the sign-off's list, which release 1.1 was signed off with.
+REVB_BOUNDS := tb/mrb_bounds.sv tb/mrb_arbiter_watch.sv tb/mrb_limit_watch.sv
 bench-revb: revb-rtl
-	$(MAKE) --no-print-directory sim-verilator SIM_DESIGN_FILE=build/revb/design.json SIM_DIR=build/bench-revb
+	$(MAKE) --no-print-directory sim-verilator SIM_DESIGN_FILE=build/revb/design.json SIM_DIR=build/bench-revb \
+		SIM_BOUNDS="$(REVB_BOUNDS)" SIM_EXTRA_RUN="+test=limit_stream +revision=b" \
+		SIM_WATCH_SUMMARY='^limit watch: [1-9][0-9]* first cells checked'
+
+# ECO b's mutants against the limit runs of revision B, with the checks inside the slice
+revb-mutants: revb-rtl
+	$(MAKE) --no-print-directory build/bench-revb/cells.v SIM_DESIGN_FILE=build/revb/design.json SIM_DIR=build/bench-revb
+	MUTANT_BOUNDS="$(REVB_BOUNDS)" MUTANT_SUMMARIES='bound checks: [1-9];^limit watch: [1-9][0-9]* first cells checked' \
+		MUTANT_RUN="+test=registers,limit,arbiter,limit_stream +revision=b" scripts/revb_mutants.sh
+
 place: pnr-place
 route: pnr-route
 gds: variant
