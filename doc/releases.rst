@@ -19,6 +19,6 @@ The run records are in ``runs/``.
      - rel-1 (``runs/rel-1.rst``), ``make signoff SIGNOFF_FLAGS=--record`` from a clean checkout of commit 377e4f7, whose later commits change the README only
      - Revision A: SIGNOFF PASS with 29 checks, the lock check among them; ``make checks``, the routed netlist's proof and the hand-off check passed. Revision B is not signed off: ECO b, in its third form, missed its budget (432 of 400) and setup at SS, and its sign-off ended in SIGNOFF FAIL on slack, clocks and electrical.
    * - 1.1
-     - 8c927c4
-     - rel-2 (``runs/rel-2.rst``), ``make signoff SIGNOFF_FLAGS=--record`` from a clean checkout of commit 8c927c4. The later commits that record the run change the documents, the run records, the figures file that ``--record`` wrote and the layout picture with its make target, and nothing that the sign-off reads for the design.
+     - 8359b19
+     - rel-2 (``runs/rel-2.rst``), ``make signoff SIGNOFF_FLAGS=--record`` from a clean checkout of commit 8c927c4. The commits from there to 8359b19 record the run and add the revision B picture with its make target, and change nothing that the sign-off reads. Later commits add a bench run and a watch inside the slice that only ``make bench-revb`` runs (``runs/revb-8.rst``); they change the bench file that the sign-off reads, and the whole sign-off has not run on them.
      - Revision A: SIGNOFF PASS with 29 checks, the lock check among them, its routed DEF equal to release 1.0's; ``make checks``, the routed netlist's proof and the hand-off check passed. Revision B: SIGNOFF PASS with 30 checks, the lock and frozen checks among them, with ECO b in its fourth form (match enables); ``make revb-checks`` (ECO a 313 of 400 cells and 43 of 1,500 moved, ECO b 398 of 400 and 15 of 1,500), both stages' proofs and the hand-off check passed.
