@@ -152,12 +152,13 @@ windows, the memories' timing, power and drop are estimates from typical views, 
 checks compared with ``scan_en`` and ``test_mode`` at 0, and the mutant check set aside six
 mutants by rule without proof.
 
-The project's checks after each sign-off, shortened:
+The project's checks after each sign-off, shortened. The three proofs (revision A's routed
+netlist, and each ECO stage's netlist against its patched RTL) ended with exit 0 and the verdict
+EQUIVALENT, and are left out of the excerpt.
 
 ::
 
     checks: PASS                                  (revision A)
-    eqcheck: exit 0                               (revision A's routed netlist)
     check_handoff: PASS (176 items)               (revision A)
     signoff-reva: PASS
     PASS  ECO a cells added or resized: 313 (limit 400)
@@ -169,8 +170,6 @@ The project's checks after each sign-off, shortened:
     PASS  supply net VSS: 53900 shapes in the reference, unchanged
     PASS  slvt_share             4.13% SLVT (limit 32%)
     revb-checks: PASS
-    eqcheck: exit 0                               (ECO a's stage)
-    eqcheck: exit 0                               (ECO b's stage)
     check_handoff: PASS (176 items)               (revision B)
     signoff-revb: PASS
     signoff: PASS
