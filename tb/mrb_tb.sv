@@ -174,6 +174,8 @@ module mrb_tb;
   bit reset_seen = 1'b0;
   int traffic_running = 0;
   bit watch_stop = 1'b0;
+  string race_label = "";
+  int race_errors = 0;
   bit watch_acked = 1'b0;
 
   // MAC models and port checks
@@ -3291,6 +3293,399 @@ module mrb_tb;
     end
   endtask
 
+  // Core edge at which a request that starts two mgmt_clk edges from now is first sampled
+  // high. Call it just after a rising edge of mgmt_clk.
+  function automatic longint unsigned request_edge_ahead();
+    real start;
+    real next_edge;
+    start = $realtime + 2.0 * MGMT_PERIOD_NS;
+    next_edge = 0.2 + real'(cycle) * clk_period_ns;
+    return cycle + longint'($floor((start - next_edge) / clk_period_ns + 1.0e-6)) + 1;
+  endfunction
+
+  // Wait for the core edge before the given one, then let the held cells go on the bus, so
+  // that the first of them moves at that edge.
+  task automatic release_cells_at(longint unsigned edge_number);
+    wait_for_edge(edge_number - 1);
+    ingress_allowed = 1'b1;
+  endtask
+
+  // Wait until a quarter period after the given core edge. Sample the count away from the
+  // edge, since the count moves at the edge itself.
+  task automatic wait_for_edge(longint unsigned edge_number);
+    #(clk_period_ns / 8.0);
+    while (cycle < edge_number) begin
+      @(posedge clk);
+      #(clk_period_ns / 4.0);
+    end
+  endtask
+
+  // Note the core edge that counts the rising edge of mgmt_clk at which the next request starts.
+  task automatic watch_request_start(output longint unsigned edge_number);
+    do begin
+      @(posedge mgmt_clk);
+    end while (reg_req !== 1'b1);
+    #0.001;
+    edge_number = cycle;
+  endtask
+
+  // Note the core edge at which the first deferred cell moves.
+  task automatic watch_deferred_move(output longint unsigned edge_number);
+    edge_number = 0;
+    repeat (400) begin
+      @(negedge clk);
+      #(clk_period_ns / 8.0);
+      if (deferred.size() > 0) begin
+        edge_number = cycle;
+        break;
+      end
+    end
+  endtask
+
+  // Give each port the credits for the cells that it still has to send, and wait until every
+  // port has sent them. A port that sends nothing for 400 cycles leaves drained at 0.
+  task automatic race_drain(output bit drained);
+    longint unsigned since;
+    for (int p = 0; p < PORTS; p++) begin
+      mac_grant[p] += model.cells_waiting(p);
+    end
+    since = cycle;
+    drained = 1'b0;
+    while (cycle - since < 400) begin
+      drained = 1'b1;
+      for (int p = 0; p < PORTS; p++) begin
+        if (!model.port_drained(p)) begin
+          drained = 1'b0;
+        end
+      end
+      if (drained) begin
+        break;
+      end
+      if (last_progress_cycle > since) begin
+        since = last_progress_cycle;
+      end
+      @(posedge clk);
+    end
+  endtask
+
+  // Read every bank's free count once reclaim has caught up. Each bank is back at 256 less the
+  // groups' next cells that it holds, so the sum is the model's, and no bank is off by more
+  // than the number of groups holding a next cell.
+  task automatic race_free_check(output string problem);
+    logic [31:0] value;
+    int counts[BANKS];
+    int total;
+    int holding;
+    string text;
+    problem = "";
+    holding = 0;
+    for (int g = 0; g < num_groups; g++) begin
+      holding += int'(model.holds_cell[g]);
+    end
+    for (int attempt = 0; attempt < 3; attempt++) begin
+      wait_cycles(40 + 100 * attempt);
+      total = 0;
+      text = "";
+      for (int b = 0; b < BANKS; b++) begin
+        reg_read(ADDR_FREE_COUNT + 12'(b), value);
+        counts[b] = int'(value);
+        total += counts[b];
+        text = {text, $sformatf(" %0d", counts[b])};
+      end
+      problem = "";
+      for (int b = 0; b < BANKS; b++) begin
+        if (counts[b] > CELLS_PER_BANK || counts[b] < CELLS_PER_BANK - holding) begin
+          problem = $sformatf("FREE_COUNT[%0d] is %0d with %0d groups holding a next cell", b, counts[b], holding);
+        end
+      end
+      if (total != model.free_total()) begin
+        problem = $sformatf("FREE_COUNT adds up to %0d, expected %0d (banks%s), so %0d cells are lost", total, model.free_total(), text, model.free_total() - total);
+      end
+      if (problem == "") begin
+        return;
+      end
+    end
+  endtask
+
+  // End a trial: report it, and after a miss start again from a core reset with the ports held,
+  // since the model cannot follow cells that the slice has lost.
+  task automatic race_end(string outcome, string problem, ref int misses);
+    if (problem == "" && bench_log::errors == race_errors) begin
+      note($sformatf("group_race: %s: %s", race_label, outcome));
+      return;
+    end
+    misses++;
+    if (problem == "") begin
+      note($sformatf("group_race: %s: %s, after the mismatch above", race_label, outcome));
+    end else begin
+      fail($sformatf("group_race: %s: %s, but %s", race_label, outcome, problem));
+    end
+    note("group_race: core reset after the miss, ports held");
+    reset_ports_held();
+    deferred.delete();
+  endtask
+
+  // One group write against one packet of the same group. The packet is deferred, so the model
+  // learns its group only from DROP_COUNT once the write is done, and the ports hold no credit
+  // until then. It must be sent whole to the members it matched or dropped and counted.
+  task automatic race_trial(int g, logic [7:0] bitmap, bit disable_write, int held_cells, int length, int offset, ref int misses, ref int sent, ref int dropped);
+    logic [31:0] value;
+    logic [31:0] data;
+    longint unsigned planned;
+    longint unsigned request_cycle;
+    longint unsigned cell_cycle;
+    int decided;
+    bit drained;
+    string outcome;
+    string problem;
+
+    // enable the group, and fill it while its ports hold no credit
+    if (!model.enabled[g]) begin
+      enable_group(g, bitmap);
+    end
+    if (held_cells > 0) begin
+      send_packet(bitmap, held_cells);
+      wait_ingress_empty();
+    end
+    wait_cycles(20);
+
+    // hold the racing packet back until its offset
+    ingress_allowed = 1'b0;
+    packet_id++;
+    for (int k = 0; k < length; k++) begin
+      queue_cell(bitmap, packet_id, k, k == 0, k == length - 1, 1'b1);
+    end
+    data = {23'd0, !disable_write, bitmap};
+    race_label = $sformatf("%s of group %0d, %0d cells held, %0d-cell packet, offset %0d", choose_text(disable_write, "disable", "rewrite"), g, held_cells, length, offset);
+    race_errors = bench_log::errors;
+
+    // start the write and the packet
+    @(posedge mgmt_clk);
+    planned = request_edge_ahead();
+    fork
+      begin
+        @(posedge mgmt_clk);
+        reg_write_check(group_address(g), data);
+      end
+      release_cells_at(planned + longint'(offset));
+      watch_request_start(request_cycle);
+      watch_deferred_move(cell_cycle);
+    join
+    wait_ingress_empty();
+    wait_cycles(30);
+    race_label = $sformatf("%s, k %0d (request at edge %0d, first cell at edge %0d)", race_label, longint'(cell_cycle) - longint'(request_cycle), request_cycle, cell_cycle);
+
+    // decide the packet from DROP_COUNT
+    problem = "";
+    reg_read(ADDR_DROP_COUNT, value);
+    decided = -1;
+    if (value == model.drop_count) begin
+      decided = g;
+      outcome = $sformatf("matched, sent to ports %08b", bitmap);
+      sent++;
+    end else if (value == model.drop_count + 1) begin
+      outcome = "dropped and counted";
+      dropped++;
+    end else begin
+      outcome = $sformatf("DROP_COUNT %0d", value);
+      problem = $sformatf("DROP_COUNT is %0d, expected %0d or %0d", value, model.drop_count, model.drop_count + 1);
+    end
+    foreach (deferred[k]) begin
+      if (!model.accept(deferred[k].item, deferred[k].bitmap, deferred[k].id, decided)) begin
+        fail(model.message);
+      end
+    end
+    deferred.delete();
+
+    // every cell sent, and every cell freed
+    if (problem == "") begin
+      race_drain(drained);
+      if (!drained) begin
+        problem = $sformatf("not sent: %s", pending_text('0));
+      end
+    end
+    if (problem == "") begin
+      race_free_check(problem);
+    end
+    race_end(outcome, problem, misses);
+  endtask
+
+  // A group write against the free of the group's last cell. The slower member gets its last
+  // credit at the offset, and a packet sent after the write shows where the ports' pointers are.
+  task automatic reclaim_trial(int g, logic [7:0] bitmap, bit disable_write, int offset, ref int misses);
+    logic [31:0] data;
+    longint unsigned planned;
+    longint unsigned request_cycle;
+    int slow_port;
+    bit drained;
+    string problem;
+
+    if (!model.enabled[g]) begin
+      enable_group(g, bitmap);
+    end
+    send_packet(bitmap, 3);
+    wait_ingress_empty();
+
+    // hold back the last credit of the highest member
+    slow_port = 0;
+    for (int p = 0; p < PORTS; p++) begin
+      if (bitmap[p]) begin
+        slow_port = p;
+      end
+    end
+    for (int p = 0; p < PORTS; p++) begin
+      if (bitmap[p]) begin
+        mac_grant[p] += (p == slow_port) ? 2 : 3;
+      end
+    end
+    wait_cycles(80);
+    data = {23'd0, !disable_write, bitmap};
+    race_label = $sformatf("%s of group %0d against its last free, credit offset %0d", choose_text(disable_write, "disable", "rewrite"), g, offset);
+    race_errors = bench_log::errors;
+
+    // start the write and return the last credit
+    @(posedge mgmt_clk);
+    planned = request_edge_ahead();
+    fork
+      begin
+        @(posedge mgmt_clk);
+        reg_write_check(group_address(g), data);
+      end
+      begin
+        wait_for_edge(planned + longint'(offset) - 1);
+        mac_grant[slow_port]++;
+      end
+      watch_request_start(request_cycle);
+    join
+    race_label = $sformatf("%s, k %0d (request at edge %0d, credit sampled at edge %0d)", race_label, longint'(planned) + longint'(offset) - longint'(request_cycle), request_cycle, planned + longint'(offset));
+
+    // a packet after the write, then every cell sent and freed
+    wait_cycles(40);
+    send_packet(bitmap, 2);
+    wait_ingress_empty();
+    wait_cycles(20);
+    problem = "";
+    race_drain(drained);
+    if (!drained) begin
+      problem = $sformatf("not sent: %s", pending_text('0));
+    end
+    if (problem == "") begin
+      race_free_check(problem);
+    end
+    race_end(choose_text(disable_write, "the group's packet sent, the next one dropped", "both packets sent"), problem, misses);
+  endtask
+
+  // A slice disable against a packet on the bus, then the enable that lets its rest in.
+  task automatic config_trial(int g, logic [7:0] bitmap, int length, int offset, ref int misses);
+    longint unsigned planned;
+    longint unsigned request_cycle;
+    longint unsigned taken;
+    bit drained;
+    string problem;
+
+    if (!model.enabled[g]) begin
+      enable_group(g, bitmap);
+    end
+    wait_cycles(20);
+    ingress_allowed = 1'b0;
+    send_packet(bitmap, length);
+    race_label = $sformatf("CONFIG.ENABLE 0 then 1 against a %0d-cell packet of group %0d, offset %0d", length, g, offset);
+    race_errors = bench_log::errors;
+
+    // disable against the packet
+    @(posedge mgmt_clk);
+    planned = request_edge_ahead();
+    taken = accepted_cells;
+    fork
+      begin
+        @(posedge mgmt_clk);
+        write_config(1'b0);
+      end
+      release_cells_at(planned + longint'(offset));
+      watch_request_start(request_cycle);
+    join
+    wait_cycles(40);
+    race_label = $sformatf("%s (request at edge %0d, %0d cells in before the enable)", race_label, request_cycle, accepted_cells - taken);
+    write_config(1'b1);
+    wait_ingress_empty();
+    wait_cycles(20);
+
+    problem = "";
+    race_drain(drained);
+    if (!drained) begin
+      problem = $sformatf("not sent: %s", pending_text('0));
+    end
+    if (problem == "") begin
+      race_free_check(problem);
+    end
+    race_end("packet sent", problem, misses);
+  endtask
+
+  // test: group writes and slice enables against first cells, last frees and packets
+  task automatic test_group_race();
+    int g;
+    int misses;
+    int sent;
+    int dropped;
+    logic [7:0] bitmap;
+    int lengths[2] = '{1, 4};
+    int mismatch_limit;
+
+    // let a sweep go on past the usual few mismatches when asked
+    if ($value$plusargs("mismatch_limit=%d", mismatch_limit)) begin
+      bench_log::limit = mismatch_limit;
+    end
+    reset_ports_held();
+    shuffle_groups();
+    g = group_order[0];
+    bitmap = 8'h22;
+    misses = 0;
+    sent = 0;
+    dropped = 0;
+    ingress_idle_percent = 0;
+
+    // a write against the group's first cell, the group empty
+    for (int kind = 0; kind < 2; kind++) begin
+      foreach (lengths[n]) begin
+        note($sformatf("group_race: %s against a %0d-cell packet, group %0d empty, offsets -1 to 7", choose_text(kind == 0, "disable", "rewrite"), lengths[n], g));
+        for (int offset = -1; offset <= 7; offset++) begin
+          race_trial(g, bitmap, kind == 0, 0, lengths[n], offset, misses, sent, dropped);
+        end
+      end
+    end
+
+    // the same with cells held in the group, near the commit cycle
+    for (int kind = 0; kind < 2; kind++) begin
+      note($sformatf("group_race: %s against a 1-cell packet, group %0d holding 2 cells, offsets 1 to 6", choose_text(kind == 0, "disable", "rewrite"), g));
+      for (int offset = 1; offset <= 6; offset++) begin
+        race_trial(g, bitmap, kind == 0, 2, 1, offset, misses, sent, dropped);
+      end
+    end
+    note($sformatf("group_race: first cell sweeps done, %0d packets sent, %0d dropped, %0d misses", sent, dropped, misses));
+
+    // a write against the free of the group's last cell
+    for (int kind = 0; kind < 2; kind++) begin
+      note($sformatf("group_race: %s against the last free, credit offsets -8 to -3", choose_text(kind == 0, "disable", "rewrite")));
+      for (int offset = -8; offset <= -3; offset++) begin
+        reclaim_trial(g, bitmap, kind == 0, offset, misses);
+      end
+    end
+
+    // a slice disable inside a packet
+    note("group_race: CONFIG.ENABLE 0 and 1 against a 12-cell packet, offsets -5 to 7 in steps of 2");
+    for (int offset = -5; offset <= 7; offset += 2) begin
+      config_trial(g, bitmap, 12, offset, misses);
+    end
+
+    race_label = "";
+    note($sformatf("group_race: done, %0d misses", misses));
+    for (int p = 0; p < PORTS; p++) begin
+      mac_hold[p] = 1'b0;
+    end
+    settle();
+    check_all_registers("after the group races");
+  endtask
+
   // Split a comma-separated list of tests.
   function automatic void split_tests(string text);
     int start;
@@ -3583,6 +3978,21 @@ module mrb_tb;
     end
   end
 
+  initial begin : run_group_race
+    forever begin
+      while (!start_test) begin
+        @(posedge clk);
+      end
+      if (current_test == "group_race") begin
+        test_group_race();
+        test_done = 1'b1;
+      end
+      while (start_test) begin
+        @(posedge clk);
+      end
+    end
+  end
+
   initial begin : run_freelist
     forever begin
       while (!start_test) begin
@@ -3661,7 +4071,7 @@ module mrb_tb;
 
     // each test of the list in turn, from a core reset after the first
     foreach (test_list[k]) begin
-      if (!(test_list[k] inside {"workload", "unicast", "multicast", "drain", "registers", "core_reset", "mgmt_reset", "parity", "exhaust", "backtoback", "random", "groups", "limit", "limit_stream", "lowfree", "arbiter", "freelist", "low_order"})) begin
+      if (!(test_list[k] inside {"workload", "unicast", "multicast", "drain", "registers", "core_reset", "mgmt_reset", "parity", "exhaust", "backtoback", "random", "groups", "limit", "limit_stream", "lowfree", "arbiter", "freelist", "low_order", "group_race"})) begin
         fail($sformatf("unknown test %s", test_list[k]));
         break;
       end
