@@ -223,7 +223,7 @@ A write to ``GROUP[G]`` is refused with ``reg_error``, and changes nothing, when
 - it would enable the group for the first time since the core reset while ``STATUS.FREE_READY`` is 0;
 - it changes the ``BITMAP`` of a group that is enabled or non-empty.
 
-An accepted write to a group that is empty sets every port's pointer for that group to the group's next cell. A write that clears ``ENABLE`` stops the group from matching at the next first cell. A packet that matched the group before it completes, and the ports send every packet that the group retains.
+An accepted write to a group that is empty sets every port's pointer for that group to the group's next cell. A group counts as empty here only if no first cell matched it before the write took effect, even where ``NON_EMPTY`` has not yet risen for that cell. A write that clears ``ENABLE`` stops the group from matching at the next first cell. A packet that matched the group before it completes, and the ports send every packet that the group retains.
 
 Ordering and collisions
 -----------------------
@@ -242,7 +242,7 @@ Where two requests meet on one resource, the outcome is as follows.
    * - A link read of the word that the ingress writes in the same cycle
      - Never happens. The bank holds the read back for one cycle.
    * - A group write and a first cell that could match that group
-     - The cell is matched either against the configuration before the write or against the one after it, never a mix. Which is free, because the write crosses from ``mgmt_clk``. A cell that matched before a disable completes its packet.
+     - The cell is matched either against the configuration before the write or against the one after it, never a mix. Which is free, because the write crosses from ``mgmt_clk``. A cell that matched before a disable or a rewrite completes its packet, to the members that it matched, also when the write takes effect in the very cycle after the match.
    * - A register read and a counter increment in the same cycle
      - The read returns the count before the increment.
    * - Two groups enabled with one bitmap

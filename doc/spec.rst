@@ -87,7 +87,7 @@ Because I2 writes the tail in its own cycle, the next cell of the same group, on
 
 A dropped packet is taken whole, and ``DROP_COUNT`` counts it once. In revision B, a group that retains more than the retention limit matches no first cell, so its packets are dropped as unmatched ones (section ECO provisions). A disabled group stops matching at the next first cell, and a packet in progress completes. A group is non-empty from the cycle in which its matched first cell stands in the register between I1 and I2 until that cell is counted, so ``NON_EMPTY`` rises at most two cycles after the match. In revision B this holds for first cells that are not dropped at the limit. The ingress stalls while the allocator has no ready cell. Every other cell of the buffer then belongs to a complete packet or is a group's pre-allocated cell, so a packet shorter than the buffer always completes once its ports take cells.
 
-A first enable takes the ready cell in the cycle of the register write. The group's tail, committed tail and heads-memory entry are written one cycle later, and the engines' pointers and member bits one cycle after that. A bitmap write to a group that has never been enabled sets up nothing, because the group has no next cell yet.
+A first enable takes the ready cell in the cycle of the register write. The group's tail, committed tail and heads-memory entry are written one cycle later, and the engines' pointers and member bits one cycle after that. A bitmap write to a group that has never been enabled sets up nothing, because the group has no next cell yet. A write to an empty group that was enabled before reads the group's tail one cycle after the commit, and sets the engines' pointers to it one cycle later, unless ``NON_EMPTY`` reads 1 in the cycle of the read (ECO c, section ECO provisions).
 
 Allocator and free lists
 ------------------------
@@ -265,7 +265,7 @@ All control and status registers are in the ``clk`` domain, in ``mrb_regs``. The
 A request crosses between the clocks as a four-phase handshake of two levels, each through a two-flop ``mrb_sync`` synchronizer:
 
 1. The register port launches a request at the first edge of ``mgmt_clk`` at which ``reg_req`` is high, ``reg_ack`` is low, the acknowledge of the previous request has fallen and two edges have passed since the management reset. At that edge it captures ``reg_write``, ``reg_addr`` and ``reg_wdata[8:0]`` and raises its request level. Bits 31:9 of the write data are not held, because no register field uses them. The captured fields have no reset, so a management reset never changes them under a request that the core is performing.
-2. In the core the request level passes the synchronizer. In the next cycle the access sequencer captures the decoded address, the write data and the comparison of the written bitmap with every group's bitmap. The check cycle follows, and then the commit cycle, in which the write is performed, the read is sampled, and the state that the core changes by itself (``FREE_READY`` and the written group's ``NON_EMPTY``) is tested. One cycle later the acknowledge level rises, provided the request level is still high.
+2. In the core the request level passes the synchronizer. In the next cycle the access sequencer captures the decoded address, the write data and the comparison of the written bitmap with every group's bitmap. The check cycle follows, and then the commit cycle, in which the write is performed, the read is sampled, and the state that the core changes by itself (``FREE_READY`` and the written group's ``NON_EMPTY``) is tested. A write that finds the group empty sets up the engines' pointers in the two cycles after the commit, and ECO c tests ``NON_EMPTY`` once more in the first of them. One cycle later the acknowledge level rises, provided the request level is still high.
 3. The register port sees the acknowledge through its synchronizer, loads ``reg_rdata`` and ``reg_error``, drops its request level, and raises ``reg_ack`` for one cycle at the next edge.
 
 From the launch the core takes two synchronizer edges and four more cycles, 5 to 6 periods of ``clk`` or at most 5.0 ns, which is one period of ``mgmt_clk``. The acknowledge level is then sampled at the first or second edge of ``mgmt_clk`` after the launch, and ``reg_ack`` is high after the third or fourth edge, or the fifth when a synchronizer resolves late. A following request also waits until the acknowledge level has fallen through both synchronizers. The counts hold while ``clk`` is at least four times as fast as ``mgmt_clk``. The answer registers on the core side have no reset, so a read acknowledged across a core reset returns the value from before it. A management reset acts at the third edge after ``mgmt_rst_n`` falls, so a ``reg_ack`` can still appear in the first two edges.
@@ -530,10 +530,10 @@ An egress read must reach the output register at most five cycles after the port
 
 An ingress write to the same bank delays the grant by one cycle, which gives five. Another engine's read of the same bank, or in revision B a refill, successor fetch or return ahead of it, delays it further, and the engine's queue absorbs that delay.
 
-ECO provisions (revision B)
----------------------------
+ECO provisions
+--------------
 
-Revision A ships without the two changes and revision B with them. Floorplan, macros, pins, power grid and clock tree stay frozen, and each ECO may add or resize 400 cells and move 1,500. Each ECO is a patch of the RTL in eco/, and ``make revb-rtl`` applies ECO a and then ECO b to a copy under ``build/revb/rtl/``, so revision A's RTL stays as it is. What the two changes do at the ports and registers, with the exact lag of each compare, is given in *Nampa-MRB interface*, section Revision B.
+Revision B carries two changes that revision A does not, ECO a and ECO b, and both revisions carry the late fix ECO c. Floorplan, macros, pins, power grid and clock tree stay as the flow left them, and each ECO may add or resize 400 cells and move 1,500 in each revision. Each ECO is a patch of the frozen RTL in eco/. ``make revb-rtl`` applies ECO a, ECO b and ECO c to a copy under ``build/revb/rtl/``, and ``make reva-rtl`` applies ECO c alone to a copy under ``build/reva/rtl/``, so the frozen RTL in rtl/ stays as it is. What the two changes do at the ports and registers, with the exact lag of each compare, is given in *Nampa-MRB interface*, section Revision B.
 
 ECO a
 ~~~~~
@@ -599,9 +599,56 @@ Form C is built. It leaves the match path of revision A as it is, so no new gate
 - A first cell with match cycle m is compared with ``RETAINED[G]`` of cycle m - 1 and with ``LIMIT`` of cycle m - 2 (*Nampa-MRB interface*, section Revision B).
 - The new flops are the four of ``LIMIT``, the four of its copy and the 32 match enables. The copy and the enables have no reset, because they follow the reset values of ``LIMIT``, the lengths and the group enables within two cycles, and the core reset lasts longer.
 
+ECO c
+~~~~~
+
+ECO c (``eco/eco_c.patch``) mends case B15 of *Nampa-MRB design review* in both revisions. It is made on the frozen RTL, and each revision takes it last.
+
+In the following, cycle c is the commit cycle of a write to ``GROUP[G]`` that keeps the bitmap of an enabled group (a disable, or a rewrite that keeps it enabled), S1 is cycle c + 1 and S2 cycle c + 2. When the commit finds ``NON_EMPTY`` of G at 0, the write sets up G's ports: in S1 the ingress reads G's tail, and at the end of S2 every port's pointer for G is set to it. ``NON_EMPTY`` is a register, which reclaim sets from the ingress's ``match_pending``, so it counts a first cell from the cycle after the cell enters I2.
+
+- Before ECO c, a first cell of G matched in cycle c - 1 stands in I2 in cycle c. The commit does not count it, and when the cell fires in cycle c, the tail that S1 reads already lies after it. The ports then skip its packet, which is never sent, never counted as dropped and never freed.
+- A first cell matched in cycle c or later enters I2 in S1 or later, so the tail that S1 reads is still the one before it, and its packet is sent. In revision A the match sees the write's ``ENABLE`` from S1, and in revision B from S2 (case B16), so in revision B a first cell matched in S1 still matches the old setting. It enters I2 in S2, after the tail was read, so revision B has no further window.
+- A first cell of G that stalls in I2 in cycle c is counted by ``NON_EMPTY`` in S1 as well. Before ECO c its packet survived, since the tail moves only when the cell fires.
+
+ECO c tests ``NON_EMPTY`` of G again in S1, where the flag counts every first cell that stood in I2 in cycle c, and drops the ports' part of the setup when it reads 1. The write, its answer and, at a first enable, the tail and heads-memory setup stay as they were. The flag reads 1 in S1 and 0 in cycle c only through ``match_pending`` of cycle c, because a group's retained length rises only after its first cell fired one or more cycles earlier, and that cell's ``match_pending`` had already set the flag. The second test therefore drops the setup exactly for writes that met a first cell of G in I2. Those leave every port's pointer where it was, which for a group that was empty in cycle c - 1 is at the cell that the first cell fills, so the packet is sent to the members that it matched.
+
+Two forms were weighed before building. Positions are from the flow's routed layout of release 1.1.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 22 18 26 18
+
+   * - Form
+     - New cells
+     - New flops
+     - Longest new path
+     - Effect
+   * - P. ``NON_EMPTY`` tested again in S1 (chosen)
+     - a 32-way pick of the flags by the setup's group register, and an AND before the port setup flop, about 25 cells
+     - none
+     - from the non-empty flags in the group strip (x 8 to 31 um, y 39 to 118 um) to the port setup flop of the ingress at (44, 104) um, about 100 um, flop to flop in one cycle, with no ingress stage on it
+     - drops the ports' setup; write and answer unchanged
+   * - Q. I2's first cell in the commit test
+     - a copy of I2's first-cell state (a valid bit and the 6-bit group) beside the I2 register, a 6-bit compare with the written group and an OR into the commit's non-empty test, about 20 cells
+     - 7, on the I2 register's gated clock leaf in the ingress at about (20, 125) um
+     - from the copies to the register block's commit test and on through the late refusal to the 32 row clock-gate enables and the setup valid, about 110 um across the south-west corner, inside the commit cycle's logic
+     - the commit itself counts the cell; write and answer unchanged
+   * - R. Commit held while a first cell of G stands in I2
+     - a compare of the written group with I2's group in the access sequencer
+     - none
+     - from I2's group and valid registers to the access sequencer's state, about 120 um, and on I2's own registers, whose fan-out already sets the ingress's tightest paths
+     - lengthens a write by a cycle at random
+
+Form P is built. It adds no flop and no load on the ingress's I1 and I2 registers, whose paths are the ingress's tightest, and its path starts at flops that feed nothing timing-critical. Form Q would take the state of I2 into the commit test, which already ends at clock-gate enables, and would add seven flops to a gated leaf. Form R, fed from I2's registers as they stand, would add the cross-block path from the ingress's tightest logic that ECO b's records warn of.
+
+- New cells lie between the flags and the port setup flop. ECO c adds no register, so no clock leaf or scan chain changes.
+- Its stages take ECO b's settings: hold repair only below 5 ps, setup repair by sizing and buffering, only the gap between bank 4's memories kept free.
+- A write to a group whose last cell reclaim frees in cycle c still finds the group non-empty, so it sets up nothing. Every member's pointer then already stands at the tail, so nothing is lost, and the outcome is that of the same write one cycle earlier. ECO c does not change this case.
+- ``CONFIG.ENABLE`` only gates ``in_ready``, so a packet in progress when it clears waits in the lookup block and completes once it is set again. ECO c does not change this case either.
+
 ECO stages
 ~~~~~~~~~~
 
-Each ECO is a stage of its own on a routed database: ECO a on revision A's, as ``make`` rebuilds it, and ECO b on ECO a's result. A stage synthesizes its patched RTL as revision A's synthesis built the unchanged text, gives the new netlist the layout's scan cells and chains, and takes it on in the routed database, so that every cell that still serves stays where it is. Each new register joins the clock leaf, scan enable leaf and chain place of a register beside it: each ``link_first`` that of its arbiter's round-robin pointer, ``LIMIT`` that of ``ENABLE``, each match enable that of its group's non-empty flag and the copy of ``LIMIT`` that of group 18's. New cells are placed beside the logic they join and kept out of the channels between the bank memories, where the first trial's router violations lay. Repair sizes cells in steps that are taken back when they would pass the budget, and hold repair follows. The stage then routes the touched nets, fills, and writes the database, DEF, netlist and GDS. A script counts each stage's added, resized, removed and moved cells against its start, and another holds the memories and the supply shapes to revision A's.
+Each ECO is a stage of its own on a routed database: ECO a on the flow's routed layout, as ``make`` rebuilds it, ECO b on ECO a's result, revision B's ECO c on ECO b's result, and revision A's ECO c on the flow's routed layout. A stage synthesizes its patched RTL as revision A's synthesis built the unchanged text, gives the new netlist the layout's scan cells and chains, and takes it on in the routed database, so that every cell that still serves stays where it is. Each new register joins the clock leaf, scan enable leaf and chain place of a register beside it: each ``link_first`` that of its arbiter's round-robin pointer, ``LIMIT`` that of ``ENABLE``, each match enable that of its group's non-empty flag and the copy of ``LIMIT`` that of group 18's. New cells are placed beside the logic they join and kept out of the channels between the bank memories, where the first trial's router violations lay. Repair sizes cells in steps that are taken back when they would pass the budget, and hold repair follows. The stage then routes the touched nets, fills, and writes the database, DEF, netlist and GDS. A script counts each stage's added, resized, removed and moved cells against its start, and another holds the memories and the supply shapes to revision A's.
 
 ECO b's stage differs from ECO a's in four settings, each for a cause found in its trials (``runs/revb-7.rst``). Its new registers stand beside their references instead of among their loads, so that their clock pins lie as near the leaf as the reference's. Only the gap between bank 4's memories, where its router violations lay, is kept free of new cells, because the group registers and the match logic fill the rest of that channel. Hold is repaired only where a path misses 5 ps, since the start layout's worst old hold path has 12.9 ps. Setup repair may buffer, and takes on the worst tenth of the failing ends in one pass per round.
