@@ -11,6 +11,8 @@
     "+test=exhaust +revision=b",
     "+test=backtoback,low_order +revision=b",
     "+test=random +seed=3 +revision=b",
-    "+test=groups +seed=4 +revision=b"
+    "+test=groups +seed=4 +revision=b",
+    "+test=limit_stream +revision=b",
+    "+test=group_race +revision=b"
   ]
 }

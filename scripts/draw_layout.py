@@ -45,6 +45,8 @@ COLOURS.update({
     "eco a added": 0x1f4fc0,
     "eco b changed": 0xffa83c,
     "eco b added": 0xd01010,
+    "eco c changed": 0x7fd39a,
+    "eco c added": 0x0a7a2f,
 })
 
 NAMED_UNITS = [
@@ -74,7 +76,7 @@ def parse_arguments():
     parser.add_argument("--height", type=int, default=860)
     parser.add_argument("--oversampling", type=int, default=1)
     parser.add_argument("--changes", action="append", default=[], metavar="ECO=FILE",
-                        help="an ECO stage's change list (a or b); the picture then marks its cells "
+                        help="an ECO stage's change list (a, b or c); the picture then marks its cells "
                              "and draws the others in grey")
     parser.add_argument("--mark", type=float, default=1.6, help="side of a changed cell's mark, um")
     return parser.parse_args()
@@ -86,8 +88,8 @@ def read_changes(specifications):
     counts = collections.Counter()
     for specification in specifications:
         eco, _sign, path = specification.partition("=")
-        if eco not in ("a", "b") or not path:
-            sys.exit(f"draw_layout: --changes wants a=FILE or b=FILE, not {specification}")
+        if eco not in ("a", "b", "c") or not path:
+            sys.exit(f"draw_layout: --changes wants a=FILE, b=FILE or c=FILE, not {specification}")
         with open(path) as handle:
             for number, line in enumerate(handle, 1):
                 words = line.split()
@@ -544,7 +546,7 @@ def main():
 def draw_change_legend(arguments, counts, left, row, pitch, swatch, write):
     """Name the change marks and the rest in the legend."""
     entries = []
-    for eco in ("a", "b"):
+    for eco in ("a", "b", "c"):
         if any(key[0] == eco for key in counts):
             entries.append((f"eco {eco} added", f"ECO {eco} added {counts[eco, 'added']}"))
             entries.append((f"eco {eco} changed",

@@ -1,5 +1,5 @@
 #!/usr/bin/env bash
-# ECO b mutants against revision B's limit run
+# ECO mutants against a revision's bench runs
 set -uo pipefail
 
 list=${MUTANT_LIST:-eco/limit_mutants.txt}
@@ -29,11 +29,18 @@ one_mutant() {
   if [ -n "$text" ]; then
     python3 - "$dir/rtl/$file" "$text" "$replacement" <<'PY' || { echo error > "$dir/verdict"; echo "revb-mutants: mutant $id does not apply to $file"; return; }
 import sys
-path, text, replacement = sys.argv[1:]
+path, texts, replacements = sys.argv[1:]
 source = open(path).read()
-if source.count(text) != 1:
+pairs = list(zip(texts.split(" @@ "), replacements.split(" @@ ")))
+if len(pairs) != len(texts.split(" @@ ")) or len(pairs) != len(replacements.split(" @@ ")):
     sys.exit(1)
-open(path, "w").write(source.replace(text, replacement))
+for text, replacement in pairs:
+    text = text.replace("\\n", "\n")
+    replacement = replacement.replace("\\n", "\n")
+    if source.count(text) != 1:
+        sys.exit(1)
+    source = source.replace(text, replacement)
+open(path, "w").write(source)
 PY
   fi
   local sources
@@ -69,6 +76,7 @@ while IFS='|' read -r id file text replacement note <&3; do
   while [ "$(jobs -rp | wc -l)" -ge "$lanes" ]; do sleep 5; done
   kind=mutant
   [ -n "$text" ] || kind=control
+  case "$note" in equivalent*) kind=equivalent ;; esac
   echo "$id|$kind|$note" >> "$work/list"
   one_mutant "$id" "$file" "$text" "$replacement" < /dev/null &
   count=$((count + 1))
@@ -80,6 +88,7 @@ wait
 failed=0
 caught=0
 total=0
+equivalent=0
 while IFS='|' read -r id kind note; do
   verdict=$(cat "$work/m$id/verdict" 2>/dev/null || echo error)
   if [ "$verdict" = error ]; then
@@ -90,6 +99,15 @@ while IFS='|' read -r id kind note; do
       echo "PASS   mutant $id ($note): the run passes"
     else
       echo "FAIL   mutant $id ($note): the unchanged design fails the run, see $work/m$id/run.log"
+      failed=1
+    fi
+  elif [ "$kind" = equivalent ]; then
+    # A mutant that the list argues cannot change the ports must pass, and the argument is wrong if it fails.
+    equivalent=$((equivalent + 1))
+    if [ "$verdict" = pass ]; then
+      echo "EQUAL  mutant $id ($note): survives, as argued"
+    else
+      echo "FAIL   mutant $id ($note): caught, so the argument that it changes nothing at the ports is wrong, see $work/m$id/run.log"
       failed=1
     fi
   else
@@ -103,6 +121,6 @@ while IFS='|' read -r id kind note; do
     fi
   fi
 done < "$work/list"
-echo "revb-mutants: $caught of $total caught by $run_args"
+echo "revb-mutants: $caught of $total caught by $run_args, $equivalent argued equivalent and surviving"
 if [ $failed -ne 0 ]; then echo "revb-mutants: FAIL"; exit 1; fi
 echo "revb-mutants: PASS"

@@ -1,0 +1,17 @@
+{
+  "plusargs": [
+    "+test=workload",
+    "+test=unicast +seed=1",
+    "+test=multicast +seed=2",
+    "+test=drain",
+    "+test=registers,arbiter",
+    "+test=core_reset",
+    "+test=mgmt_reset",
+    "+test=parity,freelist +link_fault_edge=17000",
+    "+test=exhaust",
+    "+test=backtoback,limit",
+    "+test=random +seed=3",
+    "+test=groups +seed=4",
+    "+test=group_race"
+  ]
+}
