@@ -38,7 +38,7 @@ include protocol/model.mk eco/eco.mk tools/eco_flow.mk scripts/handoff.mk
 # Revision A's bench runs, with the checks inside the slice. The group write run must meet a first
 # cell in I2 in the commit cycle at least once, or it has not tested ECO c.
 REVA_BOUNDS := tb/mrb_bounds.sv tb/mrb_arbiter_watch.sv tb/mrb_setup_watch.sv
-SETUP_WATCH_SUMMARY := ^setup watch: [1-9][0-9]* commits met a first cell in I2
+SETUP_WATCH_SUMMARY := ^setup watch: [1-9][0-9]* commits met a first cell in I2 .* ([1-9]) of \1 group index bits met at 0 and at 1
 bench: reva-rtl
 	$(MAKE) --no-print-directory sim-verilator SIM_DESIGN_FILE=build/reva/design.json SIM_BOUNDS="$(REVA_BOUNDS)"
 	@grep -qE '$(SETUP_WATCH_SUMMARY)' "build/bench/verilator/test=group_race.log" \

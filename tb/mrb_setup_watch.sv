@@ -21,6 +21,8 @@ module mrb_setup_watch #(
   longint unsigned first_cell_hits = 0;
   longint unsigned setup_hits = 0;
   longint unsigned free_hits = 0;
+  longint unsigned alone_hits = 0;
+  longint unsigned group_hits[NUM_GROUPS];
 
   // the written group's NON_EMPTY in the cycle before the commit, and the commit waiting for its next cycle
   logic [NUM_GROUPS-1:0] nonempty_before = '0;
@@ -56,16 +58,48 @@ module mrb_setup_watch #(
         if (group_setup_valid === 1'b1) begin
           setup_hits++;
         end
-        $display("cycle %0d (%0t): setup watch: write to group %0d commits with its first cell in I2 and NON_EMPTY 0, setup %0b [%s]",
-                 mrb_tb.cycle, $realtime, group, group_setup_valid, mrb_tb.race_label);
+
+        // count it for its group only while every other group reads empty
+        if (group_nonempty === '0) begin
+          alone_hits++;
+          group_hits[group]++;
+        end
+        $display("cycle %0d (%0t): setup watch: write to group %0d commits with its first cell in I2 and NON_EMPTY 0, setup %0b, other groups non-empty %0d [%s]",
+                 mrb_tb.cycle, $realtime, group, group_setup_valid, $countones(group_nonempty), mrb_tb.race_label);
       end
     end
     nonempty_before = group_nonempty;
   end
 
+  // Name the groups that met the hazard alone, and count the bits of the group index that
+  // those groups show both at 0 and at 1.
   final begin
-    $display("setup watch: %0d commits met a first cell in I2 (%0d of them set up the ports), %0d commits saw NON_EMPTY change within a cycle, %0d group write commits in all",
-             first_cell_hits, setup_hits, free_hits, commits);
+    int index_bits;
+    int both_ways;
+    logic [5:0] seen_low;
+    logic [5:0] seen_high;
+    string groups_text;
+
+    index_bits = $clog2(NUM_GROUPS);
+    seen_low = '0;
+    seen_high = '0;
+    groups_text = "";
+    for (int g = 0; g < NUM_GROUPS; g++) begin
+      if (group_hits[g] > 0) begin
+        seen_low |= ~6'(g);
+        seen_high |= 6'(g);
+        groups_text = {groups_text, $sformatf(" %0d (%0d)", g, group_hits[g])};
+      end
+    end
+    both_ways = 0;
+    for (int b = 0; b < index_bits; b++) begin
+      both_ways += int'(seen_low[b] && seen_high[b]);
+    end
+    if (groups_text == "") begin
+      groups_text = " none";
+    end
+    $display("setup watch: %0d commits met a first cell in I2 (%0d of them set up the ports), %0d of them with every other group empty, in groups%s, %0d of %0d group index bits met at 0 and at 1, %0d commits saw NON_EMPTY change within a cycle, %0d group write commits in all",
+             first_cell_hits, setup_hits, alone_hits, groups_text, both_ways, index_bits, free_hits, commits);
   end
 
 endmodule

@@ -3624,6 +3624,8 @@ module mrb_tb;
   // test: group writes and slice enables against first cells, last frees and packets
   task automatic test_group_race();
     int g;
+    int g_mirror;
+    int index_mask;
     int misses;
     int sent;
     int dropped;
@@ -3637,7 +3639,17 @@ module mrb_tb;
     end
     reset_ports_held();
     shuffle_groups();
+
+    // pick a group whose index with every bit inverted is a group too
+    index_mask = (1 << $clog2(num_groups)) - 1;
     g = group_order[0];
+    foreach (group_order[k]) begin
+      if ((group_order[k] ^ index_mask) < num_groups) begin
+        g = group_order[k];
+        break;
+      end
+    end
+    g_mirror = g ^ index_mask;
     bitmap = 8'h22;
     misses = 0;
     sent = 0;
@@ -3653,6 +3665,21 @@ module mrb_tb;
         end
       end
     end
+
+    // Repeat the first cell cases near the commit cycle on the group with every index bit
+    // inverted, while every other group is empty. A setup that tests the wrong group's NON_EMPTY
+    // then reads 0 for one of the two groups, whichever index bit it gets wrong, and loses the packet.
+    for (int kind = 0; kind < 2; kind++) begin
+      foreach (lengths[n]) begin
+        note($sformatf("group_race: %s against a %0d-cell packet, group %0d empty like every other group, offsets 2 to 4", choose_text(kind == 0, "disable", "rewrite"), lengths[n], g_mirror));
+        for (int offset = 2; offset <= 4; offset++) begin
+          race_trial(g_mirror, 8'h44, kind == 0, 0, lengths[n], offset, misses, sent, dropped);
+        end
+      end
+    end
+
+    // disable the mirror group for the remaining trials
+    reg_write_check(group_address(g_mirror), {23'd0, 1'b0, 8'h44});
 
     // the same with cells held in the group, near the commit cycle
     for (int kind = 0; kind < 2; kind++) begin
