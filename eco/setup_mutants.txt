@@ -19,10 +19,10 @@
 14|mrb_ingress.sv|!group_nonempty[setup_one_group[GROUP_BITS-1:0]];|!group_nonempty[setup_one_group[GROUP_BITS-1:0] & ~5'd4];|group bit 2 of the flag's pick stuck at 0
 15|mrb_ingress.sv|!group_nonempty[setup_one_group[GROUP_BITS-1:0]];|!group_nonempty[setup_one_group[GROUP_BITS-1:0] & ~5'd8];|group bit 3 of the flag's pick stuck at 0
 16|mrb_ingress.sv|!group_nonempty[setup_one_group[GROUP_BITS-1:0]];|!group_nonempty[setup_one_group[GROUP_BITS-1:0] & ~5'd16];|group bit 4 of the flag's pick stuck at 0
-17|mrb_ingress.sv|!group_nonempty[setup_one_group[GROUP_BITS-1:0]];|!group_nonempty[setup_one_group[GROUP_BITS-1:0] | 5'd1];|group bit 0 of the flag's pick stuck at 1
-18|mrb_ingress.sv|!group_nonempty[setup_one_group[GROUP_BITS-1:0]];|!group_nonempty[setup_one_group[GROUP_BITS-1:0] | 5'd2];|group bit 1 of the flag's pick stuck at 1
-19|mrb_ingress.sv|!group_nonempty[setup_one_group[GROUP_BITS-1:0]];|!group_nonempty[setup_one_group[GROUP_BITS-1:0] | 5'd4];|group bit 2 of the flag's pick stuck at 1
-20|mrb_ingress.sv|!group_nonempty[setup_one_group[GROUP_BITS-1:0]];|!group_nonempty[setup_one_group[GROUP_BITS-1:0] | 5'd8];|group bit 3 of the flag's pick stuck at 1
-21|mrb_ingress.sv|!group_nonempty[setup_one_group[GROUP_BITS-1:0]];|!group_nonempty[setup_one_group[GROUP_BITS-1:0] | 5'd16];|group bit 4 of the flag's pick stuck at 1
+17|mrb_ingress.sv|!group_nonempty[setup_one_group[GROUP_BITS-1:0]];|!group_nonempty[{setup_one_group[4:1], 1'b1}];|group bit 0 of the flag's pick stuck at 1
+18|mrb_ingress.sv|!group_nonempty[setup_one_group[GROUP_BITS-1:0]];|!group_nonempty[{setup_one_group[4:2], 1'b1, setup_one_group[0]}];|group bit 1 of the flag's pick stuck at 1
+19|mrb_ingress.sv|!group_nonempty[setup_one_group[GROUP_BITS-1:0]];|!group_nonempty[{setup_one_group[4:3], 1'b1, setup_one_group[1:0]}];|group bit 2 of the flag's pick stuck at 1
+20|mrb_ingress.sv|!group_nonempty[setup_one_group[GROUP_BITS-1:0]];|!group_nonempty[{setup_one_group[4], 1'b1, setup_one_group[2:0]}];|group bit 3 of the flag's pick stuck at 1
+21|mrb_ingress.sv|!group_nonempty[setup_one_group[GROUP_BITS-1:0]];|!group_nonempty[{1'b1, setup_one_group[3:0]}];|group bit 4 of the flag's pick stuck at 1
 22|mrb_ingress.sv|  // setup: take the next cell at a first enable, then set the engines' pointers to the tail @@ !group_nonempty[setup_one_group[GROUP_BITS-1:0]];|  logic nonempty_early;\n  always_ff @(posedge clk) nonempty_early <= group_nonempty[setup_group[GROUP_BITS-1:0]];\n\n  // setup: take the next cell at a first enable, then set the engines' pointers to the tail @@ !nonempty_early;|compare one cycle early, with the flag of the commit cycle
 23|mrb_ingress.sv|  // setup: take the next cell at a first enable, then set the engines' pointers to the tail @@ port_setup_valid <= 1'b0; @@ port_setup_valid <= setup_one_valid && !group_nonempty[setup_one_group[GROUP_BITS-1:0]];|  logic port_setup_late;\n  assign port_setup_valid = port_setup_late && !group_nonempty[port_setup_group[GROUP_BITS-1:0]];\n\n  // setup: take the next cell at a first enable, then set the engines' pointers to the tail @@ port_setup_late <= 1'b0; @@ port_setup_late <= setup_one_valid;|equivalent: compare one cycle late, with the flag of S2, which reads 1 for every write that the flag of S1 stops and otherwise only for a first cell that entered I2 in S1, whose packet the old pointers send as well

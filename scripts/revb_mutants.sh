@@ -73,6 +73,7 @@ print(" ".join(files + d["bench"]["files"]))' "$design" "$dir/rtl" "$rtl_dir")
 count=0
 while IFS='|' read -r id file text replacement note <&3; do
   case "$id" in ''|'#'*) continue ;; esac
+  case "$note" in *'|'*) echo "revb-mutants: the line of mutant $id has more than five fields"; wait; exit 1 ;; esac
   while [ "$(jobs -rp | wc -l)" -ge "$lanes" ]; do sleep 5; done
   kind=mutant
   [ -n "$text" ] || kind=control
