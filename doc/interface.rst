@@ -223,7 +223,7 @@ A write to ``GROUP[G]`` is refused with ``reg_error``, and changes nothing, when
 - it would enable the group for the first time since the core reset while ``STATUS.FREE_READY`` is 0;
 - it changes the ``BITMAP`` of a group that is enabled or non-empty.
 
-An accepted write to a group that is empty sets every port's pointer for that group to the group's next cell. A group counts as empty here only if no first cell matched it before the write took effect, even where ``NON_EMPTY`` has not yet risen for that cell. A write that clears ``ENABLE`` stops the group from matching at the next first cell. A packet that matched the group before it completes, and the ports send every packet that the group retains.
+An accepted write to a group that is empty sets every port's pointer for that group to the group's next cell. The write never moves a pointer past a packet that matched the group before the write took effect, even where ``NON_EMPTY`` has not yet risen for its first cell. A write that clears ``ENABLE`` stops the group from matching at the next first cell. A packet that matched the group before it completes, and the ports send every packet that the group retains.
 
 Ordering and collisions
 -----------------------

@@ -85,7 +85,7 @@ The ingress runs four stages, one cell per cycle.
 
 Because I2 writes the tail in its own cycle, the next cell of the same group, one cycle behind, reads it already updated. Each group holds one pre-allocated cell, taken at its first enable after a core reset and kept through later disables, so the tail always names the cell that the next write fills. The committed tail moves only when a packet's last cell is written, so an egress port never starts an incomplete packet (a 25GbE MAC cannot take an underrun).
 
-A dropped packet is taken whole, and ``DROP_COUNT`` counts it once. In revision B, a group that retains more than the retention limit matches no first cell, so its packets are dropped as unmatched ones (section ECO provisions). A disabled group stops matching at the next first cell, and a packet in progress completes. A group is non-empty from the cycle in which its matched first cell stands in the register between I1 and I2 until that cell is counted, so ``NON_EMPTY`` rises at most two cycles after the match. In revision B this holds for first cells that are not dropped at the limit. The ingress stalls while the allocator has no ready cell. Every other cell of the buffer then belongs to a complete packet or is a group's pre-allocated cell, so a packet shorter than the buffer always completes once its ports take cells.
+A dropped packet is taken whole, and ``DROP_COUNT`` counts it once. In revision B, a group that retains more than the retention limit matches no first cell, so its packets are dropped as unmatched ones (section ECO provisions). A disabled group stops matching at the next first cell, and a packet in progress completes. A group is non-empty while a matched first cell waits in I2 or is on its way to being counted, and ``NON_EMPTY`` is a register that shows this one cycle late: it rises in the cycle after the first cell enters I2, two cycles after the match, and stays up while the cell waits in I2 and until it is counted. In revision B this holds for first cells that are not dropped at the limit. The ingress stalls while the allocator has no ready cell. Every other cell of the buffer then belongs to a complete packet or is a group's pre-allocated cell, so a packet shorter than the buffer always completes once its ports take cells.
 
 A first enable takes the ready cell in the cycle of the register write. The group's tail, committed tail and heads-memory entry are written one cycle later, and the engines' pointers and member bits one cycle after that. A bitmap write to a group that has never been enabled sets up nothing, because the group has no next cell yet. A write to an empty group that was enabled before reads the group's tail one cycle after the commit, and sets the engines' pointers to it one cycle later, unless ``NON_EMPTY`` reads 1 in the cycle of the read (ECO c, section ECO provisions).
 
@@ -243,7 +243,7 @@ The reclaim rules are these:
 3. The fetch-pending flag is set at a group's first enable and when a free moves the head onto a cell not yet written. The ingress write that fills the cell requests the fetch and clears the flag, also when that write and the freeing decision fall in one cycle.
 4. The heads memory holds only heads and is written once per free. Successors and valid bits are flops written by returning fetches, so a fetch never shares the macro's write port with a free.
 5. A pointer move of the group on any port sets its mark, and wins over a clear in the same cycle. A decision that holds clears the mark unless a pointer of the group moved after its pointers were read. A decision that frees keeps the mark, unless a member port's pointer equals the new head, and then clears it on the same terms.
-6. The retained length changes by one for each written cell and for each freed cell, and both on one group in one cycle cancel. A group is non-empty from the match of a first cell until that cell is counted, and afterwards while its retained length is not zero.
+6. The retained length changes by one for each written cell and for each freed cell, and both on one group in one cycle cancel. A group is non-empty from the cycle after its matched first cell enters I2 until that cell is counted, and afterwards while its retained length is not zero.
 
 Rule 2 meets case S1 of *Nampa-MRB design review* differently from the case's fix, which sets the mark again when a fetch returns. Under unicast load the port usually stands at the new head after a free, so that decision clears the mark and only the port's next move can let the head go. A mark set by every returning fetch would then cost a second decision, which frees nothing, for most freed cells. Keeping the mark of a decision that had no valid successor, and picking a group while its fetch is in flight, reaches the same end without those decisions. The pipeline model of *Nampa-MRB protocol models* checks the four-stage pipeline, its exclusion of a group that is in flight and rule 2 as built, and its variant LOST_MARK, with the mark rule from before S1, finds the deadlock of case S1. The message model still checks the form in which a returning fetch marks the group.
 
@@ -606,13 +606,13 @@ ECO c (``eco/eco_c.patch``) mends case B15 of *Nampa-MRB design review* in both 
 
 In the following, cycle c is the commit cycle of a write to ``GROUP[G]`` that keeps the bitmap of an enabled group (a disable, or a rewrite that keeps it enabled), S1 is cycle c + 1 and S2 cycle c + 2. When the commit finds ``NON_EMPTY`` of G at 0, the write sets up G's ports: in S1 the ingress reads G's tail, and at the end of S2 every port's pointer for G is set to it. ``NON_EMPTY`` is a register, which reclaim sets from the ingress's ``match_pending``, so it counts a first cell from the cycle after the cell enters I2.
 
-- Before ECO c, a first cell of G matched in cycle c - 1 stands in I2 in cycle c. The commit does not count it, and when the cell fires in cycle c, the tail that S1 reads already lies after it. The ports then skip its packet, which is never sent, never counted as dropped and never freed.
+- Before ECO c, a first cell of G matched in cycle c - 1 stands in I2 in cycle c. The commit does not count it, and when the cell fires in cycle c, the tail that S1 reads already lies after it. Each member engine has registered in S2 from its old pointer that the group has a cell ready, and the setup then moves its pointer to that tail, the group's unwritten next cell. The engine sends that cell as the start of a packet and follows its link entry, which holds whatever the cell's last use or the memory's power-up left, while the real packet is never sent, never counted as dropped and never freed (``runs/ecoc-1.rst``).
 - A first cell matched in cycle c or later enters I2 in S1 or later, so the tail that S1 reads is still the one before it, and its packet is sent. In revision A the match sees the write's ``ENABLE`` from S1, and in revision B from S2 (case B16), so in revision B a first cell matched in S1 still matches the old setting. It enters I2 in S2, after the tail was read, so revision B has no further window.
 - A first cell of G that stalls in I2 in cycle c is counted by ``NON_EMPTY`` in S1 as well. Before ECO c its packet survived, since the tail moves only when the cell fires.
 
 ECO c tests ``NON_EMPTY`` of G again in S1, where the flag counts every first cell that stood in I2 in cycle c, and drops the ports' part of the setup when it reads 1. The write, its answer and, at a first enable, the tail and heads-memory setup stay as they were. The flag reads 1 in S1 and 0 in cycle c only through ``match_pending`` of cycle c, because a group's retained length rises only after its first cell fired one or more cycles earlier, and that cell's ``match_pending`` had already set the flag. The second test therefore drops the setup exactly for writes that met a first cell of G in I2. Those leave every port's pointer where it was, which for a group that was empty in cycle c - 1 is at the cell that the first cell fills, so the packet is sent to the members that it matched.
 
-Two forms were weighed before building. Positions are from the flow's routed layout of release 1.1.
+Three forms were weighed before building. Positions are from the flow's routed layout of release 1.1, and the cell counts of the forms not built are estimates.
 
 .. list-table::
    :header-rows: 1
@@ -624,9 +624,9 @@ Two forms were weighed before building. Positions are from the flow's routed lay
      - Longest new path
      - Effect
    * - P. ``NON_EMPTY`` tested again in S1 (chosen)
-     - a 32-way pick of the flags by the setup's group register, and an AND before the port setup flop, about 25 cells
+     - a 32-way pick of the flags by the setup's group register, and an AND before the port setup flop, about 25 cells by estimate. The stages added 33 cells at the netlist update in revision A and 42 in revision B, and ended with 70 and 74 added or resized
      - none
-     - from the non-empty flags in the group strip (x 8 to 31 um, y 39 to 118 um) to the port setup flop of the ingress at (44, 104) um, about 100 um, flop to flop in one cycle, with no ingress stage on it
+     - from the non-empty flags in the group strip (x 8 to 31 um, y 39 to 118 um) and the setup's group register to the port setup flop of the ingress at (44, 104) um, about 100 um, flop to flop in one cycle, with no ingress stage on it
      - drops the ports' setup; write and answer unchanged
    * - Q. I2's first cell in the commit test
      - a copy of I2's first-cell state (a valid bit and the 6-bit group) beside the I2 register, a 6-bit compare with the written group and an OR into the commit's non-empty test, about 20 cells
@@ -639,7 +639,7 @@ Two forms were weighed before building. Positions are from the flow's routed lay
      - from I2's group and valid registers to the access sequencer's state, about 120 um, and on I2's own registers, whose fan-out already sets the ingress's tightest paths
      - lengthens a write by a cycle at random
 
-Form P is built. It adds no flop and no load on the ingress's I1 and I2 registers, whose paths are the ingress's tightest, and its path starts at flops that feed nothing timing-critical. Form Q would take the state of I2 into the commit test, which already ends at clock-gate enables, and would add seven flops to a gated leaf. Form R, fed from I2's registers as they stand, would add the cross-block path from the ingress's tightest logic that ECO b's records warn of.
+Form P is built. It adds no flop and no load on the ingress's I1 and I2 registers, whose paths are the ingress's tightest. Its start points are not free of load either: the non-empty flags feed the commit test, and through the setup valid and the first enable's take they reach ``fire``, ``advance_two`` and the clock-gate enables of I0 to I2, and the setup's group register feeds the enable of every group's tail clock gate. The pick loads both. Revision A's stage found five endpoints failing by up to 16.2 ps at the global route, and one repair round of sizing mended them. Form Q would take the state of I2 into the commit test, which already ends at clock-gate enables, and would add seven flops to a gated leaf. Form R, fed from I2's registers as they stand, would add the cross-block path from the ingress's tightest logic that ECO b's records warn of.
 
 - New cells lie between the flags and the port setup flop. ECO c adds no register, so no clock leaf or scan chain changes.
 - Its stages take ECO b's settings: hold repair only below 5 ps, setup repair by sizing and buffering, only the gap between bank 4's memories kept free.
