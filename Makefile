@@ -41,7 +41,7 @@ REVA_BOUNDS := tb/mrb_bounds.sv tb/mrb_arbiter_watch.sv tb/mrb_setup_watch.sv
 SETUP_WATCH_SUMMARY := ^setup watch: [1-9][0-9]* commits met a first cell in I2 .* ([1-9]) of \1 group index bits met at 0 and at 1
 bench: reva-rtl
 	$(MAKE) --no-print-directory sim-verilator SIM_DESIGN_FILE=build/reva/design.json SIM_BOUNDS="$(REVA_BOUNDS)"
-	@grep -qE '$(SETUP_WATCH_SUMMARY)' "build/bench/verilator/test=group_race.log" \
+	@grep -qE '$(SETUP_WATCH_SUMMARY)' "build/bench/verilator/test=drain,group_race.log" \
 		|| { echo "bench: no group write met a first cell in I2"; exit 1; }
 
 # Revision B's bench runs, with the same checks inside the slice and the retention limit watch,
@@ -50,7 +50,7 @@ REVB_BOUNDS := tb/mrb_bounds.sv tb/mrb_arbiter_watch.sv tb/mrb_limit_watch.sv tb
 bench-revb: revb-rtl
 	$(MAKE) --no-print-directory sim-verilator SIM_DESIGN_FILE=build/revb/design.json SIM_DIR=build/bench-revb \
 		SIM_BOUNDS="$(REVB_BOUNDS)" SIM_WATCH_SUMMARY='^limit watch: [1-9][0-9]* first cells checked'
-	@grep -qE '$(SETUP_WATCH_SUMMARY)' "build/bench-revb/verilator/test=group_race,revision=b.log" \
+	@grep -qE '$(SETUP_WATCH_SUMMARY)' "build/bench-revb/verilator/test=drain,group_race,revision=b.log" \
 		|| { echo "bench-revb: no group write met a first cell in I2"; exit 1; }
 
 # ECO b's mutants against the limit runs of revision B, with the checks inside the slice

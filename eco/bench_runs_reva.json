@@ -3,7 +3,7 @@
     "+test=workload",
     "+test=unicast +seed=1",
     "+test=multicast +seed=2",
-    "+test=drain",
+    "+test=drain,group_race",
     "+test=registers,arbiter",
     "+test=core_reset",
     "+test=mgmt_reset",
@@ -11,7 +11,6 @@
     "+test=exhaust",
     "+test=backtoback,limit",
     "+test=random +seed=3",
-    "+test=groups +seed=4",
-    "+test=group_race"
+    "+test=groups +seed=4"
   ]
 }
