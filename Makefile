@@ -35,14 +35,16 @@ help:
 include tools/synth.mk tools/equiv.mk tools/pnr.mk tools/checks.mk tools/sim.mk tools/require.mk
 include protocol/model.mk eco/eco.mk tools/eco_flow.mk scripts/handoff.mk
 
-# Revision A's bench runs, with the checks inside the slice. The group write run must meet a first
-# cell in I2 in the commit cycle at least once, or it has not tested ECO c.
+# Revision A's bench runs, with the checks inside the slice. The setup watch checks ECO c's cycle
+# rule at every port setup, and the group write run must meet a first cell that fires in the
+# commit cycle, in groups that show each index bit both ways, and see the rule drop a setup, or
+# it has not tested ECO c.
 REVA_BOUNDS := tb/mrb_bounds.sv tb/mrb_arbiter_watch.sv tb/mrb_setup_watch.sv
-SETUP_WATCH_SUMMARY := ^setup watch: [1-9][0-9]* commits met a first cell in I2 .* ([1-9]) of \1 group index bits met at 0 and at 1
+SETUP_WATCH_SUMMARY := ^setup watch: [1-9][0-9]* commits met a first cell in I2 \([0-9]+ of them set up the ports, [1-9][0-9]* fired in the commit cycle, .* ([1-9]) of \1 group index bits met at 0 and at 1, .* [1-9][0-9]* port setups checked against NON_EMPTY of the cycle after the commit and [1-9][0-9]* of them dropped by it, [0-9]+ cycles checked, 0 violations$$
 bench: reva-rtl
 	$(MAKE) --no-print-directory sim-verilator SIM_DESIGN_FILE=build/reva/design.json SIM_BOUNDS="$(REVA_BOUNDS)"
 	@grep -qE '$(SETUP_WATCH_SUMMARY)' "build/bench/verilator/test=drain,group_race.log" \
-		|| { echo "bench: no group write met a first cell in I2"; exit 1; }
+		|| { echo "bench: the setup watch's summary of the group write run is missing or short"; exit 1; }
 
 # Revision B's bench runs, with the same checks inside the slice and the retention limit watch,
 # whose summary must count at least one first cell.
@@ -51,7 +53,7 @@ bench-revb: revb-rtl
 	$(MAKE) --no-print-directory sim-verilator SIM_DESIGN_FILE=build/revb/design.json SIM_DIR=build/bench-revb \
 		SIM_BOUNDS="$(REVB_BOUNDS)" SIM_WATCH_SUMMARY='^limit watch: [1-9][0-9]* first cells checked'
 	@grep -qE '$(SETUP_WATCH_SUMMARY)' "build/bench-revb/verilator/test=drain,group_race,revision=b.log" \
-		|| { echo "bench-revb: no group write met a first cell in I2"; exit 1; }
+		|| { echo "bench-revb: the setup watch's summary of the group write run is missing or short"; exit 1; }
 
 # ECO b's mutants against the limit runs of revision B, with the checks inside the slice
 revb-mutants: revb-rtl

@@ -77,7 +77,6 @@ while IFS='|' read -r id file text replacement note <&3; do
   while [ "$(jobs -rp | wc -l)" -ge "$lanes" ]; do sleep 5; done
   kind=mutant
   [ -n "$text" ] || kind=control
-  case "$note" in equivalent*) kind=equivalent ;; esac
   echo "$id|$kind|$note" >> "$work/list"
   one_mutant "$id" "$file" "$text" "$replacement" < /dev/null &
   count=$((count + 1))
@@ -89,7 +88,6 @@ wait
 failed=0
 caught=0
 total=0
-equivalent=0
 while IFS='|' read -r id kind note; do
   verdict=$(cat "$work/m$id/verdict" 2>/dev/null || echo error)
   if [ "$verdict" = error ]; then
@@ -102,15 +100,7 @@ while IFS='|' read -r id kind note; do
       echo "FAIL   mutant $id ($note): the unchanged design fails the run, see $work/m$id/run.log"
       failed=1
     fi
-  elif [ "$kind" = equivalent ]; then
-    # A mutant that the list argues cannot change the ports must pass, and the argument is wrong if it fails.
-    equivalent=$((equivalent + 1))
-    if [ "$verdict" = pass ]; then
-      echo "EQUAL  mutant $id ($note): survives, as argued"
-    else
-      echo "FAIL   mutant $id ($note): caught, so the argument that it changes nothing at the ports is wrong, see $work/m$id/run.log"
-      failed=1
-    fi
+
   else
     total=$((total + 1))
     if [ "$verdict" = fail ]; then
@@ -122,6 +112,6 @@ while IFS='|' read -r id kind note; do
     fi
   fi
 done < "$work/list"
-echo "revb-mutants: $caught of $total caught by $run_args, $equivalent argued equivalent and surviving"
+echo "revb-mutants: $caught of $total caught by $run_args"
 if [ $failed -ne 0 ]; then echo "revb-mutants: FAIL"; exit 1; fi
 echo "revb-mutants: PASS"
