@@ -1,7 +1,7 @@
 Nampa-MRB design review
 =======================
 
-Before design work the plan was reviewed against the requirements by reviewers who had no part in it. They worked concrete cases through it and reported only faults that they could show, each with its failing case (R1 to R16). The plan was then corrected. A second review of the plan gave six more cases (S1 to S6), whose fixes are now in the design. ECO b changes the ingress pipeline, so its change was reviewed the same way by a reader who had no part in it and got only the requirements, the specification and the patch (B1 to B6). Its fourth form was reviewed again, first in a variant with an I2 flag (B7 to B13) and then as built, with match enables (B14 and later). The table gives each failing case, its severity, the fix or the reason for none, and the test or run that covers it. Rule numbers refer to *Nampa-MRB specification*, section Reclaim.
+Before design work the plan was reviewed against the requirements by reviewers who had no part in it. They worked concrete cases through it and reported only faults that they could show, each with its failing case (R1 to R16). The plan was then corrected. A second review of the plan gave six more cases (S1 to S6), whose fixes are now in the design. ECO b changes the ingress pipeline, so its change was reviewed the same way by a reader who had no part in it and got only the requirements, the specification and the patch (B1 to B6). Its fourth form was reviewed again, first in a variant with an I2 flag (B7 to B13) and then as built, with match enables (B14 to B17). ECO c, the fix of case B15 in both revisions, and its test were reviewed by a reader who had no part in them (B18 to B24). The table gives each failing case, its severity, the fix or the reason for none, and the test or run that covers it. Rule numbers refer to *Nampa-MRB specification*, section Reclaim.
 
 A row stays open until its test or run has run and passed. The status column gives the state at commit of the README's figures. The bench runs are named by their arguments (``test=drain``). The protocol models run with ``make model``, and their own document gives what they cover and leave out. Layout items cite the run records in runs/ and the sign-off checks by name.
 
@@ -232,11 +232,11 @@ A row stays open until its test or run has run and passed. The status column giv
      - ``make bench-revb``: 12 of 12 pass on commit 0212fad, ``test=registers,limit,arbiter`` included.
      - closed
    * - B15
-     - Revision A and B alike: when a disable or a rewrite of an enabled, empty group commits in the decision cycle of a first cell of that group matched one cycle before, ``NON_EMPTY`` still reads 0, the write is taken as one to an empty group, and the ports' pointers are set from the tail after that cell, so its packet would never be sent. Shown on the ingress alone in a short simulation, not at the ports.
+     - Revision A and B alike: when a disable or a rewrite of an enabled, empty group commits in the decision cycle of a first cell of that group matched one cycle before, ``NON_EMPTY`` still reads 0, the write is taken as one to an empty group, and the ports' pointers are set from the tail after that cell. The member ports then send the group's unwritten next cell as the start of a packet and follow its undefined link entry, and the real packet is never sent, counted or freed (B19).
      - serious
-     - None in this release: revision A's RTL is frozen, and the case is not ECO b's. A fix would count a group whose first cell is in I2 as non-empty in the commit cycle (``match_pending``).
-     - None yet. The bench's register tests do not write a group in the cycle of its first match.
-     - open
+     - ECO c, in both revisions: the group's ``NON_EMPTY`` is tested again one cycle after the commit, where it counts every first cell that stood in I2 in the commit cycle, and the ports' setup is dropped when it reads 1 (*Nampa-MRB specification*, section ECO provisions, ECO c).
+     - ``test=group_race`` in both revisions, which failed at the B15 cycle on release 1.1 (``runs/ecoc-1.rst``) and passes with ECO c, in the sign-off's bench, gate simulation, coverage and mutant checks of run rel-3. The setup watch of ``make bench`` and ``make bench-revb`` checks the cycle rule inside the slice.
+     - closed (run rel-3)
    * - B16
      - The interface did not say that in revision B the match sees a group's ``ENABLE`` one cycle after the commit.
      - low
@@ -249,3 +249,45 @@ A row stays open until its test or run has run and passed. The status column giv
      - The specification gives about 90 um.
      - Layout trial 7.12, and the sign-off clocks check of run rel-2.
      - closed (run rel-2)
+   * - B18
+     - ECO c's mutants 17 to 21 (a bit of the flag's group pick stuck at 1) wrote their replacement with ``|``, the field separator of ``eco/setup_mutants.txt``, so the mutant script cut them short, they never built, and ``make setup-mutants`` failed whatever the bench did. ``test=group_race`` also wrote only group 13 (binary 01101), so mutants 13, 16, 17, 19 and 20 left the pick unchanged there.
+     - medium
+     - The stuck-at-1 mutants pick by concatenation, the script refuses a line with more than five fields, and the run races group 18 as well, whose index has every bit the other way.
+     - ``make setup-mutants`` (``runs/ecoc-3.rst``).
+     - closed
+   * - B19
+     - Release 1.1's failure at the B15 cycle is worse than case B15, the README and the specification said: the member ports do not skip the packet, they send the group's unwritten next cell as the start of a packet and follow its undefined link entry. Mutant 2, release 1.1's behaviour, shows it at cycle 2400 in both revisions.
+     - medium
+     - Case B15, the specification's ECO c section and the README's release note say so.
+     - ``runs/ecoc-1.rst``, with the mismatch line.
+     - fixed
+   * - B20
+     - The specification's Ingress section and rule 6 of its Reclaim section said that a group is non-empty from the cycle in which its first cell stands in I2, or from the match, where ``NON_EMPTY`` reads 0 in that cycle, the commit cycle of case B15.
+     - low
+     - Both places say that ``NON_EMPTY`` rises in the cycle after the first cell enters I2.
+     - None needed. The setup watch prints ``NON_EMPTY`` 0, 0, 1 around each B15 commit.
+     - fixed
+   * - B21
+     - The interface's new sentence said that a group counts as empty for a write only if no first cell matched it before the write, which read literally leaves no group that ever carried a packet empty.
+     - low
+     - The interface states the outcome instead: the write never moves a pointer past a packet that matched the group before the write took effect.
+     - None needed.
+     - fixed
+   * - B22
+     - The specification said two forms were weighed and gave three, and gave form P as about 25 cells where the stages added 33 and 42 at the netlist update and ended at 70 and 74 added or resized.
+     - low
+     - The specification says three and gives the stages' figures beside the estimate.
+     - ``runs/ecoc-2.rst``, and the per-ECO budget checks of run rel-3.
+     - closed (run rel-3)
+   * - B23
+     - The specification said that form P's path starts at flops that feed nothing timing-critical. The non-empty flags reach ``fire``, ``advance_two`` and the clock-gate enables of I0 to I2 through the setup valid and the first enable's take, and the setup's group register feeds every tail clock gate's enable. Revision A's stage found five endpoints failing by up to 16.2 ps at the global route.
+     - low
+     - The specification names these loads and the repair that mended them.
+     - ``runs/ecoc-2.rst``: the worst path into the port setup flop at SS is +64.5 ps in revision A and +51.3 ps in revision B, from the setup's group register. The slack check of run rel-3.
+     - closed (run rel-3)
+   * - B24
+     - ``test=group_race`` reaches the B15 cycle only at one offset and one phase of ``mgmt_clk``; the make gate counted a first cell standing in I2, not one firing there; no trial has the first cell stalled in I2 over the commit, two packets of the group back to back in the commit cycle and the next, or a first enable or a re-enable with a new bitmap against other groups' traffic.
+     - low
+     - The setup watch counts the commits at which the first cell fires in the commit cycle apart from those at which it waits, checks ECO c's cycle rule for every port setup, and ``make bench`` and ``make bench-revb`` require a fired commit and a dropped setup. The trials with a stalled first cell, back-to-back packets and other groups' traffic are not written; their outcome was checked only by reading (the review's own analysis and the specification's argument).
+     - ``make bench``, ``make bench-revb`` and ``make setup-mutants`` with the rule check (``runs/ecoc-3.rst``). None for the missing trials.
+     - open

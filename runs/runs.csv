@@ -53,3 +53,8 @@ revb-7.10n,uncommitted,route,-79.3,-687,9.7,,0,,,"as 7.10 without the copy of LI
 revb-7.12,51862fe,route,21.6,0,10.2,,0,,,"as 7.10 with one cell kept for hold and a 5% slew margin; 353 added, 45 resized, 15 moved; budget 398 PASS; proof exit 0"
 rel-2/reva,8c927c4,route,27.9,0,12.3,,0,12522,81601,"make signoff from a clean checkout, revision A part: SIGNOFF PASS, 29 passed; make checks, routed netlist proof and hand-off check (176 items) pass; DEF equal to release 1.0's (commit bed71b4 rebuilt)"
 rel-2/revb,8c927c4,route,27.9,0,9.8,,0,12586,82111,"make signoff from a clean checkout, revision B part: ECO a 313 of 400 and 43 moved, ECO b 398 of 400 and 15 moved; SIGNOFF PASS, 30 passed; clock pin slew 37.8 ps at TT; mutants 30 of 30, control 20 of 20; make revb-checks, both stage proofs and hand-off check (176 items) pass"
+ecoc-1,548496f,bench,,,,,,,,"group_race on release 1.1's design in both revisions: the four empty-group trials at offset 3 fail (B15), 31 other trials pass; 20 mismatches in each revision"
+ecoc-2/reva,3738620,route,27.9,0,12.2,,0,,,"ECO c on the flow's layout: 34 added, 36 resized, 1 removed, 8 moved; budget 70 PASS; sign-off slack, clocks, electrical PASS (trial reva-c1); new path +64.5 ps at SS; proof exit 0"
+ecoc-2/revb,3738620,route,27.9,0,9.8,,0,,,"ECO c on ECO b: 44 added, 30 resized, 8 moved; budget 74 PASS; sign-off slack, clocks, electrical PASS (trial revb-c2); new path +51.3 ps at SS; proof exit 0"
+rel-3/reva,38a709a,route,27.9,0,12.2,,0,12526,81634,"make signoff from a clean checkout, revision A part: flow DEF equal to rel-2's, ECO c 70 of 400 and 8 moved; SIGNOFF PASS, 30 passed; make reva-checks, both proofs and hand-off check (176 items) pass; group_race in the bench list"
+rel-3/revb,38a709a,route,27.9,0,9.8,,0,12590,82155,"make signoff from a clean checkout, revision B part: ECO a 313 and 43 moved, ECO b 398 and 15 (DEF equal to rel-2), ECO c 74 and 8; SIGNOFF PASS, 30 passed; goals 779 of 1200 and 64 of 4500; make revb-checks, three stage proofs and hand-off check (176 items) pass; group_race and limit_stream in the bench list"

@@ -2,33 +2,34 @@ name,figure,value
 mrb-reva,bench_cycles,23492
 mrb-reva,bench_egress_cells_per_kcycle,250
 mrb-reva,bench_ingress_cells_per_kcycle,1000
-mrb-reva,cell_area_um2,12522.4
+mrb-reva,cell_area_um2,12526.2
 mrb-reva,core_area_um2,42760.2
 mrb-reva,die_area_um2,43677
+mrb-reva,eco_cells_added_or_resized,70
 mrb-reva,excepted_endpoints,14772
 mrb-reva,exceptions,24
-mrb-reva,hold_slack_ns,0.012295
+mrb-reva,hold_slack_ns,0.012234
 mrb-reva,max_delays_ns,15.833
 mrb-reva,period_ns,0.833
-mrb-reva,power_mw,146.77
+mrb-reva,power_mw,146.773
 mrb-reva,setup_slack_ns,0.027876
-mrb-reva,synth_cells,64853
+mrb-reva,synth_cells,65037
 mrb-reva,timed_endpoints,73082
-mrb-reva,wire_length_um,1.01466e+06
+mrb-reva,wire_length_um,1.01588e+06
 mrb-revb,bench_cycles,23492
 mrb-revb,bench_egress_cells_per_kcycle,250
 mrb-revb,bench_ingress_cells_per_kcycle,1000
-mrb-revb,cell_area_um2,12585.8
+mrb-revb,cell_area_um2,12590.4
 mrb-revb,core_area_um2,42760.2
 mrb-revb,die_area_um2,43677
-mrb-revb,eco_cells_added_or_resized,707
+mrb-revb,eco_cells_added_or_resized,779
 mrb-revb,excepted_endpoints,14796
 mrb-revb,exceptions,24
-mrb-revb,hold_slack_ns,0.009792
+mrb-revb,hold_slack_ns,0.009829
 mrb-revb,max_delays_ns,15.833
 mrb-revb,period_ns,0.833
-mrb-revb,power_mw,146.947
+mrb-revb,power_mw,146.95
 mrb-revb,setup_slack_ns,0.027867
-mrb-revb,synth_cells,65468
+mrb-revb,synth_cells,65818
 mrb-revb,timed_endpoints,73274
-mrb-revb,wire_length_um,1.03509e+06
+mrb-revb,wire_length_um,1.03661e+06
