@@ -3,7 +3,7 @@ Nampa-MRB releases
 
 Each release names the commit that holds it, the run that built and signed it off, and what
 that run signs off. A release is also tagged where the repository keeps tags (``v1.0``,
-``v1.1``), but a tag does not travel with every copy of the branch, so this list is the record.
+``v1.1``, ``v1.2``), but a tag does not travel with every copy of the branch, so this list is the record.
 The run records are in ``runs/``.
 
 .. list-table::
@@ -22,3 +22,7 @@ The run records are in ``runs/``.
      - 8359b19
      - rel-2 (``runs/rel-2.rst``), ``make signoff SIGNOFF_FLAGS=--record`` from a clean checkout of commit 8c927c4. The commits from there to 8359b19 record the run and add the revision B picture with its make target, and change nothing that the sign-off reads. Later commits add a bench run and a watch inside the slice that only ``make bench-revb`` runs (``runs/revb-8.rst``); they change the bench file that the sign-off reads, and the whole sign-off has not run on them.
      - Revision A: SIGNOFF PASS with 29 checks, the lock check among them, its routed DEF equal to release 1.0's; ``make checks``, the routed netlist's proof and the hand-off check passed. Revision B: SIGNOFF PASS with 30 checks, the lock and frozen checks among them, with ECO b in its fourth form (match enables); ``make revb-checks`` (ECO a 313 of 400 cells and 43 of 1,500 moved, ECO b 398 of 400 and 15 of 1,500), both stages' proofs and the hand-off check passed.
+   * - 1.2
+     - 1a7083d
+     - rel-3 (``runs/rel-3.rst``), ``make signoff SIGNOFF_FLAGS=--record`` from a clean checkout of commit 38a709a beside the locked files. The commits from there to the release record the run and the mutants, give the setup watch of ``make bench`` its cycle rule with the Makefile's pattern for its summary, and correct the ECO c mutant list and its script. Of the files that the sign-off or ``make signoff`` reads, only the Makefile changed, in the bench targets alone.
+     - Both revisions with ECO c, the fix of review case B15. Revision A: SIGNOFF PASS with 30 checks, the lock and frozen checks among them; ``make reva-checks`` (ECO c 70 of 400 cells and 8 of 1,500 moved), the flow's and the ECO c stage's proofs and the hand-off check passed; the flow's routed DEF equals releases 1.0's and 1.1's. Revision B: SIGNOFF PASS with 30 checks, the lock and frozen checks among them; ``make revb-checks`` (ECO a 313 and 43, ECO b 398 and 15, ECO c 74 and 8), the three stages' proofs and the hand-off check passed. The sign-off's bench lists hold ``group_race`` in both revisions and ``limit_stream`` in revision B. Releases 1.0 and 1.1 build at their own commits, which this release leaves as they were.
