@@ -176,8 +176,8 @@ The register map differs between the revisions in ``CONFIG`` alone. The fields a
    * - 0x001
      - ``STATUS``
      - RO
-     - 0
-     - 0
+     - 0x00000001
+     - 0x00000001
      - ``FREE_READY`` (bit 0), ``PARITY_ERROR`` (bit 1), ``BANK_PARITY`` (bits 15:8)
    * - 0x002
      - ``DIAG``

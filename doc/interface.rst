@@ -20,7 +20,7 @@ Clocks and resets
      - Core reset, active low, asynchronous assertion.
    * - ``mgmt_clk``
      - in
-     - Management clock, 200 MHz, asynchronous to ``clk``.
+     - Management clock, 200 MHz, asynchronous to ``clk``. It may stop at any time, also during a request, which then completes when it runs again.
    * - ``mgmt_rst_n``
      - in
      - Management reset, active low, asynchronous assertion.
@@ -64,9 +64,9 @@ The sender must keep the packet framing: a packet starts with ``in_sop`` and end
 
 A packet is matched on its first cell. Its bitmap is compared with the bitmaps of the enabled groups, and the packet joins the lowest-numbered enabled group whose bitmap equals ``in_bitmap``. Every later cell of the packet goes to the same group, even if the group is disabled meanwhile. A packet that matches no enabled group, and every packet whose bitmap is zero, is taken whole and discarded, and ``DROP_COUNT`` counts it once.
 
-``in_ready`` is low while the core is in reset, while ``CONFIG.ENABLE`` is 0, and while the slice's two-cell input buffer is full, which happens when no free cell is ready. Up to two cells can therefore be taken after the buffer runs out, and they wait in the input buffer. After a core reset it is first high in the cycle after edge E4, so the first cell can move at edge E5.
+``in_ready`` is low while the core is in reset, while ``CONFIG.ENABLE`` is 0, and while the slice's two-cell input buffer is full. The input buffer fills while no free cell is ready, and for a few cycles also while a first enable takes the ready cell or while reclaim holds back the ingress, even with many cells free. Once every free cell is used, up to three more cells can be taken: one waits for a free cell and two wait in the input buffer. After a core reset ``in_ready`` is first high in the cycle after edge E4, so the first cell can move at edge E5.
 
-A packet of a group whose ports take no cells stays in the buffer. Once the buffer is full, ``in_ready`` stays low for every group until a port takes cells or the core is reset.
+A packet of a group whose ports take no cells stays in the buffer. Once the buffer is full, the first cell that needs a free cell waits, and from then on ``in_ready`` stays low for every group until a port takes cells or the core is reset. Until such a cell comes, packets that need no cell are still taken and dropped.
 
 Egress ports
 ------------
@@ -100,7 +100,7 @@ There are eight ports, N = 0 to 7.
 
 All outputs come from registers. A port sends a cell only while it holds a credit, and each cell takes one credit. The credit count is zero after a core reset, and the MAC returns its initial credits once the core is out of reset. A port holds at most 31 credits, so a MAC must have no more than 31 cells outstanding. Consecutive cells of a port are at least four cycles apart, so a port sends at most 250 cells in 1,000 cycles.
 
-A port sends each packet of each group whose bitmap has bit N, whole and in the order in which the packets entered the slice. It sends all cells of one packet before any cell of another, so packets are never interleaved. When several groups have packets for one port, the port serves them in round-robin order by whole packets; the order between groups is otherwise free. A port never starts a packet that has not been received completely. Cells of one packet may be separated by gaps, for example while the port has no credit.
+A port sends each packet of each group whose bitmap has bit N, whole and in the order in which the packets entered the slice. It sends all cells of one packet before any cell of another, so packets are never interleaved. When several groups have packets for one port, the port serves them in round-robin order by whole packets; the order between groups is otherwise free. A packet takes part in this order from at most 24 cycles after its last cell is written, and a port may choose its next group up to 20 cycles before it sends the last cell of its current packet. A port never starts a packet that has not been received completely. Cells of one packet may be separated by gaps, for example while the port has no credit.
 
 After a core reset, a credit that is high at edge E4 or later is counted, and one that is high at edge E3 or earlier is ignored. ``egN_valid`` is low from the third rising edge of ``clk`` after ``rst_n`` falls until a cell is sent after the reset. A packet cut by a core reset is not completed, so the MAC's egress side must share the core reset and discard a packet that it has only partly received.
 
@@ -164,7 +164,7 @@ All registers are 32 bits wide. Bits that are not listed read 0, and writes to t
    * - 0x001
      - ``STATUS``
      - RO
-     - 0
+     - 0x00000001
      - Bit 0 ``FREE_READY``: a free cell is ready for the next group that is enabled for the first time. Bit 1 ``PARITY_ERROR``: a link entry has failed its parity check since the last core reset. Bits 15:8 ``BANK_PARITY``: the banks in which such an entry was found.
    * - 0x002
      - ``DIAG``
@@ -212,7 +212,7 @@ Writes to ``CONFIG``, ``DIAG`` and ``GROUP[G]`` are the only writes that can suc
 Groups
 ------
 
-A group holds its packets as one linked list of cells, which each member port reads through its own pointer. A cell is freed once every member port has read it. ``RETAINED[G]`` counts the cells of group G that are written and not yet freed. A group is non-empty (``NON_EMPTY`` = 1) while it retains a cell, and from at most two cycles after a first cell is matched to it until that cell is counted in ``RETAINED[G]`` (in revision B, unless the limit drops that cell). A bitmap can only change while the group is disabled, and register writes are at least one full handshake apart, so a packet that has matched a group always keeps the bitmap it matched.
+A group holds its packets as one linked list of cells, which each member port reads through its own pointer. A cell is freed once every member port has read it. With nothing else to free, ``RETAINED[G]`` and ``FREE_COUNT`` show the free within 10 cycles after the last member port sends the cell. Reclaim frees at most one cell per cycle, so under load this can take longer. ``RETAINED[G]`` counts the cells of group G that are written and not yet freed. A group is non-empty (``NON_EMPTY`` = 1) while it retains a cell, and from at most two cycles after a first cell is matched to it until that cell is counted in ``RETAINED[G]`` (in revision B, unless the limit drops that cell). A bitmap can only change while the group is disabled, and register writes are at least one full handshake apart, so a packet that has matched a group always keeps the bitmap it matched.
 
 Each group also holds one free cell as the place of its next write. The group takes it at its first enable after a core reset and keeps it through later disables, so the sum of the eight ``FREE_COUNT`` values is 2,048 less the retained cells, less one cell for each group that has been enabled since the reset.
 
@@ -224,6 +224,8 @@ A write to ``GROUP[G]`` is refused with ``reg_error``, and changes nothing, when
 - it changes the ``BITMAP`` of a group that is enabled or non-empty.
 
 An accepted write to a group that is empty sets every port's pointer for that group to the group's next cell. The write never moves a pointer past a packet that matched the group before the write took effect, even where ``NON_EMPTY`` has not yet risen for its first cell. A write that clears ``ENABLE`` stops the group from matching at the next first cell. A packet that matched the group before it completes, and the ports send every packet that the group retains.
+
+After a link entry fails parity, no member port sends that cell or any later cell of its group (a packet in progress is left without its end), and the group holds its cells, and every packet that it still matches, until a core reset. Disable the group at once. Only a core reset frees its cells, and until then the group stays non-empty, so its bitmap cannot be given to another group.
 
 Ordering and collisions
 -----------------------
@@ -248,9 +250,9 @@ Where two requests meet on one resource, the outcome is as follows.
    * - Two groups enabled with one bitmap
      - Never happens. The second enable is refused.
    * - A core reset alone, during traffic
-     - The buffer is emptied, every group is disabled and forgets its next cell, and every counter and status bit clears. ``in_ready`` and every ``egN_valid`` fall within three cycles, credits are ignored until edge E4, and a register request waits without acknowledge until the core is out of reset, then is performed. A request that meets a core reset may be performed both before and after it, and a read acknowledged across the reset may return the value from before it.
+     - The buffer is emptied, every group is disabled and forgets its next cell, and every counter and status bit clears. ``in_ready`` and every ``egN_valid`` fall within three cycles, credits are ignored until edge E4, and a register request that the core has not yet performed waits without acknowledge until the core is out of reset, then is performed. One that it performed before the reset may be acknowledged while the core is in reset. A request that meets a core reset may be performed both before and after it, and a read acknowledged across the reset may return the value from before it.
    * - A management reset alone, during a request
-     - Traffic goes on. The request ends without ``reg_ack``. A write in it is either performed whole or not at all; which is free. ``reg_req`` is first sampled again at edge M4, and a request then waits until the core has finished the old one.
+     - Traffic goes on. The request ends without ``reg_ack``. A write in it is either performed whole or not at all; which is free. ``reg_req`` is first sampled again at edge M4, and the first request after the reset is acknowledged within the usual 3 to 12 cycles.
 
 Revision B
 ----------
@@ -309,7 +311,7 @@ With no cell of G freed (its ports hold no credits, for example), you can theref
 
 In revision B the match also sees a group write to ``ENABLE`` one cycle after its commit cycle, so a first cell whose match cycle is the cycle after the commit still meets the group's old ``ENABLE``. This lies inside the window that the collision table leaves open for a group write and a first cell, since ``reg_ack`` comes several cycles later.
 
-The ingress stalls while no free cell is ready, while a first enable takes the ready cell, or while reclaim holds back the ingress. A first cell that waits in the match stage is decided in the cycle in which it leaves it. Once it has left, its outcome is fixed: a lowered ``LIMIT`` no longer drops it while it waits for a free cell, and a first cell over the limit never waits for one.
+A first cell that waits in the match stage while the ingress stalls, for one of the causes that section Ingress cell bus gives, is decided in the cycle in which it leaves it. Once it has left, its outcome is fixed: a lowered ``LIMIT`` no longer drops it while it waits for a free cell, and a first cell over the limit never waits for one.
 
 Arbiter order while a bank is low on free cells (ECO a)
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
