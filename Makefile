@@ -5,13 +5,14 @@ FLOW_HOME ?= /opt/orfs/flow
 VARIANT ?= base
 export FLOW_HOME
 
-.PHONY: all help bench bench-revb model synth place route gds variant ci ci-function ci-function-revb ci-early ci-layout ci-routed signoff signoff-reva signoff-revb revb-picture reva-picture revb-mutants setup-mutants
+.PHONY: all help bench bench-revb model synth place route gds variant ci ci-function ci-function-revb ci-early ci-layout ci-routed signoff signoff-reva signoff-revb revb-picture reva-picture revb-mutants setup-mutants sustained
 
 all: gds
 
 help:
 	@echo "make bench      every bench run of revision A in the simulator, with the checks inside the slice"
 	@echo "make bench-revb the same for revision B"
+	@echo "make sustained  each revision's long run at rated load, judged at steady state"
 	@echo "make model      the protocol models (outside CI)"
 	@echo "make synth      synthesis of the full slice"
 	@echo "make place      floorplan, power grid and placement"
@@ -54,6 +55,28 @@ bench-revb: revb-rtl
 		SIM_BOUNDS="$(REVB_BOUNDS)" SIM_WATCH_SUMMARY='^limit watch: [1-9][0-9]* first cells checked'
 	@grep -qE '$(SETUP_WATCH_SUMMARY)' "build/bench-revb/verilator/test=drain,group_race,revision=b.log" \
 		|| { echo "bench-revb: the setup watch's summary of the group write run is missing or short"; exit 1; }
+
+# The sustained run of each revision, with the checks inside the slice, from the benches that
+# make bench and make bench-revb build. A run that fails while signoff/pending lists its name
+# (sustained-reva, sustained-revb) is reported as a listed miss and does not stop the target.
+sustained: bench bench-revb
+	@failed=""; \
+	for part in "reva build/bench +test=sustained" "revb build/bench-revb +test=sustained +revision=b"; do \
+		set -- $$part; name=sustained-$$1; dir=$$2; shift 2; \
+		log=$$dir/verilator/$$name.log; \
+		echo "$$name: running $$*"; \
+		$$dir/verilator/V$(SIM_TOP) $$* +period_ns=$(SIM_PERIOD_NS) > $$log 2>&1; status=$$?; \
+		grep -E 'misses in judged windows|every judged window met' $$log | tail -1; \
+		if [ $$status -eq 0 ] && [ "$$(grep -E '^BENCH (PASS|FAIL)' $$log | tail -1)" = "BENCH PASS" ] \
+			&& ! grep -qE 'BENCH FAIL|MISMATCH|%Error' $$log && grep -qE 'bound checks: [1-9]' $$log; then \
+			echo "$$name: PASS"; \
+		elif grep -q "^$$name " signoff/pending 2>/dev/null; then \
+			echo "$$name: FAIL, listed in signoff/pending"; \
+		else \
+			echo "$$name: FAIL ($$log)"; failed="$$failed $$name"; \
+		fi; \
+	done; \
+	[ -z "$$failed" ]
 
 # ECO b's mutants against the limit runs of revision B, with the checks inside the slice
 revb-mutants: revb-rtl
@@ -103,7 +126,7 @@ ci-layout: variant
 
 # The function checks run beside the flow, and the early run beside the clock tree and routing.
 ci: require-tools
-	$(MAKE) --no-print-directory -j 3 ci-function ci-routed ci-early ci-function-revb bench bench-revb
+	$(MAKE) --no-print-directory -j 3 ci-function ci-routed ci-early ci-function-revb bench bench-revb sustained
 	@echo "ci: PASS"
 
 # revision B's patched RTL and its bench runs

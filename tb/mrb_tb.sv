@@ -191,11 +191,59 @@ module mrb_tb;
   longint unsigned last_cell_cycle[PORTS];
   longint unsigned port_cells[PORTS];
 
-  // measurement window
-  longint unsigned window_start = 64'hFFFF_FFFF_FFFF_FFFF;
-  longint unsigned window_end = 0;
-  longint unsigned window_accepted = 0;
-  longint unsigned window_port_cells[PORTS];
+  // steady-state load shapes
+  typedef enum int {
+    SHAPE_PAIRS,
+    SHAPE_HEADS,
+    SHAPE_SCATTER,
+    SHAPE_BROADCAST
+  } load_shape_t;
+
+  // Windows are judged once the buffer has filled (fewer than 64 cells free), or from 8,000
+  // cycles after the groups are enabled where it does not fill.
+  localparam int LOAD_WINDOW = 4000;
+  localparam int LOAD_SETTLE = 8000;
+  localparam int FULL_FREE_CELLS = 64;
+  localparam int STEADY_STEP = 1000;
+  localparam int STEADY_LIMIT = 24000;
+  localparam int FREE_BACK_LIMIT = 20000;
+
+  // RETAINED[G] may trail the cells that the model still expects at the group's ports by 7
+  // (four cells read ahead of a port, three between the bus and the memory) and lead them by 5
+  // (what a port sends in the 20 cycles or so of a reclaim decision and its successor fetch).
+  // Occupancy may therefore grow by 12 cells per loaded group more than the model's count of
+  // unsent cells.
+  localparam int GROWTH_PER_GROUP = 12;
+
+  // With independent random packets of 1 to 16 cells, a port asked for about 125 cells per
+  // 1,000 cycles holds more than b cells unsent with a probability below exp(-0.14 b), which is
+  // about 1 in 70,000 for 80 cells. A port may fall that far behind the cells it was asked for
+  // over the judged windows, and a group may retain that many plus GROWTH_PER_GROUP.
+  localparam int PORT_BACKLOG_CELLS = 80;
+  localparam int RETAINED_CEILING = PORT_BACKLOG_CELLS + GROWTH_PER_GROUP;
+
+  // counters at a window edge, and the occupancy read just after it
+  typedef struct {
+    longint unsigned cycle;
+    longint unsigned accepted;
+    longint unsigned sent[PORTS];
+    longint unsigned offered[PORTS];
+    int occupancy;
+    int ideal_low;
+    int ideal_high;
+    int most_retained;
+  } load_sample_t;
+
+  bit feed_stop = 1'b0;
+  int feed_running = 0;
+  longint unsigned scatter_start[PORTS][$];
+  int scatter_length[PORTS][$];
+  bit drop_polling = 1'b0;
+  int unsigned load_drops = 0;
+  string load_misses[$];
+  string load_miss_labels[$];
+  int ingress_low = 0;
+  int egress_low = 0;
 
   // read latency probe: a credit to an idle port, timed to its cell
   int probe_port = -1;
@@ -390,9 +438,6 @@ module mrb_tb;
         end
         port_cells[p]++;
         last_progress_cycle = cycle;
-        if (cycle >= window_start && cycle < window_end) begin
-          window_port_cells[p]++;
-        end
       end
     end
 
@@ -411,9 +456,6 @@ module mrb_tb;
       end
       accepted_cells++;
       last_progress_cycle = cycle;
-      if (cycle >= window_start && cycle < window_end) begin
-        window_accepted++;
-      end
       offering = 1'b0;
       void'(ingress_queue.pop_front());
     end
@@ -901,17 +943,6 @@ module mrb_tb;
     end
   endfunction
 
-  function automatic int lowest_port_cells(longint unsigned start[PORTS]);
-    longint unsigned lowest;
-    lowest = port_cells[0] - start[0];
-    for (int p = 1; p < PORTS; p++) begin
-      if (port_cells[p] - start[p] < lowest) begin
-        lowest = port_cells[p] - start[p];
-      end
-    end
-    return int'(lowest);
-  endfunction
-
   function automatic bit bitmap_in_use(logic [7:0] bitmap);
     for (int g = 0; g < num_groups; g++) begin
       if (model.bitmap[g] == bitmap) begin
@@ -929,91 +960,484 @@ module mrb_tb;
     return bitmap;
   endfunction
 
-  // test: sustained workload and the two throughput figures
-  task automatic test_workload();
-    int unicast[PORTS];
-    int broadcast;
-    int rotation;
-    int next_port;
-    longint unsigned switch_cycle;
-    longint unsigned heads_accepted;
-    longint unsigned heads_start;
-    longint unsigned phase_accepted;
-    longint unsigned phase_cells[PORTS];
-    int ingress_figure;
-    int egress_figure;
-    int lowest;
-    int backlog;
+  // steady-state load
 
-    broadcast = num_groups - 1;
-    for (int p = 0; p < PORTS; p++) begin
-      unicast[p] = p * ((num_groups - 1) / PORTS);
-      enable_group(unicast[p], 8'h01 << p);
-    end
-    enable_group(broadcast, 8'hFF);
-
-    // unicast: ports in rotation, a cell offered every cycle
-    note("unicast phase: each packet to one port, ports 0 to 7 in rotation");
-    ingress_idle_percent = 0;
-    window_accepted = 0;
-    window_start = cycle + 1000;
-    window_end = window_start + 8000;
-    switch_cycle = window_start + 3500;
-    rotation = PORTS;
-    next_port = 0;
-    while (cycle < window_end) begin
-      if (rotation == PORTS && cycle >= switch_cycle) begin
-        rotation = 4;
-        next_port = 0;
-        heads_start = accepted_cells;
-        note($sformatf("heads rate: four unicast groups feeding ports 0 to 3 for 4500 cycles (%0d cells taken so far)", accepted_cells));
+  // Draw the port of a scattered packet, so that no port is asked for more than 250 of any
+  // 1,000 cells in a row.
+  function automatic int scatter_port(longint unsigned position, int length);
+    int port;
+    int asked;
+    forever begin
+      port = rng.range(0, PORTS - 1);
+      while (scatter_start[port].size() > 0 && scatter_start[port][0] + longint'(scatter_length[port][0]) + 1000 <= position + longint'(length)) begin
+        void'(scatter_start[port].pop_front());
+        void'(scatter_length[port].pop_front());
       end
-      while (ingress_queue.size() < 24) begin
-        send_packet(8'h01 << next_port, rng.range(1, 4));
-        next_port = (next_port + 1) % rotation;
+      asked = length;
+      for (int k = 0; k < scatter_length[port].size(); k++) begin
+        asked += scatter_length[port][k];
+      end
+      if (asked <= 250) begin
+        scatter_start[port].push_back(position);
+        scatter_length[port].push_back(length);
+        return port;
+      end
+    end
+  endfunction
+
+  // Keep a cell offered in every cycle until feed_stop. Pairs and heads take the bitmaps in
+  // turn, pairs with 1, 4, 8 and 16 cells by round. Broadcast keeps its backlog below 600 cells.
+  task automatic feed(load_shape_t shape, logic [7:0] bitmaps[$]);
+    int lengths[4] = '{1, 4, 8, 16};
+    int member;
+    int round;
+    int length;
+    longint unsigned position;
+    feed_running++;
+    member = 0;
+    round = 0;
+    position = 0;
+    for (int p = 0; p < PORTS; p++) begin
+      scatter_start[p].delete();
+      scatter_length[p].delete();
+    end
+    while (!feed_stop) begin
+      while (ingress_queue.size() < 32 && !(shape == SHAPE_BROADCAST && model.retained(model.match(bitmaps[0])) >= 600)) begin
+        case (shape)
+          SHAPE_PAIRS: begin
+            send_packet(bitmaps[member], lengths[round % 4]);
+          end
+          SHAPE_HEADS: begin
+            send_packet(bitmaps[member], 8);
+          end
+          SHAPE_SCATTER: begin
+            length = rng.range(1, 16);
+            send_packet(8'h01 << scatter_port(position, length), length);
+            position += longint'(length);
+          end
+          default: begin
+            send_packet(bitmaps[0], rng.range(1, 8));
+          end
+        endcase
+        member = (member + 1) % bitmaps.size();
+        if (member == 0) begin
+          round++;
+        end
       end
       @(posedge clk);
-      if (cycle % 2000 == 0) begin
-        note($sformatf("unicast phase: %0d cells taken", accepted_cells));
+    end
+    feed_running--;
+  endtask
+
+  task automatic stop_feed();
+    feed_stop = 1'b1;
+    while (feed_running != 0 || drop_polling) begin
+      @(posedge clk);
+    end
+    feed_stop = 1'b0;
+  endtask
+
+  // Take the counters at this edge, then read RETAINED of each loaded group. The model's unsent
+  // cells of the group are noted at their least and most while its read is in flight, since the
+  // read returns the register of one cycle in that time.
+  task automatic take_sample(int groups[$], output load_sample_t sample);
+    logic [31:0] value;
+    int low;
+    int high;
+    bit done;
+    sample.cycle = cycle;
+    sample.accepted = accepted_cells;
+    for (int p = 0; p < PORTS; p++) begin
+      sample.sent[p] = port_cells[p];
+      sample.offered[p] = 0;
+      foreach (groups[k]) begin
+        if (model.bitmap[groups[k]][p]) begin
+          sample.offered[p] += longint'(model.stored[groups[k]]);
+        end
       end
     end
-    heads_accepted = accepted_cells - heads_start;
-    ingress_figure = int'(window_accepted * 1000 / (window_end - window_start));
-    note($sformatf("unicast window of %0d cycles: %0d cells taken", window_end - window_start, window_accepted));
-    note($sformatf("heads rate: %0d cells per 1000 cycles over the last 4500 cycles", heads_accepted * 1000 / 4500));
-    $display("FIGURE ingress_cells_per_kcycle %0d", ingress_figure);
+    sample.occupancy = 0;
+    sample.ideal_low = 0;
+    sample.ideal_high = 0;
+    sample.most_retained = 0;
+    foreach (groups[k]) begin
+      done = 1'b0;
+      low = int'(model.retained(groups[k]));
+      high = low;
+      fork
+        begin
+          reg_read(retained_address(groups[k]), value);
+          done = 1'b1;
+        end
+        begin
+          while (!done) begin
+            @(posedge clk);
+            if (int'(model.retained(groups[k])) < low) begin
+              low = int'(model.retained(groups[k]));
+            end
+            if (int'(model.retained(groups[k])) > high) begin
+              high = int'(model.retained(groups[k]));
+            end
+          end
+        end
+      join
+      sample.occupancy += int'(value[11:0]);
+      sample.ideal_low += low;
+      sample.ideal_high += high;
+      if (int'(value[11:0]) > sample.most_retained) begin
+        sample.most_retained = int'(value[11:0]);
+      end
+    end
+  endtask
+
+  // Free cells: the buffer less the loaded groups' cells and every group's next cell. The reads
+  // are some cycles apart, so the sum can pass the buffer by a few cells.
+  function automatic int free_estimate(load_sample_t sample);
+    int free_cells;
+    free_cells = TOTAL_CELLS - sample.occupancy;
+    for (int g = 0; g < num_groups; g++) begin
+      free_cells -= int'(model.holds_cell[g]);
+    end
+    if (free_cells < 0) begin
+      free_cells = 0;
+    end
+    return free_cells;
+  endfunction
+
+  // Wait until the free counts add up to the buffer less the groups' next cells, after a drain
+  // in which every port has sent all that it was asked for. Reclaim may still be freeing cells.
+  task automatic wait_free_back(string label, output bit back);
+    int total;
+    longint unsigned since;
+    since = cycle;
+    back = 1'b0;
+    while (!back) begin
+      read_free_sum(total);
+      back = total == model.free_total();
+      if (!back && cycle - since > FREE_BACK_LIMIT) begin
+        load_miss(label, $sformatf("free counts add up to %0d %0d cycles after the drain, %0d expected", total, cycle - since, model.free_total()));
+        return;
+      end
+    end
+    note($sformatf("%s: free counts add up to %0d again within %0d cycles after the drain", label, total, cycle - since));
+  endtask
+
+  function automatic void load_miss(string label, string text);
+    note($sformatf("MISS: %s, %s", label, text));
+    load_misses.push_back(text);
+    load_miss_labels.push_back(label);
+  endfunction
+
+  // Fail once for all misses, with the first of each label. The first failure ends a Verilator
+  // run, so the misses wait until every input has run. The workload run only lists them, because
+  // sign-off judges its figures against the goals.
+  function automatic void report_misses(string test, bit judge = 1'b1);
+    string text;
+    string label;
+    int count;
+    if (load_misses.size() == 0) begin
+      note($sformatf("%s: every judged window met its figures", test));
+      return;
+    end
+    text = $sformatf("%s: %0d misses in judged windows", test, load_misses.size());
+    label = "";
+    foreach (load_misses[k]) begin
+      if (load_miss_labels[k] != label) begin
+        label = load_miss_labels[k];
+        count = 0;
+        foreach (load_miss_labels[n]) begin
+          count += int'(load_miss_labels[n] == label);
+        end
+        text = {text, $sformatf("; %s: %0d, first %s", label, count, load_misses[k])};
+      end
+    end
+    if (judge) begin
+      fail(text);
+    end else begin
+      note(text);
+    end
+  endfunction
+
+  // Print one window from start to finish as a progress line and, when judged, note each miss.
+  // Occupancy growth counts from the first judged edge. A port at full rate must send 250 cells
+  // per 1,000 cycles, and any other port must keep up with the cells that it is asked for.
+  task automatic judge_window(string label, int index, longint unsigned origin, bit judged, load_sample_t first, load_sample_t start, load_sample_t finish, int groups[$], bit judge_ingress, bit full_rate, bit judge_retained);
+    longint unsigned span;
+    logic [PORTS-1:0] loaded;
+    int ingress;
+    int rate;
+    int asked;
+    int behind;
+    int growth;
+    int allowed;
+    int sustained_rate;
+    string where;
+    string ports_text;
+
+    span = finish.cycle - start.cycle;
+    where = $sformatf("window %0d (cycles %0d to %0d)", index, start.cycle - origin, finish.cycle - origin);
+    loaded = '0;
+    foreach (groups[k]) begin
+      loaded |= model.bitmap[groups[k]];
+    end
+
+    // ingress
+    ingress = int'((finish.accepted - start.accepted) * 1000 / span);
+    if (judged && judge_ingress) begin
+      if (ingress < ingress_low) begin
+        ingress_low = ingress;
+      end
+      if (ingress < 1000) begin
+        load_miss(label, $sformatf("%s: ingress took %0d cells per 1000 cycles, 1000 required", where, ingress));
+      end
+    end
+
+    // ports
+    ports_text = "";
+    for (int p = 0; p < PORTS; p++) begin
+      if (!loaded[p]) begin
+        continue;
+      end
+      rate = int'((finish.sent[p] - start.sent[p]) * 1000 / span);
+      if (full_rate) begin
+        ports_text = {ports_text, $sformatf(" %0d", rate)};
+        if (judged && rate < egress_low) begin
+          egress_low = rate;
+        end
+        if (judged && rate < 250) begin
+          load_miss(label, $sformatf("%s: port %0d sent %0d cells per 1000 cycles, 250 required", where, p, rate));
+        end
+      end else begin
+        asked = int'((finish.offered[p] - start.offered[p]) * 1000 / span);
+        behind = int'(finish.offered[p] - first.offered[p]) - int'(finish.sent[p] - first.sent[p]);
+        ports_text = {ports_text, $sformatf(" %0d/%0d", rate, asked)};
+        if (judged && behind > PORT_BACKLOG_CELLS) begin
+          load_miss(label, $sformatf("%s: port %0d sent %0d cells per 1000 cycles of %0d asked, %0d cells behind since cycle %0d, %0d allowed", where, p, rate, asked, behind, first.cycle - origin, PORT_BACKLOG_CELLS));
+        end
+      end
+    end
+
+    // Occupancy. Growth beyond the bound is taken off the ingress figure, since the buffer would
+    // stop the ingress once it fills.
+    growth = finish.occupancy - first.occupancy;
+    allowed = finish.ideal_high - first.ideal_low + GROWTH_PER_GROUP * groups.size();
+    if (judged && judge_ingress && growth > allowed && finish.cycle > first.cycle) begin
+      sustained_rate = ingress - int'(longint'(growth - allowed) * 1000 / longint'(finish.cycle - first.cycle));
+      if (sustained_rate < ingress_low) begin
+        ingress_low = sustained_rate;
+      end
+    end
+    if (judged && growth > allowed) begin
+      load_miss(label, $sformatf("%s: occupancy %0d grew by %0d cells since cycle %0d, %0d allowed", where, finish.occupancy, growth, first.cycle - origin, allowed));
+    end
+    if (judged && judge_retained && finish.most_retained > RETAINED_CEILING) begin
+      load_miss(label, $sformatf("%s: a group retains %0d cells, %0d allowed", where, finish.most_retained, RETAINED_CEILING));
+    end
+
+    note($sformatf("%s, %s: ingress %0d, ports%s (sent%s per 1000 cycles), occupancy %0d (%0d since cycle %0d, %0d allowed), most retained %0d, %0d free%s, %s", label, where, ingress, ports_text, choose_text(full_rate, "", "/asked"), finish.occupancy, growth, first.cycle - origin, allowed, finish.most_retained, free_estimate(finish), choose_text(drop_polling, $sformatf(", drops %0d", load_drops), ""), choose_text(judged, "judged", "settling")));
+  endtask
+
+  // Sample the occupancy every 1,000 cycles until the buffer has filled or its growth is within
+  // the bound, then judge the given number of windows at full rate.
+  task automatic steady_windows(string label, int groups[$], bit judge_ingress, int windows);
+    load_sample_t first;
+    load_sample_t previous;
+    load_sample_t current;
+    longint unsigned origin;
+    int growth;
+    int allowed;
+    int free_cells;
+    int step;
+    bit steady;
+
+    origin = cycle;
+    take_sample(groups, previous);
+    step = 0;
+    steady = 1'b0;
+    while (!steady) begin
+      step++;
+      while (cycle < origin + longint'(step * STEADY_STEP)) begin
+        @(posedge clk);
+      end
+      take_sample(groups, current);
+      growth = current.occupancy - previous.occupancy;
+      allowed = current.ideal_high - previous.ideal_low + GROWTH_PER_GROUP * groups.size();
+      free_cells = free_estimate(current);
+      steady = step >= 2 && (free_cells < FULL_FREE_CELLS || growth <= allowed);
+      note($sformatf("%s, cycle %0d: %0d cells taken, occupancy %0d (%0d in 1000 cycles, %0d allowed), %0d free, %s", label, current.cycle - origin, current.accepted - previous.accepted, current.occupancy, growth, allowed, free_cells, choose_text(steady, "steady", "settling")));
+      if (!steady && step * STEADY_STEP >= STEADY_LIMIT) begin
+        load_miss(label, $sformatf("occupancy %0d still growing after %0d cycles", current.occupancy, step * STEADY_STEP));
+        steady = 1'b1;
+      end
+      previous = current;
+    end
+
+    first = current;
+    for (int w = 1; w <= windows; w++) begin
+      while (cycle < first.cycle + longint'(w * LOAD_WINDOW)) begin
+        @(posedge clk);
+      end
+      take_sample(groups, current);
+      judge_window(label, w, origin, 1'b1, first, previous, current, groups, judge_ingress, 1'b1, 1'b0);
+      previous = current;
+    end
+  endtask
+
+  // test: throughput at steady state and the two figures
+  task automatic test_workload();
+    int pairs[$];
+    int broadcast[$];
+    logic [7:0] pair_bitmaps[$];
+    logic [7:0] broadcast_bitmaps[$];
+    bit back;
+
+    pair_bitmaps = '{8'h03, 8'h0C, 8'h30, 8'hC0};
+    broadcast_bitmaps = '{8'hFF};
+    for (int k = 0; k < 4; k++) begin
+      pairs.push_back(k * ((num_groups - 1) / 4));
+      enable_group(pairs[k], pair_bitmaps[k]);
+    end
+    broadcast.push_back(num_groups - 1);
+    enable_group(broadcast[0], broadcast_bitmaps[0]);
+    load_misses.delete();
+    load_miss_labels.delete();
+    ingress_low = 1000000;
+    egress_low = 1000000;
+
+    // pairs: every port at 250 cells per 1,000 cycles, a cell offered in every cycle
+    note("pairs phase: four groups of two ports in turn, packets of 1, 4, 8 and 16 cells by round");
+    fork
+      feed(SHAPE_PAIRS, pair_bitmaps);
+    join_none
+    steady_windows("pairs phase", pairs, 1'b1, 2);
+    stop_feed();
     settle();
+    wait_free_back("pairs phase", back);
+    if (!back) begin
+      fail("workload: the free counts did not come back after the pairs phase");
+    end
 
     // broadcast: bitmap 0xFF with the buffer kept busy
-    note("broadcast phase: bitmap 0xFF");
-    phase_accepted = accepted_cells;
-    for (int p = 0; p < PORTS; p++) begin
-      phase_cells[p] = port_cells[p];
-      window_port_cells[p] = 0;
-    end
-    window_start = cycle + 1000;
-    window_end = window_start + 8000;
-    while (cycle < window_end) begin
-      lowest = lowest_port_cells(phase_cells);
-      backlog = int'(accepted_cells - phase_accepted) - lowest;
-      while (ingress_queue.size() < 16 && backlog < 600) begin
-        send_packet(8'hFF, rng.range(1, 8));
-      end
-      @(posedge clk);
-      if (cycle % 2000 == 0) begin
-        note($sformatf("broadcast phase: %0d cells taken, lowest port has sent %0d", accepted_cells - phase_accepted, lowest));
-      end
-    end
-    egress_figure = 1000000;
-    for (int p = 0; p < PORTS; p++) begin
-      note($sformatf("broadcast window: port %0d sent %0d cells", p, window_port_cells[p]));
-      if (int'(window_port_cells[p] * 1000 / (window_end - window_start)) < egress_figure) begin
-        egress_figure = int'(window_port_cells[p] * 1000 / (window_end - window_start));
-      end
-    end
-    $display("FIGURE egress_cells_per_kcycle %0d", egress_figure);
+    note("broadcast phase: bitmap 0xFF, packets of 1 to 8 cells");
+    fork
+      feed(SHAPE_BROADCAST, broadcast_bitmaps);
+    join_none
+    steady_windows("broadcast phase", broadcast, 1'b0, 1);
+    stop_feed();
+    $display("FIGURE ingress_cells_per_kcycle %0d", ingress_low);
+    $display("FIGURE egress_cells_per_kcycle %0d", egress_low);
     settle();
+    wait_free_back("broadcast phase", back);
+    if (!back) begin
+      fail("workload: the free counts did not come back after the broadcast phase");
+    end
+    report_misses("workload", 1'b0);
     check_all_registers("after the workload");
+  endtask
+
+  // One input of the sustained test, from an empty buffer: traffic for the given cycles in
+  // windows, judged once the buffer has filled or after the settling time, then drained.
+  task automatic sustained_input(int number, load_shape_t shape, logic [7:0] bitmaps[$], int cycles);
+    int groups[$];
+    load_sample_t first;
+    load_sample_t previous;
+    load_sample_t current;
+    longint unsigned origin;
+    logic [31:0] drops;
+    string label;
+    bit filled;
+    bit judging;
+    bit back;
+
+    label = $sformatf("input %0d", number);
+    shuffle_groups();
+    foreach (bitmaps[k]) begin
+      groups.push_back(group_order[k]);
+      enable_group(group_order[k], bitmaps[k]);
+    end
+    note($sformatf("sustained: %s, %0d groups, %0d cycles from the enable", label, groups.size(), cycles));
+    origin = cycle;
+    fork
+      feed(shape, bitmaps);
+    join_none
+
+    // Poll the drop counter without a break, and end the test at the first drop, before its
+    // port shows the missing packet to the model.
+    load_drops = 0;
+    if (number == 4) begin
+      drop_polling = 1'b1;
+      fork
+        begin
+          while (!feed_stop) begin
+            reg_read(ADDR_DROP_COUNT, drops);
+            load_drops = drops;
+            if (drops != 32'd0) begin
+              load_miss(label, $sformatf("DROP_COUNT is %0d at cycle %0d", drops, cycle - origin));
+              report_misses("sustained");
+              break;
+            end
+          end
+          drop_polling = 1'b0;
+        end
+      join_none
+    end
+
+    take_sample(groups, previous);
+    first = previous;
+    filled = 1'b0;
+    judging = 1'b0;
+    for (int w = 1; w * LOAD_WINDOW <= cycles; w++) begin
+      while (cycle < origin + longint'(w * LOAD_WINDOW)) begin
+        @(posedge clk);
+      end
+      take_sample(groups, current);
+      if (!judging && (filled || previous.cycle - origin >= LOAD_SETTLE)) begin
+        judging = 1'b1;
+        first = previous;
+      end
+      judge_window(label, w, origin, judging, judging ? first : previous, previous, current, groups, 1'b1, shape != SHAPE_SCATTER, shape == SHAPE_SCATTER);
+      if (free_estimate(current) < FULL_FREE_CELLS) begin
+        filled = 1'b1;
+      end
+      previous = current;
+    end
+
+    stop_feed();
+    settle();
+    wait_free_back(label, back);
+    if (back) begin
+      check_all_registers($sformatf("after sustained %s", label));
+    end
+  endtask
+
+  // test: each input at rated load for tens of thousands of cycles, judged at steady state
+  task automatic test_sustained();
+    logic [7:0] bitmaps[$];
+
+    load_misses.delete();
+    load_miss_labels.delete();
+
+    // four groups of two ports, every port asked for 250 cells per 1,000 cycles
+    bitmaps = '{8'h03, 8'h0C, 8'h30, 8'hC0};
+    sustained_input(1, SHAPE_PAIRS, bitmaps, 40000);
+
+    // four one-port groups on ports 0 to 3, 8-cell packets
+    next_test_reset("sustained, input 2");
+    bitmaps = '{8'h01, 8'h02, 8'h04, 8'h08};
+    sustained_input(2, SHAPE_HEADS, bitmaps, 40000);
+
+    // eight one-port groups, 1 to 16 cells to random ports
+    next_test_reset("sustained, input 3");
+    bitmaps = '{8'h01, 8'h02, 8'h04, 8'h08, 8'h10, 8'h20, 8'h40, 8'h80};
+    sustained_input(3, SHAPE_SCATTER, bitmaps, 56000);
+
+    // the same with a retention limit of 128 cells
+    if (revision_b) begin
+      next_test_reset("sustained, input 4");
+      write_limit(1);
+      sustained_input(4, SHAPE_SCATTER, bitmaps, 56000);
+    end
+    report_misses("sustained");
   endtask
 
   // test: unicast traffic with one-cell and long packets and credit stalls
@@ -3766,6 +4190,21 @@ module mrb_tb;
     end
   end
 
+  initial begin : run_sustained
+    forever begin
+      while (!start_test) begin
+        @(posedge clk);
+      end
+      if (current_test == "sustained") begin
+        test_sustained();
+        test_done = 1'b1;
+      end
+      while (start_test) begin
+        @(posedge clk);
+      end
+    end
+  end
+
   initial begin : run_unicast
     forever begin
       while (!start_test) begin
@@ -4047,7 +4486,6 @@ module mrb_tb;
       mac_hold[p] = 1'b0;
       last_cell_cycle[p] = 0;
       port_cells[p] = 0;
-      window_port_cells[p] = 0;
     end
     for (int g = 0; g < MAX_GROUPS; g++) begin
       group_touched[g] = 1'b0;
@@ -4098,7 +4536,7 @@ module mrb_tb;
 
     // each test of the list in turn, from a core reset after the first
     foreach (test_list[k]) begin
-      if (!(test_list[k] inside {"workload", "unicast", "multicast", "drain", "registers", "core_reset", "mgmt_reset", "parity", "exhaust", "backtoback", "random", "groups", "limit", "limit_stream", "lowfree", "arbiter", "freelist", "low_order", "group_race"})) begin
+      if (!(test_list[k] inside {"workload", "sustained", "unicast", "multicast", "drain", "registers", "core_reset", "mgmt_reset", "parity", "exhaust", "backtoback", "random", "groups", "limit", "limit_stream", "lowfree", "arbiter", "freelist", "low_order", "group_race"})) begin
         fail($sformatf("unknown test %s", test_list[k]));
         break;
       end
