@@ -127,8 +127,8 @@ A row stays open until its test or run has run and passed. The status column giv
      - With head, successor and valid bit in one heads-memory word, every free needed two writes to the macro (the new head, then the fetched successor about three cycles later). Four unicast groups at one cell per cycle need one free per cycle, so two writes per cycle into one write port capped reclaim at 500 cells per 1,000 cycles. The 2,048-cell buffer hides this for about 4,000 cycles, after which the ingress falls to half rate.
      - serious
      - The heads memory holds only heads and is written once per free. Successors and valid bits are flops written by returning link reads (rule 4).
-     - ``test=workload``: a unicast phase of well over 4,000 cycles at one cell per cycle, measured by ``FIGURE ingress_cells_per_kcycle``.
-     - closed (runs reva-1 and reva-3, bench and models passing)
+     - ``test=workload``, with its windows opened at steady state, and ``test=sustained``, the four rated loads for 40,000 cycles and more (``runs/rate-1.rst``).
+     - open: the heads memory is written once per free, but reclaim still frees under one cell per cycle at full load, because decisions find the successor not yet fetched or the head's bank closed to returns. The ingress falls to 700 to 800 cells per 1,000 cycles once the buffer has filled.
    * - S4
      - Group 5, enabled with bitmap 0x01 and empty, matched a first cell in I1, which then waited in I2 for a free cell while a slow port's group filled the buffer. Software disabled group 5 and wrote bitmap 0x02, which was accepted because the group retained nothing, and port 1's pointer was set to the tail. The waiting packet was then written to group 5 and sent by port 1 instead of port 0.
      - serious

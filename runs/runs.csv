@@ -58,3 +58,6 @@ ecoc-2/reva,3738620,route,27.9,0,12.2,,0,,,"ECO c on the flow's layout: 34 added
 ecoc-2/revb,3738620,route,27.9,0,9.8,,0,,,"ECO c on ECO b: 44 added, 30 resized, 8 moved; budget 74 PASS; sign-off slack, clocks, electrical PASS (trial revb-c2); new path +51.3 ps at SS; proof exit 0"
 rel-3/reva,38a709a,route,27.9,0,12.2,,0,12526,81634,"make signoff from a clean checkout, revision A part: flow DEF equal to rel-2's, ECO c 70 of 400 and 8 moved; SIGNOFF PASS, 30 passed; make reva-checks, both proofs and hand-off check (176 items) pass; group_race in the bench list"
 rel-3/revb,38a709a,route,27.9,0,9.8,,0,12590,82155,"make signoff from a clean checkout, revision B part: ECO a 313 and 43 moved, ECO b 398 and 15 (DEF equal to rel-2), ECO c 74 and 8; SIGNOFF PASS, 30 passed; goals 779 of 1200 and 64 of 4500; make revb-checks, three stage proofs and hand-off check (176 items) pass; group_race and limit_stream in the bench list"
+rate-1/reva,041a925,bench,,,,,,,,"test=workload at steady state: ingress 700, egress 174 per 1000 cycles; test=sustained fails loads 1 to 3 (ingress 706 to 721 and 783 to 800, load 3 occupancy +37 per 1000 cycles)"
+rate-1/revb,041a925,bench,,,,,,,,"test=workload at steady state: ingress 729, egress 181; test=sustained fails loads 1 to 4 (724 to 745, 778 to 796, +35 per 1000 cycles, two drops at LIMIT 1)"
+rate-1/trial-d,041a925,bench,,,,,,,,"trial patch runs/rate-1-trial.patch on revision A in the simulator only: ingress 1000 in every judged window of loads 1 to 3, occupancy flat; ports of load 1 read 249 in some windows"
