@@ -142,9 +142,14 @@ build, and it adds about 460 flops, more than an ECO's 400 cells.
    * - ``test=sustained``
      - ingress 999 to 1,000 in every judged window of loads 1 to 3; load 3's occupancy grows by at most 20 cells from cycle 8,000 and no group retains more than 37 cells; fails only on ports that send 249 in a window of load 1
 
+On revision B's RTL, with the arbiter hunk joined by hand to ECO a's hold-off, revision B's
+twelve listed runs pass, ``workload`` prints 1,000 and 249, and ``test=sustained`` meets the
+ingress in every judged window of loads 1 to 4. Load 4 drops no packet at ``LIMIT`` = 1, and no
+group retains more than 39 cells. Again only ports of load 1 read 249.
+
 The bound checks of ``tb/mrb_bounds.sv`` fail on trial D, as they must, because their arbiter
-order is revision A's: trial D grants the successor fetch ahead of egress reads. Trial D was not
-run in revision B, and the protocol models do not cover it.
+order is revision A's: trial D grants the successor fetch ahead of egress reads. The runs above
+were made without them, and the protocol models do not cover trial D.
 
 The ports of load 1 and of ``workload``'s first phase are asked for exactly 250 cells per 1,000
 cycles, so a port that sends every cell it gets still sends 999 in some windows of 4,000 cycles,
