@@ -157,8 +157,52 @@ and the judgement, rounded down per window, reads 249. As built, the measurement
 design that meets the rates. It must judge those ports over the whole judged span, or against
 the cells that they were asked for, before a fix is signed off with it.
 
-The fix changes the reclaim state, the allocator and the arbiter order of the architecture, so it
-takes a new run of the flow, new ECO stages for revision B, and a review of its own.
+Review of trial D
+-----------------
+
+A reader with no part in trial D reviewed it against the requirements, the specification and the
+interface, and ran 21 runs on it with watches of its own on rule 1, the cell accounting, the
+holds and the lanes. No cell was lost or returned twice, every fetch at either level read a
+written entry, and the lanes peaked at seven. It found five faults:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Id
+     - Case
+     - Severity
+     - Fix
+   * - D1
+     - A second-level fetch that fails parity parks the group while its head, read by every member, is still held, so ``RETAINED`` reads one more than it may (``test=parity`` with the bad entry one cell after the head).
+     - serious
+     - Mark the second level bad without parking, and let the next free fetch the entry at the first level and park as revision A does.
+   * - D2
+     - A double free that pushes a new fetch in the cycle in which the second-level fetch returns clears the fetch-pending flag at once, so the group is not picked until the new fetch returns.
+     - minor
+     - Set the flag after the response's clear.
+   * - D3
+     - The fetch request gates the egress grant, the cross-die path that failed timing in ``runs/revb-2.rst`` and made ECO a hold egress reads off from a flop.
+     - blocks layout
+     - Hold egress reads off from a flop loaded a cycle ahead.
+   * - D4
+     - Revision A must keep egress reads ahead of reclaim reads, since the requirements hold that order change for revision B (ECO a). With revision A's order, trial D misses loads 1 and 2 again (occupancy grown by 668 and 422 cells by window 3, against 91 and 72 allowed). ``eco/eco_a.patch`` no longer applies to the arbiter.
+     - blocks the fix in revision A
+     - Feed reclaim without outranking egress reads.
+   * - D5
+     - A double free keeps the mark even where every member stands at the new head, and the specification's rules 5 and 6, section Return stall and the interface's section Groups describe one free per decision.
+     - minor
+     - Compare the pointers with the second successor for the mark, and restate the rules.
+
+Next form
+---------
+
+Trial D shows that a second successor and a double free give the margin, but D4 rules out its
+way of fetching in revision A. Every cell that reclaim frees has been read by each member port,
+and each of those reads brings the cell's link entry back to its engine, so the next form should
+take the successor and the second successor from those reads and fetch only where it missed
+them, behind the egress reads. It changes the reclaim state, the allocator's returns and the
+specification's rules, so it takes a new run of the flow, new ECO stages for revision B and a
+review of its own.
 
 Not checked
 -----------
