@@ -133,19 +133,19 @@ build, and it adds about 460 flops, more than an ECO's 400 cells.
 
    * - Run, trial D in the simulator
      - Result
-   * - Probe copy, loads 1 and 2, 48,000 cycles
+   * - Probe copy, loads 1 and 2 with packets of 8 cells only, 48,000 cycles
      - 1,000 cells in and 250 out per 1,000 cycles in every window from cycle 4,000, 2,500 decisions per 4,000 cycles free 4,000 cells, occupancy flat at about 32 cells, 18,000 cycles without a decision
    * - Probe copy, load 3
      - ingress 1,000, occupancy flat (free count 1,983 at cycle 4,000, 1,980 at 48,000), 2,115 cycles without a decision
    * - Revision A's twelve listed runs, without the checks inside the slice
      - all pass; ``workload`` prints 1,000 and 249
    * - ``test=sustained``
-     - ingress 999 to 1,000 in every judged window of loads 1 to 3; load 3's occupancy grows by at most 20 cells from cycle 8,000 and no group retains more than 37 cells; fails only on ports that send 249 in a window of load 1
+     - ingress 999 to 1,000 in every judged window of loads 1 to 3; load 3's occupancy grows by at most 20 cells from cycle 8,000 and no group retains more than 37 cells; fails on load 1, where ports read 249 in some windows and the occupancy grows by 95 to 173 cells from cycle 8,000 against 82 to 116 allowed (about 5 cells per 1,000 cycles), with up to 149 cells in one group
 
 On revision B's RTL, with the arbiter hunk joined by hand to ECO a's hold-off, revision B's
 twelve listed runs pass, ``workload`` prints 1,000 and 249, and ``test=sustained`` meets the
 ingress in every judged window of loads 1 to 4. Load 4 drops no packet at ``LIMIT`` = 1, and no
-group retains more than 39 cells. Again only ports of load 1 read 249.
+group retains more than 39 cells. Load 1 fails as in revision A, cycle for cycle.
 
 The bound checks of ``tb/mrb_bounds.sv`` fail on trial D, as they must, because their arbiter
 order is revision A's: trial D grants the successor fetch ahead of egress reads. The runs above
@@ -153,9 +153,17 @@ were made without them, and the protocol models do not cover trial D.
 
 The ports of load 1 and of ``workload``'s first phase are asked for exactly 250 cells per 1,000
 cycles, so a port that sends every cell it gets still sends 999 in some windows of 4,000 cycles,
-and the judgement, rounded down per window, reads 249. As built, the measurement would fail a
-design that meets the rates. It must judge those ports over the whole judged span, or against
-the cells that they were asked for, before a fix is signed off with it.
+and the judgement, rounded down per window, read 249. That would have failed any design that
+meets the rates. The bench now credits such a port with 250 in a window that measures 249 when,
+over the judged span, it was asked for its full rate less 39 cells (two 16-cell packets and seven
+cells on their way) and lags its cells by 19 at most (a share that leads a quarter by up to 12
+cells, and seven on their way). The design's figures do not change (700 and 174, 729 and 181,
+and the same ``sustained`` misses). Trial D then prints 1,000 and 250 in both revisions, and its
+``sustained`` run fails only on load 1's occupancy (five windows). With port 0's credits held
+156 cycles in every 4,000, trial D's ``workload`` prints 247, and with the lag limit set to 3
+cells it prints 249, so both conditions are seen to reject. A port that loses up to about 19
+cells over the 8,000 judged cycles while every window measures 249 (a true rate down to about
+247.6) is still credited.
 
 Review of trial D
 -----------------
@@ -196,7 +204,7 @@ written entry, and the lanes peaked at seven. It found five faults:
 Next form
 ---------
 
-Trial D shows that a second successor and a double free give the margin, but D4 rules out its
+Trial D shows that a second successor and a double free give most of the margin, though load 1, with its packets of 1 to 16 cells, still leaks about 5 cells per 1,000 cycles, and D4 rules out its
 way of fetching in revision A. Every cell that reclaim frees has been read by each member port,
 and each of those reads brings the cell's link entry back to its engine, so the next form should
 take the successor and the second successor from those reads and fetch only where it missed

@@ -222,6 +222,18 @@ module mrb_tb;
   localparam int PORT_BACKLOG_CELLS = 80;
   localparam int RETAINED_CEILING = PORT_BACKLOG_CELLS + GROWTH_PER_GROUP;
 
+  // A port asked for exactly its full rate has no spare slot, so its queue runs dry now and then
+  // and it can send 999 cells in a window that a faultless slice serves in full. A judged window
+  // that measures 249 is credited with 250 when, from the first judged edge to the window's end,
+  // the port was asked for a quarter of the cycles less FULL_RATE_SLACK and is at most
+  // FULL_RATE_LAG cells behind. A port's share of the ingress leads or trails a quarter by up to
+  // 12 cells (three quarters of a 16-cell packet), and seven cells may still be on their way (three
+  // into the memory, four read ahead of the port). The request can be short by a packet at either
+  // end of the span, hence two longest packets, but the lag only takes the lead at the end, because
+  // the port's backlog at the first edge is never negative.
+  localparam int FULL_RATE_SLACK = 2 * 16 + 7;
+  localparam int FULL_RATE_LAG = 12 + 7;
+
   // counters at a window edge, and the occupancy read just after it
   typedef struct {
     longint unsigned cycle;
@@ -1160,7 +1172,8 @@ module mrb_tb;
 
   // Print one window from start to finish as a progress line and, when judged, note each miss.
   // Occupancy growth counts from the first judged edge. A port at full rate must send 250 cells
-  // per 1,000 cycles, and any other port must keep up with the cells that it is asked for.
+  // per 1,000 cycles or, at 249, be credited with them (see FULL_RATE_SLACK), and any other port
+  // must keep up with the cells that it is asked for. The progress line shows the measured rates.
   task automatic judge_window(string label, int index, longint unsigned origin, bit judged, load_sample_t first, load_sample_t start, load_sample_t finish, int groups[$], bit judge_ingress, bit full_rate, bit judge_retained);
     longint unsigned span;
     logic [PORTS-1:0] loaded;
@@ -1171,8 +1184,10 @@ module mrb_tb;
     int growth;
     int allowed;
     int sustained_rate;
+    int figure;
     string where;
     string ports_text;
+    string credited_text;
 
     span = finish.cycle - start.cycle;
     where = $sformatf("window %0d (cycles %0d to %0d)", index, start.cycle - origin, finish.cycle - origin);
@@ -1194,6 +1209,7 @@ module mrb_tb;
 
     // ports
     ports_text = "";
+    credited_text = "";
     for (int p = 0; p < PORTS; p++) begin
       if (!loaded[p]) begin
         continue;
@@ -1201,10 +1217,20 @@ module mrb_tb;
       rate = int'((finish.sent[p] - start.sent[p]) * 1000 / span);
       if (full_rate) begin
         ports_text = {ports_text, $sformatf(" %0d", rate)};
-        if (judged && rate < egress_low) begin
-          egress_low = rate;
+
+        // credit a port that kept up with its full rate over the judged span
+        figure = rate;
+        asked = int'(finish.offered[p] - first.offered[p]);
+        behind = asked - int'(finish.sent[p] - first.sent[p]);
+        if (judged && rate == 249 && 4 * longint'(asked + FULL_RATE_SLACK) >= longint'(finish.cycle - first.cycle) && behind <= FULL_RATE_LAG) begin
+          figure = 250;
+          credited_text = {credited_text, $sformatf(" port %0d %0d and %0d", p, asked, behind)};
         end
-        if (judged && rate < 250) begin
+
+        if (judged && figure < egress_low) begin
+          egress_low = figure;
+        end
+        if (judged && figure < 250) begin
           load_miss(label, $sformatf("%s: port %0d sent %0d cells per 1000 cycles, 250 required", where, p, rate));
         end
       end else begin
@@ -1235,6 +1261,9 @@ module mrb_tb;
     end
 
     note($sformatf("%s, %s: ingress %0d, ports%s (sent%s per 1000 cycles), occupancy %0d (%0d since cycle %0d, %0d allowed), most retained %0d, %0d free%s, %s", label, where, ingress, ports_text, choose_text(full_rate, "", "/asked"), finish.occupancy, growth, first.cycle - origin, allowed, finish.most_retained, free_estimate(finish), choose_text(drop_polling, $sformatf(", drops %0d", load_drops), ""), choose_text(judged, "judged", "settling")));
+    if (credited_text != "") begin
+      note($sformatf("%s, %s: credited with 250, cells asked and behind since cycle %0d:%s", label, where, first.cycle - origin, credited_text));
+    end
   endtask
 
   // Sample the occupancy every 1,000 cycles until the buffer has filled or its growth is within
