@@ -135,6 +135,8 @@ build, and it adds about 460 flops, more than an ECO's 400 cells.
      - Result
    * - Probe copy, loads 1 and 2 with packets of 8 cells only, 48,000 cycles
      - 1,000 cells in and 250 out per 1,000 cycles in every window from cycle 4,000, 2,500 decisions per 4,000 cycles free 4,000 cells, occupancy flat at about 32 cells, 18,000 cycles without a decision
+   * - Probe copy, load 1 with packets of 1, 4, 8 and 16 cells in turn
+     - ingress 1,000, but the free count falls from 1,984 at cycle 4,000 to 1,730 at 48,000 (about 6 cells per 1,000 cycles); 1,325 cycles without a decision, 307 decisions without a valid successor, 61 with the bank closed
    * - Probe copy, load 3
      - ingress 1,000, occupancy flat (free count 1,983 at cycle 4,000, 1,980 at 48,000), 2,115 cycles without a decision
    * - Revision A's twelve listed runs, without the checks inside the slice
