@@ -81,3 +81,9 @@ The goals' lines as the sign-off printed them for revision A::
 
 ``test=sustained`` is outside the sign-off's bench lists and did not run in rel-5. ``make
 sustained`` at the same commit, in CI beside it, failed in both revisions as listed.
+
+The bench's credit of a port asked for exactly its full rate changed after this run (commit
+bab9b47). ``signoff run --only design,bench,goals`` of both revisions at commit cbceb97 passed the
+design and bench checks and gave the same figures (700 and 174, 729 and 181, 29,117 and 29,081
+cycles). Its goals check ended in an error there, because the die-area and ECO goals need figures
+from the layout checks that the partial run left out.
