@@ -61,5 +61,5 @@ rel-3/revb,38a709a,route,27.9,0,9.8,,0,12590,82155,"make signoff from a clean ch
 rate-1/reva,041a925,bench,,,,,,,,"test=workload at steady state: ingress 700, egress 174 per 1000 cycles; test=sustained fails loads 1 to 3 (ingress 706 to 721 and 783 to 800, load 3 occupancy +37 per 1000 cycles)"
 rate-1/revb,041a925,bench,,,,,,,,"test=workload at steady state: ingress 729, egress 181; test=sustained fails loads 1 to 4 (724 to 745, 778 to 796, +35 per 1000 cycles, two drops at LIMIT 1)"
 rate-1/trial-d,041a925,bench,,,,,,,,"trial patch runs/rate-1-trial.patch on revision A in the simulator only: ingress 1000 in every judged window of loads 1 to 3, occupancy flat; ports of load 1 read 249 in some windows"
-rel-5/reva,041a925,route,27.9,0,12.2,,0,12526,81634,"make signoff from a clean checkout with the bench at steady state: layouts equal to rel-3; SIGNOFF OPEN, 29 passed, goals open (ingress 700, egress 174, listed); make reva-checks, proofs and hand-off check (176 items) pass; power 147.3 mW"
-rel-5/revb,041a925,route,27.9,0,9.8,,0,12590,82155,"make signoff, revision B part: ECO counts and DEF equal to rel-3; SIGNOFF OPEN, 29 passed, goals open (ingress 729, egress 181, listed); make revb-checks, three stage proofs and hand-off check (176 items) pass; power 147.6 mW"
+rel-5/reva,041a925,route,27.9,0,12.2,,0,12526,81634,"make signoff from a clean checkout with the bench at steady state: flow DEF equal to rel-3's, ECO c counts as rel-3; SIGNOFF OPEN, 29 passed, goals open (ingress 700, egress 174, listed); make reva-checks, proofs and hand-off check (176 items) pass; power 147.3 mW"
+rel-5/revb,041a925,route,27.9,0,9.8,,0,12590,82155,"make signoff, revision B part: ECO counts as rel-3; SIGNOFF OPEN, 29 passed, goals open (ingress 729, egress 181, listed); make revb-checks, three stage proofs and hand-off check (176 items) pass; power 147.6 mW"
