@@ -53,9 +53,11 @@ $(SIM_DIR)/cells.v: scripts/cell_models.tcl
 	@mkdir -p $(dir $@)
 	tclsh scripts/cell_models.tcl $(SIM_PLATFORM)/verilog/stdcell $@
 
+# Compile the model with -O2 instead of Verilator's default -Os. Its runs take about a quarter
+# less time, which keeps each revision's list under 40 seconds, and the build takes longer.
 $(SIM_VERILATOR): $(SIM_DIR)/cells.v $(SIM_SOURCES) $(SIM_DESIGN_FILE)
 	@mkdir -p $(SIM_DIR)
-	verilator --binary --timing -j $(SIM_THREADS) --top-module $(SIM_TOP) --timescale 1ns/1ps \
+	verilator --binary --timing -j $(SIM_THREADS) --top-module $(SIM_TOP) --timescale 1ns/1ps -CFLAGS -O2 \
 		-Wno-fatal -Wno-lint -Wno-style --x-initial unique --x-assign unique --Mdir $(SIM_DIR)/verilator \
 		$(SIM_DIR)/cells.v $(SIM_SOURCES) > $(SIM_DIR)/verilator.log 2>&1 || { tail -20 $(SIM_DIR)/verilator.log; exit 1; }
 
