@@ -212,7 +212,7 @@ Writes to ``CONFIG``, ``DIAG`` and ``GROUP[G]`` are the only writes that can suc
 Groups
 ------
 
-A group holds its packets as one linked list of cells, which each member port reads through its own pointer. A cell is freed once every member port has read it. With nothing else to free, ``RETAINED[G]`` and ``FREE_COUNT`` show the free within 10 cycles after the last member port sends the cell. Reclaim frees at most one cell per cycle, so under load this can take longer. ``RETAINED[G]`` counts the cells of group G that are written and not yet freed. A group is non-empty (``NON_EMPTY`` = 1) while it retains a cell, and from at most two cycles after a first cell is matched to it until that cell is counted in ``RETAINED[G]`` (in revision B, unless the limit drops that cell). A bitmap can only change while the group is disabled, and register writes are at least one full handshake apart, so a packet that has matched a group always keeps the bitmap it matched.
+A group holds its packets as one linked list of cells, which each member port reads through its own pointer. A cell is freed once every member port has read it. With nothing else to free, ``RETAINED[G]`` and ``FREE_COUNT`` show the free within 10 cycles after the last member port sends the cell. Reclaim frees at most two cells per cycle, of one group, so under load this can take longer. ``RETAINED[G]`` counts the cells of group G that are written and not yet freed. A group is non-empty (``NON_EMPTY`` = 1) while it retains a cell, and from at most two cycles after a first cell is matched to it until that cell is counted in ``RETAINED[G]`` (in revision B, unless the limit drops that cell). A bitmap can only change while the group is disabled, and register writes are at least one full handshake apart, so a packet that has matched a group always keeps the bitmap it matched.
 
 Each group also holds one free cell as the place of its next write. The group takes it at its first enable after a core reset and keeps it through later disables, so the sum of the eight ``FREE_COUNT`` values is 2,048 less the retained cells, less one cell for each group that has been enabled since the reset.
 

@@ -56,7 +56,7 @@ Units
      - 8x8 crossbar of 128-bit read data from the bank read registers to the engines, one register stage
    * - reclaim
      - ``mrb_reclaim``
-     - heads memory, successors and their flags, retained lengths, marks, decision pipeline, two fetch lanes, cell returns to the allocator
+     - heads memory, successor chains, retained lengths, marks, decision pipeline, two fetch lanes, two cell returns to the allocator
    * - registers
      - ``mrb_regs``, ``mrb_reg_access``, ``mrb_reg_port``
      - control and status registers and the access sequencer in the ``clk`` domain, and the register port in the ``mgmt_clk`` domain
@@ -96,7 +96,7 @@ Each bank keeps its own free cells. After a core reset a bank hands out its neve
 
 Each bank fills its four-place queue from three sources, in this order: a cell popped from the free list, a returned cell from the hold, and a never-used cell. The ready queue takes one cell per cycle from the bank queues, choosing banks in rotation after the last bank used and passing over a bank with an empty queue, so successive cells of a packet go to different banks while more than one bank has a cell.
 
-A bank's allocator runs one link memory operation at a time. A returned cell waits in the two-place hold until the bank queue has room, and is pushed on the free list by a link write only while the bank queue is full and no pop is in flight. A pop (a link read of the list's head, which returns the next free cell) starts only when the never-used cells are used up, the hold is empty and the bank queue holds fewer than two cells. A pop whose entry fails parity is never followed, and the bank abandons its list until a core reset.
+Reclaim returns up to two freed cells per cycle, always to two different banks. A bank's allocator runs one link memory operation at a time. A returned cell waits in the two-place hold until the bank queue has room, and is pushed on the free list by a link write only while the bank queue is full and no pop is in flight. A pop (a link read of the list's head, which returns the next free cell) starts only when the never-used cells are used up, the hold is empty and the bank queue holds fewer than two cells. A pop whose entry fails parity is never followed, and the bank abandons its list until a core reset.
 
 ``FREE_COUNT`` of each bank counts the never-used cells, the list, the hold and both queues. It drops one cycle after the ingress or a first enable takes a cell from the ready queue, and rises one cycle after reclaim returns a cell, so that neither the take nor the return's bank decode reaches the count adder.
 
@@ -120,7 +120,7 @@ Each bank has a single-port cell memory (256x128) and a two-port link memory (12
      - read
      - read
      - not in a cycle with an ingress write to the bank
-   * - successor fetch (link entry of a head)
+   * - successor fetch (link entry of a chain's tip)
      -
      - read
      - not of the word that the ingress writes in that cycle
@@ -144,7 +144,7 @@ Priorities in revision A, highest first:
 
 In revision B (ECO a), while the bank's free count is below eight, allocation refills, successor fetches and free-list returns all go ahead of egress reads, in that order (section ECO provisions).
 
-At full load the eight arbiters see on average two egress reads, one successor fetch, one return and one refill per cycle between them, against seven grants, since one bank is being written. The cell memories see one write and at most two reads per cycle.
+At full load the eight arbiters see on average two egress reads, one return, one refill and up to one successor fetch per cycle between them, against seven grants, since one bank is being written. For every egress read the bank also hands reclaim the read cell's index with the link entry (section Reclaim). The cell memories see one write and at most two reads per cycle.
 
 Egress engines
 --------------
@@ -181,7 +181,7 @@ Each engine has an AND-OR multiplexer over the eight bank read registers, which 
 Reclaim
 -------
 
-Reclaim frees the head cell of a group once no member port still has to read it. Per group it keeps the following state.
+Reclaim frees the cells at the head of a group once no member port still has to read them. It can free two cells of one group in a cycle, so that it catches up after a slow port or a decision that could not go ahead while the ingress keeps its full rate. Per group it keeps the following state.
 
 .. list-table::
    :header-rows: 1
@@ -192,27 +192,31 @@ Reclaim frees the head cell of a group once no member port still has to read it.
    * - head
      - heads memory (two-port 64x64), one word per group
      - each free, and the group's first enable
-   * - successor
+   * - chain: successor, second and third cell, each with a valid bit
      - flops
-     - a returning fetch
-   * - successor valid bit
+     - learned link entries (append a cell), frees (take off one or two)
+   * - fetch in flight, and its stale bit
+     - flops
+     - a fetch request (sets it), its return (clears both), a move of the chain's tip (sets the stale bit)
+   * - chain fault
      - flop
-     - a returning fetch (sets it when the entry passes parity), a free (clears it)
-   * - fetch in flight
-     - flop
-     - a fetch request (sets it), its return (clears it)
-   * - fetch-pending flag
-     - flop
-     - a first enable or a free that moves the head onto an unwritten cell (sets it), the ingress write that fills the cell (clears it)
+     - a fetch of a cell after the head whose entry fails parity (sets it), a free (clears it)
    * - mark
      - flop
      - egress pointer moves (set), decisions (clear)
    * - parked
      - flop
-     - a returning fetch whose entry fails parity
+     - a fetch of the head's entry that fails parity
    * - retained length, 12 bits
      - flops
-     - ingress I3 (plus one), a free (minus one, one cycle later)
+     - ingress I3 (plus one), a free (minus one or two, one cycle later)
+
+The chain lists the cells that follow the head, in list order, as far as reclaim knows them. While it holds no cell, its first level holds the head itself. Its last known cell, or the head when it is empty, is the tip, and the chain grows by learning the tip's link entry from one of two sources:
+
+- Egress reads. For every egress read the bank gives reclaim the read cell's index along with the link entry at the end of E2, and reclaim registers the entries that pass parity. In the next cycle every group whose tip is among them appends that entry's next pointer, unless its chain already holds three cells.
+- Fetches. A group whose chain holds fewer than two cells and whose tip is written requests a fetch of the tip's link entry while no fetch of the group is on its way, except in the cycle of its first enable. Requests go out one group per cycle, round-robin after the last group served, and only while both fetch lanes hold four requests or fewer. A fetch goes into the lane of its bank (one lane for the even banks and one for the odd banks, each a queue of eight), the front of each lane requests its bank, and the entry returns at the end of the second cycle after the grant. A lane can reach five requests, and the ingress stalls while either lane holds five or more, so the lanes never overflow.
+
+Under steady load the member ports read each cell shortly after it has joined the chain as the tip, so the chain grows from their reads. A fetch is requested as soon as a chain is short, so it races with that read, and most fetches return after the read has moved the tip. Their entries are dropped, so they cost only link-memory grants, which in revision A come after egress reads and refills. Fetches extend a chain where its ports are ahead of it, such as after a decision that could not go ahead or while more groups wait for decisions than the pick can serve. A free leaves the tip in place, so only a learned cell or a first enable moves it. A fetch whose tip has moved before the entry returns is stale, and its entry is dropped.
 
 Each cycle reclaim starts one decision, in four stages:
 
@@ -222,39 +226,38 @@ Each cycle reclaim starts one decision, in four stages:
    * - Stage
      - Work
    * - pick
-     - Chooses, round-robin after the last pick, a marked group that is not parked, whose successor is valid or in flight, and that is not already in the pipeline.
+     - Chooses, round-robin after the last pick, a marked group that is not parked, whose successor is valid, and that is not already in the pipeline.
    * - read
-     - Reads the group's head from the heads memory and the member ports' pointers and member bits through the engines' second read ports, and the successor and its valid bit from the flops, taking a fetch that returns in this cycle instead.
+     - Reads the group's head from the heads memory and the member ports' pointers and member bits through the engines' second read ports.
    * - gather
-     - Registers the head and the pointers, takes a fetch that returns in this cycle, and notes whether a pointer of the group moved in this cycle, which is after the pointers were read.
+     - Registers the head and the pointers with the successor and the second from the chain, and notes whether a pointer of the group moved in this cycle, which is after the pointers were read.
    * - decide
      - Decides and commits at the end of the cycle.
 
-A group is never picked while it is in the pipeline, so a decision always reads the state that the previous decision on its group wrote. No entry needs forwarding from one decision to the next, and the heads memory is never read at the address that it writes in the same cycle.
+A group is never picked while it is in the pipeline, so a decision always reads the state that the previous decision on its group wrote, and the heads memory is never read at the address that it writes in the same cycle.
 
-A decision goes ahead only when the successor is valid, the head's bank can take a returned cell (its hold will be empty), both fetch lanes hold four requests or fewer, and no first enable writes the heads memory in that cycle. It then frees the head if no member port's pointer equals the head, and otherwise holds. A free returns the head to the allocator, writes the successor into the heads memory as the new head, clears the valid bit and lowers the retained length by one in the next cycle. If the group retains two cells or more, the new head has been written, and the decision requests its fetch. Otherwise it sets the fetch-pending flag, and the ingress write that fills the new head requests the fetch.
-
-A fetch goes into one of two lanes, one for the even banks and one for the odd banks, each a queue of eight requests, and a decision and an ingress write can each add one in a cycle. The front of each lane requests its bank, and the successor is written at the end of the second cycle after the grant. The ingress stalls while either lane holds five or more requests, so the lanes never overflow.
+A decision goes ahead when no first enable writes the heads memory in that cycle and the head's bank can take a returned cell. A bank can take one while its hold is empty, or while its hold has a place left and no return of the previous cycle is on its way to it. The decision then holds if a member port's pointer equals the head. Otherwise it frees the head and the successor together when the second is valid, no member port's pointer equals the successor, and the successor lies in another bank that can take a returned cell too. Otherwise it frees the head alone. A free returns the freed cells to the allocator, writes the new head (the successor, or the second after a double free) into the heads memory, takes the freed cells off the chain and lowers the retained length by one or two in the next cycle.
 
 The reclaim rules are these:
 
-1. A successor becomes valid only from a fetch issued after the head cell's link entry was written. A decision on an entry whose successor is not valid frees nothing.
-2. A decision that finds the successor not yet valid, or that cannot go ahead, leaves the mark as it was. A marked group whose fetch is in flight is therefore picked again until the fetch returns.
-3. The fetch-pending flag is set at a group's first enable and when a free moves the head onto a cell not yet written. The ingress write that fills the cell requests the fetch and clears the flag, also when that write and the freeing decision fall in one cycle.
-4. The heads memory holds only heads and is written once per free. Successors and valid bits are flops written by returning fetches, so a fetch never shares the macro's write port with a free.
+1. A cell joins a group's chain only as the next pointer of the tip's link entry, read by an egress engine or by a fetch after the entry was written. Only a group with a valid successor is picked.
+2. A decision that cannot go ahead leaves the mark as it was, so the group is picked again while its successor stays valid.
+3. A fetch is requested only for a written tip. The tip is written while the group's retained length exceeds the tip's level, where the head is level 0. A group freed in the previous cycle requests no fetch, because its length is lowered only at the end of the current one.
+4. The heads memory holds only heads and is written once per free. The chain is held in flops, so a learned cell never needs the macro's write port.
 5. A pointer move of the group on any port sets its mark, and wins over a clear in the same cycle. A decision that holds clears the mark unless a pointer of the group moved after its pointers were read. A decision that frees keeps the mark, unless a member port's pointer equals the new head, and then clears it on the same terms.
-6. The retained length changes by one for each written cell and for each freed cell, and both on one group in one cycle cancel. A group is non-empty from the cycle after its matched first cell enters I2 until that cell is counted, and afterwards while its retained length is not zero.
+6. The retained length changes by one for each written cell and by one or two for each free, and both on one group in one cycle add up. A group is non-empty from the cycle after its matched first cell enters I2 until that cell is counted, and afterwards while its retained length is not zero.
+7. A group has at most one fetch on its way. Its entry is dropped if the tip moved after the request, also in the cycle of the request.
 
-Rule 2 meets case S1 of *Nampa-MRB design review* differently from the case's fix, which sets the mark again when a fetch returns. Under unicast load the port usually stands at the new head after a free, so that decision clears the mark and only the port's next move can let the head go. A mark set by every returning fetch would then cost a second decision, which frees nothing, for most freed cells. Keeping the mark of a decision that had no valid successor, and picking a group while its fetch is in flight, reaches the same end without those decisions. The pipeline model of *Nampa-MRB protocol models* checks the four-stage pipeline, its exclusion of a group that is in flight and rule 2 as built, and its variant LOST_MARK, with the mark rule from before S1, finds the deadlock of case S1. The message model still checks the form in which a returning fetch marks the group.
+Rule 2 meets case S1 of *Nampa-MRB design review* without the case's fix, which sets the mark again when a fetch returns. Under unicast load the port usually stands at the new head after a free, so that decision clears the mark and only the port's next move can let the head go. A mark set by every returning fetch would then cost a second decision, which frees nothing, for most freed cells. A group whose successor is not yet valid keeps its mark instead, and is picked once the successor arrives.
 
-A fetch whose entry fails parity leaves the successor invalid and parks the group, so its cells stay held. The error is counted and held in ``STATUS``.
+A fetch that fails parity and returns while the chain is empty, so that the bad entry is the head's, parks the group, and its cells stay held. One that returns while the chain holds a cell sets the chain fault, which stops the group's fetches until its next free. A bad entry of the new head then parks the group on its own fetch. A failing fetch that returns in the cycle of a free of its group is dropped and made again, so its entry is counted twice. An egress read whose entry fails parity adds nothing to any chain. The error is counted and held in ``STATUS``.
 
 Return stall and allocator serialization
 ----------------------------------------
 
 The protocol models showed two stalls that the plan did not state, and the design has both.
 
-- A freed cell is registered before it reaches the allocator, and waits in its bank's two-place hold. Reclaim frees nothing into a bank whose hold is not going to be empty, so a second free never finds the hold full.
+- A freed cell is registered before it reaches the allocator, and waits in its bank's two-place hold. Reclaim frees into a bank only as section Reclaim gives, so a free never finds the hold full. The two cells of a double free leave on two return registers for two different banks.
 - A bank's allocator runs one link memory operation at a time, as section Allocator and free lists gives. A return that meets a pop in flight waits in the hold.
 
 Registers

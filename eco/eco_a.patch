@@ -8,7 +8,7 @@
    logic                                         drop_event;
    logic [NUM_BANKS-1:0]                         parity_bank;
    logic [NUM_PORTS-1:0]                         cell_sent;
-@@ -326,6 +327,7 @@
+@@ -334,6 +335,7 @@
      .push_grant      (push_grant),
      .bank_link_entry (bank_link_entry),
      .free_count      (free_count),
@@ -16,7 +16,7 @@
      .parity_bank     (allocator_parity)
    );
  
-@@ -372,6 +374,7 @@
+@@ -382,6 +384,7 @@
        .reset          (reset),
        .reset_pending  (reset_pending),
        .scan_en        (scan_en),
@@ -26,7 +26,7 @@
        .write_valid    (write_valid),
 --- a/mrb_allocator.sv
 +++ b/mrb_allocator.sv
-@@ -29,6 +29,7 @@
+@@ -32,6 +32,7 @@
  
    // status
    output logic [NUM_BANKS-1:0][INDEX_BITS:0]       free_count,
@@ -34,14 +34,14 @@
    output logic [NUM_BANKS-1:0]                     parity_bank
  );
  
-@@ -258,6 +259,7 @@
+@@ -269,6 +270,7 @@
      end
  
      assign free_count[b] = count;
 +    assign free_low[b] = count < (INDEX_BITS+1)'(8);
  
      assert property (@(posedge clk) disable iff (reset !== 1'b0 || reset_pending !== 1'b0) !(return_here && hold_valid == 2'b11 && !hold_pop));
-     assert property (@(posedge clk) disable iff (reset !== 1'b0 || reset_pending !== 1'b0) !(refill_grant[b] && queue_count == 3'(QUEUE_DEPTH) && !dequeue));
+     assert property (@(posedge clk) disable iff (reset !== 1'b0 || reset_pending !== 1'b0) !(return_first && return2_valid && return2_pointer[POINTER_BITS-1:INDEX_BITS] == BANK_BITS'(b)));
 --- a/mrb_bank.sv
 +++ b/mrb_bank.sv
 @@ -9,6 +9,9 @@
@@ -54,7 +54,7 @@
    // ingress write, announced one cycle ahead
    input  logic                                  notice_valid,
    /* verilator lint_off UNUSEDSIGNAL */
-@@ -128,6 +131,7 @@
+@@ -131,6 +134,7 @@
    mrb_bank_arbiter u_arbiter (
      .clk            (clk),
      .reset          (reset),

@@ -8,7 +8,7 @@
    logic                                         inject_parity;
    logic                                         inject_done;
    logic [NUM_GROUPS-1:0][7:0]                   group_bitmap;
-@@ -242,6 +243,7 @@
+@@ -247,6 +248,7 @@
      .response_rdata    (response_rdata),
      .response_error    (response_error),
      .slice_enable      (slice_enable),
@@ -16,7 +16,7 @@
      .inject_parity     (inject_parity),
      .inject_done       (inject_done),
      .group_bitmap      (group_bitmap),
-@@ -275,6 +277,8 @@
+@@ -280,6 +282,8 @@
      .in_bitmap          (in_bitmap),
      .in_data            (in_data),
      .slice_enable       (slice_enable),

@@ -1,6 +1,6 @@
 --- a/mrb.sv
 +++ b/mrb.sv
-@@ -282,6 +282,7 @@
+@@ -287,6 +287,7 @@
      .setup_valid        (group_setup_valid),
      .setup_group        (group_setup_index),
      .setup_first        (group_setup_first),

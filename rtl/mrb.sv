@@ -124,7 +124,10 @@ module mrb #(
   logic                                         alloc_take;
   logic                                         return_valid;
   logic [POINTER_BITS-1:0]                      return_pointer;
+  logic                                         return2_valid;
+  logic [POINTER_BITS-1:0]                      return2_pointer;
   logic [NUM_BANKS-1:0]                         return_ready;
+  logic [NUM_BANKS-1:0]                         return_room;
   logic [NUM_BANKS-1:0]                         refill_valid;
   logic [NUM_BANKS-1:0][INDEX_BITS-1:0]         refill_index;
   logic [NUM_BANKS-1:0]                         refill_grant;
@@ -160,6 +163,8 @@ module mrb #(
   logic [NUM_PORTS-1:0]                         reclaim_member;
   logic [NUM_PORTS-1:0]                         move_valid;
   logic [NUM_PORTS-1:0][HEAD_ADDRESS_BITS-1:0]  move_group;
+  logic [NUM_BANKS-1:0]                         link_egress;
+  logic [NUM_BANKS-1:0][INDEX_BITS-1:0]         link_index;
   logic [1:0]                                   fetch_valid;
   logic [1:0][POINTER_BITS-1:0]                 fetch_pointer;
   logic [NUM_BANKS-1:0]                         fetch_grant;
@@ -316,7 +321,10 @@ module mrb #(
     .alloc_take      (alloc_take),
     .return_valid    (return_valid),
     .return_pointer  (return_pointer),
+    .return2_valid   (return2_valid),
+    .return2_pointer (return2_pointer),
     .return_ready    (return_ready),
+    .return_room     (return_room),
     .refill_valid    (refill_valid),
     .refill_index    (refill_index),
     .refill_grant    (refill_grant),
@@ -337,10 +345,7 @@ module mrb #(
     .reset              (reset),
     .reset_pending      (reset_pending),
     .scan_en            (scan_en),
-    .write_valid        (write_valid),
-    .write_group        (write_group),
     .write_select       (write_select),
-    .write_pointer      (write_pointer),
     .head_setup_valid   (head_setup_valid),
     .head_setup_group   (head_setup_group),
     .head_setup_pointer (head_setup_pointer),
@@ -350,13 +355,18 @@ module mrb #(
     .port_member        (reclaim_member),
     .move_valid         (move_valid),
     .move_group         (move_group),
+    .bank_link_entry    (bank_link_entry),
+    .link_egress        (link_egress),
+    .link_index         (link_index),
     .fetch_valid        (fetch_valid),
     .fetch_pointer      (fetch_pointer),
     .fetch_grant        (fetch_grant),
-    .bank_link_entry    (bank_link_entry),
     .return_valid       (return_valid),
     .return_pointer     (return_pointer),
+    .return2_valid      (return2_valid),
+    .return2_pointer    (return2_pointer),
     .return_ready       (return_ready),
+    .return_room        (return_room),
     .retained           (group_retained),
     .nonempty           (group_nonempty),
     .fetch_throttle     (fetch_throttle),
@@ -392,6 +402,8 @@ module mrb #(
       .push_entry     (push_entry[b]),
       .push_grant     (push_grant[b]),
       .link_entry     (bank_link_entry[b]),
+      .link_egress    (link_egress[b]),
+      .link_index     (link_index[b]),
       .read_valid     (bank_read_valid[b]),
       .read_owner     (bank_read_owner[b]),
       .read_data      (bank_read_data[b])

@@ -15,7 +15,10 @@ module mrb_allocator
   // freed cells from reclaim
   input  logic                                     return_valid,
   input  logic [POINTER_BITS-1:0]                  return_pointer,
+  input  logic                                     return2_valid,
+  input  logic [POINTER_BITS-1:0]                  return2_pointer,
   output logic [NUM_BANKS-1:0]                     return_ready,
+  output logic [NUM_BANKS-1:0]                     return_room,
 
   // free-list reads and writes in the link memories
   output logic [NUM_BANKS-1:0]                     refill_valid,
@@ -91,7 +94,13 @@ module mrb_allocator
     // The reset value of bank 0 accounts for cell 0, which the output register holds.
     localparam logic [INDEX_BITS:0] FRESH_RESET = (b == 0) ? (INDEX_BITS+1)'(1) : '0;
 
-    assign return_here = return_valid && return_pointer[POINTER_BITS-1:INDEX_BITS] == BANK_BITS'(b);
+    logic                  return_first;
+    logic [INDEX_BITS-1:0] return_index;
+
+    // The two cells of a double free always go to two different banks.
+    assign return_first = return_valid && return_pointer[POINTER_BITS-1:INDEX_BITS] == BANK_BITS'(b);
+    assign return_here = return_first || (return2_valid && return2_pointer[POINTER_BITS-1:INDEX_BITS] == BANK_BITS'(b));
+    assign return_index = return_first ? return_pointer[INDEX_BITS-1:0] : return2_pointer[INDEX_BITS-1:0];
     assign dequeue = take_bank[b];
 
     // Fill the queue with the popped list cell, else a returned cell, else a never-used one.
@@ -178,6 +187,7 @@ module mrb_allocator
         hold_valid <= '0;
         hold_index <= '0;
         return_ready[b] <= 1'b0;
+        return_room[b] <= 1'b0;
       end else begin
         hold_valid <= hold_valid_next;
         if (hold_pop) begin
@@ -185,12 +195,13 @@ module mrb_allocator
         end
         if (return_here) begin
           if (hold_pop ? hold_valid[1] : hold_valid[0]) begin
-            hold_index[1] <= return_pointer[INDEX_BITS-1:0];
+            hold_index[1] <= return_index;
           end else begin
-            hold_index[0] <= return_pointer[INDEX_BITS-1:0];
+            hold_index[0] <= return_index;
           end
         end
         return_ready[b] <= hold_valid_next == 2'b00;
+        return_room[b] <= hold_valid_next != 2'b11;
       end
     end
 
@@ -260,6 +271,7 @@ module mrb_allocator
     assign free_count[b] = count;
 
     assert property (@(posedge clk) disable iff (reset !== 1'b0 || reset_pending !== 1'b0) !(return_here && hold_valid == 2'b11 && !hold_pop));
+    assert property (@(posedge clk) disable iff (reset !== 1'b0 || reset_pending !== 1'b0) !(return_first && return2_valid && return2_pointer[POINTER_BITS-1:INDEX_BITS] == BANK_BITS'(b)));
     assert property (@(posedge clk) disable iff (reset !== 1'b0 || reset_pending !== 1'b0) !(refill_grant[b] && queue_count == 3'(QUEUE_DEPTH) && !dequeue));
   end
 

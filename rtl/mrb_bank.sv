@@ -42,6 +42,8 @@ module mrb_bank
 
   // read results
   output link_entry_t                           link_entry,
+  output logic                                  link_egress,
+  output logic [INDEX_BITS-1:0]                 link_index,
   output logic                                  read_valid,
   output logic [$clog2(NUM_PORTS)-1:0]          read_owner,
   output logic [CELL_BITS-1:0]                  read_data
@@ -78,6 +80,7 @@ module mrb_bank
   logic                                 data_pending;
   logic [$clog2(NUM_PORTS)-1:0]         data_owner;
   logic                                 data_clk;
+  logic [INDEX_BITS-1:0]                egress_read_index;
 
   // register the ingress notice
   assign notice_here = notice_valid && notice_pointer[POINTER_BITS-1:INDEX_BITS] == BANK_NUMBER;
@@ -210,6 +213,18 @@ module mrb_bank
   end
 
   assign link_entry = read_half ? link_read_data[2*ENTRY_BITS-1:ENTRY_BITS] : link_read_data[ENTRY_BITS-1:0];
+
+  // Tell reclaim which cell the link entry of an egress read belongs to.
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      egress_read_index <= '0;
+    end else if (egress_any) begin
+      egress_read_index <= egress_index;
+    end
+  end
+
+  assign link_egress = data_pending;
+  assign link_index = egress_read_index;
 
   // read data register for the crossbar
   always_ff @(posedge clk) begin

@@ -9,11 +9,8 @@ module mrb_reclaim
   input  logic                                         reset_pending,
   input  logic                                         scan_en,
 
-  // ingress write of this cycle
-  input  logic                                         write_valid,
-  input  logic [HEAD_ADDRESS_BITS-1:0]                 write_group,
+  // ingress writes of this cycle, by group
   input  logic [NUM_GROUPS-1:0]                        write_select,
-  input  logic [POINTER_BITS-1:0]                      write_pointer,
 
   // first enable of a group, with its next cell
   input  logic                                         head_setup_valid,
@@ -30,16 +27,23 @@ module mrb_reclaim
   input  logic [NUM_PORTS-1:0]                         move_valid,
   input  logic [NUM_PORTS-1:0][HEAD_ADDRESS_BITS-1:0]  move_group,
 
+  // link entries that the banks return, and the cells of those that egress reads return
+  input  link_entry_t [NUM_BANKS-1:0]                  bank_link_entry,
+  input  logic [NUM_BANKS-1:0]                         link_egress,
+  input  logic [NUM_BANKS-1:0][INDEX_BITS-1:0]         link_index,
+
   // successor fetches, one lane for the even banks and one for the odd banks
   output logic [1:0]                                   fetch_valid,
   output logic [1:0][POINTER_BITS-1:0]                 fetch_pointer,
   input  logic [NUM_BANKS-1:0]                         fetch_grant,
-  input  link_entry_t [NUM_BANKS-1:0]                  bank_link_entry,
 
-  // freed cells to the allocator
+  // freed cells to the allocator, up to two in a cycle
   output logic                                         return_valid,
   output logic [POINTER_BITS-1:0]                      return_pointer,
+  output logic                                         return2_valid,
+  output logic [POINTER_BITS-1:0]                      return2_pointer,
   input  logic [NUM_BANKS-1:0]                         return_ready,
+  input  logic [NUM_BANKS-1:0]                         return_room,
 
   // status
   output logic [NUM_GROUPS-1:0][LENGTH_BITS-1:0]       retained,
@@ -65,14 +69,22 @@ module mrb_reclaim
   // group state
   logic [NUM_GROUPS-1:0][POINTER_BITS-1:0] successor;
   logic [NUM_GROUPS-1:0]                   successor_valid;
+  logic [NUM_GROUPS-1:0][POINTER_BITS-1:0] second;
+  logic [NUM_GROUPS-1:0]                   second_valid;
+  logic [NUM_GROUPS-1:0][POINTER_BITS-1:0] tip;
+  logic [NUM_GROUPS-1:0][1:0]              tip_level;
+  logic [NUM_GROUPS-1:0]                   chain_bad;
   logic [NUM_GROUPS-1:0]                   fetch_pending;
-  logic [NUM_GROUPS-1:0]                   waiting;
+  logic [NUM_GROUPS-1:0]                   fetch_stale;
   logic [NUM_GROUPS-1:0]                   mark;
   logic [NUM_GROUPS-1:0]                   parked;
   logic [NUM_GROUPS-1:0]                   move_set;
   logic [NUM_GROUPS-1:0]                   setup_select;
-  logic [NUM_GROUPS-1:0]                   retained_one;
-  logic [NUM_GROUPS-1:0]                   retained_two;
+
+  // egress link entries, registered
+  logic [NUM_BANKS-1:0]                    snoop_valid;
+  logic [NUM_BANKS-1:0][INDEX_BITS-1:0]    snoop_index;
+  logic [NUM_BANKS-1:0][POINTER_BITS-1:0]  snoop_next;
 
   // decision pipeline: pick, read, gather, decide
   logic [NUM_GROUPS-1:0]                   busy;
@@ -87,44 +99,57 @@ module mrb_reclaim
   logic                                    gather_valid;
   logic [HEAD_ADDRESS_BITS-1:0]            gather_group;
   logic [NUM_GROUPS-1:0]                   gather_select;
+  logic                                    gather_moved;
   logic [POINTER_BITS-1:0]                 gather_successor;
   logic                                    gather_successor_valid;
+  logic [POINTER_BITS-1:0]                 gather_second;
+  logic                                    gather_second_valid;
   logic                                    decide_valid;
   logic [HEAD_ADDRESS_BITS-1:0]            decide_group;
   logic [NUM_GROUPS-1:0]                   decide_select;
   logic [POINTER_BITS-1:0]                 decide_head;
   logic [POINTER_BITS-1:0]                 decide_successor;
   logic                                    decide_successor_valid;
+  logic [POINTER_BITS-1:0]                 decide_second;
+  logic                                    decide_second_valid;
   logic                                    decide_moved;
   logic [NUM_PORTS-1:0][POINTER_BITS-1:0]  decide_pointer;
   logic [NUM_PORTS-1:0]                    decide_member;
   /* verilator lint_off UNUSEDSIGNAL */
   logic [LINK_WORD_BITS-1:0]               head_read_data;
   /* verilator lint_on UNUSEDSIGNAL */
-  logic [POINTER_BITS-1:0]                 read_successor;
-  logic                                    read_successor_valid;
-  logic [POINTER_BITS-1:0]                 forward_successor;
-  logic                                    forward_successor_valid;
-  logic                                    gather_moved;
 
   // decision
   logic                                    head_hit;
   logic                                    successor_hit;
-  logic                                    level_one;
-  logic                                    level_two;
-  logic                                    write_same;
+  logic                                    second_hit;
+  logic [BANK_BITS-1:0]                    head_bank;
+  logic [BANK_BITS-1:0]                    successor_bank;
+  logic [NUM_BANKS-1:0]                    bank_arriving;
+  logic [NUM_BANKS-1:0]                    bank_open;
   logic                                    return_open;
-  logic                                    fetch_open;
-  logic [LANES-1:0][$clog2(LANE_DEPTH):0]  lane_count;
+  logic                                    second_open;
   logic                                    decide;
   logic                                    free;
+  logic                                    double;
+  logic                                    single;
   logic                                    hold;
   logic                                    clear;
-  logic                                    decision_fetch;
-  logic                                    set_waiting;
-  logic                                    write_fetch;
   logic                                    freed;
+  logic                                    freed_two;
   logic [NUM_GROUPS-1:0]                   freed_select;
+
+  // fetch requests
+  logic [NUM_GROUPS-1:0]                   fetch_want;
+  logic [NUM_GROUPS-1:0]                   above_fetch;
+  logic [NUM_GROUPS-1:0]                   fetch_high;
+  logic [NUM_GROUPS-1:0]                   fetch_low;
+  logic [NUM_GROUPS-1:0]                   fetch_choice;
+  logic [HEAD_ADDRESS_BITS-1:0]            fetch_group;
+  logic [HEAD_ADDRESS_BITS-1:0]            last_fetch;
+  logic [POINTER_BITS-1:0]                 fetch_cell;
+  logic                                    fetch_open;
+  logic                                    fetch_go;
 
   // heads memory
   logic                                    head_write;
@@ -141,6 +166,7 @@ module mrb_reclaim
   logic [LANES-1:0][BANK_BITS-1:0]         response_bank;
   logic [LANES-1:0]                        response_good;
   fetch_t [LANES-1:0]                      lane_front;
+  logic [LANES-1:0][$clog2(LANE_DEPTH):0]  lane_count;
 
   // Lowest set bit, through a prefix OR.
   function automatic logic [NUM_GROUPS-1:0] lowest_one(logic [NUM_GROUPS-1:0] vector);
@@ -160,6 +186,14 @@ module mrb_reclaim
     end
   endfunction
 
+  // Row of a group array picked by a one-hot vector.
+  function automatic logic [POINTER_BITS-1:0] pick_row(logic [NUM_GROUPS-1:0] onehot, logic [NUM_GROUPS-1:0][POINTER_BITS-1:0] rows);
+    pick_row = '0;
+    for (int g = 0; g < NUM_GROUPS; g++) begin
+      pick_row = pick_row | ({POINTER_BITS{onehot[g]}} & rows[g]);
+    end
+  endfunction
+
   // decode the events of this cycle
   always_comb begin
     for (int g = 0; g < NUM_GROUPS; g++) begin
@@ -168,16 +202,30 @@ module mrb_reclaim
         move_set[g] = move_set[g] | (move_valid[e] && move_group[e] == HEAD_ADDRESS_BITS'(g));
       end
       setup_select[g] = head_setup_valid && head_setup_group == HEAD_ADDRESS_BITS'(g);
-      retained_one[g] = retained[g] == LENGTH_BITS'(1);
-      retained_two[g] = |retained[g][LENGTH_BITS-1:1];
     end
   end
 
-  // pick a marked group whose successor is valid or on its way
+  // Register the link entries of the egress reads that pass parity, so that the long wires
+  // from the banks end at a flop.
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      snoop_valid <= '0;
+      snoop_index <= '0;
+      snoop_next <= '0;
+    end else begin
+      for (int b = 0; b < NUM_BANKS; b++) begin
+        snoop_valid[b] <= link_egress[b] && !(^{bank_link_entry[b].next, bank_link_entry[b].eop, bank_link_entry[b].bytes, bank_link_entry[b].parity});
+        snoop_index[b] <= link_index[b];
+        snoop_next[b] <= bank_link_entry[b].next;
+      end
+    end
+  end
+
+  // pick a marked group whose successor is valid
   always_comb begin
     for (int g = 0; g < NUM_GROUPS; g++) begin
       busy[g] = read_select[g] || gather_select[g] || decide_select[g];
-      candidate[g] = mark[g] && (successor_valid[g] || fetch_pending[g]) && !parked[g] && !busy[g];
+      candidate[g] = mark[g] && successor_valid[g] && !parked[g] && !busy[g];
       above_last[g] = HEAD_ADDRESS_BITS'(g) > last_pick;
     end
   end
@@ -202,24 +250,6 @@ module mrb_reclaim
 
   assign read_group = encode(read_select);
 
-  // forward a successor that a lane writes in this cycle
-  always_comb begin
-    read_successor = successor[read_group[GROUP_BITS-1:0]];
-    read_successor_valid = successor_valid[read_group[GROUP_BITS-1:0]];
-    forward_successor = gather_successor;
-    forward_successor_valid = gather_successor_valid;
-    for (int lane = 0; lane < LANES; lane++) begin
-      if (response_valid[lane] && response_group[lane] == read_group) begin
-        read_successor = response_entry[lane].next;
-        read_successor_valid = response_good[lane];
-      end
-      if (response_valid[lane] && response_group[lane] == gather_group) begin
-        forward_successor = response_entry[lane].next;
-        forward_successor_valid = response_good[lane];
-      end
-    end
-  end
-
   // moves after the pointers were read
   always_comb begin
     gather_moved = 1'b0;
@@ -234,16 +264,19 @@ module mrb_reclaim
       gather_valid <= 1'b0;
       gather_group <= '0;
       gather_select <= '0;
-      gather_successor <= '0;
-      gather_successor_valid <= 1'b0;
     end else begin
       gather_valid <= read_valid;
       gather_group <= read_group;
       gather_select <= read_select;
-      gather_successor <= read_successor;
-      gather_successor_valid <= read_successor_valid;
     end
   end
+
+  // Read the successor and the second successor in the gather stage, where a second that
+  // arrived after the pick is already in its flops.
+  assign gather_successor = pick_row(gather_select, successor);
+  assign gather_successor_valid = |(gather_select & successor_valid);
+  assign gather_second = pick_row(gather_select, second);
+  assign gather_second_valid = |(gather_select & second_valid);
 
   // gather stage
   always_ff @(posedge clk) begin
@@ -254,6 +287,8 @@ module mrb_reclaim
       decide_head <= '0;
       decide_successor <= '0;
       decide_successor_valid <= 1'b0;
+      decide_second <= '0;
+      decide_second_valid <= 1'b0;
       decide_moved <= 1'b0;
       decide_pointer <= '0;
       decide_member <= '0;
@@ -262,117 +297,253 @@ module mrb_reclaim
       decide_group <= gather_group;
       decide_select <= gather_select;
       decide_head <= head_read_data[POINTER_BITS-1:0];
-      decide_successor <= forward_successor;
-      decide_successor_valid <= forward_successor_valid;
+      decide_successor <= gather_successor;
+      decide_successor_valid <= gather_successor_valid;
+      decide_second <= gather_second;
+      decide_second_valid <= gather_second_valid;
       decide_moved <= gather_moved;
       decide_pointer <= port_pointer;
       decide_member <= port_member;
     end
   end
 
-  // compare the member ports' pointers with the head and its successor
+  // compare the member ports' pointers with the head and the two successors
   always_comb begin
     head_hit = 1'b0;
     successor_hit = 1'b0;
+    second_hit = 1'b0;
     for (int e = 0; e < NUM_PORTS; e++) begin
       head_hit = head_hit | (decide_member[e] && decide_pointer[e] == decide_head);
       successor_hit = successor_hit | (decide_member[e] && decide_pointer[e] == decide_successor);
+      second_hit = second_hit | (decide_member[e] && decide_pointer[e] == decide_second);
     end
   end
 
-  assign level_one = |(decide_select & retained_one);
-  assign level_two = |(decide_select & retained_two);
-  assign write_same = write_valid && write_group == decide_group;
-  assign return_open = return_ready[decide_head[POINTER_BITS-1:INDEX_BITS]];
+  // A bank takes a returned cell while its hold is empty, or while it has a place left and
+  // neither return register holds a cell for it.
+  always_comb begin
+    for (int b = 0; b < NUM_BANKS; b++) begin
+      bank_arriving[b] = (return_valid && return_pointer[POINTER_BITS-1:INDEX_BITS] == BANK_BITS'(b))
+        || (return2_valid && return2_pointer[POINTER_BITS-1:INDEX_BITS] == BANK_BITS'(b));
+      bank_open[b] = return_ready[b] || (return_room[b] && !bank_arriving[b]);
+    end
+  end
+
+  assign head_bank = decide_head[POINTER_BITS-1:INDEX_BITS];
+  assign successor_bank = decide_successor[POINTER_BITS-1:INDEX_BITS];
+  assign return_open = bank_open[head_bank];
+  assign second_open = successor_bank != head_bank && bank_open[successor_bank];
 
   // The heads memory has one write port, and the first enable of a group takes it.
-  assign decide = decide_valid && decide_successor_valid && !head_setup_valid && return_open && fetch_open;
+  assign decide = decide_valid && decide_successor_valid && !head_setup_valid && return_open;
   assign free = decide && !head_hit;
   assign hold = decide && head_hit;
 
+  // Free the successor with the head when no member port still has to read it and its bank
+  // can take it too.
+  assign double = free && decide_second_valid && !successor_hit && second_open;
+  assign single = free && !double;
+
   // A decision that frees nothing clears the mark unless a pointer moved after it was read. One
   // that frees keeps it while every member port is already past the new head as well.
-  assign clear = ((free && successor_hit) || hold) && !decide_moved;
+  assign clear = ((single && successor_hit) || (double && second_hit) || hold) && !decide_moved;
 
-  // The new head needs its successor fetched now if it is written, else when it is written.
-  assign decision_fetch = free && level_two;
-  assign set_waiting = free && !level_two && !write_same;
-  assign write_fetch = write_valid && (|(write_select & waiting) || (free && !level_two && write_same));
+  // Each group keeps a chain of up to three cells after its head: the successor, the second and
+  // the third. The member ports' reads extend it at its far end, its tip, and a fetch of the
+  // tip's link entry does so where no read came. A free takes one or two cells off its near end.
+  for (genvar g = 0; g < NUM_GROUPS; g++) begin : g_group
+    logic [3:1][POINTER_BITS-1:0] chain;
+    logic [3:1]                   valid;
+    logic [3:1][POINTER_BITS-1:0] chain_next;
+    logic [3:1]                   valid_next;
+    logic [3:1]                   load;
+    logic [3:1]                   level_clk;
+    logic [POINTER_BITS-1:0]      tip_cell;
+    logic [BANK_BITS-1:0]         tip_bank;
+    logic                         full;
+    logic                         snoop_hit;
+    logic [LANES-1:0]             response_hit;
+    logic                         response_here;
+    logic                         response_take;
+    logic                         response_fine;
+    logic [POINTER_BITS-1:0]      response_cell;
+    logic                         learn;
+    logic [POINTER_BITS-1:0]      learn_cell;
+    logic                         free_here;
+    logic                         double_here;
+    logic                         tip_moves;
+    logic                         issue;
 
-  // group state
-  always_ff @(posedge clk) begin
-    if (reset) begin
-      successor_valid <= '0;
-      fetch_pending <= '0;
-      waiting <= '0;
-      mark <= '0;
-      parked <= '0;
-    end else begin
-      for (int g = 0; g < NUM_GROUPS; g++) begin
+    // The first level holds the head while it is not valid, so the tip is always a cell.
+    assign tip_cell = valid[3] ? chain[3] : (valid[2] ? chain[2] : chain[1]);
+    assign tip_bank = tip_cell[POINTER_BITS-1:INDEX_BITS];
+    assign full = &valid;
+    assign tip[g] = tip_cell;
+    assign tip_level[g] = valid[3] ? 2'd3 : (valid[2] ? 2'd2 : (valid[1] ? 2'd1 : 2'd0));
+
+    // learn the tip's link entry from an egress read or from the group's fetch
+    assign snoop_hit = !full && snoop_valid[tip_bank] && snoop_index[tip_bank] == tip_cell[INDEX_BITS-1:0];
+
+    // A fetch answers for the tip that the group had when it was requested, unless the tip has
+    // moved since.
+    always_comb begin
+      response_here = 1'b0;
+      response_fine = 1'b0;
+      response_cell = '0;
+      for (int lane = 0; lane < LANES; lane++) begin
+        response_hit[lane] = response_valid[lane] && response_group[lane] == HEAD_ADDRESS_BITS'(g);
+        response_here = response_here | response_hit[lane];
+        response_fine = response_fine | (response_hit[lane] && response_good[lane]);
+        response_cell = response_cell | ({POINTER_BITS{response_hit[lane]}} & response_entry[lane].next);
+      end
+    end
+
+    assign response_take = response_here && fetch_pending[g] && !fetch_stale[g] && !full;
+    assign learn = snoop_hit || (response_take && response_fine);
+    assign learn_cell = snoop_hit ? snoop_next[tip_bank] : response_cell;
+
+    assign free_here = free && decide_select[g];
+    assign double_here = double && decide_select[g];
+
+    // Take one or two cells off the near end, where the first level then holds the new head if
+    // nothing follows it, and add a learned cell at the first free level.
+    always_comb begin
+      chain_next = chain;
+      valid_next = valid;
+      load = '0;
+      if (setup_select[g]) begin
+        chain_next[1] = head_setup_pointer;
+        valid_next = '0;
+        load[1] = 1'b1;
+      end else begin
+        if (double_here) begin
+          chain_next[1] = valid[3] ? chain[3] : chain[2];
+          valid_next = {2'b00, valid[3]};
+          load[1] = 1'b1;
+        end else if (free_here) begin
+          chain_next[1] = valid[2] ? chain[2] : chain[1];
+          chain_next[2] = chain[3];
+          valid_next = {1'b0, valid[3], valid[2]};
+          load[1] = valid[2];
+          load[2] = valid[3];
+        end
+        if (learn) begin
+          if (!valid_next[1]) begin
+            chain_next[1] = learn_cell;
+            valid_next[1] = 1'b1;
+            load[1] = 1'b1;
+          end else if (!valid_next[2]) begin
+            chain_next[2] = learn_cell;
+            valid_next[2] = 1'b1;
+            load[2] = 1'b1;
+          end else begin
+            chain_next[3] = learn_cell;
+            valid_next[3] = 1'b1;
+            load[3] = 1'b1;
+          end
+        end
+      end
+    end
+
+    for (genvar level = 1; level <= 3; level++) begin : g_level
+      mrb_clock_gate u_level_gate (
+        .clk         (clk),
+        .enable      (reset || load[level]),
+        .test_enable (scan_en),
+        .gated_clk   (level_clk[level])
+      );
+
+      always_ff @(posedge level_clk[level]) begin
+        chain[level] <= chain_next[level];
+      end
+    end
+
+    assign successor[g] = chain[1];
+    assign second[g] = chain[2];
+    assign successor_valid[g] = valid[1];
+    assign second_valid[g] = valid[2];
+
+    // A free leaves the tip where it is, so only a first enable or a learned cell moves it.
+    assign tip_moves = setup_select[g] || learn;
+    assign issue = fetch_go && fetch_choice[g];
+
+    always_ff @(posedge clk) begin
+      if (reset) begin
+        valid <= '0;
+        chain_bad[g] <= 1'b0;
+        fetch_pending[g] <= 1'b0;
+        fetch_stale[g] <= 1'b0;
+        mark[g] <= 1'b0;
+        parked[g] <= 1'b0;
+      end else begin
+        valid <= valid_next;
         mark[g] <= move_set[g] || (mark[g] && !(clear && decide_select[g]));
+
+        // At most one fetch of a group is on its way. It goes stale when the tip moves before
+        // it returns, also in the cycle in which it is requested.
+        fetch_pending[g] <= issue || (fetch_pending[g] && !response_here);
+        fetch_stale[g] <= issue ? tip_moves : fetch_pending[g] && !response_here && (fetch_stale[g] || tip_moves);
+
+        // A fetch whose entry fails parity parks the group when the entry is its head's, and
+        // otherwise only stops further fetches until the next free, whose own fetch of the
+        // head's entry then parks the group.
         if (setup_select[g]) begin
-          waiting[g] <= 1'b1;
-          successor_valid[g] <= 1'b0;
-          fetch_pending[g] <= 1'b0;
+          chain_bad[g] <= 1'b0;
           parked[g] <= 1'b0;
-        end else begin
-          if (set_waiting && decide_select[g]) begin
-            waiting[g] <= 1'b1;
-          end else if (write_fetch && write_select[g]) begin
-            waiting[g] <= 1'b0;
-          end
-          if ((decision_fetch && decide_select[g]) || (write_fetch && write_select[g])) begin
-            fetch_pending[g] <= 1'b1;
-          end
-          if (free && decide_select[g]) begin
-            successor_valid[g] <= 1'b0;
-          end
-          for (int lane = 0; lane < LANES; lane++) begin
-            if (response_valid[lane] && response_group[lane] == HEAD_ADDRESS_BITS'(g)) begin
-              fetch_pending[g] <= 1'b0;
-              successor_valid[g] <= response_good[lane];
-              parked[g] <= !response_good[lane];
-            end
+        end else if (free_here) begin
+          chain_bad[g] <= 1'b0;
+        end else if (response_take && !response_fine && !snoop_hit) begin
+          if (!valid[1]) begin
+            parked[g] <= 1'b1;
+          end else begin
+            chain_bad[g] <= 1'b1;
           end
         end
       end
     end
   end
 
-  // successors, written by the returning link reads
-  for (genvar g = 0; g < NUM_GROUPS; g++) begin : g_successor
-    logic [LANES-1:0]        hit;
-    logic                    successor_clk;
-    logic [POINTER_BITS-1:0] row;
-
-    always_comb begin
-      for (int lane = 0; lane < LANES; lane++) begin
-        hit[lane] = response_valid[lane] && response_group[lane] == HEAD_ADDRESS_BITS'(g);
-      end
+  // Fetch the tip's link entry for a group whose chain holds fewer than two cells, once the
+  // tip is written, while no fetch of the group is on its way. The tip is written while the
+  // retained length exceeds its level. Leave out a group freed in the cycle before, whose length
+  // is lowered only now. Requests go out one group a cycle, round-robin.
+  always_comb begin
+    for (int g = 0; g < NUM_GROUPS; g++) begin
+      fetch_want[g] = !fetch_pending[g] && !parked[g] && !chain_bad[g] && !setup_select[g] && !(freed && freed_select[g])
+        && !second_valid[g] && retained[g] > LENGTH_BITS'(tip_level[g]);
+      above_fetch[g] = HEAD_ADDRESS_BITS'(g) > last_fetch;
     end
-
-    mrb_clock_gate u_successor_gate (
-      .clk         (clk),
-      .enable      (reset || (|hit)),
-      .test_enable (scan_en),
-      .gated_clk   (successor_clk)
-    );
-
-    always_ff @(posedge successor_clk) begin
-      row <= hit[1] ? response_entry[1].next : response_entry[0].next;
-    end
-
-    assign successor[g] = row;
   end
 
-  // Count a freed cell one cycle late, to keep the decision off the length adders. The group is
+  assign fetch_high = lowest_one(fetch_want & above_fetch);
+  assign fetch_low = lowest_one(fetch_want);
+  assign fetch_choice = (|fetch_high) ? fetch_high : fetch_low;
+  assign fetch_group = encode(fetch_choice);
+  assign fetch_cell = pick_row(fetch_choice, tip);
+  assign fetch_open = lane_count[0] <= ($clog2(LANE_DEPTH)+1)'(LANE_OPEN_LIMIT) && lane_count[1] <= ($clog2(LANE_DEPTH)+1)'(LANE_OPEN_LIMIT);
+  assign fetch_go = |fetch_want && fetch_open;
+
+  // Stall the ingress while a lane holds five requests or more, so that no lane overflows.
+  assign fetch_throttle = lane_count[0] >= ($clog2(LANE_DEPTH)+1)'(LANE_THROTTLE_LIMIT) || lane_count[1] >= ($clog2(LANE_DEPTH)+1)'(LANE_THROTTLE_LIMIT);
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      last_fetch <= '0;
+    end else if (fetch_go) begin
+      last_fetch <= fetch_group;
+    end
+  end
+
+  // Count freed cells one cycle late, to keep the decision off the length adders. The group is
   // not decided again within that cycle.
   always_ff @(posedge clk) begin
     if (reset) begin
       freed <= 1'b0;
+      freed_two <= 1'b0;
       freed_select <= '0;
     end else begin
       freed <= free;
+      freed_two <= double;
       freed_select <= decide_select;
     end
   end
@@ -387,7 +558,8 @@ module mrb_reclaim
 
     assign increment = write_select[g];
     assign decrement = freed && freed_select[g];
-    assign length_next = retained[g] + LENGTH_BITS'(increment) - LENGTH_BITS'(decrement);
+    assign length_next = retained[g] + LENGTH_BITS'(increment) - (decrement ? (freed_two ? LENGTH_BITS'(2) : LENGTH_BITS'(1)) : '0);
+
 
     mrb_clock_gate u_length_gate (
       .clk         (clk),
@@ -418,7 +590,7 @@ module mrb_reclaim
   // heads memory
   assign head_write = head_setup_valid || free;
   assign head_write_group = head_setup_valid ? head_setup_group : decide_group;
-  assign head_write_pointer = head_setup_valid ? head_setup_pointer : decide_successor;
+  assign head_write_pointer = head_setup_valid ? head_setup_pointer : (double ? decide_second : decide_successor);
 
   // Keep the heads memory idle in reset, while the decision pipeline may still hold uncleared state.
   assign head_read_enable = !reset && read_valid;
@@ -435,14 +607,18 @@ module mrb_reclaim
     .write_data    ({{(LINK_WORD_BITS - POINTER_BITS){1'b0}}, head_write_pointer})
   );
 
-  // freed cell to the allocator
+  // freed cells to the allocator
   always_ff @(posedge clk) begin
     if (reset) begin
       return_valid <= 1'b0;
       return_pointer <= '0;
+      return2_valid <= 1'b0;
+      return2_pointer <= '0;
     end else begin
       return_valid <= free;
       return_pointer <= decide_head;
+      return2_valid <= double;
+      return2_pointer <= decide_successor;
     end
   end
 
@@ -451,11 +627,8 @@ module mrb_reclaim
     fetch_t [LANE_DEPTH-1:0]           storage;
     logic [$clog2(LANE_DEPTH)-1:0]     front;
     logic [$clog2(LANE_DEPTH)-1:0]     back;
-    logic [$clog2(LANE_DEPTH)-1:0]     back_second;
-    logic                              push_decision;
-    logic                              push_write;
+    logic                              push;
     logic [$clog2(LANE_DEPTH):0]       count;
-    logic [$clog2(LANE_DEPTH):0]       count_next;
     logic                              expect_one;
     logic [1:0]                        expect_bank;
     logic [HEAD_ADDRESS_BITS-1:0]      expect_group;
@@ -463,47 +636,37 @@ module mrb_reclaim
     logic [HEAD_ADDRESS_BITS-1:0]      response_group_one;
     logic [BANK_BITS-1:0]              response_bank_one;
     link_entry_t                       response_entry_one;
-    fetch_t                            decision_item;
-    fetch_t                            write_item;
+    fetch_t                            item_in;
 
     // Successive cells go to successive banks, so the lanes take turns.
-    assign push_decision = decision_fetch && decide_successor[INDEX_BITS] == lane[0];
-    assign push_write = write_fetch && write_pointer[INDEX_BITS] == lane[0];
-    assign decision_item = '{group: decide_group, pointer: decide_successor};
-    assign write_item = '{group: write_group, pointer: write_pointer};
-    assign back_second = push_decision ? back + 1'b1 : back;
+    assign push = fetch_go && fetch_cell[INDEX_BITS] == lane[0];
+    assign item_in = '{group: fetch_group, pointer: fetch_cell};
     assign lane_front[lane] = storage[front];
+
     always_comb begin
       lane_grant[lane] = 1'b0;
       for (int b = lane; b < NUM_BANKS; b = b + LANES) begin
         lane_grant[lane] = lane_grant[lane] | fetch_grant[b];
       end
     end
-    assign count_next = count + ($clog2(LANE_DEPTH)+1)'(push_decision) + ($clog2(LANE_DEPTH)+1)'(push_write) - ($clog2(LANE_DEPTH)+1)'(lane_grant[lane]);
 
     // entries
     for (genvar slot = 0; slot < LANE_DEPTH; slot++) begin : g_slot
-      logic   slot_decision;
-      logic   slot_write;
+      logic   slot_load;
       logic   slot_clk;
       fetch_t item;
 
-      assign slot_decision = push_decision && back == $clog2(LANE_DEPTH)'(slot);
-      assign slot_write = push_write && back_second == $clog2(LANE_DEPTH)'(slot);
+      assign slot_load = push && back == $clog2(LANE_DEPTH)'(slot);
 
       mrb_clock_gate u_slot_gate (
         .clk         (clk),
-        .enable      (reset || slot_decision || slot_write),
+        .enable      (reset || slot_load),
         .test_enable (scan_en),
         .gated_clk   (slot_clk)
       );
 
       always_ff @(posedge slot_clk) begin
-        if (slot_decision) begin
-          item <= decision_item;
-        end else begin
-          item <= write_item;
-        end
+        item <= item_in;
       end
 
       assign storage[slot] = item;
@@ -518,8 +681,10 @@ module mrb_reclaim
         if (lane_grant[lane]) begin
           front <= front + 1'b1;
         end
-        back <= back + $clog2(LANE_DEPTH)'(push_decision) + $clog2(LANE_DEPTH)'(push_write);
-        count <= count_next;
+        if (push) begin
+          back <= back + 1'b1;
+        end
+        count <= count + ($clog2(LANE_DEPTH)+1)'(push) - ($clog2(LANE_DEPTH)+1)'(lane_grant[lane]);
       end
     end
 
@@ -559,10 +724,6 @@ module mrb_reclaim
     assert property (@(posedge clk) disable iff (reset !== 1'b0 || reset_pending !== 1'b0) count <= ($clog2(LANE_DEPTH)+1)'(LANE_DEPTH));
   end
 
-  // lane room for a decision, and ingress throttle, from the registered lane counts
-  assign fetch_open = lane_count[0] <= LANE_OPEN_LIMIT && lane_count[1] <= LANE_OPEN_LIMIT;
-  assign fetch_throttle = lane_count[0] >= LANE_THROTTLE_LIMIT || lane_count[1] >= LANE_THROTTLE_LIMIT;
-
   // parity failures of successor fetches
   always_ff @(posedge clk) begin
     if (reset) begin
@@ -578,8 +739,8 @@ module mrb_reclaim
   end
 
   // checks
-  assert property (@(posedge clk) disable iff (reset !== 1'b0 || reset_pending !== 1'b0) !(free && !level_one && !level_two));
+  assert property (@(posedge clk) disable iff (reset !== 1'b0 || reset_pending !== 1'b0) !(free && retained[decide_group[GROUP_BITS-1:0]] == '0));
+  assert property (@(posedge clk) disable iff (reset !== 1'b0 || reset_pending !== 1'b0) !(double && retained[decide_group[GROUP_BITS-1:0]] < LENGTH_BITS'(2)));
   assert property (@(posedge clk) disable iff (reset !== 1'b0 || reset_pending !== 1'b0) !(read_valid && head_write && read_group == head_write_group));
-  assert property (@(posedge clk) disable iff (reset !== 1'b0 || reset_pending !== 1'b0) !(head_setup_valid && write_valid && head_setup_group == write_group));
 
 endmodule
