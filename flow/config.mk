@@ -37,9 +37,11 @@ override export DONT_USE_CELLS = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFF
 	DLL*_ASAP7_75t_R DLL*_ASAP7_75t_SL
 
 # floorplan
+# The outline was sized at RTL freeze, from synthesis 3's cells and the memories at 56%
+# utilization and 1.5 times taller than wide, and stays fixed for every later netlist.
 export PRE_FLOORPLAN_TCL = $(MRB_FLOW)/floorplan.tcl
-export MRB_UTILIZATION = 56
-export MRB_ASPECT_RATIO = 1.5
+export DIE_AREA = 0 0 170.640 255.960
+export CORE_AREA = 1.080 1.080 169.560 254.880
 export POST_FLOORPLAN_TCL = $(MRB_FLOW)/scan_swap.tcl
 export MACRO_PLACEMENT_TCL = $(MRB_FLOW)/macros.tcl
 export MACRO_ROWS_HALO_X = 1.0

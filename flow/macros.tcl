@@ -145,3 +145,21 @@ for {set bank 0} {$bank < 8} {incr bank} {
   create_blockage -region $region -soft
 }
 puts "macros: 8 soft blockages at the channel mouths"
+
+# Keep the placer out of the space beyond each link memory
+# The link memory is shorter than the cell memory, which leaves a pocket between the cell
+# memories of two banks at the die's edge. Logic placed there sent more nets across the
+# pocket's edge than it has tracks, so global routing overflowed.
+for {set bank 0} {$bank < 8} {incr bank} {
+  set cell_box [[dict get $cell_memories $bank] getBBox]
+  set link_box [[dict get $link_memories $bank] getBBox]
+  set left [expr {double([$cell_box xMax]) / $dbu}]
+  set right [expr {double([$link_box xMax]) / $dbu}]
+  if {$bank < 4} {
+    set region [list $left [expr {double([$link_box yMax]) / $dbu}] $right [expr {double([$cell_box yMax]) / $dbu}]]
+  } else {
+    set region [list $left [expr {double([$cell_box yMin]) / $dbu}] $right [expr {double([$link_box yMin]) / $dbu}]]
+  }
+  create_blockage -region $region -soft
+}
+puts "macros: 8 soft blockages beyond the link memories"

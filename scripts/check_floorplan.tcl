@@ -79,13 +79,24 @@ if {$cell_count == 0} {
   cannot_run "no cell was found in $netlist_file"
 }
 
-# Check the floorplan utilization
-# One point of utilization is allowed. The outline is snapped to the row and site grid and
-# sized from an estimate of the tap count, and it stays frozen while later synthesis runs
-# of the frozen RTL move the cell area a little.
+# Check the outline against the one frozen at RTL freeze
+# The outline was sized at 56% utilization of the frozen netlist and stays fixed for every
+# later netlist, so the outline is judged and the utilization of this netlist is reported.
+set frozen_die {170.640 255.960}
+set frozen_core {1.080 1.080 168.480 253.800}
+set outline [list $die_width $die_height]
+set core_box [list [um $block [$core xMin]] [um $block [$core yMin]] $core_width $core_height]
+set outline_same [expr {[llength $outline] == 2}]
+foreach value [concat $outline $core_box] frozen [concat $frozen_die $frozen_core] {
+  if {abs($value - $frozen) > 0.0005} {
+    set outline_same 0
+  }
+}
+judge {$outline_same} outline [format "die %.3f x %.3f um, core %.3f x %.3f um at (%.3f, %.3f) (frozen: die %s, core %s)" \
+  $die_width $die_height $core_width $core_height [lindex $core_box 0] [lindex $core_box 1] $frozen_die $frozen_core]
 set utilization [expr {100.0 * ($cell_area + $tap_area + $macro_area) / $core_area}]
-judge {abs($utilization - 56.0) <= 1.0} utilization [format \
-  "%.2f%% (target 56 +/- 1): %d synthesized cells %.1f um2, %d taps %.1f um2, %d macros %.1f um2, core %.1f um2" \
+info_line utilization [format \
+  "%.2f%% (56%% at RTL freeze): %d synthesized cells %.1f um2, %d taps %.1f um2, %d macros %.1f um2, core %.1f um2" \
   $utilization $cell_count $cell_area $tap_count $tap_area [llength $macros] $macro_area $core_area]
 
 # Check the memory count
