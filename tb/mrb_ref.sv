@@ -306,20 +306,13 @@ package mrb_ref;
       return lowest;
     endfunction
 
-    // Retained cells once reclaim has caught up with the ports.
+    // Retained cells once reclaim has caught up with the ports. A parked group never frees the
+    // cell with the bad entry, because no chain follows that entry, and holds every later cell.
     function int unsigned retained(int g);
       if (parked[g]) begin
         return stored[g] - parked_before[g];
       end
       return stored[g] - fully_read(g);
-    endfunction
-
-    // A parked group may or may not have freed the cell with the bad entry.
-    function int unsigned retained_low(int g);
-      if (parked[g] && retained(g) > 0) begin
-        return retained(g) - 1;
-      end
-      return retained(g);
     endfunction
 
     function bit non_empty(int g);
@@ -615,7 +608,7 @@ package mrb_ref;
       open_packet.cells.push_back(item);
       note_cell(open_group, limit_group);
       if (open_group >= 0) begin
-        if (retained_low(open_group) == 0) begin
+        if (retained(open_group) == 0) begin
           last_empty_write_cycle = cycle;
           empty_write_seen = 1'b1;
         end

@@ -14,6 +14,10 @@ module mrb_tb;
   // seen on revision A with the buffer nearly empty.
   localparam int CREDIT_TO_CELL = 5;
 
+  // A MAC returns the credit of each cell 1 to 3 cycles after the cell, drawn per credit.
+  localparam int CREDIT_DELAY_LOW = 1;
+  localparam int CREDIT_DELAY_HIGH = 3;
+
   // one cell queued for the ingress bus
   typedef struct packed {
     cell_t       item;
@@ -137,6 +141,7 @@ module mrb_tb;
   // run state
   mrb_model model;
   random_source rng;
+  random_source credit_rng;
   string test_name;
   string test_list[$];
   string current_test;
@@ -182,6 +187,8 @@ module mrb_tb;
   int slice_credits[PORTS];
   int mac_cap[PORTS];
   int mac_owed[PORTS];
+  longint unsigned mac_due[PORTS][$];
+  int credit_delay_high = CREDIT_DELAY_HIGH;
   bit mac_active[PORTS];
   bit mac_hold[PORTS];
   int mac_percent[PORTS];
@@ -210,7 +217,8 @@ module mrb_tb;
 
   // RETAINED[G] may trail the cells that the model still expects at the group's ports by 7
   // (four cells read ahead of a port, three between the bus and the memory) and lead them by 5
-  // (what a port sends in the 20 cycles or so of a reclaim decision and its successor fetch).
+  // (what a port sends in the 20 cycles or so from its read to the reclaim decision that frees
+  // the cell, while the group waits for its pick or for a bank that can take the cell).
   // Occupancy may therefore grow by 12 cells per loaded group more than the model's count of
   // unsent cells.
   localparam int GROWTH_PER_GROUP = 12;
@@ -446,7 +454,7 @@ module mrb_tb;
           fail(model.message);
         end
         if (mac_active[p]) begin
-          mac_owed[p]++;
+          mac_due[p].push_back(cycle + longint'(credit_rng.range(CREDIT_DELAY_LOW, credit_delay_high) - 1));
         end
         port_cells[p]++;
         last_progress_cycle = cycle;
@@ -519,10 +527,17 @@ module mrb_tb;
       if (release_edges < 0) begin
         mac_active[p] = 1'b0;
         mac_owed[p] = 0;
+        mac_due[p].delete();
       end else begin
         if (!mac_active[p] && release_edges >= mac_start_edge[p] - 1) begin
           mac_active[p] = 1'b1;
           mac_owed[p] = mac_cap[p];
+        end
+
+        // owe the credits whose delay has run out
+        while (mac_due[p].size() > 0 && mac_due[p][0] <= cycle) begin
+          void'(mac_due[p].pop_front());
+          mac_owed[p]++;
         end
         if (release_edges + 1 <= 3 && stray_credit[p][release_edges + 1]) begin
           credit_next[p] = 1'b1;
@@ -772,8 +787,8 @@ module mrb_tb;
       reg_read_check(group_address(g), value);
       reg_read_check(retained_address(g), value);
       retained_value = value[11:0];
-      if (retained_value < model.retained_low(g) || retained_value > model.retained(g)) begin
-        fail($sformatf("RETAINED[%0d] is %0d, expected %0d to %0d", g, retained_value, model.retained_low(g), model.retained(g)));
+      if (retained_value != model.retained(g)) begin
+        fail($sformatf("RETAINED[%0d] is %0d, expected %0d", g, retained_value, model.retained(g)));
       end
       retained_sum += int'(retained_value);
       holding += int'(model.holds_cell[g]);
@@ -889,7 +904,7 @@ module mrb_tb;
     text = "";
     for (int p = 0; p < PORTS; p++) begin
       if (!skip[p] && !model.port_drained(p)) begin
-        text = {text, $sformatf("port %0d (credits %0d, MAC owes %0d, in packet %0b): %0d cells waiting, %s; ", p, slice_credits[p], mac_owed[p], model.in_packet[p], model.cells_waiting(p), model.port_expectation(p))};
+        text = {text, $sformatf("port %0d (credits %0d, MAC owes %0d and %0d on their delay, in packet %0b): %0d cells waiting, %s; ", p, slice_credits[p], mac_owed[p], mac_due[p].size(), model.in_packet[p], model.cells_waiting(p), model.port_expectation(p))};
       end
     end
     return text;
@@ -2306,6 +2321,129 @@ module mrb_tb;
     check_all_registers("after the parity error on ports 4 to 7");
   endtask
 
+  // Read RETAINED[g] and STATUS after a parity error, and compare them with the cells from the
+  // bad one on, which the group must hold while every earlier cell that its ports have read is
+  // freed.
+  task automatic check_parked_group(int g, string where);
+    logic [31:0] value;
+    reg_read(retained_address(g), value);
+    note($sformatf("%s: RETAINED[%0d] %0d, %0d cells from the bad entry on", where, g, value[11:0], model.retained(g)));
+    if (value[11:0] != 12'(model.retained(g))) begin
+      fail($sformatf("%s: RETAINED[%0d] is %0d, expected the %0d cells from the bad entry on", where, g, value[11:0], model.retained(g)));
+    end
+    reg_read(ADDR_STATUS, value);
+    if (value[1] !== 1'b1 || $countones(value[15:8]) != 1) begin
+      fail($sformatf("%s: STATUS.PARITY_ERROR %b and BANK_PARITY %08b, expected 1 and one bank", where, value[1], value[15:8]));
+    end
+    reg_read(ADDR_PARITY_COUNT, value);
+    if (value == 32'd0) begin
+      fail($sformatf("%s: PARITY_COUNT is 0 after a parity error", where));
+    end
+  endtask
+
+  // Let each port of a set send one more cell, and wait for it.
+  task automatic grant_one_cell(logic [PORTS-1:0] ports, string where);
+    longint unsigned sent[PORTS];
+    longint unsigned since;
+    bit waiting;
+    for (int p = 0; p < PORTS; p++) begin
+      sent[p] = port_cells[p];
+      if (ports[p]) begin
+        mac_grant[p]++;
+      end
+    end
+    since = cycle;
+    do begin
+      @(posedge clk);
+      waiting = 1'b0;
+      for (int p = 0; p < PORTS; p++) begin
+        waiting |= ports[p] && port_cells[p] == sent[p];
+      end
+      if (waiting && cycle - since > 200) begin
+        fail($sformatf("%s: ports %b sent no cell within 200 cycles of one credit", where, ports));
+        return;
+      end
+    end while (waiting);
+  endtask
+
+  // test: a link entry that fails parity in the cell after a group's head. The head's own entry
+  // is good, so reclaim must free the head once the ports have read it and park the group only
+  // on the bad entry.
+  task automatic test_parity_successor();
+    int g;
+    int g_other;
+
+    // hold both member ports after the head
+    reset_ports_held();
+    for (int p = 2; p < PORTS; p++) begin
+      mac_hold[p] = 1'b0;
+    end
+    shuffle_groups();
+    g = group_order[0];
+    g_other = group_order[1];
+    enable_group(g, 8'h03);
+    enable_group(g_other, 8'h0C);
+    note("parity successor: a one-cell head, then a bad entry in the next cell, ports 0 and 1 held after the head");
+    send_packet(8'h03, 1);
+    wait_ingress_empty();
+    reg_write_check(ADDR_DIAG, 32'h0000_0001);
+    send_packet(8'h03, 1);
+    send_packet(8'h03, 2);
+    send_packet(8'h0C, 4);
+    wait_ingress_empty();
+    grant_one_cell(8'h03, "parity successor");
+    wait_drained(8'h03, 100);
+    check_parked_group(g, "parity successor, head read by both ports");
+
+    // The ports meet the bad entry, send nothing more of the group, and a later packet is held.
+    note("parity successor: ports 0 and 1 read on into the bad entry");
+    mac_hold[0] = 1'b0;
+    mac_hold[1] = 1'b0;
+    send_packet(8'h03, 3);
+    settle();
+    check_parked_group(g, "parity successor, after the ports read on");
+    check_all_registers("after the parity error after the head");
+
+    // let one member port read into the bad entry while the other is held after the head
+    reset_ports_held();
+    for (int p = 0; p < PORTS; p++) begin
+      mac_hold[p] = p == 1;
+    end
+    enable_group(g, 8'h03);
+    note("parity successor: the same with port 0 reading on and port 1 held after the head");
+    send_packet(8'h03, 1);
+    wait_ingress_empty();
+    reg_write_check(ADDR_DIAG, 32'h0000_0001);
+    send_packet(8'h03, 1);
+    send_packet(8'h03, 1);
+    wait_ingress_empty();
+    grant_one_cell(8'h02, "parity successor");
+    wait_drained(8'h02, 100);
+    check_parked_group(g, "parity successor, port 1 held after the head");
+    mac_hold[1] = 1'b0;
+    settle();
+    check_parked_group(g, "parity successor, port 1 read on");
+    check_all_registers("after the parity error with one port read on");
+
+    // let both ports go once every cell is in, so that each reads the head and the bad entry
+    // back to back
+    reset_ports_held();
+    enable_group(g, 8'h03);
+    note("parity successor: the same with ports 0 and 1 let go together once the cells are in");
+    send_packet(8'h03, 1);
+    wait_ingress_empty();
+    reg_write_check(ADDR_DIAG, 32'h0000_0001);
+    send_packet(8'h03, 1);
+    send_packet(8'h03, 2);
+    wait_ingress_empty();
+    for (int p = 0; p < PORTS; p++) begin
+      mac_hold[p] = 1'b0;
+    end
+    settle();
+    check_parked_group(g, "parity successor, head and bad entry read together");
+    check_all_registers("after the parity error read together with the head");
+  endtask
+
   // test: buffer exhausted by a port without credits
   task automatic test_exhaust();
     logic [31:0] value;
@@ -3220,6 +3358,10 @@ module mrb_tb;
     int samples;
     bit sampling;
     longint unsigned stop;
+
+    // Return each credit one cycle after its cell. With the longer delays no egress read met a
+    // free-list refill in any bank at this test's seed, and the arbiter watch needs one.
+    credit_delay_high = CREDIT_DELAY_LOW;
 
     // start again with every MAC empty, so that each port reads only when the test lets it
     note("low order: core reset with every MAC returning no credits");
@@ -4196,6 +4338,7 @@ module mrb_tb;
     ingress_idle_percent = 0;
     ingress_allowed = 1'b1;
     traffic_stop = 1'b0;
+    credit_delay_high = CREDIT_DELAY_HIGH;
     core_reset(6);
     while (!core_active) begin
       @(posedge clk);
@@ -4331,6 +4474,10 @@ module mrb_tb;
       end
       if (current_test == "parity") begin
         test_parity();
+        test_done = 1'b1;
+      end
+      if (current_test == "parity_successor") begin
+        test_parity_successor();
         test_done = 1'b1;
       end
       while (start_test) begin
@@ -4511,6 +4658,7 @@ module mrb_tb;
     for (int p = 0; p < PORTS; p++) begin
       slice_credits[p] = 0;
       mac_owed[p] = 0;
+      mac_due[p].delete();
       mac_active[p] = 1'b0;
       mac_hold[p] = 1'b0;
       last_cell_cycle[p] = 0;
@@ -4530,6 +4678,10 @@ module mrb_tb;
     end
     split_tests(test_name);
     rng = new(longint'(seed));
+
+    // credit delays, from a stream of their own seeded from the same seed
+    credit_rng = new(longint'(seed) + 64'd1_000_003);
+
     model = new(revision_b);
     num_groups = MIN_GROUPS;
     for (int p = 0; p < PORTS; p++) begin
@@ -4565,7 +4717,7 @@ module mrb_tb;
 
     // each test of the list in turn, from a core reset after the first
     foreach (test_list[k]) begin
-      if (!(test_list[k] inside {"workload", "sustained", "unicast", "multicast", "drain", "registers", "core_reset", "mgmt_reset", "parity", "exhaust", "backtoback", "random", "groups", "limit", "limit_stream", "lowfree", "arbiter", "freelist", "low_order", "group_race"})) begin
+      if (!(test_list[k] inside {"workload", "sustained", "unicast", "multicast", "drain", "registers", "core_reset", "mgmt_reset", "parity", "parity_successor", "exhaust", "backtoback", "random", "groups", "limit", "limit_stream", "lowfree", "arbiter", "freelist", "low_order", "group_race"})) begin
         fail($sformatf("unknown test %s", test_list[k]));
         break;
       end
