@@ -7,33 +7,46 @@ const
   PORTS: 2;
   GROUPS: 2;
   ENTRIES_PER_WORD: 2;
+  LEVELS: 3;
+  HOLD_PLACES: 2;
+  RETURNS: 2;
 
-  -- design as specified, or a variant before one of its fixes
+  -- design as specified, or a variant before one of its fixes or without one
+  -- of its rules
   NO_FAULT: 0;
   EARLY_FETCH: 1;
   VALID_KEPT: 2;
   LATE_TAIL: 3;
   MARK_CLEARED: 4;
-  LOST_MARK: 5;
-  NO_PENDING: 6;
-  NO_HOLD_BACK: 7;
-  NO_EXCLUSION: 8;
-  NO_SAME_CYCLE: 9;
-  FREE_CLEARS: 10;
+  FREE_CLEARS: 5;
+  NO_HOLD_BACK: 6;
+  NO_EXCLUSION: 7;
+  STALE_TAKEN: 8;
+  DOUBLE_ONE_BANK: 9;
+  DOUBLE_UNREAD: 10;
+  FREE_MOVES_TIP: 11;
+  PARITY_LEARNED: 12;
+  PICK_INVALID: 13;
   FAULT: NO_FAULT;
 
-  -- bank requesters besides the ingress write: engines, then fetches, refill,
-  -- push, and an engine of another port
+  -- arbiter priorities of revision A, or of revision B, whose ECO a order
+  -- holds throughout at this size (a bank never has eight free cells)
+  REVISION_A: 0;
+  REVISION_B: 1;
+  REVISION: REVISION_A;
+
+  -- bank requesters besides the ingress write: engines, then fetches, refill
+  -- and push
   FETCH_BASE: PORTS;
   REFILL: PORTS + GROUPS;
   PUSH: PORTS + GROUPS + 1;
-  OUTSIDE: PORTS + GROUPS + 2;
-  NO_GRANT: PORTS + GROUPS + 3;
+  NO_GRANT: PORTS + GROUPS + 2;
 
   -- choices of one cycle (two ports, two banks)
   SOURCE_CHOICES: 1 + 2 * GROUPS;
   ENGINE_CHOICES: (GROUPS + 1) * (GROUPS + 1);
-  ORDER_CHOICES: 8;
+  ORDER_CHOICES: 2;
+  PARITY_CHOICES: 2;
 
 type
   cell_t: 0..CELLS - 1;
@@ -44,6 +57,10 @@ type
   group_or_none_t: 0..GROUPS;
   length_t: 0..CELLS;
   requester_t: 0..NO_GRANT;
+  level_t: 1..LEVELS;
+  chain_length_t: 0..LEVELS;
+  place_t: 0..HOLD_PLACES - 1;
+  return_t: 0..RETURNS - 1;
 
   owner_t: enum { FRESH, LISTED, QUEUED, NEXT, WRITTEN, RETURNING };
   stage_t: enum { IDLE, E1, E2 };
@@ -60,23 +77,24 @@ type
     last: boolean;
   end;
 
+  -- The chain holds the cells after the head; with none, the tip is the head.
   group_record: record
     tail: cell_t;
     committed: cell_t;
     retained: length_t;
     head: cell_t;
-    successor: cell_t;
-    valid: boolean;
-    pending: boolean;
+    length: chain_length_t;
+    chain: array [level_t] of cell_t;
     mark: boolean;
     fetch: read_t;
     fetch_cell: cell_t;
     fetch_next: link_t;
+    stale: boolean;
     behind: boolean;
-    first_request: boolean;
     written_seq: boolean;
   end;
 
+  -- good: the entry that reclaim registers from this read passes parity
   engine_record: record
     stage: stage_t;
     group: group_t;
@@ -84,12 +102,15 @@ type
     first: boolean;
     next: link_t;
     last: boolean;
+    good: boolean;
     packet: group_or_none_t;
   end;
 
   bank_record: record
     queue_valid: boolean;
     queue: cell_t;
+    hold_count: 0..HOLD_PLACES;
+    hold: array [place_t] of cell_t;
     fresh: 0..INDEXES;
     free_head: link_t;
     refill: read_t;
@@ -103,7 +124,6 @@ type
     last: boolean;
     cell: cell_t;
     next: cell_t;
-    empty: boolean;
   end;
 
   -- gather and decide registers of reclaim
@@ -113,6 +133,8 @@ type
     head: cell_t;
     successor: cell_t;
     successor_valid: boolean;
+    second: cell_t;
+    second_valid: boolean;
     pointer: array [port_t] of cell_t;
     moved: boolean;
   end;
@@ -129,8 +151,8 @@ type
     closed: boolean;
     i2: ingress_record;
     i3: ingress_record;
-    return_valid: boolean;
-    return_cell: cell_t;
+    return_valid: array [return_t] of boolean;
+    return_cell: array [return_t] of cell_t;
     move_valid: array [port_t] of boolean;
     move_group: array [port_t] of group_t;
     read_valid: boolean;
@@ -139,10 +161,13 @@ type
     decide: stage_record;
     freed_valid: boolean;
     freed_group: group_t;
+    freed_two: boolean;
     source_ok: array [0..SOURCE_CHOICES - 1] of boolean;
     engines_ok: array [0..ENGINE_CHOICES - 1] of boolean;
     order_ok: array [0..ORDER_CHOICES - 1] of boolean;
     pick_ok: array [group_or_none_t] of boolean;
+    fetch_ok: array [group_or_none_t] of boolean;
+    parity_ok: array [0..PARITY_CHOICES - 1] of boolean;
     winner: array [0..ORDER_CHOICES - 1] of array [bank_t] of requester_t;
   end;
 
@@ -179,6 +204,25 @@ begin
   return rest % (GROUPS + 1);
 end;
 
+-- chain: the tip is the last known cell, or the head
+function tip(x: state_t; g: group_t): cell_t;
+begin
+  if x.group[g].length = 0 then
+    return x.group[g].head;
+  else
+    return x.group[g].chain[x.group[g].length];
+  end;
+end;
+
+function predecessor(g: group_t; level: level_t): cell_t;
+begin
+  if level = 1 then
+    return s.group[g].head;
+  else
+    return s.group[g].chain[level - 1];
+  end;
+end;
+
 -- ingress write of this cycle
 function writes_bank(b: bank_t): boolean;
 begin
@@ -196,18 +240,25 @@ begin
   return exists b: bank_t do s.bank[b].queue_valid end;
 end;
 
-function return_to_queue(b: bank_t): boolean;
+function hold_to_queue(b: bank_t): boolean;
 begin
-  return s.return_valid & bank_of(s.return_cell) = b
-         & !s.bank[b].queue_valid & s.bank[b].refill = NONE;
+  return s.bank[b].hold_count > 0 & !s.bank[b].queue_valid & s.bank[b].refill = NONE;
 end;
 
--- A return waits while a refill is in flight, so that one list operation runs
--- at a time.
+-- A held cell waits while a refill is in flight, so that one list operation
+-- runs at a time.
 function push_wanted(b: bank_t): boolean;
 begin
-  return s.return_valid & bank_of(s.return_cell) = b
-         & s.bank[b].queue_valid & s.bank[b].refill = NONE;
+  return s.bank[b].hold_count > 0 & s.bank[b].queue_valid & s.bank[b].refill = NONE;
+end;
+
+-- A bank takes a returned cell while its hold is empty, or has a place left
+-- and no return register holds a cell for it.
+function bank_open(b: bank_t): boolean;
+begin
+  return s.bank[b].hold_count = 0
+         | (s.bank[b].hold_count < HOLD_PLACES
+            & !exists r: return_t do s.return_valid[r] & bank_of(s.return_cell[r]) = b end);
 end;
 
 -- bank arbitration
@@ -244,13 +295,14 @@ end;
 -- nothing retained and nothing in flight
 function drained(): boolean;
 begin
-  return s.closed & s.source = GROUPS & !s.i2.valid & !s.i3.valid & !s.return_valid
+  return s.closed & s.source = GROUPS & !s.i2.valid & !s.i3.valid
+         & (forall r: return_t do !s.return_valid[r] end)
          & (forall g: group_t do s.group[g].retained = 0 & s.group[g].fetch = NONE end)
          & (forall p: port_t do s.engine[p].stage = IDLE end)
-         & (forall b: bank_t do s.bank[b].refill = NONE end);
+         & (forall b: bank_t do s.bank[b].refill = NONE & s.bank[b].hold_count = 0 end);
 end;
 
--- reclaim pick: marked, successor valid or on its way, not in the pipeline
+-- reclaim pick: marked, successor valid, not in the pipeline
 function in_pipeline(g: group_t): boolean;
 begin
   return (s.read_valid & s.read_group = g)
@@ -261,8 +313,35 @@ end;
 function candidate(g: group_t): boolean;
 begin
   return s.group[g].mark
-         & (s.group[g].valid | s.group[g].fetch != NONE)
+         & (s.group[g].length >= 1 | FAULT = PICK_INVALID)
          & (FAULT = NO_EXCLUSION | !in_pipeline(g));
+end;
+
+-- Retained length as of the next cycle: this cycle's ingress write and the
+-- free of the previous cycle's decision.
+function length_next(g: group_t): 0..CELLS + 1;
+var length: 0..CELLS + 1;
+begin
+  length := s.group[g].retained;
+  if s.i3.valid & s.i3.group = g then
+    length := length + 1;
+  end;
+  if s.freed_valid & s.freed_group = g then
+    length := length - (s.freed_two ? 2 : 1);
+  end;
+  return length;
+end;
+
+-- fetch for a chain of fewer than two cells whose tip is written
+function fetch_wanted(g: group_t): boolean;
+var written: 0..CELLS + 1;
+begin
+  if FAULT = EARLY_FETCH then
+    written := s.group[g].retained;
+  else
+    written := length_next(g);
+  end;
+  return s.group[g].length < 2 & s.group[g].fetch = NONE & written > s.group[g].length;
 end;
 
 -- cell held by group g, written or next to be written
@@ -295,13 +374,38 @@ begin
   return count;
 end;
 
+-- a port still has to read the cell: its pointer or its read in flight
+function unread(c: cell_t; g: group_t): boolean;
+begin
+  return exists p: port_t do
+           member(p, g)
+           & (s.pointer[p][g] = c
+              | (s.engine[p].stage != IDLE & s.engine[p].group = g & s.engine[p].cell = c))
+         end;
+end;
+
+-- Hand a freed cell to a return register.
+procedure free_cell(var n: state_t; r: return_t; c: cell_t; g: group_t);
+begin
+  assert s.cell[c].owner = WRITTEN & s.cell[c].group = g "freed a cell that its group does not hold";
+  assert !unread(c, g) "freed a cell that a member port still has to read";
+  n.cell[c].owner := RETURNING;
+  undefine n.cell[c].group;
+  undefine n.cell[c].data;
+  undefine n.cell[c].first;
+  undefine n.cell[c].open;
+  undefine n.cell[c].next;
+  undefine n.cell[c].last;
+  n.return_valid[r] := true;
+  n.return_cell[r] := c;
+end;
+
 -- Queue a successor fetch. A bank's fetches leave in the order they were
--- queued, and a decision queues ahead of an ingress write in the same cycle.
+-- queued.
 procedure queue_fetch(var n: state_t; k: group_t; c: cell_t);
 begin
   n.group[k].fetch := REQUESTED;
   n.group[k].fetch_cell := c;
-  n.group[k].first_request := true;
   n.group[k].behind := exists j: group_t do
                          j != k & n.group[j].fetch = REQUESTED & bank_of(n.group[j].fetch_cell) = bank_of(c)
                        end;
@@ -310,13 +414,15 @@ end;
 -- Keep the choices that the next cycle may take, as functions of the state
 -- (they add no states). Once traffic stops, every choice is fixed: the source
 -- finishes its packet, each idle engine reads the lowest eligible group, the
--- arbiters use the revision A order and reclaim picks the lowest candidate.
+-- arbiters take the lower engine and fetch first, reclaim picks and fetches
+-- for the lowest group that qualifies, and every link entry passes parity.
 procedure derive_choices();
 var
   can_take: boolean;
   forced: 0..ENGINE_CHOICES - 1;
   weight: 1..ENGINE_CHOICES;
   first_candidate: group_or_none_t;
+  first_fetch: group_or_none_t;
   engine_ok: boolean;
   choice: group_or_none_t;
   fixed: group_or_none_t;
@@ -376,13 +482,8 @@ begin
     end;
   end;
 
-  -- Order bit 0 selects the revision B order (reclaim reads and returns ahead
-  -- of egress reads and refills). Bit 1 reverses the order among engines and
-  -- among fetches, which covers every round-robin state. Bit 2 adds a read by
-  -- an engine of one of the six ports that the model leaves out, granted in
-  -- the revision A order ahead of a fetch in the first cycle that the fetch
-  -- requests its bank. A fetch can then return one cycle late, as it can in
-  -- the full slice, where it may wait longer.
+  -- Order 1 reverses the order among engines and among fetches, which covers
+  -- every round-robin state.
   for b: bank_t do
     egress_first := NO_GRANT;
     egress_last := NO_GRANT;
@@ -406,7 +507,7 @@ begin
     refill_ok := grantable(b, REFILL);
     push_ok := grantable(b, PUSH);
     for order: 0..ORDER_CHOICES - 1 do
-      if order % 4 >= 2 then
+      if order = 1 then
         egress := egress_last;
         fetch := fetch_last;
       else
@@ -414,7 +515,7 @@ begin
         fetch := fetch_first;
       end;
       s.winner[order][b] := NO_GRANT;
-      if order % 2 = 0 then
+      if REVISION = REVISION_A then
         if egress != NO_GRANT then
           s.winner[order][b] := egress;
         elsif refill_ok then
@@ -425,20 +526,14 @@ begin
           s.winner[order][b] := PUSH;
         end;
       else
-        if fetch != NO_GRANT then
+        if refill_ok then
+          s.winner[order][b] := REFILL;
+        elsif fetch != NO_GRANT then
           s.winner[order][b] := fetch;
         elsif push_ok then
           s.winner[order][b] := PUSH;
         elsif egress != NO_GRANT then
           s.winner[order][b] := egress;
-        elsif refill_ok then
-          s.winner[order][b] := REFILL;
-        end;
-      end;
-      if order >= 4 & order % 2 = 0 & !writes_bank(b)
-         & s.winner[order][b] >= FETCH_BASE & s.winner[order][b] < REFILL then
-        if s.group[s.winner[order][b] - FETCH_BASE].first_request then
-          s.winner[order][b] := OUTSIDE;
         end;
       end;
     end;
@@ -452,23 +547,35 @@ begin
                               end);
   end;
 
-  -- Reclaim picks whenever it has a candidate. Either candidate may win, which
-  -- covers every round-robin state.
+  -- Reclaim picks whenever it has a candidate, and requests a fetch whenever
+  -- a group wants one. Either group may win, which covers every round-robin
+  -- state.
   first_candidate := GROUPS;
+  first_fetch := GROUPS;
   for g: group_t do
     if first_candidate = GROUPS & candidate(g) then
       first_candidate := g;
+    end;
+    if first_fetch = GROUPS & fetch_wanted(g) then
+      first_fetch := g;
     end;
   end;
   for pick: group_or_none_t do
     if s.closed then
       s.pick_ok[pick] := pick = first_candidate;
+      s.fetch_ok[pick] := pick = first_fetch;
     elsif pick = GROUPS then
       s.pick_ok[pick] := first_candidate = GROUPS;
+      s.fetch_ok[pick] := first_fetch = GROUPS;
     else
       s.pick_ok[pick] := candidate(pick);
+      s.fetch_ok[pick] := fetch_wanted(pick);
     end;
   end;
+
+  -- A failed parity matters only to a read that is granted in this cycle.
+  s.parity_ok[0] := true;
+  s.parity_ok[1] := !s.closed & exists p: port_t do s.engine[p].stage = E1 end;
 end;
 
 startstate "groups enabled"
@@ -486,6 +593,8 @@ begin
   for b: bank_t do
     s.bank[b].queue_valid := false;
     undefine s.bank[b].queue;
+    s.bank[b].hold_count := 0;
+    undefine s.bank[b].hold;
     s.bank[b].fresh := 0;
     s.bank[b].free_head := CELLS;
     s.bank[b].refill := NONE;
@@ -501,20 +610,15 @@ begin
       s.group[g].head := first_cell;
     end;
     s.group[g].retained := 0;
-    undefine s.group[g].successor;
-    s.group[g].valid := false;
-    s.group[g].pending := FAULT != EARLY_FETCH & FAULT != NO_PENDING;
+    s.group[g].length := 0;
+    undefine s.group[g].chain;
     s.group[g].mark := false;
     s.group[g].fetch := NONE;
     undefine s.group[g].fetch_cell;
     undefine s.group[g].fetch_next;
+    s.group[g].stale := false;
     s.group[g].behind := false;
-    s.group[g].first_request := FAULT = EARLY_FETCH;
     s.group[g].written_seq := false;
-    if FAULT = EARLY_FETCH then
-      s.group[g].fetch := REQUESTED;
-      s.group[g].fetch_cell := s.group[g].head;
-    end;
   end;
   for p: port_t do
     for g: group_t do
@@ -526,12 +630,8 @@ begin
         undefine s.read_seq[p][g];
       end;
     end;
+    undefine s.engine[p];
     s.engine[p].stage := IDLE;
-    undefine s.engine[p].group;
-    undefine s.engine[p].cell;
-    undefine s.engine[p].first;
-    undefine s.engine[p].next;
-    undefine s.engine[p].last;
     s.engine[p].packet := GROUPS;
   end;
   s.rotation := 0;
@@ -541,8 +641,10 @@ begin
   s.i2.valid := false;
   undefine s.i3;
   s.i3.valid := false;
-  s.return_valid := false;
-  undefine s.return_cell;
+  for r: return_t do
+    s.return_valid[r] := false;
+    undefine s.return_cell[r];
+  end;
   for p: port_t do
     s.move_valid[p] := false;
     undefine s.move_group[p];
@@ -555,6 +657,7 @@ begin
   s.decide.valid := false;
   s.freed_valid := false;
   undefine s.freed_group;
+  undefine s.freed_two;
   derive_choices();
 end;
 
@@ -579,27 +682,34 @@ end;
 
 -- one clock cycle
 ruleset source: 0..SOURCE_CHOICES - 1; engines: 0..ENGINE_CHOICES - 1;
-        order: 0..ORDER_CHOICES - 1; pick: group_or_none_t do
+        order: 0..ORDER_CHOICES - 1; pick: group_or_none_t;
+        fetch: group_or_none_t; parity: 0..PARITY_CHOICES - 1 do
 rule "cycle"
-  s.order_ok[order] & s.pick_ok[pick] & s.source_ok[source] & s.engines_ok[engines]
+  s.order_ok[order] & s.pick_ok[pick] & s.fetch_ok[fetch] & s.parity_ok[parity]
+  & s.source_ok[source] & s.engines_ok[engines]
 ==>
 var
   n: state_t;
   grant: array [bank_t] of requester_t;
   moved: array [group_t] of boolean;
   unmark: array [group_t] of boolean;
-  pending_set: array [group_t] of boolean;
   increment: array [group_t] of 0..1;
-  return_leaves: boolean;
+  learn: array [group_t] of boolean;
+  learn_cell: array [group_t] of link_t;
+  arrivals: 0..RETURNS;
+  open: boolean;
   freed: boolean;
+  double: boolean;
   unmarked: boolean;
   head_hit: boolean;
   successor_hit: boolean;
+  second_hit: boolean;
+  take: boolean;
   advanced: boolean;
-  trigger: boolean;
   g: group_t;
   c: cell_t;
   taken: bank_t;
+  drop: 0..2;
 begin
   n := s;
   for k: bank_t do
@@ -610,15 +720,53 @@ begin
   for k: group_t do
     moved[k] := exists p: port_t do s.move_valid[p] & s.move_group[p] = k end;
     unmark[k] := false;
-    pending_set[k] := false;
     increment[k] := 0;
+    learn[k] := false;
+    undefine learn_cell[k];
   end;
   freed := false;
+  double := false;
 
   -- held link reads
   for k: group_t do
     if s.group[k].fetch = REQUESTED & writes_word(s.group[k].fetch_cell) & FAULT != NO_HOLD_BACK then
       cover "fetch held back by an ingress write to its word" true;
+    end;
+  end;
+
+  -- reclaim: learn the tip's entry from an egress read, registered at the
+  -- bank, if it passed parity
+  for k: group_t do
+    if s.group[k].length < LEVELS then
+      for p: port_t do
+        if s.engine[p].stage = E2 & s.engine[p].cell = tip(s, k) then
+          if s.engine[p].good | FAULT = PARITY_LEARNED then
+            assert s.engine[p].good "chain learned a link entry that failed parity";
+            cover "chain learned from an egress read" true;
+            learn[k] := true;
+            learn_cell[k] := s.engine[p].next;
+          else
+            cover "entry that failed parity not learned" true;
+          end;
+        end;
+      end;
+    end;
+  end;
+
+  -- reclaim: fetch responses, dropped when stale
+  for k: group_t do
+    if s.group[k].fetch = RESPONDING then
+      take := (!s.group[k].stale | FAULT = STALE_TAKEN) & s.group[k].length < LEVELS;
+      if take then
+        assert s.group[k].fetch_cell = tip(s, k) "fetch entry taken after its tip moved";
+        if !learn[k] then
+          cover "chain learned from a fetch" true;
+          learn[k] := true;
+          learn_cell[k] := s.group[k].fetch_next;
+        end;
+      else
+        cover "stale fetch dropped, revision A order" true;
+      end;
     end;
   end;
 
@@ -642,6 +790,7 @@ begin
       undefine n.engine[p].first;
       undefine n.engine[p].next;
       undefine n.engine[p].last;
+      undefine n.engine[p].good;
     else
       n.move_valid[p] := false;
       undefine n.move_group[p];
@@ -675,60 +824,68 @@ begin
     end;
   end;
 
-  -- reclaim: successor fetch, written at the end of the second cycle after its grant
+  -- reclaim: fetches, the entry back at the end of the second cycle after the grant
   for k: group_t do
-    n.group[k].first_request := false;
     if s.group[k].fetch = RESPONDING then
-      assert s.group[k].fetch_cell = s.group[k].head "successor fetched for a cell that is not the head";
-      assert !isundefined(s.group[k].fetch_next) "successor read from a word written in the same cycle";
-      assert s.group[k].fetch_next != CELLS "successor fetched from a free-list entry";
-      n.group[k].successor := s.group[k].fetch_next;
-      n.group[k].valid := true;
       n.group[k].fetch := NONE;
+      n.group[k].stale := false;
       undefine n.group[k].fetch_cell;
       undefine n.group[k].fetch_next;
     elsif s.group[k].fetch = RETURNING_DATA then
       n.group[k].fetch := RESPONDING;
     elsif s.group[k].fetch = REQUESTED & grant[bank_of(s.group[k].fetch_cell)] = FETCH_BASE + k then
       c := s.group[k].fetch_cell;
-      assert s.cell[c].owner = WRITTEN & s.cell[c].group = k "successor fetched before the head cell was written";
+      assert s.cell[c].owner = WRITTEN & s.cell[c].group = k "fetch of a tip that is not written";
+      assert !writes_word(c) "link read of the word written in the same cycle";
       n.group[k].fetch := RETURNING_DATA;
+      n.group[k].fetch_next := s.cell[c].next;
       for j: group_t do
         if n.group[j].fetch = REQUESTED & bank_of(n.group[j].fetch_cell) = bank_of(c) then
           n.group[j].behind := false;
         end;
       end;
-      if writes_word(c) then
-        undefine n.group[k].fetch_next;
-      else
-        n.group[k].fetch_next := s.cell[c].next;
-      end;
     end;
   end;
 
-  -- allocator: returns, pushes and refills
-  return_leaves := false;
+  -- allocator: held cells, pushes and refills
   for k: bank_t do
-    if return_to_queue(k) then
-      c := s.return_cell;
-      n.bank[k].queue_valid := true;
-      n.bank[k].queue := c;
-      n.cell[c].owner := QUEUED;
-      return_leaves := true;
-    elsif push_wanted(k) & grant[k] = PUSH then
-      c := s.return_cell;
-      cover "freed cell pushed on its free list" true;
-      n.cell[c].owner := LISTED;
-      n.cell[c].next := s.bank[k].free_head;
-      n.bank[k].free_head := c;
-      return_leaves := true;
+    if hold_to_queue(k) | (push_wanted(k) & grant[k] = PUSH) then
+      c := s.bank[k].hold[0];
+      if hold_to_queue(k) then
+        n.bank[k].queue_valid := true;
+        n.bank[k].queue := c;
+        n.cell[c].owner := QUEUED;
+      else
+        cover "freed cell pushed on its free list" true;
+        n.cell[c].owner := LISTED;
+        n.cell[c].next := s.bank[k].free_head;
+        n.bank[k].free_head := c;
+      end;
+      n.bank[k].hold_count := s.bank[k].hold_count - 1;
+      if s.bank[k].hold_count = 2 then
+        n.bank[k].hold[0] := s.bank[k].hold[1];
+      else
+        undefine n.bank[k].hold[0];
+      end;
+      undefine n.bank[k].hold[1];
+    end;
+
+    -- returned cells of this cycle join the hold
+    arrivals := 0;
+    for r: return_t do
+      if s.return_valid[r] & bank_of(s.return_cell[r]) = k then
+        assert arrivals = 0 "two cells returned to one bank in one cycle";
+        assert n.bank[k].hold_count < HOLD_PLACES "returned cell found its bank's hold full";
+        arrivals := arrivals + 1;
+        n.bank[k].hold[n.bank[k].hold_count] := s.return_cell[r];
+        n.bank[k].hold_count := n.bank[k].hold_count + 1;
+      end;
     end;
 
     if s.bank[k].refill = RETURNING_DATA then
       c := s.bank[k].free_head;
       assert s.cell[c].owner = LISTED "refill of a cell that is not on the free list";
       assert !s.bank[k].queue_valid "refill into a full queue";
-      assert !isundefined(s.bank[k].refill_next) "free list read from a word written in the same cycle";
       n.bank[k].queue_valid := true;
       n.bank[k].queue := c;
       n.bank[k].free_head := s.bank[k].refill_next;
@@ -739,14 +896,11 @@ begin
     elsif s.bank[k].refill = REQUESTED then
       if grant[k] = REFILL then
         cover "ready queue refilled from the free list" true;
+        assert !writes_word(s.bank[k].free_head) "link read of the word written in the same cycle";
         n.bank[k].refill := RETURNING_DATA;
-        if writes_word(s.bank[k].free_head) then
-          undefine n.bank[k].refill_next;
-        else
-          n.bank[k].refill_next := s.cell[s.bank[k].free_head].next;
-        end;
+        n.bank[k].refill_next := s.cell[s.bank[k].free_head].next;
       end;
-    elsif !s.bank[k].queue_valid & !return_to_queue(k) then
+    elsif !s.bank[k].queue_valid & s.bank[k].hold_count = 0 then
       if s.bank[k].fresh < INDEXES then
         c := k * INDEXES + s.bank[k].fresh;
         assert s.cell[c].owner = FRESH "counter handed out a used cell";
@@ -759,28 +913,42 @@ begin
       end;
     end;
   end;
+  for r: return_t do
+    n.return_valid[r] := false;
+    undefine n.return_cell[r];
+  end;
 
   -- reclaim: decide stage
   if s.decide.valid then
     g := s.decide.group;
     unmarked := false;
-    if s.decide.successor_valid & (!s.return_valid | return_leaves) then
-      assert !isundefined(s.decide.head) "decision on a head read in the cycle it was written";
+    assert !isundefined(s.decide.head) "decision on a head read in the cycle it was written";
+    open := bank_open(bank_of(s.decide.head));
+    if open then
       head_hit := exists p: port_t do member(p, g) & s.decide.pointer[p] = s.decide.head end;
-      successor_hit := exists p: port_t do member(p, g) & s.decide.pointer[p] = s.decide.successor end;
       freed := !head_hit;
-      unmarked := head_hit | successor_hit | (FAULT = FREE_CLEARS);
-      if freed & !successor_hit then
-        cover "free keeps the mark while every member is past the new head" true;
+      if freed then
+        assert s.decide.successor_valid "a free without a valid successor";
+        successor_hit := exists p: port_t do member(p, g) & s.decide.pointer[p] = s.decide.successor end;
+        if s.decide.second_valid then
+          double := (!successor_hit | FAULT = DOUBLE_UNREAD)
+                    & ((bank_of(s.decide.successor) != bank_of(s.decide.head)
+                        & bank_open(bank_of(s.decide.successor)))
+                       | FAULT = DOUBLE_ONE_BANK);
+        end;
+        if double then
+          second_hit := exists p: port_t do member(p, g) & s.decide.pointer[p] = s.decide.second end;
+          unmarked := second_hit;
+        else
+          unmarked := successor_hit;
+        end;
+        if !unmarked then
+          cover "free keeps the mark while every member is past the new head" true;
+        end;
+        unmarked := unmarked | FAULT = FREE_CLEARS;
+      else
+        unmarked := true;
       end;
-    elsif s.decide.successor_valid then
-      -- held back by the return path: the mark stays
-      unmarked := false;
-    else
-      if s.group[g].fetch != NONE then
-        cover "decision while the successor is fetched keeps the mark" true;
-      end;
-      unmarked := (FAULT = LOST_MARK);
     end;
     if unmarked & s.decide.moved & FAULT != MARK_CLEARED then
       cover "decision keeps a mark moved after its read" true;
@@ -789,39 +957,71 @@ begin
     unmark[g] := unmarked;
 
     if freed then
-      assert s.group[g].retained >= 1 "freed from a group that retains nothing";
+      assert s.group[g].retained >= (double ? 2 : 1) "freed more cells than its group retains";
       assert s.decide.head = s.group[g].head "decision on a stale head";
-      assert s.cell[s.decide.head].owner = WRITTEN & s.cell[s.decide.head].group = g "freed a cell that its group does not hold";
+      assert s.decide.successor = s.group[g].chain[1] "decision on a stale successor";
       cover "cell freed" true;
-      c := s.decide.head;
-      n.cell[c].owner := RETURNING;
-      undefine n.cell[c].group;
-      undefine n.cell[c].data;
-      undefine n.cell[c].first;
-      undefine n.cell[c].open;
-      undefine n.cell[c].next;
-      undefine n.cell[c].last;
-      n.return_valid := true;
-      n.return_cell := c;
-      n.group[g].head := s.decide.successor;
-      if FAULT != VALID_KEPT then
-        n.group[g].valid := false;
-        undefine n.group[g].successor;
+      free_cell(n, 0, s.decide.head, g);
+      if double then
+        cover "head and successor freed together" true;
+        free_cell(n, 1, s.decide.successor, g);
+        n.group[g].head := s.decide.second;
+      else
+        n.group[g].head := s.decide.successor;
       end;
 
-      -- fetch the new head's successor now if it is written, else at its write
-      if s.group[g].retained >= 2 | FAULT = EARLY_FETCH then
-        assert s.group[g].fetch = NONE "second successor fetch for one group";
-        queue_fetch(n, g, s.decide.successor);
-      else
-        pending_set[g] := true;
+      -- take the freed cells off the chain; the tip stays where it is
+      drop := double ? 2 : 1;
+      if FAULT != VALID_KEPT then
+        n.group[g].length := s.group[g].length - drop;
+        if FAULT != FREE_MOVES_TIP then
+          for level: level_t do
+            if level + drop <= s.group[g].length then
+              n.group[g].chain[level] := s.group[g].chain[level + drop];
+            else
+              undefine n.group[g].chain[level];
+            end;
+          end;
+        else
+          for level: level_t do
+            if level > n.group[g].length then
+              undefine n.group[g].chain[level];
+            end;
+          end;
+        end;
+      end;
+      assert tip(n, g) = tip(s, g) "a free moved the tip";
+      if s.group[g].fetch != NONE then
+        cover "free while its group's fetch is in flight" true;
+      end;
+      if fetch = g then
+        cover "fetch requested in the cycle of its group's free" true;
       end;
     end;
   end;
-  if !freed then
-    n.return_valid := s.return_valid & !return_leaves;
-    if !n.return_valid then
-      undefine n.return_cell;
+
+  -- reclaim: learned entries join the chain after the free
+  for k: group_t do
+    if learn[k] then
+      assert n.group[k].length < LEVELS "chain overflow";
+      n.group[k].length := n.group[k].length + 1;
+      n.group[k].chain[n.group[k].length] := learn_cell[k];
+      if n.group[k].length = 2 then
+        cover "chain holds two cells" true;
+      end;
+    end;
+
+    -- a fetch in flight goes stale when the tip moves
+    if n.group[k].fetch != NONE & learn[k] then
+      n.group[k].stale := true;
+    end;
+  end;
+
+  -- A failed parity is kept only for a read of the cell that is the tip in
+  -- its E2 cycle, the only read whose entry reclaim could take.
+  for p: port_t do
+    if s.engine[p].stage = E1 & grant[bank_of(s.engine[p].cell)] = p then
+      n.engine[p].good := parity = 0 | s.engine[p].cell != tip(n, s.engine[p].group);
     end;
   end;
 
@@ -848,38 +1048,6 @@ begin
     end;
     if FAULT = LATE_TAIL then
       n.group[g].tail := s.i3.next;
-    end;
-
-    -- fetch the head's successor once the head is written
-    if FAULT = EARLY_FETCH then
-      trigger := false;
-    elsif FAULT = NO_PENDING then
-      trigger := s.i3.empty;
-    elsif FAULT = NO_SAME_CYCLE then
-      trigger := s.group[g].pending;
-    else
-      trigger := s.group[g].pending | pending_set[g];
-    end;
-    if FAULT != EARLY_FETCH then
-      assert !s.i3.empty | trigger "write on a group that retained nothing fetched no successor";
-    end;
-    if pending_set[g] then
-      cover "head moves onto the cell written in the same cycle" true;
-    end;
-    if trigger then
-      assert n.group[g].head = c "ingress fetch for a cell that is not the head";
-      assert s.group[g].fetch = NONE & n.group[g].fetch = NONE "second successor fetch for one group";
-      if !s.i3.empty then
-        cover "fetch on a write to a group that retained cells" true;
-      end;
-      queue_fetch(n, g, c);
-      n.group[g].pending := false;
-      pending_set[g] := false;
-    end;
-  end;
-  for k: group_t do
-    if pending_set[k] & FAULT != NO_PENDING then
-      n.group[k].pending := true;
     end;
   end;
 
@@ -908,7 +1076,6 @@ begin
     n.i3.last := s.i2.last;
     n.i3.cell := s.group[g].tail;
     n.i3.next := c;
-    n.i3.empty := written_count(g) = 0 & !(s.i3.valid & s.i3.group = g);
     if FAULT != LATE_TAIL then
       n.group[g].tail := c;
     end;
@@ -939,19 +1106,17 @@ begin
     end;
   end;
 
-  -- retained lengths: a written cell at I3, a freed cell one cycle after its decision
+  -- retained lengths: a written cell at I3, freed cells one cycle after their decision
   for k: group_t do
-    if s.freed_valid & s.freed_group = k then
-      n.group[k].retained := s.group[k].retained + increment[k] - 1;
-    else
-      n.group[k].retained := s.group[k].retained + increment[k];
-    end;
+    n.group[k].retained := length_next(k);
   end;
   n.freed_valid := freed;
   if freed then
     n.freed_group := s.decide.group;
+    n.freed_two := double;
   else
     undefine n.freed_group;
+    undefine n.freed_two;
   end;
 
   -- marks: a move wins over a clear in the same cycle
@@ -963,15 +1128,22 @@ begin
     end;
   end;
 
-  -- reclaim: gather stage into the decide registers, with a successor written in this cycle
+  -- reclaim: gather stage, with the successor and the second from the chain
   if s.gather.valid then
     g := s.gather.group;
     n.decide := s.gather;
     n.decide.moved := moved[g];
-    if s.group[g].fetch = RESPONDING then
-      cover "fetch returns while its group is in the pipeline" true;
-      n.decide.successor := s.group[g].fetch_next;
-      n.decide.successor_valid := true;
+    n.decide.successor_valid := s.group[g].length >= 1;
+    n.decide.second_valid := s.group[g].length >= 2;
+    if s.group[g].length >= 1 then
+      n.decide.successor := s.group[g].chain[1];
+    else
+      undefine n.decide.successor;
+    end;
+    if s.group[g].length >= 2 then
+      n.decide.second := s.group[g].chain[2];
+    else
+      undefine n.decide.second;
     end;
   else
     undefine n.decide;
@@ -981,6 +1153,7 @@ begin
   -- reclaim: read stage, heads memory and the engines' pointers
   if s.read_valid then
     g := s.read_group;
+    undefine n.gather;
     n.gather.valid := true;
     n.gather.group := g;
     if freed & s.decide.group = g then
@@ -991,21 +1164,8 @@ begin
     for p: port_t do
       if member(p, g) then
         n.gather.pointer[p] := s.pointer[p][g];
-      else
-        undefine n.gather.pointer[p];
       end;
     end;
-    if s.group[g].fetch = RESPONDING then
-      n.gather.successor := s.group[g].fetch_next;
-      n.gather.successor_valid := true;
-    elsif s.group[g].valid then
-      n.gather.successor := s.group[g].successor;
-      n.gather.successor_valid := true;
-    else
-      undefine n.gather.successor;
-      n.gather.successor_valid := false;
-    end;
-    undefine n.gather.moved;
   else
     undefine n.gather;
     n.gather.valid := false;
@@ -1018,6 +1178,14 @@ begin
   else
     n.read_valid := false;
     undefine n.read_group;
+  end;
+
+  -- reclaim: fetch request for the tip of this cycle, stale at once if the
+  -- tip moves in this cycle
+  if fetch != GROUPS then
+    queue_fetch(n, fetch, tip(s, fetch));
+    n.group[fetch].stale := learn[fetch];
+    undefine n.group[fetch].fetch_next;
   end;
 
   -- reset the sequence tags of a group that holds nothing
@@ -1045,18 +1213,20 @@ invariant "every head and pointer is in its group's list"
     & forall p: port_t do !member(p, g) | in_list(s.pointer[p][g], g) end
   end;
 
-invariant "a valid successor is the head's link"
+invariant "each chain cell is its predecessor's link"
   forall g: group_t do
-    !s.group[g].valid
-    | (s.cell[s.group[g].head].owner = WRITTEN
-       & s.cell[s.group[g].head].group = g
-       & s.cell[s.group[g].head].next = s.group[g].successor)
+    forall level: level_t do
+      level > s.group[g].length
+      | (s.cell[predecessor(g, level)].owner = WRITTEN
+         & s.cell[predecessor(g, level)].group = g
+         & s.cell[predecessor(g, level)].next = s.group[g].chain[level])
+    end
   end;
 
 invariant "retained length counts written cells"
   forall g: group_t do
     s.group[g].retained
-      = written_count(g) + (s.freed_valid & s.freed_group = g ? 1 : 0)
+      = written_count(g) + (s.freed_valid & s.freed_group = g ? (s.freed_two ? 2 : 1) : 0)
   end;
 
 invariant "each group holds one next cell"
@@ -1070,7 +1240,10 @@ invariant "free cells are in the allocator"
     (s.cell[c].owner = QUEUED
        -> s.bank[bank_of(c)].queue_valid & s.bank[bank_of(c)].queue = c)
     & (s.cell[c].owner = LISTED -> s.bank[bank_of(c)].free_head = c)
-    & (s.cell[c].owner = RETURNING -> s.return_valid & s.return_cell = c)
+    & (s.cell[c].owner = RETURNING
+       -> (exists r: return_t do s.return_valid[r] & s.return_cell[r] = c end)
+          | (exists place: place_t do
+               place < s.bank[bank_of(c)].hold_count & s.bank[bank_of(c)].hold[place] = c
+             end))
     & (s.cell[c].owner = FRESH -> c % INDEXES >= s.bank[bank_of(c)].fresh)
   end;
-
