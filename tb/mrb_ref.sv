@@ -685,7 +685,10 @@ package mrb_ref;
         found = -1;
         for (int g = 0; g < num_groups; g++) begin
           candidate = next_for_port(g, port);
-          if (candidate != null && candidate.cells.size() > 0 && candidate.cells[0] === item) begin
+          if (candidate == null) begin
+            continue;
+          end
+          if (candidate.cells.size() > 0 && candidate.cells[0] === item) begin
             found = g;
             expected_packet = candidate;
           end
@@ -707,7 +710,10 @@ package mrb_ref;
         bound = count_port_groups(port) + 6;
         for (int g = 0; g < num_groups; g++) begin
           candidate = next_for_port(g, port);
-          if (g != found && candidate != null && candidate.complete && !candidate.beyond_parity && !parked[g]) begin
+          if (candidate == null) begin
+            continue;
+          end
+          if (g != found && candidate.complete && !candidate.beyond_parity && !parked[g]) begin
             passed_over[port][g]++;
             if (passed_over[port][g] > most_passed_over) begin
               most_passed_over = passed_over[port][g];
@@ -729,7 +735,10 @@ package mrb_ref;
               break;
             end
             candidate = next_for_port(g, port);
-            if (candidate != null && candidate.complete && !candidate.beyond_parity && !candidate.parity_cell && !parked[g] && candidate.complete_cycle + ROUND_ROBIN_SLACK < last_end[port]) begin
+            if (candidate == null) begin
+              continue;
+            end
+            if (candidate.complete && !candidate.beyond_parity && !candidate.parity_cell && !parked[g] && candidate.complete_cycle + ROUND_ROBIN_SLACK < last_end[port]) begin
               message = $sformatf("port %0d: group %0d served after group %0d while group %0d, between them in round-robin order, had packet %0d complete since cycle %0d", port, found, last_group[port], g, candidate.id, candidate.complete_cycle);
               return 1'b0;
             end
@@ -799,7 +808,10 @@ package mrb_ref;
       end
       for (int g = 0; g < num_groups; g++) begin
         candidate = next_for_port(g, port);
-        if (candidate != null && !candidate.parity_cell && !candidate.beyond_parity) begin
+        if (candidate == null) begin
+          continue;
+        end
+        if (!candidate.parity_cell && !candidate.beyond_parity) begin
           return 1'b0;
         end
       end
