@@ -1,7 +1,7 @@
 Nampa-MRB design review
 =======================
 
-Before design work the plan was reviewed against the requirements by reviewers who had no part in it. They worked concrete cases through it and reported only faults that they could show, each with its failing case (R1 to R16). The plan was then corrected. A second review of the plan gave six more cases (S1 to S6), whose fixes are now in the design. ECO b changes the ingress pipeline, so its change was reviewed the same way by a reader who had no part in it and got only the requirements, the specification and the patch (B1 to B6). Its fourth form was reviewed again, first in a variant with an I2 flag (B7 to B13) and then as built, with match enables (B14 to B17). ECO c, the fix of case B15 in both revisions, and its test were reviewed by a reader who had no part in them (B18 to B24). The table gives each failing case, its severity, the fix or the reason for none, and the test or run that covers it. Rule numbers refer to *Nampa-MRB specification*, section Reclaim.
+Before design work the plan was reviewed against the requirements by reviewers who had no part in it. They worked concrete cases through it and reported only faults that they could show, each with its failing case (R1 to R16). The plan was then corrected. A second review of the plan gave six more cases (S1 to S6), whose fixes are now in the design. ECO b changes the ingress pipeline, so its change was reviewed the same way by a reader who had no part in it and got only the requirements, the specification and the patch (B1 to B6). Its fourth form was reviewed again, first in a variant with an I2 flag (B7 to B13) and then as built, with match enables (B14 to B17). ECO c, the fix of case B15 in both revisions, and its test were reviewed by a reader who had no part in them (B18 to B24). Reclaim's chain of learned successors and its double free, the fix of case S3, were reviewed the same way, with the requirements, the specification and the RTL change (C1 to C3). The table gives each failing case, its severity, the fix or the reason for none, and the test or run that covers it. Rule numbers refer to *Nampa-MRB specification*, section Reclaim.
 
 A row stays open until its test or run has run and passed. The status column gives the state at commit of the README's figures. The bench runs are named by their arguments (``test=drain``). The protocol models run with ``make model``, and their own document gives what they cover and leave out. Layout items cite the run records in runs/ and the sign-off checks by name.
 
@@ -114,21 +114,21 @@ A row stays open until its test or run has run and passed. The status column giv
    * - S1
      - A one-member group was the only active one, and its port had read cells A and B. Reclaim freed A, B became the head and the fetch of its successor began. In the next cycle a decision on the group found the successor invalid, freed nothing and, since no pointer had moved, cleared the mark. When the successor became valid nothing marked the group, so B stayed held. Such leftovers accumulate until the buffer fills and the slice hangs.
      - serious
-     - A decision that finds the successor not yet valid leaves the mark as it was, and reclaim picks a marked group while its fetch is in flight, so the group is decided again until the successor is valid (rule 2). The fix as first written, a mark set by every returning fetch, was not built, because under unicast load it costs a second decision, which frees nothing, for most freed cells.
-     - Protocol pipeline model, which follows the mark rule as built and passes, and its variant LOST_MARK, the rule before the fix, which deadlocks when a successor fetch waits one cycle behind another port's read. ``test=drain``.
-     - closed: bench in runs reva-1 and reva-3, pipeline model passing and its variant LOST_MARK failing as required
+     - A group keeps its mark until a decision clears it, and only a group with a valid successor is picked, so a group whose successor arrives late is decided once it arrives (rule 2). The fix as first written, a mark set by every returning fetch, was not built, because under unicast load it costs a second decision, which frees nothing, for most freed cells.
+     - Protocol pipeline model, which follows the mark rule as built and passes, with variants MARK_CLEARED, FREE_CLEARS and PICK_INVALID failing as required. ``test=drain``. The variant LOST_MARK of the earlier pick rule was dropped with that rule.
+     - closed: bench in runs reva-1, reva-3 and rel-6, pipeline model passing
    * - S2
      - A group retained one cell H, already read by every member, and its next cell T was in I2. Reclaim freed H in that cycle, so the retained length stayed at one and the head moved to T, which was written only in the next cycle. Neither fetch rule applied (T was not yet written, and the group never retained nothing), so T's successor never became valid and the group's cells accumulated until the ingress stopped for every group.
      - serious
-     - A fetch-pending flag per group is set when the head moves onto an unwritten cell. The ingress write that fills the cell issues the fetch and clears the flag, also when both happen in one cycle (rule 3).
-     - Protocol pipeline model (variants NO_PENDING and NO_SAME_CYCLE). ``test=drain`` and ``test=random,seed=3``.
-     - closed (runs reva-1 and reva-3, bench and models passing)
+     - A group whose chain is short fetches the tip's link entry as soon as the retained length shows the tip written, so a head moved onto an unwritten cell is fetched once the ingress has written it (rule 3). The fetch-pending flag of the first fix went with the ingress-write fetch that it served.
+     - Protocol pipeline model (variant EARLY_FETCH). ``test=drain`` and ``test=random,seed=3``.
+     - closed (runs reva-1, reva-3 and rel-6, bench and models passing)
    * - S3
      - With head, successor and valid bit in one heads-memory word, every free needed two writes to the macro (the new head, then the fetched successor about three cycles later). Four unicast groups at one cell per cycle need one free per cycle, so two writes per cycle into one write port capped reclaim at 500 cells per 1,000 cycles. The 2,048-cell buffer hides this for about 4,000 cycles, after which the ingress falls to half rate.
      - serious
-     - The heads memory holds only heads and is written once per free. Successors and valid bits are flops written by returning link reads (rule 4).
-     - ``test=workload``, with its windows opened at steady state, and ``test=sustained``, the four rated loads for 40,000 cycles and more (``runs/rate-1.rst``).
-     - open: the heads memory is written once per free, but reclaim still frees under one cell per cycle at full load, because decisions find the successor not yet fetched or the head's bank closed to returns. The ingress falls to 700 to 800 cells per 1,000 cycles once the buffer has filled.
+     - The heads memory holds only heads and is written once per free, and the successors are flops (rule 4). That alone still left reclaim under one cell per cycle at steady state, because decisions found the successor not yet fetched or the head's bank closed to returns (``runs/rate-1.rst``). Reclaim now learns each group's next cells from the link entries that egress reads return, keeps up to three of them, and frees two cells in one decision where both have been read (``runs/rate-2.rst``).
+     - ``test=workload``, with its windows opened at steady state, and ``test=sustained``, the four rated loads for 40,000 cycles and more, in both revisions.
+     - closed: 1,000 and 250 in both revisions, and every judged window of ``make sustained`` met (run rel-6)
    * - S4
      - Group 5, enabled with bitmap 0x01 and empty, matched a first cell in I1, which then waited in I2 for a free cell while a slow port's group filled the buffer. Software disabled group 5 and wrote bitmap 0x02, which was accepted because the group retained nothing, and port 1's pointer was set to the tail. The waiting packet was then written to group 5 and sent by port 1 instead of port 0.
      - serious
@@ -291,3 +291,21 @@ A row stays open until its test or run has run and passed. The status column giv
      - The setup watch counts the commits at which the first cell fires in the commit cycle apart from those at which it waits, checks ECO c's cycle rule for every port setup, and ``make bench`` and ``make bench-revb`` require a fired commit and a dropped setup. The trials with a stalled first cell, back-to-back packets and other groups' traffic are not written; their outcome was checked only by reading (the review's own analysis and the specification's argument).
      - ``make bench``, ``make bench-revb`` and ``make setup-mutants`` with the rule check (``runs/ecoc-3.rst``). None for the missing trials.
      - open
+   * - C1
+     - Reclaim's first chain form grew from 1,180 to about 2,360 um2 (synthesized for area at 32 groups), the whole netlist from 23,323 to about 25,000 um2. The floorplan script then sized the die from the netlist, 176.688 um by 265.140 um, though the outline was frozen at RTL freeze at 170.64 um by 255.96 um, and the M7-free band, the pin positions and the die-area goal follow from it. At the frozen outline the floorplan stands at about 59% instead of 56%, and the placed instances exceed the specification's about 88,000 by about 9%.
+     - blocks layout
+     - The outline is fixed in the layout settings and judged by the floorplan check. Soft placement blockages keep logic out of the pockets beyond the link memories, whose crossing nets overflowed global routing. ``NUM_GROUPS`` stays 32, because the group count is what the interface gives its users. The engines' form of the chain was dropped for the banks' form, which needs fewer new wires.
+     - ``runs/rate-2.rst``, runs 2 to 5. The sign-off's die-area goal and routing checks (run rel-6).
+     - closed for the outline and routing (run rel-6); the instance count stays above the specification's figure, listed in the README
+   * - C2
+     - A group fetches its tip's link entry as soon as its chain is short, so the fetch races with the member ports' read of the same cell and most fetches return stale: 50,028 of 73,865 in revision A's ``sustained``, and 58 to 84% in revision B's runs on an earlier form of the chain. Stale fetches take link-memory grants from free-list returns, and in revision B they make ECO a hold egress reads off while a bank is low. The specification said that fetches are few.
+     - minor
+     - None in the design: no bench run fails on them. The specification now states the race and what stale fetches cost. Dropping a stale request at the front of its lane, or waiting for the read, would save the grants.
+     - ``runs/rate-2.rst``, counts from a probe copy of the bench.
+     - open
+   * - C3
+     - The specification and the RTL disagreed in places: a read of the tip of a full chain teaches nothing, a failing fetch parks the group when it returns while the chain is empty (not when it was requested so), a failing fetch that returns in the cycle of a free is made again and counted twice, the Banks table named the fetch as the head's, a comment gave the return rule for two cycles, and the protocol models' document described the old reclaim.
+     - document only
+     - The specification, the comment and the models' document state the design as built.
+     - None needed. ``make model`` with the rewritten pipeline model.
+     - fixed

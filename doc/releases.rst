@@ -28,3 +28,5 @@ The run records are in ``runs/``.
      - Both revisions with ECO c, the fix of review case B15. Revision A: SIGNOFF PASS with 30 checks, the lock and frozen checks among them; ``make reva-checks`` (ECO c 70 of 400 cells and 8 of 1,500 moved), the flow's and the ECO c stage's proofs and the hand-off check passed; the flow's routed DEF equals releases 1.0's and 1.1's. Revision B: SIGNOFF PASS with 30 checks, the lock and frozen checks among them; ``make revb-checks`` (ECO a 313 and 43, ECO b 398 and 15, ECO c 74 and 8), the three stages' proofs and the hand-off check passed. The sign-off's bench lists hold ``group_race`` in both revisions and ``limit_stream`` in revision B. Releases 1.0 and 1.1 build at their own commits, which this release leaves as they were.
 
 Every release above met the throughput goals with the bench's measurement of its time, which opened one window with the buffer empty. Measured at steady state, the same RTL misses them in both revisions (run rel-5, ``runs/rel-5.rst`` and ``runs/rate-1.rst``), so none of these releases meets the target of one cell per cycle in and one per port every four cycles out once the buffer has filled.
+
+Commit c6a8030 meets the throughput target in both revisions (run rel-6, ``runs/rel-6.rst``) but is not a release: its static drop exceeds the limit in both revisions.

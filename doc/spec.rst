@@ -333,12 +333,12 @@ The plan estimated 88,000 placed instances at ``NUM_GROUPS`` = 48, hold and cloc
      - 19,067
      - about 108,500
 
-At 48 groups, placement, the clock tree and hold repair added about 30% to the synthesized cells: *Detailed routing 9 to 11: memory pin rows* ends with 107,347 instances from the 83,467 cells of synthesis 2 (29%), and *Placement, clock tree and global route 6 to 8* counts 105,390 to 110,234 after global routing (26% to 32%). With the same share, 32 groups come nearest 88,000 placed instances, so ``NUM_GROUPS`` is 32. Each group costs about 1,080 cells and 170 flops (*Synthesis 1*). The pointer arrays, their tail comparison and the per-group state of reclaim scale with the group count, and the crossbar does not. The layout has not yet been run at 32 groups.
+At 48 groups, placement, the clock tree and hold repair added about 30% to the synthesized cells: *Detailed routing 9 to 11: memory pin rows* ends with 107,347 instances from the 83,467 cells of synthesis 2 (29%), and *Placement, clock tree and global route 6 to 8* counts 105,390 to 110,234 after global routing (26% to 32%). With the same share, 32 groups come nearest 88,000 placed instances, so ``NUM_GROUPS`` is 32. Each group costs about 1,080 cells and 170 flops (*Synthesis 1*). The pointer arrays, their tail comparison and the per-group state of reclaim scale with the group count, and the crossbar does not. Reclaim's successor chains, added after RTL freeze, cost about 1,100 um2 more at 32 groups (*Reclaim at one cell per cycle*), so the routed layout holds about 96,000 placed cells, about 9% above the plan's figure. The group count stays at 32, because it is part of what the interface gives its users.
 
 Floorplan
 ---------
 
-The floorplan script sizes the core from the synthesized cells, the memories and the well taps at 56% utilization, 1.5 times taller than wide, and snaps the die to the placement and M5 track grids with the core four rows inside it. The memories, pins and power grid are then placed by query. The layout runs so far were made at 48 groups, where *Project checks* measured a die of 178.848 um by 268.380 um at 55.88% utilization. At 32 groups, *Synthesis 2* gives 23,400 um2, of which 13,438 um2 are the memories by their Liberty views, which leaves 9,962 um2 of standard cells, so the core comes to about (9,962 + 13,717) / 0.56 = 42,300 um2 before the taps, about 168 um by 252 um.
+The outline was sized at RTL freeze from the synthesized cells of 32 groups, the memories and the well taps at 56% utilization, 1.5 times taller than wide, with the die snapped to the placement and M5 track grids and the core four rows inside it: a die of 170.64 um by 255.96 um and a core of 168.48 um by 253.80 um. The layout settings fix that outline for every later netlist, and the floorplan check holds the layout to it. With reclaim's successor chains the cells and memories fill 58.7% of the core before the taps. The memories, pins and power grid are placed by query. Soft placement blockages cover the mouth of each bank channel and the pocket beyond each link memory, where logic would send more nets across the pocket's edge than it has tracks.
 
 ::
 

@@ -63,3 +63,11 @@ rate-1/revb,041a925,bench,,,,,,,,"test=workload at steady state: ingress 729, eg
 rate-1/trial-d,041a925,bench,,,,,,,,"trial patch runs/rate-1-trial.patch on revision A in the simulator only: ingress 1000 in every judged window of loads 1 to 3, occupancy flat; ports of load 1 read 249 in some windows"
 rel-5/reva,041a925,route,27.9,0,12.2,,0,12526,81634,"make signoff from a clean checkout with the bench at steady state: flow DEF equal to rel-3's, ECO c counts as rel-3; SIGNOFF OPEN, 29 passed, goals open (ingress 700, egress 174, listed); make reva-checks, proofs and hand-off check (176 items) pass; power 147.3 mW"
 rel-5/revb,041a925,route,27.9,0,9.8,,0,12590,82155,"make signoff, revision B part: ECO counts as rel-3; SIGNOFF OPEN, 29 passed, goals open (ingress 729, egress 181, listed); make revb-checks, three stage proofs and hand-off check (176 items) pass; power 147.6 mW"
+rate-2/1,ea98131,route,11.8,,15.0,,0,,,"working tree with reclaim's first chain form: the floorplan script sized the die from the netlist (176.688 x 265.140 um); ECO c of revision A +21.4 ps after routing; ECO b 366 of 400 cells and -31.3 ps on reclaim's fetch request path; slacks at global route unless named"
+rate-2/2,ea98131,global route,,,,"17.2% of the die above capacity",,,,"outline fixed at 170.64 x 255.96 um, engines' form of the chain: 3,865 nets against 3,550 tracks across the west third; not routed"
+rate-2/3,ea98131,global route,,,,"13.2% of the die above capacity",,,,"banks' form of the chain: 1,394 nets against 1,157 tracks across the pocket above link memory 1; not routed"
+rate-2/4,ea98131,route,18.7,,15.0,"0.8% of the die above capacity, converged",0,,,"soft blockages beyond the link memories; ECO b 460 of 400 cells and -510.2 ps after routing on the ingress match path, because the ingress had lost its stall input"
+rate-2/5,9a377fc,route,16.8,,15.0,"1.4% of the die above capacity, converged",0,24821.6,96038,"ingress as in release 1.2: ECO c of revision A 82 of 400 cells, +25.4 ps and hold +6.8 ps; revision B ECO a 287, ECO b 389, ECO c 111, +25.5 ps and hold +7.2 ps (layout tool); area is synthesis's with memories, instances revision A's placed cells"
+rel-6/reva,c6a8030,route,39.2,0,2.2,,0,14253,96038,"make signoff from a clean checkout: SIGNOFF FAIL, 29 passed, ir failed (VSS 2.59%); goals met (1000 and 250); make reva-checks, proofs and hand-off check (176 items) pass; ECO c 82 of 400; power 149.4 mW"
+rel-6/revb,c6a8030,route,36.8,0,2.5,,0,14321,96592,"make signoff, revision B part: SIGNOFF FAIL, 29 passed, ir failed (VSS 2.59%); ECO a 287, ECO b 389, ECO c 111; make revb-checks, proofs and hand-off check pass; power 149.6 mW"
+rate-2/ir-trial,c6a8030,route,10.2,,7.7,"1.1% of the die above capacity",0,,,"trial, not in the tree: soft blockages over the bank channels beside the link memories; signoff --only ir on revision A 2.18% / 2.22%; ECO b 412 of 400 cells and -6.0 ps; slacks are the ECO c stage's"
