@@ -56,6 +56,7 @@ module mrb_reclaim
   // power-of-two group count.
   localparam int GROUP_BITS = $clog2(NUM_GROUPS);
 
+  localparam int CHAIN_CELLS = 6;
   localparam int LANES = 2;
   localparam int LANE_DEPTH = 8;
   localparam logic [3:0] LANE_OPEN_LIMIT = 4'd4;
@@ -72,7 +73,6 @@ module mrb_reclaim
   logic [NUM_GROUPS-1:0][POINTER_BITS-1:0] second;
   logic [NUM_GROUPS-1:0]                   second_valid;
   logic [NUM_GROUPS-1:0][POINTER_BITS-1:0] tip;
-  logic [NUM_GROUPS-1:0][1:0]              tip_level;
   logic [NUM_GROUPS-1:0]                   chain_bad;
   logic [NUM_GROUPS-1:0]                   fetch_pending;
   logic [NUM_GROUPS-1:0]                   fetch_stale;
@@ -348,38 +348,51 @@ module mrb_reclaim
   // that frees keeps it while every member port is already past the new head as well.
   assign clear = ((single && successor_hit) || (double && second_hit) || hold) && !decide_moved;
 
-  // Each group keeps a chain of up to three cells after its head: the successor, the second and
-  // the third. The member ports' reads extend it at its far end, its tip, and a fetch of the
-  // tip's link entry does so where no read came. A free takes one or two cells off its near end.
+  // Each group keeps a chain of up to six cells after its head, from the successor on. The member
+  // ports' reads extend it at its far end, its tip, and a fetch of the tip's link entry does so
+  // where no read came. A free takes one or two cells off its near end. The chain must reach from
+  // the head to the furthest cell that a member port has read, because a read of the tip that
+  // finds the chain full teaches nothing, and once every port has passed that tip only fetches,
+  // one cell at a time, can extend the chain again.
   for (genvar g = 0; g < NUM_GROUPS; g++) begin : g_group
-    logic [3:1][POINTER_BITS-1:0] chain;
-    logic [3:1]                   valid;
-    logic [3:1][POINTER_BITS-1:0] chain_next;
-    logic [3:1]                   valid_next;
-    logic [3:1]                   load;
-    logic [3:1]                   level_clk;
-    logic [POINTER_BITS-1:0]      tip_cell;
-    logic [BANK_BITS-1:0]         tip_bank;
-    logic                         full;
-    logic                         snoop_hit;
-    logic [LANES-1:0]             response_hit;
-    logic                         response_here;
-    logic                         response_take;
-    logic                         response_fine;
-    logic [POINTER_BITS-1:0]      response_cell;
-    logic                         learn;
-    logic [POINTER_BITS-1:0]      learn_cell;
-    logic                         free_here;
-    logic                         double_here;
-    logic                         tip_moves;
-    logic                         issue;
+    logic [CHAIN_CELLS:1][POINTER_BITS-1:0] chain;
+    logic [CHAIN_CELLS:1]                   valid;
+    logic [CHAIN_CELLS:1][POINTER_BITS-1:0] chain_next;
+    logic [CHAIN_CELLS:1]                   valid_next;
+    logic [CHAIN_CELLS:1]                   load;
+    logic [CHAIN_CELLS:1]                   level_clk;
+    logic [POINTER_BITS-1:0]                tip_cell;
+    logic [BANK_BITS-1:0]                   tip_bank;
+    logic                                   full;
+    logic                                   snoop_hit;
+    logic [LANES-1:0]                       response_hit;
+    logic                                   response_here;
+    logic                                   response_take;
+    logic                                   response_fine;
+    logic [POINTER_BITS-1:0]                response_cell;
+    logic                                   learn;
+    logic [POINTER_BITS-1:0]                learn_cell;
+    logic                                   free_here;
+    logic                                   double_here;
+    logic [1:0]                             step;
+    logic                                   tip_moves;
+    logic                                   issue;
 
-    // The first level holds the head while it is not valid, so the tip is always a cell.
-    assign tip_cell = valid[3] ? chain[3] : (valid[2] ? chain[2] : chain[1]);
+    // find the tip
+    // The valid bits fill from the first level, which holds the head while no bit is set, so the
+    // tip is always a cell.
+    always_comb begin
+      tip_cell = chain[1];
+      for (int l = 1; l <= CHAIN_CELLS; l++) begin
+        if (valid[l]) begin
+          tip_cell = chain[l];
+        end
+      end
+    end
+
     assign tip_bank = tip_cell[POINTER_BITS-1:INDEX_BITS];
-    assign full = &valid;
+    assign full = valid[CHAIN_CELLS];
     assign tip[g] = tip_cell;
-    assign tip_level[g] = valid[3] ? 2'd3 : (valid[2] ? 2'd2 : (valid[1] ? 2'd1 : 2'd0));
 
     // learn the tip's link entry from an egress read or from the group's fetch
     assign snoop_hit = !full && snoop_valid[tip_bank] && snoop_index[tip_bank] == tip_cell[INDEX_BITS-1:0];
@@ -404,6 +417,7 @@ module mrb_reclaim
 
     assign free_here = free && decide_select[g];
     assign double_here = double && decide_select[g];
+    assign step = double_here ? 2'd2 : 2'd1;
 
     // Take one or two cells off the near end, where the first level then holds the new head if
     // nothing follows it, and add a learned cell at the first free level.
@@ -416,45 +430,43 @@ module mrb_reclaim
         valid_next = '0;
         load[1] = 1'b1;
       end else begin
-        if (double_here) begin
-          chain_next[1] = valid[3] ? chain[3] : chain[2];
-          valid_next = {2'b00, valid[3]};
-          load[1] = 1'b1;
-        end else if (free_here) begin
-          chain_next[1] = valid[2] ? chain[2] : chain[1];
-          chain_next[2] = chain[3];
-          valid_next = {1'b0, valid[3], valid[2]};
-          load[1] = valid[2];
-          load[2] = valid[3];
+        if (free_here) begin
+          for (int l = 1; l <= CHAIN_CELLS; l++) begin
+            if (l + step <= CHAIN_CELLS) begin
+              chain_next[l] = chain[l + step];
+              valid_next[l] = valid[l + step];
+              load[l] = valid[l + step];
+            end else begin
+              valid_next[l] = 1'b0;
+            end
+          end
+          if (!valid[step + 1]) begin
+            chain_next[1] = chain[step];
+            load[1] = double_here;
+          end
         end
         if (learn) begin
-          if (!valid_next[1]) begin
-            chain_next[1] = learn_cell;
-            valid_next[1] = 1'b1;
-            load[1] = 1'b1;
-          end else if (!valid_next[2]) begin
-            chain_next[2] = learn_cell;
-            valid_next[2] = 1'b1;
-            load[2] = 1'b1;
-          end else begin
-            chain_next[3] = learn_cell;
-            valid_next[3] = 1'b1;
-            load[3] = 1'b1;
+          for (int l = 1; l <= CHAIN_CELLS; l++) begin
+            if (!valid_next[l] && (l == 1 || valid_next[l - 1])) begin
+              chain_next[l] = learn_cell;
+              load[l] = 1'b1;
+            end
           end
+          valid_next = {valid_next[CHAIN_CELLS-1:1], 1'b1};
         end
       end
     end
 
-    for (genvar level = 1; level <= 3; level++) begin : g_level
+    for (genvar lv = 1; lv <= CHAIN_CELLS; lv++) begin : g_level
       mrb_clock_gate u_level_gate (
         .clk         (clk),
-        .enable      (reset || load[level]),
+        .enable      (reset || load[lv]),
         .test_enable (scan_en),
-        .gated_clk   (level_clk[level])
+        .gated_clk   (level_clk[lv])
       );
 
-      always_ff @(posedge level_clk[level]) begin
-        chain[level] <= chain_next[level];
+      always_ff @(posedge level_clk[lv]) begin
+        chain[lv] <= chain_next[lv];
       end
     end
 
@@ -505,12 +517,12 @@ module mrb_reclaim
 
   // Fetch the tip's link entry for a group whose chain holds fewer than two cells, once the
   // tip is written, while no fetch of the group is on its way. The tip is written while the
-  // retained length exceeds its level. Leave out a group freed in the cycle before, whose length
+  // retained length exceeds its level, which is one with a successor and zero without. Leave out a group freed in the cycle before, whose length
   // is lowered only now. Requests go out one group a cycle, round-robin.
   always_comb begin
     for (int g = 0; g < NUM_GROUPS; g++) begin
       fetch_want[g] = !fetch_pending[g] && !parked[g] && !chain_bad[g] && !setup_select[g] && !(freed && freed_select[g])
-        && !second_valid[g] && retained[g] > LENGTH_BITS'(tip_level[g]);
+        && !second_valid[g] && retained[g] > LENGTH_BITS'(successor_valid[g]);
       above_fetch[g] = HEAD_ADDRESS_BITS'(g) > last_fetch;
     end
   end
