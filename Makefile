@@ -5,7 +5,7 @@ FLOW_HOME ?= /opt/orfs/flow
 VARIANT ?= base
 export FLOW_HOME
 
-.PHONY: all help bench bench-revb model synth place route gds variant ci ci-function ci-function-revb ci-early ci-layout ci-routed signoff signoff-reva signoff-revb revb-picture reva-picture revb-mutants setup-mutants sustained
+.PHONY: all help bench bench-revb model synth place route gds variant ci ci-function ci-function-revb ci-early ci-layout ci-routed signoff signoff-reva signoff-revb revb-picture reva-picture revb-mutants setup-mutants sustained rounds
 
 all: gds
 
@@ -13,6 +13,7 @@ help:
 	@echo "make bench      every bench run of revision A in the simulator, with the checks inside the slice"
 	@echo "make bench-revb the same for revision B"
 	@echo "make sustained  each revision's long run at rated load, judged at steady state"
+	@echo "make rounds     each revision's run of rounds at rated load, judged after 208,000 cycles"
 	@echo "make model      the protocol models (outside CI)"
 	@echo "make synth      synthesis of the full slice"
 	@echo "make place      floorplan, power grid and placement"
@@ -78,6 +79,33 @@ sustained: bench bench-revb
 	done; \
 	[ -z "$$failed" ]
 
+# The rounds run of each revision, from the same benches and judged in the same way as the
+# sustained run. A run that fails while signoff/pending lists its name (rounds-reva,
+# rounds-revb) is reported as a listed miss and does not stop the target. Each run takes
+# minutes, so its window and result lines are shown as they come.
+rounds: bench bench-revb
+	@failed=""; \
+	for part in "reva build/bench +test=rounds" "revb build/bench-revb +test=rounds +revision=b"; do \
+		set -- $$part; name=rounds-$$1; dir=$$2; shift 2; \
+		log=$$dir/verilator/$$name.log; \
+		echo "$$name: running $$*"; \
+		start=$$(date +%s); \
+		stdbuf -oL $$dir/verilator/V$(SIM_TOP) $$* +period_ns=$(SIM_PERIOD_NS) 2>&1 | tee $$log \
+			| grep --line-buffered -E '^cycle [0-9]+: (rounds: input|rounds input [0-9]+(, window| result)|MISMATCH)'; \
+		status=$${PIPESTATUS[0]}; \
+		echo "$$name: $$(( $$(date +%s) - start )) s"; \
+		grep -E 'misses in judged windows|every judged window met' $$log | tail -1; \
+		if [ $$status -eq 0 ] && [ "$$(grep -E '^BENCH (PASS|FAIL)' $$log | tail -1)" = "BENCH PASS" ] \
+			&& ! grep -qE 'BENCH FAIL|MISMATCH|%Error' $$log && grep -qE 'bound checks: [1-9]' $$log; then \
+			echo "$$name: PASS"; \
+		elif grep -q "^$$name " signoff/pending 2>/dev/null; then \
+			echo "$$name: FAIL, listed in signoff/pending"; \
+		else \
+			echo "$$name: FAIL ($$log)"; failed="$$failed $$name"; \
+		fi; \
+	done; \
+	[ -z "$$failed" ]
+
 # ECO b's mutants against the limit runs of revision B, with the checks inside the slice
 revb-mutants: revb-rtl
 	$(MAKE) --no-print-directory build/bench-revb/cells.v SIM_DESIGN_FILE=build/revb/design.json SIM_DIR=build/bench-revb
@@ -126,7 +154,7 @@ ci-layout: variant
 
 # The function checks run beside the flow, and the early run beside the clock tree and routing.
 ci: require-tools
-	$(MAKE) --no-print-directory -j 3 ci-function ci-routed ci-early ci-function-revb bench bench-revb sustained
+	$(MAKE) --no-print-directory -j 3 ci-function ci-routed ci-early ci-function-revb bench bench-revb sustained rounds
 	@echo "ci: PASS"
 
 # revision B's patched RTL and its bench runs

@@ -170,6 +170,7 @@ module mrb_tb;
   int ingress_idle_percent = 0;
   int unsigned packet_id = 0;
   longint unsigned accepted_cells = 0;
+  longint unsigned refused_cycles = 0;
   longint unsigned last_progress_cycle = 0;
   int ready_low_run = 0;
   bit expect_ready_low = 1'b0;
@@ -203,7 +204,10 @@ module mrb_tb;
     SHAPE_PAIRS,
     SHAPE_HEADS,
     SHAPE_SCATTER,
-    SHAPE_BROADCAST
+    SHAPE_BROADCAST,
+    SHAPE_ROUNDS,
+    SHAPE_ROUNDS_ORDER,
+    SHAPE_ROUNDS_LENGTH
   } load_shape_t;
 
   // Windows are judged once the buffer has filled (fewer than 64 cells free), or from 8,000
@@ -242,10 +246,24 @@ module mrb_tb;
   localparam int FULL_RATE_SLACK = 2 * 16 + 7;
   localparam int FULL_RATE_LAG = 12 + 7;
 
+  // A slice that falls 10 cells per 1,000 cycles behind the ingress fills the buffer of 2,048
+  // cells in 204,800 cycles, so the rounds test judges only the windows that start after that.
+  localparam int ROUNDS_WINDOW = 8000;
+  localparam int ROUNDS_JUDGE_FROM = 208000;
+  localparam int ROUNDS_CYCLES = 240000;
+  localparam int ROUNDS_DRAIN_CYCLES = 100000;
+
+  // In rounds a port's share leads or trails a quarter by up to 12 cells, as in pairs. A port
+  // loses slots while its group's packet comes late in a round, so it can stay 12 cells behind
+  // its quarter from then on, and its share can lead by another 12 at the window's end. A port
+  // credited at 249 may therefore be 24 cells behind, and seven more on their way.
+  localparam int ROUNDS_RATE_LAG = 2 * 12 + 7;
+
   // counters at a window edge, and the occupancy read just after it
   typedef struct {
     longint unsigned cycle;
     longint unsigned accepted;
+    longint unsigned refused;
     longint unsigned sent[PORTS];
     longint unsigned offered[PORTS];
     int occupancy;
@@ -514,6 +532,7 @@ module mrb_tb;
     pending_transfer = offering && in_ready === 1'b1;
     if (offering && in_ready !== 1'b1) begin
       ready_low_run++;
+      refused_cycles++;
     end else begin
       ready_low_run = 0;
     end
@@ -1012,10 +1031,30 @@ module mrb_tb;
     end
   endfunction
 
+  // Draw the order of the bitmaps in one round, or keep them in turn.
+  function automatic void round_order(int count, bit shuffled, output int order[$]);
+    int pick;
+    int swap;
+    order.delete();
+    for (int k = 0; k < count; k++) begin
+      order.push_back(k);
+    end
+    for (int k = count - 1; shuffled && k > 0; k--) begin
+      pick = rng.range(0, k);
+      swap = order[k];
+      order[k] = order[pick];
+      order[pick] = swap;
+    end
+  endfunction
+
   // Keep a cell offered in every cycle until feed_stop. Pairs and heads take the bitmaps in
   // turn, pairs with 1, 4, 8 and 16 cells by round. Broadcast keeps its backlog below 600 cells.
+  // Rounds give every bitmap one packet per round, with one length of 1 to 16 cells and an order
+  // drawn for each round. The order variant keeps 8 cells, and the length variant keeps the
+  // bitmaps in turn.
   task automatic feed(load_shape_t shape, logic [7:0] bitmaps[$]);
     int lengths[4] = '{1, 4, 8, 16};
+    int order[$];
     int member;
     int round;
     int length;
@@ -1041,6 +1080,13 @@ module mrb_tb;
             length = rng.range(1, 16);
             send_packet(8'h01 << scatter_port(position, length), length);
             position += longint'(length);
+          end
+          SHAPE_ROUNDS, SHAPE_ROUNDS_ORDER, SHAPE_ROUNDS_LENGTH: begin
+            if (member == 0) begin
+              length = (shape == SHAPE_ROUNDS_ORDER) ? 8 : rng.range(1, 16);
+              round_order(bitmaps.size(), shape != SHAPE_ROUNDS_LENGTH, order);
+            end
+            send_packet(bitmaps[order[member]], length);
           end
           default: begin
             send_packet(bitmaps[0], rng.range(1, 8));
@@ -1074,6 +1120,7 @@ module mrb_tb;
     bit done;
     sample.cycle = cycle;
     sample.accepted = accepted_cells;
+    sample.refused = refused_cycles;
     for (int p = 0; p < PORTS; p++) begin
       sample.sent[p] = port_cells[p];
       sample.offered[p] = 0;
@@ -1187,9 +1234,10 @@ module mrb_tb;
 
   // Print one window from start to finish as a progress line and, when judged, note each miss.
   // Occupancy growth counts from the first judged edge. A port at full rate must send 250 cells
-  // per 1,000 cycles or, at 249, be credited with them (see FULL_RATE_SLACK), and any other port
-  // must keep up with the cells that it is asked for. The progress line shows the measured rates.
-  task automatic judge_window(string label, int index, longint unsigned origin, bit judged, load_sample_t first, load_sample_t start, load_sample_t finish, int groups[$], bit judge_ingress, bit full_rate, bit judge_retained);
+  // per 1,000 cycles or, at 249, be credited with them (see FULL_RATE_SLACK) while it is at most
+  // lag cells behind, and any other port must keep up with the cells that it is asked for. The
+  // progress line shows the measured rates.
+  task automatic judge_window(string label, int index, longint unsigned origin, bit judged, load_sample_t first, load_sample_t start, load_sample_t finish, int groups[$], bit judge_ingress, bit full_rate, bit judge_retained, int lag = FULL_RATE_LAG);
     longint unsigned span;
     logic [PORTS-1:0] loaded;
     int ingress;
@@ -1237,7 +1285,7 @@ module mrb_tb;
         figure = rate;
         asked = int'(finish.offered[p] - first.offered[p]);
         behind = asked - int'(finish.sent[p] - first.sent[p]);
-        if (judged && rate == 249 && 4 * longint'(asked + FULL_RATE_SLACK) >= longint'(finish.cycle - first.cycle) && behind <= FULL_RATE_LAG) begin
+        if (judged && rate == 249 && 4 * longint'(asked + FULL_RATE_SLACK) >= longint'(finish.cycle - first.cycle) && behind <= lag) begin
           figure = 250;
           credited_text = {credited_text, $sformatf(" port %0d %0d and %0d", p, asked, behind)};
         end
@@ -1379,6 +1427,19 @@ module mrb_tb;
     check_all_registers("after the workload");
   endtask
 
+  // Poll the drop counter without a break until feed_stop or the first drop.
+  task automatic watch_drops(string label, longint unsigned origin);
+    logic [31:0] drops;
+    while (!feed_stop) begin
+      reg_read(ADDR_DROP_COUNT, drops);
+      load_drops = drops;
+      if (drops != 32'd0) begin
+        load_miss(label, $sformatf("DROP_COUNT is %0d at cycle %0d", drops, cycle - origin));
+        break;
+      end
+    end
+  endtask
+
   // One input of the sustained test, from an empty buffer: traffic for the given cycles in
   // windows, judged once the buffer has filled or after the settling time, then drained.
   task automatic sustained_input(int number, load_shape_t shape, logic [7:0] bitmaps[$], int cycles);
@@ -1387,7 +1448,6 @@ module mrb_tb;
     load_sample_t previous;
     load_sample_t current;
     longint unsigned origin;
-    logic [31:0] drops;
     string label;
     bit filled;
     bit judging;
@@ -1405,21 +1465,16 @@ module mrb_tb;
       feed(shape, bitmaps);
     join_none
 
-    // Poll the drop counter without a break, and end the test at the first drop, before its
-    // port shows the missing packet to the model.
+    // Poll the drop counter, and end the test at the first drop, before its port shows the
+    // missing packet to the model.
     load_drops = 0;
     if (number == 4) begin
       drop_polling = 1'b1;
       fork
         begin
-          while (!feed_stop) begin
-            reg_read(ADDR_DROP_COUNT, drops);
-            load_drops = drops;
-            if (drops != 32'd0) begin
-              load_miss(label, $sformatf("DROP_COUNT is %0d at cycle %0d", drops, cycle - origin));
-              report_misses("sustained");
-              break;
-            end
+          watch_drops(label, origin);
+          if (load_drops != 0) begin
+            report_misses("sustained");
           end
           drop_polling = 1'b0;
         end
@@ -1482,6 +1537,175 @@ module mrb_tb;
       sustained_input(4, SHAPE_SCATTER, bitmaps, 56000);
     end
     report_misses("sustained");
+  endtask
+
+  // One input of the rounds test, from an empty buffer: ROUNDS_CYCLES of traffic in windows,
+  // judged from ROUNDS_JUDGE_FROM on, then drained. With idle cycles on the bus, each port is
+  // judged against the cells that it is asked for, and the ingress by the offered cells that it
+  // refused.
+  task automatic rounds_input(int number, string title, load_shape_t shape, logic [7:0] bitmaps[$], int idle_percent);
+    int groups[$];
+    load_sample_t first;
+    load_sample_t previous;
+    load_sample_t current;
+    longint unsigned origin;
+    longint unsigned refused;
+    string label;
+    string where;
+    string figures;
+    string span;
+    int first_window;
+    int misses;
+    int most_retained;
+    int most_occupancy;
+    bit full_load;
+    bit judging;
+    bit back;
+
+    label = $sformatf("rounds input %0d", number);
+    full_load = idle_percent == 0;
+    shuffle_groups();
+    foreach (bitmaps[k]) begin
+      groups.push_back(group_order[k]);
+      enable_group(group_order[k], bitmaps[k]);
+    end
+
+    // Move the watchdog on for each input, since the inputs run far longer than other tests.
+    max_cycles = cycle + longint'(ROUNDS_CYCLES + ROUNDS_DRAIN_CYCLES);
+    note($sformatf("rounds: input %0d, %s, %0d groups, %0d cycles from the enable, windows of %0d cycles judged from cycle %0d", number, title, groups.size(), ROUNDS_CYCLES, ROUNDS_WINDOW, ROUNDS_JUDGE_FROM));
+    origin = cycle;
+    ingress_idle_percent = idle_percent;
+    fork
+      feed(shape, bitmaps);
+    join_none
+
+    // Poll the drop counter. No packet of these inputs may be dropped, since every bitmap has
+    // its group and no group comes near the retention limit.
+    load_drops = 0;
+    drop_polling = 1'b1;
+    fork
+      begin
+        watch_drops(label, origin);
+        drop_polling = 1'b0;
+      end
+    join_none
+
+    // windows
+    ingress_low = 1000000;
+    egress_low = 1000000;
+    most_retained = 0;
+    most_occupancy = 0;
+    refused = 0;
+    first_window = 0;
+    take_sample(groups, previous);
+    first = previous;
+    judging = 1'b0;
+    for (int w = 1; w * ROUNDS_WINDOW <= ROUNDS_CYCLES && load_drops == 0; w++) begin
+      while (cycle < origin + longint'(w * ROUNDS_WINDOW) && load_drops == 0) begin
+        @(posedge clk);
+      end
+      if (load_drops != 0) begin
+        break;
+      end
+      take_sample(groups, current);
+      if (!judging && previous.cycle - origin >= ROUNDS_JUDGE_FROM) begin
+        judging = 1'b1;
+        first = previous;
+        first_window = w;
+      end
+      judge_window(label, w, origin, judging, judging ? first : previous, previous, current, groups, full_load, full_load, 1'b1, ROUNDS_RATE_LAG);
+      if (!full_load) begin
+        where = $sformatf("window %0d (cycles %0d to %0d)", w, previous.cycle - origin, current.cycle - origin);
+        note($sformatf("%s, %s: an offered cell refused in %0d cycles, %s", label, where, current.refused - previous.refused, choose_text(judging, "judged", "settling")));
+        if (judging && current.refused != previous.refused) begin
+          load_miss(label, $sformatf("%s: the ingress refused an offered cell in %0d cycles, none allowed", where, current.refused - previous.refused));
+        end
+      end
+      if (judging) begin
+        refused += current.refused - previous.refused;
+        if (current.most_retained > most_retained) begin
+          most_retained = current.most_retained;
+        end
+        if (current.occupancy > most_occupancy) begin
+          most_occupancy = current.occupancy;
+        end
+      end
+      previous = current;
+    end
+    stop_feed();
+    ingress_idle_percent = 0;
+
+    // result of the input
+    misses = 0;
+    foreach (load_miss_labels[k]) begin
+      misses += int'(load_miss_labels[k] == label);
+    end
+    if (full_load) begin
+      figures = $sformatf("lowest ingress %0d, lowest port %0d per 1000 cycles", ingress_low, egress_low);
+    end else begin
+      figures = $sformatf("an offered cell refused in %0d cycles", refused);
+    end
+    if (judging) begin
+      span = $sformatf("windows %0d to %0d (cycles %0d to %0d) judged, %s, most retained %0d, retained sum up to %0d", first_window, (previous.cycle - origin) / ROUNDS_WINDOW, first.cycle - origin, previous.cycle - origin, figures, most_retained, most_occupancy);
+    end else begin
+      span = "no window judged";
+    end
+    if (load_drops != 0) begin
+      span = {span, $sformatf(", ended at cycle %0d by a drop", cycle - origin)};
+    end
+    note($sformatf("%s result: %s, DROP_COUNT %0d, %0d %s: %s", label, span, load_drops, misses, choose_text(misses == 1, "miss", "misses"), choose_text(misses == 0, "PASS", "MISS")));
+
+    // End the input at once after a drop, before a port shows the missing packet to the model.
+    if (load_drops != 0) begin
+      next_test_reset($sformatf("rounds, input %0d ended by a drop", number));
+      return;
+    end
+
+    settle();
+    wait_free_back(label, back);
+    if (back) begin
+      check_all_registers($sformatf("after rounds input %0d", number));
+    end
+  endtask
+
+  // test: rounds of one packet per group at rated load, for long enough that a small deficit
+  // would fill the buffer before the judged windows
+  task automatic test_rounds();
+    logic [7:0] pairs[$];
+    logic [7:0] singles[$];
+
+    load_misses.delete();
+    load_miss_labels.delete();
+    pairs = '{8'h03, 8'h0C, 8'h30, 8'hC0};
+    singles = '{8'h01, 8'h02, 8'h04, 8'h08};
+
+    // four groups of two ports
+    rounds_input(1, "four groups of two ports, order and length drawn per round", SHAPE_ROUNDS, pairs, 0);
+
+    // order alone
+    next_test_reset("rounds, input 2");
+    rounds_input(2, "four groups of two ports, order drawn per round, 8-cell packets", SHAPE_ROUNDS_ORDER, pairs, 0);
+
+    // length alone
+    next_test_reset("rounds, input 3");
+    rounds_input(3, "four groups of two ports in turn, length drawn per round", SHAPE_ROUNDS_LENGTH, pairs, 0);
+
+    // one-port groups on ports 0 to 3
+    next_test_reset("rounds, input 4");
+    rounds_input(4, "four one-port groups on ports 0 to 3, order and length drawn per round", SHAPE_ROUNDS, singles, 0);
+
+    // a cell offered in 90% of cycles
+    next_test_reset("rounds, input 5");
+    rounds_input(5, "four groups of two ports as in input 1, a cell offered in 90% of cycles", SHAPE_ROUNDS, pairs, 10);
+
+    // Run input 1 with a retention limit of 128 cells. Every port keeps up with its share, so
+    // no group comes near the limit and no packet may be dropped.
+    if (revision_b) begin
+      next_test_reset("rounds, input 6");
+      write_limit(1);
+      rounds_input(6, "four groups of two ports as in input 1, CONFIG.LIMIT 1 (128 cells)", SHAPE_ROUNDS, pairs, 0);
+    end
+    report_misses("rounds");
   endtask
 
   // test: unicast traffic with one-cell and long packets and credit stalls
@@ -4377,6 +4601,21 @@ module mrb_tb;
     end
   end
 
+  initial begin : run_rounds
+    forever begin
+      while (!start_test) begin
+        @(posedge clk);
+      end
+      if (current_test == "rounds") begin
+        test_rounds();
+        test_done = 1'b1;
+      end
+      while (start_test) begin
+        @(posedge clk);
+      end
+    end
+  end
+
   initial begin : run_unicast
     forever begin
       while (!start_test) begin
@@ -4717,7 +4956,7 @@ module mrb_tb;
 
     // each test of the list in turn, from a core reset after the first
     foreach (test_list[k]) begin
-      if (!(test_list[k] inside {"workload", "sustained", "unicast", "multicast", "drain", "registers", "core_reset", "mgmt_reset", "parity", "parity_successor", "exhaust", "backtoback", "random", "groups", "limit", "limit_stream", "lowfree", "arbiter", "freelist", "low_order", "group_race"})) begin
+      if (!(test_list[k] inside {"workload", "sustained", "rounds", "unicast", "multicast", "drain", "registers", "core_reset", "mgmt_reset", "parity", "parity_successor", "exhaust", "backtoback", "random", "groups", "limit", "limit_stream", "lowfree", "arbiter", "freelist", "low_order", "group_race"})) begin
         fail($sformatf("unknown test %s", test_list[k]));
         break;
       end
