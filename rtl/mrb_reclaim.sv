@@ -350,10 +350,9 @@ module mrb_reclaim
 
   // Each group keeps a chain of up to six cells after its head, from the successor on. The member
   // ports' reads extend it at its far end, its tip, and a fetch of the tip's link entry does so
-  // where no read came. A free takes one or two cells off its near end. The chain must reach from
-  // the head to the furthest cell that a member port has read, because a read of the tip that
-  // finds the chain full teaches nothing, and once every port has passed that tip only fetches,
-  // one cell at a time, can extend the chain again.
+  // where no read came. A free takes one or two cells off its near end. A read of the tip that
+  // finds the chain full teaches nothing, and when it was the last member's read of that tip,
+  // only fetches, one cell at a time, can extend the chain again.
   for (genvar g = 0; g < NUM_GROUPS; g++) begin : g_group
     logic [CHAIN_CELLS:1][POINTER_BITS-1:0] chain;
     logic [CHAIN_CELLS:1]                   valid;
