@@ -1047,11 +1047,15 @@ module mrb_tb;
     end
   endfunction
 
+  // weight of each bitmap in rounds, and the highest base length
+  int round_weights[$];
+  int round_base_high = 16;
+
   // Keep a cell offered in every cycle until feed_stop. Pairs and heads take the bitmaps in
   // turn, pairs with 1, 4, 8 and 16 cells by round. Broadcast keeps its backlog below 600 cells.
-  // Rounds give every bitmap one packet per round, with one length of 1 to 16 cells and an order
-  // drawn for each round. The order variant keeps 8 cells, and the length variant keeps the
-  // bitmaps in turn.
+  // Rounds give every bitmap one packet per round, of its weight times a base length of 1 to
+  // round_base_high cells, with the base and the order drawn for each round. The order variant
+  // keeps a base of 8 cells, and the length variant keeps the bitmaps in turn.
   task automatic feed(load_shape_t shape, logic [7:0] bitmaps[$]);
     int lengths[4] = '{1, 4, 8, 16};
     int order[$];
@@ -1083,10 +1087,10 @@ module mrb_tb;
           end
           SHAPE_ROUNDS, SHAPE_ROUNDS_ORDER, SHAPE_ROUNDS_LENGTH: begin
             if (member == 0) begin
-              length = (shape == SHAPE_ROUNDS_ORDER) ? 8 : rng.range(1, 16);
+              length = (shape == SHAPE_ROUNDS_ORDER) ? 8 : rng.range(1, round_base_high);
               round_order(bitmaps.size(), shape != SHAPE_ROUNDS_LENGTH, order);
             end
-            send_packet(bitmaps[order[member]], length);
+            send_packet(bitmaps[order[member]], round_weights[order[member]] * length);
           end
           default: begin
             send_packet(bitmaps[0], rng.range(1, 8));
@@ -1540,10 +1544,10 @@ module mrb_tb;
   endtask
 
   // One input of the rounds test, from an empty buffer: ROUNDS_CYCLES of traffic in windows,
-  // judged from ROUNDS_JUDGE_FROM on, then drained. With idle cycles on the bus, each port is
-  // judged against the cells that it is asked for, and the ingress by the offered cells that it
-  // refused.
-  task automatic rounds_input(int number, string title, load_shape_t shape, logic [7:0] bitmaps[$], int idle_percent);
+  // judged from ROUNDS_JUDGE_FROM on, then drained. A port asked for less than a quarter of the
+  // cycles is judged against the cells that it is asked for, and so is every port while the bus
+  // has idle cycles, where the ingress is judged by the offered cells that it refused.
+  task automatic rounds_input(int number, string title, load_shape_t shape, logic [7:0] bitmaps[$], int weights[$], int base_high, int idle_percent);
     int groups[$];
     load_sample_t first;
     load_sample_t previous;
@@ -1554,16 +1558,47 @@ module mrb_tb;
     string where;
     string figures;
     string span;
+    string asked_text;
     int first_window;
     int misses;
     int most_retained;
     int most_occupancy;
+    int weight_sum;
+    int share;
     bit full_load;
+    bit full_rate;
     bit judging;
     bit back;
 
     label = $sformatf("rounds input %0d", number);
     full_load = idle_percent == 0;
+    round_weights = weights;
+    round_base_high = base_high;
+
+    // Work out each port's share of the cycles from the weights. Only a port asked for exactly a
+    // quarter is judged at full rate, and one asked for more than its rate is a faulty input.
+    weight_sum = 0;
+    foreach (weights[k]) begin
+      weight_sum += weights[k];
+    end
+    full_rate = full_load;
+    asked_text = "";
+    for (int p = 0; p < PORTS; p++) begin
+      share = 0;
+      foreach (bitmaps[k]) begin
+        if (bitmaps[k][p]) begin
+          share += weights[k];
+        end
+      end
+      asked_text = {asked_text, $sformatf(" %0.1f", real'(share * 10 * (100 - idle_percent)) / real'(weight_sum))};
+      if (4 * share * (100 - idle_percent) > 100 * weight_sum) begin
+        fail($sformatf("%s asks port %0d for %0d of every %0d cells at %0d%% load, more than a quarter of the cycles", label, p, share, weight_sum, 100 - idle_percent));
+      end
+      if (share != 0 && 4 * share != weight_sum) begin
+        full_rate = 1'b0;
+      end
+    end
+
     shuffle_groups();
     foreach (bitmaps[k]) begin
       groups.push_back(group_order[k]);
@@ -1572,7 +1607,7 @@ module mrb_tb;
 
     // Move the watchdog on for each input, since the inputs run far longer than other tests.
     max_cycles = cycle + longint'(ROUNDS_CYCLES + ROUNDS_DRAIN_CYCLES);
-    note($sformatf("rounds: input %0d, %s, %0d groups, %0d cycles from the enable, windows of %0d cycles judged from cycle %0d", number, title, groups.size(), ROUNDS_CYCLES, ROUNDS_WINDOW, ROUNDS_JUDGE_FROM));
+    note($sformatf("rounds: input %0d, %s, %0d groups, %0d cycles from the enable, windows of %0d cycles judged from cycle %0d, cells asked per 1000 cycles of ports 0 to 7:%s", number, title, groups.size(), ROUNDS_CYCLES, ROUNDS_WINDOW, ROUNDS_JUDGE_FROM, asked_text));
     origin = cycle;
     ingress_idle_percent = idle_percent;
     fork
@@ -1613,7 +1648,7 @@ module mrb_tb;
         first = previous;
         first_window = w;
       end
-      judge_window(label, w, origin, judging, judging ? first : previous, previous, current, groups, full_load, full_load, 1'b1, ROUNDS_RATE_LAG);
+      judge_window(label, w, origin, judging, judging ? first : previous, previous, current, groups, full_load, full_rate, 1'b1, ROUNDS_RATE_LAG);
       if (!full_load) begin
         where = $sformatf("window %0d (cycles %0d to %0d)", w, previous.cycle - origin, current.cycle - origin);
         note($sformatf("%s, %s: an offered cell refused in %0d cycles, %s", label, where, current.refused - previous.refused, choose_text(judging, "judged", "settling")));
@@ -1640,8 +1675,10 @@ module mrb_tb;
     foreach (load_miss_labels[k]) begin
       misses += int'(load_miss_labels[k] == label);
     end
-    if (full_load) begin
+    if (full_rate) begin
       figures = $sformatf("lowest ingress %0d, lowest port %0d per 1000 cycles", ingress_low, egress_low);
+    end else if (full_load) begin
+      figures = $sformatf("lowest ingress %0d per 1000 cycles", ingress_low);
     end else begin
       figures = $sformatf("an offered cell refused in %0d cycles", refused);
     end
@@ -1673,38 +1710,70 @@ module mrb_tb;
   task automatic test_rounds();
     logic [7:0] pairs[$];
     logic [7:0] singles[$];
+    logic [7:0] heavy_pair[$];
+    logic [7:0] heavy_single[$];
+    int even[$];
+    int heavy_pair_weights[$];
+    int heavy_single_weights[$];
 
     load_misses.delete();
     load_miss_labels.delete();
     pairs = '{8'h03, 8'h0C, 8'h30, 8'hC0};
     singles = '{8'h01, 8'h02, 8'h04, 8'h08};
+    even = '{1, 1, 1, 1};
 
     // four groups of two ports
-    rounds_input(1, "four groups of two ports, order and length drawn per round", SHAPE_ROUNDS, pairs, 0);
+    rounds_input(1, "four groups of two ports, order and length drawn per round", SHAPE_ROUNDS, pairs, even, 16, 0);
 
     // order alone
     next_test_reset("rounds, input 2");
-    rounds_input(2, "four groups of two ports, order drawn per round, 8-cell packets", SHAPE_ROUNDS_ORDER, pairs, 0);
+    rounds_input(2, "four groups of two ports, order drawn per round, 8-cell packets", SHAPE_ROUNDS_ORDER, pairs, even, 16, 0);
 
     // length alone
     next_test_reset("rounds, input 3");
-    rounds_input(3, "four groups of two ports in turn, length drawn per round", SHAPE_ROUNDS_LENGTH, pairs, 0);
+    rounds_input(3, "four groups of two ports in turn, length drawn per round", SHAPE_ROUNDS_LENGTH, pairs, even, 16, 0);
 
     // one-port groups on ports 0 to 3
     next_test_reset("rounds, input 4");
-    rounds_input(4, "four one-port groups on ports 0 to 3, order and length drawn per round", SHAPE_ROUNDS, singles, 0);
+    rounds_input(4, "four one-port groups on ports 0 to 3, order and length drawn per round", SHAPE_ROUNDS, singles, even, 16, 0);
 
     // a cell offered in 90% of cycles
     next_test_reset("rounds, input 5");
-    rounds_input(5, "four groups of two ports as in input 1, a cell offered in 90% of cycles", SHAPE_ROUNDS, pairs, 10);
+    rounds_input(5, "four groups of two ports as in input 1, a cell offered in 90% of cycles", SHAPE_ROUNDS, pairs, even, 16, 10);
 
     // Run input 1 with a retention limit of 128 cells. Every port keeps up with its share, so
     // no group comes near the limit and no packet may be dropped.
     if (revision_b) begin
       next_test_reset("rounds, input 6");
       write_limit(1);
-      rounds_input(6, "four groups of two ports as in input 1, CONFIG.LIMIT 1 (128 cells)", SHAPE_ROUNDS, pairs, 0);
+      rounds_input(6, "four groups of two ports as in input 1, CONFIG.LIMIT 1 (128 cells)", SHAPE_ROUNDS, pairs, even, 16, 0);
     end
+
+    // Give 0x03 five times the cells of each of the 15 pairs of ports 2 to 7, so that every port
+    // reads 5 of every 20 cells (250 per 1000 cycles) and ports 0 and 1 read one group alone.
+    heavy_pair = '{8'h03};
+    heavy_pair_weights = '{5};
+    for (int a = 2; a < PORTS; a++) begin
+      for (int b = a + 1; b < PORTS; b++) begin
+        heavy_pair.push_back(8'(1 << a) | 8'(1 << b));
+        heavy_pair_weights.push_back(1);
+      end
+    end
+    next_test_reset("rounds, input 7");
+    rounds_input(7, "0x03 at weight 5 beside the 15 pairs of ports 2 to 7 at weight 1, base of 1 to 3 cells drawn per round", SHAPE_ROUNDS, heavy_pair, heavy_pair_weights, 3, 0);
+
+    // Give 0x01 six times the cells of each of the 21 pairs of ports 1 to 7, so that every port
+    // reads 6 of every 27 cells (222.2 per 1000 cycles), 0x01 in packets of 6 or 12 cells.
+    heavy_single = '{8'h01};
+    heavy_single_weights = '{6};
+    for (int a = 1; a < PORTS; a++) begin
+      for (int b = a + 1; b < PORTS; b++) begin
+        heavy_single.push_back(8'(1 << a) | 8'(1 << b));
+        heavy_single_weights.push_back(1);
+      end
+    end
+    next_test_reset("rounds, input 8");
+    rounds_input(8, "0x01 at weight 6 beside the 21 pairs of ports 1 to 7 at weight 1, base of 1 or 2 cells drawn per round", SHAPE_ROUNDS, heavy_single, heavy_single_weights, 2, 0);
     report_misses("rounds");
   endtask
 
