@@ -1,7 +1,7 @@
 Nampa-MRB design review
 =======================
 
-Before design work the plan was reviewed against the requirements by reviewers who had no part in it. They worked concrete cases through it and reported only faults that they could show, each with its failing case (R1 to R16). The plan was then corrected. A second review of the plan gave six more cases (S1 to S6), whose fixes are now in the design. ECO b changes the ingress pipeline, so its change was reviewed the same way by a reader who had no part in it and got only the requirements, the specification and the patch (B1 to B6). Its fourth form was reviewed again, first in a variant with an I2 flag (B7 to B13) and then as built, with match enables (B14 to B17). ECO c, the fix of case B15 in both revisions, and its test were reviewed by a reader who had no part in them (B18 to B24). Reclaim's chain of learned successors and its double free, the fix of case S3, were reviewed the same way, with the requirements, the specification and the RTL change (C1 to C3). The table gives each failing case, its severity, the fix or the reason for none, and the test or run that covers it. Rule numbers refer to *Nampa-MRB specification*, section Reclaim.
+Before design work the plan was reviewed against the requirements by reviewers who had no part in it. They worked concrete cases through it and reported only faults that they could show, each with its failing case (R1 to R16). The plan was then corrected. A second review of the plan gave six more cases (S1 to S6), whose fixes are now in the design. ECO b changes the ingress pipeline, so its change was reviewed the same way by a reader who had no part in it and got only the requirements, the specification and the patch (B1 to B6). Its fourth form was reviewed again, first in a variant with an I2 flag (B7 to B13) and then as built, with match enables (B14 to B17). ECO c, the fix of case B15 in both revisions, and its test were reviewed by a reader who had no part in them (B18 to B24). Reclaim's chain of learned successors and its double free, the fix of case S3, were reviewed the same way, with the requirements, the specification and the RTL change (C1 to C3). The six-cell chain that mended the throughput under varied group order and packet lengths was reviewed the same way (C4 to C6). The table gives each failing case, its severity, the fix or the reason for none, and the test or run that covers it. Rule numbers refer to *Nampa-MRB specification*, section Reclaim.
 
 A row stays open until its test or run has run and passed. The status column gives the state at commit of the README's figures. The bench runs are named by their arguments (``test=drain``). The protocol models run with ``make model``, and their own document gives what they cover and leave out. Layout items cite the run records in runs/ and the sign-off checks by name.
 
@@ -126,9 +126,9 @@ A row stays open until its test or run has run and passed. The status column giv
    * - S3
      - With head, successor and valid bit in one heads-memory word, every free needed two writes to the macro (the new head, then the fetched successor about three cycles later). Four unicast groups at one cell per cycle need one free per cycle, so two writes per cycle into one write port capped reclaim at 500 cells per 1,000 cycles. The 2,048-cell buffer hides this for about 4,000 cycles, after which the ingress falls to half rate.
      - serious
-     - The heads memory holds only heads and is written once per free, and the successors are flops (rule 4). That alone still left reclaim under one cell per cycle at steady state, because decisions found the successor not yet fetched or the head's bank closed to returns (``runs/rate-1.rst``). Reclaim now learns each group's next cells from the link entries that egress reads return, keeps up to three of them, and frees two cells in one decision where both have been read (``runs/rate-2.rst``).
-     - ``test=workload``, with its windows opened at steady state, and ``test=sustained``, the four rated loads for 40,000 cycles and more, in both revisions.
-     - closed: 1,000 and 250 in both revisions, and every judged window of ``make sustained`` met (run rel-6)
+     - The heads memory holds only heads and is written once per free, and the successors are flops (rule 4). That alone still left reclaim under one cell per cycle at steady state, because decisions found the successor not yet fetched or the head's bank closed to returns (``runs/rate-1.rst``). Reclaim now learns each group's next cells from the link entries that egress reads return, and frees two cells in one decision where both have been read (``runs/rate-2.rst``). With three cells a chain lost its tip once the group order or the packet lengths varied, and the ingress fell to 76 to 86%, so a chain now holds up to six (``runs/rate-3.rst``).
+     - ``test=workload``, with its windows opened at steady state, ``test=sustained``, the four rated loads for 40,000 cycles and more, and ``test=rounds``, rounds of one packet a group in random order with lengths drawn anew, judged after cycle 208,000, in both revisions.
+     - open: 1,000 and 250 in both revisions (run rel-7), ``test=rounds`` inputs 1 to 6 met, but cases C4 and C5 still fall behind
    * - S4
      - Group 5, enabled with bitmap 0x01 and empty, matched a first cell in I1, which then waited in I2 for a free cell while a slow port's group filled the buffer. Software disabled group 5 and wrote bitmap 0x02, which was accepted because the group retained nothing, and port 1's pointer was set to the tail. The waiting packet was then written to group 5 and sent by port 1 instead of port 0.
      - serious
@@ -300,7 +300,7 @@ A row stays open until its test or run has run and passed. The status column giv
    * - C2
      - A group fetches its tip's link entry as soon as its chain is short, so the fetch races with the member ports' read of the same cell and most fetches return stale: 50,028 of 73,865 in revision A's ``sustained``, and 58 to 84% in revision B's runs on an earlier form of the chain. Stale fetches take link-memory grants from free-list returns, and in revision B they make ECO a hold egress reads off while a bank is low. The specification said that fetches are few.
      - minor
-     - None in the design: no bench run fails on them. The specification now states the race and what stale fetches cost. Dropping a stale request at the front of its lane, or waiting for the read, would save the grants.
+     - None in the design. No bench run fails on the stale fetches alone, but they fill the lanes that stall the ingress in case C5. The specification now states the race and what stale fetches cost. Dropping a stale request at the front of its lane, or waiting for the read, would save the grants.
      - ``runs/rate-2.rst``, counts from a probe copy of the bench.
      - open
    * - C3
@@ -308,4 +308,22 @@ A row stays open until its test or run has run and passed. The status column giv
      - document only
      - The specification, the comment and the models' document state the design as built.
      - None needed. ``make model`` with the rewritten pipeline model.
+     - fixed
+   * - C4
+     - Sixteen two-port groups, group 0x03 (ports 0 and 1) with 5/20 of the cells and the 15 pairs of ports 2 to 7 with 1/20 each, in rounds of random order with a base length of 1 to 3 (5 times it for 0x03). Every port is asked for exactly 250 cells per 1,000 cycles. The round-robin pick shares decisions among about 16 marked groups, so 0x03 got one only every 9 to 13 cycles while its two ports read a cell every four. In one stretch 27 cycles passed without a decision on 0x03, six cells that both ports had read waited to be freed when the second port read the chain's tip, and the tip was lost for good. The group's unfreed cells grew to 2,021, the buffer filled by cycle 20,000, and the ingress then took 705 to 714 cells per 1,000 cycles. A 32-cell chain lost the tip the same way.
+     - serious
+     - None in the design yet. A trial in the simulator that picks a group with three or more chain cells ahead of the others, together with C5's lane limit, met 1,000 and 250 on this load, input 7 of ``test=rounds`` (``runs/rate-3.rst``). It is not in the tree, because it needs its own review, layout and sign-off.
+     - ``test=rounds``, input 7 (``make rounds``), listed in ``signoff/pending``.
+     - open
+   * - C5
+     - With many groups and short packets, such as one-port group 0x01 at 6/27 of the cells in packets of 6 or 12 beside the 21 pairs of ports 1 to 7 at 1/27 each in packets of 1 or 2, the fetch lanes reach five requests and stall I2 while the buffer is nearly empty: 190 to 353 cycles in every 4,000, and the ingress took 921 to 934 cells per 1,000. Revision B's ``sustained`` run loses one cell in one window the same way. Over 240,000 cycles the buffer of that load also fills, as one group comes to hold about 2,010 cells that its ports have sent, and the ingress takes 729 to 734.
+     - serious
+     - None in the design yet. The trial of C4 also opened the lanes to new requests only up to three, so that no lane reaches the throttle's five, and met 1,000 on this load for 24,000 cycles once the pick served backlogged groups first, but over the 240,000 cycles of ``test=rounds`` input 8 the buffer still filled. With the lane limit alone the stalls went, and the decision share of C4 filled the buffer instead.
+     - ``test=rounds``, input 8, and revision B's ``test=sustained``, listed in ``signoff/pending``.
+     - open
+   * - C6
+     - The specification and the RTL comment said that the chain must reach from the head to the furthest cell that any member port has read, and that six cells cover that at rated load in any order. A tip is lost only when the chain is full at the last member's read of it, and C4 shows a rated load where that happens.
+     - document only
+     - The specification and the comment state the condition and the loads for which six cells were measured.
+     - None needed.
      - fixed
