@@ -71,3 +71,7 @@ rate-2/5,9a377fc,route,16.8,,15.0,"1.4% of the die above capacity, converged",0,
 rel-6/reva,c6a8030,route,39.2,0,2.2,,0,14253,96038,"make signoff from a clean checkout: SIGNOFF FAIL, 29 passed, ir failed (VSS 2.59%); goals met (1000 and 250); make reva-checks, proofs and hand-off check (176 items) pass; ECO c 82 of 400; power 149.4 mW"
 rel-6/revb,c6a8030,route,36.8,0,2.5,,0,14321,96592,"make signoff, revision B part: SIGNOFF FAIL, 29 passed, ir failed (VSS 2.59%); ECO a 287, ECO b 389, ECO c 111; make revb-checks, proofs and hand-off check pass; power 149.6 mW"
 rate-2/ir-trial,c6a8030,route,10.2,,7.7,"1.1% of the die above capacity",0,,,"trial, not in the tree: soft blockages over the bank channels beside the link memories; signoff --only ir on revision A 2.18% / 2.22%; ECO b 412 of 400 cells and -6.0 ps; slacks are the ECO c stage's"
+rate-3/synth,6544e77,synthesis,5,0,,,,25858.5,84685,six-cell chains; 18480 flops; slack by the synthesis estimate; area includes the memories
+rate-3/precheck,6544e77,route,28.9,0,11.2,,0,,101504,"make gds, make reva, make revb in the project checkout; signoff --only ir: VDD 2.27%, VSS 2.24% in both revisions; ECO a 217, ECO b 367, ECO c 70 (B) and 78 (A); slacks are the ECO stages' own"
+rel-7/reva,acffaed,route,36.3,0,9.9,,0,,101561,"make signoff from a clean checkout: SIGNOFF PASS, 30 passed; ir 2.27% / 2.24%; make reva-checks, proofs and hand-off check (176 items) pass; ECO c 78 of 400; power 149.1 mW; mutants 93.3%, control 85%"
+rel-7/revb,acffaed,route,30.1,0,9.8,,0,,102071,"make signoff, revision B part: SIGNOFF PASS, 30 passed; ir 2.27% / 2.24%; ECO a 217, ECO b 367, ECO c 70; make revb-checks, proofs and hand-off check (176 items) pass; power 149.2 mW; mutants 93.3%, control 85%"
