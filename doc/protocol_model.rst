@@ -196,7 +196,7 @@ What the models leave out
 - Sizes beyond two of each: more groups, ports and banks, packets longer than two cells, and free lists longer than one cell. A chain never holds a third cell at this size, so levels three to six and a full chain are not checked.
 - A bank that cannot take a return is not reached. With two cells per bank, a bank whose hold keeps a cell has its other cell in its ready queue, so it has no cell left to free, and no decision is held back by the return path, no hold holds two cells, and a double free into a bank that cannot take it cannot be shown at this size. This follows from the cell count and was not confirmed by a cover. The rule and the check for a full hold are in the model but are not exercised.
 - In the pipeline model, the revision B order holds in every cycle of its run, as it does at this size, where a bank never has eight free cells. A change between the orders within a run is not checked, nor is contention from the six ports outside the model, so a fetch waits only for the model's own engines, refills and the ingress write.
-- In the pipeline model, register writes: the bitmaps are fixed. The registered copy of the committed tails that the engines compare is left out, because it only delays reads. The fetch lanes hold at most two requests, so the limit of four requests is never reached.
+- In the pipeline model, register writes: the bitmaps are fixed. The registered copy of the committed tails that the engines compare is left out, because it only delays reads. The fetch lanes hold at most two requests, so the open limit of three requests is never reached. The pick may choose any candidate, which covers the order in which the design serves groups with three chain cells or more first.
 - In the message model, reclaim as built (see Message model): the chain, learning from egress reads, fetches of the tip, stale fetches, the double free, the return registers and the hold. Reclaim with register writes, such as a group moved to another port while its chain is being learned, is therefore checked by neither model. The message model also leaves out the cycle between the ingress count (I2) and write (I3), which the pipeline model covers.
 - The model's engine moves its pointer at the end of the cycle after its grant, one cycle sooner than ``mrb_egress``, which registers the link entry once more. The move then reaches reclaim one cycle later, as in the RTL.
 - Fairness. Deadlock is checked as above, with one fixed fair choice after traffic stops in the pipeline model. A starved engine or group under endless traffic, and a loop of more than one state without progress after traffic stops, are not checked.

@@ -214,9 +214,9 @@ Reclaim frees the cells at the head of a group once no member port still has to 
 The chain lists the cells that follow the head, in list order, as far as reclaim knows them. While it holds no cell, its first level holds the head itself. Its last known cell, or the head when it is empty, is the tip, and the chain grows by learning the tip's link entry from one of two sources:
 
 - Egress reads. For every egress read the bank gives reclaim the read cell's index along with the link entry at the end of E2, and reclaim registers the entries that pass parity. In the next cycle every group whose tip is among them appends that entry's next pointer, unless its chain already holds six cells.
-- Fetches. A group whose chain holds fewer than two cells and whose tip is written requests a fetch of the tip's link entry while no fetch of the group is on its way, except in the cycle of its first enable. Requests go out one group per cycle, round-robin after the last group served, and only while both fetch lanes hold four requests or fewer. A fetch goes into the lane of its bank (one lane for the even banks and one for the odd banks, each a queue of eight), the front of each lane requests its bank, and the entry returns at the end of the second cycle after the grant. A lane can reach five requests, and the ingress stalls while either lane holds five or more, so the lanes never overflow.
+- Fetches. A group whose chain holds fewer than two cells and whose tip is written requests a fetch of the tip's link entry while no fetch of the group is on its way, except in the cycle of its first enable. Requests go out one group per cycle, round-robin after the last group served, and only while both fetch lanes hold three requests or fewer. A fetch goes into the lane of its bank (one lane for the even banks and one for the odd banks, each a queue of eight), the front of each lane requests its bank, and the entry returns at the end of the second cycle after the grant. A lane therefore holds four requests at most. The ingress stalls while either lane holds five or more, which guards the lanes' depth and does not happen under these rules.
 
-Under steady load the member ports read each cell shortly after it has joined the chain as the tip, so the chain grows from their reads. A read of the tip that finds the chain full teaches nothing, but a later member port's read of the same tip still can. The tip is lost only when the last member port to read it finds the chain full, that is, while six cells that every member port has read wait to be freed. No later read then matches the tip, and only fetches extend the chain, one cell for each round trip through a lane. That is slower than the ports read, so the group's decisions wait for successors for as long as its ports stay busy. Six cells hold that backlog in the bench's sustained run and in inputs 1 to 6 of its rounds run. A group whose decisions come too rarely, because the round-robin pick shares them among many marked groups, can still exceed it (*Nampa-MRB design review*, case C4). A fetch is requested as soon as a chain is short, so it races with the ports' read of the tip, and most fetches return after the read has moved the tip. Their entries are dropped, so they cost only link-memory grants, which in revision A come after egress reads and refills. Fetches extend a chain where its ports are ahead of it, such as after a decision that could not go ahead or while more groups wait for decisions than the pick can serve. A free leaves the tip in place, so only a learned cell or a first enable moves it. A fetch whose tip has moved before the entry returns is stale, and its entry is dropped.
+Under steady load the member ports read each cell shortly after it has joined the chain as the tip, so the chain grows from their reads. A read of the tip that finds the chain full teaches nothing, but a later member port's read of the same tip still can. The tip is lost only when the last member port to read it finds the chain full, that is, while six cells that every member port has read wait to be freed. No later read then matches the tip, and only fetches extend the chain, one cell for each round trip through a lane. That is slower than the ports read, so the group's decisions wait for successors for as long as its ports stay busy. Six cells hold that backlog in the bench's sustained run and in every input of its rounds run. The pick serves a group whose chain holds three cells or more ahead of the others, so that a group with a large share of the cells is not left to wait its turn among many marked groups (*Nampa-MRB design review*, case C4). A fetch is requested as soon as a chain is short, so it races with the ports' read of the tip, and most fetches return after the read has moved the tip. Their entries are dropped, so they cost only link-memory grants, which in revision A come after egress reads and refills. Fetches extend a chain where its ports are ahead of it, such as after a decision that could not go ahead or while more groups wait for decisions than the pick can serve. A free leaves the tip in place, so only a learned cell or a first enable moves it. A fetch whose tip has moved before the entry returns is stale, and its entry is dropped.
 
 Each cycle reclaim starts one decision, in four stages:
 
@@ -226,7 +226,7 @@ Each cycle reclaim starts one decision, in four stages:
    * - Stage
      - Work
    * - pick
-     - Chooses, round-robin after the last pick, a marked group that is not parked, whose successor is valid, and that is not already in the pipeline.
+     - Chooses a marked group that is not parked, whose successor is valid, and that is not already in the pipeline. Among these, the groups whose chains hold three cells or more go first. The choice is round-robin after the last pick.
    * - read
      - Reads the group's head from the heads memory and the member ports' pointers and member bits through the engines' second read ports.
    * - gather

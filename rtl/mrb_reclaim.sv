@@ -59,7 +59,8 @@ module mrb_reclaim
   localparam int CHAIN_CELLS = 6;
   localparam int LANES = 2;
   localparam int LANE_DEPTH = 8;
-  localparam logic [3:0] LANE_OPEN_LIMIT = 4'd4;
+  localparam int URGENT_LEVEL = 3;
+  localparam logic [3:0] LANE_OPEN_LIMIT = 4'd3;
   localparam logic [3:0] LANE_THROTTLE_LIMIT = 4'd5;
 
   typedef struct packed {
@@ -89,6 +90,9 @@ module mrb_reclaim
   // decision pipeline: pick, read, gather, decide
   logic [NUM_GROUPS-1:0]                   busy;
   logic [NUM_GROUPS-1:0]                   candidate;
+  logic [NUM_GROUPS-1:0]                   deep;
+  logic [NUM_GROUPS-1:0]                   urgent;
+  logic [NUM_GROUPS-1:0]                   pick_set;
   logic [NUM_GROUPS-1:0]                   above_last;
   logic [NUM_GROUPS-1:0]                   choice_high;
   logic [NUM_GROUPS-1:0]                   choice_low;
@@ -230,8 +234,12 @@ module mrb_reclaim
     end
   end
 
-  assign choice_high = lowest_one(candidate & above_last);
-  assign choice_low = lowest_one(candidate);
+  // A group whose chain holds three cells or more goes first, so that a group with a large
+  // share of the cells gets the decisions that keep its chain from filling.
+  assign urgent = candidate & deep;
+  assign pick_set = (|urgent) ? urgent : candidate;
+  assign choice_high = lowest_one(pick_set & above_last);
+  assign choice_low = lowest_one(pick_set);
   assign choice = (|choice_high) ? choice_high : choice_low;
 
   always_ff @(posedge clk) begin
@@ -473,6 +481,7 @@ module mrb_reclaim
     assign second[g] = chain[2];
     assign successor_valid[g] = valid[1];
     assign second_valid[g] = valid[2];
+    assign deep[g] = valid[URGENT_LEVEL];
 
     // A free leaves the tip where it is, so only a first enable or a learned cell moves it.
     assign tip_moves = setup_select[g] || learn;
@@ -517,7 +526,8 @@ module mrb_reclaim
   // Fetch the tip's link entry for a group whose chain holds fewer than two cells, once the
   // tip is written, while no fetch of the group is on its way. The tip is written while the
   // retained length exceeds its level, which is one with a successor and zero without. Leave out a group freed in the cycle before, whose length
-  // is lowered only now. Requests go out one group a cycle, round-robin.
+  // is lowered only now. Requests go out one group a cycle, round-robin, while both lanes hold
+  // three requests or fewer.
   always_comb begin
     for (int g = 0; g < NUM_GROUPS; g++) begin
       fetch_want[g] = !fetch_pending[g] && !parked[g] && !chain_bad[g] && !setup_select[g] && !(freed && freed_select[g])
@@ -534,7 +544,9 @@ module mrb_reclaim
   assign fetch_open = lane_count[0] <= ($clog2(LANE_DEPTH)+1)'(LANE_OPEN_LIMIT) && lane_count[1] <= ($clog2(LANE_DEPTH)+1)'(LANE_OPEN_LIMIT);
   assign fetch_go = |fetch_want && fetch_open;
 
-  // Stall the ingress while a lane holds five requests or more, so that no lane overflows.
+  // A request goes out only while both lanes hold three or fewer, so that a lane holds four at
+  // most, which its assertion checks. The stall of the ingress at five stays as the guard of the
+  // lanes' depth and does not fire while that holds.
   assign fetch_throttle = lane_count[0] >= ($clog2(LANE_DEPTH)+1)'(LANE_THROTTLE_LIMIT) || lane_count[1] >= ($clog2(LANE_DEPTH)+1)'(LANE_THROTTLE_LIMIT);
 
   always_ff @(posedge clk) begin
@@ -733,6 +745,7 @@ module mrb_reclaim
     assign response_good[lane] = !(^{response_entry[lane].next, response_entry[lane].eop, response_entry[lane].bytes, response_entry[lane].parity});
 
     assert property (@(posedge clk) disable iff (reset !== 1'b0 || reset_pending !== 1'b0) count <= ($clog2(LANE_DEPTH)+1)'(LANE_DEPTH));
+    assert property (@(posedge clk) disable iff (reset !== 1'b0 || reset_pending !== 1'b0) count <= ($clog2(LANE_DEPTH)+1)'(LANE_OPEN_LIMIT) + 1'b1);
   end
 
   // parity failures of successor fetches
