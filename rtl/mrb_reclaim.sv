@@ -91,6 +91,7 @@ module mrb_reclaim
   logic [NUM_GROUPS-1:0]                   busy;
   logic [NUM_GROUPS-1:0]                   candidate;
   logic [NUM_GROUPS-1:0]                   deep;
+  logic [NUM_GROUPS-1:0]                   held;
   logic [NUM_GROUPS-1:0]                   urgent;
   logic [NUM_GROUPS-1:0]                   pick_set;
   logic [NUM_GROUPS-1:0]                   above_last;
@@ -125,6 +126,7 @@ module mrb_reclaim
 
   // decision
   logic                                    head_hit;
+  logic [$clog2(NUM_PORTS)-1:0]            hold_port;
   logic                                    successor_hit;
   logic                                    second_hit;
   logic [BANK_BITS-1:0]                    head_bank;
@@ -235,8 +237,10 @@ module mrb_reclaim
   end
 
   // A group whose chain holds three cells or more goes first, so that a group with a large
-  // share of the cells gets the decisions that keep its chain from filling.
-  assign urgent = candidate & deep;
+  // share of the cells gets the decisions that keep its chain from filling. A group whose last
+  // decision found a member port at the head waits its turn until that port moves, because a
+  // faster member's reads would otherwise keep winning it the pick while it frees nothing.
+  assign urgent = candidate & deep & ~held;
   assign pick_set = (|urgent) ? urgent : candidate;
   assign choice_high = lowest_one(pick_set & above_last);
   assign choice_low = lowest_one(pick_set);
@@ -334,6 +338,16 @@ module mrb_reclaim
       bank_arriving[b] = (return_valid && return_pointer[POINTER_BITS-1:INDEX_BITS] == BANK_BITS'(b))
         || (return2_valid && return2_pointer[POINTER_BITS-1:INDEX_BITS] == BANK_BITS'(b));
       bank_open[b] = return_ready[b] || (return_room[b] && !bank_arriving[b]);
+    end
+  end
+
+  // lowest member port at the head
+  always_comb begin
+    hold_port = '0;
+    for (int e = NUM_PORTS - 1; e >= 0; e--) begin
+      if (decide_member[e] && decide_pointer[e] == decide_head) begin
+        hold_port = ($clog2(NUM_PORTS))'(e);
+      end
     end
   end
 
@@ -482,6 +496,29 @@ module mrb_reclaim
     assign successor_valid[g] = valid[1];
     assign second_valid[g] = valid[2];
     assign deep[g] = valid[URGENT_LEVEL];
+
+    // Note the port that held the head, until it moves. A hold whose port has already moved
+    // notes nothing.
+    logic [$clog2(NUM_PORTS)-1:0] held_port;
+    logic                         held_moves;
+    logic                         hold_moves;
+
+    assign held_moves = move_valid[held_port] && move_group[held_port] == HEAD_ADDRESS_BITS'(g);
+    assign hold_moves = move_valid[hold_port] && move_group[hold_port] == HEAD_ADDRESS_BITS'(g);
+
+    always_ff @(posedge clk) begin
+      if (reset) begin
+        held[g] <= 1'b0;
+        held_port <= '0;
+      end else if (setup_select[g]) begin
+        held[g] <= 1'b0;
+      end else if (decide && decide_select[g]) begin
+        held[g] <= hold && !decide_moved && !hold_moves;
+        held_port <= hold_port;
+      end else if (held_moves) begin
+        held[g] <= 1'b0;
+      end
+    end
 
     // A free leaves the tip where it is, so only a first enable or a learned cell moves it.
     assign tip_moves = setup_select[g] || learn;
