@@ -7,7 +7,7 @@
     "+test=registers,arbiter",
     "+test=core_reset",
     "+test=mgmt_reset",
-    "+test=parity,freelist,parity_successor +link_fault_edge=17000",
+    "+test=parity,freelist,parity_successor,parity_heads +link_fault_edge=17000",
     "+test=exhaust",
     "+test=backtoback,limit",
     "+test=random +seed=3",

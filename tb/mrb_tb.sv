@@ -2737,6 +2737,48 @@ module mrb_tb;
     check_all_registers("after the parity error read together with the head");
   endtask
 
+  // test: a bad link entry in the only cell of each group in turn. Every member port reads the
+  // cell once and reclaim fetches its entry once, and that fetch parks the group, so
+  // PARITY_COUNT grows by the member ports plus one and then stays.
+  task automatic test_parity_heads();
+    logic [31:0] value;
+    logic [31:0] count;
+    logic [7:0] bitmap;
+    int expected;
+
+    reg_read(ADDR_PARITY_COUNT, count);
+    note($sformatf("parity heads: a bad one-cell packet in each of the %0d groups", num_groups));
+    for (int g = 0; g < num_groups; g++) begin
+      bitmap = 8'(g + 1);
+      group_touched[g] = 1'b1;
+      enable_group(g, bitmap);
+      reg_write_check(ADDR_DIAG, 32'h0000_0001);
+      send_packet(bitmap, 1);
+      wait_ingress_empty();
+      wait_cycles(60);
+      reg_read(ADDR_PARITY_COUNT, value);
+      expected = $countones(bitmap) + 1;
+      if (value != count + 32'(expected)) begin
+        fail($sformatf("parity heads: group %0d with bitmap %02h, PARITY_COUNT grew by %0d, expected %0d (%0d member ports and the group's one fetch)", g, bitmap, value - count, expected, $countones(bitmap)));
+      end
+      count = value;
+    end
+
+    // no reader of a bad entry may come back to it
+    wait_cycles(400);
+    reg_read(ADDR_PARITY_COUNT, value);
+    note($sformatf("parity heads: PARITY_COUNT %0d after every group parked, %0d after 400 more cycles", count, value));
+    if (value != count) begin
+      fail($sformatf("parity heads: PARITY_COUNT went from %0d to %0d with every group parked", count, value));
+    end
+    for (int g = 0; g < num_groups; g++) begin
+      reg_read(retained_address(g), value);
+      if (value[11:0] != 12'd1) begin
+        fail($sformatf("parity heads: RETAINED[%0d] is %0d, expected the bad cell alone", g, value[11:0]));
+      end
+    end
+  endtask
+
   // test: buffer exhausted by a port without credits
   task automatic test_exhaust();
     logic [31:0] value;
@@ -4788,6 +4830,10 @@ module mrb_tb;
         test_parity_successor();
         test_done = 1'b1;
       end
+      if (current_test == "parity_heads") begin
+        test_parity_heads();
+        test_done = 1'b1;
+      end
       while (start_test) begin
         @(posedge clk);
       end
@@ -5025,7 +5071,7 @@ module mrb_tb;
 
     // each test of the list in turn, from a core reset after the first
     foreach (test_list[k]) begin
-      if (!(test_list[k] inside {"workload", "sustained", "rounds", "unicast", "multicast", "drain", "registers", "core_reset", "mgmt_reset", "parity", "parity_successor", "exhaust", "backtoback", "random", "groups", "limit", "limit_stream", "lowfree", "arbiter", "freelist", "low_order", "group_race"})) begin
+      if (!(test_list[k] inside {"workload", "sustained", "rounds", "unicast", "multicast", "drain", "registers", "core_reset", "mgmt_reset", "parity", "parity_successor", "parity_heads", "exhaust", "backtoback", "random", "groups", "limit", "limit_stream", "lowfree", "arbiter", "freelist", "low_order", "group_race"})) begin
         fail($sformatf("unknown test %s", test_list[k]));
         break;
       end
