@@ -3,7 +3,7 @@ Nampa-MRB protocol models
 
 The main job of the slice is the ownership of its buffer cells: a cell is taken from a bank's free list, written with its pre-allocated successor, read by every member port of its group, freed by reclaim and returned to its bank. Two Murphi models check that protocol, and they are run by the model checker Rumur. The message model (protocol/messages.m) lets every response wait for any number of steps and treats a message that its receiver does not expect as an error. The pipeline model (protocol/pipeline.m) runs the ingress, egress and reclaim pipelines cycle by cycle with the tables of *Nampa-MRB specification* (sections Ingress, Allocator and free lists, Banks and arbiter, Egress engines, Reclaim, and Return stall and allocator serialization) and only the stalls and bypasses that it states. The reference design resolves its write and delete collisions with a state machine over their interleavings ("Ultra-Low-Latency Data Link Layer TX Buffer Architecture for Wireless Communications", section IV, Memory Controller). Here the interleavings are enumerated by the checker instead.
 
-The pipeline model follows reclaim as the specification gives it: a chain of up to six cells after each group's head, learned at its tip from the egress reads and from fetches, stale fetches dropped, and a double free of the head and its successor. The message model still has the earlier reclaim, with one successor per group, fetched at a free or at the ingress write that fills a new head, and it no longer covers reclaim as built. What it still covers is listed under Message model.
+The pipeline model follows reclaim as the specification gives it: a chain of up to eight cells after each group's head, learned at its tip from the egress reads and from fetches, stale fetches dropped, and a double free of the head and its successor. The message model still has the earlier reclaim, with one successor per group, fetched at a free or at the ingress write that fills a new head, and it no longer covers reclaim as built. What it still covers is listed under Message model.
 
 Running the models
 ------------------
@@ -193,7 +193,7 @@ What the models leave out
 
 - Parity errors, except an egress read's entry failing parity on its way to reclaim. The engine's own handling of a bad entry (member bit cleared), a fetch that fails parity (parking, chain fault), a pop that fails parity, and the first enable, which sets up a chain, are not modelled.
 - Core and management resets, dropped packets, the retention limit of revision B, credit counts, output queues, the crossbar and the register port's clock crossing. Credits and pacing are modelled only as idle cycles of an engine.
-- Sizes beyond two of each: more groups, ports and banks, packets longer than two cells, and free lists longer than one cell. A chain never holds a third cell at this size, so levels three to six and a full chain are not checked.
+- Sizes beyond two of each: more groups, ports and banks, packets longer than two cells, and free lists longer than one cell. A chain never holds a third cell at this size, so levels three to eight and a full chain are not checked.
 - A bank that cannot take a return is not reached. With two cells per bank, a bank whose hold keeps a cell has its other cell in its ready queue, so it has no cell left to free, and no decision is held back by the return path, no hold holds two cells, and a double free into a bank that cannot take it cannot be shown at this size. This follows from the cell count and was not confirmed by a cover. The rule and the check for a full hold are in the model but are not exercised.
 - In the pipeline model, the revision B order holds in every cycle of its run, as it does at this size, where a bank never has eight free cells. A change between the orders within a run is not checked, nor is contention from the six ports outside the model, so a fetch waits only for the model's own engines, refills and the ingress write.
 - In the pipeline model, register writes: the bitmaps are fixed. The registered copy of the committed tails that the engines compare is left out, because it only delays reads. The fetch lanes hold at most two requests, so the open limit of three requests is never reached. The pick may choose any candidate, which covers the order in which the design serves groups with three chain cells or more first.

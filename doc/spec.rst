@@ -192,7 +192,7 @@ Reclaim frees the cells at the head of a group once no member port still has to 
    * - head
      - heads memory (two-port 64x64), one word per group
      - each free, and the group's first enable
-   * - chain: up to six cells after the head, from the successor on, each with a valid bit
+   * - chain: up to eight cells after the head, from the successor on, each with a valid bit
      - flops
      - learned link entries (append a cell), frees (take off one or two)
    * - fetch in flight, and its stale bit
@@ -209,17 +209,17 @@ Reclaim frees the cells at the head of a group once no member port still has to 
      - a fetch of the head's entry that fails parity
    * - held, with the port that held (3 bits)
      - flops
-     - a decision that holds (sets it), a move of that port in the group, a decision that does not hold and the first enable (clear it)
+     - a decision that holds, unless a pointer of the group moved after the pointers were read or that port moves in the decision's cycle (sets it); a later move of that port in the group, a decision that does not hold and the first enable (clear it)
    * - retained length, 12 bits
      - flops
      - ingress I3 (plus one), a free (minus one or two, one cycle later)
 
 The chain lists the cells that follow the head, in list order, as far as reclaim knows them. While it holds no cell, its first level holds the head itself. Its last known cell, or the head when it is empty, is the tip, and the chain grows by learning the tip's link entry from one of two sources:
 
-- Egress reads. For every egress read the bank gives reclaim the read cell's index along with the link entry at the end of E2, and reclaim registers the entries that pass parity. In the next cycle every group whose tip is among them appends that entry's next pointer, unless its chain already holds six cells.
+- Egress reads. For every egress read the bank gives reclaim the read cell's index along with the link entry at the end of E2, and reclaim registers the entries that pass parity. In the next cycle every group whose tip is among them appends that entry's next pointer, unless its chain already holds eight cells.
 - Fetches. A group whose chain holds fewer than two cells and whose tip is written requests a fetch of the tip's link entry while no fetch of the group is on its way, except in the cycle of its first enable. Requests go out one group per cycle, round-robin after the last group served, and only while both fetch lanes hold three requests or fewer. A fetch goes into the lane of its bank (one lane for the even banks and one for the odd banks, each a queue of eight), the front of each lane requests its bank, and the entry returns at the end of the second cycle after the grant. A lane therefore holds four requests at most. The ingress stalls while either lane holds five or more, which guards the lanes' depth and does not happen under these rules.
 
-Under steady load the member ports read each cell shortly after it has joined the chain as the tip, so the chain grows from their reads. A read of the tip that finds the chain full teaches nothing, but a later member port's read of the same tip still can. The tip is lost only when the last member port to read it finds the chain full, that is, while six cells that every member port has read wait to be freed. No later read then matches the tip, and only fetches extend the chain, one cell for each round trip through a lane. That is slower than the ports read, so the group's decisions wait for successors for as long as its ports stay busy. Six cells hold that backlog in the bench's sustained run and in inputs 1 to 7 of its rounds run. The pick serves a group whose chain holds three cells or more ahead of the others, so that a group with a large share of the cells is not left to wait its turn among many marked groups (*Nampa-MRB design review*, case C4). A group whose last decision found a member port at its head is not served first until that port moves, because the reads of a faster member keep such a group marked while its decisions free nothing (case C7). A tip can still be lost, for example while the head's bank cannot take a returned cell for several decisions in a row, and the group then recovers one cell per fetch round trip (case C8). A fetch is requested as soon as a chain is short, so it races with the ports' read of the tip, and most fetches return after the read has moved the tip. Their entries are dropped, so they cost only link-memory grants, which in revision A come after egress reads and refills. Fetches extend a chain where its ports are ahead of it, such as after a decision that could not go ahead or while more groups wait for decisions than the pick can serve. A free leaves the tip in place, so only a learned cell or a first enable moves it. A fetch whose tip has moved before the entry returns is stale, and its entry is dropped.
+Under steady load the member ports read each cell shortly after it has joined the chain as the tip, so the chain grows from their reads. A read of the tip that finds the chain full teaches nothing, but a later member port's read of the same tip still can. The tip is lost only when the last member port to read it finds the chain full, that is, while eight cells that every member port has read wait to be freed. No later read then matches the tip, and only fetches extend the chain, one cell for each round trip through a lane. That is slower than the ports read, so the group's decisions wait for successors for as long as its ports stay busy. Eight cells hold that backlog in the bench's sustained run and in every input of its rounds run, where six lost a tip in input 8 of revision A, for example while the head's bank could not take a returned cell for four decisions in a row (*Nampa-MRB design review*, case C8). The pick serves a group whose chain holds three cells or more ahead of the others, so that a group with a large share of the cells is not left to wait its turn among many marked groups (*Nampa-MRB design review*, case C4). A group whose last decision found a member port at its head is not served first until that port moves, because the reads of a faster member keep such a group marked while its decisions free nothing (case C7). A tip can still be lost on a load that keeps decisions from a group for longer, and the group then recovers one cell per fetch round trip. A fetch is requested as soon as a chain is short, so it races with the ports' read of the tip, and most fetches return after the read has moved the tip. Their entries are dropped, so they cost only link-memory grants, which in revision A come after egress reads and refills. Fetches extend a chain where its ports are ahead of it, such as after a decision that could not go ahead or while more groups wait for decisions than the pick can serve. A free leaves the tip in place, so only a learned cell or a first enable moves it. A fetch whose tip has moved before the entry returns is stale, and its entry is dropped.
 
 Each cycle reclaim starts one decision, in four stages:
 

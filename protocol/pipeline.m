@@ -7,7 +7,7 @@ const
   PORTS: 2;
   GROUPS: 2;
   ENTRIES_PER_WORD: 2;
-  LEVELS: 6;
+  LEVELS: 8;
   HOLD_PLACES: 2;
   RETURNS: 2;
 

@@ -56,7 +56,7 @@ module mrb_reclaim
   // power-of-two group count.
   localparam int GROUP_BITS = $clog2(NUM_GROUPS);
 
-  localparam int CHAIN_CELLS = 6;
+  localparam int CHAIN_CELLS = 8;
   localparam int LANES = 2;
   localparam int LANE_DEPTH = 8;
   localparam int URGENT_LEVEL = 3;
@@ -370,7 +370,7 @@ module mrb_reclaim
   // that frees keeps it while every member port is already past the new head as well.
   assign clear = ((single && successor_hit) || (double && second_hit) || hold) && !decide_moved;
 
-  // Each group keeps a chain of up to six cells after its head, from the successor on. The member
+  // Each group keeps a chain of up to eight cells after its head, from the successor on. The member
   // ports' reads extend it at its far end, its tip, and a fetch of the tip's link entry does so
   // where no read came. A free takes one or two cells off its near end. A read of the tip that
   // finds the chain full teaches nothing, and when it was the last member's read of that tip,
