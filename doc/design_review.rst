@@ -1,7 +1,7 @@
 Nampa-MRB design review
 =======================
 
-Before design work the plan was reviewed against the requirements by reviewers who had no part in it. They worked concrete cases through it and reported only faults that they could show, each with its failing case (R1 to R16). The plan was then corrected. A second review of the plan gave six more cases (S1 to S6), whose fixes are now in the design. ECO b changes the ingress pipeline, so its change was reviewed the same way by a reader who had no part in it and got only the requirements, the specification and the patch (B1 to B6). Its fourth form was reviewed again, first in a variant with an I2 flag (B7 to B13) and then as built, with match enables (B14 to B17). ECO c, the fix of case B15 in both revisions, and its test were reviewed by a reader who had no part in them (B18 to B24). Reclaim's chain of learned successors and its double free, the fix of case S3, were reviewed the same way, with the requirements, the specification and the RTL change (C1 to C3). The six-cell chain that mended the throughput under varied group order and packet lengths was reviewed the same way (C4 to C6). The table gives each failing case, its severity, the fix or the reason for none, and the test or run that covers it. Rule numbers refer to *Nampa-MRB specification*, section Reclaim.
+Before design work the plan was reviewed against the requirements by reviewers who had no part in it. They worked concrete cases through it and reported only faults that they could show, each with its failing case (R1 to R16). The plan was then corrected. A second review of the plan gave six more cases (S1 to S6), whose fixes are now in the design. ECO b changes the ingress pipeline, so its change was reviewed the same way by a reader who had no part in it and got only the requirements, the specification and the patch (B1 to B6). Its fourth form was reviewed again, first in a variant with an I2 flag (B7 to B13) and then as built, with match enables (B14 to B17). ECO c, the fix of case B15 in both revisions, and its test were reviewed by a reader who had no part in them (B18 to B24). Reclaim's chain of learned successors and its double free, the fix of case S3, were reviewed the same way, with the requirements, the specification and the RTL change (C1 to C3). The six-cell chain that mended the throughput under varied group order and packet lengths was reviewed the same way (C4 to C6). The pick that serves backlogged groups first and the fetch lanes opened only up to three requests, the answer to C4 and C5, were reviewed the same way, with the requirements, the specification and the RTL change (C7 to C10). The held flag that answers C7 was reviewed the same way, on the loads of C7 to C10 (C11 to C13), and the rows C4, C5, S3 and C7 to C10 give their state with that flag. The chain of eight cells that answers C8 was reviewed the same way, on the loads of C7 to C9 and of ``test=rounds`` input 8 (C14 and C15), and the rows C8, C10 and C13 give their state with eight cells. The table gives each failing case, its severity, the fix or the reason for none, and the test or run that covers it. Rule numbers refer to *Nampa-MRB specification*, section Reclaim.
 
 A row stays open until its test or run has run and passed. The status column gives the state at commit of the README's figures. The bench runs are named by their arguments (``test=drain``). The protocol models run with ``make model``, and their own document gives what they cover and leave out. Layout items cite the run records in runs/ and the sign-off checks by name.
 
@@ -128,7 +128,7 @@ A row stays open until its test or run has run and passed. The status column giv
      - serious
      - The heads memory holds only heads and is written once per free, and the successors are flops (rule 4). That alone still left reclaim under one cell per cycle at steady state, because decisions found the successor not yet fetched or the head's bank closed to returns (``runs/rate-1.rst``). Reclaim now learns each group's next cells from the link entries that egress reads return, and frees two cells in one decision where both have been read (``runs/rate-2.rst``). With three cells a chain lost its tip once the group order or the packet lengths varied, and the ingress fell to 76 to 86%, so a chain now holds up to six (``runs/rate-3.rst``).
      - ``test=workload``, with its windows opened at steady state, ``test=sustained``, the four rated loads for 40,000 cycles and more, and ``test=rounds``, rounds of one packet a group in random order with lengths drawn anew, judged after cycle 208,000, in both revisions.
-     - open: 1,000 and 250 in both revisions (run rel-7), ``test=rounds`` inputs 1 to 6 met, but cases C4 and C5 still fall behind
+     - open: 1,000 and 250 in both revisions (run rel-7); with the held flag of C7, ``test=sustained`` met in both revisions, and ``test=rounds`` gave the figures of the pick without the flag, with inputs 1 to 7 met in revision A and all eight in revision B, but input 8 misses in revision A (ingress 731 to 739, 2,016 cells in one group, C8). The loads of inputs 7 and 8 from a fresh start of the draws met 1,000 in both revisions (seeds 7 and 2, and seed 3 in revision A, over 64,000 cycles, and seed 7 over 240,000). On the eight-cell chain ``test=rounds`` with seed 7 met every input in revision A, input 8 with 1,000 and at most 16 cells in a group, but the load of C14 still fills the buffer
    * - S4
      - Group 5, enabled with bitmap 0x01 and empty, matched a first cell in I1, which then waited in I2 for a free cell while a slow port's group filled the buffer. Software disabled group 5 and wrote bitmap 0x02, which was accepted because the group retained nothing, and port 1's pointer was set to the tail. The waiting packet was then written to group 5 and sent by port 1 instead of port 0.
      - serious
@@ -312,18 +312,72 @@ A row stays open until its test or run has run and passed. The status column giv
    * - C4
      - Sixteen two-port groups, group 0x03 (ports 0 and 1) with 5/20 of the cells and the 15 pairs of ports 2 to 7 with 1/20 each, in rounds of random order with a base length of 1 to 3 (5 times it for 0x03). Every port is asked for exactly 250 cells per 1,000 cycles. The round-robin pick shares decisions among about 16 marked groups, so 0x03 got one only every 9 to 13 cycles while its two ports read a cell every four. In one stretch 27 cycles passed without a decision on 0x03, six cells that both ports had read waited to be freed when the second port read the chain's tip, and the tip was lost for good. The group's unfreed cells grew to 2,021, the buffer filled by cycle 20,000, and the ingress then took 705 to 714 cells per 1,000 cycles. A 32-cell chain lost the tip the same way.
      - serious
-     - None in the design yet. A trial in the simulator that picks a group with three or more chain cells ahead of the others, together with C5's lane limit, met 1,000 and 250 on this load, input 7 of ``test=rounds`` (``runs/rate-3.rst``). It is not in the tree, because it needs its own review, layout and sign-off.
-     - ``test=rounds``, input 7 (``make rounds``), listed in ``signoff/pending``.
-     - open
+     - The pick serves the candidates whose chains hold three cells or more first, round-robin among them, and the others only while none of them is a candidate (*Nampa-MRB specification*, section Reclaim). On this load ``test=rounds`` input 7 met 1,000 and 250 with at most 25 cells in a group in revision A and 23 in revision B. A probe copy of the bench gave the same over 64,000 cycles, with two seeds in revision A and one in revision B, against 691 and 172 with 2,024 cells in a group on the commit before the change. With the held flag of C7 the probe copy met 1,000 and 249 to 250 in every judged window with at most 24 cells in a group, with seeds 7, 2 and 3 in revision A and seeds 7 and 2 in revision B. The pick brings case C7.
+     - ``test=rounds``, input 7 (``make rounds``).
+     - closed for this load (``test=rounds`` input 7 in both revisions on the pick, and the probe copy on the held flag); the pick opens C7
    * - C5
      - With many groups and short packets, such as one-port group 0x01 at 6/27 of the cells in packets of 6 or 12 beside the 21 pairs of ports 1 to 7 at 1/27 each in packets of 1 or 2, the fetch lanes reach five requests and stall I2 while the buffer is nearly empty: 190 to 353 cycles in every 4,000, and the ingress took 921 to 934 cells per 1,000. Revision B's ``sustained`` run loses one cell in one window the same way. Over 240,000 cycles the buffer of that load also fills, as one group comes to hold about 2,010 cells that its ports have sent, and the ingress takes 729 to 734.
      - serious
-     - None in the design yet. The trial of C4 also opened the lanes to new requests only up to three, so that no lane reaches the throttle's five, and met 1,000 on this load for 24,000 cycles once the pick served backlogged groups first, but over the 240,000 cycles of ``test=rounds`` input 8 the buffer still filled. With the lane limit alone the stalls went, and the decision share of C4 filled the buffer instead.
-     - ``test=rounds``, input 8, and revision B's ``test=sustained``, listed in ``signoff/pending``.
-     - open
+     - Fetch requests go out only while both lanes hold three requests or fewer, so a lane holds four at most and the throttle at five never stalls I2 (*Nampa-MRB specification*, section Reclaim). No throttle cycle was seen in the 433 windows of 4,000 or 8,000 cycles of the probe runs of the pick, where the lanes reached four and the new assertion on the lane count held, and revision B's ``test=sustained`` met every judged window. With the held flag no throttle cycle was seen in the 713 windows of 4,000 or 8,000 cycles of its probe runs, the lanes again reached four, ``test=sustained`` met in both revisions, and the load of input 8 met 1,000 with at most 14 cells in a group in the judged windows over 64,000 cycles, with seeds 7, 2 and 3 in revision A and 7 and 2 in revision B, and with at most 12 over 240,000 cycles with seed 7 in both revisions. Over the 240,000 cycles of ``test=rounds`` input 8 the buffer can still fill, as case C8 explains.
+     - ``test=rounds``, input 8, and revision B's ``test=sustained``.
+     - closed for the stalls (revision B's ``test=sustained`` met on the pick and both revisions on the held flag); input 8 of ``test=rounds`` met in revision A on the eight-cell chain (C8)
    * - C6
      - The specification and the RTL comment said that the chain must reach from the head to the furthest cell that any member port has read, and that six cells cover that at rated load in any order. A tip is lost only when the chain is full at the last member's read of it, and C4 shows a rated load where that happens.
      - document only
      - The specification and the comment state the condition and the loads for which six cells were measured.
      - None needed.
      - fixed
+   * - C7
+     - The pick serves deep groups first, and a group whose tip was lost is never deep again, because fetches stop at two chain cells and the pick counts a group as deep from three. On rated loads with many groups a deep candidate stands in most cycles, so such a group is decided only in the few cycles without one. The 28 pairs of ports at 1/28 of the cells each, in rounds of random order with a base length of 1 to 16 cells, ask every port for 250 cells per 1,000 cycles. A deep candidate stood at 3,094 to 3,770 of about 4,000 picks in each window from the second, and the pick made a decision in almost every cycle, but 1,523 to 1,594 of those 4,000 decisions found a member port still at the head of a deep group and freed nothing, so the decisions freed only 3,803 to 3,977 cells per 4,000 cycles against the 4,000 written. A deep group with a member at its head has another member three cells or more ahead, whose reads keep it marked, so it keeps winning the pick. Group 0x48 lost its tip between cycles 4,000 and 8,000 and then got 11 to 40 decisions per 4,000 cycles, waited up to 1,740 cycles for one and freed 18 to 70 cells per 4,000 cycles, one per fetch, of the 143 that it received. The buffer filled by cycle 52,000, and in the windows after it the ingress took 972 to 987 cells per 1,000 cycles and the ports 240 to 250, with one group holding 832 to 887 cells that its ports had sent. The bench, which counts the growth, gives 944. Thirty-two groups (the eight one-port groups, the pairs of ports one and two apart, and the eight triples of ports 0, 3 and 5 apart, each port a quarter, 1 to 16 cells) filled the buffer by cycle 40,000, and the ingress then took 950 to 974 and the ports 232 to 249, while a one-port group waited up to 2,449 cycles for a decision. The four pairs 0x03, 0x0C, 0x30 and 0xC0 at 3/36 beside the other 24 pairs at 1/36 filled it by cycle 44,000 with a base of 1 to 16 (ingress 939 to 950), and by cycle 64,000 with a base of 1 to 3, after which the ingress took 974 to 988 while 0x03 held 1,945 to 1,978 cells. With the pick and lanes of the commit before the change, the same loads kept at most 27, 29, 64 and 11 cells in a group, the bench's ingress figure was 999, 996, 999 and 960 (the last from the fetch throttle of C5), and no candidate waited more than 31 cycles. Revision B fails in the same way, with the ingress at 938 to 972 for the 32 groups from cycle 36,000 and 929 to 976 for the four pairs with a base of 1 to 16 from cycle 40,000, once its buffer had filled.
+     - serious
+     - A group is held when a decision finds a member port's pointer at the head and no pointer of the group moved after the pointers were read. The lowest such port is noted, and the flag clears when that port moves in the group, at the group's next decision that does not hold, or at its first enable. A held group is not served first but stays a candidate at normal priority. The head cannot be freed before the noted port moves, so the decisions that a held group gives up would have freed nothing. On the probe copy of the bench, the 28 pairs, the 32 groups and the four heavy pairs with a base of 1 to 16 cells then kept at most 25, 25 and 66 cells in a group in the judged windows, the ingress took 1,000 in every judged window and the ports 244 to 250, and no candidate waited more than 233 cycles, against 887, 1,097 and 1,046 cells without the flag and 27, 29 and 64 on the commit before the pick. The four heavy pairs with a base of 1 to 3 kept at most 14 cells (1,859 without the flag), and with a base of 1 to 16 and seed 2 at most 57 (1,885 without the flag). Revision B gave the same figures. The bench still lists port misses of 244 to 249 in single windows on these loads (10, 7 and 3 windows), as it does on the other two commits, and on the 28 pairs the misses of the first judged windows are the same as without the flag, while the occupancy stayed within what the bench allows. A held flag can outlive its port (C11), and no test of the project covers the flag (C12). A synthesis of ``mrb_reclaim`` alone at the slow corner, without wires, gave 17.9 ps of slack on the pick (17.2 ps without the flag), 43 ps into the held flags and 3,915 um2 against 3,685 um2, which is only an estimate until the layout confirms it.
+     - Probe copy of the bench, ``test=rounds`` with ``+probe_case=12``, ``9`` and ``13`` and ``+probe_base=16``, and ``13`` with its own base, 64,000 cycles, seed 7 (and seed 2 for ``13``), in revisions A and B, on the commit before the pick, the pick and the held flag. None in ``test=rounds`` yet (C12).
+     - open: met on the probe loads with the held flag, until a ``test=rounds`` input covers it (C12)
+   * - C8
+     - The pick does not keep tips from being lost. On the loads of C7 with a base of 1 to 16 cells, 161 to 396 reads of a tip in every 4,000 cycles found the chain full, about as many as on the commit before the change, and a tip is lost when that read is the last member's. A group then frees one cell per fetch round trip, and a group with a fast port receives more. Groups 0x01 and 0x02 at 5/25 of the cells beside the 15 pairs of ports 2 to 7 at 1/25, with a base of 1 to 16, ask every port for 200 cells per 1,000 cycles. Group 0x01 lost its tip between cycles 16,000 and 20,000 and then freed 586 to 608 cells per 4,000 cycles, one per fetch, of the 800 that it received. The buffer filled by cycle 52,000, and the ingress then took 843 to 943 cells per 1,000 cycles. The commit before the change fails the same load, with 0x02 freeing 729 cells per 4,000 cycles and the ingress at 895 to 915 once the buffer had filled. Input 8 of ``test=rounds`` (the load of C5) fails the same way in revision A: one group held 858 cells by cycle 8,000, the buffer filled by cycle 24,000, and over the judged windows the ingress took 729 to 742 cells per 1,000 cycles and the ports 162 to 165, against the 222 that the load asks of them at the full ingress, with 2,008 to 2,019 cells in that group. Revision B's input 8, whose draws differ because its input 6 runs first, met 1,000 with at most 9 cells in a group, and the same load from a fresh start of the draws met 1,000 for 240,000 cycles in both revisions with at most 12, so whether it fails rests on the draws.
+     - serious
+     - Reclaim's chain holds up to eight cells after the head instead of six (*Nampa-MRB specification*, section Reclaim). With six cells and the held flag, the load of input 8 over 240,000 cycles from a fresh start of the draws filled the buffer at seeds 3, 4, 6 and 12 of seeds 2 to 13 (one group at 2,012 to 2,022 cells, ingress 724 to 739 and ports 160 to 164 in the judged windows). With eight cells seeds 2 to 6 and 8 to 13 met 1,000 with at most 19 cells in a group, and seeds 7, 2 and 3 over 64,000 cycles met 1,000 with at most 17. ``test=rounds`` with seed 7 met every input in revision A, with 1,000 and 221 to 222 in the judged windows of input 8 and at most 16 cells in a group, against 731 to 739 and 2,016 cells with six. The eight cells do not keep the tip on the load of 0x01 and 0x02 with a base of 1 to 16 (C14). With seed 7 that load kept at most 89 cells in a group, against 1,967 with six, but with seeds 2 and 3 group 0x01 lost its tip between cycles 52,000 and 56,000 and between 60,000 and 64,000, as it did with six cells at seed 2. The recovery by fetches is unchanged: a fix that keeps the tip, or recovers faster than one cell per round trip, is still needed for that load.
+     - Probe copy of the bench, ``+probe_case=8`` over 240,000 cycles judged from cycle 208,000 and over 64,000 cycles judged from 16,000, and ``+probe_case=11`` with ``+probe_base=16``, judged from cycle 24,000, over 64,000 and 128,000 cycles, revision A, on the held flag and on the eight-cell chain. ``test=rounds`` input 8.
+     - closed for input 8 (``test=rounds`` seed 7 in revision A and the probe seeds with eight cells); the load of 0x01 and 0x02 stays open under C14
+   * - C9
+     - In revision B the growth of C7 reaches the retention limit while every port keeps up. The 28-pair load of C7 with ``LIMIT`` = 1 (128 cells) dropped a packet at cycle 22,185, while the ports sent 248 to 250 cells per 1,000 cycles and the largest group had held 92 cells at cycle 20,000.
+     - serious
+     - The fix of C7. With the held flag the same run dropped nothing through cycle 64,000, kept at most 30 cells in a group and sent 248 to 250 cells per 1,000 cycles on every port in the judged windows. Revision A on the commit before the pick held at most 27 cells in a group on this load, but revision B was not run on that commit.
+     - Probe copy of the bench, ``+probe_case=12 +probe_base=16 +probe_limit=1 +revision=b``.
+     - open: met on the probe run with the held flag, until a ``test=rounds`` input covers C7 (C12)
+   * - C10
+     - The specification's Reclaim section, as changed, says that six cells hold the backlog in the bench's sustained run and in every input of its rounds run, and that the pick keeps a group with a large share of the cells from waiting its turn. Input 8 of ``test=rounds`` misses in revision A on the change (C8), and the pick leaves a group with a short chain waiting without bound (C7).
+     - document only
+     - The specification names the inputs that were met, states that a group whose chain holds fewer than three cells, or that is held, is decided only while no deeper group that is not held is a candidate, and states that a lost tip is recovered one cell per fetch round trip. The pick has no bound on the wait of a candidate at normal priority, so the specification gives the longest waits measured (233 cycles on the probe loads with the held flag) and does not promise a bound.
+     - None needed.
+     - open: on the eight-cell chain the specification says that eight cells hold the backlog in every input of ``test=rounds`` and that a tip can still be lost on a load that keeps decisions from a group for longer, but it names no such load, and C14 is a rated load on which a group waited at most 29 cycles for a decision in the window in which it lost its tip
+   * - C11
+     - An engine that receives a link entry with a parity error clears its member bit of the group and never moves in it again. When that engine was the port that the group's held flag noted, the flag stays set until the group's next decision, although nothing holds the head any more. The other members keep reading, so the chain grows to three cells or more while the group is decided only in a cycle without an unheld deep candidate. Nothing in the pick bounds that wait, and on the loads of C7 a candidate at normal priority waited up to 233 cycles. The case was found in the RTL and was not simulated. The group is not lost, because that decision frees the head and clears the flag, and a flag noted on a port that stops for lack of credits stays set rightly, because that port still holds the head. With port 3's credits held for 2,000 cycles from cycle 8,000 on the 28 pairs with a cell offered in 80% of cycles, a flag stayed set for up to 596 cycles, and the run gave the figures of the commit without the flag (ingress 785 to 815, at most 40 cells in a group, 2 in the judged windows), as did port 0's credits held on the load of 0x01 and 0x02 with its own base (at most 273 cells, 11 in the judged windows). A bitmap write can never meet a set flag, because a group retains nothing only after a free, and a free clears the flag. A core reset clears every flag.
+     - minor
+     - None in the design yet. Clearing the flag also when the noted port parks the group would remove the case, since a park is a port event in the group as a move is.
+     - None. ``test=parity,freelist,parity_successor`` passes with the flag but does not look at it.
+     - open
+   * - C12
+     - No test of the project fails without the held flag. A mutant that never sets it behaves as the pick without the flag, and ``test=sustained`` and every input of ``test=rounds`` gave the same figures with and without the flag in both revisions (input 8 misses in revision A with and without it, C8), so those runs cannot kill it, although the loads of C7 fill the buffer without the flag.
+     - minor
+     - A ``test=rounds`` input with the 28 pairs of ports and a base of 1 to 16 cells, judged from cycle 16,000, would kill that mutant, since the pick without the flag kept 887 cells in a group on that load in the probe copy. The mutant itself was not run.
+     - None yet.
+     - open
+   * - C13
+     - The specification's Reclaim section as the review of the held flag read it, at commit f38cbf0 with the flag's RTL change beside it, says that among the candidates the groups whose chains hold three cells or more go first, and it does not describe the held flag. The RTL also leaves the flag clear when the noted port moves in the cycle of the decision. The rule as written leaves that out, and it is needed, because such a move arrives before the flag is set and cannot clear it, so the flag would wait for the port's next move in the group.
+     - document only
+     - The specification states the flag, when it is set and cleared, and that a held group keeps its normal priority.
+     - None needed.
+     - fixed: the specification's Reclaim section on the eight-cell chain states the flag in the pick and in the state table, with the move in the decision's cycle
+   * - C14
+     - Eight cells still lose a tip on the load of C8. Groups 0x01 and 0x02 at 5/25 of the cells beside the 15 pairs of ports 2 to 7 at 1/25, in rounds with a base of 1 to 16 cells, ask every port for 200 cells per 1,000 cycles. With seed 2, group 0x01 waited at most 29 cycles for a decision between cycles 52,000 and 56,000, and in that window one read of its tip found its chain of eight full. From then on it freed exactly one cell per fetch (596 to 698 cells per 4,000 cycles of the about 800 that it received), the buffer fell below 64 free cells by cycle 96,000, and the ingress then took 841 to 882 cells per 1,000 cycles and the ports 156 to 187, while 0x01 held 1,900 to 2,010 cells. Seed 3 lost the tip between cycles 60,000 and 64,000 and filled the buffer by cycle 100,000 (ingress 838 to 879). With six cells seed 2 lost the tip in the same window, seed 3 kept at most 75 cells over 64,000 cycles, and seed 7 lost it between cycles 16,000 and 20,000. Reads of a tip that found its chain full fell only by about a third, to 50 to 97 per 4,000 cycles on this load with seed 7 (87 to 176 with six) and to 155 to 240 on the 28 pairs of C7 (168 to 399). The deeper chain moves the loss, and on this load it does not remove it.
+     - serious
+     - None in the design yet. A group with one member port loses its tip at the first read that finds its chain full, so a chain of any fixed depth is lost by a long enough gap between decisions. C8 gives the ways out: learn from the slowest member's reads, or recover faster than one cell per fetch round trip.
+     - Probe copy of the bench, ``+probe_case=11 +probe_base=16``, judged from cycle 24,000, seeds 7, 2 and 3 over 64,000 cycles and seeds 2 and 3 over 128,000 cycles, revision A, on the held flag and the eight-cell chain. None in ``test=rounds``.
+     - open
+   * - C15
+     - The deeper chain adds two levels of 11 bits and their valid bits to each of the 32 groups. A synthesis of ``mrb_reclaim`` alone at the slow corner, without wires, gave 31,980 cells, 4,622 registers and 4,549 um2 with eight cells, against 27,413 cells, 3,854 registers and 3,915 um2 with six, an increase of 634 um2 or about 1.5% of the frozen core, and an estimated slack of 3 ps in both, with the latest path now from a valid bit of a group's chain to one of its levels. The change gives 90,511 cells (19,376 registers) for the whole slice by its own synthesis, which was not repeated here. The README's placed cells and utilization come from a layout before this change, which is over the plan's 88,000 instances already.
+     - minor
+     - None. The figures are estimates until a layout run of this commit gives the placed cells, the utilization at the frozen floorplan and the slack at the slow corner.
+     - A layout run and ``signoff`` on this commit, not run in this review.
+     - open
