@@ -1712,9 +1712,11 @@ module mrb_tb;
     logic [7:0] singles[$];
     logic [7:0] heavy_pair[$];
     logic [7:0] heavy_single[$];
+    logic [7:0] all_pairs[$];
     int even[$];
     int heavy_pair_weights[$];
     int heavy_single_weights[$];
+    int all_pairs_weights[$];
 
     load_misses.delete();
     load_miss_labels.delete();
@@ -1774,6 +1776,17 @@ module mrb_tb;
     end
     next_test_reset("rounds, input 8");
     rounds_input(8, "0x01 at weight 6 beside the 21 pairs of ports 1 to 7 at weight 1, base of 1 or 2 cells drawn per round", SHAPE_ROUNDS, heavy_single, heavy_single_weights, 2, 0);
+
+    // Give each of the 28 pairs of ports 0 to 7 the same weight, so that every port reads 7 of
+    // every 28 cells (250 per 1000 cycles) and shares each of its groups with another port.
+    for (int a = 0; a < PORTS; a++) begin
+      for (int b = a + 1; b < PORTS; b++) begin
+        all_pairs.push_back(8'(1 << a) | 8'(1 << b));
+        all_pairs_weights.push_back(1);
+      end
+    end
+    next_test_reset("rounds, input 9");
+    rounds_input(9, "the 28 pairs of ports 0 to 7 at weight 1, base of 1 to 16 cells drawn per round", SHAPE_ROUNDS, all_pairs, all_pairs_weights, 16, 0);
     report_misses("rounds");
   endtask
 
