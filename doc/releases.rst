@@ -30,3 +30,5 @@ The run records are in ``runs/``.
 Every release above met the throughput goals with the bench's measurement of its time, which opened one window with the buffer empty. Measured at steady state, the same RTL misses them in both revisions (run rel-5, ``runs/rel-5.rst`` and ``runs/rate-1.rst``), so none of these releases meets the target of one cell per cycle in and one per port every four cycles out once the buffer has filled.
 
 Commit c6a8030 (run rel-6, ``runs/rel-6.rst``) is not a release: its static drop exceeds the limit in both revisions, and its reclaim falls behind once the group order or the packet lengths vary. Commit acffaed signs off both revisions (run rel-7, ``runs/rel-7.rst``) but is not a release either: its reclaim still falls behind on two rated loads that a review built (*Nampa-MRB design review*, cases C4 and C5), which ``signoff/pending`` lists.
+
+Commit 7598e0e (run rel-8, ``runs/rel-8.rst``) is not a release either. Its reclaim meets every input of ``test=rounds`` and the loads of cases C4, C5 and C7 in the simulator, and revision A signs off, but revision B's ECO stages do not close on its layout (ECO a at -379.7 ps, ECO b at 406 of 400 cells), and the load of case C14 still falls behind.

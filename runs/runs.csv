@@ -75,3 +75,7 @@ rate-3/synth,6544e77,synthesis,5,0,,,,25858.5,84685,six-cell chains; 18480 flops
 rate-3/precheck,6544e77,route,28.9,0,11.2,,0,,101504,"make gds, make reva, make revb in the project checkout; signoff --only ir: VDD 2.27%, VSS 2.24% in both revisions; ECO a 217, ECO b 367, ECO c 70 (B) and 78 (A); slacks are the ECO stages' own"
 rel-7/reva,acffaed,route,36.3,0,9.9,,0,,101561,"make signoff from a clean checkout: SIGNOFF PASS, 30 passed; ir 2.27% / 2.24%; make reva-checks, proofs and hand-off check (176 items) pass; ECO c 78 of 400; power 149.1 mW; mutants 93.3%, control 85%"
 rel-7/revb,acffaed,route,30.1,0,9.8,,0,,102071,"make signoff, revision B part: SIGNOFF PASS, 30 passed; ir 2.27% / 2.24%; ECO a 217, ECO b 367, ECO c 70; make revb-checks, proofs and hand-off check (176 items) pass; power 149.2 mW; mutants 93.3%, control 85%"
+rate-4/synth-held,278941e,synthesis,3,0,,,,26068.5,86246,urgent-first pick with the held flag and fetch lanes at three; 18608 flops; slack by the synthesis estimate; area includes the memories
+rate-4/synth,7598e0e,synthesis,6,0,,,,26725.6,90511,eight-cell chains; 19376 flops; slack by the synthesis estimate; area includes the memories
+rel-8/reva,7598e0e,route,31.8,0,9.0,,0,,107800,"make signoff from a clean checkout: revision A SIGNOFF PASS, 30 passed; ir 2.16% / 2.24%; make reva-checks (SLVT 8.62%), proofs and hand-off check (176 items) pass; ECO c 82 of 400; power 149.6 mW; mutants 27 of 30, control 18 of 20"
+rel-8/revb,7598e0e,route,-379.7,,11.3,,,,,"ECO a 243 of 400 with -379.7 ps after routing (layout tool); ECO b 406 of 400 cells, -389.1 ps; make revb stopped at ECO b's budget, so revision B's sign-off did not run"
