@@ -179,6 +179,102 @@ set new_cells [dict create]
 foreach inst $added {
   dict set new_cells [$inst getName] 1
 }
+
+# Find the new cells' inputs on repeater trees
+# The synthesized netlist names one net for a signal that the layout carries on a tree of
+# buffers and inverters, and the update joins a new pin to whichever branch kept that name. For
+# ECO a that was a late leaf of the core reset 200 um from the cells it serves (-380 ps). With
+# MRB_ECO_TREE_TAPS set to timed, such a pin is left out of the new cell's place and later moves
+# to the branch of the same polarity that reaches the cell first.
+proc is_repeater {inst} {
+  return [regexp {^(BUF|INV|HB)[0-9x]} [[$inst getMaster] getName]]
+}
+
+proc net_driver {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return $iterm
+    }
+  }
+  return ""
+}
+
+proc tree_root {net} {
+  set inversions 0
+  while {1} {
+    set driver [net_driver $net]
+    if {$driver eq ""} {
+      break
+    }
+    set inst [$driver getInst]
+    if {[dict exists $::new_cells [$inst getName]] || ![is_repeater $inst]} {
+      break
+    }
+    set net [[$inst findITerm A] getNet]
+    if {$net eq "NULL"} {
+      error "eco: repeater [$inst getName] has no input net"
+    }
+    if {[regexp {^INV} [[$inst getMaster] getName]]} {
+      incr inversions
+    }
+  }
+  return [list $net [expr {$inversions % 2}]]
+}
+
+proc tree_branches {root} {
+  set branches {}
+  set sinks 0
+  set queue [list [list $root 0]]
+  while {[llength $queue] > 0} {
+    lassign [lindex $queue 0] net parity
+    set queue [lrange $queue 1 end]
+    lappend branches [list $net $parity]
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} {
+        continue
+      }
+      set inst [$iterm getInst]
+      if {![dict exists $::new_cells [$inst getName]] && [is_repeater $inst] && [[$iterm getMTerm] getName] eq "A"} {
+        set output [[$inst findITerm Y] getNet]
+        if {$output ne "NULL"} {
+          lappend queue [list $output [expr {$parity ^ [regexp {^INV} [[$inst getMaster] getName]]}]]
+        }
+      } else {
+        incr sinks
+      }
+    }
+  }
+  return [list $branches $sinks]
+}
+
+set trees [dict create]
+set tree_pins {}
+set tree_pin_set [dict create]
+dict for {name flag} [expr {$::env(MRB_ECO_TREE_TAPS) eq "timed" ? $new_cells : {}}] {
+  set inst [$block findInst $name]
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net eq "NULL" || ![$iterm isInputSignal] || [$net getSigType] in {POWER GROUND CLOCK}
+        || [[$iterm getMTerm] getName] in {CLK SE SI}} {
+      continue
+    }
+    lassign [tree_root $net] root parity
+    if {$root eq $net && [llength [$net getITerms]] <= 40} {
+      continue
+    }
+    if {![dict exists $trees [$root getName]]} {
+      dict set trees [$root getName] [tree_branches $root]
+    }
+    lassign [dict get $trees [$root getName]] branches sinks
+    if {[llength $branches] < 2 || $sinks <= 40} {
+      continue
+    }
+    lappend tree_pins [list $iterm [$root getName] $parity]
+    dict set tree_pin_set "$name/[[$iterm getMTerm] getName]" 1
+  }
+}
+note "trees: [llength $tree_pins] new pins on [dict size $trees] repeater trees"
+
 set neighbours [dict create]
 dict for {name flag} $new_cells {
   set inst [$block findInst $name]
@@ -189,6 +285,9 @@ dict for {name flag} $new_cells {
       continue
     }
     if {[[$iterm getMTerm] getName] in {CLK SE SI} || [llength [$net getITerms]] > 40} {
+      continue
+    }
+    if {[dict exists $tree_pin_set "$name/[[$iterm getMTerm] getName]"]} {
       continue
     }
     foreach other [$net getITerms] {
@@ -419,6 +518,52 @@ set_placement_padding -global -left $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT) \
   -right $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT)
 legalize "legalize" [dict keys $new_cells] {}
 note_changes "after legalization"
+
+# Move each new pin on a repeater tree to its best branch
+# A branch of the pin's polarity is scored by its driver's latest arrival and its distance to
+# the new cell, at MRB_ECO_TREE_PS_PER_UM, about what a buffered M4 or M5 wire costs.
+if {$::env(MRB_ECO_TREE_TAPS) eq "timed"} {
+  set ps_per_um $::env(MRB_ECO_TREE_PS_PER_UM)
+  set moved_pins 0
+  foreach entry $tree_pins {
+    lassign $entry iterm root parity
+    set inst [$iterm getInst]
+    lassign [centre $inst] x y
+    set best ""
+    set best_cost 1e30
+    foreach branch [lindex [dict get $trees $root] 0] {
+      lassign $branch net branch_parity
+      if {$branch_parity != $parity} {
+        continue
+      }
+      set driver [net_driver $net]
+      if {$driver eq ""} {
+        continue
+      }
+      set pin [sta::db_to_sta_pin $driver]
+      set arrival [expr {max([get_property $pin arrival_max_rise], [get_property $pin arrival_max_fall])}]
+      lassign [centre [$driver getInst]] driver_x driver_y
+      set distance [expr {double(abs($x - $driver_x) + abs($y - $driver_y)) / $dbu}]
+      set cost [expr {$arrival + $ps_per_um * $distance}]
+      if {$cost < $best_cost} {
+        set best $net
+        set best_cost $cost
+      }
+    }
+    if {$best eq ""} {
+      error "eco: no branch of $root for [$inst getName]/[[$iterm getMTerm] getName]"
+    }
+    set old [$iterm getNet]
+    if {$best ne $old} {
+      $iterm disconnect
+      $iterm connect $best
+      incr moved_pins
+      note "tree: [$inst getName]/[[$iterm getMTerm] getName] from [$old getName] to [$best getName] of $root,\
+ [format %.0f $best_cost] ps"
+    }
+  }
+  note "trees: $moved_pins of [llength $tree_pins] pins moved to another branch"
+}
 
 # Route the new nets globally and time them
 global_route -end_incremental
