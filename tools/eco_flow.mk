@@ -12,21 +12,24 @@ REVB_HOLD_RESERVE ?= 30
 REVB_REPAIR_ROUNDS ?= 8
 
 # Repair, bank channels and register places of each stage
-# ECO a keeps the flow's hold margin of 15 ps, a reserve of 30 cells for hold repair, setup
-# repair by sizing alone, the whole channels free and its new registers between their loads and
-# references. ECO b starts from a layout whose worst old hold path has 12.9 ps, which that margin
-# would buffer for no new path, so it repairs only paths that miss 5 ps, which took one cell in
-# its trials, and keeps one cell for that. Its setup repair may buffer and takes on the worst
-# tenth of the failing ends, and slew repair keeps a 5 % margin, which left the trials' last
-# setup round inside the budget. Only the gap between bank 4's memories is kept free of its
-# cells, and its registers stand beside their references, whose clock leaves they join.
-REVB_HOLD_MARGIN_a := 15
+# ECO a repairs hold to 10 ps and pads no end that meets it, keeps a reserve of 30 cells for hold
+# repair, repairs setup by sizing alone, keeps the whole channels free and places its new
+# registers between their loads and references. With the flow's margin of 15 ps and the repair's
+# padding, it buffered 45 old ends that met 14 ps, and legalizing those buffers up to 55 um away
+# cost 25 ps of setup on the layout of run rel-8. ECO b starts from a layout whose worst old hold
+# path has 12.9 ps, which a margin of 15 ps would buffer for no new path, so it repairs only paths
+# that miss 5 ps, which took one cell in its trials, and keeps one cell for that. Its setup repair
+# may buffer and takes on the worst tenth of the failing ends, and slew repair keeps a 5 % margin,
+# which left the trials' last setup round inside the budget. Only the gap between bank 4's
+# memories is kept free of its cells, and its registers stand beside their references, whose clock
+# leaves they join.
+REVB_HOLD_MARGIN_a := 10
 REVB_HOLD_MARGIN_b := 5
 REVB_HOLD_RESERVE_a := $(REVB_HOLD_RESERVE)
 REVB_HOLD_RESERVE_b := 1
 REVB_SLEW_MARGIN_a := 10
 REVB_SLEW_MARGIN_b := 5
-REVB_HOLD_OPTIONS_a :=
+REVB_HOLD_OPTIONS_a := -hold_missed_only
 REVB_HOLD_OPTIONS_b := -hold_missed_only
 REVB_SETUP_OPTIONS_a :=
 REVB_SETUP_OPTIONS_b := -repair_tns 10
@@ -36,6 +39,16 @@ REVB_CHANNELS_a := memory
 REVB_CHANNELS_b := link
 REVB_REGISTERS_AT_a := neighbours
 REVB_REGISTERS_AT_b := reference
+
+# New pins on repeater trees: ECO a takes the branch that reaches each pin first, the other
+# stages keep the branch that the update gives. ECO b's trial with the rule ended 28 ps worse,
+# since its pins joined the roots of the head cell's trees on its worst path, and the ECO c
+# stages keep the layouts of run rel-8.
+REVB_TREE_TAPS_a := timed
+REVB_TREE_TAPS_b := netlist
+REVB_TREE_TAPS_c := netlist
+REVB_TREE_TAPS_reva_c := netlist
+REVB_TREE_PS_PER_UM := 0.5
 
 # ECO c adds a few gates and no register to a layout that both earlier stages left with setup and
 # hold met, so it takes ECO b's settings in both revisions.
@@ -184,6 +197,7 @@ $$(REVB_RESULTS_$(1))/6_final.odb: $(ECO_DIR_$(1))/scan.v $$(REVB_START_ODB_$(1)
 		MRB_ECO_HOLD_OPTIONS='$(REVB_HOLD_OPTIONS_$(1))' MRB_ECO_SETUP_OPTIONS='$(REVB_SETUP_OPTIONS_$(1))' \
 		MRB_ECO_SETUP_MOVES='$(REVB_SETUP_MOVES_$(1))' \
 		MRB_ECO_REGISTERS_AT=$(REVB_REGISTERS_AT_$(1)) MRB_ECO_SLEW_MARGIN=$(REVB_SLEW_MARGIN_$(1)) \
+		MRB_ECO_TREE_TAPS=$(REVB_TREE_TAPS_$(1)) MRB_ECO_TREE_PS_PER_UM=$(REVB_TREE_PS_PER_UM) \
 		$(REVB_FLOW) WORK_HOME=$$(REVB_STAGE_$(1))/orfs run RUN_SCRIPT=$(abspath flow/eco.tcl) \
 		> $$(REVB_STAGE_$(1))/layout.log 2>&1 || { tail -40 $$(REVB_STAGE_$(1))/layout.log; exit 1; }
 	cat $$(REVB_STAGE_$(1))/layout.txt
