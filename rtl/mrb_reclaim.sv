@@ -60,6 +60,7 @@ module mrb_reclaim
   localparam int LANES = 2;
   localparam int LANE_DEPTH = 8;
   localparam int URGENT_LEVEL = 3;
+  localparam int CROWDED_LEVEL = 6;
   localparam logic [3:0] LANE_OPEN_LIMIT = 4'd3;
   localparam logic [3:0] LANE_THROTTLE_LIMIT = 4'd5;
 
@@ -91,6 +92,8 @@ module mrb_reclaim
   logic [NUM_GROUPS-1:0]                   busy;
   logic [NUM_GROUPS-1:0]                   candidate;
   logic [NUM_GROUPS-1:0]                   deep;
+  logic [NUM_GROUPS-1:0]                   crowded;
+  logic [NUM_GROUPS-1:0]                   pressing;
   logic [NUM_GROUPS-1:0]                   held;
   logic [NUM_GROUPS-1:0]                   urgent;
   logic [NUM_GROUPS-1:0]                   pick_set;
@@ -237,11 +240,14 @@ module mrb_reclaim
   end
 
   // A group whose chain holds three cells or more goes first, so that a group with a large
-  // share of the cells gets the decisions that keep its chain from filling. A group whose last
-  // decision found a member port at the head waits its turn until that port moves, because a
-  // faster member's reads would otherwise keep winning it the pick while it frees nothing.
+  // share of the cells gets the decisions that keep its chain from filling, and one with six or
+  // more goes ahead of those, because a full chain at the last member's read loses the tip. A
+  // group whose last decision found a member port at the head waits its turn until that port
+  // moves, because a faster member's reads would otherwise keep winning it the pick while it
+  // frees nothing.
   assign urgent = candidate & deep & ~held;
-  assign pick_set = (|urgent) ? urgent : candidate;
+  assign pressing = candidate & crowded & ~held;
+  assign pick_set = (|pressing) ? pressing : (|urgent) ? urgent : candidate;
   assign choice_high = lowest_one(pick_set & above_last);
   assign choice_low = lowest_one(pick_set);
   assign choice = (|choice_high) ? choice_high : choice_low;
@@ -496,6 +502,7 @@ module mrb_reclaim
     assign successor_valid[g] = valid[1];
     assign second_valid[g] = valid[2];
     assign deep[g] = valid[URGENT_LEVEL];
+    assign crowded[g] = valid[CROWDED_LEVEL];
 
     // Note the port that held the head, until it moves. A hold whose port has already moved
     // notes nothing.
