@@ -3,7 +3,7 @@ Nampa-MRB protocol models
 
 The main job of the slice is the ownership of its buffer cells: a cell is taken from a bank's free list, written with its pre-allocated successor, read by every member port of its group, freed by reclaim and returned to its bank. Two Murphi models check that protocol, and they are run by the model checker Rumur. The message model (protocol/messages.m) lets every response wait for any number of steps and treats a message that its receiver does not expect as an error. The pipeline model (protocol/pipeline.m) runs the ingress, egress and reclaim pipelines cycle by cycle with the tables of *Nampa-MRB specification* (sections Ingress, Allocator and free lists, Banks and arbiter, Egress engines, Reclaim, and Return stall and allocator serialization) and only the stalls and bypasses that it states. The reference design resolves its write and delete collisions with a state machine over their interleavings ("Ultra-Low-Latency Data Link Layer TX Buffer Architecture for Wireless Communications", section IV, Memory Controller). Here the interleavings are enumerated by the checker instead.
 
-The pipeline model follows reclaim as the specification gives it: a chain of up to eight cells after each group's head, learned at its tip from the egress reads and from fetches, stale fetches dropped, and a double free of the head and its successor. The message model still has the earlier reclaim, with one successor per group, fetched at a free or at the ingress write that fills a new head, and it no longer covers reclaim as built. What it still covers is listed under Message model.
+The pipeline model follows reclaim as the specification gives it: a chain of up to eight cells after each group's head, learned at its tip from the egress reads and from fetches, stale fetches dropped, and a double free of the head and its successor. It leaves out the free of the successor alone past a closed head bank, which needs a group of three cells beside a closed bank, five cells in all, where the model has four. The message model still has the earlier reclaim, with one successor per group, fetched at a free or at the ingress write that fills a new head, and it no longer covers reclaim as built. What it still covers is listed under Message model.
 
 Running the models
 ------------------

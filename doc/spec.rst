@@ -191,7 +191,7 @@ Reclaim frees the cells at the head of a group once no member port still has to 
      - Written by
    * - head
      - heads memory (two-port 64x64), one word per group
-     - each free, and the group's first enable
+     - each free of the head, and the group's first enable
    * - chain: up to eight cells after the head, from the successor on, each with a valid bit
      - flops
      - learned link entries (append a cell), frees (take off one or two)
@@ -219,7 +219,7 @@ The chain lists the cells that follow the head, in list order, as far as reclaim
 - Egress reads. For every egress read the bank gives reclaim the read cell's index along with the link entry at the end of E2, and reclaim registers the entries that pass parity. In the next cycle every group whose tip is among them appends that entry's next pointer, unless its chain already holds eight cells.
 - Fetches. A group whose chain holds fewer than two cells and whose tip is written requests a fetch of the tip's link entry while no fetch of the group is on its way, except in the cycle of its first enable. Requests go out one group per cycle, round-robin after the last group served, and only while both fetch lanes hold three requests or fewer. A fetch goes into the lane of its bank (one lane for the even banks and one for the odd banks, each a queue of eight), the front of each lane requests its bank, and the entry returns at the end of the second cycle after the grant. A lane therefore holds four requests at most. The ingress stalls while either lane holds five or more, which guards the lanes' depth and does not happen under these rules.
 
-Under steady load the member ports read each cell shortly after it has joined the chain as the tip, so the chain grows from their reads. A read of the tip that finds the chain full teaches nothing, but a later member port's read of the same tip still can. The tip is lost only when the last member port to read it finds the chain full, that is, while eight cells that every member port has read wait to be freed. No later read then matches the tip, and only fetches extend the chain, one cell for each round trip through a lane. That is slower than the ports read, so the group's decisions wait for successors for as long as its ports stay busy. Eight cells hold that backlog in the bench's sustained run and in every input of its rounds run, where six lost a tip in input 8 of revision A, for example while the head's bank could not take a returned cell for four decisions in a row (*Nampa-MRB design review*, case C8). The pick serves a group whose chain holds three cells or more ahead of the others, so that a group with a large share of the cells is not left to wait its turn among many marked groups (*Nampa-MRB design review*, case C4). Ahead of those it serves a group whose chain holds six cells or more. When the last member port to read a tip finds the chain full, the head and the seven cells after it are behind every member port, so the loss means that decisions have fallen seven cells behind the slowest member. A group with one member port reads two more tips, at least eight cycles, between six cells and a full chain, and in that time it is picked in every cycle that it is out of the pipeline, round-robin with other groups as full. A round-robin among groups of three cells or more left group 0x01 of case C14 without a decision for 29 cycles, which was enough to fill its chain. A group whose last decision found a member port at its head is not served first at either level until that port moves, because the reads of a faster member keep such a group marked while its decisions free nothing (case C7). A tip can still be lost where decisions cannot go ahead for longer, for example while the head's bank cannot take a returned cell, and the group then recovers one cell per fetch round trip. A fetch is requested as soon as a chain is short, so it races with the ports' read of the tip, and most fetches return after the read has moved the tip. Their entries are dropped, so they cost only link-memory grants, which in revision A come after egress reads and refills. Fetches extend a chain where its ports are ahead of it, such as after a decision that could not go ahead or while more groups wait for decisions than the pick can serve. A free leaves the tip in place, so only a learned cell or a first enable moves it. A fetch whose tip has moved before the entry returns is stale, and its entry is dropped.
+Under steady load the member ports read each cell shortly after it has joined the chain as the tip, so the chain grows from their reads. A read of the tip that finds the chain full teaches nothing, but a later member port's read of the same tip still can. The tip is lost only when the last member port to read it finds the chain full, that is, while eight cells that every member port has read wait to be freed. No later read then matches the tip, and only fetches extend the chain, one cell for each round trip through a lane. That is slower than the ports read, so the group's decisions wait for successors for as long as its ports stay busy. Eight cells hold that backlog in the bench's sustained run and in every input of its rounds run, where six lost a tip in input 8 of revision A, for example while the head's bank could not take a returned cell for four decisions in a row (*Nampa-MRB design review*, case C8). The pick serves a group whose chain holds three cells or more ahead of the others, so that a group with a large share of the cells is not left to wait its turn among many marked groups (*Nampa-MRB design review*, case C4). A group whose last decision found a member port at its head is not served first until that port moves, because the reads of a faster member keep such a group marked while its decisions free nothing (case C7). On the load of case C14 of *Nampa-MRB design review*, consecutive decisions on a one-port group found its head's bank closed while its port read on, until a read of the tip found the chain full. The free of the successor past a closed bank removes that cause. A tip can still be lost on a load that keeps decisions from a group for longer, and the group then recovers one cell per fetch round trip, because a fetch is requested only while the chain holds fewer than two cells. A fetch is requested as soon as a chain is short, so it races with the ports' read of the tip, and most fetches return after the read has moved the tip. Their entries are dropped, so they cost only link-memory grants, which in revision A come after egress reads and refills. Fetches extend a chain where its ports are ahead of it, such as after a decision that could not go ahead or while more groups wait for decisions than the pick can serve. A free leaves the tip in place, so only a learned cell or a first enable moves it. A fetch whose tip has moved before the entry returns is stale, and its entry is dropped.
 
 Each cycle reclaim starts one decision, in four stages:
 
@@ -229,7 +229,7 @@ Each cycle reclaim starts one decision, in four stages:
    * - Stage
      - Work
    * - pick
-     - Chooses a marked group that is not parked, whose successor is valid, and that is not already in the pipeline. Among these, the groups whose chains hold six cells or more go first, then those with three cells or more, each unless their last decision held and the member port that held it has not moved since. The choice is round-robin after the last pick.
+     - Chooses a marked group that is not parked, whose successor is valid, and that is not already in the pipeline. Among these, the groups whose chains hold three cells or more go first, unless their last decision held and the member port that held it has not moved since. The choice is round-robin after the last pick.
    * - read
      - Reads the group's head from the heads memory and the member ports' pointers and member bits through the engines' second read ports.
    * - gather
@@ -241,12 +241,14 @@ A group is never picked while it is in the pipeline, so a decision always reads 
 
 A decision goes ahead when no first enable writes the heads memory in that cycle and the head's bank can take a returned cell. A bank can take one while its hold is empty, or while its hold has a place left and no return of the previous cycle is on its way to it. The decision then holds if a member port's pointer equals the head. Otherwise it frees the head and the successor together when the second is valid, no member port's pointer equals the successor, and the successor lies in another bank that can take a returned cell too. Otherwise it frees the head alone. A free returns the freed cells to the allocator, writes the new head (the successor, or the second after a double free) into the heads memory, takes the freed cells off the chain and lowers the retained length by one or two in the next cycle.
 
+A decision whose head's bank cannot take a returned cell frees the successor alone, when the second is valid, no member port's pointer equals the head or the successor, and the successor's bank can take a returned cell. The head stays in the heads memory, the successor leaves the chain, and the retained length drops by one. The head's link entry still names the freed cell, but every member port has read the head, so that entry is never read again. The second must be valid, so that the freed cell is never the tip. The protocol pipeline model leaves this free out, because a closed head bank beside a group of three cells needs five cells and the model has four. Without this free a closed head bank stops every free of its group, while the member ports read on and fill the chain. A bank stays closed while its hold is full and its link memory grants egress reads, refills and fetches ahead of the push that would empty the hold, and no rule of the arbiter bounds that time.
+
 The reclaim rules are these:
 
 1. A cell joins a group's chain only as the next pointer of the tip's link entry, read by an egress engine or by a fetch after the entry was written. Only a group with a valid successor is picked.
 2. A decision that cannot go ahead leaves the mark as it was, so the group is picked again while its successor stays valid.
 3. A fetch is requested only for a written tip. The tip is written while the group's retained length exceeds the tip's level, where the head is level 0. A group freed in the previous cycle requests no fetch, because its length is lowered only at the end of the current one.
-4. The heads memory holds only heads and is written once per free. The chain is held in flops, so a learned cell never needs the macro's write port.
+4. The heads memory holds only heads and is written once per free of a head. The chain is held in flops, so a learned cell never needs the macro's write port.
 5. A pointer move of the group on any port sets its mark, and wins over a clear in the same cycle. A decision that holds clears the mark unless a pointer of the group moved after its pointers were read. A decision that frees keeps the mark, unless a member port's pointer equals the new head, and then clears it on the same terms.
 6. The retained length changes by one for each written cell and by one or two for each free, and both on one group in one cycle add up. A group is non-empty from the cycle after its matched first cell enters I2 until that cell is counted, and afterwards while its retained length is not zero.
 7. A group has at most one fetch on its way. Its entry is dropped if the tip moved after the request, also in the cycle of the request.
@@ -260,7 +262,7 @@ Return stall and allocator serialization
 
 The protocol models showed two stalls that the plan did not state, and the design has both.
 
-- A freed cell is registered before it reaches the allocator, and waits in its bank's two-place hold. Reclaim frees into a bank only as section Reclaim gives, so a free never finds the hold full. The two cells of a double free leave on two return registers for two different banks.
+- A freed cell is registered before it reaches the allocator, and waits in its bank's two-place hold. Reclaim frees into a bank only as section Reclaim gives, so a free never finds the hold full. The two cells of a double free leave on two return registers for two different banks, and a successor freed alone past a closed head bank leaves on the second register.
 - A bank's allocator runs one link memory operation at a time, as section Allocator and free lists gives. A return that meets a pop in flight waits in the hold.
 
 Registers

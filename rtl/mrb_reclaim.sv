@@ -60,7 +60,6 @@ module mrb_reclaim
   localparam int LANES = 2;
   localparam int LANE_DEPTH = 8;
   localparam int URGENT_LEVEL = 3;
-  localparam int CROWDED_LEVEL = 6;
   localparam logic [3:0] LANE_OPEN_LIMIT = 4'd3;
   localparam logic [3:0] LANE_THROTTLE_LIMIT = 4'd5;
 
@@ -92,8 +91,6 @@ module mrb_reclaim
   logic [NUM_GROUPS-1:0]                   busy;
   logic [NUM_GROUPS-1:0]                   candidate;
   logic [NUM_GROUPS-1:0]                   deep;
-  logic [NUM_GROUPS-1:0]                   crowded;
-  logic [NUM_GROUPS-1:0]                   pressing;
   logic [NUM_GROUPS-1:0]                   held;
   logic [NUM_GROUPS-1:0]                   urgent;
   logic [NUM_GROUPS-1:0]                   pick_set;
@@ -138,10 +135,13 @@ module mrb_reclaim
   logic [NUM_BANKS-1:0]                    bank_open;
   logic                                    return_open;
   logic                                    second_open;
+  logic                                    successor_open;
   logic                                    decide;
   logic                                    free;
   logic                                    double;
   logic                                    single;
+  logic                                    skip;
+  logic                                    drop;
   logic                                    hold;
   logic                                    clear;
   logic                                    freed;
@@ -240,14 +240,11 @@ module mrb_reclaim
   end
 
   // A group whose chain holds three cells or more goes first, so that a group with a large
-  // share of the cells gets the decisions that keep its chain from filling, and one with six or
-  // more goes ahead of those, because a full chain at the last member's read loses the tip. A
-  // group whose last decision found a member port at the head waits its turn until that port
-  // moves, because a faster member's reads would otherwise keep winning it the pick while it
-  // frees nothing.
+  // share of the cells gets the decisions that keep its chain from filling. A group whose last
+  // decision found a member port at the head waits its turn until that port moves, because a
+  // faster member's reads would otherwise keep winning it the pick while it frees nothing.
   assign urgent = candidate & deep & ~held;
-  assign pressing = candidate & crowded & ~held;
-  assign pick_set = (|pressing) ? pressing : (|urgent) ? urgent : candidate;
+  assign pick_set = (|urgent) ? urgent : candidate;
   assign choice_high = lowest_one(pick_set & above_last);
   assign choice_low = lowest_one(pick_set);
   assign choice = (|choice_high) ? choice_high : choice_low;
@@ -361,6 +358,7 @@ module mrb_reclaim
   assign successor_bank = decide_successor[POINTER_BITS-1:INDEX_BITS];
   assign return_open = bank_open[head_bank];
   assign second_open = successor_bank != head_bank && bank_open[successor_bank];
+  assign successor_open = bank_open[successor_bank];
 
   // The heads memory has one write port, and the first enable of a group takes it.
   assign decide = decide_valid && decide_successor_valid && !head_setup_valid && return_open;
@@ -371,6 +369,14 @@ module mrb_reclaim
   // can take it too.
   assign double = free && decide_second_valid && !successor_hit && second_open;
   assign single = free && !double;
+
+  // While the head's bank can take no returned cell, free the successor alone when every member
+  // port is past it and a second follows it. The head stays, and its link entry, which still
+  // names the freed cell, is never read again, because every member has read it. Otherwise a
+  // closed bank would stop the group's frees while its ports read on and fill the chain.
+  assign skip = decide_valid && decide_successor_valid && decide_second_valid && !head_setup_valid && !return_open
+    && !head_hit && !successor_hit && successor_open;
+  assign drop = free || skip;
 
   // A decision that frees nothing clears the mark unless a pointer moved after it was read. One
   // that frees keeps it while every member port is already past the new head as well.
@@ -400,6 +406,7 @@ module mrb_reclaim
     logic                                   learn;
     logic [POINTER_BITS-1:0]                learn_cell;
     logic                                   free_here;
+    logic                                   drop_here;
     logic                                   double_here;
     logic [1:0]                             step;
     logic                                   tip_moves;
@@ -443,6 +450,7 @@ module mrb_reclaim
     assign learn_cell = snoop_hit ? snoop_next[tip_bank] : response_cell;
 
     assign free_here = free && decide_select[g];
+    assign drop_here = drop && decide_select[g];
     assign double_here = double && decide_select[g];
     assign step = double_here ? 2'd2 : 2'd1;
 
@@ -457,7 +465,7 @@ module mrb_reclaim
         valid_next = '0;
         load[1] = 1'b1;
       end else begin
-        if (free_here) begin
+        if (drop_here) begin
           for (int l = 1; l <= CHAIN_CELLS; l++) begin
             if (l + step <= CHAIN_CELLS) begin
               chain_next[l] = chain[l + step];
@@ -502,7 +510,6 @@ module mrb_reclaim
     assign successor_valid[g] = valid[1];
     assign second_valid[g] = valid[2];
     assign deep[g] = valid[URGENT_LEVEL];
-    assign crowded[g] = valid[CROWDED_LEVEL];
 
     // Note the port that held the head, until it moves. A hold whose port has already moved
     // notes nothing.
@@ -609,7 +616,7 @@ module mrb_reclaim
       freed_two <= 1'b0;
       freed_select <= '0;
     end else begin
-      freed <= free;
+      freed <= drop;
       freed_two <= double;
       freed_select <= decide_select;
     end
@@ -684,7 +691,7 @@ module mrb_reclaim
     end else begin
       return_valid <= free;
       return_pointer <= decide_head;
-      return2_valid <= double;
+      return2_valid <= double || skip;
       return2_pointer <= decide_successor;
     end
   end
@@ -809,6 +816,7 @@ module mrb_reclaim
   // checks
   assert property (@(posedge clk) disable iff (reset !== 1'b0 || reset_pending !== 1'b0) !(free && retained[decide_group[GROUP_BITS-1:0]] == '0));
   assert property (@(posedge clk) disable iff (reset !== 1'b0 || reset_pending !== 1'b0) !(double && retained[decide_group[GROUP_BITS-1:0]] < LENGTH_BITS'(2)));
+  assert property (@(posedge clk) disable iff (reset !== 1'b0 || reset_pending !== 1'b0) !(skip && retained[decide_group[GROUP_BITS-1:0]] < LENGTH_BITS'(2)));
   assert property (@(posedge clk) disable iff (reset !== 1'b0 || reset_pending !== 1'b0) !(read_valid && head_write && read_group == head_write_group));
 
 endmodule
