@@ -350,7 +350,7 @@ A row stays open until its test or run has run and passed. The status column giv
      - document only
      - The specification names the inputs that were met, states that a group whose chain holds fewer than three cells, or that is held, is decided only while no deeper group that is not held is a candidate, and states that a lost tip is recovered one cell per fetch round trip. The pick has no bound on the wait of a candidate at normal priority, so the specification gives the longest waits measured (233 cycles on the probe loads with the held flag) and does not promise a bound.
      - None needed.
-     - open: on the eight-cell chain the specification says that eight cells hold the backlog in every input of ``test=rounds`` and that a tip can still be lost on a load that keeps decisions from a group for longer, but it names no such load, and C14 is a rated load on which a group waited at most 29 cycles for a decision in the window in which it lost its tip
+     - closed: the specification names the load of C14, its cause (decisions that find the head's bank closed while a one-port group's port reads on) and the free past a closed head bank that removes it, and ``test=rounds`` input 10 has that load
    * - C11
      - An engine that receives a link entry with a parity error clears its member bit of the group and never moves in it again. When that engine was the port that the group's held flag noted, the flag stays set until the group's next decision, although nothing holds the head any more. The other members keep reading, so the chain grows to three cells or more while the group is decided only in a cycle without an unheld deep candidate. Nothing in the pick bounds that wait, and on the loads of C7 a candidate at normal priority waited up to 233 cycles. The case was found in the RTL and was not simulated. The group is not lost, because that decision frees the head and clears the flag, and a flag noted on a port that stops for lack of credits stays set rightly, because that port still holds the head. With port 3's credits held for 2,000 cycles from cycle 8,000 on the 28 pairs with a cell offered in 80% of cycles, a flag stayed set for up to 596 cycles, and the run gave the figures of the commit without the flag (ingress 785 to 815, at most 40 cells in a group, 2 in the judged windows), as did port 0's credits held on the load of 0x01 and 0x02 with its own base (at most 273 cells, 11 in the judged windows). A bitmap write can never meet a set flag, because a group retains nothing only after a free, and a free clears the flag. A core reset clears every flag.
      - minor
@@ -373,8 +373,8 @@ A row stays open until its test or run has run and passed. The status column giv
      - Eight cells still lose a tip on the load of C8. Groups 0x01 and 0x02 at 5/25 of the cells beside the 15 pairs of ports 2 to 7 at 1/25, in rounds with a base of 1 to 16 cells, ask every port for 200 cells per 1,000 cycles. With seed 2, group 0x01 waited at most 29 cycles for a decision between cycles 52,000 and 56,000, and in that window one read of its tip found its chain of eight full. From then on it freed exactly one cell per fetch (596 to 698 cells per 4,000 cycles of the about 800 that it received), the buffer fell below 64 free cells by cycle 96,000, and the ingress then took 841 to 882 cells per 1,000 cycles and the ports 156 to 187, while 0x01 held 1,900 to 2,010 cells. Seed 3 lost the tip between cycles 60,000 and 64,000 and filled the buffer by cycle 100,000 (ingress 838 to 879). With six cells seed 2 lost the tip in the same window, seed 3 kept at most 75 cells over 64,000 cycles, and seed 7 lost it between cycles 16,000 and 20,000. Reads of a tip that found its chain full fell only by about a third, to 50 to 97 per 4,000 cycles on this load with seed 7 (87 to 176 with six) and to 155 to 240 on the 28 pairs of C7 (168 to 399). The deeper chain moves the loss, and on this load it does not remove it.
      - serious
      - A decision whose head's bank cannot take a returned cell frees the successor alone, when the second is valid, every member port is past the head and the successor, and the successor's bank can take it (*Nampa-MRB specification*, section Reclaim). A trace of group 0x01 at seed 2 in revision A showed that the pick was not the cause: the group was picked every four cycles, the most the pipeline allows, but four decisions in a row (cycles 55,503 to 55,518) found the head's bank closed, while its port read on from four cells to a full chain. In the probe copy of the bench over 128,000 cycles judged from cycle 24,000, seeds 2, 3 and 7 then kept the ingress at 1,000 in every judged window in both revisions, and no read of a one-port group's tip found its chain full, against 823 and 820 in revision A with seeds 2 and 3 (1,984 and 1,989 cells in one group) and a filled buffer and drops at the limit in revision B. Two windows still miss the probe's own bounds: at seed 3 group 0x02 held 99 cells against 92 allowed while its port sent 185 cells per 1,000 cycles of 199 asked, and at seed 7 port 1 was 99 cells behind against 80 allowed, as the bench without the change gives in the same window with the same figures. A pick level that served chains of six cells or more first (commit 1ac6b67) gave the same figures on this load but does not act on a closed bank, and was replaced.
-     - Probe copy of the bench, ``+probe_case=11 +probe_base=16``, judged from cycle 24,000, seeds 7, 2 and 3 over 64,000 cycles and seeds 2 and 3 over 128,000 cycles, revision A, on the held flag and the eight-cell chain, and with the free past a closed head bank seeds 2, 3 and 7 in both revisions over 128,000 cycles. None in ``test=rounds``.
-     - open
+     - Probe copy of the bench, ``+probe_case=11 +probe_base=16``, judged from cycle 24,000, seeds 7, 2 and 3 over 64,000 cycles and seeds 2 and 3 over 128,000 cycles, revision A, on the held flag and the eight-cell chain, and with the free past a closed head bank seeds 2, 3 and 7 in both revisions over 128,000 cycles. ``test=rounds`` input 10 (``make rounds``), and the input alone (``+rounds_input=10``) at seeds 2, 3 and 7.
+     - closed: input 10 met every judged window in both revisions with the free past a closed head bank (commit 6202520 with the bench of input 10), also alone at seeds 2, 3 and 7 (most retained 62 to 95 cells), where the RTL before the change failed it in revision B at the default seed (a drop at the retention limit at cycle 72,965 of the input) and in revision A alone at seeds 2 and 3 (843 to 876 cells in per 1,000 cycles)
    * - C15
      - The deeper chain adds two levels of 11 bits and their valid bits to each of the 32 groups. A synthesis of ``mrb_reclaim`` alone at the slow corner, without wires, gave 31,980 cells, 4,622 registers and 4,549 um2 with eight cells, against 27,413 cells, 3,854 registers and 3,915 um2 with six, an increase of 634 um2 or about 1.5% of the frozen core, and an estimated slack of 3 ps in both, with the latest path now from a valid bit of a group's chain to one of its levels. The change gives 90,511 cells (19,376 registers) for the whole slice by its own synthesis, which was not repeated here. The README's placed cells and utilization come from a layout before this change, which is over the plan's 88,000 instances already.
      - minor

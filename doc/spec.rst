@@ -219,7 +219,7 @@ The chain lists the cells that follow the head, in list order, as far as reclaim
 - Egress reads. For every egress read the bank gives reclaim the read cell's index along with the link entry at the end of E2, and reclaim registers the entries that pass parity. In the next cycle every group whose tip is among them appends that entry's next pointer, unless its chain already holds eight cells.
 - Fetches. A group whose chain holds fewer than two cells and whose tip is written requests a fetch of the tip's link entry while no fetch of the group is on its way, except in the cycle of its first enable. Requests go out one group per cycle, round-robin after the last group served, and only while both fetch lanes hold three requests or fewer. A fetch goes into the lane of its bank (one lane for the even banks and one for the odd banks, each a queue of eight), the front of each lane requests its bank, and the entry returns at the end of the second cycle after the grant. A lane therefore holds four requests at most. The ingress stalls while either lane holds five or more, which guards the lanes' depth and does not happen under these rules.
 
-Under steady load the member ports read each cell shortly after it has joined the chain as the tip, so the chain grows from their reads. A read of the tip that finds the chain full teaches nothing, but a later member port's read of the same tip still can. The tip is lost only when the last member port to read it finds the chain full, that is, while eight cells that every member port has read wait to be freed. No later read then matches the tip, and only fetches extend the chain, one cell for each round trip through a lane. That is slower than the ports read, so the group's decisions wait for successors for as long as its ports stay busy. Eight cells hold that backlog in the bench's sustained run and in every input of its rounds run, where six lost a tip in input 8 of revision A, for example while the head's bank could not take a returned cell for four decisions in a row (*Nampa-MRB design review*, case C8). The pick serves a group whose chain holds three cells or more ahead of the others, so that a group with a large share of the cells is not left to wait its turn among many marked groups (*Nampa-MRB design review*, case C4). A group whose last decision found a member port at its head is not served first until that port moves, because the reads of a faster member keep such a group marked while its decisions free nothing (case C7). On the load of case C14 of *Nampa-MRB design review*, consecutive decisions on a one-port group found its head's bank closed while its port read on, until a read of the tip found the chain full. The free of the successor past a closed bank removes that cause. A tip can still be lost on a load that keeps decisions from a group for longer, and the group then recovers one cell per fetch round trip, because a fetch is requested only while the chain holds fewer than two cells. A fetch is requested as soon as a chain is short, so it races with the ports' read of the tip, and most fetches return after the read has moved the tip. Their entries are dropped, so they cost only link-memory grants, which in revision A come after egress reads and refills. Fetches extend a chain where its ports are ahead of it, such as after a decision that could not go ahead or while more groups wait for decisions than the pick can serve. A free leaves the tip in place, so only a learned cell or a first enable moves it. A fetch whose tip has moved before the entry returns is stale, and its entry is dropped.
+Under steady load the member ports read each cell shortly after it has joined the chain as the tip, so the chain grows from their reads. A read of the tip that finds the chain full teaches nothing, but a later member port's read of the same tip still can. The tip is lost only when the last member port to read it finds the chain full, that is, while eight cells that every member port has read wait to be freed. No later read then matches the tip, and only fetches extend the chain, one cell for each round trip through a lane. That is slower than the ports read, so the group's decisions wait for successors for as long as its ports stay busy. Eight cells hold that backlog in the bench's sustained run and in every input of its rounds run, where six lost a tip in input 8 of revision A, for example while the head's bank could not take a returned cell for four decisions in a row (*Nampa-MRB design review*, case C8). The pick serves a group whose chain holds three cells or more ahead of the others, so that a group with a large share of the cells is not left to wait its turn among many marked groups (*Nampa-MRB design review*, case C4). A group whose last decision found a member port at its head is not served first until that port moves, because the reads of a faster member keep such a group marked while its decisions free nothing (case C7). On the load of case C14 of *Nampa-MRB design review* (input 10 of the rounds run), consecutive decisions on a one-port group found its head's bank closed while its port read on, until a read of the tip found the chain full. The free of the successor past a closed bank removes that cause. A tip can still be lost on a load that keeps decisions from a group for longer, and the group then recovers one cell per fetch round trip, because a fetch is requested only while the chain holds fewer than two cells. A fetch is requested as soon as a chain is short, so it races with the ports' read of the tip, and most fetches return after the read has moved the tip. Their entries are dropped, so they cost only link-memory grants, which in revision A come after egress reads and refills. Fetches extend a chain where its ports are ahead of it, such as after a decision that could not go ahead or while more groups wait for decisions than the pick can serve. A free leaves the tip in place, so only a learned cell or a first enable moves it. A fetch whose tip has moved before the entry returns is stale, and its entry is dropped.
 
 Each cycle reclaim starts one decision, in four stages:
 

@@ -234,6 +234,10 @@ module mrb_tb;
   localparam int PORT_BACKLOG_CELLS = 80;
   localparam int RETAINED_CEILING = PORT_BACKLOG_CELLS + GROWTH_PER_GROUP;
 
+  // bounds of the windows being judged, raised by rounds inputs with long packets
+  int backlog_allowed[PORTS] = '{default: PORT_BACKLOG_CELLS};
+  int retained_allowed = RETAINED_CEILING;
+
   // A port asked for exactly its full rate has no spare slot, so its queue runs dry now and then
   // and it can send 999 cells in a window that a faultless slice serves in full. A judged window
   // that measures 249 is credited with 250 when, from the first judged edge to the window's end,
@@ -1304,8 +1308,8 @@ module mrb_tb;
         asked = int'((finish.offered[p] - start.offered[p]) * 1000 / span);
         behind = int'(finish.offered[p] - first.offered[p]) - int'(finish.sent[p] - first.sent[p]);
         ports_text = {ports_text, $sformatf(" %0d/%0d", rate, asked)};
-        if (judged && behind > PORT_BACKLOG_CELLS) begin
-          load_miss(label, $sformatf("%s: port %0d sent %0d cells per 1000 cycles of %0d asked, %0d cells behind since cycle %0d, %0d allowed", where, p, rate, asked, behind, first.cycle - origin, PORT_BACKLOG_CELLS));
+        if (judged && behind > backlog_allowed[p]) begin
+          load_miss(label, $sformatf("%s: port %0d sent %0d cells per 1000 cycles of %0d asked, %0d cells behind since cycle %0d, %0d allowed", where, p, rate, asked, behind, first.cycle - origin, backlog_allowed[p]));
         end
       end
     end
@@ -1323,8 +1327,8 @@ module mrb_tb;
     if (judged && growth > allowed) begin
       load_miss(label, $sformatf("%s: occupancy %0d grew by %0d cells since cycle %0d, %0d allowed", where, finish.occupancy, growth, first.cycle - origin, allowed));
     end
-    if (judged && judge_retained && finish.most_retained > RETAINED_CEILING) begin
-      load_miss(label, $sformatf("%s: a group retains %0d cells, %0d allowed", where, finish.most_retained, RETAINED_CEILING));
+    if (judged && judge_retained && finish.most_retained > retained_allowed) begin
+      load_miss(label, $sformatf("%s: a group retains %0d cells, %0d allowed", where, finish.most_retained, retained_allowed));
     end
 
     note($sformatf("%s, %s: ingress %0d, ports%s (sent%s per 1000 cycles), occupancy %0d (%0d since cycle %0d, %0d allowed), most retained %0d, %0d free%s, %s", label, where, ingress, ports_text, choose_text(full_rate, "", "/asked"), finish.occupancy, growth, first.cycle - origin, allowed, finish.most_retained, free_estimate(finish), choose_text(drop_polling, $sformatf(", drops %0d", load_drops), ""), choose_text(judged, "judged", "settling")));
@@ -1565,6 +1569,7 @@ module mrb_tb;
     int most_occupancy;
     int weight_sum;
     int share;
+    int longest;
     bit full_load;
     bit full_rate;
     bit judging;
@@ -1597,6 +1602,29 @@ module mrb_tb;
       if (share != 0 && 4 * share != weight_sum) begin
         full_rate = 1'b0;
       end
+    end
+
+    // A port can start a packet only once it is whole, so where one of its packets ends a round
+    // and the next begins the following round, it can be behind by both of them and seven cells
+    // on their way. That passes the general bound only with packets longer than 36 cells.
+    retained_allowed = RETAINED_CEILING;
+    for (int p = 0; p < PORTS; p++) begin
+      longest = 0;
+      foreach (bitmaps[k]) begin
+        if (bitmaps[k][p] && weights[k] * base_high > longest) begin
+          longest = weights[k] * base_high;
+        end
+      end
+      backlog_allowed[p] = PORT_BACKLOG_CELLS;
+      if (2 * longest + 7 > PORT_BACKLOG_CELLS) begin
+        backlog_allowed[p] = 2 * longest + 7;
+      end
+      if (backlog_allowed[p] + GROWTH_PER_GROUP > retained_allowed) begin
+        retained_allowed = backlog_allowed[p] + GROWTH_PER_GROUP;
+      end
+    end
+    if (retained_allowed != RETAINED_CEILING) begin
+      note($sformatf("%s: packets of up to %0d cells, so a port may be up to %0d cells behind and a group may retain %0d", label, (retained_allowed - GROWTH_PER_GROUP - 7) / 2, retained_allowed - GROWTH_PER_GROUP, retained_allowed));
     end
 
     shuffle_groups();
@@ -1669,6 +1697,8 @@ module mrb_tb;
     end
     stop_feed();
     ingress_idle_percent = 0;
+    backlog_allowed = '{default: PORT_BACKLOG_CELLS};
+    retained_allowed = RETAINED_CEILING;
 
     // result of the input
     misses = 0;
@@ -1705,6 +1735,22 @@ module mrb_tb;
     end
   endtask
 
+  // +rounds_input=N runs input N of the rounds test alone, from the first reset, with the draws
+  // of a fresh start
+  int rounds_only = 0;
+  bit rounds_started = 1'b0;
+
+  function automatic bit rounds_selected(int number);
+    return rounds_only == 0 || rounds_only == number;
+  endfunction
+
+  task automatic rounds_reset(int number);
+    if (rounds_started) begin
+      next_test_reset($sformatf("rounds, input %0d", number));
+    end
+    rounds_started = 1'b1;
+  endtask
+
   // test: rounds of one packet per group at rated load, for long enough that a small deficit
   // would fill the buffer before the judged windows
   task automatic test_rounds();
@@ -1713,40 +1759,56 @@ module mrb_tb;
     logic [7:0] heavy_pair[$];
     logic [7:0] heavy_single[$];
     logic [7:0] all_pairs[$];
+    logic [7:0] two_singles[$];
     int even[$];
     int heavy_pair_weights[$];
     int heavy_single_weights[$];
     int all_pairs_weights[$];
+    int two_singles_weights[$];
 
     load_misses.delete();
     load_miss_labels.delete();
+    if ($value$plusargs("rounds_input=%d", rounds_only)) begin
+      note($sformatf("rounds: input %0d alone", rounds_only));
+    end
     pairs = '{8'h03, 8'h0C, 8'h30, 8'hC0};
     singles = '{8'h01, 8'h02, 8'h04, 8'h08};
     even = '{1, 1, 1, 1};
 
     // four groups of two ports
-    rounds_input(1, "four groups of two ports, order and length drawn per round", SHAPE_ROUNDS, pairs, even, 16, 0);
+    if (rounds_selected(1)) begin
+      rounds_reset(1);
+      rounds_input(1, "four groups of two ports, order and length drawn per round", SHAPE_ROUNDS, pairs, even, 16, 0);
+    end
 
     // order alone
-    next_test_reset("rounds, input 2");
-    rounds_input(2, "four groups of two ports, order drawn per round, 8-cell packets", SHAPE_ROUNDS_ORDER, pairs, even, 16, 0);
+    if (rounds_selected(2)) begin
+      rounds_reset(2);
+      rounds_input(2, "four groups of two ports, order drawn per round, 8-cell packets", SHAPE_ROUNDS_ORDER, pairs, even, 16, 0);
+    end
 
     // length alone
-    next_test_reset("rounds, input 3");
-    rounds_input(3, "four groups of two ports in turn, length drawn per round", SHAPE_ROUNDS_LENGTH, pairs, even, 16, 0);
+    if (rounds_selected(3)) begin
+      rounds_reset(3);
+      rounds_input(3, "four groups of two ports in turn, length drawn per round", SHAPE_ROUNDS_LENGTH, pairs, even, 16, 0);
+    end
 
     // one-port groups on ports 0 to 3
-    next_test_reset("rounds, input 4");
-    rounds_input(4, "four one-port groups on ports 0 to 3, order and length drawn per round", SHAPE_ROUNDS, singles, even, 16, 0);
+    if (rounds_selected(4)) begin
+      rounds_reset(4);
+      rounds_input(4, "four one-port groups on ports 0 to 3, order and length drawn per round", SHAPE_ROUNDS, singles, even, 16, 0);
+    end
 
     // a cell offered in 90% of cycles
-    next_test_reset("rounds, input 5");
-    rounds_input(5, "four groups of two ports as in input 1, a cell offered in 90% of cycles", SHAPE_ROUNDS, pairs, even, 16, 10);
+    if (rounds_selected(5)) begin
+      rounds_reset(5);
+      rounds_input(5, "four groups of two ports as in input 1, a cell offered in 90% of cycles", SHAPE_ROUNDS, pairs, even, 16, 10);
+    end
 
     // Run input 1 with a retention limit of 128 cells. Every port keeps up with its share, so
     // no group comes near the limit and no packet may be dropped.
-    if (revision_b) begin
-      next_test_reset("rounds, input 6");
+    if (revision_b && rounds_selected(6)) begin
+      rounds_reset(6);
       write_limit(1);
       rounds_input(6, "four groups of two ports as in input 1, CONFIG.LIMIT 1 (128 cells)", SHAPE_ROUNDS, pairs, even, 16, 0);
     end
@@ -1761,8 +1823,10 @@ module mrb_tb;
         heavy_pair_weights.push_back(1);
       end
     end
-    next_test_reset("rounds, input 7");
-    rounds_input(7, "0x03 at weight 5 beside the 15 pairs of ports 2 to 7 at weight 1, base of 1 to 3 cells drawn per round", SHAPE_ROUNDS, heavy_pair, heavy_pair_weights, 3, 0);
+    if (rounds_selected(7)) begin
+      rounds_reset(7);
+      rounds_input(7, "0x03 at weight 5 beside the 15 pairs of ports 2 to 7 at weight 1, base of 1 to 3 cells drawn per round", SHAPE_ROUNDS, heavy_pair, heavy_pair_weights, 3, 0);
+    end
 
     // Give 0x01 six times the cells of each of the 21 pairs of ports 1 to 7, so that every port
     // reads 6 of every 27 cells (222.2 per 1000 cycles), 0x01 in packets of 6 or 12 cells.
@@ -1774,8 +1838,10 @@ module mrb_tb;
         heavy_single_weights.push_back(1);
       end
     end
-    next_test_reset("rounds, input 8");
-    rounds_input(8, "0x01 at weight 6 beside the 21 pairs of ports 1 to 7 at weight 1, base of 1 or 2 cells drawn per round", SHAPE_ROUNDS, heavy_single, heavy_single_weights, 2, 0);
+    if (rounds_selected(8)) begin
+      rounds_reset(8);
+      rounds_input(8, "0x01 at weight 6 beside the 21 pairs of ports 1 to 7 at weight 1, base of 1 or 2 cells drawn per round", SHAPE_ROUNDS, heavy_single, heavy_single_weights, 2, 0);
+    end
 
     // Give each of the 28 pairs of ports 0 to 7 the same weight, so that every port reads 7 of
     // every 28 cells (250 per 1000 cycles) and shares each of its groups with another port.
@@ -1785,8 +1851,30 @@ module mrb_tb;
         all_pairs_weights.push_back(1);
       end
     end
-    next_test_reset("rounds, input 9");
-    rounds_input(9, "the 28 pairs of ports 0 to 7 at weight 1, base of 1 to 16 cells drawn per round", SHAPE_ROUNDS, all_pairs, all_pairs_weights, 16, 0);
+    if (rounds_selected(9)) begin
+      rounds_reset(9);
+      rounds_input(9, "the 28 pairs of ports 0 to 7 at weight 1, base of 1 to 16 cells drawn per round", SHAPE_ROUNDS, all_pairs, all_pairs_weights, 16, 0);
+    end
+
+    // Give 0x01 and 0x02 five times the cells of each of the 15 pairs of ports 2 to 7, so that
+    // every port reads 5 of every 25 cells (200 per 1000 cycles) and ports 0 and 1 each read a
+    // one-port group alone, in packets of 5 to 80 cells.
+    two_singles = '{8'h01, 8'h02};
+    two_singles_weights = '{5, 5};
+    for (int a = 2; a < PORTS; a++) begin
+      for (int b = a + 1; b < PORTS; b++) begin
+        two_singles.push_back(8'(1 << a) | 8'(1 << b));
+        two_singles_weights.push_back(1);
+      end
+    end
+    if (rounds_selected(10)) begin
+      rounds_reset(10);
+      rounds_input(10, "0x01 and 0x02 at weight 5 beside the 15 pairs of ports 2 to 7 at weight 1, base of 1 to 16 cells drawn per round", SHAPE_ROUNDS, two_singles, two_singles_weights, 16, 0);
+    end
+
+    if (!rounds_started) begin
+      fail($sformatf("rounds: no input %0d in this revision", rounds_only));
+    end
     report_misses("rounds");
   endtask
 
