@@ -1,7 +1,7 @@
 Nampa-MRB design review
 =======================
 
-Before design work the plan was reviewed against the requirements by reviewers who had no part in it. They worked concrete cases through it and reported only faults that they could show, each with its failing case (R1 to R16). The plan was then corrected. A second review of the plan gave six more cases (S1 to S6), whose fixes are now in the design. ECO b changes the ingress pipeline, so its change was reviewed the same way by a reader who had no part in it and got only the requirements, the specification and the patch (B1 to B6). Its fourth form was reviewed again, first in a variant with an I2 flag (B7 to B13) and then as built, with match enables (B14 to B17). ECO c, the fix of case B15 in both revisions, and its test were reviewed by a reader who had no part in them (B18 to B24). Reclaim's chain of learned successors and its double free, the fix of case S3, were reviewed the same way, with the requirements, the specification and the RTL change (C1 to C3). The six-cell chain that mended the throughput under varied group order and packet lengths was reviewed the same way (C4 to C6). The pick that serves backlogged groups first and the fetch lanes opened only up to three requests, the answer to C4 and C5, were reviewed the same way, with the requirements, the specification and the RTL change (C7 to C10). The held flag that answers C7 was reviewed the same way, on the loads of C7 to C10 (C11 to C13), and the rows C4, C5, S3 and C7 to C10 give their state with that flag. The chain of eight cells that answers C8 was reviewed the same way, on the loads of C7 to C9 and of ``test=rounds`` input 8 (C14 and C15), and the rows C8, C10 and C13 give their state with eight cells. The table gives each failing case, its severity, the fix or the reason for none, and the test or run that covers it. Rule numbers refer to *Nampa-MRB specification*, section Reclaim.
+Before design work the plan was reviewed against the requirements by reviewers who had no part in it. They worked concrete cases through it and reported only faults that they could show, each with its failing case (R1 to R16). The plan was then corrected. A second review of the plan gave six more cases (S1 to S6), whose fixes are now in the design. ECO b changes the ingress pipeline, so its change was reviewed the same way by a reader who had no part in it and got only the requirements, the specification and the patch (B1 to B6). Its fourth form was reviewed again, first in a variant with an I2 flag (B7 to B13) and then as built, with match enables (B14 to B17). ECO c, the fix of case B15 in both revisions, and its test were reviewed by a reader who had no part in them (B18 to B24). Reclaim's chain of learned successors and its double free, the fix of case S3, were reviewed the same way, with the requirements, the specification and the RTL change (C1 to C3). The six-cell chain that mended the throughput under varied group order and packet lengths was reviewed the same way (C4 to C6). The pick that serves backlogged groups first and the fetch lanes opened only up to three requests, the answer to C4 and C5, were reviewed the same way, with the requirements, the specification and the RTL change (C7 to C10). The held flag that answers C7 was reviewed the same way, on the loads of C7 to C10 (C11 to C13), and the rows C4, C5, S3 and C7 to C10 give their state with that flag. The chain of eight cells that answers C8 was reviewed the same way, on the loads of C7 to C9 and of ``test=rounds`` input 8 (C14 and C15), and the rows C8, C10 and C13 give their state with eight cells. The free of the successor past a closed head bank that answers C14, and a six-cell pick level that it replaced, were reviewed the same way, with probe loads of their own (C16 to C21). The table gives each failing case, its severity, the fix or the reason for none, and the test or run that covers it. Rule numbers refer to *Nampa-MRB specification*, section Reclaim.
 
 A row stays open until its test or run has run and passed. The status column gives the state at commit of the README's figures. The bench runs are named by their arguments (``test=drain``). The protocol models run with ``make model``, and their own document gives what they cover and leave out. Layout items cite the run records in runs/ and the sign-off checks by name.
 
@@ -381,3 +381,39 @@ A row stays open until its test or run has run and passed. The status column giv
      - None. The figures are estimates until a layout run of this commit gives the placed cells, the utilization at the frozen floorplan and the slack at the slow corner.
      - A layout run and ``signoff`` on this commit, not run in this review.
      - open
+   * - C16
+     - No run of the sign-off's bench list tells reclaim with the free past a closed head bank from reclaim without it. In the list the free fired 20 times in ``test=unicast``, 4 in the parity run, 3 in ``test=groups``, once in ``test=mgmt_reset`` and never in the other eight, so a core reset or a group write that meets this free is never exercised.
+     - minor
+     - ``test=rounds`` input 10 has the load of C14, on which the RTL without the free fails.
+     - ``make rounds`` input 10, and alone at seeds 2 and 3 (``+rounds_input=10``), on the RTL before commit 6202520 and on it.
+     - open: input 10 tells the two apart in ``make rounds`` and CI, but the sign-off's bench list, which must stay within 40 seconds, has no such run, and no run meets the free with a core reset or a group write
+   * - C17
+     - The specification's paragraph on the free past a closed head bank did not say that it, like every decision, waits for a cycle without a first enable, which the RTL requires.
+     - document only
+     - The paragraph states the condition (*Nampa-MRB specification*, section Reclaim).
+     - Read against the RTL.
+     - closed
+   * - C18
+     - The specification said that a bank stays closed while its hold is full and the link memory grants other requests ahead of the push. The hold also empties into the bank queue while the queue has room, without the link memory, and a bank is closed for one cycle while its hold has one cell and a return is on its way. In revision B ECO a reorders the arbiter while the bank runs low.
+     - document only
+     - The paragraph gives both conditions and ECO a's order.
+     - Read against the RTL and the specification's allocator section.
+     - closed
+   * - C19
+     - The specification said that the free past a closed head bank removes the cause of C14. On the C14 load only about a third of the decisions that found the head's bank closed freed the successor (634 of 2,142 at seed 2, 696 of 2,233 at seed 3, and 502 of 1,617 on the 28 pairs at seed 7), and the free never acts where the head and the successor share a bank (one-cell packets of a group in one bank). The state table said that every free clears the chain fault and that every decision that does not hold clears the held flag, and this free does neither.
+     - document only
+     - The paragraph gives the share and the runs in which no tip was lost, and the state table names a free of the head and a decision that goes ahead. The chain fault part cannot show, because a chain fault keeps the chain at one cell and this free needs two.
+     - Probe copy of the bench with an ownership monitor that checks every freed cell against its group's written list, loads C14 (seeds 2 to 9, both revisions), the 28 pairs, the four heavy pairs, 32 groups, one-cell packets of a group in one bank, ``CONFIG.LIMIT`` = 1 and credits held for 1,000 to 14,000 cycles, with no ownership error and no tip lost. The monitor caught a mutant without the successor check of the free.
+     - closed
+   * - C20
+     - A tip is still lost where eight one-port groups catch up together. Eight one-port groups at 125 cells per 1,000 cycles each (probe case 10, base 16, seed 2), with every port's credits held for 1,000 cycles every 16,000 cycles from cycle 30,000, lost 24 tips in the first 4,000 cycles and two to five after each release, on the RTL of commit 7598e0e, with a six-cell pick level (commit 1ac6b67) and with the free past a closed head bank. The ports then ask about two cells per cycle to be freed, which is all that reclaim can free.
+     - minor
+     - None. The groups recover by fetches at this rate: with the free past a closed head bank the ingress stayed at 1,000 in every judged window, at most 76 cells in a group, and the only miss was the occupancy growth of the window with a hold in it.
+     - Probe copy of the bench, ``+probe_case=10 +probe_base=16 +seed=2 +probe_hold_mask=255 +probe_hold_from=30000 +probe_hold_cycles=1000 +probe_hold_period=16000``, revision A, 96,000 cycles judged from 16,000.
+     - open
+   * - C21
+     - On the load of C14 with the credits of ports 2 to 7 held for 1,000 cycles every 16,000 cycles from cycle 30,000 (seed 2), the ingress of the RTL of commit 7598e0e fell to 737 cells per 1,000 cycles and one group reached 1,962 cells.
+     - serious
+     - The free past a closed head bank (C14). With it the ingress stayed at 1,000 in every judged window at seeds 2 and 3, with at most 96 and 90 cells in a group. The remaining misses are the held ports' own windows, where they are behind by the held cells.
+     - Probe copy of the bench, ``+probe_case=11 +probe_base=16 +probe_hold_mask=252 +probe_hold_from=30000 +probe_hold_cycles=1000 +probe_hold_period=16000``, seeds 2 and 3, revision A, 128,000 cycles judged from 24,000.
+     - closed for the probe; no ``test=rounds`` input holds credits

@@ -200,7 +200,7 @@ Reclaim frees the cells at the head of a group once no member port still has to 
      - a fetch request (sets it), its return (clears both), a move of the chain's tip (sets the stale bit)
    * - chain fault
      - flop
-     - a fetch of a cell after the head whose entry fails parity (sets it), a free (clears it)
+     - a fetch of a cell after the head whose entry fails parity (sets it), a free of the head (clears it)
    * - mark
      - flop
      - egress pointer moves (set), decisions (clear)
@@ -209,7 +209,7 @@ Reclaim frees the cells at the head of a group once no member port still has to 
      - a fetch of the head's entry that fails parity
    * - held, with the port that held (3 bits)
      - flops
-     - a decision that holds, unless a pointer of the group moved after the pointers were read or that port moves in the decision's cycle (sets it); a later move of that port in the group, a decision that does not hold and the first enable (clear it)
+     - a decision that holds, unless a pointer of the group moved after the pointers were read or that port moves in the decision's cycle (sets it); a later move of that port in the group, a decision that goes ahead and does not hold, and the first enable (clear it)
    * - retained length, 12 bits
      - flops
      - ingress I3 (plus one), a free (minus one or two, one cycle later)
@@ -219,7 +219,7 @@ The chain lists the cells that follow the head, in list order, as far as reclaim
 - Egress reads. For every egress read the bank gives reclaim the read cell's index along with the link entry at the end of E2, and reclaim registers the entries that pass parity. In the next cycle every group whose tip is among them appends that entry's next pointer, unless its chain already holds eight cells.
 - Fetches. A group whose chain holds fewer than two cells and whose tip is written requests a fetch of the tip's link entry while no fetch of the group is on its way, except in the cycle of its first enable. Requests go out one group per cycle, round-robin after the last group served, and only while both fetch lanes hold three requests or fewer. A fetch goes into the lane of its bank (one lane for the even banks and one for the odd banks, each a queue of eight), the front of each lane requests its bank, and the entry returns at the end of the second cycle after the grant. A lane therefore holds four requests at most. The ingress stalls while either lane holds five or more, which guards the lanes' depth and does not happen under these rules.
 
-Under steady load the member ports read each cell shortly after it has joined the chain as the tip, so the chain grows from their reads. A read of the tip that finds the chain full teaches nothing, but a later member port's read of the same tip still can. The tip is lost only when the last member port to read it finds the chain full, that is, while eight cells that every member port has read wait to be freed. No later read then matches the tip, and only fetches extend the chain, one cell for each round trip through a lane. That is slower than the ports read, so the group's decisions wait for successors for as long as its ports stay busy. Eight cells hold that backlog in the bench's sustained run and in every input of its rounds run, where six lost a tip in input 8 of revision A, for example while the head's bank could not take a returned cell for four decisions in a row (*Nampa-MRB design review*, case C8). The pick serves a group whose chain holds three cells or more ahead of the others, so that a group with a large share of the cells is not left to wait its turn among many marked groups (*Nampa-MRB design review*, case C4). A group whose last decision found a member port at its head is not served first until that port moves, because the reads of a faster member keep such a group marked while its decisions free nothing (case C7). On the load of case C14 of *Nampa-MRB design review* (input 10 of the rounds run), consecutive decisions on a one-port group found its head's bank closed while its port read on, until a read of the tip found the chain full. The free of the successor past a closed bank removes that cause. A tip can still be lost on a load that keeps decisions from a group for longer, and the group then recovers one cell per fetch round trip, because a fetch is requested only while the chain holds fewer than two cells. A fetch is requested as soon as a chain is short, so it races with the ports' read of the tip, and most fetches return after the read has moved the tip. Their entries are dropped, so they cost only link-memory grants, which in revision A come after egress reads and refills. Fetches extend a chain where its ports are ahead of it, such as after a decision that could not go ahead or while more groups wait for decisions than the pick can serve. A free leaves the tip in place, so only a learned cell or a first enable moves it. A fetch whose tip has moved before the entry returns is stale, and its entry is dropped.
+Under steady load the member ports read each cell shortly after it has joined the chain as the tip, so the chain grows from their reads. A read of the tip that finds the chain full teaches nothing, but a later member port's read of the same tip still can. The tip is lost only when the last member port to read it finds the chain full, that is, while eight cells that every member port has read wait to be freed. No later read then matches the tip, and only fetches extend the chain, one cell for each round trip through a lane. That is slower than the ports read, so the group's decisions wait for successors for as long as its ports stay busy. Eight cells hold that backlog in the bench's sustained run and in every input of its rounds run, where six lost a tip in input 8 of revision A, for example while the head's bank could not take a returned cell for four decisions in a row (*Nampa-MRB design review*, case C8). The pick serves a group whose chain holds three cells or more ahead of the others, so that a group with a large share of the cells is not left to wait its turn among many marked groups (*Nampa-MRB design review*, case C4). A group whose last decision found a member port at its head is not served first until that port moves, because the reads of a faster member keep such a group marked while its decisions free nothing (case C7). On the load of case C14 of *Nampa-MRB design review* (input 10 of the rounds run), consecutive decisions on a one-port group found its head's bank closed while its port read on, until a read of the tip found the chain full. The free of the successor past a closed head bank keeps such a group freeing: on that load about a third of the decisions that found the head's bank closed freed the successor instead, and no tip was lost in any run of input 10 or of the probe copies of the bench that *Nampa-MRB design review* gives. The free cannot act where the head and the successor share a bank, or where a member port still has to read the successor. A tip can still be lost on a load that keeps decisions from a group for longer, and the group then recovers one cell per fetch round trip, because a fetch is requested only while the chain holds fewer than two cells. A fetch is requested as soon as a chain is short, so it races with the ports' read of the tip, and most fetches return after the read has moved the tip. Their entries are dropped, so they cost only link-memory grants, which in revision A come after egress reads and refills. Fetches extend a chain where its ports are ahead of it, such as after a decision that could not go ahead or while more groups wait for decisions than the pick can serve. A free leaves the tip in place, so only a learned cell or a first enable moves it. A fetch whose tip has moved before the entry returns is stale, and its entry is dropped.
 
 Each cycle reclaim starts one decision, in four stages:
 
@@ -241,7 +241,7 @@ A group is never picked while it is in the pipeline, so a decision always reads 
 
 A decision goes ahead when no first enable writes the heads memory in that cycle and the head's bank can take a returned cell. A bank can take one while its hold is empty, or while its hold has a place left and no return of the previous cycle is on its way to it. The decision then holds if a member port's pointer equals the head. Otherwise it frees the head and the successor together when the second is valid, no member port's pointer equals the successor, and the successor lies in another bank that can take a returned cell too. Otherwise it frees the head alone. A free returns the freed cells to the allocator, writes the new head (the successor, or the second after a double free) into the heads memory, takes the freed cells off the chain and lowers the retained length by one or two in the next cycle.
 
-A decision whose head's bank cannot take a returned cell frees the successor alone, when the second is valid, no member port's pointer equals the head or the successor, and the successor's bank can take a returned cell. The head stays in the heads memory, the successor leaves the chain, and the retained length drops by one. The head's link entry still names the freed cell, but every member port has read the head, so that entry is never read again. The second must be valid, so that the freed cell is never the tip. The protocol pipeline model leaves this free out, because a closed head bank beside a group of three cells needs five cells and the model has four. Without this free a closed head bank stops every free of its group, while the member ports read on and fill the chain. A bank stays closed while its hold is full and its link memory grants egress reads, refills and fetches ahead of the push that would empty the hold, and no rule of the arbiter bounds that time.
+A decision whose head's bank cannot take a returned cell frees the successor alone, when no first enable writes the heads memory in that cycle, the second is valid, no member port's pointer equals the head or the successor, and the successor's bank can take a returned cell. The head stays in the heads memory, the successor leaves the chain, and the retained length drops by one. The head's link entry still names the freed cell, but every member port has read the head, so that entry is never read again. The second must be valid, so that the freed cell is never the tip. The protocol pipeline model leaves this free out, because a closed head bank beside a group of three cells needs five cells and the model has four. Without this free a closed head bank stops every free of its group, while the member ports read on and fill the chain. A bank is closed while its hold is full and its bank queue is full too, since the hold empties into a queue with room without the link memory, and for one cycle while its hold has one cell and a return is on its way to it. With the queue full, the hold empties only by a push, which the link memory grants after egress reads, refills and fetches (and in revision B, while the bank runs low, ahead of egress reads), and no rule of the arbiter bounds that time.
 
 The reclaim rules are these:
 
