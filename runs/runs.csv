@@ -79,3 +79,5 @@ rate-4/synth-held,278941e,synthesis,3,0,,,,26068.5,86246,urgent-first pick with 
 rate-4/synth,7598e0e,synthesis,6,0,,,,26725.6,90511,eight-cell chains; 19376 flops; slack by the synthesis estimate; area includes the memories
 rel-8/reva,7598e0e,route,31.8,0,9.0,,0,,107800,"make signoff from a clean checkout: revision A SIGNOFF PASS, 30 passed; ir 2.16% / 2.24%; make reva-checks (SLVT 8.62%), proofs and hand-off check (176 items) pass; ECO c 82 of 400; power 149.6 mW; mutants 27 of 30, control 18 of 20"
 rel-8/revb,7598e0e,route,-379.7,,11.3,,,,,"ECO a 243 of 400 with -379.7 ps after routing (layout tool); ECO b 406 of 400 cells, -389.1 ps; make revb stopped at ECO b's budget, so revision B's sign-off did not run"
+rel-9/reva,6202520,route,33.8,0,5.9,,0,,108607,"make signoff-reva in a clean clone (SIGNOFF_FLAGS=--record): SIGNOFF FAIL, 29 passed, ir failed with VSS 2.54% (VDD 2.20%) at clkbuf_leaf_59_clk; faults 7 of 7; SLVT 9.81%; ECO c 89 of 400; mutants 27 of 30, control 18 of 20"
+rel-9/revb,6202520,route,-86.2,,11.4,,,,,"make revb-a revb-b in rel-9's clone: ECO a 253 of 400 with +16.6 ps after routing (layout tool); ECO b 404 of 400 cells, -86.2 ps; revision B's sign-off did not run"

@@ -2,20 +2,20 @@ name,figure,value
 mrb-reva,bench_cycles,21884
 mrb-reva,bench_egress_cells_per_kcycle,250
 mrb-reva,bench_ingress_cells_per_kcycle,1000
-mrb-reva,cell_area_um2,16188.5
+mrb-reva,cell_area_um2,16242.8
 mrb-reva,core_area_um2,42760.2
 mrb-reva,die_area_um2,43677
-mrb-reva,eco_cells_added_or_resized,82
+mrb-reva,eco_cells_added_or_resized,89
 mrb-reva,excepted_endpoints,16490
 mrb-reva,exceptions,24
-mrb-reva,hold_slack_ns,0.009033
+mrb-reva,hold_slack_ns,0.005944
 mrb-reva,max_delays_ns,15.833
 mrb-reva,period_ns,0.833
-mrb-reva,power_mw,149.593
-mrb-reva,setup_slack_ns,0.03181
-mrb-reva,synth_cells,90419
+mrb-reva,power_mw,150.149
+mrb-reva,setup_slack_ns,0.033826
+mrb-reva,synth_cells,90893
 mrb-reva,timed_endpoints,85894
-mrb-reva,wire_length_um,1.17825e+06
+mrb-reva,wire_length_um,1.18917e+06
 mrb-revb,bench_cycles,21884
 mrb-revb,bench_egress_cells_per_kcycle,250
 mrb-revb,bench_ingress_cells_per_kcycle,1000
