@@ -52,7 +52,10 @@ on this commit for lack of time. So revision A is not signed off at this commit.
 Checks that passed, in the order of the log: lock, placement, size, design, structure, grid,
 crossings, frozen, lvs, equiv, electrical, parasitics, slack (42 items), corners, macros, rtl,
 coverage, power, bench (16 items), exceptions, clocks, sdc, constrained, routing, gatesim, drc,
-mutants and goals.
+mutants and goals, and in the second run the seven fault runs. After the sign-off, ``make reva-checks``
+(floorplan, scan, shift, reset state, SLVT share 9.81%, port clocks, ECO c's budget and frozen
+compare), the proofs of the flow's routed netlist and of ECO c (eqcheck exit 0, equivalent) and the
+hand-off check (176 items) passed, and ``signoff-reva`` ended ``FAIL: sign-off``.
 
 The reclaim change
 ------------------
